@@ -187,13 +187,13 @@ The type is ``dec_data[63:56]`` of the first beat. Fields not listed are 0.
    * - 0x81
      - EVENT
      - 2
-     - beat 1: [55:48] round index, [47:16] covered-round counts (lane l at [16+8l +: 8]), [3:0] mask. Beat 2: [15:0]
-       event word, [31:16] outcome word
+     - beat 1: [55:48] round index, [47:16] covered-round counts (lane l at [16+8l +: 8]), [7:4] marked lanes, [3:0]
+       mask. Beat 2: [15:0] event word, [31:16] outcome word
    * - 0x82
      - SCORES
      - 1 + lanes in mask
-     - beat 1: [55:48] round index, [3:0] mask. Then one beat for each masked lane in ascending order, tone t's score
-       at [16t +: 16]
+     - beat 1: [55:48] round index, [7:4] marked lanes, [3:0] mask. Then one beat for each masked lane in ascending
+       order, tone t's score at [16t +: 16]
    * - 0x83
      - READBACK
      - 2, or 3 for a kernel word
@@ -243,9 +243,11 @@ Bit ``4l + t`` of the outcome word is the outcome of lane l, tone t. Lanes outsi
 
 For each lane the top keeps a reference outcome (4 bits, 0 after reset) and a pending-round count (0 after reset). When a
 round is formed, an event packet is built in which lane l, if masked, has event bits ``outcome XOR reference`` and a count
-of ``pending + 1``. Unmasked lanes have event bits 0 and count 0. If the packet enters the event queue, each masked lane
-takes its new outcome as reference and clears its pending count. If the packet is dropped, each masked lane keeps its
-reference and adds one to its pending count (saturating at 254). A lane's reference therefore always is the outcome that
+of ``pending + 1``. Unmasked lanes have event bits 0 and count 0. A masked lane whose window is marked (``res_status``)
+has event bits 0 and count 0 as well, and is shown in the marked-lanes field. If the packet enters the event queue, each
+masked, unmarked lane takes its new outcome as reference and clears its pending count, and each marked lane keeps its
+reference and adds one to its pending count. If the packet is dropped, each masked lane keeps its reference and adds one
+to its pending count. Pending counts saturate at 254. A lane's reference therefore always is the outcome that
 the decoder last received for it, and its count says how many of that lane's rounds the event covers.
 
 ``outcome_valid`` is high for exactly one cycle per round, with the outcome word on ``outcome_data``. The event packet of
@@ -275,9 +277,11 @@ Resets
        service. The receiver discards up to its first ``seq_last``
    * - ``adc_rst_nN``
      - lane N's capture register and FIFO write side. Its read side is held in reset too
-     - windows of lane N that lack samples are marked. Nothing else changes, and no register is cleared
+     - windows of lane N that lack samples are marked. STATUS bits 0 and 1 of lane N follow the read side's restart.
+       Nothing else changes, and no other register is cleared
 
-Memories (kernel and history) are not cleared by any reset.
+Memories (kernel and history) are not cleared by any reset, and scan shift destroys their contents.
+``seq_ready`` and ``dec_valid`` rise no earlier than 3 and no later than 6 cycles after ``core_rst_n`` is released.
 
 No port accepts a transfer while the logic behind it is in reset. The register values after a core reset are those in the
 tables below.
@@ -286,13 +290,15 @@ Capture and alignment
 ---------------------
 
 ``adc_dataN`` carries samples ``4k`` to ``4k+3`` of word k as [11:0], [23:12], [35:24], [47:36]. Each sample is a signed
-12-bit number. Word k is captured at the lane pins by the ``adc_clkN`` rising edge at time ``t_k``, so it must be valid
-0.9 ns before and 0.2 ns after that edge.
+12-bit number. Word k is captured at the lane pins by the ``adc_clkN`` rising edge at time ``t_k``. The converter launches it on the
+edge before, and it settles no later than 0.9 ns after that edge and changes no earlier than 0.2 ns after the capturing
+edge, so it is valid from ``t_k - 1.1 ns`` to ``t_k + 0.2 ns`` at the top pins.
 
 The sample register holds two samples each cycle, samples ``2j`` and ``2j+1``. Let ``c_k`` be the first ``core_clk`` edge
 later than ``t_k + 2 ns``. Samples ``4k`` and ``4k+1`` are in the sample register after edge ``c_k + 4 + late``, and
-samples ``4k+2`` and ``4k+3`` after edge ``c_k + 5 + late``. ``late`` is 0 or 1 and is fixed from each release of either
-reset until the next reset. It is shown in lane STATUS bit 0. Readouts must be aligned to samples with the trigger delay
+samples ``4k+2`` and ``4k+3`` after edge ``c_k + 5 + late``. ``late`` is 0 or 1 and is fixed from each start of the read side (after a reset of either domain, or a restart) until
+the next one. It is shown in lane STATUS bit 0. The formula holds for a converter phase that does not move after the start.
+Slow phase wander moves the arrival by up to one word while the fill stays within 1 to 3. Readouts must be aligned to samples with the trigger delay
 and the time of the trigger, using FIRST_SAMPLE.
 
 After a reset of either domain the read side waits for two words, then starts on the next even cycle counted from the
@@ -481,7 +487,8 @@ Requests that meet
    * - write to a busy lane (kernel, register), kernel read of a busy lane
      - rejected (error 0x02)
    * - register read of a busy lane
-     - served, through the readback copy for centroids
+     - served, through the readback copy for centroids. ACC_I and ACC_Q are separate reads and may come from different
+       windows
    * - history write and history read in one cycle
      - write first, the read a cycle later
    * - read request while a readback is queued or being sent

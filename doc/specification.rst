@@ -1,0 +1,574 @@
+Alzey-QRD specification
+=======================
+
+Alzey-QRD turns the converter samples of four readout feedlines into qubit outcomes, scores and detection events. Each
+feedline carries four frequency-multiplexed readout tones, one for each qubit. One instance reads 16 qubits, and the
+eight instances on the control ASIC read 128. The block is built in ASAP7 for a 1.0 GHz core clock. Its top level
+``qrd_top`` holds four copies of the hardened channel partition ``qrd_lane``, one for each feedline, and eight SRAM
+macros, a kernel macro and a history macro for each lane. The ports, packets, registers and their timing are given in
+*Alzey-QRD interface*. This document explains how the design produces them and how it is built. Figures that rest on the
+SRAMs' typical-only model are estimates.
+
+Function
+--------
+
+A readout starts with a TRIGGER packet on the sequencer stream, which names a lane mask, a window length L of 16 to
+256 cycles and a number of windows. Each lane in the mask then integrates that many windows back to back. In each window
+cycle the lane takes two 12-bit samples and multiplies each of them by a complex weight for each tone. The weights come
+from the lane's kernel macro, one 128-bit kernel word for each window cycle, and they hold the matched filter with the
+tone's carrier already multiplied in. Demodulation and filtering are therefore one multiply and add per sample, tone and
+component. At the end of a window the lane scores each tone's point (I, Q) against a two-state Gaussian model given by
+two centroids, and the sign of the score is the outcome. The centroid of the chosen state then moves a set fraction of
+the way toward the point, which lets the model follow slow drift of the readout resonators.
+
+One window from each lane in the mask forms a round. The top collects a round's results into a 16-bit outcome word and
+sends it to the pulse sequencer on the outcome bus. It writes each lane's four scores into that lane's history macro,
+which keeps the last 256 rounds. It also XORs each lane's outcome bits with the outcome last sent for that lane, which
+gives the detection events that the QEC decoder works from. Events, scores and readback data leave on the decoder
+stream.
+
+For example, a trigger with mask 0011, L = 64 and 8 windows makes lanes 0 and 1 integrate 8 windows of 128 samples each.
+The pulse sequencer receives 8 outcome words, with the two lanes' tones in bits 0 to 7 and zeros in bits 8 to 15, and
+the decoder receives 8 EVENT packets and 8 SCORES packets.
+
+Each converter delivers four samples every 2 ns, which is 2 GS/s, and the lane consumes one pair of samples in each core
+cycle while a readout runs. Windows therefore follow one another with no gap. Classification and tracking of a window
+finish within 16 cycles, the shortest window, and no window waits for the one before it. The accumulators cannot
+overflow, because a product of a 12-bit sample and an 8-bit weight is at most 2^11 x 2^7 = 2^18 in magnitude, a cycle
+adds two of them, and 256 cycles give at most 2^27.
+
+The number of tones per lane is the package parameter ``TONES``. It is 4, and 3 is accepted if the first synthesis does
+not fit the floorplan. Every width follows from it, and the macros keep their sizes.
+
+Triggers and the kernel read
+----------------------------
+
+The sequencer receiver executes one beat a cycle. When it accepts a TRIGGER beat at edge T, it checks the trigger in the
+next cycle. The trigger is rejected, with an error packet and no other effect, if a lane is still busy, if the mask is 0
+or L is below 16, or if the delays of the masked lanes spread over more than 3 cycles. An accepted trigger makes the
+masked lanes busy until the event former has formed the readout's last round. Only one readout runs at a time. Two
+readouts at once would mix in one outcome word, and the events would pair rounds that have nothing to do with each
+other.
+
+From then on each masked lane l follows a fixed schedule, set by its delay register DELAYl (value d). The table gives
+the planned edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - what is loaded
+   * - T
+     - the trigger beat, in the receiver
+   * - T + 1
+     - the checked trigger
+   * - T + 2 + d
+     - ``ctl_arm`` of lane l, which opens the lane's integrator clock gate
+   * - T + 3 + d
+     - lane l's kernel address register (word 0) and the first stage of its window control
+   * - T + 4 + d
+     - address 0 in the kernel macro, whose clock comes about 100 ps early, and ``ctl_valid`` and ``ctl_first`` at the
+       lane pins. The read data reaches the lane pins about 200 ps into the following cycle
+   * - T + 5 + d
+     - kernel word 0 in the weight register and the first sample pair of window 0 in the sample register
+   * - T + 5 + d + a
+     - window cycle a, with kernel word a mod L, for as many windows as the trigger asks
+
+The kernel read takes exactly two cycles from the top's address register to the lane's weight register, with no register
+between them. A third cycle would not fit in the five cycles from the trigger to the first window, which also hold the
+check of the trigger and the early ``ctl_arm``. The window control (``ctl_valid``, ``ctl_first``, ``ctl_last``) is
+registered twice in the top and reaches the lane in the same cycle as its kernel word. The address counts from 0 to
+L - 1 and wraps with no gap, and ``ctl_arm`` stays high until the last ``ctl_valid``.
+
+Nothing else on either stream can move this schedule. The receiver never waits on a lane's state or on a full output
+queue, so ``seq_ready`` is high whenever the core domain is out of reset and a trigger is accepted in the cycle that the
+sequencer presents it. The sequencer can therefore place a window on a chosen sample by the time at which it sends the
+trigger and by the delay.
+
+The delay register aligns kernel word 0 with the intended sample. The time from the lane pins to the sample register
+depends on the converter's phase and takes one of two values, one cycle apart, after each reset. The lane shows which
+one as ``late`` in its STATUS register, and FIRST_SAMPLE keeps the sample pair on which the last readout's first window
+started. With these two the sequencer checks the alignment after a reset.
+
+The delays of the lanes in one trigger may differ by at most 3 cycles, and a trigger with a wider spread is rejected
+with error 0x05. A round is complete only when its last lane's result has arrived, so the lane with the smallest delay
+waits for the one with the largest, and each cycle of spread adds a nanosecond to that lane's event latency. With
+3 cycles the worst case just meets the 28 ns limit (see Event latency). A spread of 3 is also enough for alignment.
+Lanes that should start on samples taken at the same time need delays that differ by the spread of their pins-to-sample
+times, which is at most about 2 cycles (up to 1 ns of converter phase and one cycle of ``late``).
+
+Lane pipeline
+-------------
+
+The lane has two clock domains. The converter domain on ``adc_clk`` holds the capture register and the write side of the
+FIFO. Everything after the FIFO's read side runs on ``core_clk``. The table gives the stages with the planned edges. A
+window cycle enters the weight and sample registers at edge W, and E is that edge for a window's last cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - work
+   * - capture
+     - ``adc_clk`` edge t_k
+     - registers word k (samples 4k to 4k+3) at the south pins
+   * - FIFO write
+     - ``adc_clk`` edge t_k + 2 ns
+     - writes the word and its mark bit into one of 8 entries and advances the Gray write pointer
+   * - synchronizer
+     - c_k and c_k + 1
+     - brings the write pointer into the core domain
+   * - sample
+     - c_k + 4 + late, c_k + 5 + late
+     - holds samples 4k and 4k+1, then 4k+2 and 4k+3, beside the weights of one window cycle
+   * - multiply
+     - W + 1
+     - registers 16 signed 12 x 8 products (4 tones, 2 samples, I and Q)
+   * - accumulate
+     - W + 2
+     - adds both products of each tone and component to its 32-bit accumulator, or loads them on ``ctl_first``
+   * - snapshot
+     - E + 2
+     - takes the adder outputs of the window's last cycle, so the next window starts at once
+   * - classify
+     - from E + 3
+     - forms p = x . d - m . d for each tone, then the shifted and saturated score and the outcome
+   * - result
+     - fixed by the RTL, at most E + 9
+     - registers ``res_valid``, ``res_outcome``, ``res_score`` and ``res_status`` to the top
+   * - track
+     - with the result
+     - moves the chosen centroid unless the window is marked or k is 0
+
+The classification latency is whatever the RTL fixes, as long as ``res_valid`` comes at most 9 cycles after E, the bound
+that *Alzey-QRD interface*, section Lane datapath, gives. The latency budget below plans 3 cycles for multiply,
+accumulate and snapshot and 6 for classification and the result.
+
+Capture, FIFO and sample
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture register takes the 48-bit bus at the lane's south pins, and the next ``adc_clk`` edge writes the word into
+an 8-entry FIFO with a 49th mark bit. The write pointer, in Gray code, reaches the core domain through a two-flop
+synchronizer. After either reset the read side waits until two words are in the FIFO and starts on the next even cycle
+counted from the release of its reset. It then reads one word in every second cycle and passes its first pair to the
+sample register in one cycle and its second pair in the next. This gives the relation in *Alzey-QRD interface*, section
+Capture and alignment. With c_k the first core edge later than t_k + 2 ns, samples 4k and 4k+1 are in the sample
+register after edge c_k + 4 + late. The 2 ns is the write on the converter edge after capture, and the four cycles are
+the synchronizer's two, the wait for the second word and the read. ``late`` is 1 when the start had to wait for an even
+cycle.
+
+For example, if t_k falls 0.4 ns after a core edge, t_k + 2 ns falls 0.6 ns before the next one, and c_k comes 2.6 ns
+after t_k. With ``late`` at 0, samples 4k and 4k+1 then reach the sample register 6.6 ns after they were captured, and
+samples 4k+2 and 4k+3 1 ns later.
+
+The relation holds for the converter phase at which the read side started. That phase wanders slowly, while the read
+side keeps its schedule, so the fill drifts. Before each read the read side checks the fill. A fill of 1 to 3 words is
+normal and allows one entry (2 ns) of wander either way. Outside that range the lane sets its sticky fill error, and
+while the lane is idle the read side starts again as after a reset, which brings the fill back to two words and may
+change ``late``. A fill of 0 at a read gives no samples.
+
+We mark a window when any of its cycles lacked a valid sample pair, whatever the cause. The causes are either reset, the
+wait for two words after it, a restart, a read from an empty FIFO, and a word that carries the mark bit. The write side
+sets the mark bit on its first word after a reset of the write side and after a word was lost to a full FIFO. A rule
+that marked only windows which read a marked word or an empty FIFO would miss a window that integrated during the wait
+after a core reset, since that window meets neither. A marked window's result is still sent, with ``res_status`` set and
+lane STATUS bit 3 raised, but its score and outcome mean nothing and the tracker leaves the centroids alone. Tracking
+such windows would do real harm. With k = 4, 64 windows of zeros would shrink a centroid to (15/16)^64, about 0.016 of
+its value.
+
+Integrator
+~~~~~~~~~~
+
+The integrator array holds 16 multipliers and 8 accumulators. Each multiplier takes a signed 12-bit sample and a signed
+8-bit weight, and its product is registered. Each accumulator adds two products to its value in one cycle, which is the
+lane's only loop and its longest path (a carry-save stage, a 32-bit adder and the load multiplexer). At SS a cycle
+leaves about 860 ps after clock-to-output (about 70 ps), setup (about 40 ps) and 30 ps of uncertainty. At 55 to 65 ps
+for a loaded gate that is about 14 levels, which the accumulator fits with a fast adder. The multiplier fits as well,
+with the 8-bit weight recoded into four partial products.
+
+On ``ctl_last`` the adder outputs go into the snapshot register as well as the accumulators, and on the next
+``ctl_first`` the accumulators are loaded with the new window's first products instead of adding them. The snapshot is
+the value that ACC_I and ACC_Q return. The integrator's registers sit behind a clock gate that ``ctl_arm`` opens two
+cycles before the first window and that closes after the readout's last snapshot.
+
+Classifier and tracker
+~~~~~~~~~~~~~~~~~~~~~~
+
+The score and tracking arithmetic is given in *Alzey-QRD interface*, section Lane datapath. We compute p = (x - m) . d
+as x . d - m . d. The second term depends only on the centroids, so it is computed on the same multiplier whenever a
+centroid changes, well before the next window, and not for each window. Per window the classifier then needs one product
+of the window sum with d for each component, followed by the bias, the shift and the saturation. The sign of p gives the
+outcome.
+
+The shift s brings p into 16 bits. p grows with the product of the point's distance from the midpoint and the distance
+between the centroids, so long windows and strong tones need a large shift. For example, with L = 256 and a tone at
+512 LSB the accumulators reach about 2^24 and p about 2^45. s = 31 then puts typical scores near 2^14, where s = 0 would
+saturate all of them.
+
+When a window is not marked and the tone's track shift k is not 0, the chosen centroid moves by (x - c) >>> k, I and Q
+in the same cycle. With k = 4 it moves a sixteenth of the way in each window, which follows drift with a time constant
+of about 16 windows. The tracker works out the steps toward both centroids while the classifier runs, and the move lands
+in the same cycle as the result. The new bias follows in a few cycles, while the next window's snapshot comes L cycles
+after this one, at least 16. Window w is therefore always scored against the centroids that window w - 1 left.
+
+A centroid is 64 bits and is read as 32-bit registers. Reading C0_I copies all four centroid words of the tone into a
+readback copy in one cycle, and reads of C0_Q, C1_I and C1_Q return that copy. A pair read during tracking therefore
+existed together in one cycle, and never mixes an old I with a new Q.
+
+Top level
+---------
+
+Each lane has a column of top logic above it, between its two macros. The column holds the lane's kernel address
+register, window counter, delay counter and control pipeline, and the history controller. The history controller writes
+the four scores of a readout's window w at index R + w (mod 256) of the history macro, where R is ROUND at the trigger.
+The kernel macro is read in each window cycle and written only by KERNEL_WRITE while the lane is idle, and its single
+port cannot have two users. A history write and a HISTORY_READ can meet, and the write then goes first and the read a
+cycle later.
+
+The macros sit behind the wrappers ``sram_kernel`` and ``sram_history``. The kit's simulation model writes the OR of the
+old and new data and drives X whenever ``ce_in`` is low. We therefore write our models with the kit's pin names. Each
+macro's clock runs through a clock gate and is on only in access cycles. The kernel macro is then clocked in each window
+cycle of a readout, and the history macro about once per window.
+
+The sequencer receiver and the configuration decoder sit at the west end of the top. The receiver frames packets by
+``seq_last``, and a bad packet costs error 0x04 and the beats up to the next ``seq_last``. REG_WRITE and REG_READ for a
+lane go over the lane's configuration port, where a read returns its data two cycles after the request. Writes and
+kernel reads to a busy lane are rejected with error 0x02. A write therefore cannot wait behind a long readout and delay
+the triggers that follow it. Register reads of a busy lane are served, the centroids through the readback copy.
+
+The event former and the output arbiter sit at the east end. The event former waits for the results of all masked lanes,
+forms the outcome word, drives ``outcome_valid`` for one cycle and, in that same cycle, puts the round's EVENT packet
+into the event queue. The outcome bus is not held back. The SCORES packet follows into a queue of its own.
+
+The event former keeps a reference outcome and a pending-round count for each lane, not one for the round as a whole. An
+event's bits for lane l are l's outcome XOR l's reference, and its count for l is the pending count plus one. Both are
+updated only when the packet enters the event queue, and only for the lanes in its mask. When an event is dropped, its
+lanes keep their references and add one to their counts. A reference for the whole round would fail as soon as masks
+change. If round 5 (mask 0011) were dropped and round 6 (mask 0100) sent, round 7 (mask 0011) would be XORed with round
+6, which has no outcomes for lanes 0 and 1. With references per lane, round 7 is formed for lanes 0 and 1 against round
+4, the last round in which their events were sent, and carries a count of 2 for each of them.
+
+The arbiter sends whole packets in the priority order of *Alzey-QRD interface*, section Output priority and drops, and
+does not interleave them. With ``dec_ready`` high a round needs at most 7 beats (2 for the event and 5 for scores of
+four lanes), while rounds come at most once every 16 cycles, and the stream keeps up with room to spare. Under a stall
+the score queue (2 packets) fills first and scores are dropped before events. The event queue's 8 packets cover 128 ns
+of stall at L = 16 before an event is dropped. The outcome bus and the history still get all rounds.
+
+The readback buffer holds one reply from the request until its last beat has left. A read request that finds it occupied
+is rejected with error 0x03 and counted in READBACK_REJECTS. Holding the request instead would stop the sequencer
+stream, and a trigger queued behind it would then be accepted late and integrate the wrong samples.
+
+Event latency
+-------------
+
+The latency target runs from a window's last sample at the lane pins to its event word at the top outputs, and must be
+at most 28 ns. We derive it from the relation of the section Capture, FIFO and sample. The worst case is a window whose
+last pair is the second pair of word k. That pair is in the sample register after edge c_k + 5 + late, and since c_k is
+at most 3 ns after t_k, that is at most 9 ns after t_k. The planned stages are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ns
+   * - capture register and FIFO write, t_k to t_k + 2 ns
+     - 2
+   * - synchronizer, fill of 2 and read parity, to the sample register (at most 1 + 5 + 1 cycles)
+     - 7
+   * - multiply, accumulate and snapshot
+     - 3
+   * - classify and result, to ``res_valid`` at the lane pins
+     - 6
+   * - into the top, result register and round
+     - 2
+   * - event queue, then beats 1 and 2 to the top outputs
+     - 3
+   * - planned
+     - 23
+   * - delay spread of 3 cycles among the masked lanes
+     - 3
+   * - one entry of converter phase wander
+     - 2
+   * - worst case
+     - 28
+
+As a formula, the latency is (c_k - t_k) + 5 + late + 9 + 5 + spread + wander nanoseconds, with the 9 the lane's result
+latency and the 5 the top's. The RTL fixes the real counts. Each cycle that the lane or the top saves against this plan
+is margin, and a cycle added anywhere breaks the limit. The budget assumes that the decoder stream is ready, that the
+fill is between 1 and 3, and that no packet is being sent when the event becomes ready. A READBACK or ERROR packet that
+has already started delays the event by up to 2 cycles, which only that margin can absorb. The workload run of the top
+testbench measures the figure ``event_latency_ns`` over a sweep of converter phases, with the masked lanes' delays
+spread by 3 cycles.
+
+Clocks
+------
+
+There are six clocks. ``core_clk`` (1.0 GHz, from the chip PLL) clocks the top and the core domain of each lane.
+``adc_clk0`` to ``adc_clk3`` (500 MHz) come from the converter PHYs under the lanes, one for each lane. They are
+frequency-locked to half of ``core_clk`` with unknown and slowly wandering phase. Timing treats them as asynchronous to
+``core_clk`` and to each other. ``scan_clk`` (100 MHz) replaces all five in scan shift. A clock mux behind the
+``clock_mux`` wrapper sits next to each of the five functional clock pins of the top and selects ``scan_clk`` when
+``scan_mode`` is high. The lane has no ``scan_clk`` pin and no mux.
+
+The top builds one ``core_clk`` tree. Its taps are the top registers, the eight macro clock gates and the four lanes'
+``core_clk`` pins. The lane's tree is built once, inside the hardened lane, and is the same in all four copies. The top
+therefore delivers the clock to each lane pin earlier than to the top registers by the lane's insertion delay, planned
+at about 250 ps. The targets are an insertion delay of at most 600 ps from the top pin to any register and a skew of at
+most 100 ps, outside the scheduled offsets. The macro clock pins are taken off the tree before it is built and hung on
+the register tree afterwards, at the point that gives their offset.
+
+Each ``adc_clkN`` runs from its pin through the mux in the south band, directly under the lane's ``adc_clk`` pin, to a
+small tree in the south of the lane that reaches the capture register and the FIFO's write side. The target is 350 ps of
+insertion and 80 ps of skew, but we plan the whole path at 200 ps or less at SS, because the converter bus is timed
+against the pin (see Converter bus). The top's part, the mux and the wire to the lane pin, takes at most 40 ps, which
+leaves 160 ps to the lane.
+
+The integrator's registers and the macros run behind the ``clock_gate`` wrapper (an ASAP7 ``ICGx`` cell whose test
+enable is tied to ``scan_en``). The integrator gate opens on the registered ``ctl_arm`` and closes after the last
+snapshot. The macro gates open only in access cycles.
+
+Offset schedule
+~~~~~~~~~~~~~~~
+
+One offset is scheduled. Both macros of each lane are clocked early, which gives the kernel read more of its cycle and
+meets the macros' 50 ps input hold without buffers. The offset is made by taking the macro clock from fewer buffer
+stages than the registers', which makes it cell delay. Since a buffer in the kit is about 0.55 times as fast at FF as at
+SS, the offset shrinks from 100 ps at SS to about 55 ps at FF, and the schedule gives a planned value for each corner.
+The offset script compares the built offsets with the schedule at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - planned at SS
+     - planned at FF
+     - tolerance of the built value
+   * - kernel and history macro of each lane
+     - 100 ps early
+     - 55 ps early
+     - 20 ps at each corner
+
+Scheduled offsets are at most 150 ps each. We plan no other, because the 32-bit accumulator is a one-cycle loop that
+cannot borrow time. An offset elsewhere could lend time only to the paths into the accumulators, and its hold cost at FF
+would fall on the FIFO and the scan chains.
+
+Port budgets
+~~~~~~~~~~~~
+
+At the top the sequencer inputs and ``seq_ready`` get 450 ps, the decoder outputs and ``dec_ready`` 500 ps and the
+outcome bus 550 ps, because the pulse sequencer sits across the die. The lane is signed off on its own, so its
+constraints state what the top delivers at the lane pins. Each budget counts from the mean clock arrival at the
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane pins
+     - at the lane pins, at SS
+     - basis
+   * - ``kernel_data``
+     - valid by 330 ps, changing no earlier than 100 ps
+     - 240 ps access and 60 ps of wire, and 30 ps for the macro clock's skew against the top registers, without the
+       offset
+   * - ``ctl_arm``, ``ctl_valid``, ``ctl_first``, ``ctl_last``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``
+     - valid by 200 ps, changing no earlier than 30 ps
+     - top register clock-to-output of 60 ps and about 140 ps of wire and buffers
+   * - ``cfg_rvalid``, ``cfg_rdata``, ``res_valid``, ``res_outcome``, ``res_score``, ``res_status``
+     - leaving the lane by 730 ps
+     - the top keeps 270 ps for wire, port buffer, two gates, setup and skew
+   * - ``adc_data``
+     - valid from 850 ps before to 150 ps after the lane's ``adc_clk`` pin
+     - see Converter bus
+
+The kernel data arrives late in the lane's cycle because of the macro. Its access is 218 ps in the typical-only model,
+240 ps with the 10% derate that sign-off applies to such a model. The macro is clocked 100 ps early and the wire from
+its read pins to the lane pins takes about 60 ps. The data therefore reaches the lane about 240 - 100 + 60 = 200 ps into
+the lane's cycle, and by 250 ps with a smaller built offset or a longer wire. The lane is constrained at 330 ps, which
+it meets even without the offset. The weight register takes the kernel pins with no logic in front of it, so the lane's
+part of the path is little more than its input buffer.
+
+Kernel read
+~~~~~~~~~~~
+
+The second cycle of the kernel read carries 512 bits (128 for each lane) from the macros into the weight registers. We
+plan it to fit in 450 ps of the 1000 ps cycle without help from the offset. The estimate rests on the typical-only
+model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps at SS
+   * - macro access, 218 ps typical plus 10%
+     - 240
+   * - wire and buffer in the top
+     - 60
+   * - two cells into the lane (its input buffer and one more), about 35 ps each in LVT
+     - 70
+   * - setup of the weight register
+     - 40
+   * - setup uncertainty
+     - 30
+   * - total, against 450
+     - 440
+
+With RVT cells (about 44 ps each) the sum would be 458 ps, so the two cells in this path must be LVT. The 100 ps offset
+then brings the path to 340 ps at SS.
+
+Converter bus
+~~~~~~~~~~~~~
+
+Our target lets the bus change up to 0.9 ns after an ``adc_clkN`` edge and requires it to hold 0.2 ns after the edge,
+which leaves it valid 1.1 ns before the next edge. *Alzey-QRD interface*, section Capture and alignment, promises
+capture with the bus valid only 0.9 ns before the edge, and we time that stricter window against the clock pin.
+
+Hold at the capture register is 0.2 ns plus the data path, less the clock's insertion with its 5% late derate and the
+10 ps of hold uncertainty. With a 67 ps data path and a full 350 ps tree it would be
+0.2 + 0.067 - 1.05 x 0.350 - 0.01 = -0.11 ns on all 48 bits. With the tree at 200 ps it is
+0.2 + 0.067 - 1.05 x 0.200 - 0.01 = +0.047 ns before any delay cell. At FF the tree and the data path shrink to about
+110 ps and 37 ps, which gives 0.2 + 0.037 - 1.05 x 0.110 - 0.01 = +0.11 ns. Unusually, SS is the corner that binds this
+hold. Setup has 0.9 ns, plus the tree's 0.19 ns with its early derate, less about 0.07 ns of data path, 0.04 ns of setup
+and 0.06 ns of uncertainty. It keeps about 0.9 ns of slack, and a few delay cells cost nothing.
+
+The split between top and lane is planned as follows. The top's data path from its pin to the lane pin and its clock
+path through the mux each take 20 to 40 ps at SS. The lane's constraints leave 50 ps on each side for the difference
+between them, so the lane sees the bus valid from 850 ps before to 150 ps after its ``adc_clk`` pin. The lane's tree of
+at most 160 ps then leaves 0.15 - 1.05 x 0.160 - 0.01 = -0.028 ns, and the lane's input buffer and delay cells of at
+least 60 ps bring that to about +0.03 ns. Flat timing of the whole path at SS and FF checks the split.
+
+Crossings
+~~~~~~~~~
+
+The only data crossing is the capture FIFO. Its Gray pointers and its entries are bounded by a maximum delay of 1 ns
+(one core cycle) with clock latency ignored, and hold is not checked across it. One core cycle is enough because a
+pointer changes one bit per write, and the read side uses an entry only after the synchronized pointer has shown it for
+two cycles. The resets cross through synchronizers of their own (see Resets).
+
+Modes and scan
+--------------
+
+There are two modes, ``func`` and ``shift``. In ``shift`` the constraints hold ``scan_mode`` and ``scan_en`` at 1, the
+five muxes select ``scan_clk``, and all registers shift at 100 MHz. Scan is full. Each flop is a plain D flop with a
+synchronous reset, so that it can become an ASAP7 ``SDFH`` scan flop, which has no asynchronous reset. The reset
+synchronizers are the only flops with an asynchronous reset and stay out of the chains.
+
+No chain mixes clock domains. Each lane has four chains on ``core_clk`` and one on ``adc_clk``, and the top has two for
+itself, which makes 22 chains at the top ports, numbered as in *Alzey-QRD interface*, section Top-level ports. The
+lane's core flops (about 4,300 of the lane's 4,800) give core chains of about 1,100 flops, and the adc chain holds the
+capture register and the FIFO, about 450. The top's two chains hold about 1,500 flops each, and one load takes about
+15 us. A chain does not end on a synchronizer's first stage.
+
+The clock gates pass the clock while ``scan_en`` is high, which also clocks the macros during shift with whatever
+enables the chains hold. The kernel and history memories must therefore be loaded again after a scan test.
+
+Resets
+------
+
+The resets are ``core_rst_n`` and ``adc_rst_n0`` to ``adc_rst_n3``, active low. Each is asserted asynchronously and
+released through a synchronizer of two flops in its domain. All other flops reset synchronously, and a reset takes
+effect at the edges of its clock. A domain whose clock has stopped is reset when its clock starts again, and its
+synchronizer releases two edges of that clock after the reset pin has gone high.
+
+A ``core_rst_n`` alone resets the whole top and the core domain of each lane. All registers take their reset values,
+queues are emptied, ROUND, the references and the counts go to 0, and a running readout is abandoned. ``seq_ready``,
+``dec_valid`` and ``outcome_valid`` are gated by the reset pin itself. They fall in the cycle in which the reset is
+asserted, and no beat is taken or offered while the logic behind them is in reset. The FIFOs' write sides are held in
+reset too, and after release each read side waits for two words and sets ``late`` afresh. The kernel and history
+memories keep their contents, but the centroids, shifts and delays must be written again.
+
+A packet that the reset cut short is handled on each stream. On the sequencer stream the receiver discards beats after
+release up to and including the first beat with ``seq_last``, because it cannot tell whether the reset fell inside a
+packet. The sequencer sends a one-beat NOP first after each core reset. The NOP ends a packet that was cut short, or is
+itself the only packet lost, and any complete packet after it takes effect. Without the NOP the first packet after a
+clean reset, for example a one-beat TRIGGER, would be discarded without notice. On the decoder stream the top first
+sends a one-beat TERMINATOR, whose ``dec_last`` ends a packet that was cut short, and then a MARKER. The decoder
+discards the packet that ends right before a MARKER, which is either the cut packet with the TERMINATOR or the
+TERMINATOR alone. Without the TERMINATOR a decoder that had seen the first beat of a SCORES packet would read the MARKER
+as that packet's second beat and lose its step for good.
+
+An ``adc_rst_nN`` alone resets lane N's capture register and FIFO write side and, through a synchronizer into the core
+domain, the FIFO's read side. A readout that is running goes on, its windows that lack samples are marked and skip
+tracking, and events are still formed. No register is cleared and nothing else changes. After release the read side
+waits for two words and may come back with the other value of ``late``, and the alignment must be checked again.
+
+The FIFO is reset as one unit. Each side is held in reset by its domain's reset or by the other domain's, synchronized
+into its domain. The FIFO leaves reset only when both resets are released. Any order of release and any skew between the
+two therefore give the same fill of two words, and only move the moment at which the read side starts.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane is 1:2 wide to tall at a starting utilization of 62%, as a balance of die cost against room for repair. We
+expect about 4,800 scan flops among its 27,000 cells, about one cell in six at 0.36 um2, with the rest gates, adders and
+buffers of 0.05 to 0.2 um2. That averages about 0.14 um2 a cell, or 3,700 um2 of cells. At 62% the lane needs about
+6,000 um2, which at 1:2 is about 55 by 110 um. The floorplan takes the final size from the synthesized cells, with each
+flop counted as its scan twin, because the swap to scan flops comes after the floorplan.
+
+All signal pins are on M5, the vertical layer that leaves the north and south edges straight. The converter bus enters
+the south edge over its middle 70%, with ``adc_clk`` and ``adc_rst_n`` in the middle of it, right over the capture
+register. On the north edge the 128 kernel data pins take the middle third, under the logic column of the top, which
+leaves a pin on about every third M5 track. The west third holds the configuration pins on the outside and then the
+clock, the reset and the window control next to the kernel data they go with. The east third holds the result and scan
+pins. Capture and FIFO sit along the south edge, the integrator array in the middle, the weight register right under the
+kernel pins, and the classifier near the result pins.
+
+Top
+~~~
+
+The four lanes sit in a row, all in orientation R0, above a band 15 um high along the south edge. The band holds the
+converter port buffers and the four adc clock muxes, each right under its lane's ``adc_clk`` pin. The channels between
+lanes are at most 8 um wide and hold no logic.
+
+Above each lane stand its two macros, upright. The kernel macro (16.72 by 84 um) is mirrored (MY) and flush with the
+lane's west edge, and the history macro (16.72 by 42 um) is in R0 and flush with its east edge. The kit's macros have
+all their pins on one side edge, the west edge in R0, so both macros face the logic column between them, which is
+55 - 2 x 16.72 = 21.56 um wide. Because each stack spans its lane's width exactly, the channel between two lanes' stacks
+equals the lane gap. A column of 20 um would have left 1.56 um over at each lane and made the channels between stacks
+9.56 um wide, more than the 8 um allowed. The kernel macro stands 2 um above the lane, and its read pins occupy its
+lowest 36.6 um, 2 to 39 um above the lane's kernel pins. Its address pins are near its north end, where the address
+register sits.
+
+The sequencer port is on the west edge, the decoder stream and outcome bus on the east edge, and the clock, reset and
+scan pins on the north edge. Each converter's pins are on the south edge, under its lane. The sequencer receiver and the
+configuration decoder sit at the west end, in the strip beside lane 0's kernel macro and along the north edge. The event
+former, the output arbiter and its queues sit at the east end, beside and above lane 3's history macro.
+
+The die follows from the lanes and macros. Its width is 4 x 55 + 3 x 8 um for the lanes and channels plus an 8 um strip
+at each end, 260 um. Its height is 15 um of band, 110 um of lane, 2 um of gap, 84 um of kernel macro and a 9 um strip at
+the north edge, 220 um. The top's 16,000 cells need about 2,200 um2 of cell area, and the columns, the space above the
+history macros and the strips offer about 15,000 um2. The top runs at low utilization and has room for repeaters on its
+long wires.
+
+Power
+-----
+
+The lane has M1 rails, M2 followpins, and straps on M5 and M6, with its supply pins on M6. The top has straps up to M7
+and joins each lane from M7 to M6 through a macro grid. The macros' supply pins are on M4 and are crossed by M5 straps.
+
+The static IR-drop limit is 3% per rail, and the drops of the two levels add, because the lane's grid hangs from the
+top's. We give 1% to the lane and 2% to the top. The lane's grid is dense and short (110 um of height), while the top
+carries the current of all four lanes and eight macros across the die to the lane pins. Both analyses use the power of
+the workload run.
+
+The top's analysis adds 3 mW for each kernel macro and 1 mW for each history macro on top of the power that the kit's
+model gives, which is conservative. The model charges 1.345 pJ on each clock edge, about 2.7 mW for a macro clocked in
+each cycle at 1 GHz, which is why the macro clocks are gated. A kernel macro clocked in each window cycle then draws
+about 5.7 mW, and a history macro at L = 16 about 1.2 mW. The macros come to about 28 mW in the busiest readout.
+
+Cell mix and repair
+-------------------
+
+SLVT cells may make up at most 28% of the cells at each level. Both flows start with LVT and RVT cells only. If the
+accumulator loop or the multipliers later need SLVT, the share is counted on each level's final netlist.
+
+Hold buffers may take at most 8% of the cell area in a lane and 10% in the top. In the lane the risk is the scan chains
+at FF. If each of the 4,800 chain links needed a 0.058 um2 buffer, that would be about 280 um2, 7.5% of the lane's cell
+area. The chains are therefore stitched after placement and in placement order, which keeps each link short and its two
+flops close on the clock tree. In the top the risk is the macro inputs. The 848 inputs (138 data and control bits for
+each kernel macro and 74 for each history macro) would need about five buffers each for 50 ps of hold without the early
+clock, about 250 um2 against an allowance of about 220 um2. With the offset they need almost none.
