@@ -1,0 +1,30 @@
+// Simulation model of the kit's 256x64 macro: writes replace the word, reads hold until the next read
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [63:0]  rd_out;
+  input      [7:0]   addr_in;
+  input              we_in;
+  input      [63:0]  wd_in;
+  input              clk;
+  input              ce_in;
+
+  reg [63:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+  end
+
+  always @(posedge clk) begin
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule
