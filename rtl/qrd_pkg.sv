@@ -48,4 +48,32 @@ package qrd_pkg;
   // register units
   parameter logic [2:0] UNIT_TOP = 3'd4;
 
+  // top registers
+  parameter logic [7:0] REG_ID = 8'h00;
+  parameter logic [7:0] REG_STATUS = 8'h01;
+  parameter logic [7:0] REG_BUSY = 8'h02;
+  parameter logic [7:0] REG_ROUND = 8'h03;
+  parameter logic [7:0] REG_TRIGGER_REJECTS = 8'h04;
+  parameter logic [7:0] REG_SCORE_DROPS = 8'h05;
+  parameter logic [7:0] REG_EVENT_DROPS = 8'h06;
+  parameter logic [7:0] REG_READBACK_REJECTS = 8'h07;
+  parameter logic [7:0] REG_DELAY0 = 8'h10;
+  parameter logic [31:0] DESIGN_ID = 32'h5152_4400 | 32'(TONES);
+
+  // top sizes
+  parameter int DELAY_BITS = 4;
+  parameter int COUNTER_BITS = 16;
+  parameter int COVERED_BITS = 8;
+  parameter int EVENT_QUEUE_DEPTH = 8;
+  parameter int SCORES_QUEUE_DEPTH = 2;
+  parameter int ERROR_QUEUE_DEPTH = 2;
+  parameter int EVENT_ENTRY_BITS = 8 + COVERED_BITS * LANES + LANES + 2 * OUTCOME_BITS;
+  parameter int SCORES_ENTRY_BITS = 8 + LANES + LANES * SCORE_BITS * TONES;
+  parameter int ERROR_ENTRY_BITS = 8 + 3 + 8;
+
+  // lane datapath
+  parameter int DOT_BITS = 2 * ACC_BITS + 3;
+  parameter int SCORE_SHIFT_BITS = 6;
+  parameter int TRACK_SHIFT_BITS = 5;
+
 endpackage
