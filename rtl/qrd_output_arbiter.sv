@@ -1,0 +1,260 @@
+// Decoder stream arbiter.
+// Packets wait in their own queues and are sent whole, chosen at each packet boundary in the order
+// terminator, marker, event, error, scores, readback. The terminator and marker go out once after every
+// reset. An event that arrives while the stream is free goes into the output register in the cycle it is
+// formed, which keeps one cycle off the event latency.
+module qrd_output_arbiter
+  import qrd_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         core_rst_n,
+  input  logic                         event_request,
+  input  logic [EVENT_ENTRY_BITS-1:0]  event_entry,
+  output logic                         event_room,
+  input  logic                         scores_request,
+  input  logic [SCORES_ENTRY_BITS-1:0] scores_entry,
+  output logic                         scores_room,
+  input  logic                         error_request,
+  input  logic [ERROR_ENTRY_BITS-1:0]  error_entry,
+  output logic                         error_dropped,
+  input  logic                         readback_ready,
+  input  logic                         readback_three_beats,
+  input  logic [63:0]                  readback_header,
+  input  logic [KERNEL_BITS-1:0]       readback_data,
+  output logic                         readback_sent,
+  output logic                         readback_release,
+  output logic                         dec_valid,
+  input  logic                         dec_ready,
+  output logic [63:0]                  dec_data,
+  output logic                         dec_last
+);
+
+  localparam int KIND_EVENT = 0;
+  localparam int KIND_ERROR = 1;
+  localparam int KIND_SCORES = 2;
+  localparam int KIND_READBACK = 3;
+  localparam int KINDS = 4;
+
+  logic [KINDS-1:0] sent;
+  logic [KINDS-1:0] last_in_output;
+  logic [KINDS-1:0] released;
+  logic             error_room;
+
+  // queues
+  logic                         event_waiting;
+  logic [EVENT_ENTRY_BITS-1:0]  event_head;
+  logic                         scores_waiting;
+  logic [SCORES_ENTRY_BITS-1:0] scores_head;
+  logic                         error_waiting;
+  logic [ERROR_ENTRY_BITS-1:0]  error_head;
+
+  qrd_packet_queue #(
+    .WIDTH(EVENT_ENTRY_BITS),
+    .DEPTH(EVENT_QUEUE_DEPTH)
+  ) u_event_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(event_request),
+    .push_data(event_entry),
+    .sent(sent[KIND_EVENT]),
+    .last_in_output(last_in_output[KIND_EVENT]),
+    .release_head(released[KIND_EVENT]),
+    .room(event_room),
+    .waiting(event_waiting),
+    .head(event_head)
+  );
+
+  qrd_packet_queue #(
+    .WIDTH(SCORES_ENTRY_BITS),
+    .DEPTH(SCORES_QUEUE_DEPTH)
+  ) u_scores_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(scores_request),
+    .push_data(scores_entry),
+    .sent(sent[KIND_SCORES]),
+    .last_in_output(last_in_output[KIND_SCORES]),
+    .release_head(released[KIND_SCORES]),
+    .room(scores_room),
+    .waiting(scores_waiting),
+    .head(scores_head)
+  );
+
+  qrd_packet_queue #(
+    .WIDTH(ERROR_ENTRY_BITS),
+    .DEPTH(ERROR_QUEUE_DEPTH)
+  ) u_error_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(error_request),
+    .push_data(error_entry),
+    .sent(sent[KIND_ERROR]),
+    .last_in_output(last_in_output[KIND_ERROR]),
+    .release_head(released[KIND_ERROR]),
+    .room(error_room),
+    .waiting(error_waiting),
+    .head(error_head)
+  );
+
+  // error drops, counted a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_dropped <= 1'b0;
+    end else begin
+      error_dropped <= error_request && !error_room;
+    end
+  end
+
+  assign readback_sent = sent[KIND_READBACK];
+  assign readback_release = released[KIND_READBACK];
+
+  // entry fields
+  logic [EVENT_ENTRY_BITS-1:0]                   event_current;
+  logic [7:0]                                    event_round;
+  logic [COVERED_BITS*LANES-1:0]                 event_counts;
+  logic [LANES-1:0]                              event_mask;
+  logic [OUTCOME_BITS-1:0]                       event_word;
+  logic [OUTCOME_BITS-1:0]                       event_outcome;
+  logic [7:0]                                    scores_round;
+  logic [LANES-1:0]                              scores_mask;
+  logic [LANES-1:0][SCORE_BITS*TONES-1:0]        scores_lanes;
+  logic [7:0]                                    error_code;
+  logic [2:0]                                    error_unit;
+  logic [7:0]                                    error_opcode;
+
+  // An event formed while its queue is empty is read from the push side.
+  assign event_current = event_waiting ? event_head : event_entry;
+  assign {event_round, event_counts, event_mask, event_word, event_outcome} = event_current;
+  assign {scores_round, scores_mask, scores_lanes} = scores_head;
+  assign {error_code, error_unit, error_opcode} = error_head;
+
+  // packet choice
+  logic             terminator_pending;
+  logic             marker_pending;
+  logic             active;
+  logic [KINDS-1:0] active_kind;
+  logic [1:0]       beat;   // stays at 2 through the later beats of a scores packet
+  logic [LANES-1:0] lanes_left;
+  logic [KINDS-1:0] out_release;
+  logic             dec_valid_register;
+
+  logic             choose;
+  logic             take_terminator;
+  logic             take_marker;
+  logic [KINDS-1:0] take;
+  logic [KINDS-1:0] kind;
+
+  assign choose = !active && !terminator_pending && !marker_pending;
+  assign take_terminator = !active && terminator_pending;
+  assign take_marker = !active && !terminator_pending && marker_pending;
+  assign take[KIND_EVENT] = choose && (event_waiting || event_request);
+  assign take[KIND_ERROR] = choose && !take[KIND_EVENT] && error_waiting;
+  assign take[KIND_SCORES] = choose && !take[KIND_EVENT] && !error_waiting && scores_waiting;
+  assign take[KIND_READBACK] = choose && !take[KIND_EVENT] && !error_waiting && !scores_waiting && readback_ready;
+  assign kind = active ? active_kind : take;
+
+  // next beat
+  logic [LANES-1:0]              lowest_lane;
+  logic [SCORE_BITS*TONES-1:0]   lane_beat;
+  logic                          beat_valid;
+  logic                          beat_last;
+  logic [63:0]                   beat_data;
+
+  assign lowest_lane = lanes_left & (~lanes_left + 1'b1);
+
+  always_comb begin
+    lane_beat = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_beat = lane_beat | ({(SCORE_BITS * TONES){lowest_lane[l]}} & scores_lanes[l]);
+    end
+  end
+
+  always_comb begin
+    beat_valid = 1'b1;
+    beat_last = 1'b1;
+    beat_data = '0;
+    if (take_terminator) begin
+      beat_data = {PKT_TERMINATOR, 56'd0};
+    end else if (take_marker) begin
+      beat_data = {PKT_MARKER, 56'd0};
+    end else if (kind[KIND_EVENT]) begin
+      beat_last = beat != 2'd0;
+      if (beat == 2'd0) begin
+        beat_data = {PKT_EVENT, event_round, event_counts, (16 - LANES)'(0), event_mask};
+      end else begin
+        beat_data = {32'd0, 16'(event_outcome), 16'(event_word)};
+      end
+    end else if (kind[KIND_ERROR]) begin
+      beat_data = {PKT_ERROR, error_code, 13'd0, error_unit, 24'd0, error_opcode};
+    end else if (kind[KIND_SCORES]) begin
+      beat_last = (beat != 2'd0) && ((lanes_left & ~lowest_lane) == '0);
+      if (beat == 2'd0) begin
+        beat_data = {PKT_SCORES, scores_round, (48 - LANES)'(0), scores_mask};
+      end else begin
+        beat_data = 64'(lane_beat);
+      end
+    end else if (kind[KIND_READBACK]) begin
+      beat_last = (beat == 2'd2) || ((beat == 2'd1) && !readback_three_beats);
+      if (beat == 2'd0) begin
+        beat_data = readback_header;
+      end else if (beat == 2'd1) begin
+        beat_data = readback_data[63:0];
+      end else begin
+        beat_data = readback_data[127:64];
+      end
+    end else begin
+      beat_valid = 1'b0;
+    end
+  end
+
+  // output register
+  logic load;
+
+  assign load = !dec_valid_register || dec_ready;
+  assign sent = (load && beat_last) ? kind : '0;
+  assign last_in_output = dec_valid_register ? out_release : '0;
+  assign released = dec_ready ? last_in_output : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      terminator_pending <= 1'b1;
+      marker_pending <= 1'b1;
+      active <= 1'b0;
+      active_kind <= '0;
+      beat <= '0;
+      lanes_left <= '0;
+      out_release <= '0;
+      dec_valid_register <= 1'b0;
+      dec_data <= '0;
+      dec_last <= 1'b0;
+    end else if (load) begin
+      dec_valid_register <= beat_valid;
+      dec_data <= beat_data;
+      dec_last <= beat_last;
+      out_release <= (beat_valid && beat_last) ? kind : '0;
+      if (take_terminator) begin
+        terminator_pending <= 1'b0;
+      end
+      if (take_marker) begin
+        marker_pending <= 1'b0;
+      end
+      if (beat_valid) begin
+        active <= !beat_last;
+        active_kind <= kind;
+        if (beat_last) begin
+          beat <= 2'd0;
+        end else if (beat != 2'd2) begin
+          beat <= beat + 1'b1;
+        end
+      end
+      if (kind[KIND_SCORES]) begin
+        lanes_left <= (beat == 2'd0) ? scores_mask : (lanes_left & ~lowest_lane);
+      end
+    end
+  end
+
+  // The pin gate drops the valid in the cycle the reset asserts, before the synchronizer acts.
+  assign dec_valid = dec_valid_register & core_rst_n;
+
+endmodule
