@@ -6,7 +6,9 @@ enough to write a testbench from. All buses are little-endian bit vectors, all n
 and a "cycle" is a ``core_clk`` cycle unless an ``adc_clk`` is named. "Edge N" is the N-th rising edge of ``core_clk``
 counted from a reference event, and a register loaded at edge N shows its value in the cycle that follows it.
 
-The sizing parameter ``TONES`` is 4. Every width below that depends on it is given for 4.
+The sizing parameter ``TONES`` is 3. Four tones synthesized to about 58,000 cells a lane, against the 27,000 planned,
+and three come nearest that size (the counts are in the run records). Every width below that depends on ``TONES`` is
+given for 3.
 
 Top-level ports
 ---------------
@@ -56,7 +58,7 @@ Top-level ports
      - decoder stream
    * - ``outcome_valid``, ``outcome_data``
      - out
-     - 1, 16
+     - 1, 12
      - ``core_clk``
      - outcome bus to the pulse sequencer
    * - ``scan_clk``
@@ -188,7 +190,7 @@ The type is ``dec_data[63:56]`` of the first beat. Fields not listed are 0.
      - EVENT
      - 2
      - beat 1: [55:48] round index, [47:16] covered-round counts (lane l at [16+8l +: 8]), [7:4] marked lanes, [3:0]
-       mask. Beat 2: [15:0] event word, [31:16] outcome word
+       mask. Beat 2: [11:0] event word, [27:16] outcome word
    * - 0x82
      - SCORES
      - 1 + lanes in mask
@@ -204,6 +206,10 @@ The type is ``dec_data[63:56]`` of the first beat. Fields not listed are 0.
      - ERROR
      - 1
      - [55:48] error code, [34:32] unit, [7:0] opcode of the offending packet
+
+The unit field of an ERROR packet is 4 when the offending packet names no unit (TRIGGER, NOP, an unknown opcode).
+When several errors apply to one packet, only the first of this order is reported: 0x01, 0x06, 0x05 for a trigger, and
+0x02 before 0x03 for a read.
 
 The decoder must discard the packet that ends immediately before a MARKER. After a reset that cut a packet short, the
 TERMINATOR's ``dec_last`` ends that packet, and the MARKER then shows the reset.
@@ -233,13 +239,16 @@ order is that of formation.
      - 1 packet, from the request until its last beat is sent
      - the read request is rejected: error 0x03, sticky bit 2, READBACK_REJECTS counts
 
-Because the score queue is the smaller and has the lower priority, scores are dropped before events under a decoder
+A packet holds its place in its queue until its last beat is transferred, and a packet formed at that edge may take the
+freed place. The SCORES packet of a round is offered to its queue in the same cycle as its EVENT packet. The drop
+counters and sticky bits change in the cycle after the drop. Because the score queue is the smaller and has the lower
+priority, scores are dropped before events under a decoder
 stall. The outcome bus and the history memory get every round whatever the decoder does.
 
 Outcome and event words
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Bit ``4l + t`` of the outcome word is the outcome of lane l, tone t. Lanes outside the mask give 0.
+Bit ``3l + t`` of the outcome word is the outcome of lane l, tone t. Lanes outside the mask give 0.
 
 For each lane the top keeps a reference outcome (4 bits, 0 after reset) and a pending-round count (0 after reset). When a
 round is formed, an event packet is built in which lane l, if masked, has event bits ``outcome XOR reference`` and a count
@@ -257,7 +266,7 @@ History
 ~~~~~~~
 
 Each lane's history memory holds 256 words. The k-th window (from 0) of a readout is written at index ``(R + k) mod 256``,
-where R is the ROUND register when the trigger is accepted. Tone t's score is at [16t +: 16]. Lanes outside the mask keep
+where R is the ROUND register when the trigger is accepted. Tone t's score is at [16t +: 16], and [63:48] is 0. Lanes outside the mask keep
 their history. A HISTORY_READ returns the word at the given index. When a history write and a read meet in one cycle, the
 write goes first and the read waits a cycle.
 
@@ -314,7 +323,7 @@ window's score and outcome are not defined, and the tracker ignores it.
 Lane datapath
 -------------
 
-For tone t the kernel word holds, at [32t +: 32]: bits [7:0] the I weight of sample 0, [15:8] the Q weight of sample 0,
+Bits [127:96] of a kernel word are stored and read back but not used. For tone t the kernel word holds, at [32t +: 32]: bits [7:0] the I weight of sample 0, [15:8] the Q weight of sample 0,
 [23:16] the I weight of sample 1, [31:24] the Q weight of sample 1, each a signed 8-bit number. With the sample pair
 ``s0, s1`` of window cycle ``a`` and the weights of kernel word ``a``:
 
@@ -369,7 +378,7 @@ Top registers (unit 4)
    * - 0x00
      - ID
      - RO
-     - 0x51524404
+     - 0x51524403
      - design identifier, TONES in [7:0]
    * - 0x01
      - STATUS
@@ -391,7 +400,8 @@ Top registers (unit 4)
      - TRIGGER_REJECTS
      - RW
      - 0
-     - [15:0] triggers rejected while busy, saturating. Any write clears it
+     - [15:0] triggers rejected while busy, saturating. Any write clears it. A clearing write and a new count in the
+       same cycle leave 1
    * - 0x05
      - SCORE_DROPS
      - RW
@@ -471,8 +481,10 @@ Lane registers (units 0 to 3)
      - 0
      - Q of the tone's last window
 
-A read of C0_I therefore returns a centroid pair that existed in one cycle, even while the tracker moves it. The readback
-copy is cleared by a core reset.
+The lane has one readback copy, shared by its tones: reading C0_I of tone t fills it with tone t's four words, and a read
+of C0_Q, C1_I or C1_Q of any tone returns the copy. A read of C0_I followed by the other three words of the same tone
+therefore returns centroids that existed together in one cycle, even while the tracker moves them. The readback copy is
+cleared by a core reset.
 
 Requests that meet
 ------------------
@@ -524,7 +536,7 @@ The lane is seen only through the top, but its pins carry these signals. The cyc
      - converter clock, raw reset and bus
    * - ``kernel_data``
      - in
-     - 128
+     - 96
      - kernel macro read data, captured in the weight register in the cycle where ``ctl_valid`` is high
    * - ``ctl_arm``
      - in
@@ -544,7 +556,7 @@ The lane is seen only through the top, but its pins carry these signals. The cyc
      - read data, two cycles after a read request
    * - ``res_valid``, ``res_outcome``, ``res_score``, ``res_status``
      - out
-     - 1, 4, 64, 1
+     - 1, 3, 48, 1
      - result of a window
    * - ``scan_en``, ``scan_mode``
      - in

@@ -15,6 +15,7 @@ module qrd_event_former
   input  logic [LANES-1:0]                      res_valid,
   input  logic [LANES-1:0][TONES-1:0]           res_outcome,
   input  logic [LANES-1:0][SCORE_BITS*TONES-1:0] res_score,
+  input  logic [LANES-1:0]                      res_status,
   input  logic                                  event_room,
   input  logic                                  scores_room,
   output logic                                  outcome_valid,
@@ -35,6 +36,7 @@ module qrd_event_former
   logic [LANES-1:0]                   arrived;
   logic [LANES-1:0][TONES-1:0]        outcome;
   logic [LANES-1:0][TONES-1:0]        reference;
+  logic [LANES-1:0]                   marked;
   logic [LANES-1:0][COVERED_BITS-1:0] covered;
   logic                               outcome_valid_register;
 
@@ -43,6 +45,7 @@ module qrd_event_former
     for (int l = 0; l < LANES; l++) begin
       if (res_valid[l]) begin
         outcome[l] <= res_outcome[l];
+        marked[l] <= res_status[l];
         lane_scores[l] <= res_score[l];
       end
     end
@@ -55,23 +58,27 @@ module qrd_event_former
   logic [OUTCOME_BITS-1:0]            outcome_word;
   logic [OUTCOME_BITS-1:0]            event_word;
   logic [LANES-1:0][COVERED_BITS-1:0] counts;
+  logic [LANES-1:0]                   reported;
 
   // Completion is registered along with the arrivals, so the heavy queue write enables start at a flop.
   assign arrived_next = (complete ? '0 : arrived) | (res_valid & mask);
   assign complete_next = (mask != '0) && ((arrived_next | ~mask) == '1);
 
+  // A marked lane's outcome is undefined, so its event bits stay 0 and it counts as not reported.
+  assign reported = mask & ~marked;
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       outcome_word[TONES*l +: TONES] = mask[l] ? outcome[l] : '0;
-      event_word[TONES*l +: TONES] = mask[l] ? (outcome[l] ^ reference[l]) : '0;
-      counts[l] = mask[l] ? covered[l] : '0;
+      event_word[TONES*l +: TONES] = reported[l] ? (outcome[l] ^ reference[l]) : '0;
+      counts[l] = reported[l] ? covered[l] : '0;
     end
   end
 
   assign event_request = complete;
   assign scores_request = complete;
-  assign event_entry = {round, counts, mask, event_word, outcome_word};
-  assign scores_entry = {round, mask, lane_scores};
+  assign event_entry = {round, counts, mask & marked, mask, event_word, outcome_word};
+  assign scores_entry = {round, mask & marked, mask, lane_scores};
   assign busy = mask;
 
   // readout and round state
@@ -114,7 +121,7 @@ module qrd_event_former
       // late in the cycle, so it selects between two prepared values.
       for (int l = 0; l < LANES; l++) begin
         if (complete && mask[l]) begin
-          if (event_room) begin
+          if (event_room && !marked[l]) begin
             reference[l] <= outcome[l];
             covered[l] <= COVERED_BITS'(1);
           end else if (covered[l] != '1) begin

@@ -7,7 +7,7 @@ module qrd_lane
   input  logic                    adc_clk,
   input  logic                    adc_rst_n,
   input  logic [47:0]             adc_data,
-  input  logic [KERNEL_BITS-1:0]  kernel_data,
+  input  logic [KERNEL_USED_BITS-1:0] kernel_data,
   input  logic                    ctl_arm,
   input  logic                    ctl_valid,
   input  logic                    ctl_first,

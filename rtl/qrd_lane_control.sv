@@ -8,7 +8,7 @@ module qrd_lane_control
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
-  input  logic [KERNEL_BITS-1:0]      kernel_data,
+  input  logic [KERNEL_USED_BITS-1:0] kernel_data,
   input  logic                        ctl_arm,
   input  logic                        ctl_valid,
   input  logic                        ctl_first,
@@ -57,7 +57,7 @@ module qrd_lane_control
 
   // weight register
   always_ff @(posedge datapath_clk) begin
-    weights <= kernel_data[KERNEL_USED_BITS-1:0];
+    weights <= kernel_data;
   end
 
   // first sample of a readout

@@ -114,10 +114,12 @@ module qrd_output_arbiter
   logic [7:0]                                    event_round;
   logic [COVERED_BITS*LANES-1:0]                 event_counts;
   logic [LANES-1:0]                              event_mask;
+  logic [LANES-1:0]                              event_marked;
   logic [OUTCOME_BITS-1:0]                       event_word;
   logic [OUTCOME_BITS-1:0]                       event_outcome;
   logic [7:0]                                    scores_round;
   logic [LANES-1:0]                              scores_mask;
+  logic [LANES-1:0]                              scores_marked;
   logic [LANES-1:0][SCORE_BITS*TONES-1:0]        scores_lanes;
   logic [7:0]                                    error_code;
   logic [2:0]                                    error_unit;
@@ -125,8 +127,8 @@ module qrd_output_arbiter
 
   // An event formed while its queue is empty is read from the push side.
   assign event_current = event_waiting ? event_head : event_entry;
-  assign {event_round, event_counts, event_mask, event_word, event_outcome} = event_current;
-  assign {scores_round, scores_mask, scores_lanes} = scores_head;
+  assign {event_round, event_counts, event_marked, event_mask, event_word, event_outcome} = event_current;
+  assign {scores_round, scores_marked, scores_mask, scores_lanes} = scores_head;
   assign {error_code, error_unit, error_opcode} = error_head;
 
   // packet choice
@@ -181,7 +183,7 @@ module qrd_output_arbiter
     end else if (kind[KIND_EVENT]) begin
       beat_last = beat != 2'd0;
       if (beat == 2'd0) begin
-        beat_data = {PKT_EVENT, event_round, event_counts, (16 - LANES)'(0), event_mask};
+        beat_data = {PKT_EVENT, event_round, event_counts, (16 - 2 * LANES)'(0), event_marked, event_mask};
       end else begin
         beat_data = {32'd0, 16'(event_outcome), 16'(event_word)};
       end
@@ -190,7 +192,7 @@ module qrd_output_arbiter
     end else if (kind[KIND_SCORES]) begin
       beat_last = (beat != 2'd0) && ((lanes_left & ~lowest_lane) == '0);
       if (beat == 2'd0) begin
-        beat_data = {PKT_SCORES, scores_round, (48 - LANES)'(0), scores_mask};
+        beat_data = {PKT_SCORES, scores_round, (48 - 2 * LANES)'(0), scores_marked, scores_mask};
       end else begin
         beat_data = 64'(lane_beat);
       end

@@ -1,7 +1,7 @@
 package qrd_pkg;
 
   // sizing
-  parameter int TONES = 4;
+  parameter int TONES = 3;
   parameter int LANES = 4;
 
   // derived widths
@@ -67,8 +67,8 @@ package qrd_pkg;
   parameter int EVENT_QUEUE_DEPTH = 8;
   parameter int SCORES_QUEUE_DEPTH = 2;
   parameter int ERROR_QUEUE_DEPTH = 2;
-  parameter int EVENT_ENTRY_BITS = 8 + COVERED_BITS * LANES + LANES + 2 * OUTCOME_BITS;
-  parameter int SCORES_ENTRY_BITS = 8 + LANES + LANES * SCORE_BITS * TONES;
+  parameter int EVENT_ENTRY_BITS = 8 + COVERED_BITS * LANES + 2 * LANES + 2 * OUTCOME_BITS;
+  parameter int SCORES_ENTRY_BITS = 8 + 2 * LANES + LANES * SCORE_BITS * TONES;
   parameter int ERROR_ENTRY_BITS = 8 + 3 + 8;
 
   // lane datapath

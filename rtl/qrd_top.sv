@@ -292,7 +292,7 @@ module qrd_top
     .ce(history_ce[0]),
     .we(history_we[0]),
     .addr(history_addr[0]),
-    .wdata(lane_scores[0]),
+    .wdata(HISTORY_BITS'(lane_scores[0])),
     .rdata(history_rdata[0])
   );
 
@@ -302,7 +302,7 @@ module qrd_top
     .ce(history_ce[1]),
     .we(history_we[1]),
     .addr(history_addr[1]),
-    .wdata(lane_scores[1]),
+    .wdata(HISTORY_BITS'(lane_scores[1])),
     .rdata(history_rdata[1])
   );
 
@@ -312,7 +312,7 @@ module qrd_top
     .ce(history_ce[2]),
     .we(history_we[2]),
     .addr(history_addr[2]),
-    .wdata(lane_scores[2]),
+    .wdata(HISTORY_BITS'(lane_scores[2])),
     .rdata(history_rdata[2])
   );
 
@@ -322,7 +322,7 @@ module qrd_top
     .ce(history_ce[3]),
     .we(history_we[3]),
     .addr(history_addr[3]),
-    .wdata(lane_scores[3]),
+    .wdata(HISTORY_BITS'(lane_scores[3])),
     .rdata(history_rdata[3])
   );
 
@@ -337,7 +337,7 @@ module qrd_top
     .adc_clk(adc_clock[0]),
     .adc_rst_n(adc_rst_n0),
     .adc_data(adc_data0),
-    .kernel_data(kernel_rdata[0]),
+    .kernel_data(kernel_rdata[0][KERNEL_USED_BITS-1:0]),
     .ctl_arm(ctl_arm[0]),
     .ctl_valid(ctl_valid[0]),
     .ctl_first(ctl_first[0]),
@@ -364,7 +364,7 @@ module qrd_top
     .adc_clk(adc_clock[1]),
     .adc_rst_n(adc_rst_n1),
     .adc_data(adc_data1),
-    .kernel_data(kernel_rdata[1]),
+    .kernel_data(kernel_rdata[1][KERNEL_USED_BITS-1:0]),
     .ctl_arm(ctl_arm[1]),
     .ctl_valid(ctl_valid[1]),
     .ctl_first(ctl_first[1]),
@@ -391,7 +391,7 @@ module qrd_top
     .adc_clk(adc_clock[2]),
     .adc_rst_n(adc_rst_n2),
     .adc_data(adc_data2),
-    .kernel_data(kernel_rdata[2]),
+    .kernel_data(kernel_rdata[2][KERNEL_USED_BITS-1:0]),
     .ctl_arm(ctl_arm[2]),
     .ctl_valid(ctl_valid[2]),
     .ctl_first(ctl_first[2]),
@@ -418,7 +418,7 @@ module qrd_top
     .adc_clk(adc_clock[3]),
     .adc_rst_n(adc_rst_n3),
     .adc_data(adc_data3),
-    .kernel_data(kernel_rdata[3]),
+    .kernel_data(kernel_rdata[3][KERNEL_USED_BITS-1:0]),
     .ctl_arm(ctl_arm[3]),
     .ctl_valid(ctl_valid[3]),
     .ctl_first(ctl_first[3]),
@@ -456,6 +456,7 @@ module qrd_top
     .res_valid(res_valid),
     .res_outcome(res_outcome),
     .res_score(res_score),
+    .res_status(res_status),
     .event_room(event_room),
     .scores_room(scores_room),
     .outcome_valid(outcome_valid),
