@@ -1,0 +1,80 @@
+# Alzey-QRD builds and checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF ?= signoff
+JOBS ?= 4
+CHECKS = build/checks
+LEVELS = qrd_lane qrd_top
+OPENROAD_PYTHON = openroad -python -no_splash -exit
+
+include flow/lane/lane.mk
+include flow/top/top.mk
+
+.PHONY: ci ci-checks bench mutants early floorplan-check floorplan-check-bad signoff
+.PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) early-qrd_lane early-qrd_top
+
+# continuous integration
+# The checks run side by side, each tool on at most JOBS cores, and each keeps its output together.
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-checks
+
+ci-checks: bench early floorplan-check floorplan-check-bad
+
+# RTL and testbench
+bench: $(addprefix bench-,$(LEVELS))
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out $(CHECKS)/$*.bench
+
+mutants: $(addprefix mutants-,$(LEVELS))
+
+$(addprefix mutants-,$(LEVELS)): mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(JOBS) --out $(CHECKS)/$*.mutants
+
+# constraints before routing
+# The lane is judged on its placed database with its taps, the top on its synthesized netlist.
+early: early-qrd_lane early-qrd_top
+
+early-qrd_lane: lane-place
+	$(SIGNOFF) run signoff/qrd_lane.toml --early $(LANE_RESULTS)/3_place.odb -j $(JOBS) --out $(CHECKS)/qrd_lane.early
+
+early-qrd_top: top-synth
+	$(SIGNOFF) run signoff/qrd_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out $(CHECKS)/qrd_top.early
+
+# floorplan and scan targets
+# The top is held to them as well once its placed database exists.
+ASAP7_LEFS = $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef)
+
+floorplan-check: lane-place
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level lane --config flow/lane/config.mk \
+	  --floorplan $(LANE_RESULTS)/2_floorplan.odb --placed $(LANE_RESULTS)/3_place.odb
+	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
+	  $(OPENROAD_PYTHON) scripts/check_floorplan.py --level top --config flow/top/config.mk \
+	    --placed $(TOP_RESULTS)/3_place.odb; \
+	fi
+
+# The checker must reject a small lane that breaks its rules, each failure named.
+FLOORPLAN_BAD_FAILURES = "lane aspect" "start utilization" "pin sides" "kernel pins" "routing layer setting" \
+  "pin layers" "scan chain count" "scan chain scan_in\[0\] domain" "scan chain scan_in\[0\] synchronizer" \
+  "scan flops chained"
+
+floorplan-check-bad:
+	@mkdir -p $(CHECKS)
+	if $(OPENROAD_PYTHON) scripts/check_floorplan.py --level lane --config tests/cases/lane_bad.mk $(ASAP7_LEFS) \
+	  --placed tests/cases/lane_bad.def > $(CHECKS)/floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan.py passed a lane that breaks its rules"; exit 1; \
+	fi
+	for failure in $(FLOORPLAN_BAD_FAILURES); do \
+	  grep -q "^FAIL $$failure:" $(CHECKS)/floorplan_bad.log || { echo "not reported: $$failure"; exit 1; }; \
+	done
+	@echo "check_floorplan.py rejected tests/cases/lane_bad.def as expected"
+
+# whole sign-off, outside CI
+# Each level is rebuilt to GDS and then judged, the lane first, because the top's check of levels reads its run.
+signoff: lane-final top-final
+	$(SIGNOFF) run signoff/qrd_lane.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/qrd_top.toml -j $(JOBS)

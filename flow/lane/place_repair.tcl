@@ -1,0 +1,8 @@
+# Setup repair before detailed placement. The stock flow repairs timing only after the clock tree, but the lane's
+# one-cycle datapaths must be close to closing here already, and repair takes longer later.
+
+# scan_en was freed for its tree only. Held again, it keeps its fanout out of the functional repair.
+set_case_analysis 0 [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns $::env(LANE_PLACE_TNS_PERCENT) -skip_last_gasp -verbose

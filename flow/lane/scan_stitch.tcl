@@ -1,0 +1,185 @@
+# Scan chains by location after global placement: four balanced chains of core_clk flops and one of adc_clk flops,
+# chain i from port scan_in[i] to port scan_out[i]. The ports sit on the north edge, so each chain runs south over
+# the west half of its strip and back north over the east half. A chain never ends on the first stage of a
+# synchronizer, whose output may be metastable. The order goes to a report.
+
+set block [ord::get_db_block]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set band_height [expr {round(2.16 * $microns)}]
+set core_chains 4
+set first_stage_pattern {*stage1_q*}
+
+# the port or clock pin that a net is driven from, through clock gates and buffers
+proc clock_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# the net behind a scan input's port buffer, which is added here because the port had no load for buffer_ports
+proc port_net {name buffer_name port_buffer offset} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { return [[$inst findITerm Y] getNet] }
+  }
+  set buffered [odb::dbNet_create $block "${buffer_name}_net"]
+  set buffer [odb::dbInst_create $block $port_buffer $buffer_name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - $offset}]
+  $buffer setPlacementStatus PLACED
+  return $buffered
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order flops south over the west half and north over the east half, in bands that alternate direction.
+proc snake {flops band_height} {
+  set xs {}
+  foreach inst $flops { lappend xs [lindex [location $inst] 0] }
+  set xs [lsort -integer $xs]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set west {}
+  set east {}
+  foreach inst $flops {
+    lassign [location $inst] x y
+    set band [expr {$y / $band_height}]
+    if {$x < $middle} {
+      lappend west [list [expr {-$band}] [expr {$band % 2 ? $x : -$x}] $inst]
+    } else {
+      lappend east [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+  }
+  set order {}
+  foreach half [list $west $east] {
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $half]] { lappend order [lindex $entry 2] }
+  }
+  return $order
+}
+
+# scan flops by clock
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  dict lappend domains [clock_source [[$inst findITerm CLK] getNet]] $inst
+}
+foreach source [dict keys $domains] {
+  if {$source ni {core_clk adc_clk}} {
+    utl::error FLW 920 "[llength [dict get $domains $source]] scan flops are clocked from '$source'."
+  }
+}
+
+# chains
+# The core flops are cut into strips of equal count from west to east, one chain each.
+set core_flops [dict get $domains core_clk]
+set by_x {}
+foreach inst $core_flops { lappend by_x [list [lindex [location $inst] 0] $inst] }
+set by_x [lsort -integer -index 0 $by_x]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * [llength $by_x] / $core_chains}]
+  set last [expr {($chain + 1) * [llength $by_x] / $core_chains - 1}]
+  set strip {}
+  foreach entry [lrange $by_x $first $last] { lappend strip [lindex $entry 1] }
+  lappend chains [snake $strip $band_height]
+}
+lappend chains [snake [dict get $domains adc_clk] $band_height]
+
+# last flop
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set order [lindex $chains $chain]
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match $first_stage_pattern [[lindex $order $index] getName]]} break
+  }
+  if {$index < 0} { utl::error FLW 921 "Chain $chain holds only synchronizer first stages." }
+  set tail [lindex $order $index]
+  lset chains $chain [concat [lreplace $order $index $index] [list $tail]]
+}
+
+# stitch
+# The RTL leaves scan_in unread and ties scan_out low. Each scan port gets a buffer of the kind that buffer_ports
+# gave the other ports, and the tie cell on scan_out gives way to the last flop.
+set port_buffer [[[[[$block findBTerm res_valid] getNet] getFirstOutput] getInst] getMaster]
+set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set order [lindex $chains $chain]
+  set clock [expr {$chain < $core_chains ? "core_clk" : "adc_clk"}]
+  puts $report "chain $chain: scan_in\[$chain\] to scan_out\[$chain\], $clock, [llength $order] flops"
+  set previous [port_net "scan_in\[$chain\]" "scan_in_buffer_$chain" $port_buffer $band_height]
+  set position 0
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+    lassign [location $inst] x y
+    puts $report [format "  %5d %-60s %-24s %8.3f %8.3f" $position [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / $microns}] [expr {$y / $microns}]]
+    incr position
+  }
+
+  # The port's own buffer, if buffer_ports gave it one, takes the last flop in place of the tie cell.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$out_port getNet]
+  set driver [[$tie_net getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set input [$driver findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $previous
+  } else {
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $out_port disconnect
+    $out_port connect $port_net
+    set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - $band_height}]
+    $buffer setPlacementStatus PLACED
+  }
+
+  # tie cell left without a load
+  set loads [llength [$tie_net getBTerms]]
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads == 0} {
+    foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+    odb::dbNet_destroy $tie_net
+  }
+}
+close $report
+utl::info FLW 922 "Stitched [llength $chains] scan chains, see 3_scan_chains.txt."

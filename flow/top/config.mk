@@ -1,0 +1,69 @@
+# qrd_top on ASAP7, with the four lanes as one hardened block
+
+export PLATFORM = asap7
+export DESIGN_NAME = qrd_top
+export DESIGN_NICKNAME = qrd_top
+
+TOP_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+export TOP_FLOW_DIR
+
+# sources and constraints
+# The lane's own RTL is read for its ports only, since qrd_lane is a black box here.
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = qrd_lane
+export SDC_FILE = $(PROJECT_DIR)/constraints/qrd_top_func.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# libraries and corners
+export CORNER = WC
+export ASAP7_USE_VT ?= LVT RVT
+export CORNERS = slow fast
+
+# macros
+# The SRAMs have a typical view only, so the same file serves both corners. The lane's views come from its own flow,
+# one Liberty file for each corner, and are needed from the floorplan on.
+SRAM_MACROS = fakeram_256x128 fakeram_256x64
+SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+LANE_VIEWS ?= $(PROJECT_DIR)/build/lane/results/asap7/qrd_lane/base
+LANE_LEF = $(LANE_VIEWS)/qrd_lane.lef
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(wildcard $(LANE_LEF))
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(wildcard $(LANE_VIEWS)/qrd_lane_slow.lib)
+export ADDITIONAL_GDS = $(wildcard $(LANE_VIEWS)/6_final.gds)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_VIEWS)/qrd_lane_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_VIEWS)/qrd_lane_fast.lib)
+
+# synthesis
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+# The die follows from the lane's size: four lanes in a row over the converter band, their macros on top.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die_area.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/clock_muxes.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export TOP_SOUTH_BAND = 15.12
+export TOP_LANE_GAP = 7.992
+export TOP_EDGE = 7.992
+export TOP_MACRO_RISE = 2.16
+export TOP_NORTH_MARGIN = 8.91
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# placement
+export PLACE_DENSITY ?= 0.65
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,408 @@
+# Floorplan and scan targets of a placed lane or top, run as: openroad -python -exit scripts/check_floorplan.py ARGS
+import argparse
+import fnmatch
+import re
+import sys
+
+import odb
+
+LANE_CHAINS = 5
+TOP_OWN_CHAINS = 2
+LANES = 4
+LANE_ASPECT = 2.0
+START_UTILIZATION = (61.0, 63.0)
+MAX_LAYER = {"lane": "M6", "top": "M7"}
+MAX_GAP_UM = 8.0
+SOUTH_BAND_UM = 15.0
+KERNEL_PIN_RISE_UM = (2.0, 40.0)
+KERNEL_MACRO = "fakeram_256x128"
+HISTORY_MACRO = "fakeram_256x64"
+LANE_MACRO = "qrd_lane"
+
+# cells that pass a scan or clock signal straight through
+TRANSPARENT = re.compile(r"^(BUF|INV|CKINV|HB)")
+
+results = []
+
+
+def check(name, passed, detail):
+    results.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+def settings(path):
+    values = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                values[match.group(1)] = match.group(2)
+    return values
+
+
+def load(path, lefs):
+    db = odb.dbDatabase.create()
+    if path.endswith(".odb"):
+        odb.read_db(db, path)
+    else:
+        for lef in lefs:
+            odb.read_lef(db, lef)
+        odb.read_def(db.getTech(), path)
+    if db.getChip() is None:
+        sys.exit(f"FAIL load: {path} holds no design")
+    return db.getChip().getBlock()
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def pin_boxes(bterm):
+    return [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+
+
+def pin_side(block, bterm):
+    die = block.getDieArea()
+    if not pin_boxes(bterm):
+        return "unplaced"
+    box = pin_boxes(bterm)[0]
+    distances = {
+        "south": box.yMin() - die.yMin(),
+        "north": die.yMax() - box.yMax(),
+        "west": box.xMin() - die.xMin(),
+        "east": die.xMax() - box.xMax(),
+    }
+    return min(distances, key=distances.get)
+
+
+def pin_x(block, bterm):
+    box = pin_boxes(bterm)[0]
+    return microns(block, (box.xMin() + box.xMax()) / 2)
+
+
+def is_scan_flop(inst):
+    return inst.getMaster().getName().startswith("SDFH")
+
+
+def output_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getNet()
+    return None
+
+
+def sinks(net, seen=None):
+    """Loads of a net, looking through buffers and inverters: (iterm or bterm) pairs."""
+    seen = seen if seen is not None else set()
+    if net is None or net.getName() in seen:
+        return []
+    seen.add(net.getName())
+    found = [("port", bterm) for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() or not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if TRANSPARENT.match(inst.getMaster().getName()):
+            found += sinks(output_net(inst), seen)
+        else:
+            found.append(("pin", iterm))
+    return found
+
+
+def driver_root(net, depth=0):
+    """The input port behind a clock net, through buffers, inverters, clock gates and clock muxes."""
+    if net is None or depth > 64:
+        return None
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "INPUT":
+            return bterm.getName()
+    for iterm in net.getITerms():
+        if not iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            source = inst.findITerm("CLK")
+        elif master.startswith("AO22"):
+            # the clock mux's functional input
+            source = inst.findITerm("A1")
+        elif TRANSPARENT.match(master):
+            source = [term for term in inst.getITerms() if term.isInputSignal()][0]
+        else:
+            return f"{inst.getName()}/{iterm.getMTerm().getName()}"
+        return driver_root(source.getNet(), depth + 1)
+    return None
+
+
+def is_scan_load(kind, load):
+    if kind == "port":
+        return load.getName().startswith("scan_out")
+    pin = load.getMTerm().getName()
+    return pin == "SI" if not load.getInst().getMaster().isBlock() else pin.startswith("scan_in")
+
+
+def trace_chain(block, start_port):
+    """Elements of the chain from a scan input port: scan flops, and (instance, pin) of hardened blocks passed."""
+    elements = []
+    visited = set()
+    net = block.findBTerm(start_port).getNet()
+    while True:
+        loads = [load for load in sinks(net) if is_scan_load(*load)]
+        if len(loads) != 1:
+            names = [load[1].getName() if load[0] == "port" else
+                     f"{load[1].getInst().getName()}/{load[1].getMTerm().getName()}" for load in loads]
+            return elements, f"{len(loads)} scan loads after {elements[-1].getName() if elements else start_port}: {names}"
+        kind, load = loads[0]
+        if kind == "port":
+            return elements, load.getName()
+        inst = load.getInst()
+        if inst.getMaster().isBlock():
+            pin = load.getMTerm().getName()
+            elements.append((inst, pin))
+            net = inst.findITerm(pin.replace("scan_in", "scan_out")).getNet()
+            continue
+        if inst.getName() in visited:
+            return elements, "a loop"
+        visited.add(inst.getName())
+        elements.append(inst)
+        net = inst.findITerm("QN").getNet()
+
+
+def output_names(inst, depth=2):
+    """The instance's name and those of the nets its output reaches through buffers and inverters."""
+    names = [inst.getName()]
+    nets = [output_net(inst)]
+    for _ in range(depth):
+        following = []
+        for net in filter(None, nets):
+            names.append(net.getName())
+            following += [output_net(iterm.getInst()) for iterm in net.getITerms()
+                          if iterm.isInputSignal() and TRANSPARENT.match(iterm.getInst().getMaster().getName())]
+        nets = following
+    return names
+
+
+def feeds_data(first, second):
+    return any(kind == "pin" and load.getInst().getName() == second.getName() and load.getMTerm().getName() == "D"
+               for kind, load in sinks(first.findITerm("QN").getNet()))
+
+
+def check_chains(block, level, first_stage):
+    scan_ins = sorted((bterm.getName() for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")),
+                      key=lambda name: int(re.search(r"\d+", name).group() if re.search(r"\d+", name) else 0))
+    expected = LANE_CHAINS if level == "lane" else TOP_OWN_CHAINS + LANES * LANE_CHAINS
+    check("scan chain count", len(scan_ins) == expected, f"{len(scan_ins)} scan inputs, {expected} planned")
+
+    chained = set()
+    for port in scan_ins:
+        elements, end = trace_chain(block, port)
+        flops = [element for element in elements if not isinstance(element, tuple)]
+        chained.update(flop.getName() for flop in flops)
+        blocks = [f"{inst.getName()}/{pin}" for inst, pin in (e for e in elements if isinstance(e, tuple))]
+        index = int(re.search(r"\d+", port).group()) if re.search(r"\d+", port) else 0
+        if level == "top" and index >= TOP_OWN_CHAINS:
+            lane, chain = divmod(index - TOP_OWN_CHAINS, LANE_CHAINS)
+            wanted = not flops and len(blocks) == 1 and re.fullmatch(rf".*{lane}/scan_in\[{chain}\]", blocks[0])
+        else:
+            wanted = bool(flops) and not blocks
+        check(f"scan chain {port}", end == port.replace("scan_in", "scan_out") and bool(wanted),
+              f"{len(flops)} flops, through {blocks or 'no block'}, ends at {end}")
+
+        if flops:
+            domains = {driver_root(flop.findITerm("CLK").getNet()) for flop in flops}
+            check(f"scan chain {port} domain", len(domains) == 1, ", ".join(sorted(str(domain) for domain in domains)))
+
+        for position, flop in enumerate(flops):
+            # Synthesis renames flops, but the first stage's output net keeps its RTL name.
+            if not any(fnmatch.fnmatch(name, first_stage) for name in output_names(flop)):
+                continue
+            following = flops[position + 1] if position + 1 < len(flops) else None
+            if following is None:
+                check(f"scan chain {port} synchronizer", False, f"the chain ends on first stage {flop.getName()}")
+            elif not feeds_data(flop, following):
+                # Functional timing holds the scan input idle, so this is noted rather than failed.
+                print(f"NOTE scan chain {port} synchronizer: first stage {flop.getName()} also drives the scan input "
+                      f"of {following.getName()}, not of its own second stage")
+
+    loose = [inst.getName() for inst in block.getInsts() if is_scan_flop(inst) and inst.getName() not in chained]
+    check("scan flops chained", not loose, f"{len(loose)} scan flops in no chain {loose[:5]}")
+
+
+def check_layers(block, config, level):
+    limit = MAX_LAYER[level]
+    setting = config.get("MAX_ROUTING_LAYER")
+    check("routing layer setting", setting == limit, f"MAX_ROUTING_LAYER is {setting}, {limit} planned")
+    level_limit = block.getTech().findLayer(limit).getRoutingLevel()
+    above = [bterm.getName() for bterm in block.getBTerms()
+             if any(box.getTechLayer().getRoutingLevel() > level_limit for box in pin_boxes(bterm))]
+    check("pin layers", not above, f"{len(above)} pins above {limit} {above[:5]}")
+
+
+def is_logic(inst):
+    """A standard cell that is neither a tap, an end cap nor fill."""
+    kind = inst.getMaster().getType()
+    return kind.startswith("CORE") and kind not in ("CORE_WELLTAP", "CORE_SPACER")
+
+
+def start_utilization(block):
+    core = block.getCoreArea()
+    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts() if is_logic(inst))
+    return 100.0 * area / (core.dx() * core.dy()) if core.dx() * core.dy() else 0.0
+
+
+def check_lane(block, start, config):
+    die = block.getDieArea()
+    aspect = die.dy() / die.dx()
+    check("lane aspect", abs(aspect / LANE_ASPECT - 1) < 0.01, f"height / width {aspect:.3f}, {LANE_ASPECT} planned")
+
+    utilization = start_utilization(start)
+    low, high = START_UTILIZATION
+    check("start utilization", low <= utilization <= high, f"{utilization:.1f}% at the floorplan, {low} to {high} planned")
+
+    width = microns(block, die.dx())
+    misplaced = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        wanted = "south" if name.startswith("adc_") else "north"
+        if pin_side(block, bterm) != wanted:
+            misplaced.append(f"{name} ({pin_side(block, bterm)})")
+    check("pin sides", not misplaced, f"{len(misplaced)} pins off their side {misplaced[:5]}")
+
+    kernel = [pin_x(block, bterm) - microns(block, die.xMin()) for bterm in block.getBTerms()
+              if bterm.getName().startswith("kernel_data")]
+    outside = [x for x in kernel if not width / 3 <= x <= 2 * width / 3]
+    check("kernel pins", kernel and not outside,
+          f"{len(outside)} of {len(kernel)} kernel_data pins outside the middle third of {width:.1f} um")
+
+    check_layers(block, config, "lane")
+
+
+def overlap(low_a, high_a, low_b, high_b):
+    return min(high_a, high_b) > max(low_a, low_b)
+
+
+def check_top(block, config):
+    die = block.getDieArea()
+    insts = list(block.getInsts())
+    lanes = sorted((inst for inst in insts if inst.getMaster().getName() == LANE_MACRO),
+                   key=lambda inst: inst.getBBox().xMin())
+    kernels = [inst for inst in insts if inst.getMaster().getName() == KERNEL_MACRO]
+    histories = [inst for inst in insts if inst.getMaster().getName() == HISTORY_MACRO]
+    check("macros", len(lanes) == LANES and len(kernels) == LANES and len(histories) == LANES,
+          f"{len(lanes)} lanes, {len(kernels)} kernel and {len(histories)} history macros")
+    if len(lanes) != LANES:
+        return
+
+    # lanes in a row above the south band
+    rows = {lane.getBBox().yMin() for lane in lanes}
+    band = microns(block, min(rows) - die.yMin())
+    orient = {lane.getOrient() for lane in lanes}
+    check("lane row", len(rows) == 1 and orient == {"R0"} and SOUTH_BAND_UM <= band < SOUTH_BAND_UM + 1,
+          f"{len(rows)} rows, orientations {sorted(orient)}, {band:.2f} um above the south edge")
+
+    gaps = [microns(block, right.getBBox().xMin() - left.getBBox().xMax()) for left, right in zip(lanes, lanes[1:])]
+    check("lane channels", all(0 <= gap <= MAX_GAP_UM for gap in gaps), f"{', '.join(f'{gap:.2f}' for gap in gaps)} um")
+
+    # each lane's macros: kernel MY on the west edge, history R0 on the east edge, both just above the lane
+    stacks = []
+    for lane in lanes:
+        box = lane.getBBox()
+        kernel = [inst for inst in kernels if overlap(inst.getBBox().xMin(), inst.getBBox().xMax(), box.xMin(), box.xMax())]
+        history = [inst for inst in histories if overlap(inst.getBBox().xMin(), inst.getBBox().xMax(), box.xMin(), box.xMax())]
+        if len(kernel) != 1 or len(history) != 1:
+            check(f"macros over {lane.getName()}", False, f"{len(kernel)} kernel and {len(history)} history macros")
+            continue
+        kernel, history = kernel[0], history[0]
+        stacks.append((kernel, history))
+        placed = (kernel.getOrient() == "MY" and history.getOrient() == "R0" and
+                  kernel.getBBox().xMin() == box.xMin() and history.getBBox().xMax() == box.xMax() and
+                  kernel.getBBox().yMin() >= box.yMax() and history.getBBox().yMin() >= box.yMax())
+        check(f"macros over {lane.getName()}", placed,
+              f"kernel {kernel.getOrient()} at x {microns(block, kernel.getBBox().xMin() - box.xMin()):.2f}, "
+              f"history {history.getOrient()} ending at x {microns(block, history.getBBox().xMax() - box.xMax()):.2f} "
+              "from the lane's edges")
+
+        lane_top = max(iterm.getBBox().yMax() for iterm in lane.getITerms()
+                       if iterm.getMTerm().getName().startswith("kernel_data"))
+        rises = [microns(block, iterm.getBBox().yMin() - lane_top) for iterm in kernel.getITerms()
+                 if iterm.getMTerm().getName().startswith("rd_out")]
+        low, high = KERNEL_PIN_RISE_UM
+        check(f"kernel read pins over {lane.getName()}", rises and low <= min(rises) and max(rises) <= high,
+              f"{min(rises):.1f} to {max(rises):.1f} um above the lane's kernel pins")
+
+    macro_gaps = [microns(block, right[0].getBBox().xMin() - left[1].getBBox().xMax())
+                  for left, right in zip(stacks, stacks[1:])]
+    check("macro channels", all(0 <= gap <= MAX_GAP_UM for gap in macro_gaps),
+          f"{', '.join(f'{gap:.2f}' for gap in macro_gaps)} um between history and kernel macros")
+
+    # keep-outs: blocked channels without logic, and a halo round every SRAM
+    channels = [(left.getBBox().xMax(), right.getBBox().xMin()) for left, right in zip(lanes, lanes[1:])]
+    blockages = [blockage.getBBox() for blockage in block.getBlockages()]
+    channel_top = max(kernel.getBBox().yMax() for kernel in kernels)
+    unblocked = []
+    for index, (low, high) in enumerate(channels):
+        spans = sorted((box.yMin(), box.yMax()) for box in blockages if box.xMin() <= low and box.xMax() >= high)
+        reach = min(rows)
+        for bottom, top in spans:
+            if bottom <= reach:
+                reach = max(reach, top)
+        if reach < channel_top:
+            unblocked.append(index)
+    check("channel blockages", not unblocked, f"{len(unblocked)} of {len(channels)} channels without a placement blockage")
+    # repeaters on the nets that cross the lane row may stand there
+    crowded = [inst.getName() for inst in insts if is_logic(inst) and not TRANSPARENT.match(inst.getMaster().getName()) and
+               any(overlap(inst.getBBox().xMin(), inst.getBBox().xMax(), low, high) and
+                   inst.getBBox().yMax() > min(rows) and inst.getBBox().yMin() < channel_top for low, high in channels)]
+    check("channel cells", not crowded, f"{len(crowded)} logic cells in the channels {crowded[:5]}")
+    bare = [inst.getName() for inst in kernels + histories if inst.getHalo() is None]
+    check("macro halos", not bare, f"{len(bare)} SRAMs without a halo {bare[:5]}")
+
+    # pins: sequencer west, decoder and outcome east, converter ports south under their lane, the rest north
+    misplaced = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        side = pin_side(block, bterm)
+        converter = re.match(r"adc_(?:data|clk|rst_n)(\d)", name)
+        if converter:
+            lane = lanes[int(converter.group(1))].getBBox()
+            under = microns(block, lane.xMin()) <= pin_x(block, bterm) <= microns(block, lane.xMax())
+            if side != "south" or not under:
+                misplaced.append(f"{name} ({side})")
+            continue
+        wanted = "west" if name.startswith("seq_") else "east" if name.startswith(("dec_", "outcome_")) else "north"
+        if side != wanted:
+            misplaced.append(f"{name} ({side})")
+    check("pin sides", not misplaced, f"{len(misplaced)} pins off their side {misplaced[:5]}")
+
+    check_layers(block, config, "top")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=("lane", "top"), required=True)
+    parser.add_argument("--placed", required=True, help="placed .odb, or .def with --lef")
+    parser.add_argument("--floorplan", help="database at the floorplan, for the starting utilization")
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--first-stage", default="*stage1_q*", help="names of synchronizer first stages")
+    args = parser.parse_args()
+
+    block = load(args.placed, args.lef)
+    config = settings(args.config)
+    if args.level == "lane":
+        start = load(args.floorplan, args.lef) if args.floorplan else block
+        check_lane(block, start, config)
+    else:
+        check_top(block, config)
+    check_chains(block, args.level, args.first_stage)
+
+    failed = results.count(False)
+    print(f"floorplan check of {block.getName()}: {'FAIL' if failed else 'PASS'}, {failed} of {len(results)} checks failed")
+    sys.exit(1 if failed else 0)
+
+
+main()

@@ -1,0 +1,94 @@
+include = "signoff/qrd_top.limits.toml"
+design = "designs/qrd_top.json"
+
+[vars]
+top = "build/top/results/asap7/qrd_top/base"
+lane = "build/lane/results/asap7/qrd_lane/base"
+
+[files]
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/qrd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qrd_top_shift.sdc"]
+
+# Macros
+# The kit's fakeram model ORs a write into the old word and drives X when ce_in is low, so ours stand in for it.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.sv"]
+
+# The four lanes are one hardened block, timed here by the Liberty that its own flow writes for each corner.
+[[macro]]
+name = "qrd_lane"
+lef = "$lane/qrd_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/qrd_lane_slow.lib", typical = "$lane/qrd_lane_typical.lib", fast = "$lane/qrd_lane_fast.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's two chains are swapped in and stitched by the layout flow, and its scan outputs are tied low in the RTL"
+
+# Crossings
+# The converter resets only pass through to the lanes, whose own runs judge their synchronizers. In test mode the
+# reset synchronizer passes core_rst_n straight to the registers, so shift has an entry of its own.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test mode drives the reset from the pin, and the tester holds it while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the top's two-flop reset synchronizer"
+
+# Port budgets beyond the specification's
+# The scan ports are idle in functional use and get the sequencer's budget. In shift the functional ports are
+# idle and get the chains' budget.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "adc_data*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "seq_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "outcome_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
