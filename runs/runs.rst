@@ -1,0 +1,63 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
+specification's uncertainties, in ps. Before the clock tree, clocks are ideal. Hold is the worst of the slow and fast
+corners. Overflow is the placer's final overflow. Area is standard-cell area in um2. A dash means the stage was not
+reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - TONES
+     - stage reached
+     - WNS core_clk
+     - TNS core_clk
+     - WNS adc_clk
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+     - record
+   * - lane-t4-synth
+     - qrd_lane
+     - 4
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 60,155
+     - 7,654.5
+     - :doc:`trial-synthesis`
+   * - lane-t4-place
+     - qrd_lane
+     - 4
+     - detailed placement
+     - -12.0
+     - -176.2
+     - 650.9
+     - 12.7
+     - \-
+     - \-
+     - 55,684
+     - 7,833.0
+     - :doc:`trial-synthesis`
+   * - lane-t3-place
+     - qrd_lane
+     - 3
+     - detailed placement
+     - 12.5
+     - 0.0
+     - 840.1
+     - 13.3
+     - 0.19
+     - \-
+     - 43,727
+     - 6,185.0
+     - :doc:`trial-synthesis`
