@@ -52,6 +52,36 @@ proc port_net {name buffer_name port_buffer offset} {
   return $buffered
 }
 
+# buffer_ports' own buffer, as found on the output ports
+proc port_buffer_master {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    set master [[[$net getFirstOutput] getInst] getMaster]
+    if {[string match BUF* [$master getName]]} { return $master }
+  }
+  utl::error FLW 924 "No output port has a buffer."
+}
+
+# A net left without loads goes, with the cells that drove it and, in turn, their own unloaded inputs.
+proc drop_unloaded {net} {
+  if {[llength [$net getBTerms]]} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs { drop_unloaded $input }
+  }
+}
+
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
@@ -65,6 +95,27 @@ proc output_net {inst} {
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the flops whose D a flop's output reaches through buffers and inverters
+proc next_stages {inst} {
+  set found {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend found $load
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
 }
 
 # Order flops south over the west half and north over the east half, in bands that alternate direction.
@@ -119,6 +170,30 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [snake [dict get $domains adc_clk] $band_height]
 
+# synchronizers
+# Each first stage is followed by its own second stage, which leaves its strip's chain if need be, so that in scan
+# too no other flop loads a node that may be metastable. A chain then never ends on a first stage either.
+set followers [dict create]
+set pulled [dict create]
+foreach order $chains {
+  foreach inst $order {
+    if {![string match $first_stage_pattern [$inst getName]]} continue
+    foreach next [next_stages $inst] {
+      dict lappend followers $inst $next
+      dict set pulled $next 1
+    }
+  }
+}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set reordered {}
+  foreach inst [lindex $chains $chain] {
+    if {[dict exists $pulled $inst]} continue
+    lappend reordered $inst
+    if {[dict exists $followers $inst]} { lappend reordered {*}[dict get $followers $inst] }
+  }
+  lset chains $chain $reordered
+}
+
 # last flop
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set order [lindex $chains $chain]
@@ -133,7 +208,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 # stitch
 # The RTL leaves scan_in unread and ties scan_out low. Each scan port gets a buffer of the kind that buffer_ports
 # gave the other ports, and the tie cell on scan_out gives way to the last flop.
-set port_buffer [[[[[$block findBTerm res_valid] getNet] getFirstOutput] getInst] getMaster]
+set port_buffer [port_buffer_master]
 set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set order [lindex $chains $chain]
@@ -150,7 +225,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     incr position
   }
 
-  # The port's own buffer, if buffer_ports gave it one, takes the last flop in place of the tie cell.
+  # The port's own buffer, if it has one, takes the last flop in place of the tie cell.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$out_port getNet]
   set driver [[$tie_net getFirstOutput] getInst]
@@ -171,15 +246,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     $buffer setPlacementStatus PLACED
   }
 
-  # tie cell left without a load
-  set loads [llength [$tie_net getBTerms]]
-  foreach iterm [$tie_net getITerms] {
-    if {[$iterm isInputSignal]} { incr loads }
-  }
-  if {$loads == 0} {
-    foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
-    odb::dbNet_destroy $tie_net
-  }
+  drop_unloaded $tie_net
 }
 close $report
 utl::info FLW 922 "Stitched [llength $chains] scan chains, see 3_scan_chains.txt."
