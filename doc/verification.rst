@@ -9,11 +9,13 @@ Reference model and test data
 -----------------------------
 
 ``model/qrd_model.py`` is a bit-exact model of the lane datapath (integration, score, outcome, tracking and
-window marking), of the event former (references, pending counts and drops) and of the packets on both streams.
-``model/gen_vectors.py`` uses it to write the bench's data into ``tests/cases/``: converter samples for every
-lane, a 256-word kernel per lane, centroids and tone settings, and the model's scores, outcomes, final
-centroids and accumulators for three scenarios. The generator is deterministic, so rerunning it gives the same
-files.
+window marking), of the event former (references, pending counts, marked lanes and drops) and of the packets on
+both streams. The number of tones is the model's ``TONES`` constant, 3 like the package. ``model/gen_vectors.py``
+uses the model to write the bench's data into ``tests/cases/``: converter samples for every lane, a 256-word
+kernel per lane, a 16-word kernel of small weights per lane, centroids and tone settings, and the model's
+scores, outcomes, final centroids and accumulators for five scenarios. Kernel bits above the last tone hold
+random data, which the design must store and read back but never integrate. The generator is deterministic, so
+rerunning it gives the same files.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +36,16 @@ files.
      - 256
      - 6
      - longest windows, unsaturated scores
+   * - close
+     - 16
+     - 48
+     - the small-weight kernel with centroids a few LSB apart and no tracking, so that the score shifts are 0
+       to 3 and the scores show the low bits of every product
+   * - far
+     - 16
+     - 48
+     - the small-weight kernel with centroids 8,192 to 16,383 LSB to either side of the middle and no
+       tracking, so that both factors of each product span the bits around 2^13 to 2^15 at shifts of 13 to 15
 
 Each window of a scenario holds every tone in one of its two states, and the score shift of each tone is the
 smallest that leaves all of that scenario's scores unsaturated.
@@ -44,14 +56,18 @@ readout the bench starts the trigger at a planned edge and maps the converter st
 lane begins at the scenario's first sample pair. Its results are then compared with the reference model's as
 well as with the design's, so the two models cannot drift apart unnoticed.
 
-Sample alignment
-----------------
+Converter buses and sample alignment
+------------------------------------
+
+Each converter bus carries a word only in its stated window, from 0.9 ns after the launching edge to 0.2 ns
+after the capturing edge, and the inverted word in between. A design that captured on any other edge would
+integrate inverted samples.
 
 After every reset the bench reads lane STATUS until the read side runs, takes the ``late`` bit, and places every
 sample pair by the rule in Capture and alignment of the interface document: the pair of samples ``4k`` and ``4k+1``
 is in the sample register after edge ``c_k + 4 + late``. A readout whose trigger is taken at edge T uses the pairs
 after edges ``T + 5 + d`` onwards. FIRST_SAMPLE is read after readouts and compared with the pair that this rule
-predicts, which checks the rule itself (review case R4).
+predicts, which checks the rule itself.
 
 Around a reset the interface document fixes which windows lack samples only up to the depth of the synchronizers.
 The bench therefore sorts the sample-register edges of each lane into three kinds:
@@ -69,19 +85,32 @@ Decoder stream
 --------------
 
 Every beat is checked for the valid/ready rules, every packet for its length, its ``dec_last`` and the zero
-bits outside its fields. EVENT packets are checked against the event rule with the outcome word that the
-outcome bus carried in the same round, so a drop changes the next event's references and counts exactly as the
-document states. Drops are judged against the queue depths: an event may be dropped only while eight earlier
-events wait, and may be queued only while fewer do. A packet counts against its queue until its last beat is
-sent, as the document says for readback, and a packet that leaves at the very edge where another one enters
-may count either way. The document says only that scores enter their queue after the event, so the bench
-allows them up to eight cycles. EVENT packets must not wait behind a packet of lower priority that starts two
-cycles or more after the event was formed.
+bits outside its fields. The bench keeps each round's outcome word from the outcome bus and judges the EVENT and
+SCORES packets in round order once the marks of that round's windows are known. A masked lane whose window is
+marked must have event bits 0, a count of 0 and its bit set in the marked-lanes field of both packets, and it
+keeps its reference and adds one to its pending count. A dropped event leaves every masked lane's reference
+and adds one to its count. Scores are compared for every window that the bench knows exactly.
+
+Drops are judged exactly against the queue depths. A packet holds its place until its last beat is
+transferred, so a packet whose last beat leaves at the edge that forms a round has freed its place for that
+round's packets. The EVENT and SCORES packets of a round are offered to their queues at the edge that loads
+``outcome_valid``. An event may be dropped only while eight earlier events hold their places and must be queued
+otherwise, and the same holds for scores with two. EVENT packets must not wait behind a packet of lower
+priority that starts two cycles or more after the event was formed.
 
 After every core reset the first two beats must be exactly a TERMINATOR and a MARKER, and beats that were
 already sent of a packet cut by the reset are discarded, as a decoder would. ``seq_ready``, ``dec_valid`` and
-``outcome_valid`` must be low while ``core_rst_n`` is low, from the assertion itself, and ``seq_ready`` must
-stay high from its rise until the next core reset, because the bench never sends more than one beat a cycle.
+``outcome_valid`` must be low while ``core_rst_n`` is low, from the assertion itself. ``seq_ready`` and
+``dec_valid`` must rise at the third to sixth edge after the release, and ``seq_ready`` must then stay high
+until the next core reset, because the bench never sends more than one beat a cycle.
+
+Register timing
+---------------
+
+A BUSY read on the beat before a trigger must return 0 and one on the beat after it 1, so a top register read
+taken at edge R returns the state after edge R - 1 or R. With that window, a drop counter or sticky bit read
+taken one edge before the round whose packet is dropped must show the old value, and one taken one edge after
+it the new value.
 
 Runs
 ----
@@ -94,55 +123,208 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH F
 
    * - run
      - what it checks
-     - review cases
    * - ``workload``
      - Four sweeps of the converter phases (16 phases in steps of 0.125 ns, none a multiple of 0.5 ns from a
        core edge), each with converter resets, fresh centroids and a 48-window readout on all lanes, with trigger
        delays spread by up to 3. Every outcome, score, event, final centroid and accumulator is checked against
        the model, and FIRST_SAMPLE, STATUS and the rounds L cycles apart. Prints ``FIGURE lane_gsps`` and
        ``FIGURE event_latency_ns`` and fails below 2 samples per ns or above 28 ns.
-     - R4, R9, R12, second review 5
    * - ``windows``
-     - 48 windows of 16 cycles with tracking on every lane and 6 windows of 256 cycles on two lanes, all scores
-       unsaturated and equal to the model's. C0_I is read during tracking and the other three centroid words
-       fourteen windows later, and the four must be one state of the tracker. Centroids, tone settings, accumulators
-       and history are read back.
-     - R8, R10, R12
+     - 48 windows of 16 cycles with tracking on every lane, 6 windows of 256 cycles on two lanes and the close
+       and far scenarios on every lane, all scores unsaturated and equal to the model's. C0_I is read during tracking
+       and the other three centroid words fourteen windows later, and the four must be one state of the
+       tracker. Centroids, tone settings, accumulators and history are read back.
    * - ``config``
-     - Register reset values, read-only and unlisted addresses, W1C bits, field widths, two writes in a row,
-       kernel writes and reads, bad packets with the discard up to the next ``seq_last``, writes and kernel reads
-       to a busy lane rejected while reads are served, and a kernel write, register write and trigger on
-       consecutive beats right after a readout, at the trigger's fixed time. History of both readouts.
-     - R2
+     - Register reset values and the ID, read-only and unlisted addresses (the registers of a fourth tone
+       among them), W1C bits, field widths, two writes in a row, the readback copy shared by the tones, kernel
+       writes and reads of all 128 bits, bad packets with the discard up to the next ``seq_last`` and the ERROR
+       unit field, writes and kernel reads to a busy lane rejected while reads are served, a write in the last
+       window of a readout followed by a trigger in the cycle after its last round, and a kernel write,
+       register write and trigger on consecutive beats right after a readout. History of the readouts.
    * - ``triggers``
      - A second trigger one cycle after the first (rejected, counted, the running readout and the other lane's
-       reference unchanged), mask 0, L below 16, delay spread 4 rejected, spread 3 accepted, a delay written on
-       the beat before a trigger, single windows of 16 and 256 cycles, BUSY, ROUND and the counters.
-     - R1, second review 5
+       reference unchanged). While busy, triggers that also have bad parameters or a delay spread report 0x01,
+       a clear of TRIGGER_REJECTS on the beat before a rejected trigger leaves 1, and a kernel read of a busy
+       lane meeting a full readback queue reports 0x02 alone. Mask 0, L below 16, 0x06 ahead of 0x05, every
+       base delay from 0 to 12 with spreads of 3 and 4, a delay written on the beat before a trigger, single
+       windows of 16 and 256 cycles, BUSY, ROUND and the counters.
    * - ``stall``
      - A read queued into a stalled decoder stream, three more reads rejected (one error packet dropped), and a
        trigger behind them at its fixed time. Scores dropped before events, the order of packets once the stall
        ends, per-lane references and counts after drops while the masks change, the pending count saturating at
        254 over 270 dropped rounds, lanes outside the mask keeping their history when the round index wraps,
-       and history reads swept across the cycle in which a round is written.
-     - R11, second review 2 and 3
+       history reads swept across the cycle in which a round is written, and the edge at which the drop
+       counters and sticky bits change.
    * - ``core_reset``
      - Core reset in mid-readout cutting a kernel write and a SCORES packet, and between packets. TERMINATOR and
        MARKER, the NOP in the first cycle after the reset, a complete packet after it taking effect, the first
        packet lost without a NOP, stray beats before the NOP, register values after reset, kernel and history
-       kept, outputs low in the cycle of the assertion, and skewed release of core and converter resets with a
-       trigger in the first cycle after a converter release.
-     - R3, R5, second review 4 and 6
+       kept, outputs low in the cycle of the assertion, skewed release of core and converter resets with a
+       trigger in the first cycle after a converter release, and a trigger right after a core reset while lane
+       0's converter reset is still held (marked windows, marked lanes in the events, no tracking).
    * - ``adc_reset``
      - Each converter reset alone during a readout with tracking: a window cut by the reset and one that only
        refills (lane 0), whole windows in reset (lane 1), a readout triggered in the first cycle after the
-       release (lane 2), all four reset together and released in the order 3, 1, 0, 2. Marked windows, tracking
-       blocked for them, STATUS bits, the other lanes unaffected, register reads in the first cycle after a
-       release. A lane that loses three converter words while idle must flag a fill error and start again.
-     - R3, R6, second review 1
+       release (lane 2), all four reset together and released in the order 3, 1, 0, 2. Marked windows, marked
+       lanes in the events and their counts, tracking blocked for them, STATUS bits, the other lanes
+       unaffected, register reads in the first cycle after a release. A lane that loses three converter words
+       while idle must flag a fill error and start again.
+   * - ``reset_order``
+     - A converter reset of lane 0 alone while idle, followed by core resets, then core resets alone released
+       at both parities against the converter clocks, converter resets of lanes 0 and 2 released at both
+       parities each followed by core resets at both parities, converter resets held across a core release,
+       and all converter resets released before the core in the order 2, 0, 3, 1. After every reset a readout
+       on all lanes checks the samples, FIRST_SAMPLE and STATUS.
 
-Review case R7, the converter bus hold time at the pins, is a timing check and is covered by sign-off timing,
-not by this bench, which changes the converter bus a full nanosecond away from each capture edge.
+Review cases
+------------
+
+Every case of *Alzey-QRD design review* that the bench can see is covered by a run and a check that fails
+when the fix is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - check
+   * - R1
+     - ``triggers``
+     - trigger B one cycle after trigger A is rejected with 0x01 and counted, A's rounds are exact, and lane 2's
+       next event counts one round
+   * - R2
+     - ``config``
+     - writes and kernel reads to busy lanes are rejected with 0x02 and sticky bit 1 while ``seq_ready`` stays
+       high, and a trigger that follows a rejected write into the cycle after the last round is taken at its
+       planned edge and integrates from ``T + 5 + d``
+   * - R3
+     - ``core_reset``, ``adc_reset``, ``reset_order``
+     - each reset alone in mid-readout, skewed releases, readouts and register reads in the first cycle after a
+       release, and the sample alignment after every reset order
+   * - R4
+     - ``workload``, ``reset_order``
+     - ``late`` and FIRST_SAMPLE against the alignment rule over 16 converter phases and after every reset
+   * - R5
+     - ``core_reset``
+     - a reset in mid-packet on both streams, the discard up to the first ``seq_last``, TERMINATOR and MARKER,
+       and the gated outputs low in the cycle of the assertion
+   * - R6
+     - ``adc_reset``
+     - windows around a converter reset are marked and the centroids after tracking match the model
+   * - R7
+     - none
+     - a timing check (flat timing of ``adc_data*`` at SS and FF and the insertion delay script). The bench
+       only checks that words are captured inside their valid window
+   * - R8
+     - ``windows``
+     - L = 16 and 256 and the close and far scenarios, every score unsaturated and equal to the model's
+   * - R9
+     - ``workload``
+     - ``event_latency_ns`` over the phase sweep and delay spreads up to 3, at most 28 ns
+   * - R10
+     - ``windows``, ``config``
+     - centroids read during tracking form one state of the tracker, and the copy is shared by the tones
+   * - R11
+     - ``stall``
+     - events after a long stall carry the covered rounds and XOR against the last sent outcomes
+   * - R12
+     - ``workload``, ``windows``
+     - the first window of every readout is exact, which needs the integrator clock gate open in time
+   * - S1
+     - ``core_reset``, ``adc_reset``
+     - a readout that starts while the read side waits after a reset has its first windows marked and not
+       tracked
+   * - S2
+     - ``stall``
+     - reads meeting a full readback queue are rejected with 0x03, and the trigger behind them is taken at its
+       planned edge
+   * - S3
+     - ``stall``
+     - counts of each lane after drops while the masks change (0x0003_0600 and 0x0300_0006)
+   * - S4
+     - ``core_reset``
+     - a reset in the middle of a SCORES packet is followed by exactly a TERMINATOR and a MARKER
+   * - S5
+     - ``workload``, ``triggers``
+     - latency at a delay spread of 3, and a spread of 4 rejected with 0x05 at every base delay
+   * - S6
+     - ``core_reset``
+     - a NOP and a packet right after it in the first cycles of ``seq_ready``, and the first packet lost
+       without a NOP
+
+The S1 case itself, a trigger right after a bare core reset, cannot be decided by the bench. The interface
+document leaves the synchronizer depth open, so the first window after the NOP falls where either answer is
+allowed. The bench covers the rule with the converter reset held across the core release instead.
+
+Status on the current RTL
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - simulated
+   * - ``workload``
+     - pass, ``lane_gsps`` 2.000, ``event_latency_ns`` 19.812
+     - 8.5 us
+   * - ``windows``
+     - pass
+     - 8.3 us
+   * - ``config``
+     - pass
+     - 3.5 us
+   * - ``triggers``
+     - pass
+     - 9.0 us
+   * - ``stall``
+     - pass
+     - 7.8 us
+   * - ``core_reset``
+     - pass
+     - 3.2 us
+   * - ``adc_reset``
+     - pass
+     - 3.4 us
+   * - ``reset_order``
+     - fail
+     - 1.8 us (stopped after 30 errors)
+
+``reset_order`` fails on the RTL. After a converter reset of lane 0 alone, the first core reset that follows
+leaves the other three lanes one cycle off the rule in Capture and alignment, while lane 0 itself is right.
+Lanes that report ``late`` 1 hold the pair one cycle older than the rule gives (their pairs arrive after edge
+``c_k + 6``) and lanes that report ``late`` 0 the pair one cycle newer (after edge ``c_k + 3``). The first
+error is at 921.5 ns, lane 1 window 0 of round 4 (outcome 0 against the expected 6). FIRST_SAMPLE of lane 1
+reads 0x013D0191 against the expected 0x0F540E94, which is the pair before it, and that of lane 2 reads
+0x01C80F66 against 0x0F660E79, the pair after it. Without the earlier converter reset, core resets released at
+either parity are aligned.
+
+Because ``reset_order`` fails, the sign-off coverage and mutant checks stop at their first run. With the other
+seven runs alone they give these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - result
+     - required
+   * - lines
+     - 99.7 % (748 of 750)
+     - 90 %
+   * - branches
+     - 99.4 % (314 of 316)
+     - 90 %
+   * - mutants, all
+     - 29 of 30
+     - 26 of 30
+   * - mutants, control
+     - 19 of 20
+     - 14 of 20
+
+The two survivors sit in the restart of the capture FIFO: the first stage of a converter reset synchronizer that
+is never reset, and the lowest bit of the core side's hold counter stuck at 1. Both can only shift when the read
+side starts after a reset, which the interface document leaves open to the depth of the synchronizers, so the
+bench has no check that sees them.
 
 Not covered
 -----------
@@ -150,6 +332,11 @@ Not covered
 The counters are not driven to their saturation value of 65535. Scan shift is not simulated by this bench.
 History writes and reads that meet in one cycle are checked only in that a read returns either the old or the
 new word and never the old word after the new one, because the document does not fix the cycle of the write.
+The edge at which a lane stops being busy is not tied to ``outcome_valid`` by the document, so the bench sends
+no request to a lane within eight cycles before its last round. A rejected trigger followed by a clear of
+TRIGGER_REJECTS on the next beat may leave 0 or 1, and a read rejected with 0x02 while the readback queue is
+full may or may not count in READBACK_REJECTS, so both are accepted. ERROR packets for a unit above 4 are not
+checked for their unit field.
 
 Running
 -------

@@ -1,6 +1,6 @@
 """Bit-exact reference model of the Alzey-QRD lane datapath, event former and stream packets."""
 
-TONES = 4
+TONES = 3
 LANES = 4
 KERNEL_WORDS = 256
 HISTORY_WORDS = 256
@@ -64,14 +64,14 @@ def join_pair(sample0, sample1):
 
 
 def weights(kernel_word, tone):
-    """I and Q weights of samples 0 and 1 for one tone: (wi0, wq0, wi1, wq1)."""
+    """I and Q weights of samples 0 and 1 for one tone: (wi0, wq0, wi1, wq1). Bits above the last tone are unused."""
     field = kernel_word >> (32 * tone)
     return tuple(wrap(field >> (8 * n), 8) for n in range(4))
 
 
-def kernel_word(tone_weights):
-    """Inverse of weights() over all tones."""
-    word = 0
+def kernel_word(tone_weights, spare=0):
+    """Inverse of weights() over all tones, with spare in the unused bits above them."""
+    word = (spare << (32 * len(tone_weights))) & ((1 << 128) - 1)
     for tone, values in enumerate(tone_weights):
         for n, value in enumerate(values):
             word |= unsigned(value, 8) << (32 * tone + 8 * n)
@@ -187,10 +187,12 @@ class EventFormer:
         self.pending = [0] * LANES
         self.round = 0
 
-    def form(self, mask, lane_outcomes, queued):
-        """Form one round. lane_outcomes[l] is a 4-bit outcome, queued says whether the event packet fits.
+    def form(self, mask, lane_outcomes, queued, marked=0):
+        """Form one round. lane_outcomes[l] holds lane l's TONES outcome bits, marked has a bit for each lane whose
+        window is marked, and queued says whether the event packet fits.
 
         Returns the outcome word and the event packet's beats."""
+        marked &= mask
         outcome_word = 0
         event_word = 0
         counts = [0] * LANES
@@ -198,13 +200,15 @@ class EventFormer:
             if not (mask >> lane) & 1:
                 continue
             outcome_word |= lane_outcomes[lane] << (TONES * lane)
+            if (marked >> lane) & 1:
+                continue
             event_word |= (lane_outcomes[lane] ^ self.reference[lane]) << (TONES * lane)
             counts[lane] = self.pending[lane] + 1
-        packet = event_packet(self.round, counts, mask, event_word, outcome_word)
+        packet = event_packet(self.round, counts, mask, marked, event_word, outcome_word)
         for lane in range(LANES):
             if not (mask >> lane) & 1:
                 continue
-            if queued:
+            if queued and not (marked >> lane) & 1:
                 self.reference[lane] = lane_outcomes[lane]
                 self.pending[lane] = 0
             else:
@@ -255,15 +259,15 @@ def marker_packet():
     return [(PKT_MARKER << 56, 1)]
 
 
-def event_packet(round_index, counts, mask, event_word, outcome_word):
-    head = (PKT_EVENT << 56) | ((round_index & 0xFF) << 48) | (mask & 0xF)
+def event_packet(round_index, counts, mask, marked, event_word, outcome_word):
+    head = (PKT_EVENT << 56) | ((round_index & 0xFF) << 48) | ((marked & 0xF) << 4) | (mask & 0xF)
     for lane, count in enumerate(counts):
         head |= (count & 0xFF) << (16 + 8 * lane)
     return [(head, 0), ((outcome_word << 16) | event_word, 1)]
 
 
-def scores_packet(round_index, mask, lane_scores):
-    beats = [((PKT_SCORES << 56) | ((round_index & 0xFF) << 48) | (mask & 0xF), 0)]
+def scores_packet(round_index, mask, marked, lane_scores):
+    beats = [((PKT_SCORES << 56) | ((round_index & 0xFF) << 48) | ((marked & mask & 0xF) << 4) | (mask & 0xF), 0)]
     for lane in range(LANES):
         if (mask >> lane) & 1:
             beats.append((sum(unsigned(s, 16) << (16 * t) for t, s in enumerate(lane_scores[lane])), 0))

@@ -5,11 +5,13 @@ module qrd_tb;
   import qrd_pkg::*;
 
   localparam int WORDS_MAX = 65536;
-  localparam int STREAM_PAIRS = 4096;
-  localparam int SCENARIO_COUNT = 3;
+  localparam int STREAM_PAIRS = 8192;
+  localparam int SCENARIO_COUNT = 5;
   localparam int SCN_WORKLOAD = 0;
   localparam int SCN_SHORT = 1;
   localparam int SCN_LONG = 2;
+  localparam int SCN_CLOSE = 3;
+  localparam int SCN_FAR = 4;
   localparam int READOUTS_MAX = 64;
   localparam int ROUNDS_MAX = 2048;
   localparam int SPANS_MAX = 64;
@@ -21,7 +23,9 @@ module qrd_tb;
   localparam int STATE_SENT = 1;
   localparam int STATE_DROPPED = 2;
   localparam int STATE_LOST = 3;
-  localparam int SCORE_ENTRY_SLACK = 8;
+  localparam logic [31:0] ID_VALUE = {24'h51_5244, 8'(TONES)};
+  localparam int EVENT_SLOTS = 8;
+  localparam int SCORE_SLOTS = 2;
 
   // ports
   logic core_clk;
@@ -87,6 +91,13 @@ module qrd_tb;
   bit test_go = 1'b0;
   bit finished = 1'b0;
   bit ready_seen = 1'b0;
+  bit rise_watch = 1'b0;
+  int release_edge = 0;
+  int seq_rise = -1;
+  int dec_rise = -1;
+  int rises_seen = 0;
+  int rise_low = 99;
+  int rise_high = -1;
   bit clocks_go = 1'b0;
 
   // Procedures set these levels, and the processes below drive the ports from them, because Verilator
@@ -109,6 +120,7 @@ module qrd_tb;
 
   logic [23:0] stream_mem [LANES * STREAM_PAIRS];
   logic [127:0] kernel_file [LANES * 256];
+  logic [127:0] close_file [LANES * 16];
   logic [31:0] config_file [SCENARIO_COUNT * LANES * TONES * 5];
   logic [67:0] expect_file [1024];
   logic [31:0] final_file [SCENARIO_COUNT * LANES * TONES * 6];
@@ -214,19 +226,23 @@ module qrd_tb;
   int windows_exact;
   int windows_marked;
   int events_checked;
+  int marked_events;
   int scores_checked;
   logic [7:0] kind_log [$];
 
   // rounds, by serial number
   int rounds_formed;
   int round_edge [ROUNDS_MAX];
-  logic [15:0] round_outcome [ROUNDS_MAX];
+  logic [OUTCOME_BITS-1:0] round_outcome [ROUNDS_MAX];
   int round_readout [ROUNDS_MAX];
   logic [7:0] round_index [ROUNDS_MAX];
   int event_state [ROUNDS_MAX];
   int event_done [ROUNDS_MAX];
   int event_launch2 [ROUNDS_MAX];
   logic [63:0] event_head [ROUNDS_MAX];
+  logic [63:0] event_body [ROUNDS_MAX];
+  logic [63:0] score_head [ROUNDS_MAX];
+  bit score_head_checked [ROUNDS_MAX];
   int score_state [ROUNDS_MAX];
   int score_done [ROUNDS_MAX];
   logic [63:0] score_rx [ROUNDS_MAX][LANES];
@@ -234,10 +250,11 @@ module qrd_tb;
   logic [63:0] expect_scores [ROUNDS_MAX][LANES];
   int event_next;
   int score_next;
+  int judged;
   int last_outcome_edge;
 
   // event former model
-  logic [3:0] reference [LANES];
+  logic [TONES-1:0] reference [LANES];
   int pending [LANES];
   int round_model;
 
@@ -374,9 +391,11 @@ module qrd_tb;
       $readmemh("tests/cases/kernel_lane1.hex", kernel_file, 256);
       $readmemh("tests/cases/kernel_lane2.hex", kernel_file, 512);
       $readmemh("tests/cases/kernel_lane3.hex", kernel_file, 768);
+      $readmemh("tests/cases/kernel_close.hex", close_file);
       // A missing file only draws a warning, so check that the data arrived.
       if (scn_len(SCN_WORKLOAD) != 32 || scn_len(SCN_SHORT) != 16 || scn_len(SCN_LONG) != 256 ||
-          kernel_file[768] === '0 || stream_mem[3 * STREAM_PAIRS] === '0 || final_file[0] === '0) begin
+          scn_len(SCN_CLOSE) != 16 || scn_len(SCN_FAR) != 16 || kernel_file[768] === '0 || close_file[48] === '0 ||
+          stream_mem[3 * STREAM_PAIRS] === '0 || final_file[0] === '0) begin
         fail({"data files in tests/cases are missing or stale ",
               "(run from the project root, or rerun model/gen_vectors.py)"});
         finish_run();
@@ -685,54 +704,49 @@ module qrd_tb;
       fallback = -1;
       for (int r = first; r < rounds_formed; r++)
         if (round_index[r] == index && round_edge[r] <= limit_edge) begin
-          if (!scores && events_held(r, round_edge[r] + 1) < 8)
+          if (!scores && events_held(r) < EVENT_SLOTS)
             return r;
-          if (scores && scores_held(r, round_edge[r] + SCORE_ENTRY_SLACK) < 2)
+          if (scores && scores_held(r) < SCORE_SLOTS)
             return r;
           fallback = r;
         end
       return fallback;
     endfunction
 
-    // accepted events of earlier rounds still queued at edge x (not sent at an edge before x)
-    static function int events_held(int serial, int x);
+    // Packets of earlier rounds that still hold a place when round serial is formed at edge F. A packet
+    // whose last beat leaves at F has freed its place for the new one.
+    static function int events_held(int serial);
       int held;
       held = 0;
       for (int r = serial - 1; r >= 0 && r >= serial - 400; r--)
-        if (event_state[r] == STATE_SENT && event_done[r] >= x && round_edge[r] < x)
+        if (event_state[r] == STATE_SENT && event_done[r] > round_edge[serial])
           held++;
       return held;
     endfunction
 
-    static function int scores_held(int serial, int x);
+    static function int scores_held(int serial);
       int held;
       held = 0;
       for (int r = serial - 1; r >= 0 && r >= serial - 400; r--)
-        if (score_state[r] == STATE_SENT && score_done[r] >= x && round_edge[r] < x)
+        if (score_state[r] == STATE_SENT && score_done[r] > round_edge[serial])
           held++;
       return held;
     endfunction
 
-    // A dropped event must have met a full queue; a queued one must have found room. The packet enters
-    // at the formation edge F, and a packet whose last beat leaves at F itself may count either way.
+    // A dropped packet must have met a full queue, and a queued one must have found room.
     static function void event_drop(int serial);
-      int mask;
-      mask = rd_mask[round_readout[serial]];
-      if (events_held(serial, round_edge[serial]) < 8)
+      if (events_held(serial) < EVENT_SLOTS)
         fail($sformatf("event of round %0d (index %0d) was dropped while the event queue held only %0d packets",
-                       serial, round_index[serial], events_held(serial, round_edge[serial])));
-      for (int l = 0; l < LANES; l++)
-        if (mask[l])
-          pending[l] = pending[l] < 254 ? pending[l] + 1 : 254;
+                       serial, round_index[serial], events_held(serial)));
       event_state[serial] = STATE_DROPPED;
       event_drops = bump(event_drops);
       sticky[5] = 1'b1;
     endfunction
 
     static function void score_drop(int serial);
-      if (scores_held(serial, round_edge[serial]) < 2)
+      if (scores_held(serial) < SCORE_SLOTS)
         fail($sformatf("scores of round %0d (index %0d) were dropped while the score queue held %0d packets",
-                       serial, round_index[serial], scores_held(serial, round_edge[serial])));
+                       serial, round_index[serial], scores_held(serial)));
       score_state[serial] = STATE_DROPPED;
       score_drops = bump(score_drops);
       sticky[4] = 1'b1;
@@ -745,14 +759,80 @@ module qrd_tb;
                          low_starts[i], serial, round_edge[serial], "waited"));
     endfunction
 
-    static function void event_arrived(logic [63:0] head, logic [63:0] body, int launch1, int launch2, int done);
+    static function logic [3:0] marked_lanes(int serial);
+      logic [3:0] marked;
+      marked = 0;
+      for (int l = 0; l < LANES; l++)
+        marked[l] = rd_mask[round_readout[serial]][l] && expect_class[serial][l] == CLASS_MARKED;
+      return marked;
+    endfunction
+
+    static function void check_score_head(int serial);
+      logic [63:0] want;
+      if (score_head_checked[serial])
+        return;
+      score_head_checked[serial] = 1'b1;
+      want = {PKT_SCORES, round_index[serial], 40'd0, marked_lanes(serial), 4'(rd_mask[round_readout[serial]])};
+      if (score_head[serial] !== want)
+        fail($sformatf("SCORES header of round %0d: got %h, expected %h (mask and marked lanes)", serial,
+                       score_head[serial], want));
+    endfunction
+
+    // Events are judged in round order once the marks of every lane's window are known, because a marked
+    // lane has no event bits and keeps its reference.
+    static function void judge_rounds();
       int serial;
       int mask;
+      logic [3:0] marked;
+      logic [OUTCOME_BITS-1:0] outcome_word;
+      logic [OUTCOME_BITS-1:0] event_word;
+      logic [31:0] counts;
       logic [63:0] want_head;
       logic [63:0] want_body;
-      logic [15:0] outcome_word;
-      logic [15:0] event_word;
-      logic [31:0] counts;
+      while (judged < rounds_formed) begin
+        serial = judged;
+        if (!rd_checked[round_readout[serial]] || event_state[serial] == STATE_OPEN)
+          return;
+        mask = rd_mask[round_readout[serial]];
+        marked = marked_lanes(serial);
+        if (event_state[serial] == STATE_SENT) begin
+          outcome_word = round_outcome[serial];
+          event_word = 0;
+          counts = 0;
+          for (int l = 0; l < LANES; l++)
+            if (mask[l] && !marked[l]) begin
+              event_word[TONES * l +: TONES] = outcome_word[TONES * l +: TONES] ^ reference[l];
+              counts[8 * l +: 8] = 8'(pending[l] + 1);
+            end
+          want_head = {PKT_EVENT, round_index[serial], counts, 8'd0, marked, 4'(mask)};
+          want_body = 0;
+          want_body[16 +: OUTCOME_BITS] = outcome_word;
+          want_body[0 +: OUTCOME_BITS] = event_word;
+          if (event_head[serial] !== want_head || event_body[serial] !== want_body)
+            fail($sformatf("EVENT of round %0d: got %h %h, expected %h %h (references, counts, marked lanes)",
+                           serial, event_head[serial], event_body[serial], want_head, want_body));
+          events_checked++;
+          if (marked != 0)
+            marked_events++;
+          for (int l = 0; l < LANES; l++)
+            if (mask[l] && !marked[l]) begin
+              reference[l] = outcome_word[TONES * l +: TONES];
+              pending[l] = 0;
+            end else if (mask[l])
+              pending[l] = pending[l] < 254 ? pending[l] + 1 : 254;
+        end else if (event_state[serial] == STATE_DROPPED) begin
+          for (int l = 0; l < LANES; l++)
+            if (mask[l])
+              pending[l] = pending[l] < 254 ? pending[l] + 1 : 254;
+        end
+        if (score_state[serial] == STATE_SENT)
+          check_score_head(serial);
+        judged++;
+      end
+    endfunction
+
+    static function void event_arrived(logic [63:0] head, logic [63:0] body, int launch1, int launch2, int done);
+      int serial;
       serial = find_round(event_next, head[55:48], launch1, 1'b0);
       if (serial < 0) begin
         fail($sformatf("EVENT for round index %0d matches no formed round: %h %h", head[55:48], head, body));
@@ -760,34 +840,16 @@ module qrd_tb;
       end
       for (int r = event_next; r < serial; r++)
         event_drop(r);
-      mask = rd_mask[round_readout[serial]];
-      outcome_word = round_outcome[serial];
-      event_word = 0;
-      counts = 0;
-      for (int l = 0; l < LANES; l++)
-        if (mask[l]) begin
-          event_word[4 * l +: 4] = outcome_word[4 * l +: 4] ^ reference[l];
-          counts[8 * l +: 8] = 8'(pending[l] + 1);
-        end
-      want_head = {PKT_EVENT, round_index[serial], counts, 12'd0, 4'(mask)};
-      want_body = {32'd0, outcome_word, event_word};
-      if (head !== want_head || body !== want_body)
-        fail($sformatf("EVENT of round %0d: got %h %h, expected %h %h (per-lane references and counts)",
-                       serial, head, body, want_head, want_body));
-      if (events_held(serial, round_edge[serial] + 1) >= 8)
+      if (events_held(serial) >= EVENT_SLOTS)
         fail($sformatf("event of round %0d was queued although the event queue was full", serial));
       check_priority(serial, launch1);
-      for (int l = 0; l < LANES; l++)
-        if (mask[l]) begin
-          reference[l] = outcome_word[4 * l +: 4];
-          pending[l] = 0;
-        end
       event_state[serial] = STATE_SENT;
       event_done[serial] = done;
       event_launch2[serial] = launch2;
       event_head[serial] = head;
-      events_checked++;
+      event_body[serial] = body;
       event_next = serial + 1;
+      judge_rounds();
     endfunction
 
     static function void compare_scores(int serial, int lane);
@@ -808,10 +870,10 @@ module qrd_tb;
       for (int r = score_next; r < serial; r++)
         score_drop(r);
       mask = rd_mask[round_readout[serial]];
-      if (cur_beat[0] !== {PKT_SCORES, round_index[serial], 44'd0, 4'(mask)})
-        fail($sformatf("SCORES header of round %0d: got %h, mask %h expected", serial, cur_beat[0], mask));
-      if (scores_held(serial, round_edge[serial] + SCORE_ENTRY_SLACK) >= 2)
+      if (scores_held(serial) >= SCORE_SLOTS)
         fail($sformatf("scores of round %0d were queued although the score queue was full", serial));
+      score_head[serial] = cur_beat[0];
+      score_head_checked[serial] = 1'b0;
       beat = 1;
       for (int l = 0; l < LANES; l++)
         if (mask[l] && beat < count) begin
@@ -824,6 +886,9 @@ module qrd_tb;
       score_done[serial] = done;
       scores_checked++;
       score_next = serial + 1;
+      if (rd_checked[round_readout[serial]])
+        check_score_head(serial);
+      judge_rounds();
     endfunction
 
     static function void packet_done(int done);
@@ -951,7 +1016,7 @@ module qrd_tb;
       score_state[serial] = STATE_OPEN;
       for (int l = 0; l < LANES; l++) begin
         expect_class[serial][l] = CLASS_UNSURE;
-        if (!mask[l] && outcome_data[4 * l +: 4] != 0)
+        if (!mask[l] && outcome_data[TONES * l +: TONES] != 0)
           fail($sformatf("outcome word %h has bits of lane %0d outside mask %h", outcome_data, l, mask));
       end
       round_model = (round_model + 1) % 256;
@@ -979,8 +1044,11 @@ module qrd_tb;
       if (rd_active) begin
         rd_active = 1'b0;
         rd_aborted[rd_cur] = 1'b1;
-        check_readout(rd_cur);
       end
+      for (int rd = 0; rd < rd_total; rd++)
+        check_readout(rd);
+      judge_rounds();
+      judged = rounds_formed;
       for (int l = 0; l < LANES; l++) begin
         reference[l] = 0;
         pending[l] = 0;
@@ -1010,6 +1078,10 @@ module qrd_tb;
 
     static task core_reset_off();
       core_reset_level = 1'b1;
+      release_edge = edge_after($realtime);
+      seq_rise = -1;
+      dec_rise = -1;
+      rise_watch = 1'b1;
       for (int l = 0; l < LANES; l++)
         lane_release(l, $realtime);
     endtask
@@ -1317,7 +1389,7 @@ module qrd_tb;
       wait_taken(number, accepted);
       rd = settle_trigger(mask, length, count, plan, scn, verdict, accepted);
       if (verdict != 0)
-        expect_error(verdict, 0, OP_TRIGGER, 1'b0);
+        expect_error(verdict, 4, OP_TRIGGER, 1'b1);
     endtask
 
     static function void check_rounds(int rd, int rounds);
@@ -1352,6 +1424,7 @@ module qrd_tb;
           score_drop(r);
         score_next = rounds_formed;
       end
+      judge_rounds();
     endfunction
 
     static task drain();
@@ -1377,7 +1450,7 @@ module qrd_tb;
       real latency;
       real rate;
       logic [63:0] scores;
-      logic [3:0] outcomes;
+      logic [TONES-1:0] outcomes;
       logic [67:0] reference_line;
       if (rd < 0 || rd_checked[rd])
         return;
@@ -1399,6 +1472,7 @@ module qrd_tb;
             for (int i = 0; i < 4; i++)
               trace_state[0][i] = centroid[l][trace_tone][i];
           if (cls == CLASS_EXACT) begin
+            scores = '0;
             integrate(l, first - base, length);
             for (int t = 0; t < TONES; t++)
               classify(l, t);
@@ -1416,14 +1490,14 @@ module qrd_tb;
             expect_scores[serial][l] = scores;
             history_mirror[l][round_index[serial]] = scores;
             history_known[l][round_index[serial]] = 1'b1;
-            if (round_outcome[serial][4 * l +: 4] !== outcomes)
+            if (round_outcome[serial][TONES * l +: TONES] !== outcomes)
               fail($sformatf("outcome of lane %0d window %0d (round %0d): got %h, expected %h", l, w, serial,
-                             round_outcome[serial][4 * l +: 4], outcomes));
+                             round_outcome[serial][TONES * l +: TONES], outcomes));
             if (score_state[serial] == STATE_SENT)
               compare_scores(serial, l);
             if (rd_scn[rd] >= 0) begin
               line = scn_expect(rd_scn[rd]) + LANES * w + l;
-              reference_line = {outcomes, scores};
+              reference_line = {4'(outcomes), scores};
               if (reference_line !== expect_file[line])
                 fail($sformatf("bench model and reference model disagree: lane %0d window %0d %h vs %h", l, w,
                                reference_line, expect_file[line]));
@@ -1466,6 +1540,7 @@ module qrd_tb;
         if (rate < rate_min)
           rate_min = rate;
       end
+      judge_rounds();
     endfunction
 
     // final centroids and accumulators of a scenario readout against the reference model
@@ -1574,6 +1649,8 @@ module qrd_tb;
       for (int rd = 0; rd < rd_total; rd++)
         if (!rd_checked[rd])
           check_readout(rd);
+      if (judged < rounds_formed)
+        fail($sformatf("the event of round %0d was never judged (state %0d)", judged, event_state[judged]));
       if (rx_errors.size() != 0)
         fail($sformatf("%0d unexpected ERROR packets, first %h", rx_errors.size(), rx_errors[0].beat[0]));
       if (rx_readback.size() != 0)
@@ -1800,6 +1877,27 @@ module qrd_tb;
         for (int w = 0; w < scn_count(SCN_LONG); w++)
           check_history(l, (rd_round0[rd] + w) % 256);
       end
+
+      // Small weights with centroids close together keep the products small, so the score shifts are 0 to 3
+      // and the scores show the low bits of every product. With the centroids far apart both factors of each
+      // product span the bits around 2^13 to 2^15.
+      for (int l = 0; l < LANES; l++)
+        for (int a = 0; a < 16; a++)
+          void'(queue_kernel_write(l, a, close_file[16 * l + a]));
+      for (int scn = SCN_CLOSE; scn <= SCN_FAR; scn++) begin
+        for (int l = 0; l < LANES; l++)
+          queue_config(scn, l);
+        send_beat(beat_nop(), 1'b1);
+        trigger(4'hf, 16, scn_count(scn), cycle_now() + 30, scn, rd);
+        wait_readout(rd);
+        drain();
+        check_readout(rd);
+        check_scenario_final(rd);
+        for (int l = 0; l < LANES; l++) begin
+          expect_marks(rd, l, -1, -1);
+          check_acc(l);
+        end
+      end
       finish_checks();
     endtask
 
@@ -1811,13 +1909,15 @@ module qrd_tb;
       logic [127:0] word;
       logic [31:0] pattern;
       int unlisted_top [5];
-      int unlisted_lane [6];
+      int unlisted_lane [8];
+      int last_round;
+      int rd_edge;
       unlisted_top = '{8'h08, 8'h0f, 8'h14, 8'h20, 8'hff};
-      unlisted_lane = '{8'h02, 8'h0f, 8'h17, 8'h1f, 8'h30, 8'hff};
+      unlisted_lane = '{8'h02, 8'h0f, 8'h17, 8'h1f, 8'h10 + 8 * TONES, 8'h14 + 8 * TONES, 8'h30, 8'hff};
       power_up(2);
 
       // top registers after reset
-      check_reg(4, 8'h00, 32'h5152_4404, '1, "ID");
+      check_reg(4, 8'h00, ID_VALUE, '1, "ID");
       check_reg(4, 8'h02, 0, 32'hf, "BUSY");
       check_reg(4, 8'h03, 0, 32'hff, "ROUND");
       for (int l = 0; l < LANES; l++)
@@ -1831,7 +1931,7 @@ module qrd_tb;
       reg_write(4, 8'h02, 32'hf);
       reg_write(4, 8'h03, 32'h55);
       reg_write(4, 8'h08, 32'h1234);
-      check_reg(4, 8'h00, 32'h5152_4404, '1, "ID after a write");
+      check_reg(4, 8'h00, ID_VALUE, '1, "ID after a write");
       check_reg(4, 8'h02, 0, 32'hf, "BUSY after a write");
       check_reg(4, 8'h03, 0, 32'hff, "ROUND after a write");
       check_reg(4, 8'h08, 0, '1, "unlisted top register after a write");
@@ -1868,6 +1968,13 @@ module qrd_tb;
         check_centroids(l);
         check_tone_config(l);
       end
+
+      // one readback copy per lane: C0_I of tone 1 fills it, and the other three words of any tone return it
+      reg_read(2, 8'h18, centroid_read[0]);
+      reg_read(2, 8'h13, centroid_read[3]);
+      reg_read(2, 8'h11 + 8 * (TONES - 1), centroid_read[1]);
+      reg_read(2, 8'h12, centroid_read[2]);
+      compare_centroids(2, 1);
       reg_write(1, 8'h15, 32'h1234_5678);
       reg_write(1, 8'h16, 32'h1234_5678);
       reg_write(1, 8'h01, 32'h0123_0456);
@@ -1898,12 +2005,12 @@ module qrd_tb;
 
       // bad packets: error 0x04 and a discard up to the next seq_last
       send_beat({8'h07, 56'd0}, 1'b1);
-      expect_error(ERR_BAD_PACKET, 0, 8'h07, 1'b0);
+      expect_error(ERR_BAD_PACKET, 4, 8'h07, 1'b1);
       send_beat({8'hff, 56'h12_3456}, 1'b1);
-      expect_error(ERR_BAD_PACKET, 0, 8'hff, 1'b0);
+      expect_error(ERR_BAD_PACKET, 4, 8'hff, 1'b1);
       void'(push_beat({8'h07, 56'd0}, 1'b0));
       send_beat(beat_reg_write(4, 8'h12, 6), 1'b1);
-      expect_error(ERR_BAD_PACKET, 0, 8'h07, 1'b0);
+      expect_error(ERR_BAD_PACKET, 4, 8'h07, 1'b1);
       check_reg(4, 8'h12, 0, 32'hf, "DELAY2 written inside a discarded stretch");
       send_beat(beat_reg_read(5, 8'h00), 1'b1);
       expect_error(ERR_BAD_PACKET, 5, OP_REG_READ, 1'b0);
@@ -1911,22 +2018,22 @@ module qrd_tb;
       expect_error(ERR_BAD_PACKET, 7, OP_REG_WRITE, 1'b0);
       void'(push_beat(beat_kernel_head(1, 100), 1'b0));
       send_beat(64'hdead_beef_0000_0001, 1'b1);
-      expect_error(ERR_BAD_PACKET, 1, OP_KERNEL_WRITE, 1'b0);
+      expect_error(ERR_BAD_PACKET, 1, OP_KERNEL_WRITE, 1'b1);
       check_kernel(1, 100);
       void'(push_beat(beat_kernel_head(1, 100), 1'b0));
       void'(push_beat(64'hdead_beef_0000_0002, 1'b0));
       void'(push_beat(64'hdead_beef_0000_0003, 1'b0));
       send_beat(beat_reg_write(4, 8'h10, 6), 1'b1);
-      expect_error(ERR_BAD_PACKET, 1, OP_KERNEL_WRITE, 1'b0);
+      expect_error(ERR_BAD_PACKET, 1, OP_KERNEL_WRITE, 1'b1);
       check_kernel(1, 100);
       check_reg(4, 8'h10, 0, 32'hf, "DELAY0 written inside a discarded stretch");
       void'(push_beat(beat_reg_read(4, 8'h00), 1'b0));
       send_beat(beat_reg_write(4, 8'h11, 6), 1'b1);
-      expect_error(ERR_BAD_PACKET, 4, OP_REG_READ, 1'b0);
+      expect_error(ERR_BAD_PACKET, 4, OP_REG_READ, 1'b1);
       check_reg(4, 8'h11, 0, 32'hf, "DELAY1 written inside a discarded stretch");
       void'(push_beat(beat_nop(), 1'b0));
       send_beat(beat_nop(), 1'b1);
-      expect_error(ERR_BAD_PACKET, 0, OP_NOP, 1'b0);
+      expect_error(ERR_BAD_PACKET, 4, OP_NOP, 1'b1);
       sticky[3] = 1'b1;
       check_top_status();
       reg_write(4, 8'h01, 32'h0000_0008);
@@ -1955,8 +2062,29 @@ module qrd_tb;
       number = queue_kernel_write(3, 20, {4{$urandom}});
       wait_taken(number, accepted);
       reg_write(4, 8'h12, 1);
-      wait_readout(rd);
+
+      // A write to the busy lane eight cycles before its last round is formed is rejected, and a trigger in
+      // the cycle after that round's outcome starts at its fixed time. The edge at which busy ends is left
+      // alone, because the interface document does not tie it to outcome_valid.
+      last_round = round_edge[rd_first[rd]] + 11 * 16;
+      wait_edge(last_round - 9);
+      void'(push_beat(beat_reg_write(0, 8'h14, 32'h0000_0101), 1'b1));
+      for (int i = 0; i < 8; i++)
+        void'(push_beat(beat_nop(), 1'b1));
+      number = push_beat(beat_trigger(4'b0010, 16, 2), 1'b1);
+      wait_taken(number, accepted);
+      #(0.2 * period);
+      if (accepted != last_round + 1)
+        fail($sformatf("trigger planned for edge %0d was accepted at edge %0d", last_round + 1, accepted));
+      if (rd_active || rd_rounds[rd] != 12)
+        fail($sformatf("readout %0d had formed %0d of 12 rounds when the next trigger was accepted", rd,
+                       rd_rounds[rd]));
+      rd_edge = settle_trigger(4'b0010, 16, 2, last_round + 1, -1, 8'h00, accepted);
+      expect_error(ERR_BUSY_LANE, 0, OP_REG_WRITE, 1'b1);
       check_readout(rd);
+      wait_readout(rd_edge);
+      check_readout(rd_edge);
+      check_first_sample(rd_edge, 1);
 
       // kernel word, tone register and trigger on consecutive beats right behind the readout
       word = {4{32'h05fb_07f9}};
@@ -1993,8 +2121,13 @@ module qrd_tb;
 
     static task test_triggers();
       int rd;
+      int spread [LANES];
       int rd_first_readout;
       int rd_rejected;
+      int number;
+      int accepted;
+      logic [31:0] value;
+      packet_t packet;
       power_up(0);
       for (int l = 0; l < LANES; l++) begin
         load_kernel(l, 0, 64);
@@ -2007,6 +2140,58 @@ module qrd_tb;
       if (last_accept != rd_T[rd_first_readout] + 1)
         fail($sformatf("second trigger taken at edge %0d, one cycle after %0d intended", last_accept,
                        rd_T[rd_first_readout]));
+
+      // while busy, 0x01 is reported ahead of bad parameters and a delay spread
+      trigger(4'b0000, 16, 1, -1, -1, rd_rejected);
+      trigger(4'b0100, 15, 1, -1, -1, rd_rejected);
+      set_delays(0, 0, 0, 4);
+      trigger(4'b1001, 16, 1, -1, -1, rd_rejected);
+      set_delays(0, 0, 0, 0);
+
+      // a clearing write on the beat before a rejected trigger leaves a count of 1
+      lead_beats.push_back(beat_reg_write(4, 8'h04, 0));
+      lead_last.push_back(1'b1);
+      mirror_reg_write(4, 8'h04, 0);
+      trigger(4'b0100, 16, 1, -1, -1, rd_rejected);
+      check_reg(4, 8'h04, 1, 32'hffff, "TRIGGER_REJECTS after a clear and a rejected trigger on consecutive beats");
+
+      // In the other order the count and the clear may meet in one cycle, so 0 and 1 are both right.
+      void'(push_beat(beat_trigger(4'b0100, 16, 1), 1'b1));
+      number = push_beat(beat_reg_write(4, 8'h04, 0), 1'b1);
+      wait_taken(number, accepted);
+      expect_error(ERR_BUSY_TRIGGER, 4, OP_TRIGGER, 1'b1);
+      sticky[0] = 1'b1;
+      reg_read(4, 8'h04, value);
+      if (value[15:0] > 1)
+        fail($sformatf("TRIGGER_REJECTS reads %0d after a rejected trigger and a clear on the next beat",
+                       value[15:0]));
+      trigger_rejects = value[15:0];
+      $display("note: a rejected trigger and a clear on the next beat leave TRIGGER_REJECTS at %0d", value[15:0]);
+
+      // a kernel read of a busy lane meeting a full readback queue reports 0x02 only
+      dec_mode = 1;
+      send_beat(beat_reg_read(4, 8'h03), 1'b1);
+      wait_cycles(4);
+      send_beat(beat_kernel_read(0, 5), 1'b1);
+      send_beat(beat_history_read(2, 0), 1'b1);
+      readback_rejects = bump(readback_rejects);
+      sticky[1] = 1'b1;
+      sticky[2] = 1'b1;
+      wait_cycles(4);
+      dec_mode = 0;
+      wait_readback();
+      packet = pop_readback();
+      if (packet.beat[0] !== {PKT_READBACK, OP_REG_READ, 8'h03, 5'd0, 3'd4, 32'd0})
+        fail($sformatf("readback held by the stall has header %h", packet.beat[0]));
+      expect_error(ERR_BUSY_LANE, 0, OP_KERNEL_READ, 1'b1);
+      expect_error(ERR_READBACK_FULL, 2, OP_HISTORY_READ, 1'b1);
+      reg_read(4, 8'h07, value);
+      if (value[15:0] != readback_rejects && value[15:0] != readback_rejects + 1)
+        fail($sformatf("READBACK_REJECTS reads %0d, %0d or %0d expected", value[15:0], readback_rejects,
+                       readback_rejects + 1));
+      $display("note: a read rejected with 0x02 while the readback queue was full %s READBACK_REJECTS",
+               value[15:0] == readback_rejects ? "did not count in" : "counted in");
+      readback_rejects = value[15:0];
       wait_readout(rd_first_readout);
       drain();
       check_readout(rd_first_readout);
@@ -2016,11 +2201,12 @@ module qrd_tb;
       check_readout(rd);
       expect_counts(rd_first[rd], 32'h0001_0000);
 
-      // bad parameters and the delay spread
+      // bad parameters and the delay spread, 0x06 reported ahead of 0x05
       trigger(4'b0000, 16, 1, -1, -1, rd);
       trigger(4'b0001, 15, 1, -1, -1, rd);
       set_delays(0, 4, 0, 0);
       trigger(4'b0011, 16, 2, -1, -1, rd);
+      trigger(4'b0011, 15, 2, -1, -1, rd);
       trigger(4'b0001, 16, 2, cycle_now() + 20, -1, rd);
       wait_readout(rd);
       drain();
@@ -2034,6 +2220,30 @@ module qrd_tb;
         check_first_sample(rd, l);
       set_delays(12, 15, 13, 14);
       trigger(4'b1111, 16, 3, cycle_now() + 20, -1, rd);
+      wait_readout(rd);
+      drain();
+      check_readout(rd);
+
+      // Every base delay on every lane with the other lanes 3 cycles later (accepted), or with one of them
+      // 4 cycles later (rejected). The delays of unmasked lanes do not count.
+      for (int base = 0; base <= 12; base++)
+        for (int low = 0; low < LANES; low++) begin
+          for (int l = 0; l < LANES; l++)
+            spread[l] = l == low ? base : base + 3;
+          set_delays(spread[0], spread[1], spread[2], spread[3]);
+          trigger(4'hf, 16, 1, cycle_now() + 20, -1, rd);
+          wait_readout(rd);
+          drain();
+          check_readout(rd);
+          if (base <= 11) begin
+            for (int l = 0; l < LANES; l++)
+              spread[l] = l == low ? base : (l == (low + 1) % LANES ? base + 4 : base + 2);
+            set_delays(spread[0], spread[1], spread[2], spread[3]);
+            trigger(4'hf, 16, 1, -1, -1, rd);
+          end
+        end
+      set_delays(0, 3, 15, 15);
+      trigger(4'b0011, 16, 1, cycle_now() + 20, -1, rd);
       wait_readout(rd);
       drain();
       check_readout(rd);
@@ -2131,7 +2341,7 @@ module qrd_tb;
       dec_mode = 0;
       wait_readback();
       p = pop_readback();
-      if (p.beat[0] !== {PKT_READBACK, OP_REG_READ, 8'h00, 5'd0, 3'd4, 32'd0} || p.beat[1] !== 64'h5152_4404)
+      if (p.beat[0] !== {PKT_READBACK, OP_REG_READ, 8'h00, 5'd0, 3'd4, 32'd0} || p.beat[1] !== 64'(ID_VALUE))
         fail($sformatf("queued readback of ID returned %h %h", p.beat[0], p.beat[1]));
       expect_error(ERR_READBACK_FULL, 0, OP_REG_READ, 1'b1);
       expect_error(ERR_READBACK_FULL, 1, OP_HISTORY_READ, 1'b1);
@@ -2226,11 +2436,88 @@ module qrd_tb;
           fail($sformatf("history read %0d cycles from its round returned %h, neither %h nor %h", w - 12, swept[w],
                          old_history[w], history_mirror[0][index]));
       end
+
+      // drop counters and sticky bits change in the cycle after the drop
+      busy_window();
+      drop_timing(1'b0, 8'h05, -1);
+      drop_timing(1'b0, 8'h01, 4);
+      drop_timing(1'b1, 8'h06, -1);
+      drop_timing(1'b1, 8'h01, 5);
       finish_checks();
+    endtask
+
+    // BUSY rises at the edge that accepts a trigger. A BUSY read on the beat before the trigger must see 0 and
+    // one on the beat after it 1, so a top register read taken at edge R returns the state after edge R - 1
+    // or R. The drop checks below rely on that window.
+    static task busy_window();
+      int rd;
+      int number;
+      int accepted;
+      int plan;
+      logic [31:0] value;
+      for (int after = 0; after < 2; after++) begin
+        plan = cycle_now() + 20;
+        wait_edge(plan - 2);
+        if (!after)
+          void'(push_beat(beat_reg_read(4, 8'h02), 1'b1));
+        number = push_beat(beat_trigger(4'b0001, 16, 1), 1'b1);
+        if (after)
+          void'(push_beat(beat_reg_read(4, 8'h02), 1'b1));
+        wait_taken(number, accepted);
+        rd = settle_trigger(4'b0001, 16, 1, plan - after, -1, 8'h00, accepted);
+        wait_readback();
+        value = 32'(take_readback(OP_REG_READ, 4, 8'h02));
+        if (value[0] !== 1'(after))
+          fail($sformatf("BUSY read on the beat %s the trigger reads %h", after ? "after" : "before", value));
+        wait_readout(rd);
+        drain();
+        check_readout(rd);
+      end
+    endtask
+
+    // The round whose packet is dropped is formed at edge F (outcome_valid rises there), and the counter and
+    // sticky bit show the drop in the cycle after it. With the read window above, a read taken at F - 1 must
+    // show the old value and one taken at F + 1 the new.
+    static task drop_timing(bit events, int address, int bit_index);
+      int rd;
+      int count;
+      int drop_edge;
+      int read_edge;
+      int number;
+      int accepted;
+      logic [31:0] value;
+      bit changed;
+      count = events ? EVENT_SLOTS + 1 : SCORE_SLOTS + 1;
+      for (int offset = -1; offset <= 1; offset += 2) begin
+        reg_write(4, 8'h01, 32'hff);
+        reg_write(4, 8'h05, 0);
+        reg_write(4, 8'h06, 0);
+        dec_mode = 1;
+        trigger(4'b0001, 16, count, cycle_now() + 20, -1, rd);
+        wait_rounds(rd, 1);
+        drop_edge = round_edge[rd_first[rd]] + 16 * (count - 1);
+        read_edge = drop_edge + offset;
+        wait_edge(read_edge - 1);
+        number = push_beat(beat_reg_read(4, address), 1'b1);
+        wait_taken(number, accepted);
+        if (accepted != read_edge)
+          fail($sformatf("register read planned for edge %0d was taken at %0d", read_edge, accepted));
+        wait_readout(rd);
+        dec_mode = 0;
+        wait_readback();
+        value = 32'(take_readback(OP_REG_READ, 4, address));
+        drain();
+        check_readout(rd);
+        changed = bit_index < 0 ? value[15:0] != 0 : value[bit_index];
+        if (changed != (offset > 0))
+          fail($sformatf("%s dropped at edge %0d: register %h read at edge %0d gives %h", events ? "event" : "scores",
+                         drop_edge, address, read_edge, value));
+      end
     endtask
 
     static task test_core_reset();
       int rd;
+      int first;
       int number;
       int accepted;
       int waited;
@@ -2268,7 +2555,7 @@ module qrd_tb;
       at_offset(0.55);
       core_reset_off();
       void'(push_beat(beat_nop(), 1'b1));
-      check_reg(4, 8'h00, 32'h5152_4404, '1, "ID read right after the NOP");
+      check_reg(4, 8'h00, ID_VALUE, '1, "ID read right after the NOP");
       if (term_expect != 0)
         fail("no TERMINATOR and MARKER after the reset");
       check_kernel(3, 7);
@@ -2343,7 +2630,7 @@ module qrd_tb;
       void'(push_beat(64'h0000_0000_0000_0001, 1'b0));
       void'(push_beat(beat_trigger(4'hf, 16, 1), 1'b0));
       void'(push_beat(beat_nop(), 1'b1));
-      check_reg(4, 8'h00, 32'h5152_4404, '1, "ID read after stray beats and the NOP");
+      check_reg(4, 8'h00, ID_VALUE, '1, "ID read after stray beats and the NOP");
       check_reg(4, 8'h02, 0, 32'hf, "BUSY after a discarded trigger");
       check_kernel(2, 9);
       learn_all();
@@ -2383,6 +2670,175 @@ module qrd_tb;
       for (int l = 0; l < LANES; l++)
         check_lane_status(l);
       check_centroids(2);
+
+      // A trigger right after a core reset, while lane 0's converter reset is still held, integrates while the
+      // read side waits. Those windows must be marked, their lane shown in the events and not tracked.
+      drain();
+      at_offset(0.3);
+      adc_reset_on(0);
+      wait_cycles(2);
+      at_offset(0.4);
+      core_reset_on();
+      wait_cycles(4);
+      at_offset(0.6);
+      core_reset_off();
+      void'(push_beat(beat_nop(), 1'b1));
+      queue_config(SCN_SHORT, 0);
+      trigger(4'b0001, 32, 6, -1, -1, rd);
+      first = rd_T[rd] + 5;
+      wait_edge(first + 32 + 3);
+      #(0.6 * period);
+      adc_reset_off(0);
+      learn_alignment(0);
+      wait_readout(rd);
+      drain();
+      check_readout(rd);
+      expect_marks(rd, 0, 0, 1);
+      expect_counts(rd_first[rd], 32'h0000_0000);
+      expect_counts(rd_first[rd] + 2, 32'h0000_0003);
+      if (event_head[rd_first[rd]][7:4] !== 4'b0001 || event_head[rd_first[rd] + 2][7:4] !== 4'b0000)
+        fail("EVENT marked-lanes field of lane 0 around its converter reset is wrong");
+      check_centroids(0);
+      check_lane_status(0);
+      clear_lane_status(0);
+      finish_checks();
+    endtask
+
+    // core reset released just after an even (parity 0) or odd core edge, then the NOP and fresh tone settings
+    static task core_pulse(int parity);
+      drain();
+      at_offset(0.3);
+      core_reset_on();
+      wait_cycles(5);
+      if ((cycle_now() + 1) % 2 != parity)
+        wait_cycles(1);
+      at_offset(0.6);
+      core_reset_off();
+      void'(push_beat(beat_nop(), 1'b1));
+      for (int l = 0; l < LANES; l++)
+        queue_config(SCN_SHORT, l);
+      for (int l = 0; l < LANES; l++)
+        if (hold[l] == 0)
+          learn_alignment(l);
+    endtask
+
+    static task adc_pulse(int lane, int parity);
+      at_offset(0.3);
+      adc_reset_on(lane);
+      wait_cycles(12);
+      if ((cycle_now() + 1) % 2 != parity)
+        wait_cycles(1);
+      at_offset(0.6);
+      adc_reset_off(lane);
+      learn_alignment(lane);
+    endtask
+
+    // two windows on every lane, their first sample pairs and the lanes' STATUS
+    static task aligned_readout();
+      int rd;
+      trigger(4'hf, 16, 2, cycle_now() + 30, -1, rd);
+      wait_readout(rd);
+      drain();
+      check_readout(rd);
+      for (int l = 0; l < LANES; l++) begin
+        expect_marks(rd, l, -1, -1);
+        check_first_sample(rd, l);
+        check_lane_status(l);
+        clear_lane_status(l);
+      end
+    endtask
+
+    static task quick_readout();
+      int rd;
+      trigger(4'hf, 16, 2, cycle_now() + 30, -1, rd);
+      wait_readout(rd);
+      drain();
+      check_readout(rd);
+      for (int l = 0; l < LANES; l++)
+        check_first_sample(rd, l);
+    endtask
+
+    static task test_reset_order();
+      power_up(0);
+      for (int l = 0; l < LANES; l++) begin
+        load_kernel(l, 0, 16);
+        load_config(SCN_SHORT, l);
+      end
+
+      // a converter reset of lane 0 alone while idle, then core resets
+      quick_readout();
+      at_offset(0.3);
+      adc_reset_on(0);
+      wait_cycles(20);
+      at_offset(0.6);
+      adc_reset_off(0);
+      learn_all();
+      quick_readout();
+      for (int trial = 0; trial < 4; trial++) begin
+        drain();
+        at_offset(0.3);
+        core_reset_on();
+        wait_cycles(4 + trial % 2);
+        at_offset(0.6);
+        core_reset_off();
+        void'(push_beat(beat_nop(), 1'b1));
+        for (int l = 0; l < LANES; l++)
+          queue_config(SCN_SHORT, l);
+        learn_all();
+        quick_readout();
+      end
+      aligned_readout();
+
+      // core resets alone, released at both parities against the converter clocks
+      for (int parity = 0; parity < 2; parity++) begin
+        core_pulse(parity);
+        aligned_readout();
+      end
+
+      // a converter reset alone, then core resets at both parities; no lane may keep a trace of it
+      for (int lane = 0; lane < LANES; lane += 2)
+        for (int adc_parity = 0; adc_parity < 2; adc_parity++) begin
+          adc_pulse(lane, adc_parity);
+          aligned_readout();
+          for (int parity = 0; parity < 4; parity++) begin
+            core_pulse(parity % 2);
+            aligned_readout();
+          end
+        end
+
+      // converter resets held across a core release and released after it in the order 3, 1
+      at_offset(0.3);
+      adc_reset_on(1);
+      adc_reset_on(3);
+      core_pulse(1);
+      at_offset(0.2);
+      adc_reset_off(3);
+      wait_cycles(3);
+      at_offset(0.7);
+      adc_reset_off(1);
+      learn_alignment(3);
+      learn_alignment(1);
+      aligned_readout();
+
+      // all converter resets released before the core reset, in the order 2, 0, 3, 1
+      at_offset(0.3);
+      for (int l = 0; l < LANES; l++)
+        adc_reset_on(l);
+      wait_cycles(2);
+      at_offset(0.4);
+      core_reset_on();
+      for (int i = 0; i < LANES; i++) begin
+        at_offset(0.25 + 0.15 * i);
+        adc_reset_off((2 + 3 * i) % LANES);
+      end
+      wait_cycles(2);
+      at_offset(0.6);
+      core_reset_off();
+      void'(push_beat(beat_nop(), 1'b1));
+      for (int l = 0; l < LANES; l++)
+        queue_config(SCN_SHORT, l);
+      learn_all();
+      aligned_readout();
       finish_checks();
     endtask
 
@@ -2518,7 +2974,10 @@ module qrd_tb;
     static task end_test();
       $display("run %s: %0.1f ns simulated, %0d decoder packets, %0d windows checked exactly and %0d marked, %s",
                test_name, $realtime, packets_seen, windows_exact, windows_marked,
-               $sformatf("%0d events and %0d score packets checked", events_checked, scores_checked));
+               $sformatf("%0d events (%0d with marked lanes) and %0d score packets checked", events_checked,
+                         marked_events, scores_checked));
+      $display("run %s: %0d core reset releases, seq_ready and dec_valid rose at edges %0d to %0d after them",
+               test_name, rises_seen, rise_low, rise_high);
       finish_run();
     endtask
 
@@ -2527,16 +2986,18 @@ module qrd_tb;
   always @(posedge core_clk)
     cycle_count = bench::cycle_now();
 
-  // Words change on the falling adc edge, a full period from either capture edge.
+  // The bus holds each word only in its stated window, from 0.9 ns after the launching edge to 0.2 ns
+  // after the capturing one, and carries the inverted word in between.
   for (genvar g = 0; g < LANES; g++) begin : g_converter
     always @(posedge adc_clk[g]) begin
       if (adc_count[g] < WORDS_MAX)
         adc_t[g][adc_count[g]] = $realtime;
       adc_count[g] = adc_count[g] + 1;
-    end
-
-    always @(negedge adc_clk[g])
+      #(0.2 * period);
+      adc_data[g] = ~adc_data[g];
+      #(0.7 * period);
       adc_data[g] = bench::next_word(g);
+    end
 
     // The low phase carries any requested slip, so a phase change moves every later edge.
     initial begin
@@ -2623,10 +3084,36 @@ module qrd_tb;
       if (seq_ready !== 1'b0 || dec_valid !== 1'b0 || outcome_valid !== 1'b0)
         bench::fail("seq_ready, dec_valid or outcome_valid is high during core reset");
       ready_seen = 1'b0;
+      rise_watch = 1'b0;
     end else if (seq_ready === 1'b1)
       ready_seen = 1'b1;
     else if (ready_seen)
       bench::fail("seq_ready fell while the core domain was out of reset");
+  end
+
+  // seq_ready and dec_valid rise when loaded at the 3rd to 6th edge after the release of core_rst_n
+  always @(negedge core_clk) begin
+    int edges;
+    if (core_rst_n === 1'b1 && rise_watch) begin
+      edges = bench::cycle_now() - release_edge + 1;
+      if (seq_ready === 1'b1 && seq_rise < 0)
+        seq_rise = edges;
+      if (dec_valid === 1'b1 && dec_rise < 0)
+        dec_rise = edges;
+      if ((seq_rise >= 0 && seq_rise < 3) || (dec_rise >= 0 && dec_rise < 3) ||
+          (edges >= 6 && (seq_rise < 0 || dec_rise < 0))) begin
+        bench::fail($sformatf("seq_ready rose at edge %0d and dec_valid at edge %0d after the core reset release, %s",
+                              seq_rise, dec_rise, "3 to 6 required"));
+        rise_watch = 1'b0;
+      end else if (seq_rise >= 0 && dec_rise >= 0) begin
+        rise_watch = 1'b0;
+        rises_seen++;
+        rise_low = seq_rise < rise_low ? seq_rise : rise_low;
+        rise_low = dec_rise < rise_low ? dec_rise : rise_low;
+        rise_high = seq_rise > rise_high ? seq_rise : rise_high;
+        rise_high = dec_rise > rise_high ? dec_rise : rise_high;
+      end
+    end
   end
 
   always @(negedge core_clk) begin
@@ -2689,6 +3176,7 @@ module qrd_tb;
     rounds_formed = 0;
     event_next = 0;
     score_next = 0;
+    judged = 0;
     last_outcome_edge = -10;
     round_model = 0;
     rd_total = 0;
@@ -2704,6 +3192,7 @@ module qrd_tb;
     windows_exact = 0;
     windows_marked = 0;
     events_checked = 0;
+    marked_events = 0;
     scores_checked = 0;
     bench::reset_mirrors();
 
@@ -2729,7 +3218,7 @@ module qrd_tb;
     join_none
 
     case (test_name)
-      "workload", "windows", "config", "triggers", "stall", "core_reset", "adc_reset": test_go = 1'b1;
+      "workload", "windows", "config", "triggers", "stall", "core_reset", "adc_reset", "reset_order": test_go = 1'b1;
       default: begin
         bench::fail($sformatf("unknown test %s", test_name));
         bench::finish_run();
@@ -2789,6 +3278,14 @@ module qrd_tb;
     wait (test_go);
     if (test_name == "adc_reset") begin
       bench::test_adc_reset();
+      bench::end_test();
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "reset_order") begin
+      bench::test_reset_order();
       bench::end_test();
     end
   end
