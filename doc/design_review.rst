@@ -6,9 +6,10 @@ R1 to R15 come from the review of the plan, and S1 to S6 are the cases of a seco
 Each fix is now part of *Alzey-QRD specification* and *Alzey-QRD interface*. Tests are runs of the top testbench
 (``+test=NAME``), and the rest are flow checks.
 
-None of the covering runs has been made yet. The testbench and its ten runs, the offset script, the insertion delay
-script and the flat timing of the converter bus do not exist yet, and the floorplan check script has not yet been run on
-a placed lane or top. No finding counts as covered until its run passes.
+The testbench runs are described in *Alzey-QRD verification plan*. All of them pass except ``reset_order``, which
+fails on the current RTL and is listed as a miss. The flow checks for R7, R14 and R15 (flat timing of the converter bus,
+power and drop at the top, the offset script) do not exist yet, and the floorplan check script of R13 has been run on the
+placed lane and top only.
 
 .. list-table::
    :header-rows: 1
@@ -26,14 +27,14 @@ a placed lane or top. No finding counts as covered until its run passes.
        with no flag.
      - One readout at a time. A trigger while any lane is busy is rejected (error 0x01) and counted. Unmasked lanes
        give zero bits and keep their references, and the event carries the mask.
-     - ``overlap``, planned
+     - ``triggers`` (trigger B one cycle after A rejected and counted)
    * - R2
      - high
      - Lane 0 runs L = 256 with 16 windows. A classifier write to lane 0 holds ``seq_ready`` low and keeps a lane 1
        trigger waiting about 4,000 cycles, and lane 1 integrates the wrong samples, unflagged.
      - The sequencer stream never waits on a lane. Writes and kernel reads to a busy lane are rejected (error 0x02,
        sticky bit). ``seq_ready`` falls only in reset or with the receiver's own queue full.
-     - ``kernel`` (write to a busy lane, then a trigger at T + 5 + d), planned
+     - ``config`` (rejected writes to a busy lane, then a trigger at T + 5 + d)
    * - R3
      - high
      - Either reset alone in mid-traffic, or the two released in either order, leaves the FIFO pointers apart (write
@@ -41,15 +42,14 @@ a placed lane or top. No finding counts as covered until its run passes.
        latency last for good.
      - The FIFO is reset as one unit, each side by either reset synchronized into its domain. The read side waits for
        two words and then reads on a fixed schedule. A fill outside 1 to 3 is flagged and re-centred while idle.
-     - ``core_reset``, ``adc_reset``, ``reset_order`` (mid-traffic, skewed release, readout in the first cycle
-       after release), planned
+     - ``core_reset``, ``adc_reset``, ``reset_order`` (each reset alone, skewed releases, a readout in the first cycle after). ``reset_order`` fails on the current RTL and is listed as a miss
    * - R4
      - high
      - The pins-to-sample latency is about 9 to 11 ns, not 6, and depends on which core edge resolves the
        synchronizer. Weight 0 then meets a different sample pair after each reset.
      - The latency is fixed after each reset at one of two values one cycle apart (``late`` in lane STATUS). A
        per-lane trigger delay of 0 to 15 cycles aligns weight 0, and FIRST_SAMPLE shows the first pair.
-     - ``phase`` (converter phase sweep against the model), planned
+     - ``workload`` (16 converter phases), ``reset_order``
    * - R5
      - high
      - A core reset in mid-packet leaves a kernel write's data beat to be parsed as a header, which can start a random
@@ -57,7 +57,7 @@ a placed lane or top. No finding counts as covered until its run passes.
      - ``seq_last`` frames packets, and after reset the receiver discards up to the first ``seq_last``. ``seq_ready``,
        ``dec_valid`` and ``outcome_valid`` are gated by the reset pin. The decoder stream restarts with a marker
        (completed by S4 and S6).
-     - ``core_reset`` (reset in mid-packet on both streams), planned
+     - ``core_reset`` (reset in mid-packet on both streams)
    * - R6
      - high
      - A converter reset in a readout gives windows of zeros or stale words. They are marked, but tracking still moves
@@ -65,7 +65,7 @@ a placed lane or top. No finding counts as covered until its run passes.
        the gap and marks the wrong window.
      - A 49th FIFO bit marks the first word after a drop or a write-side reset. The window that reads it, or reads an
        empty FIFO, is marked and not tracked (widened by S1).
-     - ``adc_reset``, ``tracking`` (centroids against the model), planned
+     - ``adc_reset`` (centroids after tracking against the model)
    * - R7
      - high
      - Converter bus hold at SS against the pin with a full 350 ps adc tree is
@@ -79,38 +79,38 @@ a placed lane or top. No finding counts as covered until its run passes.
      - L = 256 and a tone at 512 LSB give accumulators near 2^24 and a linear score near 2^45, so every score
        saturates to plus or minus 32767.
      - The score is sat16(p >>> s) with a 6-bit shift s for each tone in TONE_CONFIG and in the model.
-     - ``windows`` (L = 16 and 256, unsaturated scores against the model), planned
+     - ``windows`` (L = 16 and 256, unsaturated scores against the model)
    * - R9
      - medium
      - The latency budget left out the snapshot and undercounted the FIFO. With results after tracking the latency
        reached 35 ns against 28.
      - Results are registered right after classification and tracking follows. The budget is 23 ns planned and 28 ns
        with a delay spread of 3 cycles and one entry of phase wander.
-     - ``workload`` (``event_latency_ns``) and ``phase``, planned
+     - ``workload`` (``event_latency_ns`` over the phase sweep at a delay spread of 3)
    * - R10
      - medium
      - A centroid read as two words during tracking returns the old I and the new Q, a pair that never existed.
      - Reading C0_I copies the tone's four centroid words into a readback copy in one cycle.
-     - ``tracking`` (reads during tracking), planned
+     - ``windows``, ``config`` (reads during tracking)
    * - R11
      - medium
      - With ``dec_ready`` low for more than 8 rounds an event is dropped, but the next one is still XORed with the
        dropped round, and the decoder's event chain stays wrong.
      - Scores are dropped before events. A dropped event leaves the reference as it was, and the next event carries
        the number of rounds it covers (made per lane by S3).
-     - ``backpressure`` (long decoder stall), planned
+     - ``stall`` (long decoder stall)
    * - R12
      - medium
      - The lane learns of a readout only from ``ctl_valid`` with word 0, too late to open its integrator clock gate.
      - A registered ``ctl_arm`` rises two cycles before the first ``ctl_valid`` and opens the gate.
-     - ``windows`` (first window's result), and the testbench on the netlists, planned
+     - ``workload``, ``windows`` (first window of every readout exact)
    * - R13
      - medium
      - Stacks of 16.72 + 20 + 16.72 um over 55 um lanes 8 um apart leave 9.56 um plain channels between history and
        kernel macros.
      - Each stack spans its lane exactly, kernel macro flush with the west edge and history macro with the east edge,
        so the channel between stacks equals the lane gap.
-     - the floorplan check script, which also measures macro gaps, planned
+     - the floorplan check script, which also measures macro gaps (run on the placed top)
    * - R14
      - medium
      - The kit's SRAM Liberty charges 1.345 pJ on each clock edge with no enable, so an ungated history macro draws
@@ -131,38 +131,38 @@ a placed lane or top. No finding counts as covered until its run passes.
        reads no marked word and no empty FIFO, so it is not marked, and tracking moves the centroids on zeros.
      - A window in which any cycle lacked a valid sample pair is marked and not tracked, whatever the cause (either
        reset, the wait after it, a restart, an empty read or a marked word).
-     - ``core_reset``, ``adc_reset``, ``tracking``, planned
+     - ``core_reset``, ``adc_reset`` (a readout while the read side refills)
    * - S2
      - high
      - A register read arrives while the reply buffer still holds an earlier reply under a decoder stall. Holding the
        read stops the sequencer stream, and the trigger behind it is accepted late and integrates the wrong samples.
      - The read is rejected (error 0x03) and counted. The stream never blocks, and a trigger's first window always
        comes 5 + d cycles after the trigger is accepted.
-     - ``backpressure`` (reads during a stall, then a trigger), planned
+     - ``stall`` (reads rejected during a stall, then a trigger at its planned edge)
    * - S3
      - high
      - With one reference for the whole round, round 5 (mask 0011) dropped and round 6 (mask 0100) sent make round 7
        (mask 0011) form against round 6, which holds no outcomes for lanes 0 and 1.
      - Each lane has its own reference outcome and covered-round count, updated only when an event that includes the
        lane is sent.
-     - ``backpressure`` (drops with changing masks), planned
+     - ``stall`` (drops while the masks change)
    * - S4
      - high
      - A core reset in the middle of a SCORES packet leaves the decoder inside that packet. It reads the MARKER as the
        next beat and loses its framing.
      - After reset the top sends a one-beat TERMINATOR and then the MARKER, and the decoder discards the packet that
        ends right before a MARKER.
-     - ``core_reset`` (reset in mid-packet on the decoder stream), planned
+     - ``core_reset`` (reset in the middle of a SCORES packet)
    * - S5
      - medium
      - Masked lanes with delays 0 and 15 make the earlier lane's event wait 15 cycles for the later one, about
        23 + 15 + 2 = 40 ns against 28.
      - A delay spread above 3 cycles among the masked lanes is rejected (error 0x05). At 3 cycles the worst case is
        23 + 3 + 2 = 28 ns.
-     - ``workload`` (latency at a spread of 3), and ``windows`` for the rejection of a spread of 4, planned
+     - ``workload`` (latency at a spread of 3), ``triggers`` (a spread of 4 rejected)
    * - S6
      - medium
      - After a clean core reset the sequencer's first packet, for example a one-beat TRIGGER, is discarded by the
        receiver's rule of discarding up to the first ``seq_last``, with no notice.
      - The sequencer sends a one-beat NOP first after each core reset, and any complete packet after it takes effect.
-     - ``core_reset`` (NOP, then a packet in the first cycle it is accepted), planned
+     - ``core_reset`` (NOP, then a packet in the first cycle it is accepted)

@@ -156,7 +156,8 @@ A trigger starts one readout on the lanes in its mask. It is rejected, with an e
 * the mask is 0 or L is below 16 (error 0x06);
 * the trigger delays of the masked lanes differ by more than 3 cycles, largest minus smallest (error 0x05).
 
-A lane is busy from the edge that accepts its trigger until the event former has formed the readout's last round.
+A lane is busy from the edge that accepts its trigger until the edge at which the event former forms the readout's last
+round (the edge that raises ``outcome_valid`` for it). A trigger or write accepted at that edge finds the lane idle.
 
 Fixed timing: if the trigger beat is accepted at edge T, lane l (delay register ``d``) receives kernel word 0 with
 ``ctl_first`` so that its weight register and its sample register hold the first cycle of window 0 after edge
@@ -241,7 +242,7 @@ order is that of formation.
 
 A packet holds its place in its queue until its last beat is transferred, and a packet formed at that edge may take the
 freed place. The SCORES packet of a round is offered to its queue in the same cycle as its EVENT packet. The drop
-counters and sticky bits change in the cycle after the drop. Because the score queue is the smaller and has the lower
+counters and sticky bits change at the edge of the drop or the edge after it. Because the score queue is the smaller and has the lower
 priority, scores are dropped before events under a decoder
 stall. The outcome bus and the history memory get every round whatever the decoder does.
 
@@ -250,7 +251,7 @@ Outcome and event words
 
 Bit ``3l + t`` of the outcome word is the outcome of lane l, tone t. Lanes outside the mask give 0.
 
-For each lane the top keeps a reference outcome (4 bits, 0 after reset) and a pending-round count (0 after reset). When a
+For each lane the top keeps a reference outcome (one bit for each tone, 0 after reset) and a pending-round count (0 after reset). When a
 round is formed, an event packet is built in which lane l, if masked, has event bits ``outcome XOR reference`` and a count
 of ``pending + 1``. Unmasked lanes have event bits 0 and count 0. A masked lane whose window is marked (``res_status``)
 has event bits 0 and count 0 as well, and is shown in the marked-lanes field. If the packet enters the event queue, each

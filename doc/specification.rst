@@ -2,8 +2,9 @@ Alzey-QRD specification
 =======================
 
 Alzey-QRD turns the converter samples of four readout feedlines into qubit outcomes, scores and detection events. Each
-feedline carries four frequency-multiplexed readout tones, one for each qubit. One instance reads 16 qubits, and the
-eight instances on the control ASIC read 128. The block is built in ASAP7 for a 1.0 GHz core clock. Its top level
+feedline carries frequency-multiplexed readout tones, one for each qubit. The plan was four tones a feedline, 16 qubits an
+instance and 128 on the control ASIC. The trial synthesis of four tones ran to more than twice the planned lane size, so
+the design carries three, which the requirements accept: 12 qubits an instance and 96 on the ASIC. The block is built in ASAP7 for a 1.0 GHz core clock. Its top level
 ``qrd_top`` holds four copies of the hardened channel partition ``qrd_lane``, one for each feedline, and eight SRAM
 macros, a kernel macro and a history macro for each lane. The ports, packets, registers and their timing are given in
 *Alzey-QRD interface*. This document explains how the design produces them and how it is built. Figures that rest on the
@@ -15,20 +16,20 @@ Function
 A readout starts with a TRIGGER packet on the sequencer stream, which names a lane mask, a window length L of 16 to
 256 cycles and a number of windows. Each lane in the mask then integrates that many windows back to back. In each window
 cycle the lane takes two 12-bit samples and multiplies each of them by a complex weight for each tone. The weights come
-from the lane's kernel macro, one 128-bit kernel word for each window cycle, and they hold the matched filter with the
+from the lane's kernel macro, one kernel word for each window cycle (96 of its 128 bits are used), and they hold the matched filter with the
 tone's carrier already multiplied in. Demodulation and filtering are therefore one multiply and add per sample, tone and
 component. At the end of a window the lane scores each tone's point (I, Q) against a two-state Gaussian model given by
 two centroids, and the sign of the score is the outcome. The centroid of the chosen state then moves a set fraction of
 the way toward the point, which lets the model follow slow drift of the readout resonators.
 
-One window from each lane in the mask forms a round. The top collects a round's results into a 16-bit outcome word and
-sends it to the pulse sequencer on the outcome bus. It writes each lane's four scores into that lane's history macro,
+One window from each lane in the mask forms a round. The top collects a round's results into a 12-bit outcome word and
+sends it to the pulse sequencer on the outcome bus. It writes each lane's three scores into that lane's history macro,
 which keeps the last 256 rounds. It also XORs each lane's outcome bits with the outcome last sent for that lane, which
 gives the detection events that the QEC decoder works from. Events, scores and readback data leave on the decoder
 stream.
 
 For example, a trigger with mask 0011, L = 64 and 8 windows makes lanes 0 and 1 integrate 8 windows of 128 samples each.
-The pulse sequencer receives 8 outcome words, with the two lanes' tones in bits 0 to 7 and zeros in bits 8 to 15, and
+The pulse sequencer receives 8 outcome words, with the two lanes' tones in bits 0 to 5 and zeros in bits 6 to 11, and
 the decoder receives 8 EVENT packets and 8 SCORES packets.
 
 Each converter delivers four samples every 2 ns, which is 2 GS/s, and the lane consumes one pair of samples in each core
@@ -37,8 +38,10 @@ finish within 16 cycles, the shortest window, and no window waits for the one be
 overflow, because a product of a 12-bit sample and an 8-bit weight is at most 2^11 x 2^7 = 2^18 in magnitude, a cycle
 adds two of them, and 256 cycles give at most 2^27.
 
-The number of tones per lane is the package parameter ``TONES``. It is 4, and 3 is accepted if the first synthesis does
-not fit the floorplan. Every width follows from it, and the macros keep their sizes.
+The number of tones per lane is the package parameter ``TONES``. It was planned at 4, with 3 accepted if the first
+synthesis ran over the planned size. Four tones gave 60,155 cells a lane and three 46,019, against about 27,000 planned,
+so ``TONES`` is 3 (the trial synthesis record in runs/ has both counts). Every width follows from it, and the macros keep
+their sizes.
 
 Triggers and the kernel read
 ----------------------------
@@ -124,7 +127,7 @@ window cycle enters the weight and sample registers at edge W, and E is that edg
      - holds samples 4k and 4k+1, then 4k+2 and 4k+3, beside the weights of one window cycle
    * - multiply
      - W + 1
-     - registers 16 signed 12 x 8 products (4 tones, 2 samples, I and Q)
+     - registers 12 signed 12 x 8 products (3 tones, 2 samples, I and Q)
    * - accumulate
      - W + 2
      - adds both products of each tone and component to its 32-bit accumulator, or loads them on ``ctl_first``
@@ -180,7 +183,7 @@ its value.
 Integrator
 ~~~~~~~~~~
 
-The integrator array holds 16 multipliers and 8 accumulators. Each multiplier takes a signed 12-bit sample and a signed
+The integrator array holds 12 multipliers and 6 accumulators. Each multiplier takes a signed 12-bit sample and a signed
 8-bit weight, and its product is registered. Each accumulator adds two products to its value in one cycle, which is the
 lane's only loop and its longest path (a carry-save stage, a 32-bit adder and the load multiplexer). At SS a cycle
 leaves about 860 ps after clock-to-output (about 70 ps), setup (about 40 ps) and 30 ps of uncertainty. At 55 to 65 ps
@@ -221,7 +224,7 @@ Top level
 
 Each lane has a column of top logic above it, between its two macros. The column holds the lane's kernel address
 register, window counter, delay counter and control pipeline, and the history controller. The history controller writes
-the four scores of a readout's window w at index R + w (mod 256) of the history macro, where R is ROUND at the trigger.
+the three scores of a readout's window w at index R + w (mod 256) of the history macro, where R is ROUND at the trigger.
 The kernel macro is read in each window cycle and written only by KERNEL_WRITE while the lane is idle, and its single
 port cannot have two users. A history write and a HISTORY_READ can meet, and the write then goes first and the read a
 cycle later.
@@ -392,7 +395,7 @@ part of the path is little more than its input buffer.
 Kernel read
 ~~~~~~~~~~~
 
-The second cycle of the kernel read carries 512 bits (128 for each lane) from the macros into the weight registers. We
+The second cycle of the kernel read carries 384 bits (96 for each lane) from the macros into the weight registers. We
 plan it to fit in 450 ps of the 1000 ps cycle without help from the offset. The estimate rests on the typical-only
 model.
 
