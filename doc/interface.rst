@@ -157,7 +157,8 @@ A trigger starts one readout on the lanes in its mask. It is rejected, with an e
 * the trigger delays of the masked lanes differ by more than 3 cycles, largest minus smallest (error 0x05).
 
 A lane is busy from the edge that accepts its trigger until the edge at which the event former forms the readout's last
-round (the edge that raises ``outcome_valid`` for it). A trigger or write accepted at that edge finds the lane idle.
+round (the edge that raises ``outcome_valid`` for it). Whether a trigger or write accepted within one cycle of that edge
+finds the lane busy or idle is free.
 
 Fixed timing: if the trigger beat is accepted at edge T, lane l (delay register ``d``) receives kernel word 0 with
 ``ctl_first`` so that its weight register and its sample register hold the first cycle of window 0 after edge
