@@ -6,8 +6,7 @@ R1 to R15 come from the review of the plan, and S1 to S6 are the cases of a seco
 Each fix is now part of *Alzey-QRD specification* and *Alzey-QRD interface*. Tests are runs of the top testbench
 (``+test=NAME``), and the rest are flow checks.
 
-The testbench runs are described in *Alzey-QRD verification plan*. All of them pass except ``reset_order``, which
-fails on the current RTL and is listed as a miss. The flow checks for R7, R14 and R15 (flat timing of the converter bus,
+The testbench runs are described in *Alzey-QRD verification plan*. All eight pass. The flow checks for R7, R14 and R15 (flat timing of the converter bus,
 power and drop at the top, the offset script) do not exist yet, and the floorplan check script of R13 has been run on the
 placed lane and top only.
 
@@ -42,7 +41,8 @@ placed lane and top only.
        latency last for good.
      - The FIFO is reset as one unit, each side by either reset synchronized into its domain. The read side waits for
        two words and then reads on a fixed schedule. A fill outside 1 to 3 is flagged and re-centred while idle.
-     - ``core_reset``, ``adc_reset``, ``reset_order`` (each reset alone, skewed releases, a readout in the first cycle after). ``reset_order`` fails on the current RTL and is listed as a miss
+     - ``core_reset``, ``adc_reset``, ``reset_order``
+       (each reset alone, skewed releases, a readout in the first cycle after)
    * - R4
      - high
      - The pins-to-sample latency is about 9 to 11 ns, not 6, and depends on which core edge resolves the

@@ -287,20 +287,16 @@ Status on the current RTL
      - pass
      - 3.4 us
    * - ``reset_order``
-     - fail
-     - 1.8 us (stopped after 30 errors)
+     - pass
+     - 9.1 us
 
-``reset_order`` fails on the RTL. After a converter reset of lane 0 alone, the first core reset that follows
-leaves the other three lanes one cycle off the rule in Capture and alignment, while lane 0 itself is right.
-Lanes that report ``late`` 1 hold the pair one cycle older than the rule gives (their pairs arrive after edge
-``c_k + 6``) and lanes that report ``late`` 0 the pair one cycle newer (after edge ``c_k + 3``). The first
-error is at 921.5 ns, lane 1 window 0 of round 4 (outcome 0 against the expected 6). FIRST_SAMPLE of lane 1
-reads 0x013D0191 against the expected 0x0F540E94, which is the pair before it, and that of lane 2 reads
-0x01C80F66 against 0x0F660E79, the pair after it. Without the earlier converter reset, core resets released at
-either parity are aligned.
+``reset_order`` first failed. The cause was in the bench: reading a lane's alignment again without a reset opened a
+second span while the first stayed open, and the search from the oldest span then used the power-up alignment after
+the next core reset. A lane read again now keeps its open span, and a new base closes the old one first. A trace of the
+run showed every unmarked pair of every lane at ``c_k + 4 + late``.
 
-Because ``reset_order`` fails, the sign-off coverage and mutant checks stop at their first run. With the other
-seven runs alone they give these figures.
+Coverage and mutants come from the sign-off command's own checks. Before the fix of ``reset_order``, with the other
+seven runs alone, they gave these figures.
 
 .. list-table::
    :header-rows: 1
@@ -321,10 +317,16 @@ seven runs alone they give these figures.
      - 19 of 20
      - 14 of 20
 
-The two survivors sit in the restart of the capture FIFO: the first stage of a converter reset synchronizer that
-is never reset, and the lowest bit of the core side's hold counter stuck at 1. Both can only shift when the read
-side starts after a reset, which the interface document leaves open to the depth of the synchronizers, so the
-bench has no check that sees them.
+Two mutants survived, both in the capture FIFO's reset path, and the second shows a weakness of the bench.
+
+* The lowest bit of the core side's hold counter stuck at 1 halves the hold after a core reset from 16 to 8 counts. A
+  sweep of converter phases and short core-reset pulses still found the cleared write pointer in the core domain 2
+  cycles before the read side leaves reset, so this mutant changes nothing at the ports at the specified clocks.
+* The first stage of a converter reset synchronizer that is never reset lets a raw ``adc_rst_nN`` pulse shorter than
+  about 250 ps, between a core edge and the next converter edge, reset the write side alone, and a test outside the
+  bench then saw an unmarked pair out of order. The interface gives no least width for the raw resets, so such a pulse
+  is legal, but the bench holds converter resets for 12 cycles or more. A run with a short converter reset pulse is the
+  better test that this survivor asks for, and it is not written yet.
 
 Not covered
 -----------

@@ -1272,6 +1272,13 @@ module qrd_tb;
       first_word = newest;
       while (first_word > 0 && adc_t[lane][first_word - 1] > release_time[lane])
         first_word--;
+      // A lane read again without a reset keeps its open span. A new base closes the old span first, so the
+      // search from the oldest span never finds a stale one.
+      if (aligned[lane] && valid_count[lane] > 0 && valid_to[lane][valid_count[lane] - 1] == NEVER) begin
+        if (valid_base[lane][valid_count[lane] - 1] == base)
+          return;
+        valid_to[lane][valid_count[lane] - 1] = edge_after($realtime) - 1;
+      end
       if (valid_count[lane] < SPANS_MAX) begin
         valid_from[lane][valid_count[lane]] = capture_edge(lane, first_word + 5) + 5 + late_bit[lane];
         valid_to[lane][valid_count[lane]] = NEVER;
