@@ -12,6 +12,7 @@ LEVELS = qrd_lane qrd_top
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
 include flow/lane/lane.mk
+include flow/lane/abstract.mk
 include flow/top/top.mk
 
 .PHONY: ci ci-checks bench mutants early floorplan-check floorplan-check-bad signoff
@@ -36,13 +37,16 @@ $(addprefix mutants-,$(LEVELS)): mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(JOBS) --out $(CHECKS)/$*.mutants
 
 # constraints before routing
-# The lane is judged on its placed database with its taps, the top on its synthesized netlist.
+# The lane is judged on its placed database with its taps, the top on its synthesized netlist. The top's check reads
+# the lane's Liberty, so the views are written afresh from the lane placed here, and the paths across the lane's
+# pins are judged with the current lane.
 early: early-qrd_lane early-qrd_top
 
 early-qrd_lane: lane-place
 	$(SIGNOFF) run signoff/qrd_lane.toml --early $(LANE_RESULTS)/3_place.odb -j $(JOBS) --out $(CHECKS)/qrd_lane.early
 
-early-qrd_top: top-synth
+early-qrd_top: top-synth lane-place
+	$(MAKE) --no-print-directory lane-abstract
 	$(SIGNOFF) run signoff/qrd_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out $(CHECKS)/qrd_top.early
 
 # floorplan and scan targets

@@ -61,3 +61,16 @@ reached.
      - 43,727
      - 6,185.0
      - :doc:`trial-synthesis`
+   * - top-place
+     - qrd_top
+     - 3
+     - detailed placement
+     - 2.3
+     - 0.0
+     - 864.3
+     - -17.0
+     - \-
+     - \-
+     - 13,147
+     - 1,852.2
+     - :doc:`top-place`

@@ -24,17 +24,19 @@ export CORNERS = slow fast
 
 # macros
 # The SRAMs have a typical view only, so the same file serves both corners. The lane's views come from its own flow,
-# one Liberty file for each corner, and are needed from the floorplan on.
+# one Liberty file for each corner. Synthesis keeps the lane a black box from its RTL ports, so only the later stages
+# are given LANE_VIEWS, the folder that make lane-abstract wrote.
 SRAM_MACROS = fakeram_256x128 fakeram_256x64
 SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-LANE_VIEWS ?= $(PROJECT_DIR)/build/lane/results/asap7/qrd_lane/base
-LANE_LEF = $(LANE_VIEWS)/qrd_lane.lef
-export ADDITIONAL_LEFS = $(SRAM_LEFS) $(wildcard $(LANE_LEF))
-export ADDITIONAL_LIBS = $(SRAM_LIBS) $(wildcard $(LANE_VIEWS)/qrd_lane_slow.lib)
+LANE_VIEWS ?=
+LANE_LEF = $(if $(LANE_VIEWS),$(LANE_VIEWS)/qrd_lane.lef)
+LANE_LIB = $(if $(LANE_VIEWS),$(LANE_VIEWS)/qrd_lane_$(1).lib)
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(LANE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(call LANE_LIB,slow)
 export ADDITIONAL_GDS = $(wildcard $(LANE_VIEWS)/6_final.gds)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_VIEWS)/qrd_lane_slow.lib)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_VIEWS)/qrd_lane_fast.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(call LANE_LIB,slow)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(call LANE_LIB,fast)
 
 # synthesis
 export ADDER_MAP_FILE =
@@ -42,9 +44,11 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-# The die follows from the lane's size: four lanes in a row over the converter band, their macros on top.
+# The die follows from the lane's size: four lanes in a row over the converter band, their macros on top. Every
+# plain flop becomes its scan twin once the floorplan stands, as in the lane.
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die_area.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lane/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/clock_muxes.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
@@ -58,7 +62,15 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
 # placement
+# The top's two chains are stitched by location after global placement, and setup is repaired before detailed
+# placement, as in the lane.
 export PLACE_DENSITY ?= 0.65
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = core_clk 2
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/scan_enable.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+export TOP_PLACE_TNS_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/placed_timing.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

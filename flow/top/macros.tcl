@@ -48,29 +48,27 @@ foreach inst [$block getInsts] {
 }
 
 # channels
-# The channels between lanes and between macro stacks carry no logic. Along most of the lanes the blockages are
-# soft, so that repair can put repeaters there on the nets that cross the lane row (scan_clk and scan_mode to the
-# converter band), which have nowhere else to go. A soft blockage let the placer pull logic in near the lanes' north
-# pins and beside the macros, so from 10.8 um under the lanes' top edge up the blockages are hard.
-set lane_top [expr {$lane_y + $lane_height}]
-set hard_bottom [expr {$lane_top - 10.8}]
+# The channels between lanes and between macro stacks carry no logic. Soft blockages let the placer and the
+# legalizer put logic into them, so every channel is blocked hard from the lanes' bottom edge to the macros' top edge.
+# The repeaters on scan_clk and scan_mode, the only nets that cross the lane row, stand in the strips along the die's
+# west and east edges instead.
 set kernel_height [expr {[[[ord::get_db] findMaster fakeram_256x128] getHeight] / $microns}]
+set channel_bottom $lane_y
 set channel_top [expr {$macro_y + $kernel_height}]
 set channels {}
 for {set index 1} {$index < 4} {incr index} {
   set right [expr {$west + $index * $pitch}]
   set left [expr {$right - $::env(TOP_LANE_GAP)}]
   lappend channels [list [expr {round($left * $microns)}] [expr {round($right * $microns)}]]
-  create_blockage -region [list $left $lane_y $right $hard_bottom] -soft
-  create_blockage -region [list $left $hard_bottom $right $channel_top]
+  create_blockage -region [list $left $channel_bottom $right $channel_top]
 }
 
-# rows in the hard channels
+# rows in the channels
 # A hard blockage leaves its rows in place, and the end caps that tapcell puts on them then fail the placement
 # check, so those rows are cut at the channels too.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= round($hard_bottom * $microns) || [$box yMin] >= round($channel_top * $microns)} {
+  if {[$box yMax] <= round($channel_bottom * $microns) || [$box yMin] >= round($channel_top * $microns)} {
     continue
   }
   set site [$row getSite]

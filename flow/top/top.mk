@@ -1,4 +1,4 @@
-# qrd_top flow stages
+# qrd_top flow stages, each rerun only when the content of its inputs changes
 
 TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
@@ -12,8 +12,24 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-TOP_SYNTH_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/top.mk $(TOP_ROOT)/constraints/qrd_top_func.sdc \
-  $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
+# From the floorplan on, the lane is read through the views that make lane-abstract wrote for LANE_VARIANT.
+TOP_ORFS_VIEWS = $(TOP_ORFS) LANE_VIEWS=$(LANE_RESULTS)
+
+# stage inputs
+TOP_SETTINGS = $(addprefix $(TOP_FLOW)/,config.mk top.mk)
+TOP_SYNTH_INPUTS = $(TOP_SETTINGS) $(TOP_ROOT)/constraints/qrd_top_func.sdc $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
+TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(LANE_VIEWS_FILES) \
+  $(addprefix $(TOP_FLOW)/,die_area.tcl pins.tcl macros.tcl clock_muxes.tcl pdn.tcl) \
+  $(TOP_ROOT)/flow/lane/scan_insert.tcl
+TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+  $(addprefix $(TOP_FLOW)/,scan_enable.tcl place_repair.tcl placed_timing.tcl) $(TOP_ROOT)/flow/common/scan_stitch.tcl
+
+# A stamp holds the sums of a stage's inputs and is rewritten only when they change, so its date moves only then.
+define top_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
 
 .PHONY: top-synth top-floorplan top-place top-final top-force
 
@@ -21,28 +37,26 @@ top-synth: $(TOP_RESULTS)/1_2_yosys.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 
-# Synthesis reruns only when the sums of its inputs change, since a fresh checkout dates every file anew.
 $(TOP_STAMPS)/synth.sha256: top-force
-	@mkdir -p $(dir $@)
-	@sha256sum $(TOP_SYNTH_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call top_stamp,$(TOP_SYNTH_INPUTS))
 
-# The netlist alone is enough for the early checks. Its database needs the lane's abstract.
+# The netlist alone is enough for the early checks, so synthesis needs no lane views.
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha256
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_RESULTS)/1_2_yosys.v
-	$(TOP_ORFS) do-1_synth
+$(TOP_STAMPS)/floorplan.sha256: $(TOP_RESULTS)/1_2_yosys.v $(LANE_STAMPS)/views.done top-force
+	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS))
 
-TOP_FLOORPLAN_SCRIPTS = $(addprefix $(TOP_FLOW)/,die_area.tcl pins.tcl macros.tcl clock_muxes.tcl pdn.tcl)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha256
+	$(TOP_ORFS_VIEWS) do-1_synth do-floorplan
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_SCRIPTS)
-	$(TOP_ORFS) do-floorplan
+$(TOP_STAMPS)/place.sha256: $(TOP_RESULTS)/2_floorplan.odb top-force
+	$(call top_stamp,$(TOP_PLACE_INPUTS))
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
-	$(TOP_ORFS) do-place
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha256
+	$(TOP_ORFS_VIEWS) do-place
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb
-	$(TOP_ORFS) do-cts do-grt do-route do-finish
+	$(TOP_ORFS_VIEWS) do-cts do-grt do-route do-finish
 
 top-final: $(TOP_RESULTS)/6_final.gds

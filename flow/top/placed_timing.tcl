@@ -1,0 +1,166 @@
+# Placed timing and size of the top
+
+# The hook runs after detailed placement, and the script also runs alone on 3_place.odb.
+if {[[ord::get_db] getChip] eq "NULL"} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 3_place.odb 3_place.sdc
+  estimate_parasitics -placement
+}
+
+set lines {}
+proc line {args} {
+  upvar lines lines
+  lappend lines [join $args ""]
+}
+
+# WNS, TNS and failing count of a path group
+proc group_slack {group corner min_max} {
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach path_end [find_timing_paths -path_group [list $group] -path_delay $min_max -corner $corner -sort_by_slack \
+                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+    if {$slack < 0} {
+      set total [expr {$total + $slack}]
+      incr failing
+    }
+  }
+  return [list $worst $total $failing]
+}
+
+proc path_line {path_end} {
+  set path [$path_end path]
+  return [format "%8.1f %8.1f  %s -> %s" [sta::time_sta_ui [$path_end slack]] \
+    [sta::time_sta_ui [$path_end data_arrival_time]] [get_full_name [[$path start_path] pin]] \
+    [get_full_name [[$path_end vertex] pin]]]
+}
+
+# size and cells
+set block [ord::get_db_block]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set counts [dict create]
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+set scan_flops 0
+set taps 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / ($microns * $microns)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+    incr taps
+    continue
+  }
+  regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt
+  dict incr counts $vt
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match SDFH* [$master getName]]} { incr scan_flops }
+}
+set core_area [expr {[$core dx] * [$core dy] / ($microns * $microns)}]
+line [format "die %.3f x %.3f um, core %.1f um2, macros %.1f um2" \
+  [expr {[$die dx] / $microns}] [expr {[$die dy] / $microns}] $core_area $macro_area]
+line [format "cells %d (scan flops %d), area %.1f um2, %.1f %% of the core outside the macros, %d taps and end caps" \
+  $cells $scan_flops $cell_area [expr {100 * $cell_area / ($core_area - $macro_area)}] $taps]
+dict for {vt count} $counts {
+  line [format "  %-4s %6d  %5.1f %%" $vt $count [expr {100.0 * $count / $cells}]]
+}
+
+# slack by clock
+# Clocks are ideal before the tree, so hold is listed for the record only.
+set groups {}
+foreach group {core_clk adc_clk0 adc_clk1 adc_clk2 adc_clk3 {path delay} asynchronous} {
+  if {[llength [find_timing_paths -path_group [list $group] -corner slow -group_path_count 1]]} { lappend groups $group }
+}
+line ""
+line "Setup at the slow corner and hold at both corners, placed, clocks ideal (ps)"
+line [format "%-14s %10s %12s %8s %10s %10s" group WNS TNS failing hold_slow hold_fast]
+foreach group $groups {
+  lassign [group_slack $group slow max] wns tns failing
+  lassign [group_slack $group slow min] hold_slow
+  lassign [group_slack $group fast min] hold_fast
+  set row [format "%-14s %10.1f %12.1f %8d" $group $wns $tns $failing]
+  foreach hold [list $hold_slow $hold_fast] {
+    if {$hold eq ""} {
+      append row [format " %10s" -]
+    } else {
+      append row [format " %10.1f" $hold]
+    }
+  }
+  line $row
+}
+
+# worst paths
+foreach group $groups {
+  line ""
+  line "Worst endpoints of $group at the slow corner"
+  line [format "%8s %8s  %s" slack arrival "startpoint -> endpoint"]
+  foreach path_end [find_timing_paths -path_group [list $group] -corner slow -sort_by_slack -group_path_count 10 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    line [path_line $path_end]
+  }
+}
+
+# kernel read
+# Cycle 0 runs from the kernel address register into the macro, cycle 1 from the macro's clock through its read
+# data into the lane's weight register. Clocking the macros early by an offset moves that much setup slack from the
+# first to the second, and hold slack the other way. A path found is read at once, since the next search frees it.
+proc kernel_slack {lane corner min_max} {
+  set ram [get_full_name [get_cells u_kernel_ram$lane*u_ram]]
+  set path_end [lindex [find_timing_paths -to [get_pins [list $ram/addr_in* $ram/ce_in]] -path_delay $min_max \
+    -corner $corner -sort_by_slack -group_path_count 1] 0]
+  set first [list [sta::time_sta_ui [$path_end slack]] [path_line $path_end]]
+  set path_end [lindex [find_timing_paths -through [get_pins $ram/rd_out*] -to [get_pins u_lane$lane/kernel_data*] \
+    -path_delay $min_max -corner $corner -sort_by_slack -group_path_count 1] 0]
+  set second [list [sta::time_sta_ui [$path_end slack]] [path_line $path_end]]
+  return [list $first $second]
+}
+
+line ""
+line "Kernel read, clocks ideal (ps): setup at the slow corner, hold at the fast corner"
+line [format "%-6s %-10s %10s %10s %10s %10s" lane offset setup_0 setup_1 hold_0 hold_1]
+set kernel_clocks [get_pins u_kernel_ram*u_ram/clk]
+set kernel_paths {}
+set worst [dict create]
+foreach offset {0 100} {
+  # The planned offset is applied for this report alone, as a latency at the macros' clock pins.
+  if {$offset} {
+    set_clock_latency -$offset $kernel_clocks
+  }
+  for {set lane 0} {$lane < 4} {incr lane} {
+    lassign [kernel_slack $lane slow max] setup_first setup_second
+    lassign [kernel_slack $lane fast min] hold_first hold_second
+    line [format "%-6d %-10s %10.1f %10.1f %10.1f %10.1f" $lane "$offset ps" [lindex $setup_first 0] \
+      [lindex $setup_second 0] [lindex $hold_first 0] [lindex $hold_second 0]]
+    if {!$offset} {
+      lappend kernel_paths [lindex $setup_first 1] [lindex $setup_second 1]
+    }
+    foreach {key value} [list setup_first $setup_first setup_second $setup_second] {
+      set value [lindex $value 0]
+      if {![dict exists $worst $offset $key] || $value < [dict get $worst $offset $key]} {
+        dict set worst $offset $key $value
+      }
+    }
+  }
+  if {$offset} {
+    unset_clock_latency $kernel_clocks
+  }
+}
+line [format "offset that cycle 1 needs for setup: %.1f ps, offset that cycle 0 can give: %.1f ps" \
+  [expr {max(0.0, -[dict get $worst 0 setup_second])}] [dict get $worst 0 setup_first]]
+foreach path $kernel_paths {
+  line $path
+}
+
+set report [open $::env(REPORTS_DIR)/3_top_timing.txt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
