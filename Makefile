@@ -23,7 +23,10 @@ include flow/top/top.mk
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-checks
 
-ci-checks: bench early floorplan-check floorplan-check-bad
+ci-checks: bench mutants early floorplan-check floorplan-check-bad
+
+# Mutants run once the bench has passed, since a failing run counts every mutant as caught.
+$(addprefix mutants-,$(LEVELS)): mutants-%: bench-%
 
 # RTL and testbench
 bench: $(addprefix bench-,$(LEVELS))
