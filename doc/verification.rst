@@ -81,6 +81,13 @@ The bench therefore sorts the sample-register edges of each lane into three kind
 * the rest, where either answer is allowed. The reset runs place every window so that none falls only there,
   and the bench fails a run that does.
 
+A converter reset pulse that no core edge falls in leaves no lacking edge by this rule, because the lacking
+stretch would end before it begins. Such a pulse must still restart the read side, and the first word after it
+carries the mark bit, so some edge between the last known edge before the pulse and the first known edge after
+it has no valid pair. Which edge that is depends on the synchronizers, so the bench marks a window only when it
+covers that whole stretch. In ``adc_reset`` the pulses come 7 or 8 cycles into 32-cycle windows and the
+stretch is 18 to 20 cycles long, so each of those windows covers it.
+
 Decoder stream
 --------------
 
@@ -167,8 +174,12 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH F
        refills (lane 0), whole windows in reset (lane 1), a readout triggered in the first cycle after the
        release (lane 2), all four reset together and released in the order 3, 1, 0, 2. Marked windows, marked
        lanes in the events and their counts, tracking blocked for them, STATUS bits, the other lanes
-       unaffected, register reads in the first cycle after a release. A lane that loses three converter words
-       while idle must flag a fill error and start again.
+       unaffected, register reads in the first cycle after a release. Four converter reset pulses on lane 3
+       during a readout of 12 windows: 100 and 200 ps between a core edge and the next converter edge, 200 ps
+       across a converter edge and 100 ps across a core edge. Each must mark exactly its own window, give a
+       count of 2 in the next event and leave the other lanes, the centroids, TONE_CONFIG, ACC, FIRST_SAMPLE and
+       DELAY as the model has them, and the windows after it must follow the alignment read from STATUS after
+       the restart. A lane that loses three converter words while idle must flag a fill error and start again.
    * - ``reset_order``
      - A converter reset of lane 0 alone while idle, followed by core resets, then core resets alone released
        at both parities against the converter clocks, converter resets of lanes 0 and 2 released at both
@@ -199,8 +210,8 @@ when the fix is missing.
        planned edge and integrates from ``T + 5 + d``
    * - R3
      - ``core_reset``, ``adc_reset``, ``reset_order``
-     - each reset alone in mid-readout, skewed releases, readouts and register reads in the first cycle after a
-       release, and the sample alignment after every reset order
+     - each reset alone in mid-readout, skewed releases, converter reset pulses of 100 and 200 ps, readouts and
+       register reads in the first cycle after a release, and the sample alignment after every reset order
    * - R4
      - ``workload``, ``reset_order``
      - ``late`` and FIRST_SAMPLE against the alignment rule over 16 converter phases and after every reset
@@ -285,7 +296,7 @@ Status on the current RTL
      - 3.2 us
    * - ``adc_reset``
      - pass
-     - 3.4 us
+     - 4.4 us
    * - ``reset_order``
      - pass
      - 9.1 us
@@ -317,16 +328,22 @@ seven runs alone, they gave these figures.
      - 19 of 20
      - 14 of 20
 
-Two mutants survived, both in the capture FIFO's reset path, and the second shows a weakness of the bench.
+Two mutants survived, both in the capture FIFO's reset path, and the second showed a weakness of the bench that
+``adc_reset`` now covers. The figures above were not taken again after that change.
 
 * The lowest bit of the core side's hold counter stuck at 1 halves the hold after a core reset from 16 to 8 counts. A
   sweep of converter phases and short core-reset pulses still found the cleared write pointer in the core domain 2
   cycles before the read side leaves reset, so this mutant changes nothing at the ports at the specified clocks.
-* The first stage of a converter reset synchronizer that is never reset lets a raw ``adc_rst_nN`` pulse shorter than
-  about 250 ps, between a core edge and the next converter edge, reset the write side alone, and a test outside the
-  bench then saw an unmarked pair out of order. The interface gives no least width for the raw resets, so such a pulse
-  is legal, but the bench holds converter resets for 12 cycles or more. A run with a short converter reset pulse is the
-  better test that this survivor asks for, and it is not written yet.
+* The first stage of a converter reset synchronizer that is never reset lets a raw ``adc_rst_nN`` pulse that falls
+  between a core edge and the next converter edge, touching neither, reset the write side alone, and an unmarked
+  pair then comes out of order. The interface gives no least width for the raw resets, so such a pulse is legal.
+  ``adc_reset`` now sends short pulses to lane 3 during a readout. We built the bench against a copy of the RTL in
+  which every lane's converter reset synchronizer had this mutant. ``adc_reset`` failed with 30 errors and the
+  other seven runs passed, as all eight did with the bench before the pulses. The window under the first pulse
+  came unmarked and the window after it marked, and the outcomes, scores and centroids of lane 3 then differed
+  from the model. Each of the two pulses between a core edge and a converter edge catches the mutant alone, and
+  the two across an edge do not. A 400 ps pulse in the same place catches it as well, so the place matters and
+  not the width.
 
 Not covered
 -----------

@@ -26,6 +26,9 @@ module qrd_tb;
   localparam logic [31:0] ID_VALUE = {24'h51_5244, 8'(TONES)};
   localparam int EVENT_SLOTS = 8;
   localparam int SCORE_SLOTS = 2;
+  localparam int PULSE_BETWEEN = 0;
+  localparam int PULSE_ON_CONVERTER = 1;
+  localparam int PULSE_ON_CORE = 2;
 
   // ports
   logic core_clk;
@@ -142,7 +145,9 @@ module qrd_tb;
   // sample timing per lane
   //
   // Edges of the sample register are sorted into spans where the pair is known (pair = edge - base),
-  // spans where no valid pair can be present, and the rest, where the synchronizer depth decides.
+  // spans where no valid pair can be present, and the rest, where the synchronizer depth decides. A reset
+  // too short to leave a certain lack gives a spanned lack instead: some edge in it has no valid pair, but
+  // which one is open, so only a window that covers the whole span is certainly marked.
 
   int valid_from [LANES][SPANS_MAX];
   int valid_to [LANES][SPANS_MAX];
@@ -150,7 +155,9 @@ module qrd_tb;
   int valid_count [LANES];
   int lack_from [LANES][SPANS_MAX];
   int lack_to [LANES][SPANS_MAX];
+  bit lack_spanned [LANES][SPANS_MAX];
   int lack_count [LANES];
+  int hold_edge [LANES];
   int hold [LANES];
   real release_time [LANES];
   bit aligned [LANES];
@@ -437,9 +444,11 @@ module qrd_tb;
         if (aligned[lane])
           valid_to[lane][valid_count[lane] - 1] = edge_after(t) - 2;
         aligned[lane] = 1'b0;
+        hold_edge[lane] = edge_after(t);
         if (lack_count[lane] < SPANS_MAX) begin
           lack_from[lane][lack_count[lane]] = edge_after(t) + 8;
           lack_to[lane][lack_count[lane]] = NEVER;
+          lack_spanned[lane][lack_count[lane]] = 1'b0;
           lack_count[lane]++;
         end
         fill_error_possible[lane] = 1'b1;
@@ -453,6 +462,15 @@ module qrd_tb;
         // the first word written after a reset carries the mark bit, so no pair before its own is usable
         lack_to[lane][lack_count[lane] - 1] = edge_after(t + 2.0 * period) + 5;
         release_time[lane] = t;
+
+        // A pulse that no core edge falls in leaves no certain lack by the rule above. It still restarts the
+        // read side, so a pair is missing somewhere between the last known edge before the pulse and the first
+        // known edge after it, and the span closes when the next alignment gives that edge.
+        if (lack_to[lane][lack_count[lane] - 1] < lack_from[lane][lack_count[lane] - 1]) begin
+          lack_from[lane][lack_count[lane] - 1] = hold_edge[lane] - 1;
+          lack_to[lane][lack_count[lane] - 1] = NEVER;
+          lack_spanned[lane][lack_count[lane] - 1] = 1'b1;
+        end
       end
     endfunction
 
@@ -462,7 +480,11 @@ module qrd_tb;
       last = first + length - 1;
       base = 0;
       for (int i = 0; i < lack_count[lane]; i++)
-        if (lack_from[lane][i] <= lack_to[lane][i] && lack_from[lane][i] <= last && lack_to[lane][i] >= first)
+        if (lack_spanned[lane][i]) begin
+          if (lack_to[lane][i] != NEVER && lack_from[lane][i] >= first && lack_to[lane][i] <= last)
+            return CLASS_MARKED;
+        end else if (lack_from[lane][i] <= lack_to[lane][i] && lack_from[lane][i] <= last &&
+                     lack_to[lane][i] >= first)
           return CLASS_MARKED;
       for (int i = 0; i < valid_count[lane]; i++)
         if (valid_from[lane][i] <= first && valid_to[lane][i] >= last) begin
@@ -1285,6 +1307,9 @@ module qrd_tb;
         valid_base[lane][valid_count[lane]] = base;
         valid_count[lane]++;
       end
+      if (lack_count[lane] > 0 && lack_spanned[lane][lack_count[lane] - 1] &&
+          lack_to[lane][lack_count[lane] - 1] == NEVER)
+        lack_to[lane][lack_count[lane] - 1] = valid_from[lane][valid_count[lane] - 1] - 1;
       aligned[lane] = 1'b1;
     endfunction
 
@@ -1725,11 +1750,21 @@ module qrd_tb;
 
     // windows [first_marked, last_marked] of a lane must be the marked ones, every other window exact
     static function void expect_marks(int rd, int lane, int first_marked, int last_marked);
+      logic [63:0] marked;
+      marked = '0;
+      for (int w = first_marked; w <= last_marked; w++)
+        if (w >= 0 && w < 64)
+          marked[w] = 1'b1;
+      expect_mark_set(rd, lane, marked);
+    endfunction
+
+    // the windows whose bits are set must be the marked ones, every other window exact
+    static function void expect_mark_set(int rd, int lane, logic [63:0] marked);
       int serial;
       int want;
       for (int w = 0; w < rd_rounds[rd]; w++) begin
         serial = rd_first[rd] + w;
-        want = (w >= first_marked && w <= last_marked) ? CLASS_MARKED : CLASS_EXACT;
+        want = (w < 64 && marked[w]) ? CLASS_MARKED : CLASS_EXACT;
         if (expect_class[serial][lane] != want)
           fail($sformatf("bench scenario: window %0d of lane %0d classed %0d, %0d intended", w, lane,
                          expect_class[serial][lane], want));
@@ -2740,6 +2775,30 @@ module qrd_tb;
       learn_alignment(lane);
     endtask
 
+    // Converter reset pulse of a given width in ns: between a core edge and the lane's next converter edge
+    // touching neither, across that converter edge, or across that core edge
+    static task adc_short_pulse(int lane, real width, int place);
+      real converter_edge;
+      real core_edge;
+      real start;
+      converter_edge = adc_t[lane][adc_count[lane] - 1] + 2.0 * period;
+      while (converter_edge < $realtime + 2.0 * period)
+        converter_edge = converter_edge + 2.0 * period;
+      core_edge = edge_time(edge_after(converter_edge) - 1);
+      if (converter_edge - core_edge < width + 0.1 * period)
+        fail($sformatf("bench scenario: lane %0d has no room for a %0.3f ns pulse before its converter edge", lane,
+                       width));
+      case (place)
+        PULSE_BETWEEN: start = core_edge + 0.5 * (converter_edge - core_edge - width);
+        PULSE_ON_CONVERTER: start = converter_edge - 0.5 * width;
+        default: start = core_edge - 0.5 * width;
+      endcase
+      #(start - $realtime);
+      adc_reset_on(lane);
+      #(width);
+      adc_reset_off(lane);
+    endtask
+
     // two windows on every lane, their first sample pairs and the lanes' STATUS
     static task aligned_readout();
       int rd;
@@ -2852,6 +2911,8 @@ module qrd_tb;
     static task test_adc_reset();
       int rd;
       int first;
+      real widths [4];
+      int places [4];
       power_up(0);
       for (int l = 0; l < LANES; l++) begin
         load_kernel(l, 0, 32);
@@ -2955,6 +3016,40 @@ module qrd_tb;
         check_lane_status(l);
         clear_lane_status(l);
       end
+
+      // Short converter reset pulses on lane 3 in windows 1, 4, 7 and 10 of a readout. Lane 3's converter
+      // edges come 0.56 ns after a core edge, and the first two pulses end in that gap, so the next edge after
+      // them is a converter edge. STATUS is read only once the read side has restarted, because until then it
+      // may still show the state from before the pulse.
+      widths = '{0.1, 0.2, 0.2, 0.1};
+      places = '{PULSE_BETWEEN, PULSE_BETWEEN, PULSE_ON_CONVERTER, PULSE_ON_CORE};
+      trigger(4'hf, 32, 12, cycle_now() + 30, -1, rd);
+      first = rd_T[rd] + 5;
+      for (int pulse = 0; pulse < 4; pulse++) begin
+        wait_edge(first + (1 + 3 * pulse) * 32 + 4);
+        adc_short_pulse(3, widths[pulse], places[pulse]);
+        if (pulse == 0)
+          check_tone_config(3);
+        wait_cycles(24);
+        learn_alignment(3);
+      end
+      wait_readout(rd);
+      drain();
+      check_readout(rd);
+      expect_mark_set(rd, 3, 64'b0100_1001_0010);
+      for (int l = 0; l < 3; l++)
+        expect_marks(rd, l, -1, -1);
+      for (int pulse = 0; pulse < 4; pulse++)
+        expect_counts(rd_first[rd] + 3 * pulse + 2, 32'h0201_0101);
+      for (int l = 0; l < LANES; l++) begin
+        check_centroids(l);
+        check_first_sample(rd, l);
+        check_reg(4, 8'h10 + l, delay_mirror[l], 32'hf, "DELAY after converter reset pulses");
+        check_lane_status(l);
+        clear_lane_status(l);
+      end
+      check_tone_config(3);
+      check_acc(3);
 
       // lane 1 loses three converter words while idle: fill error and a restart
       at_offset(0.2);
