@@ -9,7 +9,7 @@ TOP_STAMPS = $(TOP_WORK)/stamps
 
 # DONT_USE_CELLS goes on the command line, because the platform sets its own. DFFHQx4 has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 # From the floorplan on, the lane is read through the views that make lane-abstract wrote for LANE_VARIANT.
