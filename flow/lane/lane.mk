@@ -10,6 +10,7 @@ LANE_STAMPS = $(LANE_WORK)/stamps/$(LANE_VARIANT)
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line. DFFHQx4 has no scan twin.
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The flow stages named on one command line run in order, so the flow is called with -j1 even under make -j.
 LANE_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_FLOW)/config.mk \
   WORK_HOME=$(LANE_WORK) FLOW_VARIANT=$(LANE_VARIANT) NUM_CORES=4 DONT_USE_CELLS='$(LANE_DONT_USE)'
 

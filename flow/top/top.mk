@@ -9,6 +9,7 @@ TOP_STAMPS = $(TOP_WORK)/stamps
 
 # DONT_USE_CELLS goes on the command line, because the platform sets its own. DFFHQx4 has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The flow stages named on one command line run in order, so the flow is called with -j1 even under make -j.
 TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)'
 
