@@ -13,7 +13,7 @@ window marking), of the event former (references, pending counts, marked lanes a
 both streams. The number of tones is the model's ``TONES`` constant, 3 like the package. ``model/gen_vectors.py``
 uses the model to write the bench's data into ``tests/cases/``: converter samples for every lane, a 256-word
 kernel per lane, a 16-word kernel of small weights per lane, centroids and tone settings, and the model's
-scores, outcomes, final centroids and accumulators for five scenarios. Kernel bits above the last tone hold
+scores, outcomes, final centroids and accumulators for six scenarios. Kernel bits above the last tone hold
 random data, which the design must store and read back but never integrate. The generator is deterministic, so
 rerunning it gives the same files.
 
@@ -46,6 +46,13 @@ rerunning it gives the same files.
      - 48
      - the small-weight kernel with centroids 8,192 to 16,383 LSB to either side of the middle and no
        tracking, so that both factors of each product span the bits around 2^13 to 2^15 at shifts of 13 to 15
+   * - wide
+     - 16
+     - 48
+     - the small-weight kernel with the centroids of every tone 2^28 to 2^31 LSB apart in I and in Q, of
+       either sign, so that the high Booth digits of the difference count at shifts of 29 to 47. Two tones of
+       each lane track, and their centroid pairs start 2^27 to 2^28 LSB off the middle, so that the other factor
+       is large from the first window and the tracker changes the high digits from window to window
 
 Each window of a scenario holds every tone in one of its two states, and the score shift of each tone is the
 smallest that leaves all of that scenario's scores unsaturated.
@@ -137,17 +144,19 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH F
        the model, and FIRST_SAMPLE, STATUS and the rounds L cycles apart. Prints ``FIGURE lane_gsps`` and
        ``FIGURE event_latency_ns`` and fails below 2 samples per ns or above 28 ns.
    * - ``windows``
-     - 48 windows of 16 cycles with tracking on every lane, 6 windows of 256 cycles on two lanes and the close
-       and far scenarios on every lane, all scores unsaturated and equal to the model's. C0_I is read during tracking
-       and the other three centroid words fourteen windows later, and the four must be one state of the
+     - 48 windows of 16 cycles with tracking on every lane, 6 windows of 256 cycles on two lanes and the close,
+       far and wide scenarios on every lane, all scores unsaturated and equal to the model's. C0_I is read during
+       tracking and the other three centroid words fourteen windows later, and the four must be one state of the
        tracker. Centroids, tone settings, accumulators and history are read back.
    * - ``config``
      - Register reset values and the ID, read-only and unlisted addresses (the registers of a fourth tone
-       among them), W1C bits, field widths, two writes in a row, the readback copy shared by the tones, kernel
-       writes and reads of all 128 bits, bad packets with the discard up to the next ``seq_last`` and the ERROR
-       unit field, writes and kernel reads to a busy lane rejected while reads are served, a write in the last
-       window of a readout followed by a trigger in the cycle after its last round, and a kernel write,
-       register write and trigger on consecutive beats right after a readout. History of the readouts.
+       among them), W1C bits, field widths, two writes in a row, TONE_CONFIG of every tone written before the
+       centroids and ACC words of all tones and read back (and the centroids before TONE_CONFIG), the readback
+       copy shared by the tones, kernel writes and reads of all 128 bits, bad packets with the discard up to the
+       next ``seq_last`` and the ERROR unit field, writes and kernel reads to a busy lane rejected while reads
+       are served, a write in the last window of a readout followed by a trigger in the cycle after its last
+       round, and a kernel write, register write and trigger on consecutive beats right after a readout.
+       History of the readouts.
    * - ``triggers``
      - A second trigger one cycle after the first (rejected, counted, the running readout and the other lane's
        reference unchanged). While busy, triggers that also have bad parameters or a delay spread report 0x01,
@@ -180,6 +189,10 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH F
        count of 2 in the next event and leave the other lanes, the centroids, TONE_CONFIG, ACC, FIRST_SAMPLE and
        DELAY as the model has them, and the windows after it must follow the alignment read from STATUS after
        the restart. A lane that loses three converter words while idle must flag a fill error and start again.
+       Lane 0's converter clock held low from the middle of a readout until after its end: the windows from
+       the one whose last cycle is the first without a pair are marked, the others and the other lanes are
+       exact, and STATUS shows the fill error. A converter reset after the clock returns and a readout on all
+       lanes follow.
    * - ``reset_order``
      - A converter reset of lane 0 alone while idle, followed by core resets, then core resets alone released
        at both parities against the converter clocks, converter resets of lanes 0 and 2 released at both
@@ -228,7 +241,7 @@ when the fix is missing.
        only checks that words are captured inside their valid window
    * - R8
      - ``windows``
-     - L = 16 and 256 and the close and far scenarios, every score unsaturated and equal to the model's
+     - L = 16 and 256 and the close, far and wide scenarios, every score unsaturated and equal to the model's
    * - R9
      - ``workload``
      - ``event_latency_ns`` over the phase sweep and delay spreads up to 3, at most 28 ns
@@ -281,10 +294,10 @@ Status on the current RTL
      - 8.5 us
    * - ``windows``
      - pass
-     - 8.3 us
+     - 9.8 us
    * - ``config``
      - pass
-     - 3.5 us
+     - 4.7 us
    * - ``triggers``
      - pass
      - 9.0 us
@@ -296,7 +309,7 @@ Status on the current RTL
      - 3.2 us
    * - ``adc_reset``
      - pass
-     - 4.4 us
+     - 5.2 us
    * - ``reset_order``
      - pass
      - 9.1 us
@@ -344,6 +357,69 @@ Two mutants survived, both in the capture FIFO's reset path, and the second show
   from the model. Each of the two pulses between a core edge and a converter edge catches the mutant alone, and
   the two across an edge do not. A 400 ps pulse in the same place catches it as well, so the place matters and
   not the width.
+
+Mutants of the lane
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant check of ``qrd_lane`` changes the lane's RTL and runs this bench around the top, so
+each mutant sits in all four lanes. Before the wide scenario, the write order in ``config`` and the clock stop in
+``adc_reset``, it caught 25 of 30 mutants over all modules, one short of the 26 required.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - before
+     - now
+     - required
+   * - mutants, all
+     - 25 of 30
+     - 27 of 30
+     - 26 of 30
+   * - mutants, control
+     - 16 of 20
+     - 18 of 20
+     - 14 of 20
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 3
+     - Booth negate flag of digit 13 of the centroid difference stuck at 1, tone 2
+     - ``windows`` (wide)
+   * - 26
+     - one input of the digit-two decode of the centroid difference inverted, tone 0
+     - ``windows`` (wide)
+   * - 94
+     - TONE_CONFIG of tone 1 written by a write to any register of tone 1
+     - ``config``
+   * - 95
+     - converter reset synchronizer bypassed by its scan select
+     - ``adc_reset`` (pulses on lane 3)
+   * - 29
+     - a read at a fill of 0 loads the sample-ok flag as if a word had been read
+     - survives
+
+The close and far scenarios use differences below 2^16, so the high digits of the difference were always 0 or all
+ones, and the earlier writes to a tone ended with its TONE_CONFIG, which hid a write that also landed there. For 3,
+26 and 94 we built the bench against a copy of the RTL with that one change, made in lane 0's instance alone, which
+is the harder case. Mutant 3 failed ``windows`` with 30 errors and 94 failed ``config`` with one (TONE_CONFIG of
+tone 1 read back as the ACC_Q value written after it), and the other runs passed. The check does not say which digit
+mutant 26 changes, so the copy took the digit from a plusarg. With the change in any one digit from 0 to 10 most
+runs fail, from 11 to 15 only ``windows`` fails (3 errors at digit 14, 10 to 30 at the others), and with the change
+in the top digit, 16, every run passes. The top digit of a sign-extended 33-bit difference never holds the patterns
+that this change affects. Mutant 95 is caught by the short converter reset pulses on lane 3, which came into
+``adc_reset`` after the earlier count. A copy with the change in all four lanes fails ``adc_reset`` without the
+clock stop as well, and one with the change in lane 0 alone passes every run.
+
+Mutant 29 survives the clock stop. In the copy with this mutant, ``u_capture.sample_ok_q`` stays high for one cycle
+more after the last word and then toggles, but the design still marks window 3, whose only cycle without a pair is
+its last. Another path evidently marks the reads at a fill of 0, and we found no stimulus at the ports that shows
+this mutant. Mutants 6, 7, 96 and 103 (the idle flag of the capture FIFO, the enable of the datapath clock gate, a
+bit of the hold counter's reset value and ``ctl_valid`` forced) were not addressed.
 
 Not covered
 -----------

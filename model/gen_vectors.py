@@ -20,6 +20,7 @@ SCENARIOS = [
     ("long", 256, 6, "spread"),
     ("close", 16, 48, "close"),
     ("far", 16, 48, "far"),
+    ("wide", 16, 48, "wide"),
 ]
 
 AMPLITUDE = 300
@@ -34,6 +35,7 @@ TRACK = {
     "long": [[2, 3, 0, 4], [3, 2, 4, 0], [0, 3, 2, 4], [4, 0, 3, 2]],
     "close": [[0, 0, 0, 0]] * 4,
     "far": [[0, 0, 0, 0]] * 4,
+    "wide": [[3, 0, 4, 0], [0, 4, 3, 0], [4, 3, 0, 0], [3, 0, 4, 0]],
 }
 
 # The close and far scenarios share a kernel with weights of at most CLOSE_WEIGHT, so the accumulators reach
@@ -43,6 +45,13 @@ TRACK = {
 CLOSE_WEIGHT = 2
 CLOSE_OFFSET = 6
 FAR_OFFSET = (8192, 16383)
+
+# Wide places the centroids of every tone 2^28 to 2^31 LSB apart in I and in Q, with either sign, so that every
+# Booth digit of the difference carries data. For a tracked tone the pair is also moved 2^27 to 2^28 off the
+# middle, so the other factor is large from the first window on while the tracker changes the high digits of
+# the difference from window to window.
+WIDE_DIFFERENCE = (1 << 28, (1 << 31) - 1)
+WIDE_OFFSET = (1 << 27, 1 << 28)
 
 
 def tone_frequency(lane, tone):
@@ -89,9 +98,10 @@ def make_stream(rng, lane, length, count):
     return pairs
 
 
-def initial_centroids(rng, lane, kernel, pairs, length, count, placement):
+def initial_centroids(rng, lane, kernel, pairs, length, count, placement, tracks):
     """Cluster means of the two tone states, each moved off by a fraction of their distance (spread), two points
-    next to the middle of the two means (close), or two points far to either side of it (far)."""
+    next to the middle of the two means (close), two points far to either side of it (far), or two points
+    2^28 to 2^31 apart around it (wide)."""
     probe = qm.Lane()
     probe.kernel = kernel
     points = [probe.integrate(pairs[w * length:(w + 1) * length]) for w in range(count)]
@@ -124,6 +134,13 @@ def initial_centroids(rng, lane, kernel, pairs, length, count, placement):
         if placement == "far":
             offset = [rng.choice((-1, 1)) * rng.randint(*FAR_OFFSET) for n in range(2)]
             result.append([[middle[n] - offset[n] for n in range(2)], [middle[n] + offset[n] for n in range(2)]])
+            continue
+        if placement == "wide":
+            difference = [rng.choice((-1, 1)) * rng.randint(*WIDE_DIFFERENCE) for n in range(2)]
+            if tracks[tone]:
+                middle = [middle[n] + rng.choice((-1, 1)) * rng.randint(*WIDE_OFFSET) for n in range(2)]
+            low = [middle[n] - difference[n] // 2 for n in range(2)]
+            result.append([low, [low[n] + difference[n] for n in range(2)]])
             continue
         span = math.hypot(centres[1][0] - centres[0][0], centres[1][1] - centres[0][1])
         moved = []
@@ -202,8 +219,8 @@ def main():
             kernel = kernels[lane] if placement == "spread" else close_kernels[lane]
             pairs = make_stream(rng, lane, length, count)
             streams[lane] += pairs
-            centroids = initial_centroids(rng, lane, kernel, pairs, length, count, placement)
             tracks = TRACK[name][lane][:qm.TONES]
+            centroids = initial_centroids(rng, lane, kernel, pairs, length, count, placement, tracks)
             shifts = choose_shifts(kernel, centroids, tracks, pairs, length, count)
             model, results = run_lane(kernel, centroids, shifts, tracks, pairs, length, count)
             for result in results:

@@ -6,12 +6,13 @@ module qrd_tb;
 
   localparam int WORDS_MAX = 65536;
   localparam int STREAM_PAIRS = 8192;
-  localparam int SCENARIO_COUNT = 5;
+  localparam int SCENARIO_COUNT = 6;
   localparam int SCN_WORKLOAD = 0;
   localparam int SCN_SHORT = 1;
   localparam int SCN_LONG = 2;
   localparam int SCN_CLOSE = 3;
   localparam int SCN_FAR = 4;
+  localparam int SCN_WIDE = 5;
   localparam int READOUTS_MAX = 64;
   localparam int ROUNDS_MAX = 2048;
   localparam int SPANS_MAX = 64;
@@ -401,8 +402,8 @@ module qrd_tb;
       $readmemh("tests/cases/kernel_close.hex", close_file);
       // A missing file only draws a warning, so check that the data arrived.
       if (scn_len(SCN_WORKLOAD) != 32 || scn_len(SCN_SHORT) != 16 || scn_len(SCN_LONG) != 256 ||
-          scn_len(SCN_CLOSE) != 16 || scn_len(SCN_FAR) != 16 || kernel_file[768] === '0 || close_file[48] === '0 ||
-          stream_mem[3 * STREAM_PAIRS] === '0 || final_file[0] === '0) begin
+          scn_len(SCN_CLOSE) != 16 || scn_len(SCN_FAR) != 16 || scn_len(SCN_WIDE) != 16 || kernel_file[768] === '0 ||
+          close_file[48] === '0 || stream_mem[3 * STREAM_PAIRS] === '0 || final_file[0] === '0) begin
         fail({"data files in tests/cases are missing or stale ",
               "(run from the project root, or rerun model/gen_vectors.py)"});
         finish_run();
@@ -1922,11 +1923,12 @@ module qrd_tb;
 
       // Small weights with centroids close together keep the products small, so the score shifts are 0 to 3
       // and the scores show the low bits of every product. With the centroids far apart both factors of each
-      // product span the bits around 2^13 to 2^15.
+      // product span the bits around 2^13 to 2^15. In the wide scenario the centroid differences reach 2^28
+      // to 2^31, so the high digits of the difference count as well.
       for (int l = 0; l < LANES; l++)
         for (int a = 0; a < 16; a++)
           void'(queue_kernel_write(l, a, close_file[16 * l + a]));
-      for (int scn = SCN_CLOSE; scn <= SCN_FAR; scn++) begin
+      for (int scn = SCN_CLOSE; scn <= SCN_WIDE; scn++) begin
         for (int l = 0; l < LANES; l++)
           queue_config(scn, l);
         send_beat(beat_nop(), 1'b1);
@@ -1940,6 +1942,8 @@ module qrd_tb;
           check_acc(l);
         end
       end
+      for (int l = 0; l < LANES; l++)
+        check_centroids(l);
       finish_checks();
     endtask
 
@@ -2005,6 +2009,36 @@ module qrd_tb;
           end
           queue_reg_write(l, 8'h14 + 8 * t, {19'd0, 5'(3 * t + l + 17), 2'd0, 6'(9 * t + l + 30)});
         end
+      send_beat(beat_nop(), 1'b1);
+      for (int l = 0; l < LANES; l++) begin
+        check_centroids(l);
+        check_tone_config(l);
+      end
+
+      // TONE_CONFIG of every tone first and then every other register of the lanes, and the reverse, so a
+      // write that also lands in another register of its tone shows
+      for (int l = 0; l < LANES; l++)
+        for (int t = 0; t < TONES; t++)
+          queue_reg_write(l, 8'h14 + 8 * t, {19'd0, 5'(2 * l + t + 1), 2'd0, 6'(5 * t + l + 7)});
+      for (int l = 0; l < LANES; l++)
+        for (int t = 0; t < TONES; t++) begin
+          for (int i = 0; i < 4; i++)
+            queue_reg_write(l, 8'h10 + 8 * t + i, 32'h9e37_79b9 * (12 * l + 4 * t + i + 1));
+          queue_reg_write(l, 8'h15 + 8 * t, 32'h0000_1f3f);
+          queue_reg_write(l, 8'h16 + 8 * t, 32'h0000_1f3f);
+        end
+      send_beat(beat_nop(), 1'b1);
+      for (int l = 0; l < LANES; l++) begin
+        check_tone_config(l);
+        check_centroids(l);
+      end
+      for (int l = 0; l < LANES; l++)
+        for (int t = 0; t < TONES; t++)
+          for (int i = 0; i < 4; i++)
+            queue_reg_write(l, 8'h10 + 8 * t + i, 32'h7f4a_7c15 * (12 * l + 4 * t + i + 1));
+      for (int l = 0; l < LANES; l++)
+        for (int t = 0; t < TONES; t++)
+          queue_reg_write(l, 8'h14 + 8 * t, {19'd0, 5'(l + 3 * t + 2), 2'd0, 6'(7 * l + t + 3)});
       send_beat(beat_nop(), 1'b1);
       for (int l = 0; l < LANES; l++) begin
         check_centroids(l);
@@ -2911,6 +2945,9 @@ module qrd_tb;
     static task test_adc_reset();
       int rd;
       int first;
+      int stop_word;
+      int stop_edge;
+      int plan;
       real widths [4];
       int places [4];
       power_up(0);
@@ -3069,6 +3106,51 @@ module qrd_tb;
       expect_marks(rd, 1, -1, -1);
       check_first_sample(rd, 1);
       check_lane_status(1);
+      clear_lane_status(1);
+
+      // Lane 0's converter clock stops low and comes back only after the readout has ended, so its FIFO runs
+      // empty. Every window with a cycle after the last pair of the last word captured before the stop must be
+      // marked, and the reads at a fill of 0 set the fill error bit. The trigger is placed so that the last
+      // cycle of window 3 is the only one of that window without a pair.
+      plan = cycle_now() + 30;
+      if (modulo(plan + 5 + delay_mirror[0] + 4 * 32 - 3 - current_base(0), 2) != 0)
+        plan++;
+      trigger(4'hf, 32, 8, plan, -1, rd);
+      first = rd_T[rd] + 5 + delay_mirror[0];
+      stop_word = (first + 4 * 32 - 3 - current_base(0)) / 2;
+      // held low for 120 converter periods, so the phase is the same when the clock returns
+      wait (adc_count[0] > stop_word);
+      adc_slip[0] = 240.0 * period;
+      stop_edge = capture_edge(0, stop_word) + 5 + late_bit[0];
+      if (stop_edge != first + 4 * 32 - 2)
+        fail($sformatf("bench scenario: the last pair before the clock stop is at edge %0d, not %0d", stop_edge,
+                       first + 4 * 32 - 2));
+      valid_to[0][valid_count[0] - 1] = stop_edge;
+      aligned[0] = 1'b0;
+      lack_from[0][lack_count[0]] = stop_edge + 1;
+      lack_to[0][lack_count[0]] = NEVER;
+      lack_spanned[0][lack_count[0]] = 1'b0;
+      lack_count[0]++;
+      fill_error_possible[0] = 1'b1;
+      fill_error_expected[0] = 1'b1;
+      wait_readout(rd);
+      drain();
+      check_readout(rd);
+      expect_marks(rd, 0, 3, 7);
+      for (int l = 1; l < LANES; l++)
+        expect_marks(rd, l, -1, -1);
+      for (int l = 0; l < LANES; l++)
+        check_lane_status(l);
+      if (adc_count[0] != stop_word + 1)
+        fail("bench scenario: lane 0's converter clock came back before its readout ended");
+
+      // a converter reset centres the FIFO again once the clock runs
+      wait (adc_count[0] > stop_word + 4);
+      lack_to[0][lack_count[0] - 1] = cycle_now() + 2;
+      adc_pulse(0, 0);
+      clear_lane_status(0);
+      aligned_readout();
+      check_centroids(0);
       finish_checks();
     endtask
 
