@@ -15,7 +15,7 @@ include flow/lane/lane.mk
 include flow/lane/abstract.mk
 include flow/top/top.mk
 
-.PHONY: ci ci-checks bench mutants early floorplan-check floorplan-check-bad signoff
+.PHONY: ci ci-checks bench mutants early floorplan-check floorplan-check-bad supply-check supply-check-bad signoff
 .PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) early-qrd_lane early-qrd_top
 
 # continuous integration
@@ -23,7 +23,7 @@ include flow/top/top.mk
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-checks
 
-ci-checks: bench mutants early floorplan-check floorplan-check-bad
+ci-checks: bench mutants early floorplan-check floorplan-check-bad supply-check supply-check-bad
 
 # Mutants run once the bench has passed, since a failing run counts every mutant as caught.
 $(addprefix mutants-,$(LEVELS)): mutants-%: bench-%
@@ -79,6 +79,22 @@ floorplan-check-bad:
 	  grep -q "^FAIL $$failure:" $(CHECKS)/floorplan_bad.log || { echo "not reported: $$failure"; exit 1; }; \
 	done
 	@echo "check_floorplan.py rejected tests/cases/lane_bad.def as expected"
+
+# supplies and placement of the placed lane
+# The stock flow's own grid check is switched off, so the placed lane is held to it here. The database before the power
+# grid has no supply net and must fail.
+SUPPLY_CHECK = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_splash scripts/check_supplies.tcl
+
+supply-check: lane-place
+	CHECK_DB=$(LANE_RESULTS)/3_place.odb $(SUPPLY_CHECK)
+
+supply-check-bad: lane-place
+	@mkdir -p $(CHECKS)
+	if CHECK_DB=$(LANE_RESULTS)/2_3_floorplan_tapcell.odb $(SUPPLY_CHECK) > $(CHECKS)/supply_bad.log 2>&1; then \
+	  echo "check_supplies.tcl passed a lane without its power grid"; exit 1; \
+	fi
+	grep -q "^FAIL supply" $(CHECKS)/supply_bad.log
+	@echo "check_supplies.tcl rejected the lane before its power grid as expected"
 
 # whole sign-off, outside CI
 # Each level is rebuilt to GDS and then judged, the lane first, because the top's check of levels reads its run.

@@ -4,52 +4,59 @@ Alzey-QRD is the readout discriminator and detection-event former of a supercond
 feedlines of converter samples, integrates each tone of each feedline against a matched-filter kernel, classifies the
 result against a two-state model that tracks drift, and sends outcomes, scores and detection events to the pulse
 sequencer and the QEC decoder. It is built in ASAP7 at 1.0 GHz as one top level, `qrd_top`, with four copies of a
-hardened channel partition, `qrd_lane`, and eight SRAM macros, with full scan.
+hardened channel partition, `qrd_lane`, and eight SRAM macros, with full scan. Each lane serves three tones, because
+four synthesized to more than twice the planned lane size (runs/trial-synthesis.rst).
 
 ![placed qrd_top](runs/top-place.png)
 
-The picture is the placed top (run top-place): the four lanes in a row along the south edge, each with its kernel and
-history macros above it.
+The placed top from run top-place: the four lanes in a row along the south edge, the hard-blocked channels between them
+in red, and each lane's kernel and history macros above it with the top's logic between them.
 
-**Status.** The design is not signed off. Both levels are placed at 1.0 GHz at full size. The clock trees, routing,
-GDS and the whole sign-off runs are the next work, and every check not yet run is listed below as not measured.
+**Status.** The design is not signed off. Both levels are placed at full size at 1.0 GHz, and the lane has a clock tree.
+Routing, GDS, the hand-off views from the routed lane and the whole sign-off runs of both levels are the next work. RTL
+freeze has not been declared.
 
 ## Targets
 
-Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Before the clock tree
-the clocks are ideal, so these slacks are estimates. Each figure names the run in [runs/](runs/runs.rst) that made it.
+Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Placed slacks have
+ideal clocks and rest on the SRAMs' typical-only model, so they are estimates. Each figure names the run in
+[runs/](runs/runs.rst) that made it, or the testbench run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, lane | 1.0 GHz | +12.5 ps placed, ideal clocks | lane-t3-place |
-| core_clk setup, top | 1.0 GHz | +2.3 ps placed, ideal clocks | top-place |
-| adc_clk setup, lane and top | 500 MHz | +840.1 ps lane, +864.3 ps top | lane-t3-place, top-place |
-| hold, both corners | 0 ps | not measured (needs the clock tree) | |
+| core_clk setup, lane | 1.0 GHz | +12.5 ps placed | lane-t3-place |
+| core_clk setup, top | 1.0 GHz | +2.3 ps placed | top-place |
+| adc_clk setup | 500 MHz | +840.1 ps lane, +864.3 ps top, placed | lane-t3-place, top-place |
+| hold, SS and FF | 0 ps | not measured after a clock tree | |
 | lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload |
 | last sample to event | at most 28 ns | 19.8 ns (RTL) | bench run workload |
 | partition starting utilization | 62% | 62.2% | lane-t3-place |
 | plain top channels | at most 8 um | 7.99 um, no cell in a channel | top-place |
 | SLVT share | at most 28% a level | 0% lane, 0% top | lane-t3-place, top-place |
-| insertion delay, skew | 600/350 ps, 100/80 ps | not measured | |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | not measured | |
+| insertion delay, skew | 600/350 ps, 100/80 ps | not measured from the top pin | |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | not built | |
 | hold buffers | at most 8% lane, 10% top | not measured | |
 | static IR drop | 1% lane, 2% top | not measured | |
-| converter bus, sequencer, decoder, outcome budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | constrained, not yet measured after a clock tree | |
+| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | constrained; placed slack positive, not measured after a clock tree | top-place |
 | cells per lane | about 27,000 planned | 46,019 synthesized at three tones | lane-t3-place |
+
+The testbench reaches 99.7% of the RTL's lines and 99.4% of its branches, and the sign-off command's mutant check catches
+29 of 30 and 19 of 20 at the top and 27 of 30 and 18 of 20 at the lane (doc/verification.rst).
 
 ## Tests
 
-The test command is `make ci` (CI runs it through `.ci/run`). It runs, on both levels, the sign-off command's lock,
-design, bench and mutant checks, the lane flow through global placement, the sign-off command's early check of each
-level's constraints, and the project's floorplan and scan check (and that check against a bad case it must reject).
+The test command is `make ci`, which CI runs through `.ci/run` from an empty build folder. On both levels it runs the
+sign-off command's lock, design, bench and mutant checks and its early check of each level's constraints, takes the lane
+flow through detailed placement, and holds the placed lane to the floorplan and scan targets and to a connected power
+grid and legal placement. Each of those two checks is also run on a bad case that it must reject.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is signed off. It also uses
-OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, all as installed on the
+OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, as installed on the
 build machine.
 
-## Layout
+## Layout of the repository
 
 | folder | contents |
 |---|---|
@@ -58,9 +65,9 @@ build machine.
 | model/ | the bit-exact reference model |
 | constraints/ | SDC for each level and mode |
 | flow/ | flow settings and our own Tcl hooks, by level |
-| signoff/ | sign-off configurations, the locked limits and the pending list |
+| signoff/ | sign-off configurations and the locked limits |
 | doc/ | specification, interface, design review, verification plan |
 | runs/ | the table of runs and a record of each run that decided something |
-| scripts/ | the floorplan and scan checker and the layout picture |
+| scripts/ | the floorplan and scan checker, and the layout picture |
 
 `make signoff` rebuilds every level to GDS and runs the whole sign-off. It takes hours and runs outside CI.
