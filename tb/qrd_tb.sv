@@ -2079,6 +2079,12 @@ module qrd_tb;
         check_kernel(l, 15);
       end
 
+      // The macros start with unknown contents, so the word that the bad packets below must leave alone is written first.
+      word = {$urandom, $urandom, $urandom, $urandom};
+      number = queue_kernel_write(1, 100, word);
+      wait_taken(number, accepted);
+      check_kernel(1, 100);
+
       // bad packets: error 0x04 and a discard up to the next seq_last
       send_beat({8'h07, 56'd0}, 1'b1);
       expect_error(ERR_BAD_PACKET, 4, 8'h07, 1'b1);
