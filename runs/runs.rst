@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 specification's uncertainties, in ps. Before the clock tree, clocks are ideal. Hold is the worst of the slow and fast
-corners. Overflow is the placer's final overflow. Area is standard-cell area in um2. A dash means the stage was not
+corners, in functional mode unless a mode is named. Overflow is the placer's final overflow. Area is standard-cell area in um2. A dash means the stage was not
 reached.
 
 .. list-table::
@@ -74,3 +74,16 @@ reached.
      - 13,147
      - 1,852.2
      - :doc:`top-place`
+   * - lane-route
+     - qrd_lane
+     - 3
+     - GDS, whole sign-off
+     - 11.2
+     - 0.0
+     - 952.2
+     - -92.8 (shift)
+     - 0
+     - 0
+     - 46,773
+     - 6,488.7
+     - :doc:`lane-route`

@@ -106,8 +106,8 @@ reason = "each domain's synchronized reset, on the core side held 16 cycles long
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.write_gray_q", "u_capture.read_gray_q"]
-reason = "Gray-coded FIFO pointers, one bit changing a step, through two-flop synchronizers"
+from = ["u_capture.write_gray_q", "u_capture.read_gray_q", "u_capture.write_pointer_q[3]", "u_capture.read_pointer_q[3]"]
+reason = "Gray-coded FIFO pointers, one bit changing a step, through two-flop synchronizers. A Gray pointer's top bit equals the binary pointer's, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "qualified"

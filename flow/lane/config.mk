@@ -50,12 +50,6 @@ export POST_RESIZE_TCL = $(LANE_FLOW_DIR)/place_repair.tcl
 export LANE_PLACE_TNS_PERCENT = 30
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW_DIR)/placed_timing.tcl
 
-# clock tree
-# Port budgets follow the built tree, so the constraints are read again after it and timing is repaired then.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(LANE_FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
-
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
