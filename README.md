@@ -12,9 +12,11 @@ four synthesized to more than twice the planned lane size (runs/trial-synthesis.
 The placed top from run top-place: the four lanes in a row along the south edge, the hard-blocked channels between them
 in red, and each lane's kernel and history macros above it with the top's logic between them.
 
-**Status.** The design is not signed off. Both levels are placed at full size at 1.0 GHz, and the lane has a clock tree.
-Routing, GDS, the hand-off views from the routed lane and the whole sign-off runs of both levels are the next work. RTL
-freeze has not been declared.
+**Status.** The design is not signed off. Both levels are placed at full size at 1.0 GHz. The lane is routed to GDS with
+its hand-off views, and its first whole sign-off run passed 23 checks, DRC, LVS, equivalence and IR drop among them.
+Hold in shift mode, the gate-level runs and the record are open in signoff/pending. The top's clock tree, routing and
+sign-off, flat timing across the levels and the project's own target scripts are the next work. RTL freeze has not been
+declared.
 
 ## Targets
 
@@ -24,19 +26,20 @@ ideal clocks and rest on the SRAMs' typical-only model, so they are estimates. E
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, lane | 1.0 GHz | +12.5 ps placed | lane-t3-place |
+| core_clk setup, lane | 1.0 GHz | +11.2 ps routed, extracted | lane-route |
 | core_clk setup, top | 1.0 GHz | +2.3 ps placed | top-place |
 | adc_clk setup | 500 MHz | +840.1 ps lane, +864.3 ps top, placed | lane-t3-place, top-place |
-| hold, SS and FF | 0 ps | not measured after a clock tree | |
+| hold, lane | 0 ps | +23.3 ps SS, +12.9 ps FF functional; -92.8 ps SS shift (open) | lane-route |
+| hold, top | 0 ps | not measured after a clock tree | |
 | lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload |
 | last sample to event | at most 28 ns | 19.8 ns (RTL) | bench run workload |
 | partition starting utilization | 62% | 62.2% | lane-t3-place |
 | plain top channels | at most 8 um | 7.99 um, no cell in a channel | top-place |
 | SLVT share | at most 28% a level | 0% lane, 0% top | lane-t3-place, top-place |
-| insertion delay, skew | 600/350 ps, 100/80 ps | not measured from the top pin | |
+| insertion delay, skew | 600/350 ps, 100/80 ps | lane alone: core 205-269 ps (64), adc 92-111 ps (20) at SS; not measured from the top pin | lane-route |
 | scheduled offsets | at most 150 ps, within 20 ps of plan | not built | |
-| hold buffers | at most 8% lane, 10% top | not measured | |
-| static IR drop | 1% lane, 2% top | not measured | |
+| hold buffers | at most 8% lane, 10% top | 2.46% lane; top not measured | lane-route |
+| static IR drop | 1% lane, 2% top | 0.287% lane; top not measured | lane-route |
 | port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | constrained; placed slack positive, not measured after a clock tree | top-place |
 | cells per lane | about 27,000 planned | 46,019 synthesized at three tones | lane-t3-place |
 
