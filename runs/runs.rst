@@ -34,7 +34,7 @@ reached.
      - \-
      - 60,155
      - 7,654.5
-     - :doc:`trial-synthesis`
+     - *Trial synthesis and the number of tones*
    * - lane-t4-place
      - qrd_lane
      - 4
@@ -47,7 +47,7 @@ reached.
      - \-
      - 55,684
      - 7,833.0
-     - :doc:`trial-synthesis`
+     - *Trial synthesis and the number of tones*
    * - lane-t3-place
      - qrd_lane
      - 3
@@ -60,7 +60,7 @@ reached.
      - \-
      - 43,727
      - 6,185.0
-     - :doc:`trial-synthesis`
+     - *Trial synthesis and the number of tones*
    * - top-place
      - qrd_top
      - 3
@@ -73,7 +73,7 @@ reached.
      - \-
      - 13,147
      - 1,852.2
-     - :doc:`top-place`
+     - *Top placed against the lane's placed abstract*
    * - lane-route
      - qrd_lane
      - 3
@@ -86,4 +86,4 @@ reached.
      - 0
      - 46,773
      - 6,488.7
-     - :doc:`lane-route`
+     - *Lane routed to GDS, and its first whole sign-off run*
