@@ -6,7 +6,7 @@ R1 to R15 come from the review of the plan, and S1 to S6 are the cases of a seco
 Each fix is now part of *Alzey-QRD specification* and *Alzey-QRD interface*. Tests are runs of the top testbench
 (``+test=NAME``), and the rest are flow checks.
 
-The testbench runs are described in *Alzey-QRD verification plan*. All eight pass. The flow checks for R7, R14 and R15 (flat timing of the converter bus,
+The testbench runs are described in *Alzey-QRD verification*. All eight pass. The flow checks for R7, R14 and R15 (flat timing of the converter bus,
 power and drop at the top, the offset script) do not exist yet, and the floorplan check script of R13 has been run on the
 placed lane and top only.
 

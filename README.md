@@ -5,7 +5,7 @@ feedlines of converter samples, integrates each tone of each feedline against a 
 result against a two-state model that tracks drift, and sends outcomes, scores and detection events to the pulse
 sequencer and the QEC decoder. It is built in ASAP7 at 1.0 GHz as one top level, `qrd_top`, with four copies of a
 hardened channel partition, `qrd_lane`, and eight SRAM macros, with full scan. Each lane serves three tones, because
-four synthesized to more than twice the planned lane size (runs/trial-synthesis.rst).
+four synthesized to more than twice the planned lane size (run record *Trial synthesis and the number of tones*).
 
 ![placed qrd_top](runs/top-place.png)
 
@@ -44,7 +44,7 @@ ideal clocks and rest on the SRAMs' typical-only model, so they are estimates. E
 | cells per lane | about 27,000 planned | 46,019 synthesized at three tones | lane-t3-place |
 
 The testbench reaches 99.7% of the RTL's lines and 99.4% of its branches, and the sign-off command's mutant check catches
-29 of 30 and 19 of 20 at the top and 27 of 30 and 18 of 20 at the lane (doc/verification.rst).
+29 of 30 and 19 of 20 at the top and 27 of 30 and 18 of 20 at the lane (*Alzey-QRD verification*).
 
 ## Tests
 
