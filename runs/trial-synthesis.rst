@@ -30,7 +30,9 @@ arithmetic that the function needs: each tone has a 33 by 33 Booth multiplier fo
 tones), the integrator holds 12 products of 12 by 8 bits and 6 accumulators (about 1,840 um2 at four tones), and the
 tracker about 1,220 um2. No function was added or removed to reach a size.
 
-The lane's flow report at detailed placement, before the clock tree:
+.. image:: lane-t3-place.png
+
+The three-tone lane placed (cell outlines), and the lane's flow report at detailed placement, before the clock tree:
 
 .. code-block:: text
 
