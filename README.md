@@ -14,7 +14,7 @@ in red, and each lane's kernel and history macros above it with the top's logic 
 
 **Status.** The design is not signed off. Both levels are placed at full size at 1.0 GHz. The lane is routed to GDS with
 its hand-off views, and its first whole sign-off run passed 23 checks, DRC, LVS, equivalence and IR drop among them.
-Hold in shift mode, the gate-level runs and the record are open in signoff/pending. The top's clock tree, routing and
+Hold in shift mode and the record are open in signoff/pending. The top's clock tree, routing and
 sign-off, flat timing across the levels and the project's own target scripts are the next work. RTL freeze has not been
 declared.
 
