@@ -16,6 +16,7 @@ include flow/lane/abstract.mk
 include flow/top/top.mk
 
 .PHONY: ci ci-checks bench mutants early floorplan-check floorplan-check-bad supply-check supply-check-bad signoff
+.PHONY: xcheck xcheck-bad
 .PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) early-qrd_lane early-qrd_top
 
 # continuous integration
@@ -95,6 +96,52 @@ supply-check-bad: lane-place
 	fi
 	grep -q "^FAIL supply" $(CHECKS)/supply_bad.log
 	@echo "check_supplies.tcl rejected the lane before its power grid as expected"
+
+# reset X check in four-state simulation
+# The kit's cell models are pulled out of the platform at build time and never kept in the tree. The bad copy of the
+# RTL loses the reset of the arbiter's dec_valid register, and the bench must catch it.
+XCHECK = build/xcheck
+XCHECK_CELLS = AO22x2_ASAP7_75t_R ICGx1_ASAP7_75t_R INVx2_ASAP7_75t_R
+XCHECK_SOURCES = qrd_pkg.sv $(filter-out qrd_pkg.sv,$(notdir $(wildcard rtl/*.sv))) \
+  $(addprefix sim/,$(notdir $(wildcard rtl/sim/*.sv)))
+XCHECK_STDCELL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+XCHECK_RESET_LINE = dec_valid_register <= 1'b0;
+
+$(XCHECK)/kit_cells.v:
+	@mkdir -p $(XCHECK)
+	: > $@.tmp
+	for cell in $(XCHECK_CELLS); do \
+	  awk -v cell=$$cell '$$1 == "module" && $$2 ~ "^" cell "[ (]*$$" {on = 1} on {print} on && /^endmodule/ {on = 0}' \
+	    $(XCHECK_STDCELL)/*.v >> $@.tmp; \
+	  grep -q "^module $$cell\b" $@.tmp || { echo "cell $$cell not found in $(XCHECK_STDCELL)"; exit 1; }; \
+	done
+	awk '$$1 == "primitive" && $$2 == "altos_latch" {on = 1} on {print} on && /^endprimitive/ {exit}' \
+	  $(XCHECK_STDCELL)/*.v >> $@.tmp
+	grep -q "^primitive altos_latch" $@.tmp
+	mv $@.tmp $@
+
+xcheck: $(XCHECK)/kit_cells.v
+	iverilog -g2012 -s reset_xcheck_tb -o $(XCHECK)/good.vvp $< $(addprefix rtl/,$(XCHECK_SOURCES)) \
+	  tests/reset_xcheck_tb.sv
+	vvp -n $(XCHECK)/good.vvp | tee $(XCHECK)/good.log
+	grep -q "^XCHECK PASS$$" $(XCHECK)/good.log
+
+xcheck-bad: $(XCHECK)/kit_cells.v
+	rm -rf $(XCHECK)/bad
+	mkdir -p $(XCHECK)/bad
+	cp -r rtl $(XCHECK)/bad/rtl
+	sed -i "/$(XCHECK_RESET_LINE)/d" $(XCHECK)/bad/rtl/qrd_output_arbiter.sv
+	if cmp -s rtl/qrd_output_arbiter.sv $(XCHECK)/bad/rtl/qrd_output_arbiter.sv; then \
+	  echo "reset of dec_valid_register not found in qrd_output_arbiter.sv"; exit 1; \
+	fi
+	iverilog -g2012 -s reset_xcheck_tb -o $(XCHECK)/bad/bad.vvp $< $(addprefix $(XCHECK)/bad/rtl/,$(XCHECK_SOURCES)) \
+	  tests/reset_xcheck_tb.sv
+	vvp -n $(XCHECK)/bad/bad.vvp > $(XCHECK)/bad/bad.log
+	if grep -q "^XCHECK PASS$$" $(XCHECK)/bad/bad.log || ! grep -q "^XCHECK FAIL$$" $(XCHECK)/bad/bad.log; then \
+	  echo "reset_xcheck_tb did not fail without the dec_valid reset"; exit 1; \
+	fi
+	grep "^FAIL" $(XCHECK)/bad/bad.log | head -5
+	@echo "reset_xcheck_tb failed without the dec_valid reset as expected"
 
 # whole sign-off, outside CI
 # Each level is rebuilt to GDS and then judged, the lane first, because the top's check of levels reads its run.
