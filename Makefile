@@ -148,3 +148,4 @@ xcheck-bad: $(XCHECK)/kit_cells.v
 signoff: lane-final top-final
 	$(SIGNOFF) run signoff/qrd_lane.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/qrd_top.toml -j $(JOBS)
+	$(MAKE) --no-print-directory xcheck xcheck-bad
