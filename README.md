@@ -53,6 +53,10 @@ sign-off command's lock, design, bench and mutant checks and its early check of 
 flow through detailed placement, and holds the placed lane to the floorplan and scan targets and to a connected power
 grid and legal placement. Each of those two checks is also run on a bad case that it must reject.
 
+`make xcheck` runs a four-state simulation of the top in Icarus from an unknown power-up state and fails if a control
+output is unknown after reset (`make xcheck-bad` shows it failing on a copy with one reset removed). It runs with
+`make signoff`, outside CI.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` is signed off. It also uses
