@@ -87,3 +87,16 @@ reached.
      - 46,773
      - 6,488.7
      - *Lane routed to GDS, and its first whole sign-off run*
+   * - top-cts-grt
+     - qrd_top
+     - 3
+     - global route (pin access failed)
+     - -129.0
+     - -11,718.6
+     - 925.3
+     - -47.8
+     - 0
+     - \-
+     - 2,804 hold buffers added
+     - 2,124.8
+     - *Top clock tree and global route, first attempt*
