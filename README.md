@@ -14,8 +14,10 @@ in red, and each lane's kernel and history macros above it with the top's logic 
 
 **Status.** The design is not signed off. Both levels are placed at full size at 1.0 GHz. The lane is routed to GDS with
 its hand-off views, and its first whole sign-off run passed 23 checks, DRC, LVS, equivalence and IR drop among them.
-Hold in shift mode and the record are open in signoff/pending. The top's clock tree, routing and
-sign-off, flat timing across the levels and the project's own target scripts are the next work. RTL freeze has not been
+Hold in shift mode and the record are open in signoff/pending. The top's first clock tree and
+global route (run top-cts-grt) reached no overflow but missed setup by 129 ps, put register insertion at 775 ps and could
+not reach three lanes' adc_clk pins. Its fixes, routing and sign-off, flat timing across the levels and the project's
+own target scripts are the next work. RTL freeze has not been
 declared.
 
 ## Targets
@@ -30,15 +32,16 @@ ideal clocks and rest on the SRAMs' typical-only model, so they are estimates. E
 | core_clk setup, top | 1.0 GHz | +2.3 ps placed | top-place |
 | adc_clk setup | 500 MHz | +840.1 ps lane, +864.3 ps top, placed | lane-t3-place, top-place |
 | hold, lane | 0 ps | +23.3 ps SS, +12.9 ps FF functional; -92.8 ps SS shift (open) | lane-route |
-| hold, top | 0 ps | not measured after a clock tree | |
+| core_clk setup, top, global route | 1.0 GHz | -129.0 ps (no repair at global route) | top-cts-grt |
+| hold, top | 0 ps | -47.8 ps FF at global route, lane outputs into the top | top-cts-grt |
 | lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload |
 | last sample to event | at most 28 ns | 19.8 ns (RTL) | bench run workload |
 | partition starting utilization | 62% | 62.2% | lane-t3-place |
 | plain top channels | at most 8 um | 7.99 um, no cell in a channel | top-place |
 | SLVT share | at most 28% a level | 0% lane, 0% top | lane-t3-place, top-place |
-| insertion delay, skew | 600/350 ps, 100/80 ps | lane alone: core 205-269 ps (64), adc 92-111 ps (20) at SS; not measured from the top pin | lane-route |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | not built | |
-| hold buffers | at most 8% lane, 10% top | 2.46% lane; top not measured | lane-route |
+| insertion delay, skew | 600/350 ps, 100/80 ps | top registers 701-775 ps (74) at SS from the top pin, over the target; lane alone core 205-269 ps (64), adc 92-111 ps (20) | top-cts-grt, lane-route |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | SRAMs 84-154 ps early at SS against 100 planned, not within 20 ps | top-cts-grt |
+| hold buffers | at most 8% lane, 10% top | 2.46% lane, 9.6% top after its first tree | lane-route, top-cts-grt |
 | static IR drop | 1% lane, 2% top | 0.287% lane; top not measured | lane-route |
 | port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | constrained; placed slack positive, not measured after a clock tree | top-place |
 | cells per lane | about 27,000 planned | 46,019 synthesized at three tones | lane-t3-place |
