@@ -76,6 +76,12 @@ is in the sample register after edge ``c_k + 4 + late``. A readout whose trigger
 after edges ``T + 5 + d`` onwards. FIRST_SAMPLE is read after readouts and compared with the pair that this rule
 predicts, which checks the rule itself.
 
+The rule counts ``c_k`` from the converter edge after the capture, which writes the word, so it needs a running
+converter clock. Where the bench stops a converter clock, it takes a word as delivered only if that next edge came
+before the stop. A converter clock may also stop across a core reset. Its write side is then reset when the clock
+returns (*Alzey-QRD specification*, section Resets), and the read side must still wait for two new words, so no
+fill error may follow.
+
 Around a reset the interface document fixes which windows lack samples only up to the depth of the synchronizers.
 The bench therefore sorts the sample-register edges of each lane into three kinds:
 
@@ -188,17 +194,21 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH F
        across a converter edge and 100 ps across a core edge. Each must mark exactly its own window, give a
        count of 2 in the next event and leave the other lanes, the centroids, TONE_CONFIG, ACC, FIRST_SAMPLE and
        DELAY as the model has them, and the windows after it must follow the alignment read from STATUS after
-       the restart. A lane that loses three converter words while idle must flag a fill error and start again.
-       Lane 0's converter clock held low from the middle of a readout until after its end: the windows from
-       the one whose last cycle is the first without a pair are marked, the others and the other lanes are
-       exact, and STATUS shows the fill error. A converter reset after the clock returns and a readout on all
-       lanes follow.
+       the restart. Lanes 0 and 2 then move to lane 3's converter phase, and one 100 ps pulse between a core
+       edge and the next converter edge on each of lanes 0 to 2 must mark exactly its own window. A lane that
+       loses three converter words while idle must flag a fill error and start again. Lane 0's converter clock
+       held low from the middle of a readout until after its end: the windows from the one whose last cycle is
+       the first without a pair are marked, the others and the other lanes are exact, and STATUS shows the
+       fill error. That last cycle is the only one of its window without a pair, and it would hold the first
+       pair of a word. A STATUS read during the stop must show the read side still running with its ``late``
+       bit. A converter reset after the clock returns and a readout on all lanes follow.
    * - ``reset_order``
      - A converter reset of lane 0 alone while idle, followed by core resets, then core resets alone released
        at both parities against the converter clocks, converter resets of lanes 0 and 2 released at both
        parities each followed by core resets at both parities, converter resets held across a core release,
-       and all converter resets released before the core in the order 2, 0, 3, 1. After every reset a readout
-       on all lanes checks the samples, FIRST_SAMPLE and STATUS.
+       every converter clock stopped across a core reset and started again 9 to 11 cycles after its release
+       with no fill error after it, and all converter resets released before the core in the order
+       2, 0, 3, 1. After every reset a readout on all lanes checks the samples, FIRST_SAMPLE and STATUS.
 
 Review cases
 ------------
@@ -309,10 +319,10 @@ Status on the current RTL
      - 3.2 us
    * - ``adc_reset``
      - pass
-     - 5.2 us
+     - 6.0 us
    * - ``reset_order``
      - pass
-     - 9.1 us
+     - 9.5 us
 
 ``reset_order`` first failed. The cause was in the bench: reading a lane's alignment again without a reset opened a
 second span while the first stayed open, and the search from the oldest span then used the power-up alignment after
@@ -320,7 +330,7 @@ the next core reset. A lane read again now keeps its open span, and a new base c
 run showed every unmarked pair of every lane at ``c_k + 4 + late``.
 
 Coverage and mutants come from the sign-off command's own checks. Before the fix of ``reset_order``, with the other
-seven runs alone, they gave these figures.
+seven runs alone, coverage gave these figures. They were not taken again since.
 
 .. list-table::
    :header-rows: 1
@@ -334,51 +344,108 @@ seven runs alone, they gave these figures.
    * - branches
      - 99.4 % (314 of 316)
      - 90 %
-   * - mutants, all
-     - 29 of 30
-     - 26 of 30
-   * - mutants, control
-     - 19 of 20
-     - 14 of 20
 
-Two mutants survived, both in the capture FIFO's reset path, and the second showed a weakness of the bench that
-``adc_reset`` now covers. The figures above were not taken again after that change.
+Each new check against a mutant was first seen to fail on a copy of the RTL with that one change, and the other
+runs passed on it. Then the sign-off command's check was run again.
 
-* The lowest bit of the core side's hold counter stuck at 1 halves the hold after a core reset from 16 to 8 counts. A
-  sweep of converter phases and short core-reset pulses still found the cleared write pointer in the core domain 2
-  cycles before the read side leaves reset, so this mutant changes nothing at the ports at the specified clocks.
-* The first stage of a converter reset synchronizer that is never reset lets a raw ``adc_rst_nN`` pulse that falls
-  between a core edge and the next converter edge, touching neither, reset the write side alone, and an unmarked
-  pair then comes out of order. The interface gives no least width for the raw resets, so such a pulse is legal.
-  ``adc_reset`` now sends short pulses to lane 3 during a readout. We built the bench against a copy of the RTL in
-  which every lane's converter reset synchronizer had this mutant. ``adc_reset`` failed with 30 errors and the
-  other seven runs passed, as all eight did with the bench before the pulses. The window under the first pulse
-  came unmarked and the window after it marked, and the outcomes, scores and centroids of lane 3 then differed
-  from the model. Each of the two pulses between a core edge and a converter edge catches the mutant alone, and
-  the two across an edge do not. A 400 ps pulse in the same place catches it as well, so the place matters and
-  not the width.
+Mutants of the top
+~~~~~~~~~~~~~~~~~~
 
-Mutants of the lane
-~~~~~~~~~~~~~~~~~~~
-
-The sign-off command's mutant check of ``qrd_lane`` changes the lane's RTL and runs this bench around the top, so
-each mutant sits in all four lanes. Before the wide scenario, the write order in ``config`` and the clock stop in
-``adc_reset``, it caught 25 of 30 mutants over all modules, one short of the 26 required.
+The mutant check of ``qrd_top`` puts each mutant into one instance, so a change to the lane's RTL sits in one lane
+only.
 
 .. list-table::
    :header-rows: 1
 
    * - measure
-     - before
+     - before the pulses on lanes 0 to 2 and the stopped clocks
+     - now
+     - required
+   * - mutants, all
+     - 29 of 30
+     - 30 of 30
+     - 26 of 30
+   * - mutants, control
+     - 19 of 20
+     - 20 of 20
+     - 14 of 20
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 11
+     - first stage of lane 2's converter reset synchronizer never reset
+     - ``adc_reset`` (pulse on lane 2)
+   * - 107
+     - lowest bit of lane 3's hold counter stuck at 1 after the increment
+     - ``reset_order`` (converter clocks stopped across a core reset)
+
+Mutant 11 lets a raw ``adc_rst_n2`` pulse that falls between a core edge and the next converter edge, touching
+neither, reset the write side alone, and an unmarked pair then comes out of order. The interface gives no least
+width for the raw resets, so such a pulse is legal. ``adc_reset`` sent these pulses to lane 3 alone, and lane 2's
+converter edges come only 62.5 ps after a core edge, which leaves no room for one. Lanes 0 and 2 now move to lane
+3's phase, and lanes 0 to 2 get a 100 ps pulse each. With the change in lane 2 alone, ``adc_reset`` fails with
+lane 2's outcomes, scores and centroids off the model, and the other seven runs pass.
+
+Mutant 107 shortens the hold after a core reset from 16 counts to 9. With running converter clocks the cleared write
+pointer reaches the core domain before even the short hold ends. A converter clock that is stopped during the core
+reset resets the write side only when it returns, and a read side that leaves reset before the cleared pointer
+arrives starts on the pointer from before the stop. It then finds a fill outside 1 to 3 and sets STATUS bit 2.
+``reset_order`` now stops every converter clock about eight words after a converter reset, so that the old pointer
+is far from 0, and starts them again 9 to 11 cycles after the first core edge that follows the release. We swept
+that start on copies of the RTL, with all four clocks starting at the same time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start, cycles after the release
+     - design
+     - lane mutant 96
+     - top mutant 107
+   * - 4.5
+     - pass
+     - pass
+     - pass
+   * - 6.5 to 7.5
+     - pass
+     - pass
+     - fail
+   * - 8 to 11.75
+     - pass
+     - fail
+     - fail
+   * - 12 to 40.5
+     - fail
+     - fail
+     - fail
+
+Mutants of the lane
+~~~~~~~~~~~~~~~~~~~
+
+The mutant check of ``qrd_lane`` changes the lane's RTL and runs this bench around the top, so each mutant sits in
+all four lanes. The first count came before the wide scenario, the write order in ``config`` and the clock stop in
+``adc_reset``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - first
+     - before the stopped clocks
      - now
      - required
    * - mutants, all
      - 25 of 30
      - 27 of 30
+     - 29 of 30
      - 26 of 30
    * - mutants, control
      - 16 of 20
      - 18 of 20
+     - 19 of 20
      - 14 of 20
 
 .. list-table::
@@ -401,7 +468,19 @@ each mutant sits in all four lanes. Before the wide scenario, the write order in
      - ``adc_reset`` (pulses on lane 3)
    * - 29
      - a read at a fill of 0 loads the sample-ok flag as if a word had been read
-     - survives
+     - ``adc_reset`` (clock stop)
+   * - 6
+     - the capture FIFO's idle flag held at 1
+     - ``adc_reset`` (STATUS during the clock stop)
+   * - 96
+     - reset value of the hold counter 4 instead of 0
+     - ``reset_order`` (converter clocks stopped across a core reset)
+   * - 7
+     - enable of the datapath clock gate held at 1
+     - survives, changes only power
+   * - 103
+     - registered ``ctl_valid`` held at 1
+     - survives, equivalent inside ``qrd_top``
 
 The close and far scenarios use differences below 2^16, so the high digits of the difference were always 0 or all
 ones, and the earlier writes to a tone ended with its TONE_CONFIG, which hid a write that also landed there. For 3,
@@ -415,11 +494,28 @@ that this change affects. Mutant 95 is caught by the short converter reset pulse
 ``adc_reset`` after the earlier count. A copy with the change in all four lanes fails ``adc_reset`` without the
 clock stop as well, and one with the change in lane 0 alone passes every run.
 
-Mutant 29 survives the clock stop. In the copy with this mutant, ``u_capture.sample_ok_q`` stays high for one cycle
-more after the last word and then toggles, but the design still marks window 3, whose only cycle without a pair is
-its last. Another path evidently marks the reads at a fill of 0, and we found no stimulus at the ports that shows
-this mutant. Mutants 6, 7, 96 and 103 (the idle flag of the capture FIFO, the enable of the datapath clock gate, a
-bit of the hold counter's reset value and ``ctl_valid`` forced) were not addressed.
+Mutant 29 survived the clock stop because of the bench. The clock stopped before the edge that writes the last word
+it had captured, so window 3 lacked three pairs and not one. Of the two cycles that a missing word leaves empty, the
+mutant turns only the first into a valid-looking pair, and the second still marked the window. The clock now stops
+after that edge, window 3 lacks its last pair alone, and the mutant leaves the window unmarked (the event of that
+round then shows no marked lane).
+
+Mutant 6 lets a bad fill restart the read side during a readout as well. The windows of the clock stop are marked
+either way, and the read side restarts anyway once the lane is idle, so only a STATUS read during the stop shows the
+read side stopped. Mutant 96 shortens the hold after a core reset to 12 counts and is caught by the stopped clocks
+like top mutant 107.
+
+Two mutants survive, and neither changes anything at the ports.
+
+* Mutant 7 clocks the weight, product and accumulator registers between readouts as well. Nothing reads them
+  there, because the snapshot loads only in a window's last cycle and the accumulators start again at the next
+  ``ctl_first``. Only power changes, against the gating that *Alzey-QRD specification* asks for in section
+  Integrator. The bench sees ``dut`` only through its ports, and the mutant check reads the RTL without its
+  assertions, so an assertion beside the gate would state the rule but could not catch this mutant.
+* Mutant 103 drops ``ctl_valid`` from the window control. The lane uses it only to qualify ``ctl_first`` and
+  ``ctl_last``, and the top raises those only together with ``ctl_valid``, so the mutant is equivalent inside
+  ``qrd_top``. The proof at the lane's own pins cannot show that, because those pins could carry ``ctl_first``
+  without ``ctl_valid``, which the lane port table does not define.
 
 Not covered
 -----------
@@ -432,6 +528,11 @@ no request to a lane within eight cycles before its last round. A rejected trigg
 TRIGGER_REJECTS on the next beat may leave 0 or 1, and a read rejected with 0x02 while the readback queue is
 full may or may not count in READBACK_REJECTS, so both are accepted. ERROR packets for a unit above 4 are not
 checked for their unit field.
+
+A converter clock that returns 12 cycles or more after a core release leaves the read side started on the write
+pointer from before the stop, and STATUS then shows a fill error (seen from 12 to 40.5 cycles in the sweep above).
+The read side leaves reset about 18 cycles after the release, and a clock that returns later than that does not
+reset the write side at all. The interface gives no bound for this time, so ``reset_order`` keeps to 9 to 11 cycles.
 
 Running
 -------

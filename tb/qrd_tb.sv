@@ -2839,6 +2839,67 @@ module qrd_tb;
       adc_reset_off(lane);
     endtask
 
+    // Every converter clock stops before a core reset and starts again after its release, with its phase
+    // unchanged and its first edge no earlier than the given number of cycles after the first core edge that
+    // follows the release. A converter reset first leaves each write pointer about eight words from 0, so a
+    // read side that started on the pointer from before the stop would find a fill outside 1 to 3 and flag it.
+    static task stopped_core_reset(real restart);
+      int stop_word [LANES];
+      real stop_time [LANES];
+      real slip [LANES];
+      bit stopped [LANES];
+      int next;
+      int assert_edge;
+      real start_time;
+      drain();
+      at_offset(0.3);
+      for (int l = 0; l < LANES; l++)
+        adc_reset_on(l);
+      wait_cycles(6);
+      at_offset(0.6);
+      for (int l = 0; l < LANES; l++) begin
+        adc_reset_off(l);
+        stop_word[l] = adc_count[l] + 11;
+        stop_time[l] = adc_t[l][adc_count[l] - 1] + 2.0 * period * (stop_word[l] - adc_count[l] + 1);
+        stopped[l] = 1'b0;
+      end
+
+      // plan the core reset, then stop each clock after its stop edge in time order
+      assert_edge = edge_after(stop_time[0]) + 6;
+      for (int l = 1; l < LANES; l++)
+        if (edge_after(stop_time[l]) + 6 > assert_edge)
+          assert_edge = edge_after(stop_time[l]) + 6;
+      start_time = edge_time(assert_edge + 5) + restart * period;
+      for (int l = 0; l < LANES; l++)
+        slip[l] = 2.0 * period * $ceil((start_time - stop_time[l] - 2.0 * period) / (2.0 * period));
+      for (int i = 0; i < LANES; i++) begin
+        next = -1;
+        for (int l = 0; l < LANES; l++)
+          if (!stopped[l] && (next < 0 || stop_time[l] < stop_time[next]))
+            next = l;
+        wait (adc_count[next] > stop_word[next]);
+        adc_slip[next] = slip[next];
+        stopped[next] = 1'b1;
+      end
+
+      wait_edge(assert_edge);
+      #(0.3 * period);
+      core_reset_on();
+      wait_edge(assert_edge + 4);
+      #(0.6 * period);
+      core_reset_off();
+      void'(push_beat(beat_nop(), 1'b1));
+      for (int l = 0; l < LANES; l++)
+        queue_config(SCN_SHORT, l);
+      for (int l = 0; l < LANES; l++)
+        if (adc_count[l] != stop_word[l] + 1)
+          fail($sformatf("bench scenario: lane %0d's converter clock ran during the core reset", l));
+      wait_edge(edge_after(start_time) + 6);
+      learn_all();
+      for (int l = 0; l < LANES; l++)
+        check_lane_status(l);
+    endtask
+
     // two windows on every lane, their first sample pairs and the lanes' STATUS
     static task aligned_readout();
       int rd;
@@ -2924,6 +2985,10 @@ module qrd_tb;
       adc_reset_off(1);
       learn_alignment(3);
       learn_alignment(1);
+      aligned_readout();
+
+      // converter clocks stopped across a core reset, started again 9 to 11 cycles after the release
+      stopped_core_reset(9.0);
       aligned_readout();
 
       // all converter resets released before the core reset, in the order 2, 0, 3, 1
@@ -3094,6 +3159,35 @@ module qrd_tb;
       check_tone_config(3);
       check_acc(3);
 
+      // The same short pulse between a core edge and the next converter edge on lanes 0 to 2, in windows 1, 3
+      // and 5. Lanes 0 and 2 have their converter edges only 62.5 ps after a core edge, so they move to lane 3's
+      // phase first, and a converter reset then starts their read sides on it.
+      adc_slip[0] = 0.5 * period;
+      adc_slip[2] = 0.5 * period;
+      wait_cycles(8);
+      adc_pulse(0, 0);
+      adc_pulse(2, 0);
+      trigger(4'hf, 32, 7, cycle_now() + 30, -1, rd);
+      first = rd_T[rd] + 5;
+      for (int l = 0; l < 3; l++) begin
+        wait_edge(first + (1 + 2 * l) * 32 + 4);
+        adc_short_pulse(l, 0.1, PULSE_BETWEEN);
+        wait_cycles(24);
+        learn_alignment(l);
+      end
+      wait_readout(rd);
+      drain();
+      check_readout(rd);
+      for (int l = 0; l < 3; l++)
+        expect_marks(rd, l, 1 + 2 * l, 1 + 2 * l);
+      expect_marks(rd, 3, -1, -1);
+      for (int l = 0; l < LANES; l++) begin
+        check_centroids(l);
+        check_first_sample(rd, l);
+        check_lane_status(l);
+        clear_lane_status(l);
+      end
+
       // lane 1 loses three converter words while idle: fill error and a restart
       at_offset(0.2);
       lane_hold(1, $realtime);
@@ -3115,17 +3209,19 @@ module qrd_tb;
       clear_lane_status(1);
 
       // Lane 0's converter clock stops low and comes back only after the readout has ended, so its FIFO runs
-      // empty. Every window with a cycle after the last pair of the last word captured before the stop must be
+      // empty. Every window with a cycle after the last pair of the last word written before the stop must be
       // marked, and the reads at a fill of 0 set the fill error bit. The trigger is placed so that the last
-      // cycle of window 3 is the only one of that window without a pair.
+      // cycle of window 3 is the only one of that window without a pair. That cycle would hold the first pair
+      // of a word whose second pair falls in window 4.
       plan = cycle_now() + 30;
       if (modulo(plan + 5 + delay_mirror[0] + 4 * 32 - 3 - current_base(0), 2) != 0)
         plan++;
       trigger(4'hf, 32, 8, plan, -1, rd);
       first = rd_T[rd] + 5 + delay_mirror[0];
       stop_word = (first + 4 * 32 - 3 - current_base(0)) / 2;
-      // held low for 120 converter periods, so the phase is the same when the clock returns
-      wait (adc_count[0] > stop_word);
+      // A word is written on the converter edge after the one that captures it, so the clock stops after
+      // that edge. It is held low for 120 converter periods, so the phase is the same when it returns.
+      wait (adc_count[0] > stop_word + 1);
       adc_slip[0] = 240.0 * period;
       stop_edge = capture_edge(0, stop_word) + 5 + late_bit[0];
       if (stop_edge != first + 4 * 32 - 2)
@@ -3139,6 +3235,11 @@ module qrd_tb;
       lack_count[0]++;
       fill_error_possible[0] = 1'b1;
       fill_error_expected[0] = 1'b1;
+
+      // The read side of a busy lane keeps its schedule through the reads at a fill of 0, so STATUS shows it
+      // running with the same late bit, next to the fill error.
+      wait_edge(stop_edge + 16);
+      check_reg(0, 8'h00, {29'd0, 2'b11, 1'(late_bit[0])}, 32'h7, "STATUS of a busy lane whose FIFO ran empty");
       wait_readout(rd);
       drain();
       check_readout(rd);
@@ -3147,11 +3248,11 @@ module qrd_tb;
         expect_marks(rd, l, -1, -1);
       for (int l = 0; l < LANES; l++)
         check_lane_status(l);
-      if (adc_count[0] != stop_word + 1)
+      if (adc_count[0] != stop_word + 2)
         fail("bench scenario: lane 0's converter clock came back before its readout ended");
 
       // a converter reset centres the FIFO again once the clock runs
-      wait (adc_count[0] > stop_word + 4);
+      wait (adc_count[0] > stop_word + 5);
       lack_to[0][lack_count[0] - 1] = cycle_now() + 2;
       adc_pulse(0, 0);
       clear_lane_status(0);
