@@ -14,9 +14,12 @@ OPENROAD_PYTHON = openroad -python -no_splash -exit
 include flow/lane/lane.mk
 include flow/lane/abstract.mk
 include flow/top/top.mk
+include flow/common/scan_shift.mk
+include flow/common/flat_timing.mk
+include flow/common/targets.mk
 
 .PHONY: ci ci-checks bench mutants early floorplan-check floorplan-check-bad supply-check supply-check-bad signoff
-.PHONY: xcheck xcheck-bad
+.PHONY: xcheck xcheck-bad signoff-scripts
 .PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) early-qrd_lane early-qrd_top
 
 # continuous integration
@@ -42,8 +45,8 @@ $(addprefix mutants-,$(LEVELS)): mutants-%:
 
 # constraints before routing
 # The lane is judged on its placed database with its taps, the top on its synthesized netlist. The top's check reads
-# the lane's Liberty, so the views are written afresh from the lane placed here, and the paths across the lane's
-# pins are judged with the current lane.
+# the lane's Liberty, so the views are written afresh from the lane placed here and take the place of the routed
+# lane's views, and the paths across the lane's pins are judged with the current lane.
 early: early-qrd_lane early-qrd_top
 
 early-qrd_lane: lane-place
@@ -51,7 +54,8 @@ early-qrd_lane: lane-place
 
 early-qrd_top: top-synth lane-place
 	$(MAKE) --no-print-directory lane-abstract
-	$(SIGNOFF) run signoff/qrd_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(JOBS) --out $(CHECKS)/qrd_top.early
+	$(SIGNOFF) run signoff/qrd_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D lane=$(LANE_RESULTS) -j $(JOBS) \
+	  --out $(CHECKS)/qrd_top.early
 
 # floorplan and scan targets
 # The top is held to them as well once its placed database exists.
@@ -144,8 +148,12 @@ xcheck-bad: $(XCHECK)/kit_cells.v
 	@echo "reset_xcheck_tb failed without the dec_valid reset as expected"
 
 # whole sign-off, outside CI
-# Each level is rebuilt to GDS and then judged, the lane first, because the top's check of levels reads its run.
+# Each level is rebuilt to GDS and then judged, the lane first, because the top's check of levels reads its run
+# under build/signoff. The project's own checks follow, each with its run on a bad input.
 signoff: lane-final top-final
-	$(SIGNOFF) run signoff/qrd_lane.toml -j $(JOBS)
-	$(SIGNOFF) run signoff/qrd_top.toml -j $(JOBS)
-	$(MAKE) --no-print-directory xcheck xcheck-bad
+	$(SIGNOFF) run signoff/qrd_lane.toml --record -j $(JOBS)
+	$(SIGNOFF) run signoff/qrd_top.toml --record -j $(JOBS)
+	$(MAKE) --no-print-directory -k signoff-scripts
+
+signoff-scripts: xcheck xcheck-bad scan-shift-lane scan-shift-top scan-shift-bad flat-timing flat-timing-bad \
+  targets-lane targets-top targets-bad

@@ -3,7 +3,7 @@ design = "designs/qrd_top.json"
 
 [vars]
 top = "build/top/results/asap7/qrd_top/base"
-lane = "build/lane/results/asap7/qrd_lane/base"
+lane = "build/lane/views/base"
 
 [files]
 synth = "$top/1_2_yosys.v"

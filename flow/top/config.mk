@@ -25,7 +25,7 @@ export CORNERS = slow fast
 # macros
 # The SRAMs have a typical view only, so the same file serves both corners. The lane's views come from its own flow,
 # one Liberty file for each corner. Synthesis keeps the lane a black box from its RTL ports, so only the later stages
-# are given LANE_VIEWS, the folder that make lane-abstract wrote.
+# are given LANE_VIEWS, the folder of the routed lane's hand-off views.
 SRAM_MACROS = fakeram_256x128 fakeram_256x64
 SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -52,9 +52,12 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lane/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/clock_muxes.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+# The lane is 72.9 um wide and its pins stand on the 48 nm M5 tracks, which the top's tracks match only where a lane's
+# x origin is a multiple of 48 nm. A west edge of 7.776 um (18 x 0.432 um) and a gap of 7.884 um (72.9 + 7.884 =
+# 187 x 0.432 um) put all four origins on both that grid and the 54 nm site grid.
 export TOP_SOUTH_BAND = 15.12
-export TOP_LANE_GAP = 7.992
-export TOP_EDGE = 7.992
+export TOP_LANE_GAP = 7.884
+export TOP_EDGE = 7.776
 export TOP_MACRO_RISE = 2.16
 export TOP_NORTH_MARGIN = 8.91
 export MACRO_PLACE_HALO = 1.08 1.08

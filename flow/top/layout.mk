@@ -4,12 +4,14 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # clock tree
-# The lane core_clk pins are sinks that the tree reaches early by the insertion delay in the lane's Liberty. The
-# SRAMs are taken off the tree while it is built and put back TOP_MACRO_OFFSET (ps at SS) ahead of the registers.
+# The SRAM and lane clock pins are taken off the tree while it is built. The SRAMs go back TOP_MACRO_OFFSET (ps at SS)
+# ahead of the registers, and each lane TOP_LANE_INSERTION ahead: the mean core_clk arrival at the routed lane's
+# 4,415 registers from its pin at SS with its own parasitics (235 to 269 ps, run lane-route).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_MACRO_OFFSET = 100
+export TOP_LANE_INSERTION = 250
 
 # global route
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/layout_report.tcl

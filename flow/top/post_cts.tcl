@@ -3,78 +3,165 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
-# SRAM clocks
-# Each SRAM clock pin goes back on its gate's output, and the gate's clock input moves up the register tree to the
-# buffer whose output arrives early enough for the SRAM to be clocked TOP_MACRO_OFFSET before the registers at the
-# slow corner. The offset comes from cell delay, so at the fast corner it is about half as large.
+# early branches
+# Each lane's core_clk pin gets a branch of its own from the clock mux, with a driver at the pin, and arrives
+# TOP_LANE_INSERTION before the top's registers: that is the mean arrival at the routed lane's registers from its
+# pin at SS. If no branch can be that early, the register tree is delayed at its root. Each SRAM clock gate then
+# moves beside its SRAM's clock pin and hangs on the register tree, so that the SRAM is clocked TOP_MACRO_OFFSET
+# before the registers at SS. The offset is cell delay, so at FF it is about half as large. Both are padded with
+# buffers to within a few ps of their targets.
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
-set offset $::env(TOP_MACRO_OFFSET)
+set root_net [$block findNet $::early_clock_net]
+set root_driver [[$root_net getFirstOutput] getInst]
+lassign [$root_driver getLocation] root_x root_y
+set pad_cell BUFx4_ASAP7_75t_L
+set ::clock_pads 0
+set branch_cell BUFx12_ASAP7_75t_L
 
-set arrivals {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {![string match qrd_lane [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
 }
-set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "core_clk register arrival at the slow corner: mean %.1f ps over %d pins" $register_arrival \
-  [llength $arrivals]]
 
-# Every driver on the tree below the clock port is a candidate tap, the clock mux and the buffers alike.
-proc tree_outputs {net} {
-  set outputs {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
-      continue
-    }
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend outputs $output
-        lappend outputs {*}[tree_outputs [$output getNet]]
-      }
-    }
+proc register_arrival {} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    lappend arrivals [arrival [get_full_name $pin]]
   }
-  return $outputs
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-set taps [tree_outputs [[$block findBTerm core_clk] getNet]]
 
-foreach {ram net_name} $::sram_clock_nets {
-  set net [$block findNet $net_name]
-  [[$block findInst $ram] findITerm clk] connect $net
-  set gate [[$net getFirstOutput] getInst]
-  set gate_clock [$gate findITerm CLK]
-  estimate_parasitics -placement
-  set gate_delay [expr {[get_property [get_pins $ram/clk] arrival_max_rise] - \
-    [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
-  set target [expr {$register_arrival - $offset - $gate_delay}]
-  lassign [$gate getLocation] gate_x gate_y
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
-  # Closest arrival to the target, with a wire of 100 um counted as 10 ps
-  set best ""
-  foreach tap $taps {
-    set arrival [get_property [get_pins [[$tap getInst] getName]/[[$tap getMTerm] getName]] arrival_max_rise]
-    lassign [[$tap getInst] getLocation] x y
-    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($microns)}]
-    set cost [expr {abs($arrival - $target) + 0.1 * $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $tap
-      set best_cost $cost
-    }
+proc microns {dbu} {
+  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc driver_of {load_pin} {
+  return [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $load_pin]] \
+    -filter "direction == output"]]]
+}
+
+# Buffers go in ahead of the load pin, one at a time, while the sink is early by more than half the last buffer's
+# delay.
+proc pad_to {load_pin sink_pin target cell} {
+  set padded 0
+  set step 15.0
+  while {$target - [arrival $sink_pin] > 0.5 * $step} {
+    set before [arrival $sink_pin]
+    set net [get_full_name [get_nets -of_objects [get_pins $load_pin]]]
+    set location [lmap value [pin_center [get_iterm $load_pin]] {microns $value}]
+    incr ::clock_pads
+    insert_buffer -buffer_cell $cell -net $net -load_pins [list $load_pin] -location $location \
+      -buffer_name clkpad_$::clock_pads -net_name clkpad_net_$::clock_pads
+    estimate_parasitics -placement
+    set step [expr {[arrival $sink_pin] - $before}]
+    incr padded
   }
-  $gate_clock disconnect
-  $gate_clock connect [$best getNet]
+  return $padded
+}
+
+proc get_iterm {pin} {
+  set split [string last / $pin]
+  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+  return [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+}
+
+estimate_parasitics -placement
+set register_arrival [register_arrival]
+puts [format "core_clk register arrival at SS before the early branches: mean %.1f ps" $register_arrival]
+
+# branches
+# The lanes and the SRAMs get a branch each from the clock mux, through a buffer of their own. Each lane gets a
+# driver right at its pin. Each SRAM clock gate moves beside its SRAM's clock pin, outside the halo, and becomes an
+# LVT ICGx3, since the SRAM's 25 fF clock pin made the RVT ICGx1 slow at SS.
+foreach lane $::lane_clock_pins {
+  [[$block findInst $lane] findITerm core_clk] connect $root_net
+}
+foreach {ram gate_name} $::sram_gates {
+  set gate [$block findInst $gate_name]
+  set ram_inst [$block findInst $ram]
+  set pin_box [[$ram_inst findITerm clk] getBBox]
+  set ram_box [$ram_inst getBBox]
+  set gap [expr {round(1.5 * $microns)}]
+  if {[$pin_box xMin] - [$ram_box xMin] < [$ram_box xMax] - [$pin_box xMax]} {
+    set gate_x [expr {[$ram_box xMin] - $gap - [[$gate getMaster] getWidth]}]
+  } else {
+    set gate_x [expr {[$ram_box xMax] + $gap}]
+  }
+  $gate setLocation $gate_x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $gate setPlacementStatus PLACED
+  replace_cell $gate_name ICGx3_ASAP7_75t_L
+  [$gate findITerm CLK] connect $root_net
 }
 estimate_parasitics -placement
-foreach {ram net_name} $::sram_clock_nets {
-  puts [format "%s clock arrival at the slow corner %.1f ps, %.1f ps before the registers" $ram \
-    [get_property [get_pins $ram/clk] arrival_max_rise] \
-    [expr {$register_arrival - [get_property [get_pins $ram/clk] arrival_max_rise]}]]
+
+set lane_pins [lmap lane $::lane_clock_pins {string cat $lane /core_clk}]
+set gate_pins [lmap {ram gate_name} $::sram_gates {string cat $gate_name /CLK}]
+set branches {}
+foreach {name pins} [list lanes $lane_pins srams $gate_pins] {
+  insert_buffer -buffer_cell $branch_cell -net [$root_net getName] -load_pins $pins \
+    -location [list [microns $root_x] [microns $root_y]] -buffer_name clkbuf_$name -net_name core_clock_$name
+  estimate_parasitics -placement
+  lappend branches [driver_of [lindex $pins 0]]
 }
+foreach lane $::lane_clock_pins {
+  set location [lmap value [pin_center [[$block findInst $lane] findITerm core_clk]] {microns $value}]
+  lset location 1 [expr {[lindex $location 1] + 1.0}]
+  insert_buffer -buffer_cell $branch_cell -net [get_full_name [get_nets -of_objects [get_pins $lane/core_clk]]] \
+    -load_pins [list $lane/core_clk] -location $location -buffer_name clkbuf_${lane} -net_name ${lane}_core_clk
+  estimate_parasitics -placement
+  set lane_driver($lane) [driver_of $lane/core_clk]
+}
+repair_clock_nets -max_wire_length 80
+estimate_parasitics -placement
+
+# register tree delay
+# The registers are delayed at the tree's root until every lane and SRAM can be padded to its target.
+set wanted 0.0
+foreach lane $::lane_clock_pins {
+  puts [format "%s core_clk at SS %.1f ps before padding" $lane [arrival $lane/core_clk]]
+  set wanted [expr {max($wanted, [arrival $lane/core_clk] + $::env(TOP_LANE_INSERTION))}]
+}
+foreach {ram gate_name} $::sram_gates {
+  puts [format "%s clock at SS %.1f ps before padding" $ram [arrival $ram/clk]]
+  set wanted [expr {max($wanted, [arrival $ram/clk] + $::env(TOP_MACRO_OFFSET))}]
+}
+puts [format "registers wanted at %.1f ps at SS" $wanted]
+set register_roots {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $branches} {
+    lappend register_roots [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+set stages 0
+while {[register_arrival] < $wanted - 10.0} {
+  incr stages
+  insert_buffer -buffer_cell $branch_cell -net [$root_net getName] -load_pins $register_roots \
+    -location [list [microns $root_x] [microns $root_y]] -buffer_name clkbuf_regs_delay_$stages \
+    -net_name core_clock_regs_delay_$stages
+  estimate_parasitics -placement
+  set register_roots [list [driver_of [lindex $register_roots 0]]/A]
+}
+set register_arrival [register_arrival]
+puts [format "register tree delayed by %d stages: mean %.1f ps at SS" $stages $register_arrival]
+
+# padding
+foreach lane $::lane_clock_pins {
+  set padded [pad_to $lane_driver($lane)/A $lane/core_clk [expr {$register_arrival - $::env(TOP_LANE_INSERTION)}] \
+    $pad_cell]
+  puts [format "%s core_clk at SS %.1f ps with %d pads, its registers at about %.1f ps" $lane \
+    [arrival $lane/core_clk] $padded [expr {[arrival $lane/core_clk] + $::env(TOP_LANE_INSERTION)}]]
+}
+foreach {ram gate_name} $::sram_gates {
+  set padded [pad_to $gate_name/CLK $ram/clk [expr {$register_arrival - $::env(TOP_MACRO_OFFSET)}] $pad_cell]
+  puts [format "%s clock at SS %.1f ps with %d pads, %.1f ps before the registers" $ram [arrival $ram/clk] $padded \
+    [expr {$register_arrival - [arrival $ram/clk]}]]
+}
+puts [format "core_clk register arrival at SS after the branches: mean %.1f ps" [register_arrival]]
 
 # repair
 repair_timing_helper

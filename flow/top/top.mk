@@ -13,8 +13,11 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=4 DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-# From the floorplan on, the lane is read through the views that make lane-abstract wrote for LANE_VARIANT.
-TOP_ORFS_VIEWS = $(TOP_ORFS) LANE_VIEWS=$(LANE_RESULTS)
+# From the floorplan on, the lane is read through the routed lane's hand-off views for LANE_VARIANT, so that the
+# placed database holds the routed lane's master, pins and obstructions.
+TOP_LANE_VIEWS ?= $(LANE_FINAL_VIEWS)
+TOP_LANE_FILES = $(addprefix $(TOP_LANE_VIEWS)/,qrd_lane.lef qrd_lane_slow.lib qrd_lane_fast.lib 6_final.gds)
+TOP_ORFS_VIEWS = $(TOP_ORFS) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 # stage inputs
 # The stamps up to placement hold the don't-use list in place of this file, so that adding later stages here
@@ -22,7 +25,7 @@ TOP_ORFS_VIEWS = $(TOP_ORFS) LANE_VIEWS=$(LANE_RESULTS)
 TOP_SETTINGS = $(TOP_FLOW)/config.mk
 TOP_STAMP_CELLS = dont_use $(TOP_DONT_USE)
 TOP_SYNTH_INPUTS = $(TOP_SETTINGS) $(TOP_ROOT)/constraints/qrd_top_func.sdc $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
-TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(LANE_VIEWS_FILES) \
+TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_LANE_FILES) \
   $(addprefix $(TOP_FLOW)/,die_area.tcl pins.tcl macros.tcl clock_muxes.tcl pdn.tcl) \
   $(TOP_ROOT)/flow/lane/scan_insert.tcl
 TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
@@ -48,7 +51,7 @@ $(TOP_STAMPS)/synth.sha256: top-force
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha256
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys
 
-$(TOP_STAMPS)/floorplan.sha256: $(TOP_RESULTS)/1_2_yosys.v $(LANE_STAMPS)/views.done top-force
+$(TOP_STAMPS)/floorplan.sha256: $(TOP_RESULTS)/1_2_yosys.v $(LANE_STAMPS)/final.done top-force
 	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS),$(TOP_STAMP_CELLS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha256
@@ -60,12 +63,9 @@ $(TOP_STAMPS)/place.sha256: $(TOP_RESULTS)/2_floorplan.odb top-force
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha256
 	$(TOP_ORFS_VIEWS) do-place
 
-# From the clock tree on, the top reads the routed lane's hand-off views, which have the placed abstract's size
-# and pins. The stages from there read layout.mk, which includes config.mk.
-TOP_LANE_VIEWS ?= $(LANE_FINAL_VIEWS)
+# The stages from the clock tree on read layout.mk, which includes config.mk.
 TOP_LAYOUT_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(TOP_FLOW)/layout.mk LANE_VIEWS=$(TOP_LANE_VIEWS)
 TOP_LAYOUT_SETTINGS = $(addprefix $(TOP_FLOW)/,config.mk layout.mk)
-TOP_LANE_FILES = $(addprefix $(TOP_LANE_VIEWS)/,qrd_lane.lef qrd_lane_slow.lib qrd_lane_fast.lib 6_final.gds)
 TOP_CTS_INPUTS = $(TOP_LAYOUT_SETTINGS) $(TOP_LANE_FILES) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
   $(TOP_ROOT)/constraints/qrd_top_func.sdc $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl)
 TOP_GRT_INPUTS = $(TOP_LAYOUT_SETTINGS) $(TOP_LANE_FILES) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
