@@ -100,3 +100,16 @@ reached.
      - 2,804 hold buffers added
      - 2,124.8
      - *Top clock tree and global route, first attempt*
+   * - lane-signoff
+     - qrd_lane
+     - 3
+     - GDS, whole sign-off (PASS)
+     - 14.1
+     - 0.0
+     - 953.9
+     - 9.2 (shift FF)
+     - \-
+     - 0
+     - 47,172
+     - 6,517.6
+     - *Lane sign-off after the shift-hold repair*
