@@ -18,16 +18,16 @@ include flow/common/scan_shift.mk
 include flow/common/flat_timing.mk
 include flow/common/targets.mk
 
-.PHONY: ci ci-checks bench mutants early floorplan-check floorplan-check-bad supply-check supply-check-bad signoff
+.PHONY: ci ci-checks bench mutants coverage early floorplan-check floorplan-check-bad supply-check supply-check-bad signoff
 .PHONY: xcheck xcheck-bad signoff-scripts
-.PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) early-qrd_lane early-qrd_top
+.PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) $(addprefix coverage-,$(LEVELS)) early-qrd_lane early-qrd_top
 
 # continuous integration
 # The checks run side by side, each tool on at most JOBS cores, and each keeps its output together.
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-checks
 
-ci-checks: bench mutants early floorplan-check floorplan-check-bad supply-check supply-check-bad
+ci-checks: bench mutants coverage early floorplan-check floorplan-check-bad supply-check supply-check-bad
 
 # Mutants run once the bench has passed, since a failing run counts every mutant as caught.
 $(addprefix mutants-,$(LEVELS)): mutants-%: bench-%
@@ -39,6 +39,12 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out $(CHECKS)/$*.bench
 
 mutants: $(addprefix mutants-,$(LEVELS))
+
+# Coverage joined CI at RTL freeze.
+coverage: $(addprefix coverage-,$(LEVELS))
+
+$(addprefix coverage-,$(LEVELS)): coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(JOBS) --out $(CHECKS)/$*.coverage
 
 $(addprefix mutants-,$(LEVELS)): mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(JOBS) --out $(CHECKS)/$*.mutants

@@ -12,13 +12,13 @@ four synthesized to more than twice the planned lane size (run record *Trial syn
 The placed top from run top-place: the four lanes in a row along the south edge, the hard-blocked channels between them
 in red, and each lane's kernel and history macros above it with the top's logic between them.
 
-**Status.** The design is not signed off. Both levels are placed at full size at 1.0 GHz. The lane is routed to GDS with
-its hand-off views, and its first whole sign-off run passed 23 checks, DRC, LVS, equivalence and IR drop among them.
-Hold in shift mode and the record are open in signoff/pending. The top's first clock tree and
-global route (run top-cts-grt) reached no overflow but missed setup by 129 ps, put register insertion at 775 ps and could
-not reach three lanes' adc_clk pins. Its fixes, routing and sign-off, flat timing across the levels and the project's
-own target scripts are the next work. RTL freeze has not been
-declared.
+**Status.** The design is not signed off. The lane is routed to GDS and signed off: its whole sign-off run gives
+SIGNOFF PASS (run lane-signoff). The top is being taken through its clock tree and routing on the lane's hand-off
+views, and its open items are listed in signoff/pending.
+
+**RTL freeze.** The RTL is frozen at commit 78f8479 (*Three tones a lane, and marked lanes in EVENT and SCORES*), the
+last commit that changed rtl/. Coverage joined CI then. A later RTL change needs a reason from a report, a review or
+a failing test, given in its commit message.
 
 ## Targets
 
@@ -52,7 +52,7 @@ The testbench reaches 99.7% of the RTL's lines and 99.4% of its branches, and th
 ## Tests
 
 The test command is `make ci`, which CI runs through `.ci/run` from an empty build folder. On both levels it runs the
-sign-off command's lock, design, bench and mutant checks and its early check of each level's constraints, takes the lane
+sign-off command's lock, design, bench, coverage and mutant checks and its early check of each level's constraints, takes the lane
 flow through detailed placement, and holds the placed lane to the floorplan and scan targets and to a connected power
 grid and legal placement. Each of those two checks is also run on a bad case that it must reject.
 
