@@ -66,8 +66,9 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # placement
 # The top's two chains are stitched by location after global placement, and setup is repaired before detailed
-# placement, as in the lane.
-export PLACE_DENSITY ?= 0.65
+# placement, as in the lane. The logic gathers in the columns over the middle lanes, and at a target density of 0.65
+# it crowded one kernel macro's pins beyond what detailed routing could reach, so the target is 0.5.
+export PLACE_DENSITY ?= 0.5
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = core_clk 2
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/scan_enable.tcl

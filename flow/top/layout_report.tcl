@@ -1,6 +1,6 @@
 # Timing, clock tree and hold buffers of the top after the tree or global route
 
-set lines {}
+set ::lines {}
 proc line {args} {
   upvar #0 lines lines
   lappend lines [join $args ""]
@@ -148,6 +148,6 @@ line [format "cell area %.1f um2, hold buffers %d (%.1f um2, %.2f %%), clock tre
   $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $clock_count $clock_area]
 
 set report [open $::env(REPORTS_DIR)/$::env(TOP_REPORT)_top_timing.txt w]
-puts $report [join $lines \n]
+puts $report [join $::lines \n]
 close $report
-puts [join $lines \n]
+puts [join $::lines \n]

@@ -47,6 +47,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SRAM pin edges
+# Every SRAM pin stands on the edge that faces the lane's column, and the inputs there need hold buffers. The placer
+# packed the column beside one kernel macro so tightly that detailed routing found no way into 40 of its pins, so a
+# strip along each pin edge takes cells at 30% density at most.
+set strip 5.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {fakeram_256x128 fakeram_256x64}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set x_min [expr {[$box xMin] / $microns}]
+  set x_max [expr {[$box xMax] / $microns}]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set edge [list [expr {$x_min - $strip}] $x_min]
+  } else {
+    set edge [list $x_max [expr {$x_max + $strip}]]
+  }
+  create_blockage -region [list [lindex $edge 0] [expr {[$box yMin] / $microns}] [lindex $edge 1] \
+    [expr {[$box yMax] / $microns}]] -max_density 30
+}
+
 # channels
 # The channels between lanes and between macro stacks carry no logic. Soft blockages let the placer and the
 # legalizer put logic into them, so every channel is blocked hard from the lanes' bottom edge to the macros' top edge.
