@@ -49,8 +49,9 @@ foreach inst [$block getInsts] {
 
 # SRAM pin edges
 # Every SRAM pin stands on the edge that faces the lane's column, and the inputs there need hold buffers. The placer
-# packed the column beside one kernel macro so tightly that detailed routing found no way into 40 of its pins, so a
-# strip along each pin edge takes cells at 30% density at most.
+# packed the columns beside the kernel macros so tightly that detailed routing found no way into 33 of their pins,
+# so global placement keeps a strip along each pin edge free. The blockage is soft, because the legalizer treats a
+# partial one as hard and then fails the tap cells inside it, and the repair buffers may still use the strip.
 set strip 5.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni {fakeram_256x128 fakeram_256x64}} {
@@ -66,7 +67,7 @@ foreach inst [$block getInsts] {
     set edge [list $x_max [expr {$x_max + $strip}]]
   }
   create_blockage -region [list [lindex $edge 0] [expr {[$box yMin] / $microns}] [lindex $edge 1] \
-    [expr {[$box yMax] / $microns}]] -max_density 30
+    [expr {[$box yMax] / $microns}]] -soft
 }
 
 # channels
