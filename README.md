@@ -23,31 +23,30 @@ a failing test, given in its commit message.
 ## Targets
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Placed slacks have
-ideal clocks and rest on the SRAMs' typical-only model, so they are estimates. Each figure names the run in
-[runs/](runs/runs.rst) that made it, or the testbench run.
+ideal clocks, and every top figure rests on the SRAMs' typical-only model, so those are estimates. Each figure names
+the run in [runs/](runs/runs.rst) that made it, or the testbench run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk setup, lane | 1.0 GHz | +11.2 ps routed, extracted | lane-route |
-| core_clk setup, top | 1.0 GHz | +2.3 ps placed | top-place |
-| adc_clk setup | 500 MHz | +840.1 ps lane, +864.3 ps top, placed | lane-t3-place, top-place |
-| hold, lane | 0 ps | +23.3 ps SS, +12.9 ps FF functional; -92.8 ps SS shift (open) | lane-route |
-| core_clk setup, top, global route | 1.0 GHz | -129.0 ps (no repair at global route) | top-cts-grt |
-| hold, top | 0 ps | -47.8 ps FF at global route, lane outputs into the top | top-cts-grt |
+| core_clk setup, lane | 1.0 GHz | +14.1 ps routed, extracted, sign-off | lane-signoff |
+| hold, lane | 0 ps | +23.6 ps SS, +12.3 ps FF functional; +12.9 ps SS, +9.2 ps FF shift | lane-signoff |
+| core_clk setup, top | 1.0 GHz | -65.1 ps at global route (dec_ready into the event former), not routed | top-route1 |
+| adc_clk setup | 500 MHz | +953.9 ps lane routed, +864.3 ps top placed | lane-signoff, top-place |
 | lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload |
 | last sample to event | at most 28 ns | 19.8 ns (RTL) | bench run workload |
-| partition starting utilization | 62% | 62.2% | lane-t3-place |
-| plain top channels | at most 8 um | 7.99 um, no cell in a channel | top-place |
-| SLVT share | at most 28% a level | 0% lane, 0% top | lane-t3-place, top-place |
-| insertion delay, skew | 600/350 ps, 100/80 ps | top registers 701-775 ps (74) at SS from the top pin, over the target; lane alone core 205-269 ps (64), adc 92-111 ps (20) | top-cts-grt, lane-route |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | SRAMs 84-154 ps early at SS against 100 planned, not within 20 ps | top-cts-grt |
-| hold buffers | at most 8% lane, 10% top | 2.46% lane, 9.6% top after its first tree | lane-route, top-cts-grt |
-| static IR drop | 1% lane, 2% top | 0.287% lane; top not measured | lane-route |
-| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | constrained; placed slack positive, not measured after a clock tree | top-place |
+| partition starting utilization | 62% | 62.16% | lane-signoff (make targets-lane) |
+| plain top channels | at most 8 um | 7.884 um, no cell in a channel | top-route1 |
+| SLVT share | at most 28% a level | 0% lane, 0% top | lane-signoff, top-route1 |
+| insertion delay, skew | 600/350 ps, 100/80 ps | lane alone: core 205-269 ps, adc 108-111 ps; top: register mean 569.6 ps and lanes' registers within 6 ps of it at the tree, placement parasitics; flat figures not yet run | lane-signoff, top-route1 |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | SRAMs 89-100 ps early at SS at the tree (plan 100), placement parasitics; FF not measured | top-route1 |
+| hold buffers | at most 8% lane, 10% top | 2.52% lane | lane-signoff (make targets-lane) |
+| static IR drop | 1% lane, 2% top | 0.287% lane; top not measured | lane-signoff |
+| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | lane passes sign-off; top misses dec_ready by 65 ps at global route | lane-signoff, top-route1 |
 | cells per lane | about 27,000 planned | 46,019 synthesized at three tones | lane-t3-place |
 
-The testbench reaches 99.7% of the RTL's lines and 99.4% of its branches, and the sign-off command's mutant check catches
-29 of 30 and 19 of 20 at the top and 27 of 30 and 18 of 20 at the lane (*Alzey-QRD verification*).
+The testbench reaches 100% of the lane RTL's lines and 99.3% of its branches (sign-off's coverage check), and the
+mutant check catches 30 of 30 and 20 of 20 at the top and 29 of 30 and 19 of 20 at the lane (*Alzey-QRD
+verification*). The two lane survivors change only power or have no effect inside the top.
 
 ## Tests
 
@@ -56,9 +55,18 @@ sign-off command's lock, design, bench, coverage and mutant checks and its early
 flow through detailed placement, and holds the placed lane to the floorplan and scan targets and to a connected power
 grid and legal placement. Each of those two checks is also run on a bad case that it must reject.
 
-`make xcheck` runs a four-state simulation of the top in Icarus from an unknown power-up state and fails if a control
-output is unknown after reset (`make xcheck-bad` shows it failing on a copy with one reset removed). It runs with
-`make signoff`, outside CI.
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off of each with `--record`, and then the project's own
+checks, each of which is also run on a bad input that it must reject:
+
+| target | what it checks | bad input |
+|---|---|---|
+| `xcheck` | four-state simulation of the top in Icarus from an unknown power-up state; no control output unknown after reset | one reset removed |
+| `scan-shift-lane`, `scan-shift-top` | a pattern shifted through every chain of the routed netlists, lane alone and flat top, against the traced length and inversion | one chain link cut |
+| `flat-timing` | flat timing in sta with every netlist and SPEF, both modes, SS and FF, the converter bus on its own; clock insertion and skew from the top pins and the SRAM offsets against the offset schedule | missing SPEF, broken link, open lane input, short SPEF |
+| `targets-lane`, `targets-top` | starting utilization, die at 62%, top channels, SLVT share, hold-buffer share, and the IR split between the levels | extra hold buffers and SLVT cells, a moved lane, a high drop |
+
+The sign-off command itself checks coverage, mutants, timing, DRC, LVS, power and IR drop; these scripts cover only
+what it does not measure.
 
 ## Tools
 
@@ -76,8 +84,8 @@ build machine.
 | constraints/ | SDC for each level and mode |
 | flow/ | flow settings and our own Tcl hooks, by level |
 | signoff/ | sign-off configurations and the locked limits |
-| doc/ | specification, interface, design review, verification plan |
+| doc/ | specification, interface, design review, verification plan, offset schedule |
 | runs/ | the table of runs and a record of each run that decided something |
-| scripts/ | the floorplan and scan checker, and the layout picture |
+| scripts/ | the floorplan and scan checker, the project's own sign-off scripts, and the layout picture |
 
-`make signoff` rebuilds every level to GDS and runs the whole sign-off. It takes hours and runs outside CI.
+`make signoff` takes hours and runs outside CI. runs/signoff.csv holds the figures that `signoff run --record` wrote.
