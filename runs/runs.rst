@@ -113,3 +113,29 @@ reached.
      - 47,172
      - 6,517.6
      - *Lane sign-off after the shift-hold repair*
+   * - top-route1
+     - qrd_top
+     - 3
+     - global route; detailed route stopped (DRT-0255)
+     - -65.1
+     - -2,104.2
+     - \-
+     - 15.0 (repair margin)
+     - 0
+     - \-
+     - 2,849 hold buffers added
+     - \-
+     - *Top through global route, and a detailed route that found no way into the SRAM pins*
+   * - top-route2
+     - qrd_top
+     - 3
+     - global route; detailed route stopped (DRT-0255)
+     - -29.9
+     - -194.5
+     - \-
+     - 15.0 (repair margin)
+     - 0
+     - \-
+     - 2,571 hold buffers added
+     - \-
+     - *Top route, second attempt: the SRAMs off the M4 tracks*

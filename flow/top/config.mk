@@ -58,7 +58,10 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export TOP_SOUTH_BAND = 15.12
 export TOP_LANE_GAP = 7.884
 export TOP_EDGE = 7.776
-export TOP_MACRO_RISE = 2.16
+# The SRAM pins are M4 shapes whose centres lie on the top's M4 tracks (pitch 48 nm, offset 12 nm) only when the
+# macro's y origin is a multiple of 48 nm. At a rise of 2.16 um every SRAM stood 24 nm off, and detailed routing
+# found no way into the densest kernel macros' pins.
+export TOP_MACRO_RISE = 2.184
 export TOP_NORTH_MARGIN = 8.91
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
