@@ -139,3 +139,16 @@ reached.
      - 2,571 hold buffers added
      - \-
      - *Top route, second attempt: the SRAMs off the M4 tracks*
+   * - top-route3
+     - qrd_top
+     - 3
+     - global route met; detailed route running
+     - 0.7
+     - 0.0
+     - 929.8
+     - 14.8 (FF)
+     - 0
+     - \-
+     - 2,435 hold buffers added
+     - \-
+     - *Top route, third attempt: timing met at global route*
