@@ -66,9 +66,9 @@ with an error. The report also gives the insertion delay and skew of ``core_clk`
 Built offsets
 -------------
 
-The values below come from the flat timing of the top's second clock-tree database (``4_cts.odb``), whose
-parasitics are estimated from placement, with the routed lane's netlist and SPEF. They will be replaced by the
-values of the final run.
+The values below come from ``make flat-timing`` on the top's global-route database of run top-route3, with
+parasitics estimated from global routing for the top and the routed lane's netlist and SPEF. They are estimates
+until the routed top is extracted.
 
 .. list-table::
    :header-rows: 1
@@ -78,40 +78,41 @@ values of the final run.
      - built at FF
      - within plan
    * - ``u_kernel_ram0.u_ram/clk``
-     - 23.9 ps late
-     - 30.8 ps late
+     - 34.8 ps early
+     - 27.9 ps early
      - neither
    * - ``u_kernel_ram1.u_ram/clk``
-     - 104.0 ps early
-     - 86.4 ps early
-     - SS
+     - 78.4 ps early
+     - 60.4 ps early
+     - FF
    * - ``u_kernel_ram2.u_ram/clk``
-     - 117.8 ps early
-     - 100.3 ps early
+     - 89.1 ps early
+     - 81.5 ps early
      - SS
    * - ``u_kernel_ram3.u_ram/clk``
-     - 104.6 ps early
-     - 87.0 ps early
+     - 104.8 ps early
+     - 88.9 ps early
      - SS
    * - ``u_history_ram0.u_ram/clk``
-     - 1.6 ps early
-     - 8.0 ps late
+     - 24.2 ps early
+     - 26.2 ps early
      - neither
    * - ``u_history_ram1.u_ram/clk``
-     - 80.6 ps early
-     - 63.8 ps early
-     - both
+     - 69.3 ps early
+     - 60.0 ps early
+     - FF
    * - ``u_history_ram2.u_ram/clk``
-     - 127.9 ps early
-     - 110.0 ps early
-     - neither
+     - 97.3 ps early
+     - 85.4 ps early
+     - SS
    * - ``u_history_ram3.u_ram/clk``
-     - 114.5 ps early
-     - 96.4 ps early
+     - 92.5 ps early
+     - 82.0 ps early
      - SS
 
-Five pins meet the plan at SS and one at FF, so the offset is not yet built. In this database the hook chose the
-output of the ``core_clk`` mux as the tap for all eight macro gates and all four lane pins. The mux then drives
-about 195 fF with a slew of 1.5 ns at SS, and the late mean at the top's registers moved from the 452 ps that the
-hook measured before the move to 1115 ps. The offsets also shrink far less at FF than planned, because the mux's
-slow edge dominates the arrivals at both corners.
+Four pins meet the plan at SS and two at FF, so the offset is not yet built to the schedule. The hook padded every
+SRAM to within 13 ps of its target at SS with placement parasitics (90 to 113 ps early), and the spread came with
+the global-route parasitics. The SRAMs over lanes 0 and 1, farthest from the clock mux on the SRAM branch, lost
+most of their offset, and at FF the SRAMs over lanes 2 and 3 stand 80 to 89 ps early against 55 planned. The
+likely causes are the long routed wires of the SRAM branch, which the placement estimate read short, and pads
+whose delay shrinks less from SS to FF than the register tree's. Neither has been checked path by path.

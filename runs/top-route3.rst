@@ -58,4 +58,35 @@ What the tree step built and what global route made of it:
   the tree, so some miss the schedule's 20 ps tolerance. The flat timing of this database gives each pin against
   the schedule (*Alzey-QRD offset schedule*).
 
-Not yet judged here: detailed routing, the final report and GDS, and sign-off.
+
+Flat timing at global route
+---------------------------
+
+``make flat-timing`` was run on this database with its parasitics estimated from a fresh global route in a separate
+session (``estimate_parasitics -global_routing``), and with the routed lane's netlist and SPEF for each lane. Times
+in ps:
+
+.. code-block:: text
+
+   func SS   core_clk  setup -162.2 (206 failing)   hold   +0.9
+   func FF   core_clk  setup +141.4                 hold  -16.8 (95 failing)
+   shift SS  scan_clk  setup +5233.7                hold -340.1 (211 failing)
+   shift FF  scan_clk  setup +5593.0                hold -175.2 (268 failing)
+   adc_dataN func      hold +102.1 to +106.3 at SS, +131.9 to +133.8 at FF, setup over +1000 at both
+   FAIL core_clk insertion 606.8 ps, limit 600 at SS
+   PASS core_clk skew 94.4 ps, limit 100 at SS
+   PASS adc_clk0 insertion 157.5 ps, limit 350 at SS
+
+The setup misses run from lane 3's ``cfg_rvalid`` register into ``u_readback.data``. The top's own timing, which
+reads the lane through its Liberty, has that path well inside the cycle, so the lane's view and the flat netlist
+disagree by more than 300 ps here. The cause has not been found yet. The shift-mode hold misses are the lanes'
+core-to-adc crossings and the converter captures: in shift, ``scan_clk`` reaches each lane's ``core_clk`` pin
+through the top's core branch about 280 ps after it reaches the lane's ``adc_clk`` pin through the converter clock
+mux, which the lane's own run, with both pins driven alike, could not see. Only 4 of the 8 SRAM clocks lie within
+20 ps of the planned offset at SS and 2 of 8 at FF (*Alzey-QRD offset schedule*).
+
+These are estimates: the top's parasitics come from global routing and the SRAMs have a typical view only.
+
+Detailed routing on eight threads ended its first iteration with 6,106 violations after about 20 minutes (``Number
+of violations = 6106.``) and was in its second when this record was written, so the final report, the GDS and the
+top's sign-off were not reached.

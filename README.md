@@ -13,8 +13,11 @@ The placed top from run top-place: the four lanes in a row along the south edge,
 in red, and each lane's kernel and history macros above it with the top's logic between them.
 
 **Status.** The design is not signed off. The lane is routed to GDS and signed off: its whole sign-off run gives
-SIGNOFF PASS (run lane-signoff). The top is being taken through its clock tree and routing on the lane's hand-off
-views, and its open items are listed in signoff/pending.
+SIGNOFF PASS (run lane-signoff). The top meets setup and hold at global route with the lane's views (run
+top-route3), but its detailed routing was still running when this was written, so the top has no GDS and no whole
+sign-off run yet. Flat timing of the top at global route, with the routed lane inside, shows misses that the lane's
+Liberty hides (a lane output into the readback register, and the lanes' core-to-adc crossings in shift mode), and
+the register insertion and the SRAM offsets miss their targets. Each miss is listed in signoff/pending.
 
 **RTL freeze.** The RTL is frozen at commit 78f8479 (*Three tones a lane, and marked lanes in EVENT and SCORES*), the
 last commit that changed rtl/. Coverage joined CI then. A later RTL change needs a reason from a report, a review or
@@ -30,23 +33,42 @@ the run in [runs/](runs/runs.rst) that made it, or the testbench run.
 |---|---|---|---|
 | core_clk setup, lane | 1.0 GHz | +14.1 ps routed, extracted, sign-off | lane-signoff |
 | hold, lane | 0 ps | +23.6 ps SS, +12.3 ps FF functional; +12.9 ps SS, +9.2 ps FF shift | lane-signoff |
-| core_clk setup, top | 1.0 GHz | -65.1 ps at global route (dec_ready into the event former), not routed | top-route1 |
+| core_clk setup, top | 1.0 GHz | +0.7 ps at global route with the lane's Liberty; -162.2 ps flat (lane 3 cfg_rvalid into the readback register), estimated parasitics | top-route3 |
+| hold, top | 0 ps | +32.9 ps SS, +14.8 ps FF at global route with the lane's Liberty; flat -16.8 ps FF functional, -340.1 ps SS shift (lane crossings) | top-route3 |
 | adc_clk setup | 500 MHz | +953.9 ps lane routed, +864.3 ps top placed | lane-signoff, top-place |
 | lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload |
 | last sample to event | at most 28 ns | 19.8 ns (RTL) | bench run workload |
 | partition starting utilization | 62% | 62.16% | lane-signoff (make targets-lane) |
-| plain top channels | at most 8 um | 7.884 um, no cell in a channel | top-route1 |
-| SLVT share | at most 28% a level | 0% lane, 0% top | lane-signoff, top-route1 |
-| insertion delay, skew | 600/350 ps, 100/80 ps | lane alone: core 205-269 ps, adc 108-111 ps; top: register mean 569.6 ps and lanes' registers within 6 ps of it at the tree, placement parasitics; flat figures not yet run | lane-signoff, top-route1 |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | SRAMs 89-100 ps early at SS at the tree (plan 100), placement parasitics; FF not measured | top-route1 |
-| hold buffers | at most 8% lane, 10% top | 2.52% lane | lane-signoff (make targets-lane) |
+| plain top channels | at most 8 um | 7.884 um, no cell in a channel | top-route3 |
+| SLVT share | at most 28% a level | 0% lane, 0% top | lane-signoff, top-route3 |
+| insertion delay, skew | 600/350 ps, 100/80 ps | core_clk 606.8 ps from the top pin, skew 94.4 ps; adc_clkN 157-158 ps, skew 3.6 ps (flat at global route, SS) | top-route3 (make flat-timing) |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | SRAMs 24.2-104.8 ps early at SS (plan 100), 26.2-88.9 ps at FF (plan 55); 4 and 2 of 8 within 20 ps | top-route3 (make flat-timing) |
+| hold buffers | at most 8% lane, 10% top | 2.52% lane; top not measured on a final database | lane-signoff (make targets-lane) |
 | static IR drop | 1% lane, 2% top | 0.287% lane; top not measured | lane-signoff |
-| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | lane passes sign-off; top misses dec_ready by 65 ps at global route | lane-signoff, top-route1 |
+| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | lane passes sign-off; top +0.7 ps on dec_ready at global route; adc_data flat +102.1 ps hold SS, +131.9 ps FF | lane-signoff, top-route3 |
 | cells per lane | about 27,000 planned | 46,019 synthesized at three tones | lane-t3-place |
 
 The testbench reaches 100% of the lane RTL's lines and 99.3% of its branches (sign-off's coverage check), and the
 mutant check catches 30 of 30 and 20 of 20 at the top and 29 of 30 and 19 of 20 at the lane (*Alzey-QRD
 verification*). The two lane survivors change only power or have no effect inside the top.
+
+## Known weaknesses
+
+- The top's logic gathers over the middle lanes rather than at the west and east ends that the plan draws, so
+  ``dec_ready`` crosses the die inside its 500 ps budget (+0.7 ps at global route). Regions at the ends made global
+  placement diverge twice (run top-route1).
+- Flat timing and the lane's Liberty disagree by more than 300 ps on lane 3's ``cfg_rvalid`` into the readback
+  register, and in shift mode the top clocks each lane's core tree about 280 ps after its converter tree
+  (run top-route3).
+- A converter clock that stops across a core reset and comes back 12 or more cycles after the release gives a false
+  fill error in STATUS, and one that comes back after about 18 cycles never resets the write side, against
+  *Alzey-QRD specification*, section Resets. The bench restarts the clocks 9 to 11 cycles after the release, so no
+  run fails on it (*Alzey-QRD verification*).
+- Two lane mutants survive: a datapath clock-gate enable held at 1 changes only power, and ``ctl_valid`` held at 1
+  has no effect inside the top. The 16-cycle FIFO hold after a core reset carries about 8 cycles of margin that no
+  test pins down, and the lane's slow Liberty wants 138 ps of hold on ``adc_data`` against the 150 ps that the lane's
+  constraints assume.
+- The scan shift simulation is zero-delay and two-state, and exercises shift alone.
 
 ## Tests
 
