@@ -88,5 +88,6 @@ mux, which the lane's own run, with both pins driven alike, could not see. Only 
 These are estimates: the top's parasitics come from global routing and the SRAMs have a typical view only.
 
 Detailed routing on eight threads ended its first iteration with 6,106 violations after about 20 minutes (``Number
-of violations = 6106.``) and was in its second when this record was written, so the final report, the GDS and the
-top's sign-off were not reached.
+of violations = 6106.``). It was stopped in its second iteration, about 35 minutes in, to end the session, so the
+final report, the GDS and the top's sign-off were not reached. The next run restarts from this global-route
+database.
