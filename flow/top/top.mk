@@ -25,7 +25,7 @@ TOP_ORFS_VIEWS = $(TOP_ORFS) LANE_VIEWS=$(TOP_LANE_VIEWS)
 TOP_SETTINGS = $(TOP_FLOW)/config.mk
 TOP_STAMP_CELLS = dont_use $(TOP_DONT_USE)
 TOP_SYNTH_INPUTS = $(TOP_SETTINGS) $(TOP_ROOT)/constraints/qrd_top_func.sdc $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
-TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_LANE_FILES) \
+TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_LANE_FILES) \
   $(addprefix $(TOP_FLOW)/,die_area.tcl pins.tcl macros.tcl clock_muxes.tcl pdn.tcl) \
   $(TOP_ROOT)/flow/lane/scan_insert.tcl
 TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
