@@ -91,6 +91,6 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_LAYOUT_ORFS) NUM_CORES=8 do-5_2_route
-	$(TOP_LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(TOP_LAYOUT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 top-final: $(TOP_RESULTS)/6_final.gds
