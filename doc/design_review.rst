@@ -8,9 +8,8 @@ Each fix is now part of *Alzey-QRD specification* and *Alzey-QRD interface*. Tes
 
 The testbench runs are described in *Alzey-QRD verification*. All eight pass. The flow checks for R7 and R15 are
 ``make flat-timing`` (the converter bus at SS and FF, the offsets against the schedule), R14 is the top's sign-off
-power and ir checks, and R13 is the floorplan check script, run on the placed lane and top. The top has not yet been
-routed to GDS, so R7 and R15 have been run only on the top's global-route database with estimated parasitics
-(*Alzey-QRD offset schedule*), R14 not at all, and their covering runs on the routed top are still to come.
+power and ir checks, and R13 is the floorplan check script, run on the placed lane and top. R7, R14 and R15 have been
+run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedule*).
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +74,10 @@ routed to GDS, so R7 and R15 have been run only on the top's global-route databa
      - The adc tree is held to 200 ps at SS with the mux under the lane pin, giving +0.047 ns at SS and +0.11 ns at FF
        before delay cells. Delay cells in the lane add the rest, and the lane's constraints state the split
        (valid 850 ps before and 150 ps after the lane's ``adc_clk`` pin).
-     - ``make flat-timing`` (``adc_data*`` at SS and FF, and the adc insertion from the top pin); at global route of
-       run top-route3 all 48 bits of every lane hold with +102.1 ps at SS and +131.9 ps at FF and the adc tree is
-       157 to 158 ps at SS; the extracted top is still to come
+     - ``make flat-timing`` (``adc_data*`` at SS and FF, and the adc insertion from the top pin); on the routed top
+       of run top-route4 all 48 bits of every lane hold in functional mode with +103.5 ps at SS and +132.3 ps at FF,
+       and the adc tree is about 153 ps at SS. In shift mode the bus misses hold (listed in signoff/pending), since
+       ``scan_clk`` reached the lanes' ``adc_clk`` pins late
    * - R8
      - medium
      - L = 256 and a tone at 512 LSB give accumulators near 2^24 and a linear score near 2^45, so every score
@@ -121,15 +121,16 @@ routed to GDS, so R7 and R15 have been run only on the top's global-route databa
        about 2.8 mW against the 1 mW assumed.
      - Each macro clock is gated and runs only in access cycles. The limits add 3 mW and 1 mW on top of the model's
        power, which is conservative.
-     - sign-off power and ir at the top, not yet run
+     - sign-off power and ir at the top: on the routed top of run top-route4 both pass, with 96.7 mW in all (89.2 mW
+       of it the SRAMs' model) and 0.47% of static drop
    * - R15
      - medium
      - An offset built as 100 ps early at SS from cell delay is about 55 ps at FF, and one planned value misses the
        20 ps tolerance at one corner. Macro inputs without an offset also need about 50 ps of hold buffering each.
      - The offset schedule has a planned value for each corner (100 ps at SS, 55 ps at FF). Both macros of a lane
        are clocked early, which also meets their input hold.
-     - ``make flat-timing`` (the offsets against *Alzey-QRD offset schedule* at SS and FF); at global route of run
-       top-route3 only 4 of 8 SRAMs are within plan at SS and 2 of 8 at FF, listed in signoff/pending
+     - ``make flat-timing`` (the offsets against *Alzey-QRD offset schedule* at SS and FF); on the routed top of run
+       top-route4, 4 of 8 SRAMs are within plan at SS and 5 of 8 at FF, listed in signoff/pending
    * - S1
      - high
      - A trigger right after a core reset integrates while the read side still waits for its two words. The window

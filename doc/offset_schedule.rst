@@ -66,9 +66,8 @@ with an error. The report also gives the insertion delay and skew of ``core_clk`
 Built offsets
 -------------
 
-The values below come from ``make flat-timing`` on the top's global-route database of run top-route3, with
-parasitics estimated from global routing for the top and the routed lane's netlist and SPEF. They are estimates
-until the routed top is extracted.
+The values below come from ``make flat-timing`` on the routed top of run top-route4, with the extracted SPEF of the
+top and the routed lane's netlist and SPEF for each lane.
 
 .. list-table::
    :header-rows: 1
@@ -78,41 +77,43 @@ until the routed top is extracted.
      - built at FF
      - within plan
    * - ``u_kernel_ram0.u_ram/clk``
-     - 34.8 ps early
-     - 27.9 ps early
-     - neither
+     - 84.0 ps early
+     - 68.8 ps early
+     - both
    * - ``u_kernel_ram1.u_ram/clk``
-     - 78.4 ps early
-     - 60.4 ps early
-     - FF
+     - 92.9 ps early
+     - 77.1 ps early
+     - SS
    * - ``u_kernel_ram2.u_ram/clk``
-     - 89.1 ps early
-     - 81.5 ps early
+     - 82.0 ps early
+     - 77.6 ps early
      - SS
    * - ``u_kernel_ram3.u_ram/clk``
-     - 104.8 ps early
-     - 88.9 ps early
+     - 103.3 ps early
+     - 88.3 ps early
      - SS
    * - ``u_history_ram0.u_ram/clk``
-     - 24.2 ps early
-     - 26.2 ps early
-     - neither
+     - 67.0 ps early
+     - 61.8 ps early
+     - FF
    * - ``u_history_ram1.u_ram/clk``
-     - 69.3 ps early
-     - 60.0 ps early
+     - 79.7 ps early
+     - 73.2 ps early
      - FF
    * - ``u_history_ram2.u_ram/clk``
-     - 97.3 ps early
-     - 85.4 ps early
-     - SS
+     - 72.2 ps early
+     - 69.1 ps early
+     - FF
    * - ``u_history_ram3.u_ram/clk``
-     - 92.5 ps early
-     - 82.0 ps early
-     - SS
+     - 55.8 ps early
+     - 52.6 ps early
+     - FF
 
-Four pins meet the plan at SS and two at FF, so the offset is not yet built to the schedule. The hook padded every
-SRAM to within 13 ps of its target at SS with placement parasitics (90 to 113 ps early), and the spread came with
-the global-route parasitics. The SRAMs over lanes 0 and 1, farthest from the clock mux on the SRAM branch, lost
-most of their offset, and at FF the SRAMs over lanes 2 and 3 stand 80 to 89 ps early against 55 planned. The
-likely causes are the long routed wires of the SRAM branch, which the placement estimate read short, and pads
-whose delay shrinks less from SS to FF than the register tree's. Neither has been checked path by path.
+Four pins meet the plan at SS and five at FF, and only ``u_kernel_ram0`` meets it at both, so the offset is not yet
+built to the schedule. The hook padded every SRAM to within 13 ps of its target at SS with placement parasitics
+(90 to 113 ps early). Extracted, the history macros' clocks came out 20 to 44 ps late against the registers, and at
+FF the kernel macros of lanes 1 to 3 keep 77 to 88 ps of their offset against 55 planned, which suggests that
+their pads and gates shrink less from SS to FF than the register tree does; that was not checked path by path. A first global route in a separate session read the SRAM
+branch's wires far longer than the extraction did (history macro 0 about 24 ps early instead of 67), so balancing
+against global-route parasitics would have moved the offsets the wrong way; a pad change on the routed database,
+judged against the extraction, is the remaining way to the plan.

@@ -152,3 +152,16 @@ reached.
      - 2,435 hold buffers added
      - \-
      - *Top route, third attempt: timing met at global route*
+   * - top-route4
+     - qrd_top
+     - 3
+     - GDS, whole sign-off (FAIL)
+     - 1.7
+     - 0.0
+     - 932.5
+     - -115.4 (shift SS)
+     - 0
+     - 0
+     - 16,639
+     - 2,220.2
+     - *Top routed to GDS, and its first whole sign-off run*

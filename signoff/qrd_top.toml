@@ -53,10 +53,24 @@ modes = ["shift"]
 reason = "test mode drives the reset from the pin, and the tester holds it while shifting"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_lane*.core_rst_n"]
+modes = ["func"]
+reason = "each lane releases its core reset through its own two-flop synchronizer, which the lane's own run judges"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the top's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["adc_rst_n*"]
+to = ["u_lane*.adc_rst_n"]
+modes = ["func"]
+reason = "each converter reset passes straight to its lane, which releases it through its own two-flop synchronizer on adc_clk; the lane's own run judges it"
 
 # Port budgets beyond the specification's
 # The scan ports are idle in functional use and get the sequencer's budget. In shift the functional ports are

@@ -7,17 +7,20 @@ sequencer and the QEC decoder. It is built in ASAP7 at 1.0 GHz as one top level,
 hardened channel partition, `qrd_lane`, and eight SRAM macros, with full scan. Each lane serves three tones, because
 four synthesized to more than twice the planned lane size (run record *Trial synthesis and the number of tones*).
 
-![placed qrd_top](runs/top-place.png)
+![routed qrd_top](runs/top-route4.png)
 
-The placed top from run top-place: the four lanes in a row along the south edge, the hard-blocked channels between them
-in red, and each lane's kernel and history macros above it with the top's logic between them.
+The routed top from run top-route4: the four lanes in a row along the south edge, the hard-blocked channels between
+them in red, and each lane's kernel and history macros above it with the top's cells between them.
 
 **Status.** The design is not signed off. The lane is routed to GDS and signed off: its whole sign-off run gives
-SIGNOFF PASS (run lane-signoff). The top meets setup and hold at global route with the lane's views (run
-top-route3), but its detailed routing was still running when this was written, so the top has no GDS and no whole
-sign-off run yet. Flat timing of the top at global route, with the routed lane inside, shows misses that the lane's
-Liberty hides (a lane output into the readback register, and the lanes' core-to-adc crossings in shift mode), and
-the register insertion and the SRAM offsets miss their targets. Each miss is listed in signoff/pending.
+SIGNOFF PASS (run lane-signoff). The top is routed to GDS with no router or DRC violation, and its first whole
+sign-off run gives SIGNOFF FAIL (run top-route4): setup is met at every corner, but 57 pins break the slew limit,
+one hold path at FF misses by 1.9 ps, the converter bus misses hold in shift mode because the converter clocks
+reached the lanes late in test mode, the register clock pins break the 60 ps clock slew limit at TT, and the
+configuration lacked crossing entries for the resets that pass into the lanes (now added, and passing alone). The
+top's flow has fixes for each of the others that have not been routed yet. The project's flat timing on the routed
+top shows the same shift-mode misses inside the lanes, a core_clk skew of 111.4 ps against 100 ps, and four of the
+eight SRAM clocks outside their offset plan at each corner. Each miss is listed in signoff/pending.
 
 **RTL freeze.** The RTL is frozen at commit 78f8479 (*Three tones a lane, and marked lanes in EVENT and SCORES*), the
 last commit that changed rtl/. Coverage joined CI then. A later RTL change needs a reason from a report, a review or
@@ -33,19 +36,19 @@ the run in [runs/](runs/runs.rst) that made it, or the testbench run.
 |---|---|---|---|
 | core_clk setup, lane | 1.0 GHz | +14.1 ps routed, extracted, sign-off | lane-signoff |
 | hold, lane | 0 ps | +23.6 ps SS, +12.3 ps FF functional; +12.9 ps SS, +9.2 ps FF shift | lane-signoff |
-| core_clk setup, top | 1.0 GHz | +0.7 ps at global route with the lane's Liberty; -162.2 ps flat (lane 3 cfg_rvalid into the readback register), estimated parasitics | top-route3 |
-| hold, top | 0 ps | +32.9 ps SS, +14.8 ps FF at global route with the lane's Liberty; flat -16.8 ps FF functional, -340.1 ps SS shift (lane crossings) | top-route3 |
-| adc_clk setup | 500 MHz | +953.9 ps lane routed, +864.3 ps top placed | lane-signoff, top-place |
+| core_clk setup, top | 1.0 GHz | +1.7 ps routed, extracted, sign-off; +1.7 ps flat | top-route4 |
+| hold, top | 0 ps | +19.9 ps SS, -1.9 ps FF functional; -115.4 ps SS shift (adc_data into the lanes); flat -148.0 ps SS shift (lane crossings) | top-route4 |
+| adc_clk setup | 500 MHz | +953.9 ps lane routed, +932.5 ps top routed (flat) | lane-signoff, top-route4 |
 | lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload |
 | last sample to event | at most 28 ns | 19.8 ns (RTL) | bench run workload |
 | partition starting utilization | 62% | 62.16% | lane-signoff (make targets-lane) |
-| plain top channels | at most 8 um | 7.884 um, no cell in a channel | top-route3 |
-| SLVT share | at most 28% a level | 0% lane, 0% top | lane-signoff, top-route3 |
-| insertion delay, skew | 600/350 ps, 100/80 ps | core_clk 606.8 ps from the top pin, skew 94.4 ps; adc_clkN 157-158 ps, skew 3.6 ps (flat at global route, SS) | top-route3 (make flat-timing) |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | SRAMs 24.2-104.8 ps early at SS (plan 100), 26.2-88.9 ps at FF (plan 55); 4 and 2 of 8 within 20 ps | top-route3 (make flat-timing) |
-| hold buffers | at most 8% lane, 10% top | 2.52% lane; top not measured on a final database | lane-signoff (make targets-lane) |
-| static IR drop | 1% lane, 2% top | 0.287% lane; top not measured | lane-signoff |
-| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | lane passes sign-off; top +0.7 ps on dec_ready at global route; adc_data flat +102.1 ps hold SS, +131.9 ps FF | lane-signoff, top-route3 |
+| plain top channels | at most 8 um | 7.884 um, no cell in a channel | top-route4 (make targets-top) |
+| SLVT share | at most 28% a level | 0% lane, 0% top | lane-signoff, top-route4 |
+| insertion delay, skew | 600/350 ps, 100/80 ps | core_clk 593.3 ps from the top pin, skew 111.4 ps; adc_clkN about 153 ps, skew under 4 ps (flat, routed, SS) | top-route4 (make flat-timing) |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | SRAMs 55.8-103.3 ps early at SS (plan 100), 52.6-88.3 ps at FF (plan 55); 4 and 5 of 8 within 20 ps | top-route4 (make flat-timing) |
+| hold buffers | at most 8% lane, 10% top | 2.52% lane, 8.00% top | lane-signoff, top-route4 (make targets-lane, targets-top) |
+| static IR drop | 1% lane, 2% top | 0.287% lane, 0.47% top (0.757% both) | lane-signoff, top-route4 |
+| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | lane passes sign-off; top passes in functional mode; adc_data flat +103.5 ps hold SS, +132.3 ps FF | lane-signoff, top-route4 |
 | cells per lane | about 27,000 planned | 46,019 synthesized at three tones | lane-t3-place |
 
 The testbench reaches 100% of the lane RTL's lines and 99.3% of its branches (sign-off's coverage check), and the
@@ -57,9 +60,11 @@ verification*). The two lane survivors change only power or have no effect insid
 - The top's logic gathers over the middle lanes rather than at the west and east ends that the plan draws, so
   ``dec_ready`` crosses the die inside its 500 ps budget (+0.7 ps at global route). Regions at the ends made global
   placement diverge twice (run top-route1).
-- Flat timing and the lane's Liberty disagree by more than 300 ps on lane 3's ``cfg_rvalid`` into the readback
-  register, and in shift mode the top clocks each lane's core tree about 280 ps after its converter tree
-  (run top-route3).
+- In shift mode the routed top clocks each lane's converter tree about 480 ps after its core tree, because
+  placement buffered ``scan_clk`` to the converter clock muxes as a data net (run top-route4). The flow's fix, which
+  feeds each mux's scan input from its lane's branch, has not been routed yet.
+- The clock tree hook balances the lanes' pins and the SRAM clocks with placement parasitics; the extracted clocks
+  came out 40 to 65 ps earlier, and unevenly, so the SRAM offsets land outside their plan (run top-route4).
 - A converter clock that stops across a core reset and comes back 12 or more cycles after the release gives a false
   fill error in STATUS, and one that comes back after about 18 cycles never resets the write side, against
   *Alzey-QRD specification*, section Resets. The bench restarts the clocks 9 to 11 cycles after the release, so no
