@@ -9,9 +9,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # 4,415 registers from its pin at SS with its own parasitics (235 to 269 ps, run lane-route).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The top's registers stand thinly between the macros, and leaf clusters of up to 50 um left 677 of its 2,231
+# clock pins over the 60 ps slew limit at TT (up to 115 ps, run top-route4). Smaller clusters keep leaf nets short.
+export CTS_CLUSTER_SIZE = 10
+export CTS_CLUSTER_DIAMETER = 20
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_MACRO_OFFSET = 100
 export TOP_LANE_INSERTION = 250
 
 # global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/layout_report.tcl

@@ -18,32 +18,12 @@ lassign [$root_driver getLocation] root_x root_y
 set pad_cell BUFx4_ASAP7_75t_L
 set ::clock_pads 0
 set branch_cell BUFx12_ASAP7_75t_L
+source $::env(TOP_FLOW_DIR)/clock_procs.tcl
 
-proc arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
 
-proc register_arrival {} {
-  set arrivals {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    lappend arrivals [arrival [get_full_name $pin]]
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
 
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
-proc microns {dbu} {
-  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-}
 
-proc driver_of {load_pin} {
-  return [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $load_pin]] \
-    -filter "direction == output"]]]
-}
 
 # Buffers go in ahead of the load pin, one at a time, while the sink is early by more than half the last buffer's
 # delay.
@@ -64,11 +44,6 @@ proc pad_to {load_pin sink_pin target cell} {
   return $padded
 }
 
-proc get_iterm {pin} {
-  set split [string last / $pin]
-  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
-  return [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-}
 
 estimate_parasitics -placement
 set register_arrival [register_arrival]
@@ -99,6 +74,41 @@ foreach {ram gate_name} $::sram_gates {
 }
 estimate_parasitics -placement
 
+# converter clocks in test mode
+# In test mode scan_clk reaches each lane's core_clk pin through the top's tree, and its adc_clk pin through the
+# lane's converter clock mux under the lane. Each mux takes its scan input from its lane's branch, ahead of the
+# core_clk pin's driver and the pads that come before it, through a driver of its own beside the core_clk pin,
+# whose wire crosses the lane to the mux, so that the two pins stay close in test mode. The mux output
+# is the same function as before: in test mode the branch carries scan_clk, and otherwise the scan input is not
+# selected. The buffers that carried scan_clk to the muxes are removed first.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set input_net [[$inst findITerm A] getNet]
+    puts "Removed [$inst getName], which carried scan_clk to a converter clock mux alone"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+foreach lane $::lane_clock_pins {
+  regexp {(\d+)$} $lane -> index
+  set iterm [[$block findInst u_clock_mux_adc$index.u_mux] findITerm B1]
+  set scan_net [$iterm getNet]
+  $iterm disconnect
+  remove_unloaded $scan_net
+}
+estimate_parasitics -placement
+
 set lane_pins [lmap lane $::lane_clock_pins {string cat $lane /core_clk}]
 set gate_pins [lmap {ram gate_name} $::sram_gates {string cat $gate_name /CLK}]
 set branches {}
@@ -119,11 +129,32 @@ foreach lane $::lane_clock_pins {
 repair_clock_nets -max_wire_length 80
 estimate_parasitics -placement
 
+# Each converter clock mux's scan input joins its lane's branch here, once the clock nets' repeaters are in place,
+# so that none of them is put over the lane.
+foreach lane $::lane_clock_pins {
+  regexp {(\d+)$} $lane -> index
+  set iterm [[$block findInst u_clock_mux_adc$index.u_mux] findITerm B1]
+  set branch_net [[[$block findInst $lane_driver($lane)] findITerm A] getNet]
+  lassign [pin_center [[$block findInst $lane] findITerm core_clk]] pin_x pin_y
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $branch_cell] clkbuf_scan_$lane]
+  $driver setLocation [expr {$pin_x + 2 * $microns}] [expr {$pin_y + $microns}]
+  $driver setPlacementStatus PLACED
+  set leg [odb::dbNet_create $block ${lane}_scan_adc_clk]
+  $leg setSigType CLOCK
+  [$driver findITerm A] connect $branch_net
+  [$driver findITerm Y] connect $leg
+  $iterm connect $leg
+}
+estimate_parasitics -placement
+
+
 # register tree delay
-# The registers are delayed at the tree's root until every lane and SRAM can be padded to its target.
+# The registers are delayed at the tree's root until every lane and SRAM can be padded to its target, or is at
+# most 15 ps late, which is within the spread of the lane's own registers (235 to 269 ps from its pin at SS).
 set wanted 0.0
 foreach lane $::lane_clock_pins {
-  puts [format "%s core_clk at SS %.1f ps before padding" $lane [arrival $lane/core_clk]]
+  puts [format "%s core_clk at SS %.1f ps, adc_clk in test mode %.1f ps, before padding" $lane \
+    [arrival $lane/core_clk] [scan_adc_arrival $lane]]
   set wanted [expr {max($wanted, [arrival $lane/core_clk] + $::env(TOP_LANE_INSERTION))}]
 }
 foreach {ram gate_name} $::sram_gates {
@@ -138,7 +169,7 @@ foreach iterm [$root_net getITerms] {
   }
 }
 set stages 0
-while {[register_arrival] < $wanted - 10.0} {
+while {[register_arrival] < $wanted - 15.0} {
   incr stages
   insert_buffer -buffer_cell $branch_cell -net [$root_net getName] -load_pins $register_roots \
     -location [list [microns $root_x] [microns $root_y]] -buffer_name clkbuf_regs_delay_$stages \
@@ -160,6 +191,19 @@ foreach {ram gate_name} $::sram_gates {
   set padded [pad_to $gate_name/CLK $ram/clk [expr {$register_arrival - $::env(TOP_MACRO_OFFSET)}] $pad_cell]
   puts [format "%s clock at SS %.1f ps with %d pads, %.1f ps before the registers" $ram [arrival $ram/clk] $padded \
     [expr {$register_arrival - [arrival $ram/clk]}]]
+}
+# In test mode an adc_clk pin may follow its core_clk pin by up to about 100 ps, but must not lead it: inside the
+# lane the adc tree is about 140 ps shorter than the core tree at SS (108 against 250 ps), so a lag narrows the
+# skew of the crossings that the lane's own shift-mode repair met with both pins on one edge, and a lead widens it.
+# The lag is aimed at 40 ps with placement parasitics, because the routed clock wires came out faster than that
+# estimate (run top-route4) and the adc side has the longer wire.
+foreach lane $::lane_clock_pins {
+  regexp {(\d+)$} $lane -> index
+  set mux_pin u_clock_mux_adc$index.u_mux/B1
+  set target [expr {[arrival $mux_pin] + [arrival $lane/core_clk] - [scan_adc_arrival $lane] + 40.0}]
+  set padded [pad_to $mux_pin $mux_pin $target $pad_cell]
+  puts [format "%s adc_clk in test mode at SS %.1f ps with %d pads, %.1f ps after core_clk" $lane \
+    [scan_adc_arrival $lane] $padded [expr {[scan_adc_arrival $lane] - [arrival $lane/core_clk]}]]
 }
 puts [format "core_clk register arrival at SS after the branches: mean %.1f ps" [register_arrival]]
 

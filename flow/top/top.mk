@@ -67,9 +67,9 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha256
 TOP_LAYOUT_ORFS = $(TOP_ORFS) DESIGN_CONFIG=$(TOP_FLOW)/layout.mk LANE_VIEWS=$(TOP_LANE_VIEWS)
 TOP_LAYOUT_SETTINGS = $(addprefix $(TOP_FLOW)/,config.mk layout.mk)
 TOP_CTS_INPUTS = $(TOP_LAYOUT_SETTINGS) $(TOP_LANE_FILES) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
-  $(TOP_ROOT)/constraints/qrd_top_func.sdc $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl)
+  $(TOP_ROOT)/constraints/qrd_top_func.sdc $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl clock_procs.tcl)
 TOP_GRT_INPUTS = $(TOP_LAYOUT_SETTINGS) $(TOP_LANE_FILES) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
-  $(TOP_FLOW)/layout_report.tcl
+  $(addprefix $(TOP_FLOW)/,layout_report.tcl grt_repair.tcl)
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
