@@ -66,54 +66,56 @@ with an error. The report also gives the insertion delay and skew of ``core_clk`
 Built offsets
 -------------
 
-The values below come from ``make flat-timing`` on the routed top of run top-route4, with the extracted SPEF of the
-top and the routed lane's netlist and SPEF for each lane.
+The values below come from ``make flat-timing`` on the routed tops of runs top-route4 and top-route5, with the
+extracted SPEF of the top and the routed lane's netlist and SPEF for each lane. The two runs share a placement; the
+second has a new clock tree and route.
 
 .. list-table::
    :header-rows: 1
 
    * - clock pin
-     - built at SS
-     - built at FF
-     - within plan
+     - top-route4 SS / FF
+     - top-route5 SS / FF
+     - top-route5 within plan
    * - ``u_kernel_ram0.u_ram/clk``
-     - 84.0 ps early
-     - 68.8 ps early
-     - both
+     - 84.0 / 68.8 ps early
+     - 63.3 / 50.4 ps early
+     - FF
    * - ``u_kernel_ram1.u_ram/clk``
-     - 92.9 ps early
-     - 77.1 ps early
-     - SS
+     - 92.9 / 77.1 ps early
+     - 63.7 / 52.8 ps early
+     - FF
    * - ``u_kernel_ram2.u_ram/clk``
-     - 82.0 ps early
-     - 77.6 ps early
+     - 82.0 / 77.6 ps early
+     - 90.1 / 79.1 ps early
      - SS
    * - ``u_kernel_ram3.u_ram/clk``
-     - 103.3 ps early
-     - 88.3 ps early
+     - 103.3 / 88.3 ps early
+     - 87.3 / 76.1 ps early
      - SS
    * - ``u_history_ram0.u_ram/clk``
-     - 67.0 ps early
-     - 61.8 ps early
+     - 67.0 / 61.8 ps early
+     - 69.9 / 57.1 ps early
      - FF
    * - ``u_history_ram1.u_ram/clk``
-     - 79.7 ps early
-     - 73.2 ps early
+     - 79.7 / 73.2 ps early
+     - 75.7 / 63.7 ps early
      - FF
    * - ``u_history_ram2.u_ram/clk``
-     - 72.2 ps early
-     - 69.1 ps early
-     - FF
+     - 72.2 / 69.1 ps early
+     - 85.5 / 74.5 ps early
+     - both
    * - ``u_history_ram3.u_ram/clk``
-     - 55.8 ps early
-     - 52.6 ps early
+     - 55.8 / 52.6 ps early
+     - 70.2 / 59.2 ps early
      - FF
 
-Four pins meet the plan at SS and five at FF, and only ``u_kernel_ram0`` meets it at both, so the offset is not yet
-built to the schedule. The hook padded every SRAM to within 13 ps of its target at SS with placement parasitics
-(90 to 113 ps early). Extracted, the history macros' clocks came out 20 to 44 ps late against the registers, and at
-FF the kernel macros of lanes 1 to 3 keep 77 to 88 ps of their offset against 55 planned, which suggests that
-their pads and gates shrink less from SS to FF than the register tree does; that was not checked path by path. A first global route in a separate session read the SRAM
-branch's wires far longer than the extraction did (history macro 0 about 24 ps early instead of 67), so balancing
-against global-route parasitics would have moved the offsets the wrong way; a pad change on the routed database,
-judged against the extraction, is the remaining way to the plan.
+In run top-route5 three pins meet the plan at SS and six at FF, and only ``u_history_ram2`` meets it at both, so the
+offset is not built to the schedule. In both runs the hook padded every SRAM to within 13 ps of its target at SS
+with placement parasitics (90 to 113 ps early), and the extracted offsets came out up to 45 ps short of that, by
+amounts that differ from one SRAM to the next and from run to run. At FF several keep 74 to 88 ps against 55
+planned, which suggests that their pads and gates shrink less from SS to FF than the register tree does; that was
+not checked path by path. A first global route in a separate session read the SRAM branch's wires far longer than
+the extraction did (history macro 0 about 24 ps early instead of 67 in run top-route4), so balancing against
+global-route parasitics would have moved the offsets the wrong way. A pad change on the routed database, judged
+against the extraction, is the remaining way to the plan.

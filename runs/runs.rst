@@ -165,3 +165,16 @@ reached.
      - 16,639
      - 2,220.2
      - *Top routed to GDS, and its first whole sign-off run*
+   * - top-route5
+     - qrd_top
+     - 3
+     - GDS, whole sign-off (FAIL)
+     - -4.8
+     - -6.9
+     - 935.3
+     - 11.3 (FF)
+     - 0
+     - 0
+     - 17,944
+     - 2,353.3
+     - *Top route with the converter clocks fed from the lanes' branches*

@@ -25,11 +25,17 @@ proc verdict {judged met text} {
 
 # arrivals
 # Each register's clock pin with its late and early arrival of the active edge. Insertion counts from the loads
-# of the clock port, which leaves out the outside driver that the constraints give the port.
+# of the clock port, which leaves out the outside driver that the constraints give the port. all_registers finds
+# the registers that the clock's network reaches without regard to case analysis, which also gives core_clk the
+# lanes' converter registers through the converter clock muxes' scan inputs, so a pin counts only where the
+# clock arrives under the constraints.
 proc arrivals {clock} {
   set found {}
   foreach edge {rise fall} {
     foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+      if {$clock ni [lmap arriving [get_property $pin clocks] {get_name $arriving}]} {
+        continue
+      }
       set late [get_property $pin arrival_max_$edge]
       set early [get_property $pin arrival_min_$edge]
       lappend found [list [get_full_name $pin] $late $early [get_property [get_cells -of_objects $pin] ref_name]]

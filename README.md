@@ -13,14 +13,14 @@ The routed top from run top-route4: the four lanes in a row along the south edge
 them in red, and each lane's kernel and history macros above it with the top's cells between them.
 
 **Status.** The design is not signed off. The lane is routed to GDS and signed off: its whole sign-off run gives
-SIGNOFF PASS (run lane-signoff). The top is routed to GDS with no router or DRC violation, and its first whole
-sign-off run gives SIGNOFF FAIL (run top-route4): setup is met at every corner, but 57 pins break the slew limit,
-one hold path at FF misses by 1.9 ps, the converter bus misses hold in shift mode because the converter clocks
-reached the lanes late in test mode, the register clock pins break the 60 ps clock slew limit at TT, and the
-configuration lacked crossing entries for the resets that pass into the lanes (now added, and passing alone). The
-top's flow has fixes for each of the others that have not been routed yet. The project's flat timing on the routed
-top shows the same shift-mode misses inside the lanes, a core_clk skew of 111.4 ps against 100 ps, and four of the
-eight SRAM clocks outside their offset plan at each corner. Each miss is listed in signoff/pending.
+SIGNOFF PASS (run lane-signoff). The top has been routed to GDS twice with no router violation. Its first whole
+sign-off run (run top-route4) failed on slew, on one hold path at FF, on the converter bus in shift mode, on the
+register clock slew at TT and on two missing crossing entries. The second route (run top-route5) feeds the
+converter clock muxes in test mode from the lanes' branches and repairs with margins: hold now passes in both modes
+at every corner, and what fails is 16 slew pins on the scan enable network, setup at SS by 4.8 ps on three
+``dec_ready`` paths, and the register clock slew at TT (108.9 ps against 60). The project's flat timing of that
+route shows the converter bus 6.0 ps short of hold in shift mode at FF, a core_clk skew of 123.8 ps against 100 ps,
+SRAM offsets outside their plan, and hold buffers over their share. Each miss is listed in signoff/pending.
 
 **RTL freeze.** The RTL is frozen at commit 78f8479 (*Three tones a lane, and marked lanes in EVENT and SCORES*), the
 last commit that changed rtl/. Coverage joined CI then. A later RTL change needs a reason from a report, a review or
@@ -36,19 +36,19 @@ the run in [runs/](runs/runs.rst) that made it, or the testbench run.
 |---|---|---|---|
 | core_clk setup, lane | 1.0 GHz | +14.1 ps routed, extracted, sign-off | lane-signoff |
 | hold, lane | 0 ps | +23.6 ps SS, +12.3 ps FF functional; +12.9 ps SS, +9.2 ps FF shift | lane-signoff |
-| core_clk setup, top | 1.0 GHz | +1.7 ps routed, extracted, sign-off; +1.7 ps flat | top-route4 |
-| hold, top | 0 ps | +19.9 ps SS, -1.9 ps FF functional; -115.4 ps SS shift (adc_data into the lanes); flat -148.0 ps SS shift (lane crossings) | top-route4 |
-| adc_clk setup | 500 MHz | +953.9 ps lane routed, +932.5 ps top routed (flat) | lane-signoff, top-route4 |
+| core_clk setup, top | 1.0 GHz | -4.8 ps routed, extracted, sign-off (3 dec_ready paths); +1.7 ps in run top-route4 | top-route5 |
+| hold, top | 0 ps | +34.2 ps SS, +11.3 ps FF functional; shift met at SS, TT and FF (sign-off); flat shift +12.6 ps SS, -6.0 ps FF (converter bus) | top-route5 |
+| adc_clk setup | 500 MHz | +953.9 ps lane routed, +935.3 ps top routed (flat) | lane-signoff, top-route5 |
 | lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload |
 | last sample to event | at most 28 ns | 19.8 ns (RTL) | bench run workload |
 | partition starting utilization | 62% | 62.16% | lane-signoff (make targets-lane) |
-| plain top channels | at most 8 um | 7.884 um, no cell in a channel | top-route4 (make targets-top) |
-| SLVT share | at most 28% a level | 0% lane, 0% top | lane-signoff, top-route4 |
-| insertion delay, skew | 600/350 ps, 100/80 ps | core_clk 593.3 ps from the top pin, skew 111.4 ps; adc_clkN about 153 ps, skew under 4 ps (flat, routed, SS) | top-route4 (make flat-timing) |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | SRAMs 55.8-103.3 ps early at SS (plan 100), 52.6-88.3 ps at FF (plan 55); 4 and 5 of 8 within 20 ps | top-route4 (make flat-timing) |
-| hold buffers | at most 8% lane, 10% top | 2.52% lane, 8.00% top | lane-signoff, top-route4 (make targets-lane, targets-top) |
-| static IR drop | 1% lane, 2% top | 0.287% lane, 0.47% top (0.757% both) | lane-signoff, top-route4 |
-| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | lane passes sign-off; top passes in functional mode; adc_data flat +103.5 ps hold SS, +132.3 ps FF | lane-signoff, top-route4 |
+| plain top channels | at most 8 um | 7.884 um, no cell in a channel | top-route5 (make targets-top) |
+| SLVT share | at most 28% a level | 0% lane, 0% top | lane-signoff, top-route5 |
+| insertion delay, skew | 600/350 ps, 100/80 ps | core_clk 590.4 ps from the top pin, skew 123.8 ps; adc_clkN about 155 ps, skew under 4 ps (flat, routed, SS) | top-route5 (make flat-timing) |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | SRAMs 63.3-90.1 ps early at SS (plan 100), 50.4-79.1 ps at FF (plan 55); 3 and 6 of 8 within 20 ps | top-route5 (make flat-timing) |
+| hold buffers | at most 8% lane, 10% top | 2.52% lane, 10.67% top (8.00% in run top-route4) | lane-signoff, top-route5 (make targets-lane, targets-top) |
+| static IR drop | 1% lane, 2% top | 0.287% lane, 0.48% top (0.769% both) | lane-signoff, top-route5 |
+| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | lane passes sign-off; top -4.8 ps on dec_ready at SS; adc_data flat hold passes in functional mode, -6.0 ps at FF in shift | lane-signoff, top-route5 |
 | cells per lane | about 27,000 planned | 46,019 synthesized at three tones | lane-t3-place |
 
 The testbench reaches 100% of the lane RTL's lines and 99.3% of its branches (sign-off's coverage check), and the
@@ -58,11 +58,13 @@ verification*). The two lane survivors change only power or have no effect insid
 ## Known weaknesses
 
 - The top's logic gathers over the middle lanes rather than at the west and east ends that the plan draws, so
-  ``dec_ready`` crosses the die inside its 500 ps budget (+0.7 ps at global route). Regions at the ends made global
-  placement diverge twice (run top-route1).
-- In shift mode the routed top clocks each lane's converter tree about 480 ps after its core tree, because
-  placement buffered ``scan_clk`` to the converter clock muxes as a data net (run top-route4). The flow's fix, which
-  feeds each mux's scan input from its lane's branch, has not been routed yet.
+  ``dec_ready`` crosses the die inside its 500 ps budget (+1.7 ps routed in run top-route4, -4.8 ps in run
+  top-route5). Regions at the ends made global placement diverge twice (run top-route1).
+- In test mode each lane's ``adc_clk`` pin follows its ``core_clk`` pin by design (30 to 80 ps with placement
+  parasitics), which the lane tolerates up to about 100 ps; the routed lag was not measured pin by pin, only through
+  the flat timing that it passes (run top-route5).
+- Global route's 20 ps hold margin cost 1,270 hold buffers for one path that run top-route4 missed by 1.9 ps, and
+  the top's hold buffers went over their 10% share (run top-route5).
 - The clock tree hook balances the lanes' pins and the SRAM clocks with placement parasitics; the extracted clocks
   came out 40 to 65 ps earlier, and unevenly, so the SRAM offsets land outside their plan (run top-route4).
 - A converter clock that stops across a core reset and comes back 12 or more cycles after the release gives a false
