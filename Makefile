@@ -174,7 +174,7 @@ signoff-levels: signoff-qrd_lane signoff-qrd_top
 signoff-qrd_lane: lane-final
 	$(SIGNOFF) run signoff/qrd_lane.toml --record -j $(JOBS)
 
-signoff-qrd_top: top-final signoff-qrd_lane
+signoff-qrd_top: top-eco signoff-qrd_lane
 	$(SIGNOFF) run signoff/qrd_top.toml --record -j $(SIGNOFF_TOP_JOBS)
 
 signoff-scripts: xcheck xcheck-bad scan-shift-lane scan-shift-top scan-shift-bad flat-timing flat-timing-bad \

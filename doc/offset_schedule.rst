@@ -48,9 +48,25 @@ tree is built, ``flow/top/post_cts.tcl`` works at SS with placement parasitics:
 2. The lanes and the macro gates each get a branch from the clock mux through a ``BUFx12`` of their own, with a
    ``BUFx12`` driver at each lane's pin. ``repair_clock_nets`` buffers the long wires of both branches.
 3. The register tree is delayed at its root by ``BUFx12`` stages until every macro can sit ``TOP_MACRO_OFFSET``
-   (100 ps) ahead of the register mean and every lane ``TOP_LANE_INSERTION`` (250 ps) ahead.
+   (100 ps) and ``TOP_MACRO_MARGIN`` (25 ps) ahead of the register mean and every lane ``TOP_LANE_INSERTION``
+   (250 ps) ahead.
 4. Each macro gate and each lane driver is padded with ``BUFx4`` cells, one at a time, until it lies within half a
    pad's delay of its target.
+
+The margin is there because routing and extraction made the register tree faster against the macro branches than
+placement parasitics show: the built offsets of run top-route7 were 82.5 to 84.8 ps at the western macros and 66.0 to
+68.9 ps at the eastern, against 100 ps aimed. The branches are therefore built early, and the ECO stage on the routed
+top (``make top-eco``, ``flow/top/eco_offsets.tcl``) brings each macro to the plan by slowing its branch:
+
+5. The stage extracts the routed top with the kit's rules and measures every macro's offset at SS and FF, one corner
+   a session. For each macro outside the plan by more than 15 ps at either corner it measures, on the same wires, the
+   offsets with the first k cells of the branch swapped to RVT (the gate, then the pads from the gate back), and
+   swaps the k that comes nearest the plan at both corners. The flavours share one layout, so no wire changes.
+6. It extracts and measures again, for at most ``TOP_ECO_PASSES`` (3) passes, and writes its database, from which the
+   flow's final report and GDS steps write the routed top that sign-off, flat timing and the hand-off read.
+
+The stage's older form (``TOP_ECO_METAL=1``) adds, removes and resizes pads and reroutes their nets. Its detailed
+route took over 35 minutes a pass on the whole top, and it has not completed a pass.
 
 For the lanes this is balancing and not an offset. A lane's flops sit its own insertion delay (the mean over the
 routed lane's registers at SS) behind its pin, and they are held to the skew target with the top's registers.

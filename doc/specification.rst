@@ -365,10 +365,19 @@ tree step.
    pieces of at most 30 um, each driven by a copy of its leaf buffer on the same parent net. The builder's nodes all stand in
    the north strip, and it hangs some subtrees of the middle columns on nodes far along the strip. After the wire
    repair, a register-tree buffer whose input comes more than 40 ps after the output of a last-level node within
-   20 um takes its clock from that node (added after run top-route7 and judged only at global route).
+   20 um takes its clock from that node (added after run top-route7).
+4. Register tree balance. Even so, the top's registers were clocked between 355 and 472 ps with placement
+   parasitics, 5% before 367 ps and 5% after 452 ps (run top-trial-balance), since whole subtrees of the middle
+   columns hang on nodes at the ends of the strip. From the root down, each tree buffer whose subtree's latest
+   register comes earlier than the 0.99 quantile of all the top's registers, less what pads above it already add,
+   gets that gap in ``BUFx4`` pads ahead of it, so that pads stand as high in the tree as a whole subtree is early.
+   Registers that share a net with tree buffers get pads of their own. Three rounds count the pads' delay from the
+   estimate, the first rounding down.
 
 The mux is the LVT ``AO22x2``. The register tree is delayed at its root until each lane pin can be padded to 250 ps
-ahead of the registers' mean arrival and each macro to its offset (see Offset schedule). With five stages of about
+ahead of the registers' mean arrival and each macro to its offset (see Offset schedule). Since the balance has already
+brought the registers up to their latest subtree, these root stages add only what the lane and macro branches need,
+and the insertion delay follows the branches. With five stages of about
 50 ps at SS between the mux and a lane pin, the registers then come at about 560 ps with placement parasitics, which
 the extraction has so far put 40 to 65 ps earlier. The tree step estimates every clock wire with M5's resistance, and
 every clock net is routed on M4 to M7, so that the built tree stays close to the estimate and a leaf wire adds only a

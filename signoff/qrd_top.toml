@@ -3,12 +3,14 @@ design = "designs/qrd_top.json"
 
 [vars]
 top = "build/top/results/asap7/qrd_top/base"
+# The routed top after the ECO stage on its SRAM clock offsets (flow/top/eco.mk)
+final = "build/top/results/asap7/qrd_top/eco"
 lane = "build/lane/views/base"
 
 [files]
 synth = "$top/1_2_yosys.v"
-odb = "$top/6_final.odb"
-gds = "$top/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 # Modes
 [[mode]]

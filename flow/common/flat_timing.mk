@@ -2,8 +2,8 @@
 
 FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLAT_WORK ?= $(FLAT_ROOT)/build/flat
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_FINAL_RESULTS)/6_final.spef
 FLAT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
 FLAT_LANE_SPEF ?= $(LANE_RESULTS)/6_final.spef
 FLAT_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7

@@ -5,7 +5,7 @@ TABLE_RUN ?= $(error TABLE_RUN must name the run that built the top, for example
 TABLE_WORK ?= $(FLAT_WORK)/tables
 TABLE_SCHEDULE ?= $(FLAT_ROOT)/doc/offset_schedule.rst
 TABLE_INTEGRATION ?= $(FLAT_ROOT)/doc/integration.rst
-TABLE_DEF ?= $(TOP_RESULTS)/6_final.def
+TABLE_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
 
 # The commit is that of the checkout. Local changes to what the sessions read are named with it.
 TABLE_MEASURED = scripts/clock_targets.tcl scripts/flat_design.tcl constraints/qrd_top_func.sdc

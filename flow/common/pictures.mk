@@ -1,7 +1,7 @@
 # Pictures of the routed top for the README and the run records
 
 TOP_PICTURE = python3 scripts/unit_picture.py
-TOP_PICTURE_DB ?= $(TOP_RESULTS)/6_final.odb
+TOP_PICTURE_DB ?= $(TOP_FINAL_RESULTS)/6_final.odb
 TOP_PICTURE_DIR ?= build/pictures
 TOP_PICTURE_NAME ?= top
 

@@ -5,7 +5,7 @@
 SCAN_SHIFT = build/scan_shift
 SCAN_SHIFT_RUN = python3 scripts/scan_shift.py --threads 2
 SCAN_SHIFT_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
-SCAN_SHIFT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_SHIFT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 SCAN_SHIFT_LANE_REPORT ?= $(LANE_WORK)/reports/asap7/qrd_lane/$(LANE_VARIANT)/3_scan_chains.txt
 SCAN_SHIFT_TOP_REPORT ?= $(TOP_WORK)/reports/asap7/qrd_top/base/3_scan_chains.txt
 SCAN_SHIFT_MACROS = $(addprefix --model ,$(wildcard rtl/sim/fakeram_*.sv))

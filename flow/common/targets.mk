@@ -6,7 +6,7 @@ TARGETS_LANE_FLOORPLAN ?= $(LANE_RESULTS)/2_floorplan.odb
 TARGETS_LANE_FINAL ?= $(LANE_RESULTS)/6_final.odb
 TARGETS_LANE_SIGNOFF ?= build/signoff/qrd_lane
 TARGETS_TOP_FLOORPLAN ?= $(TOP_RESULTS)/2_floorplan.odb
-TARGETS_TOP_FINAL ?= $(TOP_RESULTS)/6_final.odb
+TARGETS_TOP_FINAL ?= $(TOP_FINAL_RESULTS)/6_final.odb
 TARGETS_TOP_SIGNOFF ?= build/signoff/qrd_top
 
 .PHONY: targets-lane targets-top targets-bad

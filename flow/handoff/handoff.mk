@@ -7,7 +7,7 @@ HANDOFF_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 # inputs
 # The parasitics are sign-off's extraction, so a level is handed off after its sign-off run, and that run's record
 # must name the same routed database.
-HANDOFF_TOP_RESULTS ?= $(HANDOFF_ROOT)/build/top/results/asap7/qrd_top/base
+HANDOFF_TOP_RESULTS ?= $(HANDOFF_ROOT)/build/top/results/asap7/qrd_top/eco
 HANDOFF_LANE_RESULTS ?= $(HANDOFF_ROOT)/build/lane/results/asap7/qrd_lane/base
 HANDOFF_LANE_VIEWS ?= $(HANDOFF_ROOT)/build/lane/views/base
 HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/qrd_top

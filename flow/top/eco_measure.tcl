@@ -139,6 +139,22 @@ foreach ram [lsort [lmap cell [get_cells -filter "ref_name =~ fakeram_*"] {get_f
     }
     replace_cell $pad $original
   }
+  # what-if Vt: the gate, and then each pad from the gate back, swapped to RVT in turn on the same wires. The
+  # flavours share one layout, so this change needs no new wires.
+  set chain [concat [list $gate_name] [lreverse [lmap pad $pads {lindex $pad 0}]]]
+  set originals [lmap name $chain {get_property [get_cells $name] ref_name}]
+  dict set trials vt 0 0.0
+  set swapped 0
+  foreach name $chain original $originals {
+    incr swapped
+    replace_cell $name [string map {_ASAP7_75t_L _ASAP7_75t_R} $original]
+    dict set trials vt $swapped [expr {$arrival - [middle $clock_pin]}]
+  }
+  foreach name $chain original $originals {
+    replace_cell $name $original
+  }
+  dict set entry chain $chain
+
   set original [get_property $gate ref_name]
   foreach size $whatif_gates {
     replace_cell $gate_name ${size}_ASAP7_75t_L

@@ -16,6 +16,9 @@ set largest 150.0
 # rerouted branch move the result by a few ps.
 set prediction_margin 5.0
 set max_passes $::env(ECO_PASSES)
+# ECO_METAL 1 lets a pass add, remove, resize and move cells and reroute their nets; 0 keeps every wire and only
+# swaps Vt flavours, which share one layout.
+set metal $::env(ECO_METAL)
 
 # the tree's own buffer
 set tree_buffer BUFx12_ASAP7_75t_L
@@ -427,11 +430,78 @@ foreach inst [$block getInsts] {
 }
 note "fillers: $fillers"
 
+# Vt swaps
+# In the stage's first form a branch is only slowed: the first k cells of its chain (the gate, then the pads from the
+# gate back) become RVT, with the k whose measured offsets come closest to the plan at both corners. The wires stay
+# as detailed routing left them, so a pass needs no routing, only a new extraction and measurement.
+proc choose_vt {ram} {
+  global measured plan
+  foreach corner {SS FF} {
+    set entry($corner) [lsearch -inline -index 1 [dict get $measured($corner) rams] $ram]
+    set trials($corner) [dict get $entry($corner) trials vt]
+  }
+  set best {}
+  dict for {swapped change} $trials(SS) {
+    set worst 0.0
+    set predicted {}
+    foreach corner {SS FF} {
+      set value [expr {[dict get $entry($corner) offset] + [dict get $trials($corner) $swapped]}]
+      dict set predicted $corner $value
+      set worst [expr {max($worst, abs($value - [dict get $plan $corner]))}]
+    }
+    if {![llength $best] || $worst < [dict get $best worst] - 0.5} {
+      set best [dict create swapped $swapped worst $worst predicted $predicted \
+        cells [lrange [dict get $entry(SS) chain] 0 [expr {$swapped - 1}]]]
+    }
+  }
+  return $best
+}
+
 # passes
 set pad_index 1
 set matched {}
 set violations 0
-for {set pass 1} {$pass <= $max_passes} {incr pass} {
+for {set pass 1} {$pass <= $max_passes && !$metal} {incr pass} {
+  set found [offsets]
+  set swaps 0
+  note ""
+  note "pass $pass, Vt swaps"
+  foreach ram [dict keys $found] {
+    set ss [dict get $found $ram SS]
+    set ff [dict get $found $ram FF]
+    if {abs($ss - [dict get $plan SS]) <= $tolerance - $prediction_margin && \
+        abs($ff - [dict get $plan FF]) <= $tolerance - $prediction_margin} {
+      continue
+    }
+    set choice [choose_vt $ram]
+    set cells {}
+    foreach name [dict get $choice cells] {
+      set inst [$block findInst $name]
+      if {[string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
+        lappend cells $inst
+      }
+    }
+    if {![llength $cells]} {
+      note [format "  %s: %.1f / %.1f ps, no swap brings it nearer the plan" $ram $ss $ff]
+      continue
+    }
+    foreach inst $cells {
+      $inst swapMaster [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_R} [[$inst getMaster] getName]]]
+      incr swaps
+    }
+    note [format "  %s: %.1f / %.1f ps, %s to RVT, predicted %.1f / %.1f ps" $ram $ss $ff \
+      [join [lmap inst $cells {$inst getName}] ", "] [dict get $choice predicted SS] [dict get $choice predicted FF]]
+  }
+  if {!$swaps} {
+    note "  no SRAM needs a swap"
+    break
+  }
+  write_db $eco_work/pass$pass.odb
+  measure pass$pass $eco_work/pass$pass.odb [extract pass$pass $eco_work/pass$pass.odb]
+  table "after pass $pass" [offsets]
+}
+
+for {set pass 1} {$pass <= $max_passes && $metal} {incr pass} {
   set found [offsets]
   set choices {}
   foreach ram [dict keys $found] {

@@ -16,8 +16,12 @@ export CTS_CLUSTER_DIAMETER = 20
 export TOP_LEAF_SPAN = 30
 export TOP_DETOUR_REACH = 20
 export TOP_DETOUR_GAIN = 40
+export TOP_BALANCE_QUANTILE = 0.99
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_MACRO_OFFSET = 100
+# With placement parasitics the SRAM branches came 16 to 33 ps too late against the registers once routed and
+# extracted (offsets of 82.5 to 84.8 ps at the western SRAMs and 66.0 to 68.9 at the eastern, run top-route7).
+export TOP_MACRO_MARGIN = 25
 export TOP_LANE_INSERTION = 250
 
 # global route

@@ -299,6 +299,191 @@ foreach branch $branches {
   puts [format "branch %s at SS %.1f ps from the mux" $branch [arrival $branch/Y]]
 }
 
+# register tree balance
+# After the detours the top's registers still spread widely: with placement parasitics at SS they were clocked
+# between 355 and 472 ps, 5% of them before 367 and 5% after 452 (before the root delay stages, run top-trial-balance),
+# because the builder balanced its subtrees before the leaf cuts, the detours and the repeaters on long wires changed
+# them, and whole subtrees of the middle columns still hang on nodes at the west and east ends. From the root down, a
+# tree buffer whose subtree's latest register comes earlier than the TOP_BALANCE_QUANTILE of all the top's registers,
+# less what pads higher up already add, gets that gap in pads ahead of it. Pads thus stand as high in the tree as a
+# whole subtree is early, and registers that share a net with tree buffers get pads of their own. The first round
+# counts a pad as 36 ps, above what one measures (31 to 35 ps with its load), and rounds down, so that no subtree is
+# padded past the target; the next two count the pads' measured delay and round to the nearest. The root delay
+# stages below then add only what the early branches still need, so the insertion delay follows the branches and not
+# the latest subtree.
+proc tree_loads {net} {
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    } else {
+      lappend registers $iterm
+    }
+  }
+  return [list $buffers $registers]
+}
+
+proc subtree_latest {inst} {
+  set name [$inst getName]
+  if {[dict exists $::balance_latest $name]} {
+    return [dict get $::balance_latest $name]
+  }
+  set latest -1.0
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL"} {
+    lassign [tree_loads $net] buffers registers
+    foreach iterm $registers {
+      if {[dict exists $::balance_arrivals $iterm]} {
+        set latest [expr {max($latest, [dict get $::balance_arrivals $iterm])}]
+      }
+    }
+    foreach buffer $buffers {
+      set latest [expr {max($latest, [subtree_latest $buffer])}]
+    }
+  }
+  dict set ::balance_latest $name $latest
+  return $latest
+}
+
+proc balance_pad {inst count} {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    incr ::balance_pads
+    insert_buffer -buffer_cell $::balance_pad_cell -net [get_full_name [get_nets -of_objects [get_pins $name/A]]] \
+      -load_pins [list $name/A] -location [list [microns $x] [microns $y]] -buffer_name clkbal_$::balance_pads \
+      -net_name clkbal_net_$::balance_pads
+    lappend ::balance_inserted [driver_of $name/A]
+  }
+}
+
+# One round over the subtrees below the given buffers, which share the delay already added above them.
+proc balance_subtrees {buffers added} {
+  foreach buffer $buffers {
+    set latest [subtree_latest $buffer]
+    if {$latest < 0} {
+      continue
+    }
+    set gap [expr {$::balance_target - $latest - $added}]
+    set count [expr {max(0, int(floor($gap / $::balance_step + $::balance_rounding)))}]
+    balance_pad $buffer $count
+    lassign [tree_loads [[$buffer findITerm Y] getNet]] below
+    set below_added [expr {$added + $count * $::balance_step}]
+    if {[llength $below]} {
+      balance_registers [$buffer getName] $below_added
+    }
+    balance_subtrees $below $below_added
+  }
+}
+
+# Registers on a net that also feeds tree buffers get pads of their own, ahead of them together.
+proc balance_registers {driver added} {
+  set net [get_nets -of_objects [get_pins $driver/Y]]
+  set pins {}
+  set latest -1.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[dict exists $::balance_arrivals $iterm]} {
+      lappend pins $pin
+      set latest [expr {max($latest, [dict get $::balance_arrivals $iterm])}]
+    }
+  }
+  if {![llength $pins]} {
+    return
+  }
+  set gap [expr {$::balance_target - $latest - $added}]
+  set count [expr {max(0, int(floor($gap / $::balance_step + $::balance_rounding)))}]
+  lassign [[[ord::get_db_block] findInst $driver] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    incr ::balance_pads
+    insert_buffer -buffer_cell $::balance_pad_cell -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+      -load_pins $pins -location [list [microns $x] [microns $y]] -buffer_name clkbal_$::balance_pads \
+      -net_name clkbal_net_$::balance_pads
+    lappend ::balance_inserted [get_full_name [get_cells -of_objects [get_pins -of_objects \
+      [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]
+  }
+}
+
+proc register_arrivals {roots} {
+  set ::balance_arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    dict set ::balance_arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+  }
+  set ::balance_latest {}
+  set arrivals {}
+  foreach root $roots {
+    subtree_latest $root
+  }
+  # the registers that the register tree reaches
+  foreach root $roots {
+    lappend arrivals {*}[tree_arrivals $root]
+  }
+  return [lsort -real $arrivals]
+}
+
+proc tree_arrivals {inst} {
+  set arrivals {}
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  lassign [tree_loads $net] buffers registers
+  foreach iterm $registers {
+    if {[dict exists $::balance_arrivals $iterm]} {
+      lappend arrivals [dict get $::balance_arrivals $iterm]
+    }
+  }
+  foreach buffer $buffers {
+    lappend arrivals {*}[tree_arrivals $buffer]
+  }
+  return $arrivals
+}
+
+proc spread_line {label arrivals} {
+  set count [llength $arrivals]
+  return [format "%s: %d registers, %.1f to %.1f ps, mean %.1f, 5%% at %.1f, 95%% at %.1f" $label $count \
+    [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / $count}] \
+    [lindex $arrivals [expr {$count / 20}]] [lindex $arrivals [expr {$count * 19 / 20}]]]
+}
+
+set balance_roots {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $branches} {
+    lappend balance_roots [$iterm getInst]
+  }
+}
+set ::balance_pads 0
+set ::balance_pad_cell $pad_cell
+set ::balance_step 36.0
+set ::balance_rounding 0.0
+set arrivals [register_arrivals $balance_roots]
+puts [spread_line "register tree at SS before the balance" $arrivals]
+set ::balance_target [lindex $arrivals [expr {min([llength $arrivals] - 1, \
+  int(floor($::env(TOP_BALANCE_QUANTILE) * [llength $arrivals])))}]]
+puts [format "register tree balanced to %.1f ps, the %.2f quantile" $::balance_target $::env(TOP_BALANCE_QUANTILE)]
+foreach round {1 2 3} {
+  set ::balance_inserted {}
+  set before $::balance_pads
+  balance_subtrees $balance_roots 0.0
+  estimate_parasitics -placement
+  set delays [lmap pad $::balance_inserted {expr {[arrival $pad/Y] - [arrival $pad/A]}}]
+  if {[llength $delays]} {
+    set ::balance_step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+  set ::balance_rounding 0.5
+  set arrivals [register_arrivals $balance_roots]
+  puts [format "balance round %d: %d pads of %s, %.1f ps each" $round [expr {$::balance_pads - $before}] $pad_cell \
+    $::balance_step]
+  puts [spread_line "register tree at SS after round $round" $arrivals]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Each converter clock mux's scan input joins its lane's branch here, once the branch is built.
 foreach lane $::lane_clock_pins {
   regexp {(\d+)$} $lane -> index
@@ -320,6 +505,10 @@ estimate_parasitics -placement
 # register tree delay
 # The registers are delayed at the tree's root until every lane and SRAM can be padded to its target, or is at
 # most 15 ps late, which is within the spread of the lane's own registers (235 to 269 ps from its pin at SS).
+# The SRAM branches are built TOP_MACRO_MARGIN earlier than the plan, since routing made the register tree faster
+# against them than placement parasitics show, and the ECO stage on the routed top (eco.mk), which slows a branch by
+# swapping its cells to RVT on the same wires, brings each SRAM to the plan.
+set macro_aim [expr {$::env(TOP_MACRO_OFFSET) + $::env(TOP_MACRO_MARGIN)}]
 set wanted 0.0
 foreach lane $::lane_clock_pins {
   puts [format "%s core_clk at SS %.1f ps, adc_clk in test mode %.1f ps, before padding" $lane \
@@ -328,7 +517,7 @@ foreach lane $::lane_clock_pins {
 }
 foreach {ram gate_name} $::sram_gates {
   puts [format "%s clock at SS %.1f ps before padding" $ram [arrival $ram/clk]]
-  set wanted [expr {max($wanted, [arrival $ram/clk] + $::env(TOP_MACRO_OFFSET))}]
+  set wanted [expr {max($wanted, [arrival $ram/clk] + $macro_aim)}]
 }
 puts [format "registers wanted at %.1f ps at SS" $wanted]
 set register_roots {}
@@ -357,7 +546,7 @@ foreach lane $::lane_clock_pins {
     [arrival $lane/core_clk] $padded [expr {[arrival $lane/core_clk] + $::env(TOP_LANE_INSERTION)}]]
 }
 foreach {ram gate_name} $::sram_gates {
-  set padded [pad_to $gate_name/CLK $ram/clk [expr {$register_arrival - $::env(TOP_MACRO_OFFSET)}] $pad_cell]
+  set padded [pad_to $gate_name/CLK $ram/clk [expr {$register_arrival - $macro_aim}] $pad_cell]
   puts [format "%s clock at SS %.1f ps with %d pads, %.1f ps before the registers" $ram [arrival $ram/clk] $padded \
     [expr {$register_arrival - [arrival $ram/clk]}]]
 }
