@@ -21,7 +21,7 @@ UNITS = [
     ("readback", "readback (u_readback)", 0xb483ff),
     ("kernel_ctrl", "kernel controllers (gen_column[N].u_kernel_ctrl)", 0x3ddc84),
     ("history_ctrl", "history controllers (gen_column[N].u_history_ctrl)", 0x2ad4d4),
-    ("clock", "clock tree (clkbuf, clkpad, clkspine, clkload, core_clock)", 0xffffff),
+    ("clock", "clock tree (clkbuf, clkpad, clkbal, clkspine, clkload, core_clock)", 0xffffff),
     ("hold", "hold buffers (hold*)", 0xb6f24a),
     ("scan_enable", "scan-enable tree (scan_en*)", 0xff4df0),
     ("other", "other (repair and port buffers, ties, clock muxes, SRAM clock gates, reset synchronizer)", 0x8a93a0),
@@ -29,7 +29,7 @@ UNITS = [
 
 BRANCHES = [
     ("root", "core clock mux and its root net", 0xffffff),
-    ("registers", "register tree (clkbuf_regs_delay_*, clkbuf_*_core_clock)", 0x2ad4d4),
+    ("registers", "register tree (clkbuf_regs_delay_*, clkbuf_*_core_clock, clkbal_* pads)", 0x2ad4d4),
     ("lanes", "lane branch (clkbuf_lanes*, clkbuf_u_lane*, pads) to the lanes' core_clk", 0xffd23f),
     ("srams", "SRAM branch (clkbuf_srams*, clkspine_srams*, pads, u_*_ram*.u_clock_gate) to the SRAMs' clk", 0xff8c1a),
     ("scan", "scan legs (clkbuf_scan_*, pads) to the converter clock muxes and on to the lanes' adc_clk", 0xff4df0),
@@ -52,7 +52,7 @@ def unit_of(name):
     name = name.replace("\\", "")
     if name.startswith("hold"):
         return "hold"
-    if re.match(r"clkbuf|clkpad|clkspine|clkload", name) or "core_clock" in name:
+    if re.match(r"clkbuf|clkpad|clkbal|clkspine|clkload", name) or "core_clock" in name:
         return "clock"
     if name.startswith("scan_en"):
         return "scan_enable"

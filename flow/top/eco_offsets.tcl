@@ -570,8 +570,9 @@ file copy -force $::env(ECO_BASE_SDC) $eco_results/6_1_fill.sdc
 file copy -force $::env(ECO_BASE_SDC) $eco_results/6_final.sdc
 set missed [misses [offsets]]
 note ""
-note "[expr {$missed ? "FAIL" : "PASS"}] $missed of 16 offsets outside the plan, last detailed route $violations\
-  violations, [expr {([clock seconds] - $eco_started) / 60}] min"
+note "[expr {$missed ? "FAIL" : "PASS"}] $missed of 16 offsets outside the plan, [expr {$metal ? \
+  "last detailed route $violations violations" : "Vt swaps on the routed wires, no routing"}],\
+  [expr {([clock seconds] - $eco_started) / 60}] min"
 close $report
 if {$violations} {
   exit 1
