@@ -78,9 +78,9 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
        before delay cells. Delay cells in the lane add the rest, and the lane's constraints state the split
        (valid 850 ps before and 150 ps after the lane's ``adc_clk`` pin).
      - ``make flat-timing`` (``adc_data*`` at SS and FF, and the adc insertion from the top pin); on the routed top
-       of run top-route4 all 48 bits of every lane hold in functional mode with +103.5 ps at SS and +132.3 ps at FF,
-       and the adc tree is about 153 ps at SS. In shift mode the bus misses hold (listed in signoff/pending), since
-       ``scan_clk`` reached the lanes' ``adc_clk`` pins late
+       of run top-route8 all 48 bits of every lane hold in functional mode with +104.9 ps at SS and +133.0 ps at FF,
+       and in shift mode with +39.5 ps at SS and +12.7 ps at FF; the adc tree is 153.9 ps at SS. (In run top-route4
+       the bus missed hold in shift mode, since ``scan_clk`` reached the lanes' ``adc_clk`` pins late.)
    * - R8
      - medium
      - L = 256 and a tone at 512 LSB give accumulators near 2^24 and a linear score near 2^45, so every score
@@ -133,7 +133,8 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
      - The offset schedule has a planned value for each corner (100 ps at SS, 55 ps at FF). Both macros of a lane
        are clocked early, which also meets their input hold.
      - ``make flat-timing`` (the offsets against *Alzey-QRD offset schedule* at SS and FF); on the routed top of run
-       top-route4, 4 of 8 SRAMs are within plan at SS and 5 of 8 at FF, listed in signoff/pending
+       top-route8 all 8 SRAMs are within plan at both corners (86.4 to 97.1 ps at SS, 56.9 to 70.2 ps at FF), after
+       the ECO stage of C5
    * - S1
      - high
      - A trigger right after a core reset integrates while the read side still waits for its two words. The window
@@ -212,3 +213,22 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
        mux and the SRAM clock gates on a balanced tree, and every clock net is routed on M4 to M7
        (*Alzey-QRD specification*, section Top clock tree).
      - sign-off's clocks check and ``make flat-timing`` on the routed top (run top-route7)
+   * - C4
+     - high
+     - The tree builder hangs whole subtrees of the middle columns on nodes at the ends of the north strip. In run
+       top-route7 the top's registers spread over 185 ps at global route and 454.7 to 626.8 ps once extracted: the
+       core_clk insertion (626.8 ps), skew (172.1 ps) and port skew (58.3 ps) missed.
+     - After the wire repair, a register-tree buffer far behind a last-level node beside it takes its clock from that
+       node, and every subtree whose latest register is early gets pads ahead of it, from the root down, to the 0.99
+       quantile of the top's registers (*Alzey-QRD specification*, section Top clock tree).
+     - ``make flat-timing`` and sign-off's clocks check on the routed top of run top-route8: insertion 537.1 ps, skew
+       76.8 ps, port skew 21.5 ps
+   * - C5
+     - medium
+     - The SRAM branches were balanced with placement parasitics, and the extraction put them 16 to 33 ps later
+       against the registers (run top-route7), so the SRAMs of lanes 2 and 3 missed the schedule at SS.
+     - The branches are built 25 ps earlier than the plan, and an ECO stage on the routed top measures the offsets on
+       its own extraction at SS and FF and slows each branch that is too early by swapping its gate and pads to RVT on
+       the same wires, in at most three passes (*Alzey-QRD offset schedule*).
+     - ``make top-eco`` (eco_offsets.txt) and ``make flat-timing`` on the routed top of run top-route8: all 8 SRAMs
+       within plan at SS and FF

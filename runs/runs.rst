@@ -256,3 +256,29 @@ reached.
      - 2,534 hold buffers added
      - 2,397.7
      - *Top route from an empty build folder on the lane of run lane-route2* (second trial)
+   * - top-trial-balance
+     - qrd_top
+     - 3
+     - global route, kept in a second form
+     - 23.6 (global route)
+     - 0.0 (global route)
+     - \-
+     - 14.5 (FF, global route)
+     - 0
+     - \-
+     - 2,206 hold buffers added
+     - 2,379.4
+     - *Top route with the register tree balanced and the SRAM offsets trimmed on the routed wires* (trial)
+   * - top-route8
+     - qrd_top
+     - 3
+     - GDS, ECO stage, whole sign-off (PASS once the met pending row was removed)
+     - 5.4
+     - 0.0
+     - 928.2 (flat)
+     - 4.9 (FF, shift)
+     - 0
+     - 0
+     - 17,313
+     - 2,373.8
+     - *Top route with the register tree balanced and the SRAM offsets trimmed on the routed wires*
