@@ -272,7 +272,7 @@ reached.
    * - top-route8
      - qrd_top
      - 3
-     - GDS, ECO stage, whole sign-off (PASS once the met pending row was removed)
+     - GDS, ECO stage, whole sign-off: PASS with ``--release`` and on a second ``--record`` run, once the met pending row was removed
      - 5.4
      - 0.0
      - 928.2 (flat)

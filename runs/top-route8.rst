@@ -228,5 +228,8 @@ and ``signoff run signoff/qrd_top.toml --release`` gave:
      - 2,366.8, 97.3, 0.44%
      - 2,373.8, 97.6, 0.44%
 
+A second ``signoff run signoff/qrd_top.toml --record``, with the row removed, gave ``SIGNOFF PASS qrd_top: 29
+passed`` and wrote the same figures to runs/signoff.csv.
+
 The lane's sign-off ran again beside the top's build, at the same commit, with ``--record`` and with ``--release``:
 SIGNOFF PASS, 27 and 28 checks passed (run lane-route2's database and views, unchanged).
