@@ -64,7 +64,7 @@ The top's recorded sign-off run (`--record`) came out SIGNOFF FAIL on one item: 
 which the run met (21.5 ps against 50 ps), failed as stale. The row was removed, and the `--release` run and a second
 `--record` run followed; their verdicts are under Release 1.1.
 
-**Release 1.1.** Release 1.1 is the commit that adds this paragraph, and its verdicts are those below. Both
+**Release 1.1.** Release 1.1 is commit 71b0afe, and its verdicts are those below. Both
 levels pass sign-off with the release bars. The runs were made in the working checkout, not in a fresh clone at the
 release commit: the lane's database is that of run lane-route2 (commit 0311f49), and the top was rebuilt from its
 placed database of run top-route7, whose inputs have not changed, with the flow of commit c10970d. Between that commit
@@ -81,6 +81,7 @@ runs/signoff.csv changed. The verdicts, each as it came out:
 | `signoff run signoff/qrd_top.toml --record`, again with the row removed | SIGNOFF PASS, 29 passed |
 | `make signoff-scripts` | every check passed; `targets-top` and `targets-bad` ran beside the top's sign-off and first failed for want of its report, then passed once it was written |
 | `make handoff HANDOFF_LANE_RUN=lane-route2 HANDOFF_TOP_RUN=top-route8`, `make handoff-bad` | every view read back (22 read-backs), each broken view refused, and the manifest gives sign-off PASS for both runs |
+| `make handoff` again at commit 71b0afe | the same views, and a manifest generated at that commit with a clean work tree |
 
 **Release 1.0** is commit 1978de5, recorded as not signed off at the top: its top failed on the port skew (58.3 ps
 against 50), and the project's scripts missed the core_clk insertion (626.8 ps against 600) and skew (172.1 ps
