@@ -256,6 +256,19 @@ reached.
      - 2,534 hold buffers added
      - 2,397.7
      - *Top route from an empty build folder on the lane of run lane-route2* (second trial)
+   * - top-trial-balance-first
+     - qrd_top
+     - 3
+     - clock tree step, stopped: pads counted as 18 ps overshot (registers 435.8 to 511.8 ps)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 130 pads
+     - \-
+     - *Top route with the register tree balanced and the SRAM offsets trimmed on the routed wires* (trial)
    * - top-trial-balance
      - qrd_top
      - 3
@@ -282,3 +295,16 @@ reached.
      - 17,313
      - 2,373.8
      - *Top route with the register tree balanced and the SRAM offsets trimmed on the routed wires*
+   * - top-eco-trial
+     - qrd_top
+     - 3
+     - ECO stage on the routed top of run top-route7, scratch folder, plan set to 60 and 30 ps for the trial
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12 cells swapped to RVT
+     - \-
+     - *Top route with the register tree balanced and the SRAM offsets trimmed on the routed wires* (ECO stage)

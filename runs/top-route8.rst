@@ -19,9 +19,17 @@ Trial at global route
 
 A trial in a work folder of its own (run top-trial-balance) took the placed database through the tree step and
 global route with the first form of the balance: no pads for registers that share a net with tree buffers, and the
-SRAM branches aimed at the plan itself. A first attempt counted a pad as 18 ps in a single round; the pads came at
-31 ps with their load, so the subtrees overshot (435.8 to 511.8 ps after the round), and it was stopped. The hook
-then counted 36 ps in its first round and rounded down, and measured the pads in two more rounds:
+SRAM branches aimed at the plan itself. A first attempt (run top-trial-balance-first) counted a pad as 18 ps and
+rounded down, then measured the pads in a second round. The pads came at about 30 ps with their load, so the
+subtrees overshot the target of 471.1 ps, and it was stopped in the tree step:
+
+.. code-block:: text
+
+   balance round 1: 130 pads of BUFx4_ASAP7_75t_L, 29.7 ps each
+   register tree at SS after round 1: 2375 registers, 435.8 to 511.8 ps, mean 480.6, 5% at 462.1, 95% at 499.6
+   balance round 2: 1 pads of BUFx4_ASAP7_75t_L, 36.7 ps each
+
+The hook then counted 36 ps in its first round and rounded down, and measured the pads in two more rounds:
 
 .. code-block:: text
 
@@ -111,10 +119,34 @@ each of them:
      u_history_ram0.u_ram/clk      89.1      70.1  SS and FF
    PASS 0 of 16 offsets outside the plan, Vt swaps on the routed wires, no routing, 1 min
 
-The same stage had been tried once on the routed top of run top-route7, in a scratch folder, against a plan of 60 and
-30 ps so that it had something to swap: its measurement before any change gave the offsets of that run's flat clock
-report to the tenth of a ps (84.5, 83.0, 66.9 and 68.9 ps at SS), and each predicted value after a swap was the
-measured one.
+The same stage had been tried once (run top-eco-trial) on the routed top of run top-route7, in a scratch folder,
+with a copy of the script whose plan was set to 60 ps at SS and 30 ps at FF so that it had something to swap. Its
+measurement before any change gave the offsets of that run's flat clock report to the tenth of a ps, and each
+predicted value after a swap was the measured one:
+
+.. code-block:: text
+
+   before, extracted here
+     u_history_ram0.u_ram/clk      84.5      61.2  neither
+     u_history_ram2.u_ram/clk      66.9      42.6  SS and FF
+   pass 1, Vt swaps
+     u_history_ram0.u_ram: 84.5 / 61.2 ps, u_history_ram0.u_clock_gate.u_icg, clkpad_124844, clkpad_114843, clkpad_104842 to RVT, predicted 45.2 / 49.4 ps
+   after pass 1
+     u_history_ram0.u_ram/clk      45.2      49.4  SS and FF
+   PASS 0 of 16 offsets outside the plan, last detailed route 0 violations, 1 min
+
+.. list-table::
+   :header-rows: 1
+
+   * - western SRAMs, trial plan 60 / 30 ps
+     - before (SS / FF, ps)
+     - after four swaps each (SS / FF, ps)
+   * - history and kernel macros of lanes 0 and 1
+     - 82.5 to 84.8 / 59.6 to 61.6
+     - 43.0 to 45.4 / 47.8 to 49.8
+
+Four swaps took about 39 ps off the SS offset and 12 ps off the FF one. The verdict line then still named a detailed
+route that had not run; commit c10970d corrected it.
 
 Project checks
 --------------

@@ -34,28 +34,29 @@ which has not changed since commit 0311f49.
 | last sample to event | at most 28 ns | 21.7 ns | bench run workload, c10970d |
 | lane outline | 72.9 x 145.8 um, frozen | 72.9 x 145.8 um, starting utilization 62.08% | lane-route2 (make targets-lane), 0311f49 |
 | plain top channels | at most 8 um | 7.884 um, no cell in a channel | top-route8 (make targets-top), c10970d |
-| SLVT share | at most 28% a level | 0% lane, 0% top | lane-route2, top-route8 |
+| SLVT share | at most 28% a level | 0% lane, 0% top | lane-route2, 0311f49; top-route8, c10970d |
 | core_clk insertion from the top pin | at most 600 ps | 537.1 ps (flat) | top-route8, c10970d |
 | core_clk skew | at most 100 ps | 76.8 ps: top registers 490.8 to 537.1 ps, lanes' 460.4 to 523.4 ps (flat) | top-route8, c10970d |
 | port skew | at most 50 ps | 21.5 ps (sign-off) | top-route8, c10970d |
 | adc_clkN insertion, skew | 350 ps, 80 ps | 153.9 ps, 3.7 ps (flat) | top-route8, c10970d |
 | register clock slew | 60 ps | 30.6 ps (sign-off, TT) | top-route8, c10970d |
 | scheduled offsets | at most 150 ps, within 20 ps of plan | all 8 within plan at both corners: SS 86.4 to 97.1 ps (plan 100), FF 56.9 to 70.2 ps (plan 55), after the ECO stage's swaps | top-route8 (make flat-timing), c10970d |
-| hold buffers | at most 8% lane, 10% top | 2.57% lane, 5.99% top | lane-route2, top-route8 (make targets-lane, targets-top) |
-| static IR drop | 1% lane, 2% top, 3% both | 0.221% lane, 0.439% top, 0.660% both | lane-route2, top-route8 |
-| power at the workload | none | 15.87 mW a lane, 97.6 mW the top with its lanes (89.3 mW of it in the lanes and SRAMs, the SRAMs' 25.8 mW an estimate) | lane-route2, top-route8 |
-| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | met at sign-off on both levels and in flat timing | lane-route2, top-route8 |
-| cells | 54,000 lane, 32,000 top (27,000 and 16,000 planned) | 45,940 and 12,854 synthesized | lane-route2, top-route8 |
+| hold buffers | at most 8% lane, 10% top | 2.57% lane, 5.99% top | lane-route2, 0311f49; top-route8, c10970d (make targets-lane, targets-top) |
+| static IR drop | 1% lane, 2% top, 3% both | 0.221% lane, 0.439% top, 0.660% both | lane-route2, 0311f49; top-route8, c10970d |
+| power at the workload | none | 15.87 mW a lane, 97.6 mW the top with its lanes (89.3 mW of it in the lanes and SRAMs, the SRAMs' 25.8 mW an estimate) | lane-route2, 0311f49; top-route8, c10970d |
+| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | met at sign-off on both levels and in flat timing | lane-route2, 0311f49; top-route8, c10970d |
+| cells | 54,000 lane, 32,000 top (27,000 and 16,000 planned) | 45,940 and 12,854 synthesized | lane-route2, 0311f49; top-route8, c10970d |
 
 The testbenches reach 99.4% of the lane RTL's lines and 98.5% of its branches, and 99.7% and 99.4% of the top's
-(sign-off's coverage check in runs lane-route2 and top-route8). The mutant check catches 30 of 30 and 19 of 20 at the
+(sign-off's coverage check in runs lane-route2, commit 0311f49, and top-route8, commit c10970d). The mutant check catches 30 of 30 and 19 of 20 at the
 top, and 30 of 30 and 20 of 20 at the lane with the lane-alone bench, which a release does not count (29 of 30 and 19
 of 20 without it). See *Alzey-QRD verification*.
 
 ## Status
 
-**Both levels are signed off.** The lane's whole sign-off gives SIGNOFF PASS (run lane-route2), and so does its
-`--release` run. The top's `--release` run on run top-route8 gives SIGNOFF PASS with 30 checks passed, and every
+**Both levels are signed off; the clean-checkout rebuild is still to run.** The lane's whole sign-off gives SIGNOFF PASS
+(run lane-route2, commit 0311f49), and so does its `--release` run at commit c10970d. The top's `--release` run on
+run top-route8 (commit c10970d) gives SIGNOFF PASS with 30 checks passed, and every
 project script passes on it: flat timing in both modes at SS and FF, the clock targets (insertion, skew, the eight
 SRAM offsets at both corners), the scan shift through all 22 chains, the four-state check and the target checks. The
 pending list is empty.
@@ -63,6 +64,11 @@ pending list is empty.
 The top's recorded sign-off run (`--record`) came out SIGNOFF FAIL on one item: the pending row of the port skew,
 which the run met (21.5 ps against 50 ps), failed as stale. The row was removed, and the `--release` run and a second
 `--record` run followed; their verdicts are under Release 1.1.
+
+What is not done: neither level has been rebuilt and signed off by one `make signoff` (and handed off by `make
+handoff`) from a clean checkout at the final commit. The lane's database is that of run lane-route2 (commit 0311f49),
+and the top of run top-route8 was rebuilt from the placed database of run top-route7 in the working build folder.
+Nothing that the placement reads has changed since, but the full rebuild (about four hours) has not run.
 
 **Release 1.1.** Release 1.1 is commit 71b0afe, and its verdicts are those below. Both
 levels pass sign-off with the release bars. The runs were made in the working checkout, not in a fresh clone at the
