@@ -308,3 +308,42 @@ reached.
      - 12 cells swapped to RVT
      - \-
      - *Top route with the register tree balanced and the SRAM offsets trimmed on the routed wires* (ECO stage)
+   * - top-trial-setup-margin
+     - qrd_top
+     - 3
+     - global route from the placed top of run top-route8, scratch folder, setup margin 20 ps in the repair after the clock tree
+     - 21.1 (global route)
+     - 0.0 (global route)
+     - 935.4 (global route)
+     - 14.8 (global route, FF)
+     - 0
+     - \-
+     - 94 hold buffers added at global route
+     - \-
+     - *Top trial: a setup margin in the timing repair after the clock tree*
+   * - lane-rebuild
+     - qrd_lane
+     - 3
+     - GDS, whole sign-off (PASS) and ``--release`` (PASS), by ``make -j4 signoff`` in a fresh clone of commit ce9fa00; the same database as run lane-route2
+     - 15.3
+     - 0.0
+     - \-
+     - 7.6 (FF)
+     - \-
+     - 0
+     - 47,198
+     - 6,519.1
+     - *Clean-checkout rebuild of release 1.2*
+   * - top-rebuild
+     - qrd_top
+     - 3
+     - GDS, ECO stage, whole sign-off (PASS) and ``--release`` (PASS), every project script passing, by ``make -j4 signoff`` in a fresh clone of commit ce9fa00; the same design as run top-route8
+     - 5.4
+     - 0.0
+     - 928.2 (flat)
+     - 4.9 (FF, shift)
+     - 0
+     - 0
+     - 17,313
+     - 2,373.8
+     - *Clean-checkout rebuild of release 1.2*

@@ -21,7 +21,10 @@ figure names the run in [runs/](runs/runs.rst) that made it and the commit of th
 lane-route2 was built by `make -j3 signoff` from an empty build folder at commit 0311f49. Run top-route8 was built
 by `make top-eco` from the top's placed database of run top-route7 (whose inputs have not changed since) with the
 flow of commit c10970d, and its checks ran at that commit. The bench runs are sign-off's bench check on the RTL,
-which has not changed since commit 0311f49.
+which has not changed since commit 0311f49. Runs lane-rebuild and top-rebuild rebuilt both levels from a clean
+checkout at commit ce9fa00 (release 1.2) into the same design, with the same figures from sign-off, the ECO stage and
+the project scripts, so every figure below stands for release 1.2 as well (record *Clean-checkout rebuild of release
+1.2*).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -54,40 +57,38 @@ of 20 without it). See *Alzey-QRD verification*.
 
 ## Status
 
-**Both levels are signed off; the clean-checkout rebuild is still to run.** The lane's whole sign-off gives SIGNOFF PASS
-(run lane-route2, commit 0311f49), and so does its `--release` run at commit c10970d. The top's `--release` run on
-run top-route8 (commit c10970d) gives SIGNOFF PASS with 30 checks passed, and every
-project script passes on it: flat timing in both modes at SS and FF, the clock targets (insertion, skew, the eight
-SRAM offsets at both corners), the scan shift through all 22 chains, the four-state check and the target checks. The
-pending list is empty.
+**Both levels are signed off, and release 1.2 was rebuilt and signed off from a clean checkout.** One `make -j4
+signoff` in a fresh clone of commit ce9fa00, with an empty build folder, rebuilt both levels from RTL to GDS, took the
+routed top through the ECO stage, and gave SIGNOFF PASS at both levels with `--record`. Every project script passed
+in it: flat timing in both modes at SS and FF, the clock targets (insertion, skew, the eight SRAM offsets at both
+corners), the scan shift through all 22 chains, the four-state check and the target checks, each also on its bad
+input. `make handoff` then built and read back every view, and `signoff run --release` passed on each level (runs
+lane-rebuild and top-rebuild, record *Clean-checkout rebuild of release 1.2*). The rebuilt databases are the same
+design as those of runs lane-route2 and top-route8: their routed DEF, Verilog and SPEF are equal apart from date
+lines. The pending list is empty.
 
-The top's recorded sign-off run (`--record`) came out SIGNOFF FAIL on one item: the pending row of the port skew,
-which the run met (21.5 ps against 50 ps), failed as stale. The row was removed, and the `--release` run and a second
-`--record` run followed; their verdicts are under Release 1.1.
-
-What is not done: neither level has been rebuilt and signed off by one `make signoff` (and handed off by `make
-handoff`) from a clean checkout at the final commit. The lane's database is that of run lane-route2 (commit 0311f49),
-and the top of run top-route8 was rebuilt from the placed database of run top-route7 in the working build folder.
-Nothing that the placement reads has changed since, but the full rebuild (about four hours) has not run.
-
-**Release 1.1.** Release 1.1 is commit 71b0afe, and its verdicts are those below. Both
-levels pass sign-off with the release bars. The runs were made in the working checkout, not in a fresh clone at the
-release commit: the lane's database is that of run lane-route2 (commit 0311f49), and the top was rebuilt from its
-placed database of run top-route7, whose inputs have not changed, with the flow of commit c10970d. Between that commit
-and the release only the records, the documents, the pending list (emptied) and the runs' figures in
-runs/signoff.csv changed. The verdicts, each as it came out:
+**Release 1.2** is commit ce9fa00. Its verdicts, from the clean clone, each as it came out:
 
 | run | verdict |
 |---|---|
-| `signoff run signoff/qrd_lane.toml --record` (`make signoff-qrd_lane`) | SIGNOFF PASS, 27 passed |
+| `make -j4 signoff`: `signoff run signoff/qrd_lane.toml --record` | SIGNOFF PASS, 26 passed; the clone had no locked limits beside it when this run started, so its lock check was not applicable, and the `--release` run below compared them |
+| `make -j4 signoff`: `make top-eco` | ECO stage PASS: 0 of 16 offsets outside the plan after one pass of Vt swaps, no routing |
+| `make -j4 signoff`: `signoff run signoff/qrd_top.toml --record` | SIGNOFF PASS, 29 passed |
+| `make -j4 signoff`: `make signoff-scripts` | every check passed, and each rejected its bad input: `xcheck-bad`, `scan-shift-bad`, `flat-timing-bad`, `offset-table-bad`, `targets-bad` |
 | `signoff run signoff/qrd_lane.toml --release` | SIGNOFF PASS, 28 passed |
-| `make top-eco` | ECO stage PASS: 0 of 16 offsets outside the plan after one pass of Vt swaps |
-| `signoff run signoff/qrd_top.toml --record` | SIGNOFF FAIL, 28 passed; failed: clocks, on the stale pending row of the port skew, which the run met |
-| `signoff run signoff/qrd_top.toml --release`, with the row removed | SIGNOFF PASS, 30 passed |
-| `signoff run signoff/qrd_top.toml --record`, again with the row removed | SIGNOFF PASS, 29 passed |
-| `make signoff-scripts` | every check passed; `targets-top` and `targets-bad` ran beside the top's sign-off and first failed for want of its report, then passed once it was written |
-| `make handoff HANDOFF_LANE_RUN=lane-route2 HANDOFF_TOP_RUN=top-route8`, `make handoff-bad` | every view read back (22 read-backs), each broken view refused, and the manifest gives sign-off PASS for both runs |
-| `make handoff` again at commit 71b0afe | the same views, and a manifest generated at that commit with a clean work tree |
+| `signoff run signoff/qrd_top.toml --release` | SIGNOFF PASS, 30 passed |
+| `make handoff HANDOFF_LANE_RUN=lane-rebuild HANDOFF_TOP_RUN=top-rebuild`, `make handoff-bad` | every view built and read back (22 read-backs), each broken view refused, and the manifest, generated at commit ce9fa00 with a clean work tree, gives sign-off PASS for both runs |
+
+The commit after the release adds these verdicts, the records in runs/ and this README; nothing that the build reads
+changed.
+
+**Release 1.1** is commit 71b0afe, signed off in the working checkout rather than a fresh clone: the lane's database
+was that of run lane-route2 and the top was rebuilt from its clock tree on from the placed database of run top-route7.
+The lane gave SIGNOFF PASS with `--record` (27 passed) and `--release` (28). The top's first `--record` run gave
+SIGNOFF FAIL, 28 passed, on one item: the pending row of the port skew, which the run met (21.5 ps against 50 ps),
+failed as stale. With the row removed, `--release` gave SIGNOFF PASS (30 passed) and a second `--record` SIGNOFF PASS
+(29). The project scripts passed, after a first run of `targets-top` and `targets-bad` beside the top's sign-off
+had failed for want of its report, and `make handoff` passed.
 
 **Release 1.0** is commit 1978de5, recorded as not signed off at the top: its top failed on the port skew (58.3 ps
 against 50), and the project's scripts missed the core_clk insertion (626.8 ps against 600) and skew (172.1 ps
@@ -111,8 +112,12 @@ decoder port slice (C1).
 ## Known weaknesses
 
 - Setup at SS on the top is thin: +5.4 ps on ``dec_ready`` into the decoder port slice, at sign-off and in flat
-  timing (run top-route8). Its input drives a ``NOR2x2`` that reaches a 31.9 fF load with a 169 ps slew. Run
-  top-route7 had +18.6 ps on the same paths, and why the margin fell was not traced.
+  timing (run top-route8). Its input drives a ``NOR2x2`` that reaches a 31.9 fF load with a 169 ps slew. The clock
+  tree log gives the cause: once the tree is built these paths stand at -38.8 ps, and the flow's repair after the
+  tree, with a setup margin of 0 ps, stops at +4.3 ps. Trial top-trial-setup-margin gave the repair a 20 ps margin
+  and reached +21.1 ps at global route with the same hold and area. It is not in the release, it was not routed in
+  detail, and sign-off did not run on it (record *Top trial: a setup margin in the timing repair after the clock
+  tree*).
 - Hold at FF is thin on both levels: +4.9 ps at the top in shift mode (``seq_data[48]`` into the receiver) and +7.1
   ps in functional mode, and +7.6 ps in the lane, at sign-off (runs top-route8 and lane-route2).
 - The western SRAMs' offsets sit at 86.4 to 89.2 ps at SS and 67.9 to 70.2 ps at FF, within 20 ps of the plan at both
@@ -184,5 +189,5 @@ build machine.
 | runs/ | the table of runs, a record of each run that decided something, and the layout pictures |
 | scripts/ | the floorplan and scan checker, the project's own sign-off scripts, the table generators and the pictures |
 
-`make signoff` takes about three hours on 15 cores and runs outside CI. runs/signoff.csv holds the figures that
+`make -j4 signoff` took 250 minutes on 15 cores from an empty build folder (run top-rebuild) and runs outside CI. runs/signoff.csv holds the figures that
 `signoff run --record` wrote.
