@@ -13,7 +13,7 @@ The rebuild is the same design as runs lane-route2 and top-route8
 
 The flow logs give equal database checksums for the lane at every stage from placement to detailed route, and for
 the top up to the clock tree. From global route on, the top's database checksums differ, while its timing report at
-global route, its routed wire length (362,232 um) and its via count (208,794) are equal. The written DEF, Verilog and
+global route, its routed wire length as the router reports it (362,232 um) and its via count (208,794) are equal. The written DEF, Verilog and
 SPEF of the routed top, before and after the ECO stage, are equal line for line to those of run top-route8 once their
 date lines are left out, and the ECO stage made the same four pairs of swaps with the same offsets. So every figure of
 runs lane-route2 and top-route8 stands for the rebuild as well.
@@ -50,6 +50,63 @@ Verdicts
      - SIGNOFF PASS, 30 passed, lock compared
    * - ``make handoff``, ``make handoff-bad``
      - every view built and read back (22 read-backs), each broken view refused, and the manifest, generated at commit ce9fa00 with a clean work tree, gives sign-off PASS for both runs
+
+The tool's own lines, as the runs printed them:
+
+.. code-block:: text
+
+   make -j4 signoff, lane:
+   SIGNOFF PASS qrd_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   make -j4 signoff, ECO stage:
+   PASS 0 of 16 offsets outside the plan, Vt swaps on the routed wires, no routing, 1 min
+   make -j4 signoff, top:
+   SIGNOFF PASS qrd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff run signoff/qrd_lane.toml --release:
+   SIGNOFF PASS qrd_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   signoff run signoff/qrd_top.toml --release:
+   SIGNOFF PASS qrd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Sign-off's figures before (runs lane-route2 and top-route8, as committed in runs/signoff.csv) and after the rebuild.
+The ``--record`` runs rewrote runs/signoff.csv byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-route2
+     - lane-rebuild
+     - top-route8
+     - top-rebuild
+   * - setup slack at SS (ps)
+     - +15.3
+     - +15.3
+     - +5.4
+     - +5.4
+   * - hold slack, worst corner and mode (ps)
+     - +7.6
+     - +7.6
+     - +4.9
+     - +4.9
+   * - cell area (um2)
+     - 6,519.1
+     - 6,519.1
+     - 2,373.8
+     - 2,373.8
+   * - wire length (um)
+     - 186,134
+     - 186,134
+     - 362,233
+     - 362,233
+   * - power at the workload (mW)
+     - 15.874
+     - 15.874
+     - 97.633
+     - 97.633
+   * - synthesized cells
+     - 45,940
+     - 45,940
+     - 12,854
+     - 12,854
 
 The hand-off views of the rebuild have the same GDS and netlists as those of runs lane-route2 and top-route8. Their
 LEF, Liberty and SDC differ only in the run named in their first lines, and each Liberty model holds the same lines

@@ -59,6 +59,22 @@ those of run lane-route2. Figures are at SS with global-route parasitics, from t
      - 53,520 um2
      - 53,521 um2
 
+The repair's own last lines after the tree (``repair_timing``, clock tree log), before and in the trial:
+
+.. code-block:: text
+
+   top-route8: repair_timing -setup_margin 0 -hold_margin 15 -repair_tns 100 -verbose
+   [INFO RSZ-0094] Found 47 endpoints with setup violations.
+          0* |  0 |  0 | 0 | 0 | 0 | +0.0% | -38.825 | -38.8 | -929.7 | 47 | u_arbiter.u_slice.dec_data\[19\]$_SDFFE_PN0P_/D
+       final |  0 |  3 | 0 | 0 | 0 | +0.0% |   4.321 |   0.0 |    0.0 |  0 | u_arbiter.u_slice.dec_data\[32\]$_SDFFE_PN0P_/D
+   trial:      repair_timing -setup_margin 20 -hold_margin 15 -repair_tns 100 -verbose
+   [INFO RSZ-0094] Found 69 endpoints with setup violations.
+          0* |  0 |  0 | 0 | 0 | 0 | +0.0% | -38.825 | -38.8 | -929.7 | 69 | u_arbiter.u_slice.dec_data\[19\]$_SDFFE_PN0P_/D
+       final |  0 |  5 | 0 | 0 | 0 | +0.0% |  20.526 |   0.0 |    0.0 |  0 | u_arbiter.u_slice.dec_data\[32\]$_SDFFE_PN0P_/D
+
+The columns are the tool's: iteration, buffers removed, gates resized, buffers inserted, gates cloned, pin swaps,
+area, WNS, setup TNS and endpoint TNS, violating endpoints, and worst endpoint. Spacing is narrowed here.
+
 The worst setup path is still ``dec_ready`` into the slice, now at +21.1 ps, and the next is the reset
 synchronizer into the event former at +22.7 ps. Hold and area are as before. The clock tree is the same, since the
 repair runs after the balance step.

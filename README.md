@@ -9,7 +9,7 @@ four synthesized to more than twice the planned lane size (run record *Trial syn
 
 ![routed qrd_top](runs/top-route8.png)
 
-The routed top from run top-route8, with its cells coloured by unit: the four lanes in a row along the south edge,
+The routed top from run top-route8 (commit c10970d), whose layout run top-rebuild of release 1.2 reproduced, with its cells coloured by unit: the four lanes in a row along the south edge,
 the hard-blocked channels between them in red hatch, and each lane's kernel and history SRAMs above it with the
 top's logic between them. runs/top-route8-clock.png shows its clock tree by branch.
 
