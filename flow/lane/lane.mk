@@ -29,7 +29,7 @@ LANE_FLOORPLAN_INPUTS = $(LANE_SETTINGS) $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESU
   $(addprefix $(LANE_FLOW)/,die_area.tcl pins.tcl scan_insert.tcl pdn.tcl)
 LANE_PLACE_INPUTS = $(LANE_SETTINGS) $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc \
   $(addprefix $(LANE_FLOW)/,scan_enable.tcl place_repair.tcl placed_timing.tcl) \
-  $(addprefix $(LANE_ROOT)/flow/common/,scan_stitch.tcl slack_report.tcl)
+  $(addprefix $(LANE_ROOT)/flow/common/,scan_port_buffers.tcl scan_stitch.tcl placed_report.tcl slack_report.tcl)
 # layout_report.tcl only writes a record, so it is left out of the inputs.
 LANE_LAYOUT_SETTINGS = $(LANE_SETTINGS) $(LANE_FLOW)/layout.mk
 LANE_CTS_INPUTS = $(LANE_LAYOUT_SETTINGS) $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc \

@@ -1,14 +1,7 @@
 # Placed timing of the lane at the slow corner: slack by clock, the crossings' bounds, the worst paths with their
 # depth, and the cell mix by Vt. Runs as the hook after detailed placement, or alone on 3_place.odb.
 
-if {[[ord::get_db] getChip] eq "NULL"} {
-  source $::env(SCRIPTS_DIR)/load.tcl
-  load_design 3_place.odb 3_place.sdc
-  estimate_parasitics -placement
-}
-
-source [file normalize [file dirname [info script]]/../common/slack_report.tcl]
-set lines {}
+source [file normalize [file dirname [info script]]/../common/placed_report.tcl]
 
 # cells on a path past its startpoint, and how many of them are buffers or inverters
 proc path_depth {path_end} {
@@ -27,26 +20,8 @@ proc path_depth {path_end} {
 }
 
 # slack by clock
-set groups {}
-foreach group {core_clk adc_clk {path delay} asynchronous} {
-  if {[llength [find_timing_paths -path_group [list $group] -corner slow -group_path_count 1]]} { lappend groups $group }
-}
-line "Setup at the slow corner and hold at both corners, placed, clocks ideal (ps)"
-line [format "%-14s %10s %12s %8s %10s %10s" group WNS TNS failing hold_slow hold_fast]
-foreach group $groups {
-  lassign [group_slack $group slow max] wns tns failing
-  lassign [group_slack $group slow min] hold_slow
-  lassign [group_slack $group fast min] hold_fast
-  set row [format "%-14s %10.1f %12.1f %8d" $group $wns $tns $failing]
-  foreach hold [list $hold_slow $hold_fast] {
-    if {$hold eq ""} {
-      append row [format " %10s" -]
-    } else {
-      append row [format " %10.1f" $hold]
-    }
-  }
-  line $row
-}
+set groups [timed_groups {core_clk adc_clk {path delay} asynchronous}]
+clock_slack_table $groups
 
 # worst paths
 foreach group $groups {
@@ -107,7 +82,4 @@ dict for {vt count} $counts {
   line [format "  %-4s %6d  %5.1f %%" $vt $count [expr {100.0 * $count / $total_cells}]]
 }
 
-set report [open $::env(REPORTS_DIR)/3_lane_timing.txt w]
-puts $report [join $lines \n]
-close $report
-puts [join $lines \n]
+write_placed_report 3_lane_timing.txt

@@ -1,23 +1,7 @@
-# The functional constraints hold scan_en and scan_mode by case analysis, so buffer_ports gave them no port buffer
-# and repair_design would leave scan_en, which reaches every scan flop, unbuffered. Each gets a buffer of the kind
-# that buffer_ports put on the other ports, and scan_en is freed for this session so that repair_design builds its
-# tree.
+# Port buffers for scan_en and scan_mode, and scan_en freed for its tree
 
-set block [ord::get_db_block]
-set microns [expr {double([$block getDbUnitsPerMicron])}]
+source [file normalize [file dirname [info script]]/../common/scan_port_buffers.tcl]
 
-# buffer_ports' own buffer, as found on the output ports
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
-  set port_buffer [[[$net getFirstOutput] getInst] getMaster]
-  if {[string match BUF* [$port_buffer getName]]} break
-}
-
-foreach port {scan_en scan_mode} {
-  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  insert_buffer -net $port -buffer_cell [$port_buffer getName] -buffer_name ${port}_buffer \
-    -net_name ${port}_buffered \
-    -location [list [expr {[$pin_box xMin] / $microns}] [expr {[$pin_box yMin] / $microns - 1.0}]]
-}
+# scan_en reaches every scan flop, and repair_design would leave it unbuffered under the case analysis. It is freed
+# for this session so that repair_design builds its tree.
 unset_case_analysis [get_ports scan_en]
