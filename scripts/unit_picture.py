@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Pictures of the placed or routed top: standard cells by unit, or the clock tree by branch
+# Pictures of a placed or routed level: standard cells by unit, or the top's clock tree by branch
 # python3 scripts/unit_picture.py --picture units|clock DATABASE.odb PICTURE.png
 import argparse
 import collections
@@ -11,9 +11,7 @@ import subprocess
 import sys
 import tempfile
 
-DESIGN = "qrd_top"
-
-UNITS = [
+TOP_UNITS = [
     ("receiver", "sequencer receiver (u_receiver)", 0x4e9bff),
     ("config", "configuration decoder (u_config)", 0xffc83d),
     ("event_former", "event former (u_event_former)", 0xff8c1a),
@@ -23,8 +21,30 @@ UNITS = [
     ("history_ctrl", "history controllers (gen_column[N].u_history_ctrl)", 0x2ad4d4),
     ("clock", "clock tree (clkbuf, clkpad, clkbal, clkspine, clkload, core_clock)", 0xffffff),
     ("hold", "hold buffers (hold*)", 0xb6f24a),
-    ("scan_enable", "scan-enable tree (scan_en*)", 0xff4df0),
+    ("scan_enable", "scan-enable tree (buffers from the scan_en port)", 0xff4df0),
     ("other", "other (repair and port buffers, ties, clock muxes, SRAM clock gates, reset synchronizer)", 0x8a93a0),
+]
+
+LANE_UNITS = [
+    ("capture", "capture FIFO and its synchronizers (u_capture)", 0x4e9bff),
+    ("control", "lane control and weight register (u_control)", 0xffc83d),
+    ("integrator", "integrator array (u_integrator)", 0x2ad4d4),
+    ("classifier", "classifier (u_classifier)", 0xf0467d),
+    ("tracker", "tracker (u_tracker)", 0xff8c1a),
+    ("registers", "lane registers and readback (u_registers)", 0xb483ff),
+    ("clock", "clock tree (clkbuf, clkload)", 0xffffff),
+    ("hold", "hold buffers (hold*)", 0xb6f24a),
+    ("scan_enable", "scan-enable tree (buffers from the scan_en port)", 0xff4df0),
+    ("other", "other (repair and port buffers, ties, reset synchronizers)", 0x8a93a0),
+]
+
+# lane pins by the unit that they serve, and the label of each group on its edge
+LANE_PINS = [
+    (re.compile(r"^adc_"), "capture", "converter bus"),
+    (re.compile(r"^kernel_data"), "control", "kernel data"),
+    (re.compile(r"^ctl_"), "control", None),
+    (re.compile(r"^cfg_"), "registers", "configuration"),
+    (re.compile(r"^res_"), "classifier", "results"),
 ]
 
 BRANCHES = [
@@ -48,14 +68,22 @@ SYNTHESIZED = re.compile(r"^_\d+_$")
 FANOUT_LIMIT = 32
 
 
-def unit_of(name):
-    name = name.replace("\\", "")
+# cells that the flow adds, by name, for both levels
+def added_cell_class(name):
     if name.startswith("hold"):
         return "hold"
     if re.match(r"clkbuf|clkpad|clkbal|clkspine|clkload", name) or "core_clock" in name:
         return "clock"
     if name.startswith("scan_en"):
         return "scan_enable"
+    return None
+
+
+def top_unit_of(name):
+    name = name.replace("\\", "")
+    added = added_cell_class(name)
+    if added:
+        return added
     for prefix in ("receiver", "config", "event_former", "arbiter", "readback"):
         if name.startswith("u_" + prefix + "."):
             return prefix
@@ -65,6 +93,28 @@ def unit_of(name):
     if SYNTHESIZED.match(name):
         return None
     return "other"
+
+
+def lane_unit_of(name):
+    name = name.replace("\\", "")
+    added = added_cell_class(name)
+    if added:
+        return added
+    match = re.match(r"u_(capture|control|integrator|classifier|tracker|registers)[./]", name)
+    if match:
+        return match.group(1)
+    if SYNTHESIZED.match(name):
+        return None
+    return "other"
+
+
+# The lane is drawn narrower, since it stands twice as tall as it is wide.
+LEVELS = {
+    "qrd_top": {"units": TOP_UNITS, "unit_of": top_unit_of, "lanes": 4, "macros": 8, "pins": None, "width": 1000,
+                "columns": 2},
+    "qrd_lane": {"units": LANE_UNITS, "unit_of": lane_unit_of, "lanes": 0, "macros": 0, "pins": LANE_PINS,
+                 "width": 460, "columns": 1},
+}
 
 
 def microns(value, block):
@@ -90,8 +140,8 @@ def read_block(path):
     block = chip.getBlock() if chip is not None else None
     if block is None:
         sys.exit(f"error: {path} holds no block")
-    if block.getName() != DESIGN:
-        sys.exit(f"error: {path} holds {block.getName()}, not {DESIGN}")
+    if block.getName() not in LEVELS:
+        sys.exit(f"error: {path} holds {block.getName()}, not one of {', '.join(LEVELS)}")
     return block
 
 
@@ -100,6 +150,7 @@ def signal_net(net):
 
 
 def floorplan(block):
+    design = block.getName()
     lanes = []
     macros = []
     for inst in block.getInsts():
@@ -108,8 +159,10 @@ def floorplan(block):
             continue
         entry = {"name": inst.getName(), "master": master.getName(), "box": box_of(inst.getBBox(), block)}
         (lanes if master.getName() == "qrd_lane" else macros).append(entry)
-    if len(lanes) != 4 or len(macros) != 8:
-        sys.exit(f"error: expected 4 lanes and 8 SRAMs in {DESIGN}, found {len(lanes)} and {len(macros)}")
+    expected = (LEVELS[design]["lanes"], LEVELS[design]["macros"])
+    if (len(lanes), len(macros)) != expected:
+        sys.exit(f"error: expected {expected[0]} lanes and {expected[1]} SRAMs in {design}, found {len(lanes)} and "
+                 f"{len(macros)}")
     blockages = [box_of(blockage.getBBox(), block) for blockage in block.getBlockages() if not blockage.isSoft()]
     return {"die": box_of(block.getDieArea(), block), "lanes": sorted(lanes, key=lambda entry: entry["name"]),
             "macros": sorted(macros, key=lambda entry: entry["name"]), "blockages": blockages}
@@ -128,7 +181,7 @@ def standard_cells(block):
             continue
         cells.append(inst)
     if unplaced or not cells:
-        sys.exit(f"error: {DESIGN} has {unplaced} unplaced standard cells and {len(cells)} placed ones")
+        sys.exit(f"error: {block.getName()} has {unplaced} unplaced standard cells and {len(cells)} placed ones")
     return cells
 
 
@@ -136,11 +189,11 @@ def standard_cells(block):
 # Only registers keep their hierarchical names in the flat netlist, so a synthesized cell takes the unit that most
 # of the labelled cells it feeds belong to, wave by wave back from the registers, and then, for what is left, the
 # unit of the cells that feed it. Repair and hold buffers pass the wave on but keep their own class.
-def infer_units(cells):
+def infer_units(cells, unit_of, scan_tree):
     label = {}
     named = {}
     for inst in cells:
-        unit = unit_of(inst.getName())
+        unit = "scan_enable" if inst.getName() in scan_tree else unit_of(inst.getName())
         named[inst.getName()] = unit
         if unit not in (None, "other", "hold", "clock", "scan_enable"):
             label[inst.getName()] = unit
@@ -192,16 +245,58 @@ def infer_units(cells):
     return units, inferred
 
 
+# buffers and inverters driven from the scan_en port, whatever the repair named them
+def scan_enable_tree(block):
+    port = block.findBTerm("scan_en")
+    if port is None or port.getNet() is None:
+        sys.exit(f"error: {block.getName()} has no connected scan_en port")
+    tree = set()
+    nets = [port.getNet()]
+    while nets:
+        net = nets.pop()
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal() or inst.getName() in tree \
+                    or not re.match(r"(BUF|INV)", inst.getMaster().getName()):
+                continue
+            tree.add(inst.getName())
+            nets.extend(output.getNet() for output in inst.getITerms()
+                        if output.isOutputSignal() and output.getNet() is not None)
+    return tree
+
+
 def extract_units(block):
+    level = LEVELS[block.getName()]
     cells = standard_cells(block)
-    units, inferred = infer_units(cells)
+    units, inferred = infer_units(cells, level["unit_of"], scan_enable_tree(block))
     boxes = collections.defaultdict(list)
     for inst in cells:
         boxes[units[inst.getName()]].append(box_of(inst.getBBox(), block))
-    counts = {unit: len(boxes[unit]) for unit, _, _ in UNITS}
-    for unit, label, _ in UNITS:
+    counts = {unit: len(boxes[unit]) for unit, _, _ in level["units"]}
+    for unit, label, _ in level["units"]:
         print(f"{label}: {counts[unit]} cells, {inferred[unit]} of them by connection")
     return {"cells": boxes, "counts": counts, "inferred": dict(inferred)}
+
+
+# pins by the unit that they serve, for a level that lists them
+def extract_pins(block):
+    rules = LEVELS[block.getName()]["pins"]
+    if rules is None:
+        return {"pins": []}
+    pins = []
+    groups = collections.Counter()
+    for bterm in block.getBTerms():
+        unit, group = "other", None
+        for pattern, rule_unit, rule_group in rules:
+            if pattern.search(bterm.getName()):
+                unit, group = rule_unit, rule_group
+                break
+        for bpin in bterm.getBPins():
+            pins.append({"box": box_of(bpin.getBBox(), block), "unit": unit, "group": group})
+        groups[unit] += 1
+    for unit, count in sorted(groups.items()):
+        print(f"{unit} pins: {count}")
+    return {"pins": pins}
 
 
 # routed shapes of one net, vias left out
@@ -227,9 +322,10 @@ def wire_shapes(net, block):
 # The tree is traced from the core_clk port through every cell whose output drives a clock net, so that each pad
 # and repair buffer gets the branch that it actually sits on, whatever its name.
 def extract_clock(block):
+    design = block.getName()
     port = block.findBTerm("core_clk")
     if port is None or port.getNet() is None:
-        sys.exit(f"error: {DESIGN} has no connected core_clk port")
+        sys.exit(f"error: {design} has no connected core_clk port")
     branch_of = {}
     buffers = []
     lines = []
@@ -284,7 +380,7 @@ def extract_clock(block):
                 lines.append({"from": start, "to": centre_of(load, block), "branch": line_branch})
 
     if not buffers or not any(sink["kind"] == "register" for sink in sinks):
-        sys.exit(f"error: no clock tree with registers found under core_clk in {DESIGN}")
+        sys.exit(f"error: no clock tree with registers found under core_clk in {design}")
     clock_nets = [net for net in block.getNets() if net.getSigType() == "CLOCK"]
     unreached = [net.getName() for net in clock_nets if net.getId() not in seen_nets]
     counts = {name: {"buffers": 0, "registers": 0, "macro pins": 0} for name, _, _ in BRANCHES}
@@ -309,14 +405,42 @@ def extract_clock(block):
 
 def extract(arguments):
     block = read_block(arguments.database)
-    geometry = {"picture": arguments.picture, "database": os.path.basename(arguments.database),
-                **floorplan(block)}
+    geometry = {"picture": arguments.picture, "design": block.getName(),
+                "database": os.path.basename(arguments.database), **floorplan(block)}
     if arguments.picture == "units":
         geometry.update(extract_units(block))
-    else:
+        geometry.update(extract_pins(block))
+    elif block.getName() == "qrd_top":
         geometry.update(extract_clock(block))
+    else:
+        sys.exit(f"error: the clock picture follows the branches of qrd_top only, not {block.getName()}")
     with open(arguments.geometry, "w") as stream:
         json.dump(geometry, stream)
+
+
+# line under the legend
+def note_of(geometry):
+    design = geometry["design"]
+    if geometry["picture"] == "units" and design == "qrd_lane":
+        return (f"{design} from {geometry['database']}. Synthesis keeps every module whole, so each cell keeps its "
+                f"unit's name. Cells at the lane's own level ({sum(geometry['inferred'].values()):,} here) are shown "
+                f"in the unit of the registers that they feed, or else of the cells that feed them. Pins stand "
+                f"outside the edge in the colour of the unit that they serve.")
+    if geometry["picture"] == "units":
+        return (f"{design} from {geometry['database']}. Red hatch: hard placement blockage. Only registers keep "
+                f"their unit's name through synthesis, so the other {sum(geometry['inferred'].values()):,} "
+                f"synthesized cells are shown in the unit of the registers that they feed, or else of the cells "
+                f"that feed them.")
+    if geometry["routed"] == geometry["nets"]:
+        drawn = "Routed wires are drawn for every net"
+    elif geometry["routed"] == 0:
+        drawn = "Flight lines run from each clock driver to its loads"
+    else:
+        drawn = (f"Routed wires are drawn for {geometry['routed']} of {geometry['nets']} nets, flight lines for "
+                 f"the rest")
+    return (f"{design} from {geometry['database']}, traced from the core_clk port. {drawn}. Squares are clock "
+            f"cells, dots register clock pins, rings the lanes' and SRAMs' clock pins. Red hatch: hard "
+            f"placement blockage.")
 
 
 # rendering, inside KLayout with its Qt bindings
@@ -325,18 +449,31 @@ def render(geometry_path, picture_path, width):
 
     with open(geometry_path) as stream:
         geometry = json.load(stream)
+    design = geometry["design"]
+    level = LEVELS[design]
     die = geometry["die"]
     margin = 12
     scale = (width - 2 * margin) / (die[2] - die[0])
     die_height = round((die[3] - die[1]) * scale)
-    entries = UNITS if geometry["picture"] == "units" else BRANCHES
-    columns = 2 if geometry["picture"] == "units" else 1
-    legend_rows = (len(entries) + columns - 1) // columns + 2
+    entries = level["units"] if geometry["picture"] == "units" else BRANCHES
+    columns = level["columns"] if geometry["picture"] == "units" else 1
     row_height = 19
-    height = margin + die_height + margin + legend_rows * row_height + margin
+    font = pya.QFont("DejaVu Sans")
+    font.setPixelSize(12)
+    note = note_of(geometry)
+    wrapped = pya.Qt.AlignLeft.to_i() | pya.Qt.AlignTop.to_i() | pya.Qt.TextWordWrap.to_i()
+    note_height = pya.QFontMetrics(font).boundingRect(pya.QRect(0, 0, width - 2 * margin, 1000), wrapped, note).height
+    note_rows = max(2, -(-note_height // row_height))
+    legend_rows = (len(entries) + columns - 1) // columns + note_rows
+    pins = geometry.get("pins", [])
+    # Pins stand outside the die edge as ticks, with their groups' labels beyond them.
+    tick = 8
+    pin_band = tick + row_height if pins else 0
+    die_top = margin + pin_band
+    height = die_top + die_height + pin_band + margin + legend_rows * row_height + margin
 
     def point(x, y):
-        return pya.QPointF(margin + (x - die[0]) * scale, margin + (die[3] - y) * scale)
+        return pya.QPointF(margin + (x - die[0]) * scale, die_top + (die[3] - y) * scale)
 
     def rect(box):
         return pya.QRectF(point(box[0], box[3]), point(box[2], box[1]))
@@ -354,8 +491,6 @@ def render(geometry_path, picture_path, width):
     image.fill(colour(0x14171c))
     painter = pya.QPainter(image)
     painter.setRenderHint(pya.QPainter.Antialiasing, True)
-    font = pya.QFont("DejaVu Sans")
-    font.setPixelSize(12)
     painter.setFont(font)
 
     # die, lanes, macros and channels
@@ -371,8 +506,10 @@ def render(geometry_path, picture_path, width):
         painter.drawRect(rect(box))
 
     # standard cells by unit
+    # Cells are drawn without antialiasing, since their blended edges would only make the file larger.
     if geometry["picture"] == "units":
-        for unit, _, value in UNITS:
+        painter.setRenderHint(pya.QPainter.Antialiasing, False)
+        for unit, _, value in level["units"]:
             painter.setBrush(pya.QBrush(colour(value)))
             for box in geometry["cells"].get(unit, []):
                 cell = rect(box)
@@ -381,6 +518,7 @@ def render(geometry_path, picture_path, width):
                 cell_height = max(1.6, cell.height)
                 painter.drawRect(pya.QRectF(centre.x - cell_width / 2, centre.y - cell_height / 2, cell_width,
                                             cell_height))
+        painter.setRenderHint(pya.QPainter.Antialiasing, True)
 
     # clock lines, register tree first so that the branches stay on top
     else:
@@ -423,6 +561,31 @@ def render(geometry_path, picture_path, width):
             side = max(4.0, box.width, box.height)
             painter.drawRect(pya.QRectF(centre.x - side / 2, centre.y - side / 2, side, side))
 
+    # pins and the labels of their groups
+    unit_colours = {unit: value for unit, _, value in level["units"]}
+    spans = {}
+    painter.setPen(pya.Qt.NoPen)
+    for pin in pins:
+        box = rect(pin["box"])
+        centre = box.center()
+        edge = min((centre.y - die_top, "north"), (die_top + die_height - centre.y, "south"),
+                   (centre.x - margin, "west"), (width - margin - centre.x, "east"))[1]
+        if edge in ("north", "south"):
+            y = centre.y - tick if edge == "north" else centre.y
+            mark = pya.QRectF(centre.x - 0.75, y, 1.5, tick)
+        else:
+            x = centre.x - tick if edge == "west" else centre.x
+            mark = pya.QRectF(x, centre.y - 0.75, tick, 1.5)
+        painter.setBrush(pya.QBrush(colour(unit_colours[pin["unit"]])))
+        painter.drawRect(mark)
+        if pin["group"] and edge in ("north", "south"):
+            low, high = spans.get((pin["group"], edge), (centre.x, centre.x))
+            spans[(pin["group"], edge)] = (min(low, centre.x), max(high, centre.x))
+    painter.setPen(pen(0xe8edf2))
+    for (group, edge), (low, high) in spans.items():
+        y = margin if edge == "north" else die_top + die_height + tick
+        painter.drawText(pya.QRectF(low - 60, y, high - low + 120, row_height), centred, group)
+
     # outlines and labels
     painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
     for entry in geometry["lanes"] + geometry["macros"]:
@@ -442,7 +605,7 @@ def render(geometry_path, picture_path, width):
             painter.restore()
 
     # legend
-    top = margin + die_height + margin
+    top = die_top + die_height + pin_band + margin
     column_width = (width - 2 * margin) / columns
     counts = geometry["counts"]
 
@@ -465,28 +628,25 @@ def render(geometry_path, picture_path, width):
                 figure += ", " + amount(counts[name]["macro pins"], "pin")
         painter.setPen(pen(0xe8edf2))
         painter.drawText(pya.QRectF(x + 18, y, width - margin - x - 18, row_height), left, f"{label}: {figure}")
-    y = top + (legend_rows - 2) * row_height
-    if geometry["picture"] == "units":
-        note = (f"{DESIGN} from {geometry['database']}. Red hatch: hard placement blockage. Only registers keep "
-                f"their unit's name through synthesis, so the other {sum(geometry['inferred'].values()):,} "
-                f"synthesized cells are shown in the unit of the registers that they feed, or else of the cells "
-                f"that feed them.")
-    else:
-        if geometry["routed"] == geometry["nets"]:
-            drawn = "Routed wires are drawn for every net"
-        elif geometry["routed"] == 0:
-            drawn = "Flight lines run from each clock driver to its loads"
-        else:
-            drawn = (f"Routed wires are drawn for {geometry['routed']} of {geometry['nets']} nets, flight lines for "
-                     f"the rest")
-        note = (f"{DESIGN} from {geometry['database']}, traced from the core_clk port. {drawn}. Squares are clock "
-                f"cells, dots register clock pins, rings the lanes' and SRAMs' clock pins. Red hatch: hard "
-                f"placement blockage.")
+    y = top + (legend_rows - note_rows) * row_height
     painter.setPen(pen(0xaab2bc))
-    painter.drawText(pya.QRectF(margin, y + 2, width - 2 * margin, 2 * row_height),
-                     pya.Qt.AlignLeft.to_i() | pya.Qt.AlignTop.to_i() | pya.Qt.TextWordWrap.to_i(), note)
+    painter.drawText(pya.QRectF(margin, y + 2, width - 2 * margin, note_rows * row_height), wrapped, note)
     painter.end()
 
+    # palette
+    # The picture is saved with a palette of its own colours, each in eight steps from the background for the
+    # blended edges of lines and text. A dense lane then takes about a tenth of its size in full colour.
+    background = 0x14171c
+    drawn = [value for _, _, value in entries] + [0x000000, 0x5a626e, 0x262b33, 0xd04040, 0xc8d0da, 0xe8edf2,
+                                                  0xaab2bc]
+    table = []
+    for value in dict.fromkeys(drawn):
+        for step in range(9):
+            channels = [(background >> shift & 0xff) + ((value >> shift & 0xff) - (background >> shift & 0xff))
+                        * step // 8 for shift in (16, 8, 0)]
+            table.append(0xff000000 | channels[0] << 16 | channels[1] << 8 | channels[2])
+    table = list(dict.fromkeys(table))
+    image = image.convertToFormat(pya.QImage.Format_Indexed8, table, pya.Qt.ThresholdDither | pya.Qt.AvoidDither)
     if not image.save(picture_path, "PNG"):
         sys.exit(f"error: could not write {picture_path}")
 
@@ -498,9 +658,9 @@ def run(command, **options):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=f"Picture of {DESIGN} from a database")
+    parser = argparse.ArgumentParser(description="Picture of qrd_top or qrd_lane from a database")
     parser.add_argument("--picture", choices=("units", "clock"), required=True)
-    parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--width", type=int, help="picture width in pixels, by default the level's own")
     parser.add_argument("database")
     parser.add_argument("output")
     arguments = parser.parse_args()
@@ -517,9 +677,13 @@ def main():
         picture = os.path.join(folder, "picture.png")
         run(["openroad", "-python", "-no_splash", "-exit", script, "--extract", arguments.picture,
              arguments.database, geometry])
+        width = arguments.width
+        if width is None:
+            with open(geometry) as stream:
+                width = LEVELS[json.load(stream)["design"]]["width"]
         environment = dict(os.environ, QT_QPA_PLATFORM="offscreen")
         run(["klayout", "-z", "-nc", "-rx", "-r", script, "-rd", f"geometry={geometry}", "-rd", f"png={picture}",
-             "-rd", f"width={arguments.width}"], env=environment)
+             "-rd", f"width={width}"], env=environment)
         if not os.path.isfile(picture) or os.path.getsize(picture) == 0:
             sys.exit(f"error: no picture drawn for {arguments.database}")
         os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)

@@ -165,7 +165,7 @@ what it does not measure. Outside `make signoff`:
 |---|---|
 | `offset-table TABLE_RUN=run`, `outline-table TABLE_RUN=run` | writes the generated tables of *Alzey-QRD offset schedule* and *Alzey-QRD integration notes* from the routed, extracted top |
 | `handoff HANDOFF_LANE_RUN=run HANDOFF_TOP_RUN=run` | builds the hand-off views of both levels into build/handoff/ from the routed databases and sign-off's parasitics, reads each back once, and writes a manifest with the run and commit of each file; `handoff-bad` shows that the read-back fails on a broken view |
-| `top-pictures`, `lane-picture` | the pictures of the routed top in runs/ (cells by unit, and the clock tree by branch), and the lane's from the flow's final placement view |
+| `top-pictures`, `lane-unit-picture`, `lane-picture` | the pictures of the routed top (cells by unit, and the clock tree by branch), the routed lane's cells by unit with its pins, and the lane's from the flow's final placement view, written to build/pictures or to `PICTURE_DIR` |
 
 A release also runs `signoff run signoff/NAME.toml --release` on each level, which applies the release bars.
 
