@@ -1,14 +1,6 @@
 # Placed timing and size of the top
 
-# The hook runs after detailed placement, and the script also runs alone on 3_place.odb.
-if {[[ord::get_db] getChip] eq "NULL"} {
-  source $::env(SCRIPTS_DIR)/load.tcl
-  load_design 3_place.odb 3_place.sdc
-  estimate_parasitics -placement
-}
-
-source [file normalize [file dirname [info script]]/../common/slack_report.tcl]
-set lines {}
+source [file normalize [file dirname [info script]]/../common/placed_report.tcl]
 
 # size and cells
 set block [ord::get_db_block]
@@ -49,27 +41,9 @@ dict for {vt count} $counts {
 
 # slack by clock
 # Clocks are ideal before the tree, so hold is listed for the record only.
-set groups {}
-foreach group {core_clk adc_clk0 adc_clk1 adc_clk2 adc_clk3 {path delay} asynchronous} {
-  if {[llength [find_timing_paths -path_group [list $group] -corner slow -group_path_count 1]]} { lappend groups $group }
-}
+set groups [timed_groups {core_clk adc_clk0 adc_clk1 adc_clk2 adc_clk3 {path delay} asynchronous}]
 line ""
-line "Setup at the slow corner and hold at both corners, placed, clocks ideal (ps)"
-line [format "%-14s %10s %12s %8s %10s %10s" group WNS TNS failing hold_slow hold_fast]
-foreach group $groups {
-  lassign [group_slack $group slow max] wns tns failing
-  lassign [group_slack $group slow min] hold_slow
-  lassign [group_slack $group fast min] hold_fast
-  set row [format "%-14s %10.1f %12.1f %8d" $group $wns $tns $failing]
-  foreach hold [list $hold_slow $hold_fast] {
-    if {$hold eq ""} {
-      append row [format " %10s" -]
-    } else {
-      append row [format " %10.1f" $hold]
-    }
-  }
-  line $row
-}
+clock_slack_table $groups
 
 # worst paths
 foreach group $groups {
@@ -133,7 +107,4 @@ foreach path $kernel_paths {
   line $path
 }
 
-set report [open $::env(REPORTS_DIR)/3_top_timing.txt w]
-puts $report [join $lines \n]
-close $report
-puts [join $lines \n]
+write_placed_report 3_top_timing.txt

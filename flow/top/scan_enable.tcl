@@ -1,28 +1,10 @@
 # Port buffers and trees for scan_en and scan_mode
 
-# The functional constraints hold both by case analysis, so buffer_ports gave them no buffer and repair_design would
-# leave them unbuffered, although scan_en reaches every scan flop and clock gate and scan_mode every clock mux in the
-# converter band. Each gets a buffer of the kind that buffer_ports put on the other ports, and both are freed for this
-# session so that repair_design builds their trees.
+source [file normalize [file dirname [info script]]/../common/scan_port_buffers.tcl]
 
-set block [ord::get_db_block]
-set microns [expr {double([$block getDbUnitsPerMicron])}]
-
-# buffer_ports' own buffer, as found on the output ports
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
-  set port_buffer [[[$net getFirstOutput] getInst] getMaster]
-  if {[string match BUF* [$port_buffer getName]]} break
-}
-
-# buffers
-foreach port {scan_en scan_mode} {
-  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  insert_buffer -net $port -buffer_cell [$port_buffer getName] -buffer_name ${port}_buffer \
-    -net_name ${port}_buffered \
-    -location [list [expr {[$pin_box xMin] / $microns}] [expr {[$pin_box yMin] / $microns - 1.0}]]
-}
+# repair_design would leave both ports unbuffered under the case analysis, although scan_en reaches every scan flop
+# and clock gate and scan_mode every clock mux in the converter band. Both are freed for this session so that
+# repair_design builds their trees.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # scan enable tree

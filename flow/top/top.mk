@@ -30,7 +30,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)
   $(TOP_ROOT)/flow/lane/scan_insert.tcl
 TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
   $(addprefix $(TOP_FLOW)/,scan_enable.tcl place_repair.tcl placed_timing.tcl) \
-  $(addprefix $(TOP_ROOT)/flow/common/,scan_stitch.tcl slack_report.tcl)
+  $(addprefix $(TOP_ROOT)/flow/common/,scan_port_buffers.tcl scan_stitch.tcl placed_report.tcl slack_report.tcl)
 
 # A stamp holds the sums of a stage's inputs and is rewritten only when they change, so its date moves only then.
 define top_stamp
