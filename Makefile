@@ -10,12 +10,15 @@ JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 8
 CHECKS = build/checks
 LEVELS = qrd_lane qrd_top
+# The ECO of release 1.3 has a sign-off configuration of its own, whose function checks run in CI beside the levels'.
+CI_LEVELS = $(LEVELS) qrd_top_eco
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
 include flow/lane/lane.mk
 include flow/lane/abstract.mk
 include flow/top/top.mk
 include flow/top/eco.mk
+include flow/top/fix.mk
 include flow/common/scan_shift.mk
 include flow/common/flat_timing.mk
 include flow/common/offsets.mk
@@ -24,8 +27,9 @@ include flow/common/pictures.mk
 include flow/handoff/handoff.mk
 
 .PHONY: ci ci-checks bench mutants coverage early floorplan-check floorplan-check-bad supply-check supply-check-bad signoff
-.PHONY: xcheck xcheck-bad signoff-scripts signoff-levels signoff-qrd_lane signoff-qrd_top handoff
-.PHONY: $(addprefix bench-,$(LEVELS)) $(addprefix mutants-,$(LEVELS)) $(addprefix coverage-,$(LEVELS)) early-qrd_lane early-qrd_top
+.PHONY: xcheck xcheck-bad signoff-scripts signoff-levels signoff-qrd_lane signoff-qrd_top signoff-qrd_top_eco handoff
+.PHONY: $(addprefix bench-,$(CI_LEVELS)) $(addprefix mutants-,$(CI_LEVELS)) $(addprefix coverage-,$(CI_LEVELS))
+.PHONY: early-qrd_lane early-qrd_top
 
 # continuous integration
 # The checks run side by side, each tool on at most JOBS cores, and each keeps its output together.
@@ -35,23 +39,26 @@ ci:
 ci-checks: bench mutants coverage early floorplan-check floorplan-check-bad supply-check supply-check-bad
 
 # Mutants run once the bench has passed, since a failing run counts every mutant as caught.
-$(addprefix mutants-,$(LEVELS)): mutants-%: bench-%
+$(addprefix mutants-,$(CI_LEVELS)): mutants-%: bench-%
+
+# The ECO's checks read the patched copy of the RTL and bench.
+$(addprefix bench-,$(CI_LEVELS)) $(addprefix coverage-,$(CI_LEVELS)) $(addprefix mutants-,$(CI_LEVELS)): | eco-sources
 
 # RTL and testbench
-bench: $(addprefix bench-,$(LEVELS))
+bench: $(addprefix bench-,$(CI_LEVELS))
 
-$(addprefix bench-,$(LEVELS)): bench-%:
+$(addprefix bench-,$(CI_LEVELS)): bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out $(CHECKS)/$*.bench
 
-mutants: $(addprefix mutants-,$(LEVELS))
+mutants: $(addprefix mutants-,$(CI_LEVELS))
 
 # Coverage joined CI at RTL freeze.
-coverage: $(addprefix coverage-,$(LEVELS))
+coverage: $(addprefix coverage-,$(CI_LEVELS))
 
-$(addprefix coverage-,$(LEVELS)): coverage-%:
+$(addprefix coverage-,$(CI_LEVELS)): coverage-%:
 	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(JOBS) --out $(CHECKS)/$*.coverage
 
-$(addprefix mutants-,$(LEVELS)): mutants-%:
+$(addprefix mutants-,$(CI_LEVELS)): mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(JOBS) --out $(CHECKS)/$*.mutants
 
 # constraints before routing
@@ -117,6 +124,8 @@ supply-check-bad: lane-place
 # RTL loses the reset of the arbiter's dec_valid register, and the bench must catch it.
 XCHECK = build/xcheck
 XCHECK_CELLS = AO22x2_ASAP7_75t_R ICGx1_ASAP7_75t_R INVx2_ASAP7_75t_R
+# The check reads the RTL of release 1.3, the frozen RTL with the ECO's patch.
+XCHECK_RTL = build/eco/src/rtl
 XCHECK_SOURCES = qrd_pkg.sv $(filter-out qrd_pkg.sv,$(notdir $(wildcard rtl/*.sv))) \
   $(addprefix sim/,$(notdir $(wildcard rtl/sim/*.sv)))
 XCHECK_STDCELL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -135,18 +144,18 @@ $(XCHECK)/kit_cells.v:
 	grep -q "^primitive altos_latch" $@.tmp
 	mv $@.tmp $@
 
-xcheck: $(XCHECK)/kit_cells.v
-	iverilog -g2012 -s reset_xcheck_tb -o $(XCHECK)/good.vvp $< $(addprefix rtl/,$(XCHECK_SOURCES)) \
+xcheck: $(XCHECK)/kit_cells.v | eco-sources
+	iverilog -g2012 -s reset_xcheck_tb -o $(XCHECK)/good.vvp $< $(addprefix $(XCHECK_RTL)/,$(XCHECK_SOURCES)) \
 	  tests/reset_xcheck_tb.sv
 	vvp -n $(XCHECK)/good.vvp | tee $(XCHECK)/good.log
 	grep -q "^XCHECK PASS$$" $(XCHECK)/good.log
 
-xcheck-bad: $(XCHECK)/kit_cells.v
+xcheck-bad: $(XCHECK)/kit_cells.v | eco-sources
 	rm -rf $(XCHECK)/bad
 	mkdir -p $(XCHECK)/bad
-	cp -r rtl $(XCHECK)/bad/rtl
+	cp -r $(XCHECK_RTL) $(XCHECK)/bad/rtl
 	sed -i "/$(XCHECK_RESET_LINE)/d" $(XCHECK)/bad/rtl/qrd_output_arbiter.sv
-	if cmp -s rtl/qrd_output_arbiter.sv $(XCHECK)/bad/rtl/qrd_output_arbiter.sv; then \
+	if cmp -s $(XCHECK_RTL)/qrd_output_arbiter.sv $(XCHECK)/bad/rtl/qrd_output_arbiter.sv; then \
 	  echo "reset of dec_valid_register not found in qrd_output_arbiter.sv"; exit 1; \
 	fi
 	iverilog -g2012 -s reset_xcheck_tb -o $(XCHECK)/bad/bad.vvp $< $(addprefix $(XCHECK)/bad/rtl/,$(XCHECK_SOURCES)) \
@@ -159,8 +168,9 @@ xcheck-bad: $(XCHECK)/kit_cells.v
 	@echo "reset_xcheck_tb failed without the dec_valid reset as expected"
 
 # whole sign-off, outside CI
-# Each level is rebuilt to GDS and then judged, the lane first, because the top's check of levels reads its run
-# under build/signoff. The project's own checks follow, each with its run on a bad input.
+# Each level of release 1.3 is rebuilt to GDS and then judged, the lane first, because the top's check of levels
+# reads its run under build/signoff. The top of release 1.3 is release 1.2's routed top after the ECO stage, judged
+# by its own configuration, and signoff-qrd_top still judges release 1.2's. The project's own checks follow, each with its run on a bad input.
 # Under make -j the lane's sign-off runs beside the top's build. The project's checks run whatever the levels'
 # verdicts, and the target fails if either part failed.
 signoff:
@@ -169,7 +179,7 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
 	exit $$status
 
-signoff-levels: signoff-qrd_lane signoff-qrd_top
+signoff-levels: signoff-qrd_lane signoff-qrd_top_eco
 
 signoff-qrd_lane: lane-final
 	$(SIGNOFF) run signoff/qrd_lane.toml --record -j $(JOBS)
@@ -177,5 +187,9 @@ signoff-qrd_lane: lane-final
 signoff-qrd_top: top-eco signoff-qrd_lane
 	$(SIGNOFF) run signoff/qrd_top.toml --record -j $(SIGNOFF_TOP_JOBS)
 
+signoff-qrd_top_eco: top-fix signoff-qrd_lane
+	$(SIGNOFF) run signoff/qrd_top_eco.toml --record -j $(SIGNOFF_TOP_JOBS)
+
 signoff-scripts: xcheck xcheck-bad scan-shift-lane scan-shift-top scan-shift-bad flat-timing flat-timing-bad \
-  offset-table-bad targets-lane targets-top targets-bad
+  offset-table-bad targets-lane targets-top targets-bad top-fix-bad eco-compare-bad equiv-fix equiv-fix-routed \
+  equiv-fix-bad

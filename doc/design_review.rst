@@ -6,10 +6,12 @@ R1 to R15 come from the review of the plan, and S1 to S6 are the cases of a seco
 C1 to C3 are cases found in timing closure of the routed top, which changed the decoder port, the scan enable
 distribution and the top's clock tree.
 A1 is a case found after RTL freeze, in a sweep of converter clocks that start late after a core reset.
+E1 is a case found in the RTL of release 1.2 and fixed by the ECO of release 1.3.
 Each fix is now part of *Alzey-QRD specification* and *Alzey-QRD interface*. Tests are runs of the top testbench
 (``+test=NAME``), and the rest are flow checks.
 
-The testbench runs are described in *Alzey-QRD verification*. All nine pass. The flow checks for R7 and R15 are
+The testbench runs are described in *Alzey-QRD verification*. All nine of release 1.2 pass, and release 1.3 adds a
+tenth, ``readback_edge``, which passes on its RTL and fails on that of release 1.2. The flow checks for R7 and R15 are
 ``make flat-timing`` (the converter bus at SS and FF, the offsets against the schedule), R14 is the top's sign-off
 power and ir checks, and R13 is the floorplan check script, run on the placed lane and top. R7, R14 and R15 have been
 run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedule*).
@@ -232,3 +234,13 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
        the same wires, in at most three passes (*Alzey-QRD offset schedule*).
      - ``make top-eco`` (eco_offsets.txt) and ``make flat-timing`` on the routed top of run top-route8: all 8 SRAMs
        within plan at SS and FF
+   * - E1
+     - medium
+     - A READBACK's last beat leaves the decoder port at edge X. A REG_READ, KERNEL_READ or HISTORY_READ whose
+       packet forms at X + 1 finds the readback place still taken, because the slot's busy flag clears only at
+       X + 1 while the queues free their places in the cycle after X. The read is rejected with error 0x03, STATUS
+       bit 2 and READBACK_REJECTS, and no READBACK follows.
+     - The slot reads as free in the cycle in which the decoder slice reports its release, and a request at the next
+       edge takes it (*Alzey-QRD interface*, section Output priority and drops). Release 1.3 makes the change as a
+       gate-level ECO on the routed top of release 1.2.
+     - ``readback_edge`` (every read kind formed at X, X + 1 and X + 2, with ``dec_ready`` held high and toggling)

@@ -135,6 +135,21 @@ taken at edge R returns the state after edge R - 1 or R. With that window, a dro
 taken one edge before the round whose packet is dropped must show the old value, and one taken one edge after
 it the new value.
 
+The interface does not give the edge at which a read takes the readback place or is rejected. The bench takes
+it as S + 2 for a read accepted at edge S, by the trigger schedule of *Alzey-QRD specification*, section
+Triggers and the kernel read. The beat is in the receiver after S and the checked command after S + 1, and its
+first effect is loaded at S + 2, where a trigger with delay 0 loads ``ctl_arm``. ``readback_edge`` checks this
+count with two ROUND reads during a readout. ROUND advances at the edge that raises ``outcome_valid``, so a read
+formed at that edge must return the old index and one formed an edge later the new one.
+
+This count puts a top register read accepted at edge R at the state after edge R + 1, outside the window above.
+The BUSY read on the beat before a trigger then returns 0 only if BUSY rises at least an edge after the edge that
+accepts the trigger, which is later than *Alzey-QRD interface*, section Triggers and readouts, states. By the
+same count, a drop counter that changed at the drop edge itself, as the interface allows, would already show in
+the read taken one edge before it. The design passes both checks, so its BUSY rises an edge or two after the
+accepting edge and its drop counters change an edge after the drop. The documents do not settle which reading is
+meant, and the BUSY and drop checks are kept as they are.
+
 Runs
 ----
 
@@ -223,6 +238,19 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH F
        lanes with no fill error. Last, lane 0's clock stops for good, and two readouts on all lanes must mark every
        window of lane 0 and count it in the marked lanes of the events, with its STATUS still not running and
        without a fill error.
+   * - ``readback_edge``
+     - A READBACK of ROUND waits at the port with ``dec_ready`` low until its last beat is let go at a planned
+       edge X, which the bench confirms at the port. A top REG_READ of ID, a lane REG_READ of C0_I, a
+       KERNEL_READ of a word written for the run and a HISTORY_READ of a round of the probe readout are each
+       formed at X, X + 1 and X + 2, first with ``dec_ready`` held high and then with it high only on every
+       second edge from X - 2. The read formed at X must give exactly one ERROR 0x03 with its unit and opcode,
+       STATUS bit 2 and READBACK_REJECTS at 1, and no READBACK. The reads at X + 1 and X + 2 must give their
+       READBACK with the exact header and data, no ERROR, and both registers at 0. Both are cleared after each
+       case. A mismatch prints one ``BENCH FAIL`` line that names the kind, the unit, the edge and the
+       ``dec_ready`` pattern. Two ROUND reads at a round's edge and one edge later check the formation edge
+       first (see Register timing). The run belongs to the bench of release 1.3, the frozen bench with the
+       ECO's test patch. On the RTL of release 1.2 the eight reads formed at X + 1 are rejected, because the place
+       is freed an edge late, and sign-off of release 1.3 keeps that RTL as a fault that the bench must catch.
 
 Review cases
 ------------
@@ -595,6 +623,12 @@ no request to a lane within eight cycles before its last round. A rejected trigg
 TRIGGER_REJECTS on the next beat may leave 0 or 1, and a read rejected with 0x02 while the readback queue is
 full may or may not count in READBACK_REJECTS, so both are accepted. ERROR packets for a unit above 4 are not
 checked for their unit field.
+
+In ``readback_edge`` only the top REG_READ has its formation edge checked on its own, through ROUND. The other
+three kinds are taken to be formed at the same edge, because the documents give one path for every read, and
+no register that they return changes at an edge that the ports show. The READBACK held at the port is always a
+two-beat one, and the timing of the ERROR or READBACK that follows X is not checked, because the interface
+gives none for these packets.
 
 When a core reset is released while the write-side reset handshake of an earlier one is still under way, the read
 side can leave reset for a cycle or two on the old acknowledge and enter it again when the new one arrives. A trace
