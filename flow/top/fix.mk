@@ -1,0 +1,157 @@
+# qrd_top release 1.3: the readback slot fix, an ECO on release 1.2's routed top after its SRAM offset stage
+# The frozen RTL, bench and flow build release 1.2 as they did. The RTL and bench changes are patches in eco/, applied
+# to a copy, and the gate-level patch is applied to release 1.2's synthesized netlist and to its routed database.
+
+FIX_ROOT = $(TOP_ROOT)/build/eco
+FIX_SOURCES = $(FIX_ROOT)/src
+FIX_RTL_PATCHES = $(TOP_ROOT)/eco/readback_release.patch
+FIX_TEST_PATCHES = $(TOP_ROOT)/eco/readback_edge.patch
+FIX_GATE_PATCH = $(TOP_ROOT)/eco/readback_release.tcl
+FIX_MARGIN_PATCH = $(TOP_ROOT)/eco/dec_ready_margin.tcl
+TOP_FIX_VARIANT = fix
+TOP_FIX_RESULTS = $(TOP_WORK)/results/asap7/qrd_top/$(TOP_FIX_VARIANT)
+TOP_FIX_WORK = $(TOP_WORK)/eco/$(TOP_FIX_VARIANT)
+# Sign-off, flat timing, the project scripts and the hand-off read the routed top of release 1.3, and the target
+# checks read its sign-off run.
+TOP_FINAL_RESULTS = $(TOP_FIX_RESULTS)
+TARGETS_TOP_SIGNOFF = build/signoff/qrd_top_eco
+HANDOFF_TOP_SIGNOFF = $(TOP_ROOT)/build/signoff/qrd_top_eco
+
+.PHONY: eco-sources top-synth-fixed top-fix-netlist top-fix top-fix-bad
+
+# patched sources
+# The copy is rewritten only where a file's content changes, so that the stages after it keep their stamps.
+eco-sources:
+	mkdir -p $(FIX_ROOT) $(FIX_SOURCES)
+	copy=$$(mktemp -d $(FIX_ROOT)/src.XXXXXX) && \
+	cp -r $(TOP_ROOT)/rtl $(TOP_ROOT)/tb $$copy/ && \
+	for patch in $(FIX_RTL_PATCHES) $(FIX_TEST_PATCHES); do \
+	  patch -d $$copy -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done && \
+	rsync -rc --delete $$copy/ $(FIX_SOURCES)/ && rm -rf $$copy
+
+# synthesis of the fixed RTL
+# It is the reference of the patch's equivalence proof, made by the flow's own synthesis with the top's settings.
+FIX_SYNTH_WORK = $(FIX_ROOT)/synth
+FIX_SYNTH_RESULTS = $(FIX_SYNTH_WORK)/results/asap7/qrd_top/base
+FIX_SYNTH_STAMP = $(FIX_ROOT)/stamps/synth.sha256
+
+$(FIX_SYNTH_STAMP): eco-sources top-force
+	$(call top_stamp,$(TOP_SETTINGS) $(TOP_ROOT)/constraints/qrd_top_func.sdc $(sort $(wildcard $(FIX_SOURCES)/rtl/*.sv)),$(TOP_STAMP_CELLS))
+
+$(FIX_SYNTH_RESULTS)/1_2_yosys.v: $(FIX_SYNTH_STAMP)
+	$(TOP_ORFS) WORK_HOME=$(FIX_SYNTH_WORK) VERILOG_FILES='$(sort $(wildcard $(FIX_SOURCES)/rtl/*.sv))' \
+	  do-yosys-canonicalize do-yosys
+
+top-synth-fixed: $(FIX_SYNTH_RESULTS)/1_2_yosys.v
+
+# synthesized netlist of release 1.3
+FIX_NETLIST_ENV = ECO_PATCH=$(FIX_GATE_PATCH) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+$(TOP_STAMPS)/fix_netlist.sha256: $(TOP_RESULTS)/1_2_yosys.v top-force
+	$(call top_stamp,$< $(FIX_GATE_PATCH) $(addprefix $(TOP_FLOW)/,fix_patch.tcl fix_netlist.tcl))
+
+$(TOP_FIX_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/fix_netlist.sha256
+	@mkdir -p $(TOP_FIX_RESULTS) $(TOP_FIX_WORK)
+	$(FIX_NETLIST_ENV) ECO_NETLIST_IN=$(TOP_RESULTS)/1_2_yosys.v ECO_NETLIST_OUT=$@.new \
+	  sta -no_splash -exit $(TOP_FLOW)/fix_netlist.tcl > $(TOP_FIX_WORK)/netlist.log 2>&1 \
+	  || { tail -5 $(TOP_FIX_WORK)/netlist.log; exit 1; }
+	grep "^patch:" $(TOP_FIX_WORK)/netlist.log
+	mv $@.new $@
+
+top-fix-netlist: $(TOP_FIX_RESULTS)/1_2_yosys.v
+
+# The patch step must stop on a patch that names a pin the netlist lacks.
+top-fix-bad: $(TOP_RESULTS)/1_2_yosys.v
+	@mkdir -p $(TOP_FIX_WORK)
+	if $(FIX_NETLIST_ENV) ECO_PATCH=$(TOP_ROOT)/tests/cases/eco_bad_patch.tcl ECO_NETLIST_IN=$< \
+	  ECO_NETLIST_OUT=$(TOP_FIX_WORK)/bad.v sta -no_splash -exit $(TOP_FLOW)/fix_netlist.tcl \
+	  > $(TOP_FIX_WORK)/bad.log 2>&1; then \
+	  echo "the patch step accepted tests/cases/eco_bad_patch.tcl"; exit 1; \
+	fi
+	grep "patch: pin .* not found" $(TOP_FIX_WORK)/bad.log
+	@echo "the patch step refused tests/cases/eco_bad_patch.tcl as expected"
+
+# ECO stage on the routed top
+# It starts from the database that the SRAM offset stage wrote, so make rebuilds that base from the frozen sources.
+TOP_FIX_PATCHES = $(FIX_GATE_PATCH) $(wildcard $(FIX_MARGIN_PATCH))
+TOP_FIX_INPUTS = $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_LANE_FILES) $(TOP_FIX_PATCHES) \
+  $(addprefix $(TOP_FLOW)/,fix.mk fix_patch.tcl fix_stage.tcl)
+TOP_FIX_ENV = ECO_BASE_ODB=$(TOP_ECO_RESULTS)/6_final.odb ECO_BASE_SDC=$(TOP_ECO_RESULTS)/6_final.sdc \
+  ECO_RESULTS=$(TOP_FIX_RESULTS) ECO_WORK=$(TOP_FIX_WORK) ECO_PATCHES='$(TOP_FIX_PATCHES)' \
+  LANE_VIEWS=$(TOP_LANE_VIEWS) PLATFORM_DIR=$(TOP_ECO_PLATFORM) \
+  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7
+
+$(TOP_STAMPS)/fix.sha256: $(TOP_ECO_RESULTS)/6_final.gds top-force
+	$(call top_stamp,$(TOP_FIX_INPUTS))
+
+$(TOP_FIX_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/fix.sha256
+	@mkdir -p $(TOP_FIX_WORK) $(TOP_FIX_RESULTS)
+	$(TOP_FIX_ENV) openroad -threads 4 -no_splash -exit $(TOP_FLOW)/fix_stage.tcl > $(TOP_FIX_WORK)/stage.log 2>&1 \
+	  || { tail -20 $(TOP_FIX_WORK)/stage.log; exit 1; }
+	cat $(TOP_FIX_RESULTS)/fix_stage.txt
+
+$(TOP_FIX_RESULTS)/6_final.gds: $(TOP_FIX_RESULTS)/6_1_fill.odb
+	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=$(TOP_FIX_VARIANT) do-6_report do-gds
+
+$(addprefix $(TOP_FIX_RESULTS)/6_final.,odb def v spef): $(TOP_FIX_RESULTS)/6_final.gds
+
+# The comparison lists every instance and wire that differs between the base and the ECO'd layout.
+$(TOP_FIX_RESULTS)/fix_compare.txt: $(TOP_FIX_RESULTS)/6_final.gds
+	python3 $(TOP_ROOT)/scripts/eco_compare.py $(TOP_ECO_RESULTS)/6_final.def $(TOP_FIX_RESULTS)/6_final.def \
+	  --stage-report $(TOP_FIX_RESULTS)/fix_stage.txt > $@.new
+	mv $@.new $@
+	cat $@
+
+top-fix: $(TOP_FIX_RESULTS)/fix_compare.txt $(TOP_FIX_RESULTS)/1_2_yosys.v
+
+# equivalence of the patched netlists with the fixed RTL
+# eqy compares each netlist with the synthesis of the fixed RTL. The bad case is release 1.2's own netlist, which must
+# fail, and any partition left unproved fails the check.
+FIX_EQUIV = $(FIX_ROOT)/equiv
+FIX_EQUIV_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
+FIX_EQUIV_MACROS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib)
+FIX_EQUIV_BOXES = $(TOP_ROOT)/eco/blackboxes.v $(LANE_RESULTS)/1_2_yosys.v
+
+# $(1) name, $(2) netlist under test
+define fix_equiv
+	@mkdir -p $(FIX_EQUIV)
+	sed -e 's#@LIBERTY@#$(FIX_EQUIV_LIBERTY)#' -e 's#@MACROS@#$(FIX_EQUIV_MACROS)#' -e 's#@BLACKBOXES@#$(FIX_EQUIV_BOXES)#' \
+	  -e 's#@GOLD@#$(FIX_SYNTH_RESULTS)/1_2_yosys.v#' -e 's#@GATE@#$(2)#' $(TOP_ROOT)/eco/readback_release.eqy \
+	  > $(FIX_EQUIV)/$(1).eqy
+	cd $(FIX_EQUIV) && eqy -f -j 8 $(1).eqy > $(1).log 2>&1; echo "eqy exit $$?" >> $(FIX_EQUIV)/$(1).log
+	grep -v -e "Cannot find entity" -e "boxed module" -e "unused gate inputs" $(FIX_EQUIV)/$(1).log | tail -4
+endef
+
+.PHONY: equiv-fix equiv-fix-routed equiv-fix-bad
+
+equiv-fix: $(TOP_FIX_RESULTS)/1_2_yosys.v $(FIX_SYNTH_RESULTS)/1_2_yosys.v
+	$(call fix_equiv,synth,$<)
+	grep -q "DONE (PASS, rc=0)" $(FIX_EQUIV)/synth.log && grep -q "^eqy exit 0$$" $(FIX_EQUIV)/synth.log
+	@echo "the patched synthesized netlist is equivalent to the fixed RTL"
+
+equiv-fix-routed: $(TOP_FIX_RESULTS)/6_final.gds $(FIX_SYNTH_RESULTS)/1_2_yosys.v
+	$(call fix_equiv,routed,$(TOP_FIX_RESULTS)/6_final.v)
+	grep -q "DONE (PASS, rc=0)" $(FIX_EQUIV)/routed.log && grep -q "^eqy exit 0$$" $(FIX_EQUIV)/routed.log
+	@echo "the routed netlist of release 1.3 is equivalent to the fixed RTL"
+
+equiv-fix-bad: $(TOP_RESULTS)/1_2_yosys.v $(FIX_SYNTH_RESULTS)/1_2_yosys.v
+	$(call fix_equiv,released,$<)
+	if grep -q "DONE (PASS" $(FIX_EQUIV)/released.log; then \
+	  echo "eqy found release 1.2's netlist equivalent to the fixed RTL"; exit 1; \
+	fi
+	grep -c "Could not prove equivalence of partition .*: partitions not equivalent" $(FIX_EQUIV)/released.log
+	@echo "eqy refused release 1.2's netlist as expected"
+
+# The comparison must refuse a DEF that has lost its NETS section.
+.PHONY: eco-compare-bad
+
+eco-compare-bad: $(TOP_FIX_RESULTS)/fix_compare.txt
+	sed '/^NETS /,/^END NETS/d' $(TOP_FIX_RESULTS)/6_final.def > $(TOP_FIX_WORK)/bad.def
+	if python3 $(TOP_ROOT)/scripts/eco_compare.py $(TOP_ECO_RESULTS)/6_final.def $(TOP_FIX_WORK)/bad.def \
+	  > $(TOP_FIX_WORK)/compare_bad.txt; then \
+	  echo "eco_compare.py accepted a DEF without its nets"; exit 1; \
+	fi
+	grep "^FAIL compare: .*no NETS section" $(TOP_FIX_WORK)/compare_bad.txt
+	@echo "eco_compare.py refused a DEF without its nets as expected"
