@@ -78,17 +78,25 @@ TOP_FIX_PATCHES = $(FIX_GATE_PATCH) $(wildcard $(FIX_MARGIN_PATCH))
 TOP_FIX_INPUTS = $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_LANE_FILES) $(TOP_FIX_PATCHES) \
   $(addprefix $(TOP_FLOW)/,fix.mk fix_patch.tcl fix_stage.tcl)
 TOP_FIX_ENV = ECO_BASE_ODB=$(TOP_ECO_RESULTS)/6_final.odb ECO_BASE_SDC=$(TOP_ECO_RESULTS)/6_final.sdc \
-  ECO_RESULTS=$(TOP_FIX_RESULTS) ECO_WORK=$(TOP_FIX_WORK) ECO_PATCHES='$(TOP_FIX_PATCHES)' \
+  ECO_RESULTS=$(TOP_FIX_RESULTS) ECO_WORK=$(TOP_FIX_WORK) ECO_LOG=$(TOP_FIX_WORK)/stage.log ECO_REROUTE=$(TOP_FIX_WORK)/reroute.txt ECO_PATCHES='$(TOP_FIX_PATCHES)' \
   LANE_VIEWS=$(TOP_LANE_VIEWS) PLATFORM_DIR=$(TOP_ECO_PLATFORM) \
   MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7
 
 $(TOP_STAMPS)/fix.sha256: $(TOP_ECO_RESULTS)/6_final.gds top-force
 	$(call top_stamp,$(TOP_FIX_INPUTS))
 
+# A session that stops on a pin without access (exit 3) names that pin's net, and the next one reroutes it too.
 $(TOP_FIX_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/fix.sha256
 	@mkdir -p $(TOP_FIX_WORK) $(TOP_FIX_RESULTS)
-	$(TOP_FIX_ENV) openroad -threads 4 -no_splash -exit $(TOP_FLOW)/fix_stage.tcl > $(TOP_FIX_WORK)/stage.log 2>&1 \
-	  || { tail -20 $(TOP_FIX_WORK)/stage.log; exit 1; }
+	rm -f $(TOP_FIX_WORK)/reroute.txt
+	for session in 1 2 3 4; do \
+	  status=0; \
+	  $(TOP_FIX_ENV) openroad -threads 4 -no_splash -exit $(TOP_FLOW)/fix_stage.tcl > $(TOP_FIX_WORK)/stage.log 2>&1 \
+	    || status=$$?; \
+	  cp $(TOP_FIX_WORK)/stage.log $(TOP_FIX_WORK)/stage_$$session.log; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	if [ $$status -ne 0 ]; then tail -20 $(TOP_FIX_WORK)/stage.log; exit 1; fi
 	cat $(TOP_FIX_RESULTS)/fix_stage.txt
 
 $(TOP_FIX_RESULTS)/6_final.gds: $(TOP_FIX_RESULTS)/6_1_fill.odb
@@ -120,7 +128,8 @@ define fix_equiv
 	sed -e 's#@LIBERTY@#$(FIX_EQUIV_LIBERTY)#' -e 's#@MACROS@#$(FIX_EQUIV_MACROS)#' -e 's#@BLACKBOXES@#$(FIX_EQUIV_BOXES)#' \
 	  -e 's#@GOLD@#$(FIX_SYNTH_RESULTS)/1_2_yosys.v#' -e 's#@GATE@#$(2)#' $(TOP_ROOT)/eco/readback_release.eqy \
 	  > $(FIX_EQUIV)/$(1).eqy
-	cd $(FIX_EQUIV) && eqy -f -j 8 $(1).eqy > $(1).log 2>&1; echo "eqy exit $$?" >> $(FIX_EQUIV)/$(1).log
+	cd $(FIX_EQUIV) && status=0 && { eqy -f -j 8 $(1).eqy > $(1).log 2>&1 || status=$$?; } && \
+	  echo "eqy exit $$status" >> $(1).log
 	grep -v -e "Cannot find entity" -e "boxed module" -e "unused gate inputs" $(FIX_EQUIV)/$(1).log | tail -4
 endef
 

@@ -53,6 +53,16 @@ proc patch_functional_loads {net_name} {
   return $loads
 }
 
+# A cell that must stand beside another, rather than at the centre of its pins, names it here. Only the layout
+# stage reads the list.
+set ::patch_targets [dict create]
+proc patch_near {cell reference} {
+  if {[llength [get_cells -quiet $reference]] != 1} {
+    error "patch: cell $reference not found"
+  }
+  dict set ::patch_targets $cell $reference
+}
+
 # A patch runs against a list of the cells before it, and every cell that it adds must then have each pin on a net,
 # because connect_pin passes over a pin that it can't find. The names of the added cells are returned.
 proc patch_apply {patch} {

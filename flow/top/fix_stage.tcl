@@ -90,7 +90,7 @@ dict for {pin net} $pins_before {
     dict set touched_nets $net 1
   }
 }
-foreach name $resized {
+foreach name [concat $added $resized] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -143,10 +143,16 @@ proc pin_centre {inst} {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
-# Each filler within 30 um of the pins' centre is tried as the new cell's origin, nearest first. Fillers must cover
+# Each filler within 30 um of the pins' centre, or of the cell that the patch names, is tried as the new cell's origin, nearest first. Fillers must cover
 # the whole spot, so that it lies in a row and clear of every other cell.
 proc place_new {inst} {
   lassign [pin_centre $inst] x y
+  if {[dict exists $::patch_targets [$inst getName]]} {
+    set reference [$::block findInst [dict get $::patch_targets [$inst getName]]]
+    set box [$reference getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
   set reach [expr {30 * [$::block getDbUnitsPerMicron]}]
   set near {}
   foreach other [$::block getInsts] {
@@ -248,6 +254,16 @@ foreach name $resized {
 note "$fillers_removed filler cells made room and the gaps were filled again"
 
 # routing of the changed nets
+set reroute_extra {}
+if {[file exists $::env(ECO_REROUTE)]} {
+  set handle [open $::env(ECO_REROUTE)]
+  set reroute_extra [split [string trim [read $handle]] \n]
+  close $handle
+  note "nets rerouted because an earlier session found a pin of theirs without access: [join $reroute_extra {, }]"
+  foreach name $reroute_extra {
+    dict set touched_nets $name 1
+  }
+}
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -257,10 +273,6 @@ foreach name [dict keys $touched_nets] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-}
-note "nets rerouted: [llength [dict keys $touched_nets]]"
-foreach name [lsort [dict keys $touched_nets]] {
-  note "  $name"
 }
 global_route -end_incremental -congestion_report_file $eco_work/congestion.rpt
 
@@ -274,20 +286,60 @@ proc drc_count {file} {
   return $count
 }
 
-set route_started [clock seconds]
-detailed_route -output_drc $eco_work/drc.rpt -output_maze $eco_work/maze.log -verbose 1
+# The router can stop on a pin that it finds no access point for, on a net that the patches did not touch, and then
+# leaves the database without most of its wires. The stage then names that pin's net in ECO_REROUTE and stops, and
+# the next session destroys the net's wires along with the patched ones before routing.
+proc route {} {
+  set started [clock seconds]
+  if {![catch {detailed_route -output_drc $::eco_work/drc.rpt -output_maze $::eco_work/maze.log -verbose 1} message]} {
+    note "detailed route [expr {[clock seconds] - $started}] s"
+    return
+  }
+  flush stdout
+  set handle [open $::env(ECO_LOG)]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin]
+    set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "stage: the router names pin $pin, which the database lacks"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getName] ni $::reroute_extra} {
+      lappend nets [$net getName]
+    }
+  }
+  if {![llength $nets]} {
+    error "stage: detailed route stopped: $message"
+  }
+  note "detailed route stopped on a pin without access; nets to reroute in the next session: [join $nets {, }]"
+  set handle [open $::env(ECO_REROUTE) a]
+  puts $handle [join $nets \n]
+  close $handle
+  close $::report
+  exit 3
+}
+
+route
 set violations [drc_count $eco_work/drc.rpt]
-note "detailed route [expr {[clock seconds] - $route_started}] s, $violations violations"
+note "$violations violations after detailed route"
 set antennas [check_antennas]
 if {$antennas} {
   repair_antennas
-  detailed_route -output_drc $eco_work/drc.rpt -output_maze $eco_work/maze.log -verbose 1
+  route
   set violations [drc_count $eco_work/drc.rpt]
   note "$antennas antenna nets repaired, then $violations violations"
 }
 filler_placement $fill_masters
 check_placement
 global_connect
+
+note "nets rerouted: [llength [dict keys $touched_nets]]"
+foreach name [lsort [dict keys $touched_nets]] {
+  note "  $name"
+}
 
 # The stage's database is the flow's 6_1_fill of its own variant, so that the flow's final report writes
 # 6_final.odb, .def, .v and .spef from it and do-gds streams it.
