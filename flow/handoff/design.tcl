@@ -27,19 +27,9 @@ if {[$block getName] ne $level} {
 
 # kit libraries of the corner, for every Vt that the level uses
 # The kit's timing groups on output pins warn by the hundred, as in the flow, and are silenced the same way.
+source [file join [file dirname [info script]] .. common timing_model.tcl]
 suppress_message STA 1212
-set vts {}
-foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
-    dict set vts $vt 1
-  }
-}
-set kit_libs {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-foreach vt [lsort [dict keys $vts]] {
-  dict for {group date} $kit_libs {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$date
-  }
-}
+read_kit_libraries $block $corner
 
 # macros
 # The SRAMs have a typical view only, which serves every corner.

@@ -6,10 +6,11 @@ LANE_VIEWS_CORNERS = slow typical fast
 LANE_VIEWS_FILES = $(LANE_RESULTS)/qrd_lane.lef $(foreach corner,$(LANE_VIEWS_CORNERS),$(LANE_RESULTS)/qrd_lane_$(corner).lib)
 LANE_VIEWS_SDC = $(LANE_RESULTS)/qrd_lane_views.sdc
 LANE_VIEWS_INPUTS = $(LANE_VIEWS_DB) $(LANE_ROOT)/constraints/qrd_lane_func.sdc \
-  $(addprefix $(LANE_FLOW)/,abstract.tcl abstract.mk)
+  $(addprefix $(LANE_FLOW)/,abstract.tcl abstract.mk) $(LANE_ROOT)/flow/common/timing_model.tcl
 LANE_VIEWS_LOGS = $(LANE_WORK)/logs/asap7/qrd_lane/$(LANE_VARIANT)
 LANE_VIEWS_OPENROAD = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LANE_VIEWS_DB=$(LANE_VIEWS_DB) \
-  LANE_VIEWS_SDC=$(LANE_VIEWS_SDC) openroad -no_splash -threads 4 -exit
+  LANE_VIEWS_SOURCE_SDC=$(LANE_ROOT)/constraints/qrd_lane_func.sdc LANE_VIEWS_SDC=$(LANE_VIEWS_SDC) \
+  openroad -no_splash -threads 4 -exit
 
 .PHONY: lane-abstract
 
@@ -21,16 +22,9 @@ $(LANE_STAMPS)/views.sha256: lane-force
 	@test -f $(LANE_VIEWS_DB) || { echo "$(LANE_VIEWS_DB) is missing: place the lane first"; exit 1; }
 	$(call lane_stamp,$(LANE_VIEWS_INPUTS))
 
-# write_timing_model counts a port's driving cell into every arc, so the views' constraints leave it out. scan_en is
-# freed as well, so that the model also holds the chains' arcs for the top's shift mode. scan_mode stays held, because
-# in test mode the reset synchronizers pass core_rst_n straight to every flop, and that arc would stand as a failing
-# path in functional timing. Each corner is written in a session of its own, because with several loaded the fast
-# model gets the slow clock-to-output.
+# Each corner is written in a session of its own, because with several loaded the fast model gets the slow
+# clock-to-output.
 $(LANE_STAMPS)/views.done: $(LANE_STAMPS)/views.sha256
-	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis .*scan_en/d' $(LANE_ROOT)/constraints/qrd_lane_func.sdc \
-	  > $(LANE_VIEWS_SDC)
-	! grep -n -e set_driving_cell -e 'set_case_analysis.*scan_en' $(LANE_VIEWS_SDC)
-	grep -q 'set_case_analysis 0 .*scan_mode' $(LANE_VIEWS_SDC)
 	@mkdir -p $(LANE_VIEWS_LOGS)
 	LANE_VIEWS_CORNER=lef LANE_VIEWS_OUT=$(LANE_RESULTS)/qrd_lane.lef $(LANE_VIEWS_OPENROAD) $(LANE_FLOW)/abstract.tcl \
 	  > $(LANE_VIEWS_LOGS)/views_lef.log 2>&1 || { tail -20 $(LANE_VIEWS_LOGS)/views_lef.log; exit 1; }

@@ -113,10 +113,11 @@ LANE_FINAL_CORNERS = slow typical fast
 LANE_FINAL_FILES = $(addprefix $(LANE_FINAL_VIEWS)/,qrd_lane.lef qrd_lane.v qrd_lane.spef 6_final.gds) \
   $(foreach corner,$(LANE_FINAL_CORNERS),$(LANE_FINAL_VIEWS)/qrd_lane_$(corner).lib)
 LANE_FINAL_INPUTS = $(addprefix $(LANE_RESULTS)/,6_final.odb 6_final.spef 6_final.v 6_final.def 6_final.gds) \
-  $(LANE_ROOT)/constraints/qrd_lane_func.sdc $(LANE_FLOW)/views.tcl $(LANE_ROOT)/scripts/layout_picture.py
+  $(LANE_ROOT)/constraints/qrd_lane_func.sdc $(LANE_FLOW)/views.tcl $(LANE_ROOT)/flow/common/timing_model.tcl \
+  $(LANE_ROOT)/scripts/layout_picture.py
 LANE_FINAL_OPENROAD = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LANE_FINAL_DB=$(LANE_RESULTS)/6_final.odb \
-  LANE_FINAL_SPEF=$(LANE_RESULTS)/6_final.spef LANE_VIEWS_SDC=$(LANE_FINAL_VIEWS)/qrd_lane_views.sdc \
-  openroad -no_splash -threads 4 -exit
+  LANE_FINAL_SPEF=$(LANE_RESULTS)/6_final.spef LANE_VIEWS_SOURCE_SDC=$(LANE_ROOT)/constraints/qrd_lane_func.sdc \
+  LANE_VIEWS_SDC=$(LANE_FINAL_VIEWS)/qrd_lane_views.sdc openroad -no_splash -threads 4 -exit
 LANE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef)
 
@@ -125,14 +126,8 @@ lane-final: $(LANE_STAMPS)/final.done
 $(LANE_STAMPS)/final.sha256: $(LANE_RESULTS)/6_final.gds lane-force
 	$(call lane_stamp,$(LANE_FINAL_INPUTS))
 
-# write_timing_model counts a port's driving cell into every arc, so the views' constraints leave it out. scan_en is
-# freed so that the model also holds the chains' arcs for the top's shift mode, while scan_mode stays held, because
-# in test mode the reset synchronizers pass core_rst_n straight to every flop.
 $(LANE_STAMPS)/final.done: $(LANE_STAMPS)/final.sha256
 	@mkdir -p $(LANE_FINAL_VIEWS)
-	sed -e '/^set_driving_cell/d' -e '/^set_case_analysis .*scan_en/d' $(LANE_ROOT)/constraints/qrd_lane_func.sdc \
-	  > $(LANE_FINAL_VIEWS)/qrd_lane_views.sdc
-	! grep -n -e set_driving_cell -e 'set_case_analysis.*scan_en' $(LANE_FINAL_VIEWS)/qrd_lane_views.sdc
 	LANE_VIEWS_CORNER=lef LANE_VIEWS_OUT=$(LANE_FINAL_VIEWS)/qrd_lane.lef $(LANE_FINAL_OPENROAD) $(LANE_FLOW)/views.tcl \
 	  > $(LANE_FINAL_VIEWS)/views_lef.log 2>&1 || { tail -20 $(LANE_FINAL_VIEWS)/views_lef.log; exit 1; }
 	for corner in $(LANE_FINAL_CORNERS); do \

@@ -10,27 +10,11 @@ if {$::env(LANE_VIEWS_CORNER) eq "lef"} {
   exit
 }
 
-# kit libraries of the corner, for every Vt that the lane uses
-set corner_tag [dict get {slow SS typical TT fast FF} $::env(LANE_VIEWS_CORNER)]
-set vts {}
-foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
-    dict set vts $vt 1
-  }
-}
-set kit_libs {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-foreach vt [dict keys $vts] {
-  dict for {group date} $kit_libs {
-    read_liberty $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_$date
-  }
-}
-
-# constraints of the built tree, and the routed parasitics
+# kit libraries, constraints of the built tree, and the routed parasitics
+source [file join [file dirname [info script]] .. common timing_model.tcl]
+read_kit_libraries $block [dict get {slow SS typical TT fast FF} $::env(LANE_VIEWS_CORNER)]
+write_model_constraints $::env(LANE_VIEWS_SOURCE_SDC) $::env(LANE_VIEWS_SDC)
 set ::clock_tree_built 1
 source $::env(LANE_VIEWS_SDC)
 read_spef $::env(LANE_FINAL_SPEF)
-
-# model
-# The top adds its own latency to the lane's clock pins, so the model carries none of its own source latency.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name qrd_lane_$::env(LANE_VIEWS_CORNER) -cell_name qrd_lane $::env(LANE_VIEWS_OUT)
+write_model qrd_lane_$::env(LANE_VIEWS_CORNER) qrd_lane $::env(LANE_VIEWS_OUT)

@@ -1,0 +1,52 @@
+# Kit libraries and Liberty timing models, for the lane's own views and the hand-off views of both levels
+
+# kit libraries of one corner, for every Vt that a block uses
+proc read_kit_libraries {block corner} {
+  set vts {}
+  foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} {
+      dict set vts $vt 1
+    }
+  }
+  set kit_libs {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+  foreach vt [lsort [dict keys $vts]] {
+    dict for {group date} $kit_libs {
+      read_liberty $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$date
+    }
+  }
+}
+
+# model constraints from functional constraints
+# write_timing_model counts a port's driving cell into every arc, so the driving cells are left out. The scan
+# enable is freed so that the model also holds the chains' arcs for shift at the next level up, while scan_mode
+# stays held, because in test mode the reset synchronizers pass the reset pins straight to every flop.
+proc write_model_constraints {source_sdc model_sdc} {
+  set sdc [open $source_sdc]
+  set kept {}
+  set drivers 0
+  set enables 0
+  foreach line [split [read $sdc] \n] {
+    if {[string match set_driving_cell* $line]} {
+      incr drivers
+    } elseif {[regexp {^set_case_analysis \S+ \[get_ports \{?scan_en\}?\]$} $line]} {
+      incr enables
+    } else {
+      lappend kept $line
+    }
+  }
+  close $sdc
+  set held [regexp -line {^set_case_analysis 0 \[get_ports \{?scan_mode\}?\]$} [join $kept \n]]
+  if {!$drivers || $enables != 1 || !$held} {
+    error "$source_sdc is not the functional constraints that this script expects"
+  }
+  set sdc [open $model_sdc w]
+  puts -nonewline $sdc [join $kept \n]
+  close $sdc
+}
+
+# model
+# The next level adds its own latency to the clock pins, so the model carries no source latency of its own.
+proc write_model {library cell file} {
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name $library -cell_name $cell $file
+}
