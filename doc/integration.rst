@@ -36,7 +36,8 @@ top-route8, whose figures this document gives. build/handoff/manifest.txt names 
      - OpenROAD, against the netlist
    * - timing models, functional mode
      - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
-     - OpenSTA, every pin against the netlist's ports
+     - OpenSTA, every pin against the netlist's ports, the supply pins against the abstract and the clocks against
+       the mode's constraints
    * - netlists, without and with physical-only cells and supplies
      - ``NAME.v``, ``NAME.pg.v``
      - OpenSTA and OpenROAD
@@ -48,8 +49,28 @@ top-route8, whose figures this document gives. build/handoff/manifest.txt names 
      - OpenSTA, the slack of every port and group against the project's constraints
 
 Each top model rests in part on the SRAMs' typical-only model, so its figures through an SRAM are estimates. There is
-no timing model of the top in scan shift mode, the models' clock latency leaves out the lanes' own trees, and the
-supply pins of the models are plain pins.
+no timing model of the top in scan shift mode, and the models' clock latency leaves out the lanes' own trees.
+
+Timing models
+-------------
+
+Every model is written by OpenROAD's ``write_timing_model``, one corner to a session, from the routed database with
+sign-off's parasitics and the functional hand-off constraints without their driving cells. The models hold
+``scan_mode`` at 0 and leave ``scan_en`` free, so they also carry the chains' arcs.
+
+``write_timing_model`` writes ``VDD`` and ``VSS`` as plain input pins, so ``make handoff`` rewrites them. They become
+``pg_pin`` groups with ``pg_type`` ``primary_power`` and ``primary_ground``, taken from the database's supply nets,
+which are also the ``USE POWER`` and ``USE GROUND`` pins of the abstract. Every signal pin gets
+``related_power_pin`` and ``related_ground_pin``, and the library gets a ``voltage_map`` at the corner's supply
+voltage.
+
+No tool on the build machine checks these against the abstract, so the read-back stands in. OpenSTA reads each
+model, and its ``pg_pin`` types must match the ``USE`` of the abstract's supply pins as OpenROAD reads the LEF.
+OpenSTA keeps no related supply pin that a script can read, so the read-back reads the pin groups of the file
+itself and requires both related pins on every signal pin. It also requires the model's clock pins to be exactly
+the clocks of its mode's constraints, with setup, hold and clock-to-output arcs on every scan port. ``make
+handoff-bad`` shows it refusing a lane model whose ``VDD`` is a plain pin.
+
 
 Outline and pins
 ----------------

@@ -2,6 +2,7 @@
 
 HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 HANDOFF_FLOW = $(HANDOFF_ROOT)/flow/handoff
+HANDOFF_MODEL_TCL = $(HANDOFF_ROOT)/flow/common/timing_model.tcl
 HANDOFF_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 # inputs
@@ -45,7 +46,7 @@ handoff_blocks_qrd_top = qrd_lane:4 fakeram_256x128:4 fakeram_256x64:4
 HANDOFF_KIT_GDS = $(foreach vt,L R SL,$(HANDOFF_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 HANDOFF_OPENROAD = PLATFORM_DIR=$(HANDOFF_PLATFORM) openroad -no_splash -threads 2 -exit
 HANDOFF_STA = PLATFORM_DIR=$(HANDOFF_PLATFORM) sta -no_splash -threads 2 -exit
-HANDOFF_DESIGN_TCL = $(addprefix $(HANDOFF_FLOW)/,design.tcl slacks.tcl)
+HANDOFF_DESIGN_TCL = $(addprefix $(HANDOFF_FLOW)/,design.tcl slacks.tcl) $(HANDOFF_MODEL_TCL)
 
 # A stamp holds the sums of a stage's inputs and is rewritten only when they change, so its date moves only then.
 define handoff_stamp
@@ -117,7 +118,8 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_STAMPS)/$(1)_gds.sha256
 # read-back of the abstract and the layout
 $(HANDOFF_WORK)/$(1)_lef.pass: $(HANDOFF_WORK)/$(1)_abstract.done $(HANDOFF_FLOW)/lef_check.tcl
 	$$(call handoff_session,HANDOFF_LEVEL=$(1) HANDOFF_LEF=$(HANDOFF_DIR)/$(1)/$(1).lef \
-	  HANDOFF_WRAPPER=$(HANDOFF_WORK)/$(1)_wrapper.v $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/lef_check.tcl,$(1)_lef_check)
+	  HANDOFF_WRAPPER=$(HANDOFF_WORK)/$(1)_wrapper.v HANDOFF_SUPPLIES=$(HANDOFF_WORK)/$(1)_supplies.txt \
+	  $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/lef_check.tcl,$(1)_lef_check)
 	grep -E '^(abstract|READBACK)' $(HANDOFF_WORK)/logs/$(1)_lef_check.log > $$@
 
 $(HANDOFF_WORK)/$(1)_gds.pass: $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_WORK)/$(1)_abstract.done \
@@ -148,17 +150,18 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(2).sdc): $(HA
 	  $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/constraints.tcl,$(1)_$$*_$(2)_sdc)
 
 # timing model
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(HANDOFF_DIR)/$(1)/$(1)_func_$(2).sdc $(HANDOFF_FLOW)/model.tcl
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(HANDOFF_DIR)/$(1)/$(1)_func_$(2).sdc $(HANDOFF_FLOW)/model.tcl $(HANDOFF_MODEL_TCL)
 	$$(call handoff_session,HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_DB=$(handoff_results_$(1))/6_final.odb \
 	  HANDOFF_SPEF=$(handoff_parasitics_$(1))/$(2).spef HANDOFF_LANE_LIB=$(call handoff_lane_lib_$(1),$(2)) \
 	  HANDOFF_SDC=$$< HANDOFF_OUT=$$@ HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(1)_model_$(2).sdc \
 	  HANDOFF_RUN=$(handoff_run_$(1)) $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/model.tcl,$(1)_$(2)_lib)
 
-# read-back of the model against the level's ports
-$(HANDOFF_WORK)/$(1)_$(2)_lib.pass: $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(HANDOFF_WORK)/$(1)_abstract.done \
-  $(HANDOFF_FLOW)/readback.tcl
+# read-back of the model against the level's ports, the abstract's supplies and the mode's clocks
+$(HANDOFF_WORK)/$(1)_$(2)_lib.pass: $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(HANDOFF_WORK)/$(1)_lef.pass \
+  $(HANDOFF_DIR)/$(1)/$(1)_func_$(2).sdc $(HANDOFF_FLOW)/readback.tcl
 	$$(call handoff_session,HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_CHECK=model HANDOFF_LIB=$$< \
-	  HANDOFF_WRAPPER=$(HANDOFF_WORK)/$(1)_wrapper.v $(HANDOFF_STA) $(HANDOFF_FLOW)/readback.tcl,$(1)_$(2)_lib_check)
+	  HANDOFF_WRAPPER=$(HANDOFF_WORK)/$(1)_wrapper.v HANDOFF_SUPPLIES=$(HANDOFF_WORK)/$(1)_supplies.txt \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_func_$(2).sdc $(HANDOFF_STA) $(HANDOFF_FLOW)/readback.tcl,$(1)_$(2)_lib_check)
 	grep -E '^(model|READBACK)' $(HANDOFF_WORK)/logs/$(1)_$(2)_lib_check.log > $$@
 
 # read-back of the netlist, SPEF and each mode's constraints
@@ -202,17 +205,21 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_PASSES) $(HANDOFF_FLOW)/manifest.py hando
 # broken views
 # The read-back must fail on a lane model with one pin renamed, on functional constraints that name a port the lane
 # does not have, and on a lane abstract with one pin renamed, in OpenROAD and against the lane's layout, each with
-# the message of the unmatched object. The parasitics must be refused with the record of another level's run.
+# the message of the unmatched object. The parasitics must be refused with the record of another level's run. The
+# model read-back must also refuse a lane model whose VDD is a plain pin, as write_timing_model writes it.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
+HANDOFF_BAD_LANE_MODEL = HANDOFF_LEVEL=qrd_lane HANDOFF_CORNER=SS HANDOFF_CHECK=model \
+  HANDOFF_WRAPPER=$(HANDOFF_WORK)/qrd_lane_wrapper.v HANDOFF_SUPPLIES=$(HANDOFF_WORK)/qrd_lane_supplies.txt \
+  HANDOFF_SDC=$(HANDOFF_DIR)/qrd_lane/qrd_lane_func_SS.sdc
 
 handoff-bad: $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.lib $(HANDOFF_DIR)/qrd_lane/qrd_lane_func_SS.sdc \
-  $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.spef $(HANDOFF_DIR)/qrd_lane/qrd_lane.gds $(HANDOFF_WORK)/qrd_lane_abstract.done
+  $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.spef $(HANDOFF_DIR)/qrd_lane/qrd_lane.gds $(HANDOFF_WORK)/qrd_lane_abstract.done \
+  $(HANDOFF_WORK)/qrd_lane_lef.pass
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	sed '0,/pin("ctl_arm")/s//pin("ctl_armed")/' $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.lib > $(HANDOFF_BAD)/renamed_pin.lib
 	! cmp -s $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.lib $(HANDOFF_BAD)/renamed_pin.lib
-	if HANDOFF_LEVEL=qrd_lane HANDOFF_CORNER=SS HANDOFF_CHECK=model HANDOFF_LIB=$(HANDOFF_BAD)/renamed_pin.lib \
-	  HANDOFF_WRAPPER=$(HANDOFF_WORK)/qrd_lane_wrapper.v $(HANDOFF_STA) $(HANDOFF_FLOW)/readback.tcl \
+	if $(HANDOFF_BAD_LANE_MODEL) HANDOFF_LIB=$(HANDOFF_BAD)/renamed_pin.lib $(HANDOFF_STA) $(HANDOFF_FLOW)/readback.tcl \
 	  > $(HANDOFF_BAD)/renamed_pin.log 2>&1; then \
 	  echo "readback.tcl passed a lane model with a renamed pin"; exit 1; \
 	fi
@@ -233,7 +240,8 @@ handoff-bad: $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.lib $(HANDOFF_DIR)/qrd_lane/qrd
 	  > $(HANDOFF_BAD)/renamed_pin.lef
 	! cmp -s $(HANDOFF_DIR)/qrd_lane/qrd_lane.lef $(HANDOFF_BAD)/renamed_pin.lef
 	if HANDOFF_LEVEL=qrd_lane HANDOFF_LEF=$(HANDOFF_BAD)/renamed_pin.lef HANDOFF_WRAPPER=$(HANDOFF_WORK)/qrd_lane_wrapper.v \
-	  $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/lef_check.tcl > $(HANDOFF_BAD)/renamed_lef_pin.log 2>&1; then \
+	  HANDOFF_SUPPLIES=$(HANDOFF_BAD)/renamed_pin_supplies.txt $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/lef_check.tcl \
+	  > $(HANDOFF_BAD)/renamed_lef_pin.log 2>&1; then \
 	  echo "lef_check.tcl passed a lane abstract with a renamed pin"; exit 1; \
 	fi
 	grep -q 'instance u_qrd_lane port ctl_arm not found' $(HANDOFF_BAD)/renamed_lef_pin.log
@@ -250,4 +258,13 @@ handoff-bad: $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.lib $(HANDOFF_DIR)/qrd_lane/qrd
 	fi
 	grep -q 'does not name' $(HANDOFF_BAD)/other_run.log
 	cat $(HANDOFF_BAD)/other_run.log
+	sed '/pg_pin("VDD")/,/}/{s/pg_pin("VDD")/pin("VDD")/;s/voltage_name : VDD;/direction : input;/;s/pg_type : primary_power;/capacitance : 0.0000;/}' \
+	  $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.lib > $(HANDOFF_BAD)/plain_supply.lib
+	! cmp -s $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.lib $(HANDOFF_BAD)/plain_supply.lib
+	if $(HANDOFF_BAD_LANE_MODEL) HANDOFF_LIB=$(HANDOFF_BAD)/plain_supply.lib $(HANDOFF_STA) $(HANDOFF_FLOW)/readback.tcl \
+	  > $(HANDOFF_BAD)/plain_supply.log 2>&1; then \
+	  echo "readback.tcl passed a lane model whose VDD is a plain pin"; exit 1; \
+	fi
+	grep -q 'supply VDD is a power pin of the abstract but no power or ground pin of the model' $(HANDOFF_BAD)/plain_supply.log
+	grep '^FAIL' $(HANDOFF_BAD)/plain_supply.log | head -3
 	@echo "the read-back rejected each broken view and origin.py the other level's run, as expected"

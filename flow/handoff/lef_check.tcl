@@ -54,6 +54,14 @@ if {!$caught} {
         lappend failures "no $type pin"
       }
     }
+    # The models' read-back holds their supply pins to these.
+    set listing [open $::env(HANDOFF_SUPPLIES) w]
+    dict for {type names} $supplies {
+      foreach name $names {
+        puts $listing "$name $type"
+      }
+    }
+    close $listing
 
     # connections through the wrapper
     set instance [$block findInst u_$level]

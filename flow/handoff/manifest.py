@@ -63,6 +63,8 @@ lines.append("- The SRAM cells in qrd_top.gds are empty: the kit has no layout f
 lines.append("- The SDC files count each port budget from a register's clock arrival at their corner, written out as a")
 lines.append("  number, so each file serves its own corner only. The models hold scan_mode at 0 and leave scan_en")
 lines.append("  free: there is no model of qrd_top in scan shift mode.")
+lines.append("- The supply pins of every model are pg_pin groups with the types of the abstract's POWER and GROUND pins,")
+lines.append("  added after write_timing_model, which writes them as plain pins.")
 lines.append("")
 lines.append("Files")
 rows = []

@@ -52,11 +52,107 @@ if {$check eq "model"} {
         lappend failures "model pin $name is [get_property $pin direction], port $name is [get_property $port direction]"
       }
     }
-    set arcs [llength [[get_lib_cells */$level] timing_arc_sets]]
+    set cell [get_lib_cells */$level]
+    set arcs [llength [$cell timing_arc_sets]]
     if {!$arcs} {
       lappend failures "the model of $level has no timing arcs"
     }
-    puts "model $::env(HANDOFF_LIB): $pins pins matched to ports, $arcs timing arcs"
+
+    # supply pins against the abstract's
+    set abstract_supplies {}
+    set listing [open $::env(HANDOFF_SUPPLIES)]
+    foreach {name use} [read $listing] {
+      dict set abstract_supplies $name [dict get {POWER power GROUND ground} $use]
+    }
+    close $listing
+    set model_supplies {}
+    set ports [$cell liberty_port_iterator]
+    while {[$ports has_next]} {
+      set port [$ports next]
+      if {[$port is_pwr_gnd]} {
+        dict set model_supplies [$port name] [get_property $port direction]
+      }
+    }
+    $ports finish
+    dict for {name use} $abstract_supplies {
+      if {![dict exists $model_supplies $name]} {
+        lappend failures "supply $name is a $use pin of the abstract but no power or ground pin of the model"
+      } elseif {[dict get $model_supplies $name] ne $use} {
+        lappend failures "supply $name is a $use pin of the abstract but a [dict get $model_supplies $name] pin of the model"
+      }
+    }
+    dict for {name use} $model_supplies {
+      if {![dict exists $abstract_supplies $name]} {
+        lappend failures "model $use pin $name is no supply pin of the abstract"
+      }
+    }
+
+    # related supplies of every signal pin
+    # OpenSTA keeps no related supply that Tcl can read, so the pin groups of the file are read here.
+    set file [open $::env(HANDOFF_LIB)]
+    set text [read $file]
+    close $file
+    set related 0
+    set groups [regexp -all -inline {\n +pin\("([^"]+)"\) \{((?:\n +[a-z_]+ : [^;\n]*;)*)} $text]
+    if {[llength $groups] / 3 != [regexp -all {\n +pin\(} $text]} {
+      lappend failures "[regexp -all {\n +pin\(} $text] pin groups in the file, [expr {[llength $groups] / 3}] read"
+    }
+    foreach {-> name attributes} $groups {
+      set supplies_of_pin {}
+      foreach {attribute type} {related_power_pin power related_ground_pin ground} {
+        if {![regexp "\n +$attribute : (\\S+);" $attributes -> supply]} {
+          lappend failures "signal pin $name has no $attribute"
+        } elseif {![dict exists $model_supplies $supply] || [dict get $model_supplies $supply] ne $type} {
+          lappend failures "signal pin $name has $attribute $supply, which is no $type pin of the model"
+        } else {
+          lappend supplies_of_pin $supply
+        }
+      }
+      if {[llength $supplies_of_pin] == 2} {
+        incr related
+      }
+    }
+    if {!$related} {
+      lappend failures "no signal pin of the model is related to its supplies"
+    }
+
+    # clocks of the mode
+    # The model's clock pins are the sources of the clocks of its mode's hand-off constraints, and every scan port
+    # has its arcs to them.
+    set file [open $::env(HANDOFF_SDC)]
+    set sdc_clocks [regexp -all -inline -line {^create_clock .*\[get_ports \{?([^\}\]]+)\}?\]} [read $file]]
+    close $file
+    set mode_clocks [lsort -unique [lmap {-> port} $sdc_clocks {set port}]]
+    set model_clocks {}
+    set scan_arcs {}
+    foreach arc_set [$cell timing_arc_sets] {
+      set from [$arc_set from]
+      set role [$arc_set role]
+      if {$from ne "NULL" && $role in {setup hold {Reg Clk to Q}}} {
+        dict set model_clocks [$from name] 1
+        dict set scan_arcs [[$arc_set to] name] $role 1
+      }
+    }
+    set model_clocks [lsort [dict keys $model_clocks]]
+    if {$model_clocks ne $mode_clocks} {
+      lappend failures "the model's arcs start from $model_clocks, the clocks of [file tail $::env(HANDOFF_SDC)] from\
+        $mode_clocks"
+    }
+    set chain_pins 0
+    foreach port [get_ports {scan_in* scan_out*}] {
+      set name [get_full_name $port]
+      set needed [expr {[get_property $port direction] eq "input" ? {setup hold} : {{Reg Clk to Q}}}]
+      foreach role $needed {
+        if {![dict exists $scan_arcs $name $role]} {
+          lappend failures "scan pin $name has no $role arc"
+        }
+      }
+      incr chain_pins
+    }
+
+    puts "model $::env(HANDOFF_LIB): $pins pins matched to ports, $arcs timing arcs,\
+      supplies $model_supplies, $related signal pins related to them, clocks $model_clocks,\
+      $chain_pins scan pins with their arcs"
   }
 } else {
   # kit and macro libraries of the corner

@@ -125,9 +125,12 @@ decoder port slice (C1).
   less at FF, and a Vt swap cannot move the two corners apart (*Alzey-QRD offset schedule*).
 - The top's logic still gathers over the middle lanes rather than at the west and east ends that the plan draws.
   Regions at the ends made global placement diverge twice (run top-route1).
-- The hand-off timing model of the top gives a clock latency that leaves out the lanes' own trees, the model has no
-  shift-mode view, and write_timing_model writes the supply pins as plain pins. The flow's GDS of the top draws the
-  shapes of 151 cells that the lanes share twice; the hand-off GDS is merged without them.
+- The hand-off timing model of the top gives a clock latency that leaves out the lanes' own trees, and the model has
+  no shift-mode view. write_timing_model writes the supply pins as plain pins, so `make handoff` rewrites them as
+  `pg_pin` groups of the abstract's types with related supply pins on every signal pin. No tool here checks them
+  against the abstract, so the read-back stands in: the `pg_pin` types against the LEF's `USE`, and the related pins
+  read from the file's text (*Alzey-QRD integration notes*, section Timing models). The flow's GDS of the top draws
+  the shapes of 151 cells that the lanes share twice; the hand-off GDS is merged without them.
 - Top mutant 106 survives, and no test at the ports can catch it. Without the wait for the falling acknowledge the
   read side leaves reset 5 to 8 cycles earlier, which changes nothing the interface defines. The wait is kept as
   margin (*Alzey-QRD verification*).
