@@ -36,8 +36,11 @@ top-route8, whose figures this document gives. build/handoff/manifest.txt names 
      - OpenROAD, against the netlist
    * - timing models, functional mode
      - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
-     - OpenSTA, every pin against the netlist's ports, the supply pins against the abstract and the clocks against
-       the mode's constraints
+     - OpenSTA, every pin against the netlist's ports, the supply pins against the abstract, the clocks against the
+       mode's constraints, and the top's clock latency against flat timing
+   * - timing models of the top, scan shift mode
+     - ``qrd_top_shift_SS.lib``, ``qrd_top_shift_TT.lib``, ``qrd_top_shift_FF.lib``
+     - as the functional models
    * - netlists, without and with physical-only cells and supplies
      - ``NAME.v``, ``NAME.pg.v``
      - OpenSTA and OpenROAD
@@ -48,29 +51,38 @@ top-route8, whose figures this document gives. build/handoff/manifest.txt names 
      - ``NAME_func_SS.sdc`` and the rest
      - OpenSTA, the slack of every port and group against the project's constraints
 
-Each top model rests in part on the SRAMs' typical-only model, so its figures through an SRAM are estimates. There is
-no timing model of the top in scan shift mode, and the models' clock latency leaves out the lanes' own trees.
+Each top model rests in part on the SRAMs' typical-only model, so its figures through an SRAM are estimates.
 
 Timing models
 -------------
 
-Every model is written by OpenROAD's ``write_timing_model``, one corner to a session, from the routed database with
-sign-off's parasitics and the functional hand-off constraints without their driving cells. The models hold
-``scan_mode`` at 0 and leave ``scan_en`` free, so they also carry the chains' arcs.
+Every model is written by OpenROAD's ``write_timing_model``, one corner and mode to a session, from the routed
+database with sign-off's parasitics and the hand-off constraints of its mode without their driving cells. The
+functional models hold ``scan_mode`` at 0 and leave ``scan_en`` free, so they also carry the chains' arcs. The top's
+shift models hold ``scan_mode`` and ``scan_en`` at 1, as the shift constraints do, and every arc in them is timed
+from ``scan_clk``. The lane has no shift model of its own, since the top is its only user.
 
-``write_timing_model`` writes ``VDD`` and ``VSS`` as plain input pins, so ``make handoff`` rewrites them. They become
-``pg_pin`` groups with ``pg_type`` ``primary_power`` and ``primary_ground``, taken from the database's supply nets,
-which are also the ``USE POWER`` and ``USE GROUND`` pins of the abstract. Every signal pin gets
-``related_power_pin`` and ``related_ground_pin``, and the library gets a ``voltage_map`` at the corner's supply
-voltage.
+``write_timing_model`` cannot write two things that the chip needs, so ``make handoff`` rewrites its output:
 
-No tool on the build machine checks these against the abstract, so the read-back stands in. OpenSTA reads each
-model, and its ``pg_pin`` types must match the ``USE`` of the abstract's supply pins as OpenROAD reads the LEF.
-OpenSTA keeps no related supply pin that a script can read, so the read-back reads the pin groups of the file
-itself and requires both related pins on every signal pin. It also requires the model's clock pins to be exactly
-the clocks of its mode's constraints, with setup, hold and clock-to-output arcs on every scan port. ``make
-handoff-bad`` shows it refusing a lane model whose ``VDD`` is a plain pin.
+* It writes ``VDD`` and ``VSS`` as plain input pins. They become ``pg_pin`` groups with ``pg_type``
+  ``primary_power`` and ``primary_ground``, taken from the database's supply nets, which are also the ``USE POWER``
+  and ``USE GROUND`` pins of the abstract. Every signal pin gets ``related_power_pin`` and ``related_ground_pin``,
+  and the library gets a ``voltage_map`` at the corner's supply voltage.
+* Its clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) of the top take each lane's clock pin
+  for the lane's registers, so they leave out the lanes' own trees. The top's arcs are replaced by the flat
+  latency from each clock pin to every register and SRAM, the lanes' registers included. OpenSTA measures it on the
+  hand-off netlists and parasitics of both levels, under the model's own constraints and without derates, which is
+  how ``write_timing_model`` gives its arcs. Note that a reader with ideal clocks takes the latest of them off every
+  arc from a clock to an output.
 
+No tool on the build machine checks these against the abstract or the flat design, so the read-back stands in.
+OpenSTA reads each model, and its ``pg_pin`` types must match the ``USE`` of the abstract's supply pins as OpenROAD
+reads the LEF. OpenSTA keeps no related supply pin that a script can read, so the read-back reads the pin groups of
+the file itself and requires both related pins on every signal pin. It also requires the model's clock pins to be
+exactly the clocks of its mode's constraints, with setup, hold and clock-to-output arcs on every scan port, and the
+top's clock latency as OpenSTA reports it from the model to equal the flat figures within 0.01 ps. ``make
+handoff-bad`` shows each of these refusing a broken model: a lane model whose ``VDD`` is a plain pin, the top's
+functional model given as its shift model, and the top's model with ``write_timing_model``'s own clock tree arcs.
 
 Outline and pins
 ----------------

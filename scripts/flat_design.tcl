@@ -3,8 +3,8 @@
 # inputs
 set flat_corner $::env(FLAT_CORNER)
 set flat_mode $::env(FLAT_MODE)
-if {$flat_corner ni {SS FF}} {
-  error "FLAT_CORNER must be SS or FF, not $flat_corner"
+if {$flat_corner ni {SS TT FF}} {
+  error "FLAT_CORNER must be SS, TT or FF, not $flat_corner"
 }
 if {$flat_mode ni {func shift}} {
   error "FLAT_MODE must be func or shift, not $flat_mode"
@@ -12,7 +12,11 @@ if {$flat_mode ni {func shift}} {
 set project [file normalize [file join [file dirname [info script]] ..]]
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set liberty_dir $platform/lib/NLDM
+# The hand-off's latency session gives the constraints of the model that it measures for.
 set flat_sdc $project/constraints/qrd_top_$flat_mode.sdc
+if {[info exists ::env(FLAT_SDC)]} {
+  set flat_sdc $::env(FLAT_SDC)
+}
 set flat_reports $::env(FLAT_REPORTS)
 file mkdir $flat_reports
 

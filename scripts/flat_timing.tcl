@@ -1,6 +1,6 @@
 # Flat timing of qrd_top and its four lanes, one mode and corner a session
 # sta -no_splash -exit scripts/flat_timing.tcl, with FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_LANE_NETLIST,
-# FLAT_LANE_SPEF, FLAT_CORNER (SS or FF), FLAT_MODE (func or shift) and FLAT_REPORTS set
+# FLAT_LANE_SPEF, FLAT_CORNER (SS, TT or FF), FLAT_MODE (func or shift) and FLAT_REPORTS set
 source [file join [file dirname [info script]] flat_design.tcl]
 
 set summary [open $flat_reports/summary.txt w]

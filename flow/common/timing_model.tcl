@@ -16,11 +16,12 @@ proc read_kit_libraries {block corner} {
   }
 }
 
-# model constraints from functional constraints
-# write_timing_model counts a port's driving cell into every arc, so the driving cells are left out. The scan
-# enable is freed so that the model also holds the chains' arcs for shift at the next level up, while scan_mode
-# stays held, because in test mode the reset synchronizers pass the reset pins straight to every flop.
-proc write_model_constraints {source_sdc model_sdc} {
+# model constraints
+# write_timing_model counts a port's driving cell into every arc, so the driving cells are left out. In the
+# functional model the scan enable is freed so that the model also holds the chains' arcs for shift at the next
+# level up, while scan_mode stays held, because in test mode the reset synchronizers pass the reset pins straight to
+# every flop. The shift model keeps both held at 1, as the shift constraints set them.
+proc write_model_constraints {source_sdc model_sdc {mode func}} {
   set sdc [open $source_sdc]
   set kept {}
   set drivers 0
@@ -28,19 +29,26 @@ proc write_model_constraints {source_sdc model_sdc} {
   foreach line [split [read $sdc] \n] {
     if {[string match set_driving_cell* $line]} {
       incr drivers
-    } elseif {[regexp {^set_case_analysis \S+ \[get_ports \{?scan_en\}?\]$} $line]} {
+    } elseif {$mode eq "func" && [regexp {^set_case_analysis \S+ \[get_ports \{?scan_en\}?\]$} $line]} {
       incr enables
     } else {
       lappend kept $line
     }
   }
   close $sdc
-  set held [regexp -line {^set_case_analysis 0 \[get_ports \{?scan_mode\}?\]$} [join $kept \n]]
-  if {!$drivers || $enables != 1 || !$held} {
-    error "$source_sdc is not the functional constraints that this script expects"
+  set text [join $kept \n]
+  set held [expr {$mode eq "func" ? {scan_mode 0} : {scan_mode 1 scan_en 1}}]
+  set expected [expr {$drivers && $enables == ($mode eq "func")}]
+  dict for {port value} $held {
+    if {![regexp -line [format {^set_case_analysis %s \[get_ports \{?%s\}?\]$} $value $port] $text]} {
+      set expected 0
+    }
+  }
+  if {!$expected} {
+    error "$source_sdc is not the $mode constraints that this script expects"
   }
   set sdc [open $model_sdc w]
-  puts -nonewline $sdc [join $kept \n]
+  puts -nonewline $sdc $text
   close $sdc
 }
 

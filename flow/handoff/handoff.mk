@@ -43,6 +43,15 @@ handoff_lane_gds_qrd_top = $(HANDOFF_LANE_VIEWS)/6_final.gds
 handoff_empty_qrd_top = fakeram_256x128 fakeram_256x64
 handoff_blocks_qrd_top = qrd_lane:4 fakeram_256x128:4 fakeram_256x64:4
 
+# timing models
+# Both levels have a functional model, and the top also one for scan shift. The top's clock tree arcs are set from
+# its flat latency with the lanes' netlists and parasitics, since write_timing_model leaves the lanes' trees out.
+handoff_model_modes_qrd_lane = func
+handoff_model_modes_qrd_top = func shift
+# $(1) level, $(2) corner, $(3) mode
+handoff_model = $(HANDOFF_DIR)/$(1)/$(1)_$(if $(filter shift,$(3)),shift_)$(2).lib
+handoff_latency_qrd_top = $(HANDOFF_WORK)/latency/qrd_top_$(2)_$(1).tsv
+
 HANDOFF_KIT_GDS = $(foreach vt,L R SL,$(HANDOFF_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 HANDOFF_OPENROAD = PLATFORM_DIR=$(HANDOFF_PLATFORM) openroad -no_splash -threads 2 -exit
 HANDOFF_STA = PLATFORM_DIR=$(HANDOFF_PLATFORM) sta -no_splash -threads 2 -exit
@@ -149,21 +158,6 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(2).sdc): $(HA
 	  HANDOFF_OUT=$$@ HANDOFF_SLACKS=$(HANDOFF_WORK)/slacks/$(1)_$$*_$(2).tsv HANDOFF_RUN=$(handoff_run_$(1)) \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/constraints.tcl,$(1)_$$*_$(2)_sdc)
 
-# timing model
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(HANDOFF_DIR)/$(1)/$(1)_func_$(2).sdc $(HANDOFF_FLOW)/model.tcl $(HANDOFF_MODEL_TCL)
-	$$(call handoff_session,HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_DB=$(handoff_results_$(1))/6_final.odb \
-	  HANDOFF_SPEF=$(handoff_parasitics_$(1))/$(2).spef HANDOFF_LANE_LIB=$(call handoff_lane_lib_$(1),$(2)) \
-	  HANDOFF_SDC=$$< HANDOFF_OUT=$$@ HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(1)_model_$(2).sdc \
-	  HANDOFF_RUN=$(handoff_run_$(1)) $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/model.tcl,$(1)_$(2)_lib)
-
-# read-back of the model against the level's ports, the abstract's supplies and the mode's clocks
-$(HANDOFF_WORK)/$(1)_$(2)_lib.pass: $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(HANDOFF_WORK)/$(1)_lef.pass \
-  $(HANDOFF_DIR)/$(1)/$(1)_func_$(2).sdc $(HANDOFF_FLOW)/readback.tcl
-	$$(call handoff_session,HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_CHECK=model HANDOFF_LIB=$$< \
-	  HANDOFF_WRAPPER=$(HANDOFF_WORK)/$(1)_wrapper.v HANDOFF_SUPPLIES=$(HANDOFF_WORK)/$(1)_supplies.txt \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_func_$(2).sdc $(HANDOFF_STA) $(HANDOFF_FLOW)/readback.tcl,$(1)_$(2)_lib_check)
-	grep -E '^(model|READBACK)' $(HANDOFF_WORK)/logs/$(1)_$(2)_lib_check.log > $$@
-
 # read-back of the netlist, SPEF and each mode's constraints
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)_$(mode)_$(2)_sdc.pass): $(HANDOFF_WORK)/$(1)_%_$(2)_sdc.pass: \
   $(HANDOFF_DIR)/$(1)/$(1)_%_$(2).sdc $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef $(HANDOFF_WORK)/$(1)_abstract.done \
@@ -176,8 +170,55 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)_$(mode)_$(2)_sdc.pass): $(H
 
 endef
 
+# Rules of one timing model
+# $(1) level, $(2) corner, $(3) mode
+define handoff_model_rules
+
+$(call handoff_model,$(1),$(2),$(3)): $(HANDOFF_DIR)/$(1)/$(1)_$(3)_$(2).sdc $(call handoff_latency_$(1),$(2),$(3)) \
+  $(HANDOFF_FLOW)/model.tcl $(HANDOFF_MODEL_TCL)
+	$$(call handoff_session,HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) \
+	  HANDOFF_DB=$(handoff_results_$(1))/6_final.odb HANDOFF_SPEF=$(handoff_parasitics_$(1))/$(2).spef \
+	  HANDOFF_LANE_LIB=$(call handoff_lane_lib_$(1),$(2)) HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(1)_model_$(3)_$(2).sdc \
+	  $(if $(handoff_latency_$(1)),HANDOFF_LATENCY=$(call handoff_latency_$(1),$(2),$(3)) \
+	    HANDOFF_NATIVE=$(HANDOFF_WORK)/$(1)_$(3)_$(2)_native.lib) \
+	  HANDOFF_RUN=$(handoff_run_$(1)) $(HANDOFF_OPENROAD) $(HANDOFF_FLOW)/model.tcl,$(1)_$(3)_$(2)_lib)
+
+# read-back of the model against the level's ports, the abstract's supplies, the mode's clocks and the flat latency
+$(HANDOFF_WORK)/$(1)_$(3)_$(2)_lib.pass: $(call handoff_model,$(1),$(2),$(3)) $(HANDOFF_WORK)/$(1)_lef.pass \
+  $(HANDOFF_DIR)/$(1)/$(1)_$(3)_$(2).sdc $(call handoff_latency_$(1),$(2),$(3)) $(HANDOFF_FLOW)/readback.tcl
+	$$(call handoff_session,HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_CHECK=model HANDOFF_LIB=$$< \
+	  HANDOFF_WRAPPER=$(HANDOFF_WORK)/$(1)_wrapper.v HANDOFF_SUPPLIES=$(HANDOFF_WORK)/$(1)_supplies.txt \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(3)_$(2).sdc \
+	  $(if $(handoff_latency_$(1)),HANDOFF_LATENCY=$(call handoff_latency_$(1),$(2),$(3))) \
+	  $(HANDOFF_STA) $(HANDOFF_FLOW)/readback.tcl,$(1)_$(3)_$(2)_lib_check)
+	grep -E '^(model|READBACK)' $(HANDOFF_WORK)/logs/$(1)_$(3)_$(2)_lib_check.log | sed 's/^READBACK PASS .*/& $(3)/' > $$@
+
+endef
+
+# Flat clock latency of the top at one corner and mode, under the constraints of its model
+# $(1) corner, $(2) mode
+define handoff_latency_rules
+
+$(call handoff_latency_qrd_top,$(1),$(2)): $(HANDOFF_DIR)/qrd_top/qrd_top_$(2)_$(1).sdc \
+  $(HANDOFF_DIR)/qrd_top/qrd_top_$(1).spef $(HANDOFF_DIR)/qrd_lane/qrd_lane_$(1).spef \
+  $(HANDOFF_WORK)/qrd_top_abstract.done $(HANDOFF_WORK)/qrd_lane_abstract.done $(HANDOFF_FLOW)/latency.tcl \
+  $(HANDOFF_ROOT)/scripts/flat_design.tcl $(HANDOFF_MODEL_TCL)
+	@mkdir -p $$(dir $$@)
+	$$(call handoff_session,HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) HANDOFF_SDC=$$< HANDOFF_LATENCY=$$@ \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/latency/qrd_top_model_$(2)_$(1).sdc \
+	  FLAT_TOP_NETLIST=$(HANDOFF_DIR)/qrd_top/qrd_top.v FLAT_TOP_SPEF=$(HANDOFF_DIR)/qrd_top/qrd_top_$(1).spef \
+	  FLAT_LANE_NETLIST=$(HANDOFF_DIR)/qrd_lane/qrd_lane.v FLAT_LANE_SPEF=$(HANDOFF_DIR)/qrd_lane/qrd_lane_$(1).spef \
+	  FLAT_REPORTS=$(HANDOFF_WORK)/latency/$(2)_$(1) $(HANDOFF_STA) $(HANDOFF_FLOW)/latency.tcl,qrd_top_$(2)_$(1)_latency)
+
+endef
+
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(level),$(corner)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(handoff_model_modes_$(level)),\
+  $(eval $(call handoff_model_rules,$(level),$(corner),$(mode))))))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(handoff_model_modes_qrd_top),\
+  $(eval $(call handoff_latency_rules,$(corner),$(mode)))))
 
 # The top's database was placed against the lane's views, so its abstract and stream must be the lane's own.
 $(HANDOFF_STAMPS)/lane_views.sha256: handoff-force
@@ -192,7 +233,8 @@ $(HANDOFF_WORK)/lane_views.pass: $(HANDOFF_STAMPS)/lane_views.sha256 $(HANDOFF_W
 # manifest
 HANDOFF_PASSES = $(HANDOFF_WORK)/lane_views.pass \
   $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_WORK)/$(level)_,lef.pass gds.pass) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(level)_$(corner)_lib.pass \
+    $(foreach corner,$(HANDOFF_CORNERS),\
+      $(foreach mode,$(handoff_model_modes_$(level)),$(HANDOFF_WORK)/$(level)_$(mode)_$(corner)_lib.pass) \
       $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)_$(mode)_$(corner)_sdc.pass)))
 
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_PASSES) $(HANDOFF_FLOW)/manifest.py handoff-force
@@ -206,15 +248,21 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_PASSES) $(HANDOFF_FLOW)/manifest.py hando
 # The read-back must fail on a lane model with one pin renamed, on functional constraints that name a port the lane
 # does not have, and on a lane abstract with one pin renamed, in OpenROAD and against the lane's layout, each with
 # the message of the unmatched object. The parasitics must be refused with the record of another level's run. The
-# model read-back must also refuse a lane model whose VDD is a plain pin, as write_timing_model writes it.
+# model read-back must also refuse a lane model whose VDD is a plain pin, as write_timing_model writes it, the top's
+# functional model given as its shift model, and the top's model with write_timing_model's own clock tree arcs,
+# which leave the lanes' trees out.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 HANDOFF_BAD_LANE_MODEL = HANDOFF_LEVEL=qrd_lane HANDOFF_CORNER=SS HANDOFF_CHECK=model \
   HANDOFF_WRAPPER=$(HANDOFF_WORK)/qrd_lane_wrapper.v HANDOFF_SUPPLIES=$(HANDOFF_WORK)/qrd_lane_supplies.txt \
   HANDOFF_SDC=$(HANDOFF_DIR)/qrd_lane/qrd_lane_func_SS.sdc
+HANDOFF_BAD_TOP_MODEL = HANDOFF_LEVEL=qrd_top HANDOFF_CORNER=SS HANDOFF_CHECK=model \
+  HANDOFF_WRAPPER=$(HANDOFF_WORK)/qrd_top_wrapper.v HANDOFF_SUPPLIES=$(HANDOFF_WORK)/qrd_top_supplies.txt
 
 handoff-bad: $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.lib $(HANDOFF_DIR)/qrd_lane/qrd_lane_func_SS.sdc \
   $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.spef $(HANDOFF_DIR)/qrd_lane/qrd_lane.gds $(HANDOFF_WORK)/qrd_lane_abstract.done \
-  $(HANDOFF_WORK)/qrd_lane_lef.pass
+  $(HANDOFF_WORK)/qrd_lane_lef.pass $(HANDOFF_WORK)/qrd_top_lef.pass $(call handoff_model,qrd_top,SS,func) \
+  $(HANDOFF_DIR)/qrd_top/qrd_top_func_SS.sdc $(HANDOFF_DIR)/qrd_top/qrd_top_shift_SS.sdc \
+  $(call handoff_latency_qrd_top,SS,func)
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	sed '0,/pin("ctl_arm")/s//pin("ctl_armed")/' $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.lib > $(HANDOFF_BAD)/renamed_pin.lib
@@ -258,13 +306,28 @@ handoff-bad: $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.lib $(HANDOFF_DIR)/qrd_lane/qrd
 	fi
 	grep -q 'does not name' $(HANDOFF_BAD)/other_run.log
 	cat $(HANDOFF_BAD)/other_run.log
-	sed '/pg_pin("VDD")/,/}/{s/pg_pin("VDD")/pin("VDD")/;s/voltage_name : VDD;/direction : input;/;s/pg_type : primary_power;/capacitance : 0.0000;/}' \
+	sed '/pg_pin("VDD")/,/}/{s/pg_pin/pin/;s/voltage_name : VDD;/direction : input;/;s/pg_type : .*;/capacitance : 0.0000;/}' \
 	  $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.lib > $(HANDOFF_BAD)/plain_supply.lib
 	! cmp -s $(HANDOFF_DIR)/qrd_lane/qrd_lane_SS.lib $(HANDOFF_BAD)/plain_supply.lib
 	if $(HANDOFF_BAD_LANE_MODEL) HANDOFF_LIB=$(HANDOFF_BAD)/plain_supply.lib $(HANDOFF_STA) $(HANDOFF_FLOW)/readback.tcl \
 	  > $(HANDOFF_BAD)/plain_supply.log 2>&1; then \
 	  echo "readback.tcl passed a lane model whose VDD is a plain pin"; exit 1; \
 	fi
-	grep -q 'supply VDD is a power pin of the abstract but no power or ground pin of the model' $(HANDOFF_BAD)/plain_supply.log
-	grep '^FAIL' $(HANDOFF_BAD)/plain_supply.log | head -3
+	grep -q 'supply VDD is a power pin of the abstract but no power or ground pin' $(HANDOFF_BAD)/plain_supply.log
+	grep -m 3 '^FAIL' $(HANDOFF_BAD)/plain_supply.log
+	if $(HANDOFF_BAD_TOP_MODEL) HANDOFF_LIB=$(call handoff_model,qrd_top,SS,func) \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/qrd_top/qrd_top_shift_SS.sdc $(HANDOFF_STA) $(HANDOFF_FLOW)/readback.tcl \
+	  > $(HANDOFF_BAD)/functional_as_shift.log 2>&1; then \
+	  echo "readback.tcl passed the top's functional model as its shift model"; exit 1; \
+	fi
+	grep -q "the model's arcs start from .*core_clk, the clocks of qrd_top_shift_SS.sdc from scan_clk" \
+	  $(HANDOFF_BAD)/functional_as_shift.log
+	grep '^FAIL' $(HANDOFF_BAD)/functional_as_shift.log
+	if $(HANDOFF_BAD_TOP_MODEL) HANDOFF_LIB=$(HANDOFF_WORK)/qrd_top_func_SS_native.lib \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/qrd_top/qrd_top_func_SS.sdc HANDOFF_LATENCY=$(call handoff_latency_qrd_top,SS,func) \
+	  $(HANDOFF_STA) $(HANDOFF_FLOW)/readback.tcl > $(HANDOFF_BAD)/lane_trees_left_out.log 2>&1; then \
+	  echo "readback.tcl passed the top's model with write_timing_model's own clock tree arcs"; exit 1; \
+	fi
+	grep -q 'adc_clk0 .* latency .* ps in the model, .* ps in flat timing' $(HANDOFF_BAD)/lane_trees_left_out.log
+	grep '^FAIL' $(HANDOFF_BAD)/lane_trees_left_out.log
 	@echo "the read-back rejected each broken view and origin.py the other level's run, as expected"

@@ -16,6 +16,9 @@ DESCRIPTIONS = [
     (".pg.v", "netlist with every placed cell and the supply pins, for LVS"),
     (".v", "logical netlist without physical-only cells or supplies, for timing and simulation"),
     (".spef", "parasitics, sign-off's extraction"),
+    ("_shift_SS.lib", "timing model (write_timing_model), scan shift mode"),
+    ("_shift_TT.lib", "timing model (write_timing_model), scan shift mode"),
+    ("_shift_FF.lib", "timing model (write_timing_model), scan shift mode"),
     (".lib", "timing model (write_timing_model), functional mode"),
     (".sdc", "constraints, standalone"),
 ]
@@ -56,15 +59,18 @@ for level, run in sorted(runs.items()):
 lines.append("")
 lines.append("Notes")
 lines.append("- qrd_top's timing models rest on the SRAMs' typical-only model (fakeram_256x128, fakeram_256x64),")
-lines.append("  derated by 10% at every corner, so every figure of qrd_top_SS.lib, qrd_top_TT.lib and qrd_top_FF.lib")
-lines.append("  whose path passes through an SRAM is an estimate.")
+lines.append("  derated by 10% at every corner, so every figure of qrd_top's functional and shift models whose path")
+lines.append("  passes through an SRAM is an estimate.")
 lines.append("- The kit has one set of extraction rules, so the SPEF of SS, TT and FF is one extraction under three names.")
 lines.append("- The SRAM cells in qrd_top.gds are empty: the kit has no layout for them.")
 lines.append("- The SDC files count each port budget from a register's clock arrival at their corner, written out as a")
-lines.append("  number, so each file serves its own corner only. The models hold scan_mode at 0 and leave scan_en")
-lines.append("  free: there is no model of qrd_top in scan shift mode.")
+lines.append("  number, so each file serves its own corner only. The functional models hold scan_mode at 0 and leave")
+lines.append("  scan_en free. qrd_top's shift models hold both at 1 and are timed by scan_clk alone.")
 lines.append("- The supply pins of every model are pg_pin groups with the types of the abstract's POWER and GROUND pins,")
 lines.append("  added after write_timing_model, which writes them as plain pins.")
+lines.append("- qrd_top's clock tree arcs (min and max clock_tree_path) are its flat clock latency from each clock pin to")
+lines.append("  every register and SRAM, the lanes' included, without derates. write_timing_model's own take each lane's")
+lines.append("  clock pin for the lane's registers.")
 lines.append("")
 lines.append("Files")
 rows = []

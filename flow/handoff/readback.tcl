@@ -77,8 +77,8 @@ if {$check eq "model"} {
     dict for {name use} $abstract_supplies {
       if {![dict exists $model_supplies $name]} {
         lappend failures "supply $name is a $use pin of the abstract but no power or ground pin of the model"
-      } elseif {[dict get $model_supplies $name] ne $use} {
-        lappend failures "supply $name is a $use pin of the abstract but a [dict get $model_supplies $name] pin of the model"
+      } elseif {[set found [dict get $model_supplies $name]] ne $use} {
+        lappend failures "supply $name is a $use pin of the abstract but a $found pin of the model"
       }
     }
     dict for {name use} $model_supplies {
@@ -150,9 +150,56 @@ if {$check eq "model"} {
       incr chain_pins
     }
 
+    # clock latency against flat timing
+    # The wrapper drives each clock pin straight from its port, so the latency is the model's own clock tree arcs.
+    set latencies 0
+    if {[info exists ::env(HANDOFF_LATENCY)]} {
+      set flat {}
+      set table [open $::env(HANDOFF_LATENCY)]
+      foreach row [lrange [split [string trim [read $table]] \n] 1 end] {
+        lassign [split $row \t] pin group count min_rise min_fall max_rise max_fall
+        if {$group eq "registers"} {
+          dict set flat $pin [list $min_rise $max_rise $min_fall $max_fall]
+        }
+      }
+      close $table
+      foreach pin $mode_clocks {
+        create_clock -name $pin -period 1000 [get_ports $pin]
+      }
+      set_propagated_clock [all_clocks]
+      foreach pin $mode_clocks {
+        with_output_to_variable report [list report_clock_latency -include_internal_latency -clocks $pin -digits 4]
+        set reported {}
+        set edge ""
+        foreach line [split $report \n] {
+          regexp {^(rise|fall) -> } $line -> edge
+          if {[regexp {^ *(\S+) +(\S+) internal clock latency$} $line -> early late]} {
+            dict set reported $edge [list $early $late]
+          }
+        }
+        set model {}
+        foreach edge {rise fall} {
+          if {[dict exists $reported $edge]} {
+            lappend model {*}[dict get $reported $edge]
+          }
+        }
+        if {![dict exists $flat $pin]} {
+          lappend failures "flat timing gives no latency for $pin"
+        } elseif {[llength $model] != 4} {
+          lappend failures "the model gives no clock tree latency for $pin"
+        } else {
+          foreach value $model reference [dict get $flat $pin] what {{min rise} {max rise} {min fall} {max fall}} {
+            if {abs($value - $reference) > 0.01} {
+              lappend failures "$pin $what latency $value ps in the model, $reference ps in flat timing"
+            }
+          }
+          incr latencies
+        }
+      }
+    }
     puts "model $::env(HANDOFF_LIB): $pins pins matched to ports, $arcs timing arcs,\
       supplies $model_supplies, $related signal pins related to them, clocks $model_clocks,\
-      $chain_pins scan pins with their arcs"
+      $chain_pins scan pins with their arcs, $latencies clock latencies matched to flat timing"
   }
 } else {
   # kit and macro libraries of the corner

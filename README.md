@@ -125,12 +125,14 @@ decoder port slice (C1).
   less at FF, and a Vt swap cannot move the two corners apart (*Alzey-QRD offset schedule*).
 - The top's logic still gathers over the middle lanes rather than at the west and east ends that the plan draws.
   Regions at the ends made global placement diverge twice (run top-route1).
-- The hand-off timing model of the top gives a clock latency that leaves out the lanes' own trees, and the model has
-  no shift-mode view. write_timing_model writes the supply pins as plain pins, so `make handoff` rewrites them as
-  `pg_pin` groups of the abstract's types with related supply pins on every signal pin. No tool here checks them
-  against the abstract, so the read-back stands in: the `pg_pin` types against the LEF's `USE`, and the related pins
-  read from the file's text (*Alzey-QRD integration notes*, section Timing models). The flow's GDS of the top draws
-  the shapes of 151 cells that the lanes share twice; the hand-off GDS is merged without them.
+- write_timing_model writes the supply pins of a model as plain pins, and its clock tree arcs of the top take each
+  lane's clock pin for the lane's registers, leaving the lanes' own trees out. `make handoff` rewrites both: the
+  supplies as `pg_pin` groups of the abstract's types with related supply pins on every signal pin, and the top's
+  clock tree arcs from its flat latency with both levels' netlists and parasitics. No tool here checks them against
+  the abstract or the flat design, so the read-back stands in: the `pg_pin` types against the LEF's `USE`, the
+  related pins read from the file's text, and the latency against the flat figures (*Alzey-QRD integration notes*,
+  section Timing models). The flow's GDS of the top draws the shapes of 151 cells that the lanes share twice; the
+  hand-off GDS is merged without them.
 - Top mutant 106 survives, and no test at the ports can catch it. Without the wait for the falling acknowledge the
   read side leaves reset 5 to 8 cycles earlier, which changes nothing the interface defines. The wait is kept as
   margin (*Alzey-QRD verification*).
@@ -167,7 +169,7 @@ what it does not measure. Outside `make signoff`:
 | target | what it does |
 |---|---|
 | `offset-table TABLE_RUN=run`, `outline-table TABLE_RUN=run` | writes the generated tables of *Alzey-QRD offset schedule* and *Alzey-QRD integration notes* from the routed, extracted top |
-| `handoff HANDOFF_LANE_RUN=run HANDOFF_TOP_RUN=run` | builds the hand-off views of both levels into build/handoff/ from the routed databases and sign-off's parasitics, reads each back once, and writes a manifest with the run and commit of each file; `handoff-bad` shows that the read-back fails on a broken view |
+| `handoff HANDOFF_LANE_RUN=run HANDOFF_TOP_RUN=run` | builds the hand-off views of both levels, with the top's timing models in both modes, into build/handoff/ from the routed databases and sign-off's parasitics, reads each back once, and writes a manifest with the run and commit of each file; `handoff-bad` shows that the read-back fails on a broken view |
 | `top-pictures`, `lane-unit-picture`, `lane-picture` | the pictures of the routed top (cells by unit, and the clock tree by branch), the routed lane's cells by unit with its pins, and the lane's from the flow's final placement view, written to build/pictures or to `PICTURE_DIR` |
 
 A release also runs `signoff run signoff/NAME.toml --release` on each level, which applies the release bars.
