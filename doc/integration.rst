@@ -68,8 +68,9 @@ from ``scan_clk``. The lane has no shift model of its own, since the top is its 
   ``primary_power`` and ``primary_ground``, taken from the database's supply nets, which are also the ``USE POWER``
   and ``USE GROUND`` pins of the abstract. Every signal pin gets ``related_power_pin`` and ``related_ground_pin``,
   and the library gets a ``voltage_map`` at the corner's supply voltage.
-* Its clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) of the top take each lane's clock pin
-  for the lane's registers, so they leave out the lanes' own trees. The top's arcs are replaced by the flat
+* Its clock tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) of the top leave out the lanes' own
+  trees. Where a lane's clock pin is the earliest or latest that they see, as on every ``adc_clkN`` and on
+  ``scan_clk`` in shift, they end at that pin. The top's arcs are replaced by the flat
   latency from each clock pin to every register and SRAM, the lanes' registers included. OpenSTA measures it on the
   hand-off netlists and parasitics of both levels, under the model's own constraints and without derates, which is
   how ``write_timing_model`` gives its arcs. Note that a reader with ideal clocks takes the latest of them off every

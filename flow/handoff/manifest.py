@@ -69,8 +69,8 @@ lines.append("  scan_en free. qrd_top's shift models hold both at 1 and are time
 lines.append("- The supply pins of every model are pg_pin groups with the types of the abstract's POWER and GROUND pins,")
 lines.append("  added after write_timing_model, which writes them as plain pins.")
 lines.append("- qrd_top's clock tree arcs (min and max clock_tree_path) are its flat clock latency from each clock pin to")
-lines.append("  every register and SRAM, the lanes' included, without derates. write_timing_model's own take each lane's")
-lines.append("  clock pin for the lane's registers.")
+lines.append("  every register and SRAM, the lanes' included, without derates. write_timing_model's own leave out the")
+lines.append("  lanes' trees.")
 lines.append("")
 lines.append("Files")
 rows = []

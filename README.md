@@ -125,14 +125,14 @@ decoder port slice (C1).
   less at FF, and a Vt swap cannot move the two corners apart (*Alzey-QRD offset schedule*).
 - The top's logic still gathers over the middle lanes rather than at the west and east ends that the plan draws.
   Regions at the ends made global placement diverge twice (run top-route1).
-- write_timing_model writes the supply pins of a model as plain pins, and its clock tree arcs of the top take each
-  lane's clock pin for the lane's registers, leaving the lanes' own trees out. `make handoff` rewrites both: the
-  supplies as `pg_pin` groups of the abstract's types with related supply pins on every signal pin, and the top's
-  clock tree arcs from its flat latency with both levels' netlists and parasitics. No tool here checks them against
-  the abstract or the flat design, so the read-back stands in: the `pg_pin` types against the LEF's `USE`, the
-  related pins read from the file's text, and the latency against the flat figures (*Alzey-QRD integration notes*,
-  section Timing models). The flow's GDS of the top draws the shapes of 151 cells that the lanes share twice; the
-  hand-off GDS is merged without them.
+- write_timing_model writes the supply pins of a model as plain pins, and its clock tree arcs of the top end at the
+  lanes' clock pins, leaving the lanes' own trees out. `make handoff` rewrites both: the supplies as `pg_pin` groups
+  of the abstract's types with related supply pins on every signal pin, and the top's clock tree arcs from its flat
+  latency with both levels' netlists and parasitics. No tool here checks them against the abstract or the flat
+  design, so the read-back stands in: the `pg_pin` types against the LEF's `USE`, the related pins read from the
+  file's text, and the latency against the flat figures (*Alzey-QRD integration notes*, section Timing models). The
+  flow's GDS of the top draws the shapes of 151 cells that the lanes share twice; the hand-off GDS is merged without
+  them.
 - Top mutant 106 survives, and no test at the ports can catch it. Without the wait for the falling acknowledge the
   read side leaves reset 5 to 8 cycles earlier, which changes nothing the interface defines. The wait is kept as
   margin (*Alzey-QRD verification*).
