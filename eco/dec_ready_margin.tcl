@@ -5,12 +5,12 @@
 set free_n [patch_net {_19240_/Y}]
 
 make_instance eco_dec_ready_buffer BUFx12f_ASAP7_75t_L
-make_net eco_dec_ready_far
+set far [make_net eco_dec_ready_far]
 connect_pin $free_n eco_dec_ready_buffer/A
-connect_pin eco_dec_ready_far eco_dec_ready_buffer/Y
+connect_pin $far eco_dec_ready_buffer/Y
 patch_near eco_dec_ready_buffer _19240_
 
 foreach pin {place3602/A place3603/A} {
   disconnect_pin $free_n $pin
-  connect_pin eco_dec_ready_far $pin
+  connect_pin $far $pin
 }

@@ -9,19 +9,20 @@ set busy_loads [patch_functional_loads $busy_n]
 
 # release tag
 make_instance eco_readback_release_inv INVx1_ASAP7_75t_L
-make_net eco_readback_release
+set release [make_net eco_readback_release]
 connect_pin $release_n eco_readback_release_inv/A
-connect_pin eco_readback_release eco_readback_release_inv/Y
+connect_pin $release eco_readback_release_inv/Y
 
 # masked busy, low while busy and not released
 make_instance eco_readback_busy_or OR2x2_ASAP7_75t_L
-make_net eco_readback_busy_n
+set masked_n [make_net eco_readback_busy_n]
 connect_pin $busy_n eco_readback_busy_or/A
-connect_pin eco_readback_release eco_readback_busy_or/B
-connect_pin eco_readback_busy_n eco_readback_busy_or/Y
+connect_pin $release eco_readback_busy_or/B
+connect_pin $masked_n eco_readback_busy_or/Y
 
 # loads moved
+# A new net is used through the object that make_net returns, since the layout database may give it another name.
 foreach pin $busy_loads {
   disconnect_pin $busy_n $pin
-  connect_pin eco_readback_busy_n $pin
+  connect_pin $masked_n $pin
 }

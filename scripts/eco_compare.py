@@ -57,7 +57,11 @@ def read_def(path):
                 name, rest = match.groups()
                 split = re.search(r"\+\s+(ROUTED|FIXED|COVER|NOSHIELD)\b", rest)
                 connections = rest[: split.start()] if split else rest
-                routing = rest[split.start():] if split else ""
+                # A wire is compared as the set of its pieces, since the router may write the same pieces in
+                # another order.
+                routing_text = rest[split.start():] if split else ""
+                pieces = re.split(r"\s+NEW\s+", re.sub(r"^\+\s+(ROUTED|FIXED|COVER|NOSHIELD)\s+", "", routing_text))
+                routing = tuple(sorted(piece.strip() for piece in pieces if piece.strip()))
                 pins = frozenset(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections))
                 use = re.search(r"\+\s+USE\s+(\S+)", rest)
                 target[name] = (pins, routing, use.group(1) if use else "SIGNAL")

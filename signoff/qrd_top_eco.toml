@@ -2,23 +2,23 @@ include = "signoff/qrd_top.limits.toml"
 design = "designs/qrd_top_eco.json"
 
 [vars]
-# Release 1.2's routed top after its SRAM offset stage, and the ECO stage of release 1.3 on it (flow/top/fix.mk)
+# Release 1.2's routed top after its SRAM offset stage, the ECO stage of release 1.3 on it, and the offset stage
+# again on the result, the routed top of release 1.3 (flow/top/fix.mk)
 start = "build/top/results/asap7/qrd_top/eco"
-final = "build/top/results/asap7/qrd_top/fix"
+fix = "build/top/results/asap7/qrd_top/fix"
+final = "build/top/results/asap7/qrd_top/r13"
 lane = "build/lane/views/base"
 
 # The synthesized netlist is release 1.2's synthesis with the same gate-level patch as the layout.
 [files]
-synth = "$final/1_2_yosys.v"
+synth = "$fix/1_2_yosys.v"
 odb = "$final/6_final.odb"
 gds = "$final/6_final.gds"
 
-# The ECO adds cells in free sites and moves none. Only filler cells leave, at the sites that the new cells take.
+# The ECO adds cells in filler sites and moves none.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*"]
-reason = "filler cells give up their sites to the cells that the ECO adds, and the gaps left are filled again"
 
 # Modes
 [[mode]]

@@ -11,9 +11,14 @@ FIX_MARGIN_PATCH = $(TOP_ROOT)/eco/dec_ready_margin.tcl
 TOP_FIX_VARIANT = fix
 TOP_FIX_RESULTS = $(TOP_WORK)/results/asap7/qrd_top/$(TOP_FIX_VARIANT)
 TOP_FIX_WORK = $(TOP_WORK)/eco/$(TOP_FIX_VARIANT)
+# The router moves clock wires beside the patched nets, so the SRAM offset stage runs again on the patched top and
+# writes the routed top of release 1.3 as a variant of its own.
+TOP_R13_VARIANT = r13
+TOP_R13_RESULTS = $(TOP_WORK)/results/asap7/qrd_top/$(TOP_R13_VARIANT)
+TOP_R13_WORK = $(TOP_WORK)/eco/$(TOP_R13_VARIANT)
 # Sign-off, flat timing, the project scripts and the hand-off read the routed top of release 1.3, and the target
 # checks read its sign-off run.
-TOP_FINAL_RESULTS = $(TOP_FIX_RESULTS)
+TOP_FINAL_RESULTS = $(TOP_R13_RESULTS)
 TARGETS_TOP_SIGNOFF = build/signoff/qrd_top_eco
 HANDOFF_TOP_SIGNOFF = $(TOP_ROOT)/build/signoff/qrd_top_eco
 
@@ -99,19 +104,31 @@ $(TOP_FIX_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/fix.sha256
 	if [ $$status -ne 0 ]; then tail -20 $(TOP_FIX_WORK)/stage.log; exit 1; fi
 	cat $(TOP_FIX_RESULTS)/fix_stage.txt
 
-$(TOP_FIX_RESULTS)/6_final.gds: $(TOP_FIX_RESULTS)/6_1_fill.odb
-	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=$(TOP_FIX_VARIANT) do-6_report do-gds
+# SRAM offsets again, with the offset stage's own script and settings
+TOP_R13_ENV = ECO_BASE_ODB=$(TOP_FIX_RESULTS)/6_1_fill.odb ECO_BASE_SDC=$(TOP_FIX_RESULTS)/6_1_fill.sdc \
+  ECO_RESULTS=$(TOP_R13_RESULTS) ECO_WORK=$(TOP_R13_WORK) ECO_PASSES=$(TOP_ECO_PASSES) ECO_METAL=0 \
+  ECO_SPEF_SS= ECO_SPEF_FF= LANE_VIEWS=$(TOP_LANE_VIEWS) PLATFORM_DIR=$(TOP_ECO_PLATFORM) \
+  RCX_RULES=$(TOP_ECO_PLATFORM)/rcx_patterns.rules MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7
 
-$(addprefix $(TOP_FIX_RESULTS)/6_final.,odb def v spef): $(TOP_FIX_RESULTS)/6_final.gds
+$(TOP_R13_RESULTS)/6_1_fill.odb: $(TOP_FIX_RESULTS)/6_1_fill.odb
+	@mkdir -p $(TOP_R13_WORK) $(TOP_R13_RESULTS)
+	$(TOP_R13_ENV) openroad -threads 4 -no_splash -exit $(TOP_FLOW)/eco_offsets.tcl > $(TOP_R13_WORK)/eco.log 2>&1 \
+	  || { tail -20 $(TOP_R13_WORK)/eco.log; exit 1; }
+	cat $(TOP_R13_RESULTS)/eco_offsets.txt
+
+$(TOP_R13_RESULTS)/6_final.gds: $(TOP_R13_RESULTS)/6_1_fill.odb
+	$(TOP_LAYOUT_ORFS) FLOW_VARIANT=$(TOP_R13_VARIANT) do-6_report do-gds
+
+$(addprefix $(TOP_R13_RESULTS)/6_final.,odb def v spef): $(TOP_R13_RESULTS)/6_final.gds
 
 # The comparison lists every instance and wire that differs between the base and the ECO'd layout.
-$(TOP_FIX_RESULTS)/fix_compare.txt: $(TOP_FIX_RESULTS)/6_final.gds
-	python3 $(TOP_ROOT)/scripts/eco_compare.py $(TOP_ECO_RESULTS)/6_final.def $(TOP_FIX_RESULTS)/6_final.def \
+$(TOP_R13_RESULTS)/fix_compare.txt: $(TOP_R13_RESULTS)/6_final.gds
+	python3 $(TOP_ROOT)/scripts/eco_compare.py $(TOP_ECO_RESULTS)/6_final.def $(TOP_R13_RESULTS)/6_final.def \
 	  --stage-report $(TOP_FIX_RESULTS)/fix_stage.txt > $@.new
 	mv $@.new $@
-	cat $@
+	grep -v "^    " $@
 
-top-fix: $(TOP_FIX_RESULTS)/fix_compare.txt $(TOP_FIX_RESULTS)/1_2_yosys.v
+top-fix: $(TOP_R13_RESULTS)/fix_compare.txt $(TOP_FIX_RESULTS)/1_2_yosys.v
 
 # equivalence of the patched netlists with the fixed RTL
 # eqy compares each netlist with the synthesis of the fixed RTL. The bad case is release 1.2's own netlist, which must
@@ -140,8 +157,8 @@ equiv-fix: $(TOP_FIX_RESULTS)/1_2_yosys.v $(FIX_SYNTH_RESULTS)/1_2_yosys.v
 	grep -q "DONE (PASS, rc=0)" $(FIX_EQUIV)/synth.log && grep -q "^eqy exit 0$$" $(FIX_EQUIV)/synth.log
 	@echo "the patched synthesized netlist is equivalent to the fixed RTL"
 
-equiv-fix-routed: $(TOP_FIX_RESULTS)/6_final.gds $(FIX_SYNTH_RESULTS)/1_2_yosys.v
-	$(call fix_equiv,routed,$(TOP_FIX_RESULTS)/6_final.v)
+equiv-fix-routed: $(TOP_R13_RESULTS)/6_final.gds $(FIX_SYNTH_RESULTS)/1_2_yosys.v
+	$(call fix_equiv,routed,$(TOP_R13_RESULTS)/6_final.v)
 	grep -q "DONE (PASS, rc=0)" $(FIX_EQUIV)/routed.log && grep -q "^eqy exit 0$$" $(FIX_EQUIV)/routed.log
 	@echo "the routed netlist of release 1.3 is equivalent to the fixed RTL"
 
@@ -156,8 +173,8 @@ equiv-fix-bad: $(TOP_RESULTS)/1_2_yosys.v $(FIX_SYNTH_RESULTS)/1_2_yosys.v
 # The comparison must refuse a DEF that has lost its NETS section.
 .PHONY: eco-compare-bad
 
-eco-compare-bad: $(TOP_FIX_RESULTS)/fix_compare.txt
-	sed '/^NETS /,/^END NETS/d' $(TOP_FIX_RESULTS)/6_final.def > $(TOP_FIX_WORK)/bad.def
+eco-compare-bad: $(TOP_R13_RESULTS)/fix_compare.txt
+	sed '/^NETS /,/^END NETS/d' $(TOP_R13_RESULTS)/6_final.def > $(TOP_FIX_WORK)/bad.def
 	if python3 $(TOP_ROOT)/scripts/eco_compare.py $(TOP_ECO_RESULTS)/6_final.def $(TOP_FIX_WORK)/bad.def \
 	  > $(TOP_FIX_WORK)/compare_bad.txt; then \
 	  echo "eco_compare.py accepted a DEF without its nets"; exit 1; \

@@ -80,7 +80,8 @@ proc patch_apply {patch} {
     }
     lappend added $name
     foreach pin [get_pins -of_objects $cell] {
-      if {[get_nets -quiet -of_objects $pin] eq ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
         error "patch: [get_full_name $pin] of the added cell is left unconnected"
       }
     }

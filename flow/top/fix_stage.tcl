@@ -64,6 +64,24 @@ foreach patch $::env(ECO_PATCHES) {
   lappend added {*}[patch_apply $patch]
 }
 
+# Every pin that had a net keeps one, and every pin of an added cell shares its net with another pin, checked in the
+# database itself.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      if {[dict exists $pins_before $pin]} {
+        error "stage: the patches left $pin without a net"
+      }
+      continue
+    }
+    if {[$inst getName] in $added && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      error "stage: $pin of an added cell is alone on net [$net getName]"
+    }
+  }
+}
+
 # changed cells and nets
 set resized {}
 dict for {name master} $masters_before {
