@@ -21,6 +21,7 @@ TOP_R13_WORK = $(TOP_WORK)/eco/$(TOP_R13_VARIANT)
 TOP_FINAL_RESULTS = $(TOP_R13_RESULTS)
 TARGETS_TOP_SIGNOFF = build/signoff/qrd_top_eco
 HANDOFF_TOP_SIGNOFF = $(TOP_ROOT)/build/signoff/qrd_top_eco
+HANDOFF_TOP_RESULTS = $(TOP_R13_RESULTS)
 
 .PHONY: eco-sources top-synth-fixed top-fix-netlist top-fix top-fix-bad
 
