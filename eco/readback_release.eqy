@@ -21,7 +21,7 @@ opt_clean
 delete -port qrd_top/scan_mode qrd_top/scan_en qrd_top/scan_out
 connect -set scan_mode 1'b0
 connect -set scan_en 1'b0
-expose -evert t:qrd_lane t:fakeram_* t:ICGx1_ASAP7_75t_R
+expose -evert t:qrd_lane t:fakeram_* t:ICG*
 hierarchy -top qrd_top -purge_lib
 opt_clean
 rename -hide w:* x:* %d w:*.IQN %d
@@ -40,7 +40,7 @@ opt_clean
 delete -port qrd_top/scan_mode qrd_top/scan_en qrd_top/scan_out
 connect -set scan_mode 1'b0
 connect -set scan_en 1'b0
-expose -evert t:qrd_lane t:fakeram_* t:ICGx1_ASAP7_75t_R
+expose -evert t:qrd_lane t:fakeram_* t:ICG*
 hierarchy -top qrd_top -purge_lib
 opt_clean
 rename -hide w:* x:* %d w:*.IQN %d
