@@ -347,3 +347,43 @@ reached.
      - 17,313
      - 2,373.8
      - *Clean-checkout rebuild of release 1.2*
+   * - lane-r13
+     - qrd_lane
+     - 3
+     - GDS, whole sign-off (PASS), by ``make -j4 top-eco`` and ``make signoff-qrd_lane`` from an empty build folder on a replaced machine at commit 3120fc4; the same figures as run lane-route2
+     - 15.3
+     - 0.0
+     - \-
+     - 7.6 (FF)
+     - \-
+     - 0
+     - 45,940 synthesized
+     - 6,519.1
+     - *Release 1.3: the readback slot fix as an ECO on the routed top*
+   * - top-r13-base
+     - qrd_top
+     - 3
+     - GDS and the SRAM offset stage (0 of 16 offsets outside the plan, the same swaps and offsets as run top-route8), by ``make -j4 top-eco`` at commit 3120fc4; release 1.2's top, the base of the ECO
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 12,854 synthesized
+     - \-
+     - *Release 1.3: the readback slot fix as an ECO on the routed top*
+   * - top-r13a
+     - qrd_top
+     - 3
+     - ECO stage (3 cells, 0 violations), offset stage again, whole sign-off (FAIL on hold)
+     - 22.0
+     - 0.0
+     - \-
+     - -12.1 (FF, shift)
+     - \-
+     - 0
+     - 12,856 synthesized
+     - 2,374.2
+     - *Release 1.3: the readback slot fix as an ECO on the routed top*
+R13ROW

@@ -13,6 +13,12 @@ The routed top from run top-route8 (commit c10970d), whose layout run top-rebuil
 the hard-blocked channels between them in red hatch, and each lane's kernel and history SRAMs above it with the
 top's logic between them. runs/top-route8-clock.png shows its clock tree by branch.
 
+<img src="runs/lane-r13.png" alt="routed qrd_lane by unit" width="300">
+
+The routed lane of run lane-r13 (release 1.2's lane, rebuilt at commit 3120fc4) with its cells coloured by unit: the
+converter samples enter at the south edge through the capture FIFO, the integrator array sits above it, and the
+classifier, tracker and registers lead to the kernel, configuration and result pins on the north edge.
+
 ## Targets
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties, routed and
@@ -57,7 +63,40 @@ of 20 without it). See *Alzey-QRD verification*.
 
 ## Status
 
-**Both levels are signed off, and release 1.2 was rebuilt and signed off from a clean checkout.** One `make -j4
+**Release 1.3 is being made and is not yet released.** It fixes the readback slot, which freed its place an edge
+later than *Alzey-QRD interface*, section Output priority and drops, gives (review row E1). The fix came as a late
+functional change to the signed-off release 1.2: a failing bench run, the smallest RTL fix, and a scripted ECO on
+the routed top instead of a new layout. The lanes do not change. The frozen RTL, bench and flow still build release
+1.2, and the RTL and bench changes are patches in eco/ that make applies to a copy (build/eco/src). Record *Release
+1.3: the readback slot fix as an ECO on the routed top* (run top-r13) gives the steps and figures.
+
+- Test: bench run `readback_edge` puts every read kind at X, X + 1 and X + 2 around the edge X that sends a
+  READBACK's last beat. It failed the eight X + 1 cases on the RTL of release 1.2 and passes with the fix, and CI runs
+  the ECO's bench, coverage and mutant checks (`signoff/qrd_top_eco.toml`).
+- ECO: `make top-fix` rebuilds release 1.2's routed top from the frozen sources, applies the gate-level patch (two
+  cells) and a third cell for `dec_ready` margin in filler sites, routes the changed nets, runs the SRAM offset
+  stage again and compares the layout with the base. The same patch makes the synthesized netlist of release 1.3.
+- Equivalence: `make equiv-fix` and `equiv-fix-routed` prove the patched netlists equivalent to a synthesis of the
+  fixed RTL with eqy, and `equiv-fix-bad` shows the proof failing on release 1.2's netlist.
+- Hand-off: the top's timing models now come in scan shift mode too, their clock latency includes the lanes' trees
+  from flat timing, and every model carries its supplies as `pg_pin` groups.
+
+What has run for release 1.3, in the working build at the commits that name it, each as it came out:
+
+| run | verdict |
+|---|---|
+| `signoff run signoff/qrd_lane.toml --record` (run lane-r13, release 1.2's lane rebuilt on this machine) | SIGNOFF PASS, 27 passed; runs/signoff.csv unchanged |
+| `signoff run signoff/qrd_top_eco.toml --only design,bench` on the RTL of release 1.2 with the test patch | FAIL, bench 17 of 18: `readback_edge` rejects the eight reads formed at X + 1 |
+| the same with the fix | PASS, bench 18 of 18; coverage and mutants pass in CI |
+| `make equiv-fix`, `make equiv-fix-bad`, `make top-fix-bad` | the patched synthesized netlist proved equivalent to the fixed RTL's synthesis; release 1.2's netlist refused (93 partitions not equivalent); the patch step refused a patch that names a missing pin |
+| `signoff run signoff/qrd_top_eco.toml --record` on the first routed ECO | SIGNOFF FAIL: gate simulation and equivalence caught the new cells' open outputs (record *Release 1.3: the readback slot fix as an ECO on the routed top*) |
+| the same on run top-r13a | SIGNOFF FAIL, 30 passed, failed slack: hold at FF -12.1 ps on `dec_ready` into the spare entry's valid flop, which the faster slice gate caused; setup +22.0 ps at SS |
+R13ROWS
+
+Release 1.3 has not been made from a clean checkout: `make signoff`, `make handoff` and `signoff run --release` on
+each level have not run on it, so no commit is named as release 1.3 yet.
+
+**Release 1.2 was rebuilt and signed off from a clean checkout.** One `make -j4
 signoff` in a fresh clone of commit ce9fa00, with an empty build folder, rebuilt both levels from RTL to GDS, took the
 routed top through the ECO stage, and gave SIGNOFF PASS at both levels with `--record`. Every project script passed
 in it: flat timing in both modes at SS and FF, the clock targets (insertion, skew, the eight SRAM offsets at both
@@ -111,13 +150,19 @@ decoder port slice (C1).
 
 ## Known weaknesses
 
-- Setup at SS on the top is thin: +5.4 ps on ``dec_ready`` into the decoder port slice, at sign-off and in flat
-  timing (run top-route8). Its input drives a ``NOR2x2`` that reaches a 31.9 fF load with a 169 ps slew. The clock
-  tree log gives the cause: once the tree is built these paths stand at -38.8 ps, and the flow's repair after the
-  tree, with a setup margin of 0 ps, stops at +4.3 ps. Trial top-trial-setup-margin gave the repair a 20 ps margin
-  and reached +21.1 ps at global route with the same hold and area. It is not in the release, it was not routed in
-  detail, and sign-off did not run on it (record *Top trial: a setup margin in the timing repair after the clock
-  tree*).
+- Setup at SS on the top of release 1.2 is thin: +5.4 ps on ``dec_ready`` into the decoder port slice (run
+  top-route8), because the slice's ``out_free`` gate drove a 63 um wire itself. Release 1.3's ECO gives that wire a
+  buffer, which raised setup to +22.0 ps (run top-r13a), and the hold that this cost on one path is bought back with
+  three hold buffers (record *Release 1.3: the readback slot fix as an ECO on the routed top*).
+- The ECO's detailed route did not keep to the changed nets: it rewired 102 others, 71 of them clock nets with the
+  clock root among them, and it stopped once on a pin without access on an untouched scan enable net. The SRAM
+  offsets were measured again (all within the plan, within 0.5 ps of release 1.2's), and sign-off judges the whole
+  routed top. Holding every other wire would need the routed nets spliced into the DEF, which was not tried.
+- The lane's fast Liberty view written again in this build is not byte-equal to the one written from the same routed
+  lane an hour earlier, while two more writes since agree with each other. Its new checksum made the top's stages
+  look out of date; a make rewrote the top's floorplan, placed and clock tree databases (the placed one byte-equal to
+  before) and was stopped at global route. The routed top and the ECO stage were then run with make told to keep
+  release 1.2's routed top as it was (`make -o`), and the top's sign-off reads the later view.
 - Hold at FF is thin on both levels: +4.9 ps at the top in shift mode (``seq_data[48]`` into the receiver) and +7.1
   ps in functional mode, and +7.6 ps in the lane, at sign-off (runs top-route8 and lane-route2).
 - The western SRAMs' offsets sit at 86.4 to 89.2 ps at SS and 67.9 to 70.2 ps at FF, within 20 ps of the plan at both
