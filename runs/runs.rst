@@ -386,4 +386,16 @@ reached.
      - 12,856 synthesized
      - 2,374.2
      - *Release 1.3: the readback slot fix as an ECO on the routed top*
-R13ROW
+   * - top-r13
+     - qrd_top
+     - 3
+     - ECO stage (6 cells, 0 violations), offset stage again, whole sign-off (PASS), every project script passing; the top of release 1.3, not yet rebuilt from a clean checkout
+     - 22.0
+     - 0.0
+     - \-
+     - 4.8 (FF, shift)
+     - \-
+     - 0
+     - 12,856 synthesized
+     - 2,374.4
+     - *Release 1.3: the readback slot fix as an ECO on the routed top*

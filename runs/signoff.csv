@@ -29,3 +29,18 @@ qrd_top,setup_slack_ns,0.005429
 qrd_top,synth_cells,12854
 qrd_top,timed_endpoints,12863
 qrd_top,wire_length_um,362233
+qrd_top_eco,bench_event_latency_ns,21.687
+qrd_top_eco,bench_lane_gsps,2
+qrd_top_eco,cell_area_um2,2374.43
+qrd_top_eco,core_area_um2,83409.8
+qrd_top_eco,die_area_um2,84690.5
+qrd_top_eco,excepted_endpoints,1268
+qrd_top_eco,exceptions,10
+qrd_top_eco,hold_slack_ns,0.004785
+qrd_top_eco,max_delays_ns,13
+qrd_top_eco,period_ns,1
+qrd_top_eco,power_mw,97.6335
+qrd_top_eco,setup_slack_ns,0.021959
+qrd_top_eco,synth_cells,12856
+qrd_top_eco,timed_endpoints,12863
+qrd_top_eco,wire_length_um,362281

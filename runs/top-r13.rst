@@ -91,7 +91,10 @@ rose from +5.4 ps to +22.0 ps at sign-off (run top-r13a).
 The gate then drives only its near loads, and it reached the spare entry's valid flop early. Run top-r13a failed hold
 on that one path: -9.6 ps at FF in functional mode, -12.1 ps at FF and -2.7 ps at TT in shift mode, ``dec_ready`` to
 ``u_arbiter.u_slice.spare_valid``. The path has 231 ps of setup at SS, so the patch now puts three of the flow's hold
-buffers (BUFx2, RVT) ahead of the flop's D pin, by the flop.
+buffers (BUFx2, RVT) ahead of the flop's D pin, by the flop. Run top-r13 (six cells, 110 nets with changed wires,
+105 of them beyond the rerouted ones, 71 clock nets, all 16 offsets within the plan) then gave SIGNOFF PASS with 31
+checks passed: setup +22.0 ps at SS and hold +4.8 ps, the worst of all corners and both modes. Every project script
+passed on it, each also on its bad input.
 
 
 Equivalence
@@ -123,8 +126,8 @@ before each black-box input.
      - refused: 93 partitions not equivalent, among them the history and kernel controllers' read registers and
        the READBACK_REJECTS counter
 
-Sign-off's own equivalence and RTL checks passed on run top-r13a as well. The routed proof of the final run is in
-its row below.
+Sign-off's own equivalence and RTL checks passed on runs top-r13a and top-r13. The routed netlist of run top-r13,
+with the three hold buffers, was proved too (``equiv-fix-routed``, DONE (PASS), 4,134 partitions).
 
 Figures
 -------
@@ -141,27 +144,27 @@ Sign-off at SS with 5% OCV (hold the worst of all corners and both modes), from 
    * - setup_slack_ns
      - 0.005429
      - 0.021962
-     - R13SETUP
+     - 0.021959
    * - hold_slack_ns
      - 0.004888
      - -0.01207
-     - R13HOLD
+     - 0.004785
    * - cell_area_um2 (the top's own cells)
      - 2,373.81
      - 2,374.21
-     - R13AREA
+     - 2,374.4
    * - power_mw
      - 97.6331
      - 97.6336
-     - R13POWER
+     - 97.634
    * - wire_length_um
      - 362,233
      - 362,278
-     - R13WIRE
+     - 362,280
    * - verdict
      - PASS
      - FAIL (slack)
-     - R13VERDICT
+     - PASS, 31 passed
 
 What was not run
 ----------------

@@ -36,8 +36,8 @@ the project scripts, so every figure below stands for release 1.2 as well (recor
 |---|---|---|---|
 | core_clk setup, lane | 1.0 GHz | +15.3 ps (sign-off) | lane-route2, 0311f49 |
 | hold, lane | 0 ps | +29.6 / +19.9 / +7.6 ps at SS / TT / FF functional, +19.1 / +12.6 / +7.6 ps shift (sign-off) | lane-route2, 0311f49 |
-| core_clk setup, top | 1.0 GHz | +5.4 ps sign-off and flat, on ``dec_ready`` into the decoder port slice | top-route8, c10970d |
-| hold, top | 0 ps | +27.8 / +17.8 / +7.1 ps at SS / TT / FF functional, +22.4 / +13.8 / +4.9 ps shift (sign-off); the same in flat timing at SS and FF; converter bus in shift at FF +12.7 ps (flat) | top-route8, c10970d |
+| core_clk setup, top | 1.0 GHz | +22.0 ps (sign-off) after the ECO's buffer on the slice gate's wire; +5.4 ps in release 1.2 | top-r13, a60f22b; top-route8, c10970d |
+| hold, top | 0 ps | worst +4.8 ps after the ECO (sign-off, top-r13, a60f22b); release 1.2: +27.8 / +17.8 / +7.1 ps at SS / TT / FF functional, +22.4 / +13.8 / +4.9 ps shift (sign-off); the same in flat timing at SS and FF; converter bus in shift at FF +12.7 ps (flat) | top-route8, c10970d |
 | adc_clk setup | 500 MHz | +928.2 ps (flat, worst lane) | top-route8, c10970d |
 | lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload, c10970d |
 | last sample to event | at most 28 ns | 21.7 ns | bench run workload, c10970d |
@@ -91,7 +91,9 @@ What has run for release 1.3, in the working build at the commits that name it, 
 | `make equiv-fix`, `make equiv-fix-bad`, `make top-fix-bad` | the patched synthesized netlist proved equivalent to the fixed RTL's synthesis; release 1.2's netlist refused (93 partitions not equivalent); the patch step refused a patch that names a missing pin |
 | `signoff run signoff/qrd_top_eco.toml --record` on the first routed ECO | SIGNOFF FAIL: gate simulation and equivalence caught the new cells' open outputs (record *Release 1.3: the readback slot fix as an ECO on the routed top*) |
 | the same on run top-r13a | SIGNOFF FAIL, 30 passed, failed slack: hold at FF -12.1 ps on `dec_ready` into the spare entry's valid flop, which the faster slice gate caused; setup +22.0 ps at SS |
-R13ROWS
+| `signoff run signoff/qrd_top_eco.toml --record` on run top-r13 (the three hold buffers added) | SIGNOFF PASS, 31 passed: setup +22.0 ps at SS, hold +4.8 ps, frozen placement and clock tree, gate simulation on both netlists, equivalence, the released RTL caught as a fault |
+| `make equiv-fix-routed`, `eco-compare-bad` on run top-r13 | the routed netlist proved equivalent to the fixed RTL (4,134 partitions); the layout comparison refused a DEF without nets |
+| project scripts on run top-r13: `xcheck`, `scan-shift-lane`, `scan-shift-top`, `flat-timing`, `targets-lane`, `targets-top`, with `xcheck-bad`, `scan-shift-bad`, `flat-timing-bad`, `offset-table-bad`, `targets-bad` | every check passed and each rejected its bad input; flat timing: setup +15.3 ps at SS (inside a lane), hold +7.1 ps at FF, core_clk insertion 537.6 ps and skew 76.5 ps, all 8 SRAM offsets within plan |
 
 Release 1.3 has not been made from a clean checkout: `make signoff`, `make handoff` and `signoff run --release` on
 each level have not run on it, so no commit is named as release 1.3 yet.
@@ -163,7 +165,7 @@ decoder port slice (C1).
   look out of date; a make rewrote the top's floorplan, placed and clock tree databases (the placed one byte-equal to
   before) and was stopped at global route. The routed top and the ECO stage were then run with make told to keep
   release 1.2's routed top as it was (`make -o`), and the top's sign-off reads the later view.
-- Hold at FF is thin on both levels: +4.9 ps at the top in shift mode (``seq_data[48]`` into the receiver) and +7.1
+- Hold at FF is thin on both levels: +4.8 ps at the top in run top-r13 (+4.9 ps in release 1.2) in shift mode (``seq_data[48]`` into the receiver) and +7.1
   ps in functional mode, and +7.6 ps in the lane, at sign-off (runs top-route8 and lane-route2).
 - The western SRAMs' offsets sit at 86.4 to 89.2 ps at SS and 67.9 to 70.2 ps at FF, within 20 ps of the plan at both
   corners but on opposite sides of it. Their branches hold less wire than the register tree, so their offset shrinks
