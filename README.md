@@ -74,12 +74,13 @@ the routed top instead of a new layout. The lanes do not change. The frozen RTL,
   READBACK's last beat. It failed the eight X + 1 cases on the RTL of release 1.2 and passes with the fix, and CI runs
   the ECO's bench, coverage and mutant checks (`signoff/qrd_top_eco.toml`).
 - ECO: `make top-fix` rebuilds release 1.2's routed top from the frozen sources, applies the gate-level patch (two
-  cells) and a third cell for `dec_ready` margin in filler sites, routes the changed nets, runs the SRAM offset
+  cells) and four cells for `dec_ready` margin and the hold it costs in filler sites, routes the changed nets, runs the SRAM offset
   stage again and compares the layout with the base. The same patch makes the synthesized netlist of release 1.3.
 - Equivalence: `make equiv-fix` and `equiv-fix-routed` prove the patched netlists equivalent to a synthesis of the
   fixed RTL with eqy, and `equiv-fix-bad` shows the proof failing on release 1.2's netlist.
 - Hand-off: the top's timing models now come in scan shift mode too, their clock latency includes the lanes' trees
-  from flat timing, and every model carries its supplies as `pg_pin` groups.
+  from flat timing, and every model carries its supplies as `pg_pin` groups. These were built and read back from
+  release 1.2's routed top of this build; `make handoff` has not run on run top-r13.
 
 What has run for release 1.3, in the working build at the commits that name it, each as it came out:
 
