@@ -373,6 +373,19 @@ reached.
      - 12,854 synthesized
      - \-
      - *Release 1.3: the readback slot fix as an ECO on the routed top*
+   * - top-r13-open
+     - qrd_top
+     - 3
+     - ECO stage (3 cells, 0 violations) and offset stage again, whole sign-off (FAIL): the new cells' outputs and six moved loads were left open, caught by gate simulation (10 of 20) and equivalence (388 registers)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 12,856 synthesized
+     - \-
+     - *Release 1.3: the readback slot fix as an ECO on the routed top*
    * - top-r13a
      - qrd_top
      - 3

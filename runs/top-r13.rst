@@ -37,7 +37,7 @@ sign-off netlist of release 1.3) and to the routed top after the SRAM offset sta
 ``dec_ready`` margin (below). New cells go into filler sites near their pins, and no other cell moves. Only the
 changed nets lose their wires before an incremental global route and a detailed route.
 
-The first routed ECO looked clean and was wrong. OpenROAD's ``make_net`` gave each new net a numbered name, so
+The first routed ECO (run top-r13-open) looked clean and was wrong. OpenROAD's ``make_net`` gave each new net a numbered name, so
 ``connect_pin`` by the plain name found no net and passed over the pins without a word. The new cells' outputs and the
 six moved loads were left open, and the stage's own check, which asked sta whether each new pin had a net, passed.
 Sign-off caught it: gate simulation of the routed netlist failed all ten runs (``second decoder beat after core
@@ -165,6 +165,28 @@ Sign-off at SS with 5% OCV (hold the worst of all corners and both modes), from 
      - PASS
      - FAIL (slack)
      - PASS, 31 passed
+
+The tool's verdict lines, from ``signoff run signoff/qrd_top_eco.toml --record``:
+
+.. code-block:: text
+
+   first routed ECO (run top-r13-open)
+   FAIL  equiv        5 of 6 items passed, 100 s
+           fail registers: 388 of 2383 registers' next states differ from the synthesised netlist
+   FAIL  gatesim      10 of 20 items passed, 296 s
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL (30 errors), after: ERROR
+           18.500 ns [workload] second decoder beat after core reset is 8b00000000000000 (last 1), not a MARKER
+
+   run top-r13a
+   FAIL  slack        39 of 42 items passed, 44 s
+           fail hold/shift/FF: -0.01207 ns (at least 0), dec_ready to u_arbiter.u_slice.spare_valid$_SDFF_PN0_/D
+   SIGNOFF FAIL qrd_top_eco (not signed off): 30 passed; failed: slack; not applicable: antenna, rebuilt, record
+
+   run top-r13
+   PASS  slack        42 of 42 items passed, 63 s
+   SIGNOFF PASS qrd_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+The layout picture of run top-r13 is runs/top-r13.png, with its clock tree in runs/top-r13-clock.png.
 
 What was not run
 ----------------

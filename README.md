@@ -7,11 +7,12 @@ sequencer and the QEC decoder. It is built in ASAP7 at 1.0 GHz as one top level,
 hardened channel partition, `qrd_lane`, and eight SRAM macros, with full scan. Each lane serves three tones, because
 four synthesized to more than twice the planned lane size (run record *Trial synthesis and the number of tones*).
 
-![routed qrd_top](runs/top-route8.png)
+![routed qrd_top](runs/top-r13.png)
 
-The routed top from run top-route8 (commit c10970d), whose layout run top-rebuild of release 1.2 reproduced, with its cells coloured by unit: the four lanes in a row along the south edge,
-the hard-blocked channels between them in red hatch, and each lane's kernel and history SRAMs above it with the
-top's logic between them. runs/top-route8-clock.png shows its clock tree by branch.
+The routed top of run top-r13 (release 1.2's layout of run top-route8, rebuilt at commit 3120fc4, with the ECO of
+commit a60f22b), with its cells coloured by unit: the four lanes in a row along the south edge, the hard-blocked
+channels between them in red hatch, and each lane's kernel and history SRAMs above it with the top's logic between
+them. runs/top-r13-clock.png shows its clock tree by branch.
 
 <img src="runs/lane-r13.png" alt="routed qrd_lane by unit" width="300">
 
@@ -32,6 +33,12 @@ checkout at commit ce9fa00 (release 1.2) into the same design, with the same fig
 the project scripts, so every figure below stands for release 1.2 as well (record *Clean-checkout rebuild of release
 1.2*).
 
+Release 1.3's top (run top-r13, commit a60f22b) is release 1.2's routed top with six cells added by the ECO. Its
+sign-off and the project scripts ran on it, and the rows below that name top-r13 give its figures. The rows that
+name only release 1.2's runs were not measured again on top-r13. Signed off: the lane (run lane-r13, SIGNOFF PASS)
+and the top of run top-r13 (SIGNOFF PASS), both in the working build. Not signed off: release 1.3 as a release,
+since its clean-checkout rebuild and `--release` runs have not been made.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core_clk setup, lane | 1.0 GHz | +15.3 ps (sign-off) | lane-route2, 0311f49 |
@@ -44,14 +51,14 @@ the project scripts, so every figure below stands for release 1.2 as well (recor
 | lane outline | 72.9 x 145.8 um, frozen | 72.9 x 145.8 um, starting utilization 62.08% | lane-route2 (make targets-lane), 0311f49 |
 | plain top channels | at most 8 um | 7.884 um, no cell in a channel | top-route8 (make targets-top), c10970d |
 | SLVT share | at most 28% a level | 0% lane, 0% top | lane-route2, 0311f49; top-route8, c10970d |
-| core_clk insertion from the top pin | at most 600 ps | 537.1 ps (flat) | top-route8, c10970d |
-| core_clk skew | at most 100 ps | 76.8 ps: top registers 490.8 to 537.1 ps, lanes' 460.4 to 523.4 ps (flat) | top-route8, c10970d |
+| core_clk insertion from the top pin | at most 600 ps | 537.6 ps (flat); 537.1 ps in release 1.2 | top-r13, a60f22b; top-route8, c10970d |
+| core_clk skew | at most 100 ps | 76.5 ps (flat, top-r13); release 1.2: 76.8 ps: top registers 490.8 to 537.1 ps, lanes' 460.4 to 523.4 ps (flat) | top-r13, a60f22b; top-route8, c10970d |
 | port skew | at most 50 ps | 21.5 ps (sign-off) | top-route8, c10970d |
 | adc_clkN insertion, skew | 350 ps, 80 ps | 153.9 ps, 3.7 ps (flat) | top-route8, c10970d |
 | register clock slew | 60 ps | 30.6 ps (sign-off, TT) | top-route8, c10970d |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | all 8 within plan at both corners: SS 86.4 to 97.1 ps (plan 100), FF 56.9 to 70.2 ps (plan 55), after the ECO stage's swaps | top-route8 (make flat-timing), c10970d |
-| hold buffers | at most 8% lane, 10% top | 2.57% lane, 5.99% top | lane-route2, 0311f49; top-route8, c10970d (make targets-lane, targets-top) |
-| static IR drop | 1% lane, 2% top, 3% both | 0.221% lane, 0.439% top, 0.660% both | lane-route2, 0311f49; top-route8, c10970d |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | all 8 within plan at both corners: SS 86.9 to 97.3 ps (plan 100), FF 57.5 to 70.3 ps (plan 55), measured by the offset stage after the ECO; release 1.2: SS 86.4 to 97.1, FF 56.9 to 70.2 | top-r13 (make top-fix), a60f22b; top-route8, c10970d |
+| hold buffers | at most 8% lane, 10% top | 2.57% lane, 5.99% top | lane-r13, 3120fc4; top-r13, a60f22b (make targets-lane, targets-top) |
+| static IR drop | 1% lane, 2% top, 3% both | 0.221% lane, 0.439% top, 0.660% both | lane-r13, 3120fc4; top-r13, a60f22b |
 | power at the workload | none | 15.87 mW a lane, 97.6 mW the top with its lanes (89.3 mW of it in the lanes and SRAMs, the SRAMs' 25.8 mW an estimate) | lane-route2, 0311f49; top-route8, c10970d |
 | port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | met at sign-off on both levels and in flat timing | lane-route2, 0311f49; top-route8, c10970d |
 | cells | 54,000 lane, 32,000 top (27,000 and 16,000 planned) | 45,940 and 12,854 synthesized | lane-route2, 0311f49; top-route8, c10970d |
