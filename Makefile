@@ -187,7 +187,8 @@ signoff-qrd_lane: lane-final
 signoff-qrd_top: top-eco signoff-qrd_lane
 	$(SIGNOFF) run signoff/qrd_top.toml --record -j $(SIGNOFF_TOP_JOBS)
 
-signoff-qrd_top_eco: top-fix signoff-qrd_lane
+# Sign-off reads the fixed RTL and bench from the patched copy, which nothing else in the top's build writes.
+signoff-qrd_top_eco: top-fix signoff-qrd_lane | eco-sources
 	$(SIGNOFF) run signoff/qrd_top_eco.toml --record -j $(SIGNOFF_TOP_JOBS)
 
 signoff-scripts: xcheck xcheck-bad scan-shift-lane scan-shift-top scan-shift-bad flat-timing flat-timing-bad \
