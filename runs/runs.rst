@@ -402,7 +402,7 @@ reached.
    * - top-r13
      - qrd_top
      - 3
-     - ECO stage (6 cells, 0 violations), offset stage again, whole sign-off (PASS), every project script passing; the top of release 1.3, not yet rebuilt from a clean checkout
+     - ECO stage (6 cells, 0 violations), offset stage again, whole sign-off (PASS), every project script passing; the top of release 1.3 in the working build, built again from a clean checkout as run top-rel13
      - 22.0
      - 0.0
      - \-
@@ -412,3 +412,29 @@ reached.
      - 12,856 synthesized
      - 2,374.4
      - *Release 1.3: the readback slot fix as an ECO on the routed top*
+   * - lane-rel13
+     - qrd_lane
+     - 3
+     - GDS, whole sign-off with ``--record`` (PASS) and ``--release`` (PASS), by ``make -j4 signoff`` in a fresh clone; release 1.3's lane, the same layout as run lane-r13
+     - 15.3
+     - 0.0
+     - \-
+     - 7.6 (FF)
+     - \-
+     - 0
+     - 45,940 synthesized
+     - 6,519.1
+     - *Clean-checkout build of release 1.3*
+   * - top-rel13
+     - qrd_top
+     - 3
+     - GDS, offset stage, ECO stage (6 cells, 0 violations), offset stage again, whole sign-off with ``--record`` (PASS) and ``--release`` (PASS), every project script passing, hand-off views, by ``make -j4 signoff`` and ``make handoff`` in a fresh clone at commit 8973760; release 1.3's top, the same layout as run top-r13
+     - 22.0
+     - 0.0
+     - 928.2 (flat)
+     - 4.8 (FF, shift)
+     - \-
+     - 0
+     - 12,856 synthesized
+     - 2,374.4
+     - *Clean-checkout build of release 1.3*

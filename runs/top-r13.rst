@@ -37,10 +37,10 @@ sign-off netlist of release 1.3) and to the routed top after the SRAM offset sta
 ``dec_ready`` margin (below). New cells go into filler sites near their pins, and no other cell moves. Only the
 changed nets lose their wires before an incremental global route and a detailed route.
 
-The first routed ECO (run top-r13-open) looked clean and was wrong. OpenROAD's ``make_net`` gave each new net a numbered name, so
-``connect_pin`` by the plain name found no net and passed over the pins without a word. The new cells' outputs and the
-six moved loads were left open, and the stage's own check, which asked sta whether each new pin had a net, passed.
-Sign-off caught it: gate simulation of the routed netlist failed all ten runs (``second decoder beat after core
+The first routed ECO (run top-r13-open) looked clean and was wrong. OpenROAD's ``make_net`` gave each new net a numbered
+name, so ``connect_pin`` by the plain name found no net and passed over the pins without a word. The new cells' outputs
+and the six moved loads were left open, and the stage's own check, which asked sta whether each new pin had a net,
+passed. Sign-off caught it: gate simulation of the routed netlist failed all ten runs (``second decoder beat after core
 reset is 8b00000000000000``), and equivalence found 388 registers whose next state differed from the synthesized
 netlist. The patches now use the net object that ``make_net`` returns, and both the patch step and the stage refuse a
 new pin that is alone on its net, or a pin that lost its net.
@@ -191,9 +191,10 @@ The layout picture of run top-r13 is runs/top-r13.png, with its clock tree in ru
 What was not run
 ----------------
 
-Release 1.3 has not been rebuilt from a clean checkout, and ``make handoff`` and ``signoff run --release`` have not
-run on it. The flow of this session's build is that of commit 3120fc4 for the base; the ECO stage, the offset stage
-again and the checks ran at the commits that add them.
+This record covers the working build. Release 1.3 was then built from a clean checkout at commit 8973760, with the same
+layout, and gave SIGNOFF PASS with ``--record`` and ``--release`` at both levels and passed ``make handoff`` (runs
+lane-rel13 and top-rel13, record *Clean-checkout build of release 1.3*). The flow of this session's build is that of
+commit 3120fc4 for the base; the ECO stage, the offset stage again and the checks ran at the commits that add them.
 
 The lane's fast view, written again after the hand-off refactor, was not byte-equal to the one the top's build had
 read an hour earlier, and two more writes since agree with the new one. Its new checksum made the top's stages look

@@ -9,8 +9,8 @@ four synthesized to more than twice the planned lane size (run record *Trial syn
 
 ![routed qrd_top](runs/top-r13.png)
 
-The routed top of run top-r13 (release 1.2's layout of run top-route8, rebuilt at commit 3120fc4, with the ECO of
-commit a60f22b), with its cells coloured by unit: the four lanes in a row along the south edge, the hard-blocked
+The routed top of release 1.3 (run top-r13; its clean-checkout build, run top-rel13 at commit 8973760, gave the same
+layout), with its cells coloured by unit: the four lanes in a row along the south edge, the hard-blocked
 channels between them in red hatch, and each lane's kernel and history SRAMs above it with the top's logic between
 them. runs/top-r13-clock.png shows its clock tree by branch.
 
@@ -24,70 +24,67 @@ classifier, tracker and registers lead to the kernel, configuration and result p
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties, routed and
 extracted, unless named. Every top figure rests on the SRAMs' typical-only model, so those are estimates. Each
-figure names the run in [runs/](runs/runs.rst) that made it and the commit of the flow that built it. Run
-lane-route2 was built by `make -j3 signoff` from an empty build folder at commit 0311f49. Run top-route8 was built
-by `make top-eco` from the top's placed database of run top-route7 (whose inputs have not changed since) with the
-flow of commit c10970d, and its checks ran at that commit. The bench runs are sign-off's bench check on the RTL,
-which has not changed since commit 0311f49. Runs lane-rebuild and top-rebuild rebuilt both levels from a clean
-checkout at commit ce9fa00 (release 1.2) into the same design, with the same figures from sign-off, the ECO stage and
-the project scripts, so every figure below stands for release 1.2 as well (record *Clean-checkout rebuild of release
-1.2*).
-
-Release 1.3's top (run top-r13, commit a60f22b) is release 1.2's routed top with six cells added by the ECO. Its
-sign-off and the project scripts ran on it, and the rows below that name top-r13 give its figures. The rows that
-name only release 1.2's runs were not measured again on top-r13. Signed off: the lane (run lane-r13, SIGNOFF PASS)
-and the top of run top-r13 (SIGNOFF PASS), both in the working build. Not signed off: release 1.3 as a release,
-since its clean-checkout rebuild and `--release` runs have not been made.
+figure names the run in [runs/](runs/runs.rst) that made it and the commit at which it ran. The table is that of
+release 1.3: runs lane-rel13 and top-rel13 are its build from a clean checkout at commit 8973760 by `make -j4
+signoff` (record *Clean-checkout build of release 1.3*), whose sign-off and project scripts gave every figure below.
+The top is release 1.2's routed top with the six cells of the ECO, and the lane is release 1.2's lane. Both levels
+are signed off (SIGNOFF PASS with `--record` and with `--release`).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup, lane | 1.0 GHz | +15.3 ps (sign-off) | lane-route2, 0311f49 |
-| hold, lane | 0 ps | +29.6 / +19.9 / +7.6 ps at SS / TT / FF functional, +19.1 / +12.6 / +7.6 ps shift (sign-off) | lane-route2, 0311f49 |
-| core_clk setup, top | 1.0 GHz | +22.0 ps (sign-off) after the ECO's buffer on the slice gate's wire; +5.4 ps in release 1.2 | top-r13, a60f22b; top-route8, c10970d |
-| hold, top | 0 ps | worst +4.8 ps after the ECO (sign-off, top-r13, a60f22b); release 1.2: +27.8 / +17.8 / +7.1 ps at SS / TT / FF functional, +22.4 / +13.8 / +4.9 ps shift (sign-off); the same in flat timing at SS and FF; converter bus in shift at FF +12.7 ps (flat) | top-route8, c10970d |
-| adc_clk setup | 500 MHz | +928.2 ps (flat, worst lane) | top-route8, c10970d |
-| lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload, c10970d |
-| last sample to event | at most 28 ns | 21.7 ns | bench run workload, c10970d |
-| lane outline | 72.9 x 145.8 um, frozen | 72.9 x 145.8 um, starting utilization 62.08% | lane-route2 (make targets-lane), 0311f49 |
-| plain top channels | at most 8 um | 7.884 um, no cell in a channel | top-route8 (make targets-top), c10970d |
-| SLVT share | at most 28% a level | 0% lane, 0% top | lane-route2, 0311f49; top-route8, c10970d |
-| core_clk insertion from the top pin | at most 600 ps | 537.6 ps (flat); 537.1 ps in release 1.2 | top-r13, a60f22b; top-route8, c10970d |
-| core_clk skew | at most 100 ps | 76.5 ps (flat, top-r13); release 1.2: 76.8 ps: top registers 490.8 to 537.1 ps, lanes' 460.4 to 523.4 ps (flat) | top-r13, a60f22b; top-route8, c10970d |
-| port skew | at most 50 ps | 21.5 ps (sign-off) | top-route8, c10970d |
-| adc_clkN insertion, skew | 350 ps, 80 ps | 153.9 ps, 3.7 ps (flat) | top-route8, c10970d |
-| register clock slew | 60 ps | 30.6 ps (sign-off, TT) | top-route8, c10970d |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | all 8 within plan at both corners: SS 86.9 to 97.3 ps (plan 100), FF 57.5 to 70.3 ps (plan 55), measured by the offset stage after the ECO; release 1.2: SS 86.4 to 97.1, FF 56.9 to 70.2 | top-r13 (make top-fix), a60f22b; top-route8, c10970d |
-| hold buffers | at most 8% lane, 10% top | 2.57% lane, 5.99% top | lane-r13, 3120fc4; top-r13, a60f22b (make targets-lane, targets-top) |
-| static IR drop | 1% lane, 2% top, 3% both | 0.221% lane, 0.439% top, 0.660% both | lane-r13, 3120fc4; top-r13, a60f22b |
-| power at the workload | none | 15.87 mW a lane, 97.6 mW the top with its lanes (89.3 mW of it in the lanes and SRAMs, the SRAMs' 25.8 mW an estimate) | lane-route2, 0311f49; top-route8, c10970d |
-| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | met at sign-off on both levels and in flat timing | lane-route2, 0311f49; top-route8, c10970d |
-| cells | 54,000 lane, 32,000 top (27,000 and 16,000 planned) | 45,940 and 12,854 synthesized | lane-route2, 0311f49; top-route8, c10970d |
+| core_clk setup, lane | 1.0 GHz | +15.3 ps (sign-off) | lane-rel13, 8973760 |
+| hold, lane | 0 ps | +29.6 / +19.9 / +7.6 ps at SS / TT / FF functional, +19.1 / +12.6 / +7.6 ps shift (sign-off) | lane-rel13, 8973760 |
+| core_clk setup, top | 1.0 GHz | +22.0 ps (sign-off) after the ECO's buffer on the slice gate's wire; +5.4 ps in release 1.2 (run top-route8, commit c10970d) | top-rel13, 8973760 |
+| hold, top | 0 ps | +28.0 / +17.7 / +7.1 ps at SS / TT / FF functional, +22.6 / +13.7 / +4.8 ps shift (sign-off); the same in flat timing at SS and FF; converter bus in shift at FF +12.0 ps (flat) | top-rel13, 8973760 |
+| adc_clk setup | 500 MHz | +928.2 ps (flat, worst lane) | top-rel13, 8973760 |
+| lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload on the fixed RTL, top-rel13, 8973760 |
+| last sample to event | at most 28 ns | 21.7 ns | bench run workload on the fixed RTL, top-rel13, 8973760 |
+| lane outline | 72.9 x 145.8 um, frozen | 72.9 x 145.8 um, starting utilization 62.08% | lane-rel13, 8973760 (make targets-lane) |
+| plain top channels | at most 8 um | 7.884 um, no cell in a channel | top-rel13, 8973760 (make targets-top) |
+| SLVT share | at most 28% a level | 0% lane, 0% top | lane-rel13, 8973760; top-rel13, 8973760 |
+| core_clk insertion from the top pin | at most 600 ps | 537.6 ps (flat) | top-rel13, 8973760 |
+| core_clk skew | at most 100 ps | 76.5 ps: top registers 491.1 to 537.6 ps, lanes' 461.0 to 524.6 ps (flat) | top-rel13, 8973760 |
+| port skew | at most 50 ps | 21.6 ps (sign-off) | top-rel13, 8973760 |
+| adc_clkN insertion, skew | 350 ps, 80 ps | 153.9 ps, 3.7 ps (flat) | top-rel13, 8973760 |
+| register clock slew | 60 ps | 28.0 ps lane, 30.6 ps top (sign-off, TT) | lane-rel13, 8973760; top-rel13, 8973760 |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | all 8 within plan at both corners: SS 86.9 to 97.3 ps (plan 100), FF 57.5 to 70.3 ps (plan 55), measured by the offset stage after the ECO and by flat timing | top-rel13, 8973760 (make top-fix, make flat-timing) |
+| hold buffers | at most 8% lane, 10% top | 2.57% lane, 5.99% top | lane-rel13, 8973760; top-rel13, 8973760 (make targets-lane, targets-top) |
+| static IR drop | 1% lane, 2% top, 3% both | 0.221% lane, 0.439% top, 0.660% both | lane-rel13, 8973760; top-rel13, 8973760 |
+| power at the workload | none | 15.87 mW a lane, 97.6 mW the top with its lanes (89.3 mW of it in the lanes and SRAMs, the SRAMs' 25.8 mW an estimate) | lane-rel13, 8973760; top-rel13, 8973760 |
+| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | met at sign-off on both levels and in flat timing | lane-rel13, 8973760; top-rel13, 8973760 |
+| cells | 54,000 lane, 32,000 top (27,000 and 16,000 planned) | 45,940 and 12,856 synthesized | lane-rel13, 8973760; top-rel13, 8973760 |
 
 The testbenches reach 99.4% of the lane RTL's lines and 98.5% of its branches, and 99.7% and 99.4% of the top's
-(sign-off's coverage check in runs lane-route2, commit 0311f49, and top-route8, commit c10970d). The mutant check catches 30 of 30 and 19 of 20 at the
-top, and 30 of 30 and 20 of 20 at the lane with the lane-alone bench, which a release does not count (29 of 30 and 19
-of 20 without it). See *Alzey-QRD verification*.
+on the fixed RTL (sign-off's coverage check in runs lane-rel13 and top-rel13, commit 8973760). The mutant check
+catches 30 of 30 and 19 of 20 at the top (the tool set one more mutant aside), and 30 of 30 and 20 of 20 at the lane
+with the lane-alone bench, which a release does not count (29 of 30 and 19 of 20 without it, in the lane's
+`--release` run). See *Alzey-QRD verification*.
 
 ## Status
 
-**Release 1.3 is being made and is not yet released.** It fixes the readback slot, which freed its place an edge
-later than *Alzey-QRD interface*, section Output priority and drops, gives (review row E1). The fix came as a late
-functional change to the signed-off release 1.2: a failing bench run, the smallest RTL fix, and a scripted ECO on
-the routed top instead of a new layout. The lanes do not change. The frozen RTL, bench and flow still build release
-1.2, and the RTL and bench changes are patches in eco/ that make applies to a copy (build/eco/src). Record *Release
-1.3: the readback slot fix as an ECO on the routed top* (run top-r13) gives the steps and figures.
+**Release 1.3 is commit 8973760.** Both levels gave SIGNOFF PASS with `--record` and with `--release` from a clean
+checkout (runs lane-rel13 and top-rel13, record *Clean-checkout build of release 1.3*). It fixes the readback slot,
+which freed its place an edge later than *Alzey-QRD interface*, section Output priority and drops, gives (review row
+E1). The fix came as a late functional change to the signed-off release 1.2: a failing bench run, the smallest RTL fix,
+and a scripted ECO on the routed top instead of a new layout. The lanes do not change. The frozen RTL, bench and flow
+still build release 1.2, and the RTL and bench changes are patches in eco/ that make applies to a copy (build/eco/src).
+Record *Release 1.3: the readback slot fix as an ECO on the routed top* (run top-r13) gives the steps and figures.
 
 - Test: bench run `readback_edge` puts every read kind at X, X + 1 and X + 2 around the edge X that sends a
   READBACK's last beat. It failed the eight X + 1 cases on the RTL of release 1.2 and passes with the fix, and CI runs
   the ECO's bench, coverage and mutant checks (`signoff/qrd_top_eco.toml`).
 - ECO: `make top-fix` rebuilds release 1.2's routed top from the frozen sources, applies the gate-level patch (two
-  cells) and four cells for `dec_ready` margin and the hold it costs in filler sites, routes the changed nets, runs the SRAM offset
-  stage again and compares the layout with the base. The same patch makes the synthesized netlist of release 1.3.
+  cells) and four cells for `dec_ready` margin and the hold it costs in filler sites, routes the changed nets, runs the
+  SRAM offset stage again and compares the layout with the base. The same patch makes the synthesized netlist of release
+  1.3.
 - Equivalence: `make equiv-fix` and `equiv-fix-routed` prove the patched netlists equivalent to a synthesis of the
   fixed RTL with eqy, and `equiv-fix-bad` shows the proof failing on release 1.2's netlist.
 - Hand-off: the top's timing models now come in scan shift mode too, their clock latency includes the lanes' trees
-  from flat timing, and every model carries its supplies as `pg_pin` groups. These were built and read back from
-  release 1.2's routed top of this build; `make handoff` has not run on run top-r13.
+  from flat timing, and every model carries its supplies as `pg_pin` groups. `make handoff` built them from runs
+  lane-rel13 and top-rel13 and read every view back.
+- Figures: the ECO added six cells (two for the fix, one buffer for `dec_ready` and three hold buffers), resized and
+  moved none, and changed the wires of 110 nets, 105 of them beyond the nets it rerouted (71 clock nets). Setup at SS
+  rose from +5.4 ps to +22.0 ps on `dec_ready`, and the worst hold went from +4.9 ps to +4.8 ps (FF, shift mode).
 
 What has run for release 1.3, in the working build at the commits that name it, each as it came out:
 
@@ -103,8 +100,23 @@ What has run for release 1.3, in the working build at the commits that name it, 
 | `make equiv-fix-routed`, `eco-compare-bad` on run top-r13 | the routed netlist proved equivalent to the fixed RTL (4,134 partitions); the layout comparison refused a DEF without nets |
 | project scripts on run top-r13: `xcheck`, `scan-shift-lane`, `scan-shift-top`, `flat-timing`, `targets-lane`, `targets-top`, with `xcheck-bad`, `scan-shift-bad`, `flat-timing-bad`, `offset-table-bad`, `targets-bad` | every check passed and each rejected its bad input; flat timing: setup +15.3 ps at SS (inside a lane), hold +7.1 ps at FF, core_clk insertion 537.6 ps and skew 76.5 ps, all 8 SRAM offsets within plan |
 
-Release 1.3 has not been made from a clean checkout: `make signoff`, `make handoff` and `signoff run --release` on
-each level have not run on it, so no commit is named as release 1.3 yet.
+Release 1.3's verdicts, from a fresh clone with an empty build folder and the locked limits beside it, each as it
+came out:
+
+| run | verdict |
+|---|---|
+| `make -j4 signoff` at commit c5b9ac0: lane sign-off with `--record` | SIGNOFF PASS, 27 passed |
+| the same make: offset stage, `make top-fix` | both offset stages PASS (0 of 16 outside the plan); ECO stage PASS, 6 cells added, 0 routing violations, after a first routing session that stopped on DRT-1231 |
+| `signoff run signoff/qrd_lane.toml --release` at c5b9ac0 | SIGNOFF PASS, 28 passed |
+| the same make: top sign-off with `--record` | stopped after ERROR on bench and coverage and FAIL on design: the patched RTL and bench copy had not been written, since the top's sign-off target did not ask for it (fixed in commit 8973760) |
+| `make -j4 signoff` again at commit 8973760, reusing the built databases | lane SIGNOFF PASS, 27 passed; top SIGNOFF PASS, 31 passed; every project script passed and each rejected its bad input; make exited 0 |
+| `signoff run signoff/qrd_top_eco.toml --release` | SIGNOFF PASS, 32 passed |
+| `make handoff HANDOFF_LANE_RUN=lane-rel13 HANDOFF_TOP_RUN=top-rel13`, `make handoff-bad` | every view built and read back (25 read-backs), each broken view refused, and the manifest, generated at commit 8973760 with a clean work tree, gives sign-off PASS for both runs |
+| `signoff run signoff/qrd_lane.toml --release` at 8973760 | SIGNOFF PASS, 28 passed |
+
+The clean build's routed DEF and Verilog of both levels equal those of the working build's runs lane-r13 and top-r13,
+and the `--record` runs rewrote runs/signoff.csv byte for byte. The commits after the release add these verdicts, the
+records in runs/, the generated tables of the documents and this README; nothing that the build reads changed.
 
 **Release 1.2 was rebuilt and signed off from a clean checkout.** One `make -j4
 signoff` in a fresh clone of commit ce9fa00, with an empty build folder, rebuilt both levels from RTL to GDS, took the
@@ -162,22 +174,25 @@ decoder port slice (C1).
 
 - Setup at SS on the top of release 1.2 is thin: +5.4 ps on ``dec_ready`` into the decoder port slice (run
   top-route8), because the slice's ``out_free`` gate drove a 63 um wire itself. Release 1.3's ECO gives that wire a
-  buffer, which raised setup to +22.0 ps (run top-r13a), and the hold that this cost on one path is bought back with
-  three hold buffers (record *Release 1.3: the readback slot fix as an ECO on the routed top*).
-- The ECO's detailed route did not keep to the changed nets: it rewired 102 others, 71 of them clock nets with the
+  buffer, which raised setup to +22.0 ps (runs top-r13a and top-rel13), and the hold that this cost on one path is
+  bought back with three hold buffers (record *Release 1.3: the readback slot fix as an ECO on the routed top*).
+- The ECO's detailed route did not keep to the changed nets: it rewired 105 others, 71 of them clock nets with the
   clock root among them, and it stopped once on a pin without access on an untouched scan enable net. The SRAM
   offsets were measured again (all within the plan, within 0.5 ps of release 1.2's), and sign-off judges the whole
   routed top. Holding every other wire would need the routed nets spliced into the DEF, which was not tried.
-- The lane's fast Liberty view written again in this build is not byte-equal to the one written from the same routed
-  lane an hour earlier, while two more writes since agree with each other. Its new checksum made the top's stages
-  look out of date; a make rewrote the top's floorplan, placed and clock tree databases (the placed one byte-equal to
-  before) and was stopped at global route. The routed top and the ECO stage were then run with make told to keep
-  release 1.2's routed top as it was (`make -o`), and the top's sign-off reads the later view.
-- Hold at FF is thin on both levels: +4.8 ps at the top in run top-r13 (+4.9 ps in release 1.2) in shift mode (``seq_data[48]`` into the receiver) and +7.1
-  ps in functional mode, and +7.6 ps in the lane, at sign-off (runs top-route8 and lane-route2).
-- The western SRAMs' offsets sit at 86.4 to 89.2 ps at SS and 67.9 to 70.2 ps at FF, within 20 ps of the plan at both
-  corners but on opposite sides of it. Their branches hold less wire than the register tree, so their offset shrinks
-  less at FF, and a Vt swap cannot move the two corners apart (*Alzey-QRD offset schedule*).
+- In the working build of release 1.3, the lane's fast Liberty view written again was not byte-equal to the one
+  written from the same routed lane an hour earlier, while two more writes since agree with each other and with the
+  clean build's (run lane-rel13). Its new checksum made the top's stages look out of date there, and the routed top
+  and the ECO stage were run with make told to keep release 1.2's routed top as it was (`make -o`). The earlier view
+  was not kept, so the difference was not read; the rebuild of release 1.2 saw ``write_timing_model`` write some
+  timing groups in another order from one session to the next (record *Clean-checkout rebuild of release 1.2*), which
+  would explain it. A make whose view comes out in another order rebuilds the top from its floorplan.
+- Hold at FF is thin on both levels: +4.8 ps at the top (+4.9 ps in release 1.2) in shift mode (``seq_data[48]``
+  into the receiver) and +7.1 ps in functional mode, and +7.6 ps in the lane, at sign-off (runs top-rel13 and
+  lane-rel13).
+- The western SRAMs' offsets sit at 86.9 to 89.6 ps at SS and 68.1 to 70.3 ps at FF (run top-rel13), within 20 ps of the
+  plan at both corners but on opposite sides of it. Their branches hold less wire than the register tree, so their
+  offset shrinks less at FF, and a Vt swap cannot move the two corners apart (*Alzey-QRD offset schedule*).
 - The top's logic still gathers over the middle lanes rather than at the west and east ends that the plan draws.
   Regions at the ends made global placement diverge twice (run top-route1).
 - write_timing_model writes the supply pins of a model as plain pins, and its clock tree arcs of the top end at the
@@ -205,10 +220,12 @@ sign-off command's lock, design, bench, coverage and mutant checks and its early
 takes the lane flow through detailed placement, and holds the placed lane to the floorplan and scan targets and to a
 connected power grid and legal placement. Each of those two checks is also run on a bad case that it must reject.
 
-`make -j3 signoff` rebuilds both levels to GDS, takes the routed top through the ECO stage on its SRAM clock offsets
-(`make top-eco`, *Alzey-QRD offset schedule*), runs the whole sign-off of each level with `--record` (the lane's
-beside the top's build) on the top after that stage, and then the project's own checks, each of which is also run
-on a bad input that it must reject:
+`make -j4 signoff` builds release 1.3. It rebuilds both levels to GDS from the frozen sources of release 1.2, takes
+the routed top through the ECO stage on its SRAM clock offsets (`make top-eco`, *Alzey-QRD offset schedule*), applies
+the readback slot fix to that top and runs the offset stage again (`make top-fix`), runs the whole sign-off of the
+lane and of the fixed top (`signoff/qrd_top_eco.toml`) with `--record`, the lane's beside the top's build, and then
+the project's own checks, each of which is also run on a bad input that it must reject. `make signoff-qrd_top` still
+judges release 1.2's top, and release 1.2 builds from its own commit, ce9fa00.
 
 | target | what it checks | bad input |
 |---|---|---|
@@ -217,6 +234,8 @@ on a bad input that it must reject:
 | `flat-timing` | flat timing in sta with every netlist and SPEF, both modes, SS and FF, the converter bus on its own; clock insertion and skew from the top pins and the SRAM offsets against the offset schedule | missing SPEF, broken link, open lane input, short SPEF |
 | `targets-lane`, `targets-top` | the lane's frozen outline, top channels, SLVT share, hold-buffer share with the buffers sorted by the endpoints they serve, and the IR split between the levels | extra hold buffers and SLVT cells, a lane die off its outline, a moved lane, a high drop |
 | `offset-table-bad` | the generator of the offset schedule's built table refuses a report without one SRAM and a report judged against another plan | as named |
+| `top-fix-bad`, `eco-compare-bad` | the ECO's patch step refuses a patch that names a missing pin, and the layout comparison of the ECO refuses a DEF without nets | as named |
+| `equiv-fix`, `equiv-fix-routed` | eqy proves the patched synthesized netlist and the routed netlist of release 1.3 equivalent to a synthesis of the fixed RTL, scan held functional, lanes and SRAMs as black boxes; an undecided partition fails | `equiv-fix-bad`: release 1.2's netlist must fail |
 
 The sign-off command itself checks coverage, mutants, timing, DRC, LVS, power and IR drop; these scripts cover only
 what it does not measure. Outside `make signoff`:
@@ -249,5 +268,7 @@ build machine.
 | runs/ | the table of runs, a record of each run that decided something, and the layout pictures |
 | scripts/ | the floorplan and scan checker, the project's own sign-off scripts, the table generators and the pictures |
 
-`make -j4 signoff` took 250 minutes on 15 cores from an empty build folder (run top-rebuild) and runs outside CI. runs/signoff.csv holds the figures that
-`signoff run --record` wrote.
+`make -j4 signoff` runs outside CI. From an empty build folder on 15 cores it took about three hours for release 1.3
+(run top-rel13: 126 minutes up to the top's sign-off, and 49 minutes for both sign-offs and the project scripts in
+the second make) and 250 minutes for release 1.2 (run top-rebuild).
+runs/signoff.csv holds the figures that `signoff run --record` wrote.
