@@ -662,12 +662,13 @@ on top of these figures.
 What was checked
 ----------------
 
-The lane's whole sign-off passed (run lane-route2), and so did its ``--release`` run. The top's ``--release`` run
-on run top-route8 passed: timing in both modes at every corner, slew, capacitance, the clock slew and port skew,
+The lane's whole sign-off passed (run lane-rel13), and so did its ``--release`` run. The top's ``--release`` run
+on run top-rel13 passed: timing in both modes at every corner, slew, capacitance, the clock slew and port skew,
 routing, DRC, LVS, equivalence, the power grid's connection, power, IR drop and the crossings. The project's own
 scripts on the same run add the flat timing across the hierarchy, which passed in both modes at SS and FF, the clock
-targets above and the offset schedule at both corners, which passed, and a scan shift through all 22 chains, which
-passed.
+targets above and the offset schedule at both corners, which passed, a scan shift through all 22 chains, which
+passed, and eqy's proof that the routed netlist of the top is equivalent to a synthesis of the fixed RTL, with the
+scan controls held functional and the lanes and SRAMs as black boxes, which passed.
 
 Not checked: timing in scan capture and of ``scan_en`` changes, the ``scan_clk`` insertion from the pin, dynamic IR
 drop and current density, crosstalk on the block's wires and with the chip's wiring above it, and the chip-level
