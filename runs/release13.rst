@@ -94,6 +94,59 @@ The tool's own lines, as the runs printed them:
    signoff run signoff/qrd_lane.toml --release at 8973760:
    SIGNOFF PASS qrd_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+Before and after
+----------------
+
+Sign-off's figures of the working build's runs (as committed in runs/signoff.csv before this build) and of the clean
+build. The clean build's ``--record`` runs wrote the same file back byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-r13
+     - lane-rel13
+     - top-r13
+     - top-rel13
+   * - setup slack at SS (ps)
+     - +15.3
+     - +15.3
+     - +22.0
+     - +22.0
+   * - hold slack, worst corner and mode (ps)
+     - +7.6
+     - +7.6
+     - +4.8
+     - +4.8
+   * - cell area (um2)
+     - 6,519.1
+     - 6,519.1
+     - 2,374.4
+     - 2,374.4
+   * - wire length (um)
+     - 186,134
+     - 186,134
+     - 362,281
+     - 362,281
+   * - power at the workload (mW)
+     - 15.874
+     - 15.874
+     - 97.634
+     - 97.634
+   * - synthesized cells
+     - 45,940
+     - 45,940
+     - 12,856
+     - 12,856
+   * - verdict
+     - PASS, 27 passed
+     - PASS, 27 passed
+     - PASS, 31 passed
+     - PASS, 31 passed
+
+Since the layouts are equal, the layout pictures of runs top-r13 and lane-r13 (runs/top-r13.png,
+runs/top-r13-clock.png, runs/lane-r13.png) are those of release 1.3 as well.
+
 Figures
 -------
 
@@ -109,6 +162,12 @@ database 80 minutes after the start and the first offset stage 3 minutes later; 
 two routing sessions (detailed route 31 minutes in the second), the offset stage again with its reports 1 minute. The
 second make, with both sign-offs and the project scripts, took 49 minutes. ``make handoff`` took 13 minutes and ``make
 handoff-bad`` under one. The top's ``--release`` run took 32 minutes on six threads, the lane's 13 on four.
+
+The equivalence check's bad case counts the partitions that eqy could not prove on release 1.2's netlist. The count
+differs from run to run: 93 in the working build, 316 in this build's make, and 154 when ``make equiv-fix
+equiv-fix-routed equiv-fix-bad`` ran again in this clone at commit 37f598f, after the clock gate black boxes were
+folded into one macro (both proofs passed there as well). Each run refused the netlist; why the count varies was not
+looked into.
 
 What was not run
 ----------------

@@ -412,6 +412,19 @@ reached.
      - 12,856 synthesized
      - 2,374.4
      - *Release 1.3: the readback slot fix as an ECO on the routed top*
+   * - top-rel13-nocopy
+     - qrd_top
+     - 3
+     - the first ``make -j4 signoff`` of release 1.3 in a fresh clone at commit c5b9ac0: GDS, ECO stage and offset stage again as in run top-rel13, then the top's sign-off with ``--record`` stopped after FAIL on design and ERROR on bench and coverage, since the fixed RTL and bench copy had not been written (fixed in commit 8973760)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 12,856 synthesized
+     - \-
+     - *Clean-checkout build of release 1.3*
    * - lane-rel13
      - qrd_lane
      - 3

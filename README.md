@@ -27,8 +27,12 @@ extracted, unless named. Every top figure rests on the SRAMs' typical-only model
 figure names the run in [runs/](runs/runs.rst) that made it and the commit at which it ran. The table is that of
 release 1.3: runs lane-rel13 and top-rel13 are its build from a clean checkout at commit 8973760 by `make -j4
 signoff` (record *Clean-checkout build of release 1.3*), whose sign-off and project scripts gave every figure below.
-The top is release 1.2's routed top with the six cells of the ECO, and the lane is release 1.2's lane. Both levels
-are signed off (SIGNOFF PASS with `--record` and with `--release`).
+The top is release 1.2's routed top with the six cells of the ECO, and the lane is release 1.2's lane. Signed off:
+both levels of release 1.3 (SIGNOFF PASS with `--record` and with `--release`), and every project script passed on
+them. Not signed off, since nothing here checks it: timing in scan capture and of `scan_en` changes, dynamic IR drop,
+crosstalk, and any figure through the SRAMs beyond their typical-only model, which makes those figures estimates
+(*Alzey-QRD integration notes*, section What was checked). The pending list is empty: the last whole runs had no
+miss.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
