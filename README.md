@@ -120,7 +120,9 @@ came out:
 
 The clean build's routed DEF and Verilog of both levels equal those of the working build's runs lane-r13 and top-r13,
 and the `--record` runs rewrote runs/signoff.csv byte for byte. The commits after the release add these verdicts, the
-records in runs/, the generated tables of the documents and this README; nothing that the build reads changed.
+records in runs/, the generated tables of the documents and this README. One changes what the build reads: commit
+37f598f writes the equivalence proof's three clock gate black boxes with one macro, and `make equiv-fix
+equiv-fix-routed equiv-fix-bad` passed again on the release's build at that commit.
 
 **Release 1.2 was rebuilt and signed off from a clean checkout.** One `make -j4
 signoff` in a fresh clone of commit ce9fa00, with an empty build folder, rebuilt both levels from RTL to GDS, took the
