@@ -10,8 +10,7 @@ JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 8
 CHECKS = build/checks
 LEVELS = qrd_lane qrd_top
-# The ECO of release 1.3 has a sign-off configuration of its own, whose function checks run in CI beside the levels'.
-CI_LEVELS = $(LEVELS) qrd_top_eco
+CI_LEVELS = $(LEVELS)
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
 include flow/lane/lane.mk
@@ -27,7 +26,7 @@ include flow/common/pictures.mk
 include flow/handoff/handoff.mk
 
 .PHONY: ci ci-checks bench mutants coverage early floorplan-check floorplan-check-bad supply-check supply-check-bad signoff
-.PHONY: xcheck xcheck-bad signoff-scripts signoff-levels signoff-qrd_lane signoff-qrd_top signoff-qrd_top_eco handoff
+.PHONY: xcheck xcheck-bad signoff-scripts signoff-levels signoff-qrd_lane signoff-qrd_top handoff
 .PHONY: $(addprefix bench-,$(CI_LEVELS)) $(addprefix mutants-,$(CI_LEVELS)) $(addprefix coverage-,$(CI_LEVELS))
 .PHONY: early-qrd_lane early-qrd_top
 
@@ -40,9 +39,6 @@ ci-checks: bench mutants coverage early floorplan-check floorplan-check-bad supp
 
 # Mutants run once the bench has passed, since a failing run counts every mutant as caught.
 $(addprefix mutants-,$(CI_LEVELS)): mutants-%: bench-%
-
-# The ECO's checks read the patched copy of the RTL and bench.
-$(addprefix bench-,$(CI_LEVELS)) $(addprefix coverage-,$(CI_LEVELS)) $(addprefix mutants-,$(CI_LEVELS)): | eco-sources
 
 # RTL and testbench
 bench: $(addprefix bench-,$(CI_LEVELS))
@@ -124,8 +120,7 @@ supply-check-bad: lane-place
 # RTL loses the reset of the arbiter's dec_valid register, and the bench must catch it.
 XCHECK = build/xcheck
 XCHECK_CELLS = AO22x2_ASAP7_75t_R ICGx1_ASAP7_75t_R INVx2_ASAP7_75t_R
-# The check reads the RTL of release 1.3, the frozen RTL with the ECO's patch.
-XCHECK_RTL = build/eco/src/rtl
+XCHECK_RTL = rtl
 XCHECK_SOURCES = qrd_pkg.sv $(filter-out qrd_pkg.sv,$(notdir $(wildcard rtl/*.sv))) \
   $(addprefix sim/,$(notdir $(wildcard rtl/sim/*.sv)))
 XCHECK_STDCELL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -144,13 +139,13 @@ $(XCHECK)/kit_cells.v:
 	grep -q "^primitive altos_latch" $@.tmp
 	mv $@.tmp $@
 
-xcheck: $(XCHECK)/kit_cells.v | eco-sources
+xcheck: $(XCHECK)/kit_cells.v
 	iverilog -g2012 -s reset_xcheck_tb -o $(XCHECK)/good.vvp $< $(addprefix $(XCHECK_RTL)/,$(XCHECK_SOURCES)) \
 	  tests/reset_xcheck_tb.sv
 	vvp -n $(XCHECK)/good.vvp | tee $(XCHECK)/good.log
 	grep -q "^XCHECK PASS$$" $(XCHECK)/good.log
 
-xcheck-bad: $(XCHECK)/kit_cells.v | eco-sources
+xcheck-bad: $(XCHECK)/kit_cells.v
 	rm -rf $(XCHECK)/bad
 	mkdir -p $(XCHECK)/bad
 	cp -r $(XCHECK_RTL) $(XCHECK)/bad/rtl
@@ -168,18 +163,17 @@ xcheck-bad: $(XCHECK)/kit_cells.v | eco-sources
 	@echo "reset_xcheck_tb failed without the dec_valid reset as expected"
 
 # whole sign-off, outside CI
-# Each level of release 1.3 is rebuilt to GDS and then judged, the lane first, because the top's check of levels
-# reads its run under build/signoff. The top of release 1.3 is release 1.2's routed top after the ECO stage, judged
-# by its own configuration, and signoff-qrd_top still judges release 1.2's. The project's own checks follow, each with its run on a bad input.
-# Under make -j the lane's sign-off runs beside the top's build. The project's checks run whatever the levels'
-# verdicts, and the target fails if either part failed.
+# Each level is rebuilt to GDS and then judged, the lane first, because the top's check of levels reads its run under
+# build/signoff. The top is judged after its SRAM offset stage. The project's own checks follow, each with its run on
+# a bad input. Under make -j the lane's sign-off runs beside the top's build. The project's checks run whatever the
+# levels' verdicts, and the target fails if either part failed.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
 	$(MAKE) --no-print-directory -k signoff-scripts || status=1; \
 	exit $$status
 
-signoff-levels: signoff-qrd_lane signoff-qrd_top_eco
+signoff-levels: signoff-qrd_lane signoff-qrd_top
 
 signoff-qrd_lane: lane-final
 	$(SIGNOFF) run signoff/qrd_lane.toml --record -j $(JOBS)
@@ -187,10 +181,5 @@ signoff-qrd_lane: lane-final
 signoff-qrd_top: top-eco signoff-qrd_lane
 	$(SIGNOFF) run signoff/qrd_top.toml --record -j $(SIGNOFF_TOP_JOBS)
 
-# Sign-off reads the fixed RTL and bench from the patched copy, which nothing else in the top's build writes.
-signoff-qrd_top_eco: top-fix signoff-qrd_lane | eco-sources
-	$(SIGNOFF) run signoff/qrd_top_eco.toml --record -j $(SIGNOFF_TOP_JOBS)
-
 signoff-scripts: xcheck xcheck-bad scan-shift-lane scan-shift-top scan-shift-bad flat-timing flat-timing-bad \
-  offset-table-bad targets-lane targets-top targets-bad top-fix-bad eco-compare-bad equiv-fix equiv-fix-routed \
-  equiv-fix-bad
+  offset-table-bad targets-lane targets-top targets-bad top-fix-bad

@@ -49,7 +49,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=windows", "+test=config", "+test=triggers", "+test=stall", "+test=core_reset", "+test=adc_reset", "+test=reset_order", "+test=clock_stop"]
+    "plusargs": ["+test=workload", "+test=windows", "+test=config", "+test=triggers", "+test=stall", "+test=core_reset", "+test=adc_reset", "+test=reset_order", "+test=clock_stop", "+test=readback_edge"]
   },
   "spec": "doc/specification.rst",
   "model": "model/qrd_model.py",

@@ -1,11 +1,11 @@
-# qrd_top release 1.3: the readback slot fix, an ECO on release 1.2's routed top after its SRAM offset stage
-# The frozen RTL, bench and flow build release 1.2 as they did. The RTL and bench changes are patches in eco/, applied
-# to a copy, and the gate-level patch is applied to release 1.2's synthesized netlist and to its routed database.
+# qrd_top ECO steps of release 1.3 (the readback slot fix on release 1.2's routed top), kept for the next change
+# Release 1.3's RTL and bench changes are folded into rtl/ and tb/, so no source patch is applied here. The steps are
+# still named for release 1.3's gate-level patch until they are made general.
 
 FIX_ROOT = $(TOP_ROOT)/build/eco
 FIX_SOURCES = $(FIX_ROOT)/src
-FIX_RTL_PATCHES = $(TOP_ROOT)/eco/readback_release.patch
-FIX_TEST_PATCHES = $(TOP_ROOT)/eco/readback_edge.patch
+FIX_RTL_PATCHES =
+FIX_TEST_PATCHES =
 FIX_GATE_PATCH = $(TOP_ROOT)/eco/readback_release.tcl
 FIX_MARGIN_PATCH = $(TOP_ROOT)/eco/dec_ready_margin.tcl
 TOP_FIX_VARIANT = fix
@@ -16,12 +16,6 @@ TOP_FIX_WORK = $(TOP_WORK)/eco/$(TOP_FIX_VARIANT)
 TOP_R13_VARIANT = r13
 TOP_R13_RESULTS = $(TOP_WORK)/results/asap7/qrd_top/$(TOP_R13_VARIANT)
 TOP_R13_WORK = $(TOP_WORK)/eco/$(TOP_R13_VARIANT)
-# Sign-off, flat timing, the project scripts and the hand-off read the routed top of release 1.3, and the target
-# checks read its sign-off run.
-TOP_FINAL_RESULTS = $(TOP_R13_RESULTS)
-TARGETS_TOP_SIGNOFF = build/signoff/qrd_top_eco
-HANDOFF_TOP_SIGNOFF = $(TOP_ROOT)/build/signoff/qrd_top_eco
-HANDOFF_TOP_RESULTS = $(TOP_R13_RESULTS)
 
 .PHONY: eco-sources top-synth-fixed top-fix-netlist top-fix top-fix-bad
 
