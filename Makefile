@@ -15,6 +15,7 @@ OPENROAD_PYTHON = openroad -python -no_splash -exit
 
 include flow/lane/lane.mk
 include flow/lane/abstract.mk
+include flow/lane/trial.mk
 include flow/top/top.mk
 include flow/top/eco.mk
 include flow/top/fix.mk

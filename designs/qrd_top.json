@@ -8,7 +8,7 @@
     "rtl/qrd_capture_fifo.sv",
     "rtl/qrd_lane_control.sv",
     "rtl/qrd_integrator.sv",
-    "rtl/qrd_classifier_tone.sv",
+    "rtl/qrd_score_multiplier.sv",
     "rtl/qrd_classifier.sv",
     "rtl/qrd_tracker.sv",
     "rtl/qrd_lane_registers.sv",

@@ -73,6 +73,7 @@ package qrd_pkg;
 
   // lane datapath
   parameter int DOT_BITS = 2 * ACC_BITS + 3;
+  parameter int BOOTH_DIGITS = ACC_BITS / 2 + 1;
   parameter int SCORE_SHIFT_BITS = 6;
   parameter int TRACK_SHIFT_BITS = 5;
 
