@@ -27,7 +27,7 @@ include flow/common/pictures.mk
 include flow/handoff/handoff.mk
 
 .PHONY: ci ci-checks bench mutants coverage early floorplan-check floorplan-check-bad supply-check supply-check-bad signoff
-.PHONY: xcheck xcheck-bad signoff-scripts signoff-levels signoff-qrd_lane signoff-qrd_top handoff
+.PHONY: xcheck xcheck-bad pass-collision signoff-scripts signoff-levels signoff-qrd_lane signoff-qrd_top handoff
 .PHONY: $(addprefix bench-,$(CI_LEVELS)) $(addprefix mutants-,$(CI_LEVELS)) $(addprefix coverage-,$(CI_LEVELS))
 .PHONY: early-qrd_lane early-qrd_top
 
@@ -36,7 +36,8 @@ include flow/handoff/handoff.mk
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-checks
 
-ci-checks: bench mutants coverage early floorplan-check floorplan-check-bad supply-check supply-check-bad
+ci-checks: bench mutants coverage early floorplan-check floorplan-check-bad supply-check supply-check-bad \
+  pass-collision
 
 # Mutants run once the bench has passed, since a failing run counts every mutant as caught.
 $(addprefix mutants-,$(CI_LEVELS)): mutants-%: bench-%
@@ -162,6 +163,26 @@ xcheck-bad: $(XCHECK)/kit_cells.v
 	fi
 	grep "^FAIL" $(XCHECK)/bad/bad.log | head -5
 	@echo "reset_xcheck_tb failed without the dec_valid reset as expected"
+
+# shared-multiplier assertion of the classifier
+# The legal schedule changes the centroids in the tracker's cycle and must run silent. A change in cycle 11 after the
+# snapshot puts a bias pass onto the next window's sum passes, and the assertion must fire.
+PASS_COLLISION = build/checks/pass_collision
+PASS_COLLISION_SOURCES = $(addprefix rtl/,qrd_pkg.sv clock_gate.sv qrd_score_multiplier.sv qrd_classifier.sv) \
+  tests/pass_collision_tb.sv
+
+pass-collision: $(XCHECK)/kit_cells.v
+	@mkdir -p $(PASS_COLLISION)
+	iverilog -g2012 -s pass_collision_tb -o $(PASS_COLLISION)/bench.vvp $< $(PASS_COLLISION_SOURCES)
+	vvp -n $(PASS_COLLISION)/bench.vvp > $(PASS_COLLISION)/legal.log
+	grep -q "^PASS COLLISION DONE change=9$$" $(PASS_COLLISION)/legal.log
+	if grep -q -e "two passes" -e "COLLISION FAIL" $(PASS_COLLISION)/legal.log; then \
+	  grep -e "two passes" -e "COLLISION FAIL" $(PASS_COLLISION)/legal.log | head -3; exit 1; \
+	fi
+	vvp -n $(PASS_COLLISION)/bench.vvp +change=11 > $(PASS_COLLISION)/collision.log
+	grep -q "^PASS COLLISION DONE change=11$$" $(PASS_COLLISION)/collision.log
+	grep -m1 "two passes enter the shared multipliers" $(PASS_COLLISION)/collision.log
+	@echo "the assertion stayed silent on the legal schedule and fired on the collision as expected"
 
 # whole sign-off, outside CI
 # Each level is rebuilt to GDS and then judged, the lane first, because the top's check of levels reads its run under

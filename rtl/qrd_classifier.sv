@@ -66,6 +66,7 @@ module qrd_classifier
   logic                              refresh_due;
   logic                              refresh_ready;
   logic [TONES-1:0]                  bias_enter;
+  logic [2*TONES-1:0]                passes;
   logic [TONES-1:0]                  sum_add;
   logic [TONES-1:0]                  bias_add;
   logic [TONES-1:0]                  sum_finish;
@@ -140,9 +141,11 @@ module qrd_classifier
 
   // A pass that collides with another one on the multipliers gives a wrong score or bias. Centroids change only
   // between readouts or by the tracker, early enough for the bias passes to end before the next window's first pass.
+  assign passes = {sum_enter, bias_enter};
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ($countones({sum_enter, bias_enter}) <= 1)
+      assert ((passes & (passes - 1'b1)) == '0)
         else $error("two passes enter the shared multipliers: sum %b, bias %b", sum_enter, bias_enter);
     end
   end
