@@ -7,6 +7,9 @@ C1 to C3 are cases found in timing closure of the routed top, which changed the 
 distribution and the top's clock tree.
 A1 is a case found after RTL freeze, in a sweep of converter clocks that start late after a core reset.
 E1 is a case found in the RTL of release 1.2 and fixed by the ECO of release 1.3.
+AR1 to AR4 come from the review of release 1.4's area recovery, which shares the classifier's multipliers and the
+tracker's arithmetic between the tones. None of their covering runs has a result on release 1.4 yet, so each row is
+pending.
 Each fix is now part of *Alzey-QRD specification* and *Alzey-QRD interface*. Tests are runs of the top testbench
 (``+test=NAME``), and the rest are flow checks.
 
@@ -244,3 +247,50 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
        edge takes it (*Alzey-QRD interface*, section Output priority and drops). Release 1.3 makes the change as a
        gate-level ECO on the routed top of release 1.2.
      - ``readback_edge`` (every read kind formed at X, X + 1 and X + 2, with ``dec_ready`` held high and toggling)
+   * - AR1
+     - medium
+     - A sketch of the shared classifier registered the results T + 5 cycles after the window's last cycle E, at E + 8
+       for three tones and E + 9 for four. A READBACK or ERROR packet already under way when the event is formed takes
+       2 cycles, so the worst event latency was 28 ns at three tones, with no margin against the limit (release 1.3 had
+       1 ns), and 29 ns at four, over it.
+     - The carry-propagate add, the shift and the saturation share one stage into each tone's score register, so the
+       results come at E + 7 for three tones, as in release 1.3, and E + 8 for four. The worst case is 27 ns and
+       28 ns (*Alzey-QRD specification*, section Event latency). If that stage cannot meet 1 GHz, the top holds back
+       the start of a READBACK or ERROR packet in the 2 cycles before a round's last result is due.
+     - the lane-alone bench's bound of 9 cycles on every result; ``workload`` (``event_latency_ns``); the bench case
+       tests/qrd_readback_latency_tb.sv, a READBACK under way when a round's last result is due, at the worst
+       converter phase and a delay spread of 3, with ``readback_event_latency_ns`` against 28 ns. Pending on release
+       1.4.
+   * - AR2
+     - medium
+     - Four tones with two tracker units at L = 16. The centroids are written at E + 14, and the bias passes enter the
+       shared multipliers at E + 16 to E + 19, while the next window's sum passes of tones 0 and 1 enter at E + 18
+       and E + 19, so two passes meet in each of those cycles. The sketch let the four-tone derivative reuse the
+       three-tone schedule.
+     - The tracker units follow ``TONES``: two (I and Q) at three tones and four above, which take both candidates of
+       a tone in one cycle. At four tones the write comes at E + 10, the bias passes enter at E + 12 to E + 15, and
+       bias 3 is loaded at E + 18, before the next window needs it from E + 22 (*Alzey-QRD specification*, sections
+       Schedule at three tones and Four-tone schedule).
+     - the trial synthesis of release 1.4 at four tones with four tracker units (its record in runs/); the
+       specification's four-tone schedule; the classifier's assertion that no two passes enter the shared multipliers
+       in one cycle, which fails any bench run in which that happens. Pending on release 1.4. The bench runs at
+       three tones, so the assertion never sees the four-tone schedule.
+   * - AR3
+     - medium
+     - A spare flop with every input tied has no clock, so its D pin is an unconstrained endpoint, which fails CI at
+       global placement. A clocked spare flop left off the chains breaks full scan.
+     - Spare cells are gates only (logic gates, an inverter and a buffer in each group), with inputs tied and outputs
+       open, named ``spare_*`` and counted apart from the units. The 62% outline is sized on the synthesized cells
+       plus the spare cells.
+     - CI's flow through global placement, which fails on an unconstrained endpoint, and its early check of each
+       level; the scan shift simulation through every chain; the targets script's starting utilization. Pending on
+       release 1.4.
+   * - AR4
+     - low
+     - The tracker estimate of 3,100 cells left out the store of 2T candidates of 64 bits, which does not shrink.
+       The plan's data flow still said that classification and tracking finish within 16 cycles, which no longer
+       holds.
+     - The tracker is planned at about 3,200 cells and the lane at about 38,000 to 38,400 with the spare cells. The
+       specification now says that every tone's centroids and bias are ready before the next window first uses them.
+     - the first synthesis of release 1.4, with its cell count by unit (in the record of release 1.4's trial
+       synthesis in runs/). Pending on release 1.4.

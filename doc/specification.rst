@@ -34,14 +34,17 @@ the decoder receives 8 EVENT packets and 8 SCORES packets.
 
 Each converter delivers four samples every 2 ns, which is 2 GS/s, and the lane consumes one pair of samples in each core
 cycle while a readout runs. Windows therefore follow one another with no gap. Classification and tracking of a window
-finish within 16 cycles, the shortest window, and no window waits for the one before it. The accumulators cannot
+leave every tone's centroids and bias ready before the next window first uses them, even at the shortest window of
+16 cycles, so no window waits for the one before it. The accumulators cannot
 overflow, because a product of a 12-bit sample and an 8-bit weight is at most 2^11 x 2^7 = 2^18 in magnitude, a cycle
 adds two of them, and 256 cycles give at most 2^27.
 
 The number of tones per lane is the package parameter ``TONES``. It was planned at 4, with 3 accepted if the first
 synthesis ran over the planned size. Four tones gave 60,155 cells a lane and three 46,019, against about 27,000 planned,
-so ``TONES`` is 3 (the trial synthesis record in runs/ has both counts). Every width follows from it, and the macros keep
-their sizes.
+so ``TONES`` is 3 (the trial synthesis record in runs/ has both counts). Every width follows from it, and the macros
+keep their sizes. Release 1.4 shares the classifier's multipliers and the tracker's arithmetic between the tones, which
+shrinks the lane and changes nothing at its pins. A four-tone derivative is planned on the same structure with twice the
+tracker units (see Four-tone schedule).
 
 Triggers and the kernel read
 ----------------------------
@@ -95,10 +98,11 @@ started. With these two the sequencer checks the alignment after a reset.
 
 The delays of the lanes in one trigger may differ by at most 3 cycles, and a trigger with a wider spread is rejected
 with error 0x05. A round is complete only when its last lane's result has arrived, so the lane with the smallest delay
-waits for the one with the largest, and each cycle of spread adds a nanosecond to that lane's event latency. With
-3 cycles the worst case just meets the 28 ns limit (see Event latency). A spread of 3 is also enough for alignment.
-Lanes that should start on samples taken at the same time need delays that differ by the spread of their pins-to-sample
-times, which is at most about 2 cycles (up to 1 ns of converter phase and one cycle of ``late``).
+waits for the one with the largest, and each cycle of spread adds a nanosecond to that lane's event latency. With 3
+cycles the worst case stays within the 28 ns limit at three tones and reaches it at four (see Event latency). A spread
+of 3 is also enough for alignment. Lanes that should start on samples taken at the same time need delays that differ by
+the spread of their pins-to-sample times, which is at most about 2 cycles (up to 1 ns of converter phase and one cycle
+of ``late``).
 
 Lane pipeline
 -------------
@@ -135,18 +139,19 @@ window cycle enters the weight and sample registers at edge W, and E is that edg
      - E + 2
      - takes the adder outputs of the window's last cycle, so the next window starts at once
    * - classify
-     - from E + 3
-     - forms p = x . d - m . d for each tone, then the shifted and saturated score and the outcome
+     - E + 3 + t to E + 5 + t for tone t
+     - one pass of tone t on the shared multipliers: the rows of x . d, the running sum with the bias, then the
+       shifted and saturated score and the outcome in the tone's score register
    * - result
-     - fixed by the RTL, at most E + 9
-     - registers ``res_valid``, ``res_outcome``, ``res_score`` and ``res_status`` to the top
+     - E + 7, at four tones E + 8
+     - registers ``res_valid``, ``res_outcome``, ``res_score`` and ``res_status`` of all tones to the top
    * - track
-     - with the result
-     - moves the chosen centroid unless the window is marked or k is 0
+     - candidates from E + 2, written at E + 12, at four tones E + 10
+     - moves the chosen centroid of each tone unless the window is marked or k is 0
 
-The classification latency is whatever the RTL fixes, as long as ``res_valid`` comes at most 9 cycles after E, the bound
-that *Alzey-QRD interface*, section Lane datapath, gives. The latency budget below plans 3 cycles for multiply,
-accumulate and snapshot and 6 for classification and the result.
+The result comes T + 4 cycles after E for T tones, which at three tones is 2 cycles inside the bound of 9 that
+*Alzey-QRD interface*, section Lane datapath, gives. The event latency then has 1 ns to spare at three tones and none at
+four (see Event latency).
 
 Capture, FIFO and sample
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,25 +204,200 @@ Classifier and tracker
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The score and tracking arithmetic is given in *Alzey-QRD interface*, section Lane datapath. We compute p = (x - m) . d
-as x . d - m . d. The second term depends only on the centroids, so it is computed on the same multiplier whenever a
-centroid changes, well before the next window, and not for each window. Per window the classifier then needs one product
-of the window sum with d for each component, followed by the bias, the shift and the saturation. The sign of p gives the
-outcome.
+as x . d + b, with the bias b = -(m . d). The bias depends only on the centroids, so it is computed whenever a centroid
+changes, well before the next window, and no subtractor sits in front of a multiplier. Per window the classifier then
+needs one product of the window sum with d for each component, followed by the bias, the shift and the saturation.
+The sign of p gives the outcome.
 
 The shift s brings p into 16 bits. p grows with the product of the point's distance from the midpoint and the distance
 between the centroids, so long windows and strong tones need a large shift. For example, with L = 256 and a tone at
 512 LSB the accumulators reach about 2^24 and p about 2^45. s = 31 then puts typical scores near 2^14, where s = 0 would
 saturate all of them.
 
+Classifier and tracker work once per window of at least 16 cycles, so the tones share their arithmetic. In release 1.3
+each tone had its own Booth multiplier and its own tracker arithmetic, and they took 22,070 and 4,640 of the lane's
+45,940 cells. Release 1.4 has two score multipliers and two tracker units for all three tones, planned at about 15,500
+cells for the classifier, 3,200 for the tracker and 38,000 for the lane, to be set from its first synthesis. The
+tracker shrinks less because its store of candidates (2T of 64 bits) stays. The function is bit-exact with release 1.3.
+
+The classifier keeps these registers for each tone, and the passes on the shared multipliers read them in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - loaded
+   * - difference d = c1 - c0, I and Q
+     - 33 each
+     - one cycle after a centroid write
+   * - midpoint m = (c0 + c1) >>> 1, I and Q
+     - 32 each
+     - one cycle after a centroid write
+   * - Booth digits of d, I and Q
+     - 17 radix-4 digits each
+     - two cycles after a centroid write
+   * - bias b
+     - 67
+     - at the end of the tone's bias pass
+   * - score and outcome, tones 0 to T - 2
+     - 16 and 1
+     - at the end of the tone's sum pass
+
+There are two score multipliers, one for I and one for Q. Each takes a 32-bit operand and a tone's 17 Booth digits and
+reduces the partial products to four rows. A pass takes one tone's I and Q operands in the same cycle. A sum pass
+multiplies the window sums by the digits of d, and a bias pass multiplies the midpoints by the digits of -d, which are
+the digits of d with their signs inverted. After the pass enters the multipliers it has three register stages:
+
+1. Rows. Both multipliers' four rows are registered.
+2. Running sum. The add step reduces the eight rows and the tone's bias to a carry-save pair. A bias pass adds a
+   constant instead of the bias, which makes up for the rows' sign extension.
+3. Score. The carry-propagate add, the arithmetic shift by the tone's score shift and the saturation to 16 bits share
+   one stage, into the tone's score register and outcome. A bias pass loads its 67-bit total into the tone's bias
+   register instead.
+
+The snapshot is taken at E + 2. Tone t's sum pass enters the multipliers at E + 2 + t, its rows are registered at
+E + 3 + t, its running sum at E + 4 + t and its score at E + 5 + t. The scores and outcomes of the earlier tones wait in
+their score registers, and the results of all tones are registered together at E + T + 4, where the last tone's score
+goes straight into the result register. That is E + 7 at three tones, as in release 1.3, and E + 8 at four.
+
+A centroid write at edge W, by REG_WRITE or by the tracker, gives the midpoints and differences at W + 1 and the digits
+at W + 2. The bias passes of tones 0 to T - 1 then enter at W + 2 + t, and bias t is loaded at W + 5 + t. A centroid
+write while the passes are under way starts them again from tone 0, so at most one bias pass enters in a cycle and every
+tone ends with the bias of its latest centroids. REG_WRITE reaches a lane only while it is idle, and the tracker's bias
+passes end before the next window's first sum pass (see the schedules below), so a sum pass and a bias pass never meet.
+If two passes ever enter in one cycle, an assertion in the classifier reports an error that begins "two passes enter
+the shared multipliers", which fails the simulation run.
+
 When a window is not marked and the tone's track shift k is not 0, the chosen centroid moves by (x - c) >>> k, I and Q
 in the same cycle. With k = 4 it moves a sixteenth of the way in each window, which follows drift with a time constant
-of about 16 windows. The tracker works out the steps toward both centroids while the classifier runs, and the move lands
-in the same cycle as the result. The new bias follows in a few cycles, while the next window's snapshot comes L cycles
-after this one, at least 16. Window w is therefore always scored against the centroids that window w - 1 left.
+of about 16 windows. The tracker works out the moves toward both centroids while the classifier runs. It has two
+subtract-shift-add units, one for I and one for Q, at three tones, and four above three tones, as two pairs. From the
+snapshot on, each pair takes one candidate a cycle, the move of c0 and then that of c1 of each tone, tone 0 first. With
+two pairs both candidates of a tone enter in the same cycle. A candidate passes four register stages: the operands x and
+c, the residual x - c, the step (x - c) >>> k, and c plus the step, which enters the candidate store. With one pair the
+last of the 2T candidates is ready at E + 2T + 5, E + 11 at three tones, and with two pairs at E + T + 5, E + 9 at four
+tones. At the next edge each tone's outcome picks one of its two candidates, and the chosen centroids of all tones are
+written together, at E + 12 at three tones and E + 10 at four. The write starts the bias passes, and window w is
+therefore always scored against the centroids that window w - 1 left. A marked window, or k = 0 for every tone, writes
+nothing and starts no bias pass.
 
 A centroid is 64 bits and is read as 32-bit registers. Reading C0_I copies all four centroid words of the tone into a
 readback copy in one cycle, and reads of C0_Q, C1_I and C1_Q return that copy. A pair read during tracking therefore
 existed together in one cycle, and never mixes an old I with a new Q.
+
+Schedule at three tones
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table follows window w at the shortest window of 16 cycles, where the next window's last cycle comes at E + 16
+and its snapshot at E + 18. A pass or candidate that enters at an edge is taken from the registers loaded at that edge,
+and its first stage is registered at the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - shared multipliers and result
+     - tracker units
+   * - E
+     - window w's last cycle in the weight and sample registers
+     -
+   * - E + 2
+     - snapshot, tone 0's sum pass enters
+     - tone 0, c0 enters
+   * - E + 3
+     - tone 1's sum pass enters
+     - tone 0, c1 enters
+   * - E + 4
+     - tone 2's sum pass enters
+     - tone 1, c0 enters
+   * - E + 5
+     - tone 0's score registered
+     - tone 1, c1 enters
+   * - E + 6
+     - tone 1's score registered
+     - tone 2, c0 enters
+   * - E + 7
+     - results of all tones registered (``res_valid``)
+     - tone 2, c1 enters
+   * - E + 11
+     -
+     - last candidate ready
+   * - E + 12
+     -
+     - chosen centroids written
+   * - E + 13
+     - midpoints and differences registered
+     -
+   * - E + 14
+     - digits of d registered, tone 0's bias pass enters
+     -
+   * - E + 15, E + 16
+     - bias passes of tones 1 and 2 enter
+     -
+   * - E + 17 to E + 19
+     - biases of tones 0 to 2 loaded
+     -
+   * - E + 18 to E + 20
+     - window w + 1's sum passes of tones 0 to 2 enter
+     - window w + 1's candidates enter from E + 18
+   * - E + 19 + t
+     - tone t's running-sum stage of window w + 1 reads bias t
+     -
+
+Each bias is loaded two cycles before the next window needs it, and the last bias pass enters one cycle before that
+window's first sum pass. Longer windows only add to both margins.
+
+Four-tone schedule
+~~~~~~~~~~~~~~~~~~
+
+The four-tone derivative uses the same classifier with four tones in turn, and four tracker units. Two units would not
+fit. They would take the 8 candidates one a cycle, so the last would be ready at E + 13 and the write would come at
+E + 14. The bias passes would then enter at E + 16 to E + 19, while at the shortest window the next window's sum
+passes of tones 0 and 1 enter at E + 18 and E + 19, and two passes would meet on the multipliers in each of those
+cycles. With four units both candidates of a tone enter together, which gives this schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - shared multipliers and result
+     - tracker units
+   * - E + 2 to E + 5
+     - sum passes of tones 0 to 3 enter
+     - both candidates of tones 0 to 3 enter, one tone a cycle
+   * - E + 8
+     - results of all tones registered (``res_valid``)
+     -
+   * - E + 9
+     -
+     - last candidates ready
+   * - E + 10
+     -
+     - chosen centroids written
+   * - E + 11
+     - midpoints and differences registered
+     -
+   * - E + 12
+     - digits of d registered, tone 0's bias pass enters
+     -
+   * - E + 13 to E + 15
+     - bias passes of tones 1 to 3 enter
+     -
+   * - E + 15 to E + 18
+     - biases of tones 0 to 3 loaded
+     -
+   * - E + 18 to E + 21
+     - window w + 1's sum passes of tones 0 to 3 enter
+     - window w + 1's candidates enter
+   * - E + 19 + t
+     - tone t's running-sum stage of window w + 1 reads bias t
+     -
+
+Bias 3 is loaded at E + 18, four cycles before the next window's tone 3 needs it at E + 22. The results at E + 8 bring
+four tones to the 28 ns worst case of the event latency exactly (see Event latency). The derivative therefore also
+needs the top to hold back the start of a READBACK or ERROR packet in the 2 cycles before a round's last result is due,
+or a cycle saved in the top.
 
 Top level
 ---------
@@ -275,46 +455,70 @@ Event latency
 
 The latency target runs from a window's last sample at the lane pins to its event word at the top outputs, and must be
 at most 28 ns. We derive it from the relation of the section Capture, FIFO and sample. The worst case is a window whose
-last pair is the second pair of word k. That pair is in the sample register after edge c_k + 5 + late, and since c_k is
-at most 3 ns after t_k, that is at most 9 ns after t_k. The planned stages are these.
+last pair is the second pair of word k. That pair is in the sample register after edge c_k + 5 + late, which is the
+window's edge E, and since c_k is at most 3 ns after t_k, that is at most 9 ns after t_k. The table gives the stages at
+three tones. At four tones the result comes a cycle later (see Four-tone schedule).
 
 .. list-table::
    :header-rows: 1
 
    * - step
+     - edge
      - ns
-   * - capture register and FIFO write, t_k to t_k + 2 ns
+   * - capture register and FIFO write
+     - t_k + 2 ns
      - 2
    * - synchronizer, fill of 2 and read parity, to the sample register (at most 1 + 5 + 1 cycles)
+     - E
      - 7
    * - multiply, accumulate and snapshot
-     - 3
-   * - classify and result, to ``res_valid`` at the lane pins
-     - 6
-   * - into the top, result register and round
+     - E + 2
      - 2
-   * - event queue and port slice, then beats 1 and 2 to the top outputs
-     - 3
-   * - planned
-     - 23
+   * - sum passes of the three tones, to ``res_valid`` at the lane pins
+     - E + 7
+     - 5
+   * - into the top, result register, then the round with the event in the output register
+     - E + 9
+     - 2
+   * - port slice, then beats 1 and 2 at the top outputs
+     - E + 11
+     - 2
+   * - lanes with equal delays, no wander and the stream free
+     -
+     - 20
    * - delay spread of 3 cycles among the masked lanes
+     -
      - 3
    * - one entry of converter phase wander
+     -
+     - 2
+   * - a READBACK or ERROR packet already under way when the event is formed
+     -
      - 2
    * - worst case
-     - 28
+     -
+     - 27
 
-As a formula, the latency is (c_k - t_k) + 5 + late + 9 + 5 + spread + wander nanoseconds, with the 9 the lane's result
-latency and the 5 the top's. The RTL fixes the real counts. Each cycle that the lane or the top saves against this plan
-is margin, and a cycle added anywhere breaks the limit. The RTL gives ``res_valid`` at E + 7, 2 cycles inside the
-lane's 9, and the second event beat reaches the top outputs 4 cycles after ``res_valid``, one of them in the port
-slice, against the top's 5. The budget assumes that the decoder stream is ready, that the
-fill is between 1 and 3, and that no packet is being sent when the event becomes ready. A READBACK or ERROR packet that
-has already started delays the event by up to 2 cycles, which only that margin can absorb. The workload run of the top
-testbench measures the figure ``event_latency_ns`` over a sweep of converter phases, with the masked lanes' delays
-spread by 3 cycles. With the port slice that run gives 21.687 ns, against 19.812 ns without it. The slice adds exactly
+As a formula, the latency is (c_k - t_k) + 5 + late + R + 4 + spread + wander + P nanoseconds. R is the lane's result
+latency, 7 cycles at three tones and 8 at four, 4 is the top's, and P is up to 2 cycles for a READBACK or ERROR packet
+that has already started, since packets are not interleaved. The worst case is 27 ns at three tones. At four tones it
+is 28 ns, exactly the limit, and the four-tone derivative also needs one of the two measures that the section Four-tone
+schedule names. Every cycle added in the lane or the top adds 1 ns. If the classifier's last stage (the carry-propagate
+add, the shift and the saturation) cannot meet 1 GHz in one cycle, the results come a cycle later, and the top then
+holds back the start of a READBACK or ERROR packet in the 2 cycles before a round's last result is due, which takes P
+out of the worst case. The budget assumes that the decoder stream is ready and that the fill is between 1 and 3.
+
+Three runs check it. The lane-alone bench holds every result to the interface's bound of 9 cycles after E. The
+workload run of the top testbench measures the figure ``event_latency_ns`` over a sweep of converter phases, with the
+masked lanes' delays spread by 3 cycles and no packet in the event's way. The bench case
+tests/qrd_readback_latency_tb.sv has a READBACK under way when a round's last result is due, at the worst converter
+phase and a delay spread of 3 cycles, and prints ``readback_event_latency_ns``, which must be at most 28 ns. The run
+records in runs/ give the measured figures.
+
+Release 1.3, whose results also came at E + 7, gave ``event_latency_ns`` of 21.687 ns (runs lane-rel13 and top-rel13,
+commit 8973760). Before the decoder port slice (review finding C1) the workload gave 19.812 ns. The slice adds exactly
 1 ns to every event. The other 0.875 ns lies between the last sample and the round, and comes from the run's last
-readout, which now starts about 110 cycles later and so meets the converter words at another phase.
+readout, which with the slice starts about 110 cycles later and so meets the converter words at another phase.
 
 Clocks
 ------
@@ -653,3 +857,9 @@ area. The chains are therefore stitched after placement and in placement order, 
 flops close on the clock tree. In the top the risk is the macro inputs. The 848 inputs (138 data and control bits for
 each kernel macro and 74 for each history macro) would need about five buffers each for 50 ps of hold without the early
 clock, about 250 um2 against an allowance of about 220 um2. With the offset they need almost none.
+
+Both levels carry groups of spare cells spread evenly over the core, about 1% of the cell area, so that a later change
+can be made in metal alone. A group holds a few logic gates, an inverter and a buffer, with inputs tied and outputs
+open. Its cells are named ``spare_*`` and counted apart from the units. There are no spare flops, because an unclocked
+flop is an unconstrained endpoint and a clocked one would have to join a scan chain. The outlines at 62% starting
+utilization are sized on the synthesized cells plus the spare cells.

@@ -1,0 +1,238 @@
+Alzey-QRD release notes
+=======================
+
+A release of Alzey-QRD is one commit of this repository whose two levels, ``qrd_lane`` and ``qrd_top``, were built and
+judged by the sign-off command. Each section below gives a release's commit, what changed and its verdicts, each as it
+came out, newest first. Figures name the run in runs/ that made them. Release 1.4, which shares the classifier and
+tracker arithmetic between the tones, is in progress on main and has no section yet.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 8973760. Both levels gave SIGNOFF PASS with ``--record`` and with ``--release`` from a clean
+checkout (runs lane-rel13 and top-rel13, record *Clean-checkout build of release 1.3*). The top is release 1.2's routed
+top with the six cells of the ECO, and the lane is release 1.2's lane.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.3 fixes the readback slot, which freed its place an edge later than *Alzey-QRD interface*, section Output
+priority and drops, gives (review row E1). The fix came as a late functional change to the signed-off release 1.2: a
+failing bench run, the smallest RTL fix, and a scripted ECO on the routed top instead of a new layout. The lanes do not
+change. At the release commit the frozen RTL, bench and flow still built release 1.2, and the RTL and bench changes
+were patches in eco/ that make applied to a copy (build/eco/src). Main has since folded them into rtl/ and tb/
+(commit 6011b1c), and release 1.3 builds from its own commit. Record *Release 1.3: the readback slot fix as an ECO on
+the routed top* (run top-r13) gives the steps and figures.
+
+- Test: bench run ``readback_edge`` puts every read kind at X, X + 1 and X + 2 around the edge X that sends a
+  READBACK's last beat. It failed the eight X + 1 cases on the RTL of release 1.2 and passes with the fix, and CI ran
+  the ECO's bench, coverage and mutant checks (``signoff/qrd_top_eco.toml``).
+- ECO: ``make top-fix`` rebuilds release 1.2's routed top from the frozen sources, applies the gate-level patch (two
+  cells) and four cells for ``dec_ready`` margin and the hold it costs in filler sites, routes the changed nets, runs
+  the SRAM offset stage again and compares the layout with the base. The same patch makes the synthesized netlist of
+  release 1.3.
+- Equivalence: ``make equiv-fix`` and ``equiv-fix-routed`` prove the patched netlists equivalent to a synthesis of the
+  fixed RTL with eqy, and ``equiv-fix-bad`` shows the proof failing on release 1.2's netlist.
+- Hand-off: the top's timing models now come in scan shift mode too, their clock latency includes the lanes' trees
+  from flat timing, and every model carries its supplies as ``pg_pin`` groups. ``make handoff`` built them from runs
+  lane-rel13 and top-rel13 and read every view back.
+- Figures: the ECO added six cells (two for the fix, one buffer for ``dec_ready`` and three hold buffers), resized and
+  moved none, and changed the wires of 110 nets, 105 of them beyond the nets it rerouted (71 clock nets). Setup at SS
+  rose from +5.4 ps to +22.0 ps on ``dec_ready``, and the worst hold went from +4.9 ps to +4.8 ps (FF, shift mode).
+
+Setup at SS on the top of release 1.2 was thin: +5.4 ps on ``dec_ready`` into the decoder port slice (run top-route8),
+because the slice's ``out_free`` gate drove a 63 um wire itself. Release 1.3's ECO gives that wire a buffer, which
+raised setup to +22.0 ps (runs top-r13a and top-rel13), and the hold that this cost on one path is bought back with
+three hold buffers.
+
+The ECO's detailed route did not keep to the changed nets. It rewired 105 others, 71 of them clock nets with the clock
+root among them, and it stopped once on a pin without access on an untouched scan enable net. The SRAM offsets were
+measured again (all within the plan, within 0.5 ps of release 1.2's), and sign-off judges the whole routed top. Holding
+every other wire would need the routed nets spliced into the DEF, which was not tried.
+
+Verdicts in the working build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What ran for release 1.3 in the working build, at the commits that name it, each as it came out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``signoff run signoff/qrd_lane.toml --record`` (run lane-r13, release 1.2's lane rebuilt on this machine at
+       commit 3120fc4)
+     - SIGNOFF PASS, 27 passed; runs/signoff.csv unchanged
+   * - ``signoff run signoff/qrd_top_eco.toml --only design,bench`` on the RTL of release 1.2 with the test patch
+     - FAIL, bench 17 of 18: ``readback_edge`` rejects the eight reads formed at X + 1
+   * - the same with the fix
+     - PASS, bench 18 of 18; coverage and mutants pass in CI
+   * - ``make equiv-fix``, ``make equiv-fix-bad``, ``make top-fix-bad``
+     - the patched synthesized netlist proved equivalent to the fixed RTL's synthesis; release 1.2's netlist refused
+       (93 partitions not equivalent); the patch step refused a patch that names a missing pin
+   * - ``signoff run signoff/qrd_top_eco.toml --record`` on the first routed ECO
+     - SIGNOFF FAIL: gate simulation and equivalence caught the new cells' open outputs (record *Release 1.3: the
+       readback slot fix as an ECO on the routed top*)
+   * - the same on run top-r13a
+     - SIGNOFF FAIL, 30 passed, failed slack: hold at FF -12.1 ps on ``dec_ready`` into the spare entry's valid flop,
+       which the faster slice gate caused; setup +22.0 ps at SS
+   * - ``signoff run signoff/qrd_top_eco.toml --record`` on run top-r13 (the three hold buffers added)
+     - SIGNOFF PASS, 31 passed: setup +22.0 ps at SS, hold +4.8 ps, frozen placement and clock tree, gate simulation
+       on both netlists, equivalence, the released RTL caught as a fault
+   * - ``make equiv-fix-routed``, ``eco-compare-bad`` on run top-r13
+     - the routed netlist proved equivalent to the fixed RTL (4,134 partitions); the layout comparison refused a DEF
+       without nets
+   * - project scripts on run top-r13: ``xcheck``, ``scan-shift-lane``, ``scan-shift-top``, ``flat-timing``,
+       ``targets-lane``, ``targets-top``, with ``xcheck-bad``, ``scan-shift-bad``, ``flat-timing-bad``,
+       ``offset-table-bad``, ``targets-bad``
+     - every check passed and each rejected its bad input; flat timing: setup +15.3 ps at SS (inside a lane), hold
+       +7.1 ps at FF, core_clk insertion 537.6 ps and skew 76.5 ps, all 8 SRAM offsets within plan
+
+Verdicts from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's verdicts, from a fresh clone with an empty build folder and the locked limits beside it, each as it came
+out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``make -j4 signoff`` at commit c5b9ac0: lane sign-off with ``--record``
+     - SIGNOFF PASS, 27 passed
+   * - the same make: offset stage, ``make top-fix``
+     - both offset stages PASS (0 of 16 outside the plan); ECO stage PASS, 6 cells added, 0 routing violations, after
+       a first routing session that stopped on DRT-1231
+   * - ``signoff run signoff/qrd_lane.toml --release`` at c5b9ac0
+     - SIGNOFF PASS, 28 passed
+   * - the same make: top sign-off with ``--record``
+     - stopped after ERROR on bench and coverage and FAIL on design: the patched RTL and bench copy had not been
+       written, since the top's sign-off target did not ask for it (fixed in commit 8973760)
+   * - ``make -j4 signoff`` again at commit 8973760, reusing the built databases
+     - lane SIGNOFF PASS, 27 passed; top SIGNOFF PASS, 31 passed; every project script passed and each rejected its
+       bad input; make exited 0
+   * - ``signoff run signoff/qrd_top_eco.toml --release``
+     - SIGNOFF PASS, 32 passed
+   * - ``make handoff HANDOFF_LANE_RUN=lane-rel13 HANDOFF_TOP_RUN=top-rel13``, ``make handoff-bad``
+     - every view built and read back (25 read-backs), each broken view refused, and the manifest, generated at commit
+       8973760 with a clean work tree, gives sign-off PASS for both runs
+   * - ``signoff run signoff/qrd_lane.toml --release`` at 8973760
+     - SIGNOFF PASS, 28 passed
+
+From the empty build folder on 15 cores the build took 126 minutes up to the top's sign-off, and 49 minutes for both
+sign-offs and the project scripts in the second make (run top-rel13). The clean build's routed DEF and Verilog of both
+levels equal those of the working build's runs lane-r13 and top-r13, and the ``--record`` runs rewrote runs/signoff.csv
+byte for byte. The commits after the release add these verdicts, the records in runs/, the generated tables of the
+documents and the README. One changes what the build reads: commit 37f598f writes the equivalence proof's three clock
+gate black boxes with one macro, and ``make equiv-fix equiv-fix-routed equiv-fix-bad`` passed again on the release's
+build at that commit.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ce9fa00. Its design is that of release 1.1, and it is the first release that was rebuilt and
+signed off from a clean checkout.
+
+One ``make -j4 signoff`` in a fresh clone of commit ce9fa00, with an empty build folder, rebuilt both levels from RTL to
+GDS, took the routed top through the ECO stage, and gave SIGNOFF PASS at both levels with ``--record``. Every project
+script passed in it: flat timing in both modes at SS and FF, the clock targets (insertion, skew, the eight SRAM offsets
+at both corners), the scan shift through all 22 chains, the four-state check and the target checks, each also on its
+bad input. ``make handoff`` then built and read back every view, and ``signoff run --release`` passed on each level
+(runs lane-rebuild and top-rebuild, record *Clean-checkout rebuild of release 1.2*). The rebuilt databases are the same
+design as those of runs lane-route2 and top-route8: their routed DEF, Verilog and SPEF are equal apart from date lines.
+The pending list was empty.
+
+Its verdicts, from the clean clone, each as it came out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``make -j4 signoff``: ``signoff run signoff/qrd_lane.toml --record``
+     - SIGNOFF PASS, 26 passed; the clone had no locked limits beside it when this run started, so its lock check was
+       not applicable, and the ``--release`` run below compared them
+   * - ``make -j4 signoff``: ``make top-eco``
+     - ECO stage PASS: 0 of 16 offsets outside the plan after one pass of Vt swaps, no routing
+   * - ``make -j4 signoff``: ``signoff run signoff/qrd_top.toml --record``
+     - SIGNOFF PASS, 29 passed
+   * - ``make -j4 signoff``: ``make signoff-scripts``
+     - every check passed, and each rejected its bad input: ``xcheck-bad``, ``scan-shift-bad``, ``flat-timing-bad``,
+       ``offset-table-bad``, ``targets-bad``
+   * - ``signoff run signoff/qrd_lane.toml --release``
+     - SIGNOFF PASS, 28 passed
+   * - ``signoff run signoff/qrd_top.toml --release``
+     - SIGNOFF PASS, 30 passed
+   * - ``make handoff HANDOFF_LANE_RUN=lane-rebuild HANDOFF_TOP_RUN=top-rebuild``, ``make handoff-bad``
+     - every view built and read back (22 read-backs), each broken view refused, and the manifest, generated at commit
+       ce9fa00 with a clean work tree, gives sign-off PASS for both runs
+
+The commit after the release adds these verdicts, the records in runs/ and the README; nothing that the build reads
+changed.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 71b0afe, signed off in the working checkout rather than a fresh clone: the lane's database was
+that of run lane-route2 and the top was rebuilt from its clock tree on from the placed database of run top-route7.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.1 closes the misses of release 1.0 (run top-route8, *Alzey-QRD specification*, section Top clock tree):
+
+- The register tree is balanced in the clock tree hook. The tree builder had hung whole subtrees of the middle
+  columns on nodes at the ends of the north strip, so the top's registers spread over 185 ps at global route (run
+  top-route7). A detour step moves a tree buffer beside a last-level node onto it, and then every subtree whose latest
+  register is early gets pads ahead of it, from the root down. At global route the registers spread over 31 ps.
+- The SRAM branches are built 25 ps earlier than the plan, since extraction made them late against the registers, and
+  an ECO stage on the routed top (``make top-eco``) slows each branch that is too early by swapping its gate and pads to
+  RVT on the same wires, measured on its own extraction at SS and FF. One pass swapped two cells on each western
+  branch and needed no routing.
+
+Verdicts
+~~~~~~~~
+
+The lane's database is that of run lane-route2 (commit 0311f49), and the top was rebuilt with the flow of commit
+c10970d. Between that commit and the release only the records, the documents, the pending list (emptied) and the runs'
+figures in runs/signoff.csv changed. The top's first ``--record`` run failed on one item, the pending row of the port
+skew, which the run met (21.5 ps against 50 ps) and which therefore failed as stale. The row was removed for the runs
+that followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``signoff run signoff/qrd_lane.toml --record`` (``make signoff-qrd_lane``)
+     - SIGNOFF PASS, 27 passed
+   * - ``signoff run signoff/qrd_lane.toml --release``
+     - SIGNOFF PASS, 28 passed
+   * - ``make top-eco``
+     - ECO stage PASS: 0 of 16 offsets outside the plan after one pass of Vt swaps
+   * - ``signoff run signoff/qrd_top.toml --record``
+     - SIGNOFF FAIL, 28 passed; failed: clocks, on the stale pending row of the port skew, which the run met
+   * - ``signoff run signoff/qrd_top.toml --release``, with the row removed
+     - SIGNOFF PASS, 30 passed
+   * - ``signoff run signoff/qrd_top.toml --record``, again with the row removed
+     - SIGNOFF PASS, 29 passed
+   * - ``make signoff-scripts``
+     - every check passed; ``targets-top`` and ``targets-bad`` ran beside the top's sign-off and first failed for want
+       of its report, then passed once it was written
+   * - ``make handoff HANDOFF_LANE_RUN=lane-route2 HANDOFF_TOP_RUN=top-route8``, ``make handoff-bad``
+     - every view read back (22 read-backs), each broken view refused, and the manifest gives sign-off PASS for both
+       runs
+   * - ``make handoff`` again at commit 71b0afe
+     - the same views, and a manifest generated at that commit with a clean work tree
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 1978de5, recorded as not signed off at the top: its top failed on the port skew (58.3 ps
+against 50), and the project's scripts missed the core_clk insertion (626.8 ps against 600) and skew (172.1 ps
+against 100) and the SS offsets of the SRAMs of lanes 2 and 3 (run top-route7, commit 0311f49). Release 1.1 closed
+them.
+
+The RTL was frozen at commit 78f8479. Later RTL changes each came from a failing test or a timing report, given in its
+commit message: the capture FIFO's reset handshake (*Alzey-QRD design review*, A1) and the decoder port slice (C1).
