@@ -451,3 +451,29 @@ reached.
      - 12,856 synthesized
      - 2,374.4
      - *Clean-checkout build of release 1.3*
+   * - lane-r14-synth
+     - qrd_lane
+     - 3
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36,754
+     - 4,867.9
+     - *First synthesis of the shared classifier and tracker, and the four-tone trial*
+   * - lane-r14-t4-synth
+     - qrd_lane
+     - 4
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 45,966
+     - 5,987.5
+     - *First synthesis of the shared classifier and tracker, and the four-tone trial*
