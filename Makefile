@@ -37,7 +37,7 @@ ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-checks
 
 ci-checks: bench mutants coverage early floorplan-check floorplan-check-bad supply-check supply-check-bad \
-  pass-collision
+  pass-collision readback-latency readback-latency-bad
 
 # Mutants run once the bench has passed, since a failing run counts every mutant as caught.
 $(addprefix mutants-,$(CI_LEVELS)): mutants-%: bench-%
@@ -183,6 +183,40 @@ pass-collision: $(XCHECK)/kit_cells.v
 	grep -q "^PASS COLLISION DONE change=11$$" $(PASS_COLLISION)/collision.log
 	grep -m1 "two passes enter the shared multipliers" $(PASS_COLLISION)/collision.log
 	@echo "the assertion stayed silent on the legal schedule and fired on the collision as expected"
+
+# event latency with a READBACK under way
+# The bench is built with Verilator as in sign-off, from the design's own file list and the kit's cell models. Sign-off
+# runs it only in its coverage and mutants checks, so it also runs here at the specification's 28 ns. The bad case
+# sets the bound to 26 ns, a cycle below the worst case at three tones, which stands for a design one cycle over its
+# budget, and the run must fail on the latency alone.
+READBACK_LATENCY = $(CHECKS)/readback_latency
+READBACK_LATENCY_RTL = $(shell python3 -c 'import json; print(*json.load(open("designs/qrd_top.json"))["files"])')
+
+.PHONY: readback-latency readback-latency-bad readback-latency-build
+
+readback-latency-build: $(XCHECK)/kit_cells.v
+	@mkdir -p $(READBACK_LATENCY)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) \
+	  --Mdir $(READBACK_LATENCY)/obj --top-module qrd_readback_latency_tb -o bench \
+	  $< rtl/sim/*.sv $(READBACK_LATENCY_RTL) tests/qrd_readback_latency_tb.sv > $(READBACK_LATENCY)/build.log 2>&1
+
+readback-latency: readback-latency-build
+	$(READBACK_LATENCY)/obj/bench +limit_ns=28 +period_ns=1 > $(READBACK_LATENCY)/good.log 2>&1
+	grep "^FIGURE readback_event_latency_ns" $(READBACK_LATENCY)/good.log
+	grep -v -e "^- " -e "^$$" $(READBACK_LATENCY)/good.log | tail -1 | grep -q "^BENCH PASS$$"
+	if grep -q -e "^BENCH FAIL" -e "^ERROR" $(READBACK_LATENCY)/good.log; then exit 1; fi
+
+readback-latency-bad: readback-latency-build
+	$(READBACK_LATENCY)/obj/bench +limit_ns=26 +period_ns=1 > $(READBACK_LATENCY)/bad.log 2>&1
+	if grep -q "^BENCH PASS$$" $(READBACK_LATENCY)/bad.log || ! grep -q "^BENCH FAIL" $(READBACK_LATENCY)/bad.log; then \
+	  echo "qrd_readback_latency_tb did not fail with its bound at 26 ns"; exit 1; \
+	fi
+	if grep "^ERROR" $(READBACK_LATENCY)/bad.log | grep -v "exceeds 26.000 ns"; then \
+	  echo "qrd_readback_latency_tb failed for another reason than the bound"; exit 1; \
+	fi
+	grep -m1 "exceeds 26.000 ns" $(READBACK_LATENCY)/bad.log
+	grep "^FIGURE readback_event_latency_ns" $(READBACK_LATENCY)/bad.log
+	@echo "qrd_readback_latency_tb failed with its bound at 26 ns as expected"
 
 # whole sign-off, outside CI
 # Each level is rebuilt to GDS and then judged, the lane first, because the top's check of levels reads its run under

@@ -108,3 +108,9 @@ output_ns = [0.0, 4.0]
 name = "outcome_*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# Event latency with a READBACK or ERROR packet under way, at the worst converter phase
+[[extra_bench]]
+top = "qrd_readback_latency_tb"
+files = ["tests/qrd_readback_latency_tb.sv"]
+plusargs = ["+limit_ns=28"]
