@@ -134,7 +134,6 @@ def main():
                              if base_special.get(name, (None, None))[1] != eco_special.get(name, (None, None))[1])
     print(f"special nets with changed wires: {len(special_changed)} {' '.join(special_changed)}")
 
-    status = 0
     if args.stage_report:
         try:
             with open(args.stage_report) as handle:
@@ -151,8 +150,7 @@ def main():
         print(f"wires changed beyond the nets that the stage rerouted: {len(beyond)}")
         for name in beyond:
             print(f"    {name} {eco_nets[name][2].lower()}")
-        status = 0
-    return status
+    return 0
 
 
 if __name__ == "__main__":

@@ -1,7 +1,7 @@
-# The synthesized netlist of release 1.3: release 1.2's synthesis with the gate-level patch
+# The synthesized netlist with a gate-level patch
 # sta -exit flow/top/fix_netlist.tcl, with ECO_NETLIST_IN, ECO_NETLIST_OUT, ECO_PATCH and PLATFORM_DIR set
 
-foreach library [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{R,L}VT_TT_nldm_*.lib*] {
+foreach library [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_TT_nldm_*.lib*] {
   read_liberty $library
 }
 foreach macro {fakeram_256x128 fakeram_256x64} {

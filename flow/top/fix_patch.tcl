@@ -1,5 +1,5 @@
-# Gate-level patches of release 1.3, applied the same way to the synthesized netlist (sta) and the routed database
-# (openroad). A patch uses plain network edits and the lookups below, which stop the run on a pin that does not exist.
+# Gate-level patches, applied the same way to the synthesized netlist (sta) and the routed database (openroad)
+# A patch uses plain network edits and the lookups below, which stop the run on a pin that does not exist.
 
 proc patch_net {pin_name} {
   set pin [get_pins -quiet $pin_name]
@@ -79,6 +79,10 @@ proc patch_apply {patch} {
       continue
     }
     lappend added $name
+    # Yosys refuses a netlist in which a cell and a net share a name, so the proof could not read it.
+    if {[llength [get_nets -quiet $name]]} {
+      error "patch: added cell $name has the name of a net"
+    }
     foreach pin [get_pins -of_objects $cell] {
       set net [get_nets -quiet -of_objects $pin]
       if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {

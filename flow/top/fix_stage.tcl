@@ -1,4 +1,4 @@
-# ECO stage of release 1.3 on the routed top of release 1.2, after its SRAM offset stage
+# Gate-level patch of the routed top after its SRAM offset stage, placed in free sites and routed incrementally
 # openroad -threads 4 -exit flow/top/fix_stage.tcl, with the variables that flow/top/fix.mk passes
 
 set stage_flow [file dirname [file normalize [info script]]]
@@ -10,7 +10,7 @@ set started [clock seconds]
 # libraries of the slow corner, for the cells that the patches add or resize
 set liberty_dir $::env(PLATFORM_DIR)/lib/NLDM
 suppress_msg 1212
-foreach vt {L R} {
+foreach vt {L R SL} {
   foreach group {AO OA SIMPLE} {
     read_liberty $liberty_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_211120.lib.gz
   }

@@ -1,4 +1,4 @@
-# Equivalence of a patched qrd_top netlist (gate) with the synthesis of the fixed RTL (gold)
+# Equivalence of a qrd_top netlist (gate) with the flow's synthesis of rtl/ (gold)
 # The build fills in the netlists and the libraries. The lanes, SRAMs and clock gates are black boxes, and scan stays
 # in functional mode. scan_out is not compared, because the layout's chains drive the bits that the RTL ties low.
 
@@ -12,10 +12,6 @@ read_liberty -lib @MACROS@
 read_verilog -lib @BLACKBOXES@
 read_verilog @GOLD@
 hierarchy -top qrd_top -purge_lib
-# The fix renames the slot's register, whose output is now masked by the release.
-cd qrd_top
-rename u_readback.taken$_SDFFE_PN0P_ u_readback.busy$_SDFFE_PN0P_
-cd ..
 flatten
 opt_clean
 delete -port qrd_top/scan_mode qrd_top/scan_en qrd_top/scan_out
@@ -52,7 +48,8 @@ setattr -set keep 1 t:$_BUF_
 # name is hidden in both netlists, because the synthesis tool's own names (_123_) mean different nets in each and
 # eqy would otherwise cut the partitions there. A kept buffer stands between each black-box input and the logic, so
 # that a register which reads its own output (an SRAM address counter) is not cut at the SRAM's pin in one netlist
-# only. The sat strategy passed release 1.2's netlist here, so the proof runs on sby.
+# only. The sat strategy passed a netlist that was not equivalent (release 1.2's against the RTL of release 1.3), so
+# the proof runs on sby.
 [match *]
 nodefault
 gold-match core_*
