@@ -37,7 +37,7 @@ ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-checks
 
 ci-checks: bench mutants coverage early floorplan-check floorplan-check-bad supply-check supply-check-bad \
-  pass-collision readback-latency readback-latency-bad
+  pass-collision readback-latency readback-latency-bad lane-score lane-score-bad
 
 # Mutants run once the bench has passed, since a failing run counts every mutant as caught.
 $(addprefix mutants-,$(CI_LEVELS)): mutants-%: bench-%
@@ -217,6 +217,37 @@ readback-latency-bad: readback-latency-build
 	grep -m1 "exceeds 26.000 ns" $(READBACK_LATENCY)/bad.log
 	grep "^FIGURE readback_event_latency_ns" $(READBACK_LATENCY)/bad.log
 	@echo "qrd_readback_latency_tb failed with its bound at 26 ns as expected"
+
+# score shift and saturation of the lane
+# The lane-alone bench is built as above, from the lane's file list, and sign-off likewise runs it only in coverage and
+# mutants. The bad case expects scores wrapped to 16 bits instead of saturated, and the run must fail on scores alone.
+LANE_SCORE = $(CHECKS)/lane_score
+LANE_SCORE_RTL = $(shell python3 -c 'import json; print(*json.load(open("designs/qrd_lane.json"))["files"])')
+
+.PHONY: lane-score lane-score-bad lane-score-build
+
+lane-score-build: $(XCHECK)/kit_cells.v
+	@mkdir -p $(LANE_SCORE)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) \
+	  --Mdir $(LANE_SCORE)/obj --top-module qrd_lane_score_tb -o bench \
+	  $< $(LANE_SCORE_RTL) tests/qrd_lane_score_tb.sv > $(LANE_SCORE)/build.log 2>&1
+
+lane-score: lane-score-build
+	$(LANE_SCORE)/obj/bench +test=saturation +period_ns=1 > $(LANE_SCORE)/good.log 2>&1
+	grep -v -e "^- " -e "^$$" $(LANE_SCORE)/good.log | tail -2
+	grep -v -e "^- " -e "^$$" $(LANE_SCORE)/good.log | tail -1 | grep -q "^BENCH PASS$$"
+	if grep -q -e "^BENCH FAIL" -e "^ERROR" $(LANE_SCORE)/good.log; then exit 1; fi
+
+lane-score-bad: lane-score-build
+	$(LANE_SCORE)/obj/bench +test=saturation +score_model=wrapped +period_ns=1 > $(LANE_SCORE)/bad.log 2>&1
+	if grep -q "^BENCH PASS$$" $(LANE_SCORE)/bad.log || ! grep -q "^BENCH FAIL" $(LANE_SCORE)/bad.log; then \
+	  echo "qrd_lane_score_tb did not fail with wrapped scores expected"; exit 1; \
+	fi
+	if grep "^ERROR" $(LANE_SCORE)/bad.log | grep -v "\] score of tone"; then \
+	  echo "qrd_lane_score_tb failed for another reason than the scores"; exit 1; \
+	fi
+	grep -m1 "score of tone" $(LANE_SCORE)/bad.log
+	@echo "qrd_lane_score_tb failed with wrapped scores expected, as it should"
 
 # whole sign-off, outside CI
 # Each level is rebuilt to GDS and then judged, the lane first, because the top's check of levels reads its run under

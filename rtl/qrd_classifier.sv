@@ -102,9 +102,11 @@ module qrd_classifier
   logic [DOT_BITS-1:0]               partial_carry;
   logic [SCORE_SHIFT_BITS-1:0]       shift_next;
   logic [SCORE_SHIFT_BITS-1:0]       shift;
+  logic [DOT_BITS-1:0]               kept_next;
+  logic [DOT_BITS-1:0]               kept;
+  logic                              score_fits;
   logic [DOT_BITS-1:0]               total;
   logic signed [DOT_BITS-1:0]        scaled;
-  logic [DOT_BITS-SCORE_BITS:0]      scaled_top;
   logic                              negative;
   logic [SCORE_BITS-1:0]             score;
   logic [LAST-1:0]                   held_outcome;
@@ -280,18 +282,25 @@ module qrd_classifier
   assign add_level3[1] = carry_save_carry(add_level2[0], add_level2[1], add_level2[2]);
   assign add_level3[2] = add_level2[3];
 
+  // The score fits when the bits of the total from the score's sign bit up are all equal. They are marked here from
+  // the shift, so the check runs beside the shifter and not behind it.
+  for (genvar i = 0; i < DOT_BITS; i++) begin : g_kept
+    assign kept_next[i] = i >= SCORE_BITS - 1 + int'(shift_next);
+  end
+
   always_ff @(posedge clk) begin
     partial_sum <= carry_save_sum(add_level3[0], add_level3[1], add_level3[2]);
     partial_carry <= carry_save_carry(add_level3[0], add_level3[1], add_level3[2]);
     shift <= shift_next;
+    kept <= kept_next;
   end
 
   // carries, shift and saturation in one stage
   assign total = partial_sum + partial_carry;
   assign scaled = $signed(total) >>> shift;
-  assign scaled_top = scaled[DOT_BITS-1:SCORE_BITS-1];
   assign negative = total[DOT_BITS-1];
-  assign score = ((&scaled_top) | ~(|scaled_top)) ? scaled[SCORE_BITS-1:0] : {negative, {(SCORE_BITS-1){~negative}}};
+  assign score_fits = ~(|(total & kept)) | (&(total | ~kept));
+  assign score = score_fits ? scaled[SCORE_BITS-1:0] : {negative, {(SCORE_BITS-1){~negative}}};
 
   for (genvar t = 0; t < TONES; t++) begin : g_bias
     always_ff @(posedge clk) begin

@@ -124,3 +124,9 @@ reason = "FIFO entries, read only after the synchronized write pointer shows the
 top = "qrd_lane_tb"
 files = ["tests/qrd_lane_tb.sv"]
 plusargs = ["+test=readout", "+test=gating", "+test=control"]
+
+# Score shift and saturation at every score shift, on the lane alone
+[[extra_bench]]
+top = "qrd_lane_score_tb"
+files = ["tests/qrd_lane_score_tb.sv"]
+plusargs = ["+test=saturation"]
