@@ -20,7 +20,8 @@ Release 1.3 fixes the readback slot, which freed its place an edge later than *A
 priority and drops, gives (review row E1). The fix came as a late functional change to the signed-off release 1.2: a
 failing bench run, the smallest RTL fix, and a scripted ECO on the routed top instead of a new layout. The lanes do not
 change. At the release commit the frozen RTL, bench and flow still built release 1.2, and the RTL and bench changes
-were patches in eco/ that make applied to a copy (build/eco/src). Main has since folded them into rtl/ and tb/
+were patches in eco/ that ``make eco-sources`` applied to a copy in build/eco/src, as ``ECO_RTL_PATCH`` and
+``ECO_TEST_PATCH`` do on main. Main has since folded them into rtl/ and tb/
 (commit 6011b1c), and release 1.3 builds from its own commit. Record *Release 1.3: the readback slot fix as an ECO on
 the routed top* (run top-r13) gives the steps and figures.
 
@@ -32,7 +33,8 @@ the routed top* (run top-r13) gives the steps and figures.
   the SRAM offset stage again and compares the layout with the base. The same patch makes the synthesized netlist of
   release 1.3.
 - Equivalence: ``make equiv-fix`` and ``equiv-fix-routed`` prove the patched netlists equivalent to a synthesis of the
-  fixed RTL with eqy, and ``equiv-fix-bad`` shows the proof failing on release 1.2's netlist.
+  fixed RTL with eqy, and ``equiv-fix-bad`` shows the proof failing on release 1.2's netlist. On main the bad case
+  of the proofs is ``equiv-bad``.
 - Hand-off: the top's timing models now come in scan shift mode too, their clock latency includes the lanes' trees
   from flat timing, and every model carries its supplies as ``pg_pin`` groups. ``make handoff`` built them from runs
   lane-rel13 and top-rel13 and read every view back.

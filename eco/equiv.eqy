@@ -1,4 +1,4 @@
-# Equivalence of a qrd_top netlist (gate) with the flow's synthesis of rtl/ (gold)
+# Equivalence of a qrd_top netlist (gate) with the flow's synthesis of rtl/ or of an ECO's patched copy (gold)
 # The build fills in the netlists and the libraries. The lanes, SRAMs and clock gates are black boxes, and scan stays
 # in functional mode. scan_out is not compared, because the layout's chains drive the bits that the RTL ties low.
 

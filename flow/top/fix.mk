@@ -3,11 +3,29 @@
 # A change is made by a gate-level patch in eco/ and run with
 #   make top-fix equiv-fix equiv-fix-routed ECO_PATCH=eco/NAME.tcl
 # which patches the synthesized netlist and the routed top into variant fix, runs the offset stage again on it, and
-# proves both netlists equivalent to the flow's synthesis of rtl/. The routed base is built from rtl/ as well, so a
-# change of rtl/ rebuilds the base with that change, and a patch on an unchanged base must keep the function of rtl/
-# (timing margins, hold buffers). Without ECO_PATCH the steps are not part of the sign-off chain, and only the checks
-# below that signoff-scripts runs are made.
+# proves both netlists equivalent to the flow's synthesis of rtl/. A gate-level patch alone must keep the function of
+# rtl/ (timing margins, hold buffers). Without ECO_PATCH the steps are not part of the sign-off chain, and only the
+# checks below that signoff-scripts runs are made.
+
+# A change of function leaves rtl/ and tb/ as they are, since the routed base and every stamp before the ECO read
+# them. Its RTL change comes as a patch too (ECO_RTL_PATCH=eco/NAME.patch, and ECO_TEST_PATCH for the bench), which is
+# applied to a copy of rtl/ and tb/ in build/eco/src. The proofs then take the synthesis of that copy with the top's
+# settings as their reference. A register that the RTL patch renames keeps its old name in the patched netlists and
+# would be left without a partner, so the ECO pairs the two names in an eqy [match] fragment of its own
+# (ECO_EQUIV_MATCH=eco/NAME.eqy), which the proofs append to eco/equiv.eqy.
+
+# Such an ECO is signed off by a configuration of its own, signoff/qrd_top_eco.toml with designs/qrd_top_eco.json.
+# It includes the locked signoff/qrd_top.limits.toml, reads the patched netlist and routed top of variant fix, and
+# holds them to the base of variant eco in a [frozen] table (ports, pins, pin order, outline, placement, clock tree).
+# Its design file names the copy's RTL and bench under build/eco/src, so its sign-off target makes eco-sources first,
+# and a [[fault]] entry gives back the base's RTL, which the patched bench must catch.
 ECO_PATCH ?=
+ECO_RTL_PATCH ?=
+ECO_TEST_PATCH ?=
+ECO_EQUIV_MATCH ?=
+# An ECO on an older release points this at that release's exported rtl/ and tb/.
+ECO_SOURCE_ROOT ?= $(TOP_ROOT)
+ECO_PATCHED_SOURCES ?= $(TOP_ROOT)/build/eco/src
 
 TOP_FIX_VARIANT = fix
 TOP_FIX_RESULTS = $(TOP_WORK)/results/asap7/qrd_top/$(TOP_FIX_VARIANT)
@@ -18,8 +36,49 @@ TOP_FIX_ROUTE_WORK = $(TOP_WORK)/eco/$(TOP_FIX_ROUTE_VARIANT)
 TOP_COMPARE_WORK = $(TOP_WORK)/eco/compare
 FIX_NETLIST_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
-.PHONY: top-fix top-fix-netlist top-fix-bad equiv-fix equiv-fix-routed equiv-routed equiv-bad
-.PHONY: eco-compare eco-compare-bad
+.PHONY: eco-sources top-fix-synth top-fix top-fix-netlist top-fix-bad equiv-fix equiv-fix-routed equiv-routed
+.PHONY: equiv-bad eco-compare eco-compare-bad
+
+# patched sources
+# The copy is rewritten only where a file's content changes, so that its synthesis keeps its stamp.
+FIX_SOURCE_PATCHES = $(abspath $(ECO_RTL_PATCH) $(ECO_TEST_PATCH))
+TOP_FIX_SYNTH_VARIANT = fix_rtl
+TOP_FIX_SYNTH_RESULTS = $(TOP_WORK)/results/asap7/qrd_top/$(TOP_FIX_SYNTH_VARIANT)
+
+ifeq ($(strip $(FIX_SOURCE_PATCHES)),)
+FIX_REFERENCE = $(TOP_RESULTS)/1_2_yosys.v
+FIX_REFERENCE_NAME = the synthesis of rtl/
+
+eco-sources top-fix-synth:
+	@echo "name the RTL or bench patch, for example: make $@ ECO_RTL_PATCH=eco/NAME.patch"
+	@exit 1
+else
+FIX_REFERENCE = $(TOP_FIX_SYNTH_RESULTS)/1_2_yosys.v
+FIX_REFERENCE_NAME = the synthesis of the patched copy
+
+eco-sources:
+	mkdir -p $(ECO_PATCHED_SOURCES)
+	copy=$$(mktemp -d $(ECO_PATCHED_SOURCES).XXXXXX); \
+	cp -r $(ECO_SOURCE_ROOT)/rtl $(ECO_SOURCE_ROOT)/tb $$copy/; \
+	for patch in $(FIX_SOURCE_PATCHES); do \
+	  patch -d $$copy -p1 --forward --no-backup-if-mismatch -s < $$patch || { rm -rf $$copy; exit 1; }; \
+	done; \
+	rsync -rc --delete $$copy/ $(ECO_PATCHED_SOURCES)/; \
+	rm -rf $$copy
+
+# synthesis of the patched copy
+# The shell lists the copy's files, since make may have read the folder before eco-sources wrote it.
+FIX_SYNTH_INPUTS = $(TOP_SETTINGS) $(TOP_ROOT)/constraints/qrd_top_func.sdc $(ECO_PATCHED_SOURCES)/rtl/*.sv
+
+$(TOP_STAMPS)/fix_synth.sha256: eco-sources top-force
+	$(call top_stamp,$(FIX_SYNTH_INPUTS),$(TOP_STAMP_CELLS))
+
+$(FIX_REFERENCE): $(TOP_STAMPS)/fix_synth.sha256
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_FIX_SYNTH_VARIANT) VERILOG_FILES="$$(echo $(ECO_PATCHED_SOURCES)/rtl/*.sv)" \
+	  do-yosys-canonicalize do-yosys
+
+top-fix-synth: $(FIX_REFERENCE)
+endif
 
 ifeq ($(strip $(ECO_PATCH)),)
 top-fix top-fix-netlist equiv-fix equiv-fix-routed:
@@ -27,6 +86,7 @@ top-fix top-fix-netlist equiv-fix equiv-fix-routed:
 	@exit 1
 else
 FIX_PATCH = $(abspath $(ECO_PATCH))
+FIX_EQUIV_MATCH = $(abspath $(ECO_EQUIV_MATCH))
 
 # patched synthesized netlist
 $(TOP_STAMPS)/fix_netlist.sha256: $(TOP_RESULTS)/1_2_yosys.v top-force
@@ -98,15 +158,15 @@ $(TOP_FIX_RESULTS)/fix_compare.txt: $(TOP_FIX_RESULTS)/6_final.gds
 
 top-fix: $(TOP_FIX_RESULTS)/fix_compare.txt $(TOP_FIX_RESULTS)/1_2_yosys.v
 
-equiv-fix: $(TOP_FIX_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v
-	$(call equiv_run,fix_synth,$<)
+equiv-fix: $(TOP_FIX_RESULTS)/1_2_yosys.v $(FIX_REFERENCE)
+	$(call equiv_run,fix_synth,$<,$(FIX_REFERENCE),$(FIX_EQUIV_MATCH))
 	$(call equiv_passed,fix_synth)
-	@echo "the patched synthesized netlist is equivalent to the synthesis of rtl/"
+	@echo "the patched synthesized netlist is equivalent to $(FIX_REFERENCE_NAME)"
 
-equiv-fix-routed: $(TOP_FIX_RESULTS)/6_final.v $(TOP_RESULTS)/1_2_yosys.v
-	$(call equiv_run,fix_routed,$<)
+equiv-fix-routed: $(TOP_FIX_RESULTS)/6_final.v $(FIX_REFERENCE)
+	$(call equiv_run,fix_routed,$<,$(FIX_REFERENCE),$(FIX_EQUIV_MATCH))
 	$(call equiv_passed,fix_routed)
-	@echo "the patched routed netlist is equivalent to the synthesis of rtl/"
+	@echo "the patched routed netlist is equivalent to $(FIX_REFERENCE_NAME)"
 endif
 
 # The patch step must stop on a patch that names a pin the netlist lacks.
@@ -120,22 +180,21 @@ top-fix-bad: $(TOP_RESULTS)/1_2_yosys.v
 	grep "patch: pin .* not found" $(TOP_FIX_WORK)/bad.log
 	@echo "the patch step refused tests/cases/eco_bad_patch.tcl as expected"
 
-# equivalence with the synthesis of rtl/
+# equivalence proofs
 # eqy runs with -k, so that every partition is tried and the log names all that are left unproved. Without it, make
 # stops at the first partition whose run ends in an error, and the count of a failing proof depends on scheduling.
 EQUIV_WORK = $(TOP_WORK)/equiv
-EQUIV_REFERENCE = $(TOP_RESULTS)/1_2_yosys.v
 EQUIV_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,\
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 EQUIV_MACROS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib)
 EQUIV_BOXES = $(TOP_ROOT)/eco/blackboxes.v $(LANE_RESULTS)/1_2_yosys.v
 EQUIV_UNPROVED = -e "Could not prove equivalence of partition" -e "encountered an error"
 
-# $(1) name, $(2) netlist under test
+# $(1) name, $(2) netlist under test, $(3) reference, $(4) the ECO's own [match] fragment, if any
 define equiv_run
 	@mkdir -p $(EQUIV_WORK)
 	sed -e 's#@LIBERTY@#$(EQUIV_LIBERTY)#' -e 's#@MACROS@#$(EQUIV_MACROS)#' -e 's#@BLACKBOXES@#$(EQUIV_BOXES)#' \
-	  -e 's#@GOLD@#$(EQUIV_REFERENCE)#' -e 's#@GATE@#$(2)#' $(TOP_ROOT)/eco/equiv.eqy > $(EQUIV_WORK)/$(1).eqy
+	  -e 's#@GOLD@#$(3)#' -e 's#@GATE@#$(2)#' $(TOP_ROOT)/eco/equiv.eqy$(if $(4), $(4)) > $(EQUIV_WORK)/$(1).eqy
 	cd $(EQUIV_WORK) && status=0 && { eqy -f -k -j 8 $(1).eqy > $(1).log 2>&1 || status=$$?; } && \
 	  echo "eqy exit $$status" >> $(1).log
 	grep -v -e "Cannot find entity" -e "boxed module" -e "unused gate inputs" $(EQUIV_WORK)/$(1).log | tail -4
@@ -151,7 +210,7 @@ define equiv_passed
 endef
 
 equiv-routed: $(TOP_FINAL_RESULTS)/6_final.v $(TOP_RESULTS)/1_2_yosys.v
-	$(call equiv_run,routed,$<)
+	$(call equiv_run,routed,$<,$(TOP_RESULTS)/1_2_yosys.v)
 	$(call equiv_passed,routed)
 	@echo "the routed netlist of the final top is equivalent to the synthesis of rtl/"
 
@@ -166,7 +225,7 @@ equiv-bad: $(TOP_FINAL_RESULTS)/6_final.v $(TOP_RESULTS)/1_2_yosys.v
 	sed "$${line}s/NAND2/NOR2/" $< > $(EQUIV_WORK)/changed.v; \
 	echo "changed, line $$line: $$(sed -n "$${line}p" $(EQUIV_WORK)/changed.v)"
 	[ "$$(diff $< $(EQUIV_WORK)/changed.v | grep -c '^[<>]')" -eq 2 ]
-	$(call equiv_run,changed,$(EQUIV_WORK)/changed.v)
+	$(call equiv_run,changed,$(EQUIV_WORK)/changed.v,$(TOP_RESULTS)/1_2_yosys.v)
 	if grep -q "DONE (PASS" $(EQUIV_WORK)/changed.log; then \
 	  echo "eqy found the netlist with a changed gate equivalent"; exit 1; \
 	fi

@@ -93,7 +93,8 @@ bars. From an empty build folder on 15 cores the make took about three hours for
 | `targets-lane`, `targets-top` | the lane's outline, top channels, SLVT share, hold-buffer share with the buffers sorted by the endpoints they serve, and the IR split between the levels | extra hold buffers and SLVT cells, a lane die off its outline, a moved lane, a high drop |
 | `offset-table-bad` | the generator of the offset schedule's built table refuses a report without one SRAM and a report judged against another plan | as named |
 
-The ECO steps on the routed top (a gate-level patch in eco/, applied by `make top-fix`) and the equivalence proofs of
+The ECO steps on the routed top (a gate-level patch in eco/, applied by `make top-fix`, with any RTL or bench change
+as a patch that `make eco-sources` applies to a copy in build/eco/src) and the equivalence proofs of
 the routed netlist have checks of their own among these, each with its bad case. The sign-off command itself
 checks coverage, mutants, timing, DRC, LVS, power and IR drop, and these scripts cover only what it does not measure.
 Outside `make signoff`:
