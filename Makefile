@@ -85,9 +85,11 @@ floorplan-check: lane-place
 	    --placed $(TOP_RESULTS)/3_place.odb; \
 	fi
 
-# The checker must reject a small lane that breaks its rules, each failure named.
-FLOORPLAN_BAD_FAILURES = "lane aspect" "lane outline" "pin sides" "kernel pins" "routing layer setting" \
-  "pin layers" "scan chain count" "scan chain scan_in\[0\] domain" "scan chain scan_in\[0\] synchronizer" \
+# The checker must reject a small lane that breaks its rules, each failure named. Its one spare group sits in one
+# corner, unfixed and unpowered, with a flop, an open input and a connected output.
+FLOORPLAN_BAD_FAILURES = "lane aspect" "lane outline" "start utilization" "pin sides" "kernel pins" \
+  "routing layer setting" "pin layers" "spare cells" "spare gates" "spare ties" "spare supplies" "spare placement" \
+  "spare spread" "scan chain count" "scan chain scan_in\[0\] domain" "scan chain scan_in\[0\] synchronizer" \
   "scan flops chained"
 
 floorplan-check-bad:

@@ -1,6 +1,7 @@
 # Floorplan and scan targets of a placed lane or top, run as: openroad -python -exit scripts/check_floorplan.py ARGS
 import argparse
 import fnmatch
+import math
 import re
 import sys
 
@@ -10,7 +11,12 @@ LANE_CHAINS = 5
 TOP_OWN_CHAINS = 2
 LANES = 4
 LANE_ASPECT = 2.0
-LANE_OUTLINE_UM = (72.9, 145.8)
+LANE_OUTLINE_UM = (66.96, 133.92)
+# A 0.27 um step of the 1:2 outline moves the lane's starting utilization by about half a point, so the band holds
+# the smallest outline on the grid with some room for a later RTL change.
+START_UTILIZATION = (61.0, 62.0)
+SPARE_PREFIX = "spare_"
+SPARE_SHARE_PCT = (0.8, 1.25)
 MAX_LAYER = {"lane": "M6", "top": "M7"}
 MAX_GAP_UM = 8.0
 SOUTH_BAND_UM = 15.0
@@ -244,10 +250,115 @@ def is_logic(inst):
     return kind.startswith("CORE") and kind not in ("CORE_WELLTAP", "CORE_SPACER")
 
 
-def start_utilization(block):
+def is_spare(inst):
+    return inst.getName().startswith(SPARE_PREFIX)
+
+
+def cell_area(insts):
+    return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
+
+
+def start_utilization(block, stage):
+    """Starting utilization with the spare cells, which the outline is sized on."""
     core = block.getCoreArea()
-    area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts() if is_logic(inst))
-    return 100.0 * area / (core.dx() * core.dy()) if core.dx() * core.dy() else 0.0
+    core_area = core.dx() * core.dy()
+    logic = [inst for inst in block.getInsts() if is_logic(inst)]
+    spare = cell_area(inst for inst in logic if is_spare(inst))
+    total = cell_area(logic)
+    utilization = 100.0 * total / core_area if core_area else 0.0
+    low, high = START_UTILIZATION
+    check("start utilization", low <= utilization <= high,
+          f"{utilization:.2f} % {stage}, {100.0 * spare / core_area if core_area else 0.0:.2f} % of it spare cells, "
+          f"{low} to {high} % planned")
+
+
+def spare_groups(block):
+    """Spare cells by group, from their names spare_GROUP_KIND."""
+    groups = {}
+    for inst in block.getInsts():
+        match = re.match(rf"{SPARE_PREFIX}(\d+)_", inst.getName())
+        if match:
+            groups.setdefault(int(match.group(1)), []).append(inst)
+    return groups
+
+
+def is_tie(inst):
+    return inst.getMaster().getType() in ("CORE_TIEHIGH", "CORE_TIELOW")
+
+
+def check_spares(block):
+    groups = spare_groups(block)
+    spares = [inst for members in groups.values() for inst in members]
+    logic = [inst for inst in block.getInsts() if is_logic(inst)]
+    share = 100.0 * cell_area(spares) / cell_area(logic) if logic else 0.0
+    low, high = SPARE_SHARE_PCT
+    check("spare cells", bool(groups) and low <= share <= high,
+          f"{len(groups)} groups, {len(spares)} cells, {share:.2f} % of the cell area, {low} to {high} % planned")
+
+    # gates only, each group with its tie cell
+    flops = [inst.getName() for inst in spares if inst.getMaster().isSequential()]
+    untied = [f"spare_{group}" for group, members in groups.items() if not any(is_tie(inst) for inst in members)]
+    check("spare gates", not flops and not untied,
+          f"{len(flops)} sequential spare cells {flops[:5]}, {len(untied)} groups without a tie cell {untied[:5]}")
+
+    # inputs on the group's tie cell, outputs open
+    loose_inputs = []
+    driven_outputs = []
+    for group, members in groups.items():
+        names = {inst.getName() for inst in members}
+        for inst in members:
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if iterm.isInputSignal():
+                    drivers = [term.getInst() for term in net.getITerms() if term.isOutputSignal()] if net else []
+                    if len(drivers) != 1 or not is_tie(drivers[0]) or drivers[0].getName() not in names:
+                        loose_inputs.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+                elif iterm.isOutputSignal() and not is_tie(inst) and net is not None and \
+                        (net.getBTerms() or len(net.getITerms()) > 1):
+                    driven_outputs.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check("spare ties", not loose_inputs and not driven_outputs,
+          f"{len(loose_inputs)} inputs off their group's tie cell {loose_inputs[:5]}, "
+          f"{len(driven_outputs)} outputs connected {driven_outputs[:5]}")
+
+    # supply pins on the supply nets, which global_connect skips on a don't-touch cell
+    unpowered = [f"{inst.getName()}/{iterm.getMTerm().getName()}" for inst in spares for iterm in inst.getITerms()
+                 if iterm.getMTerm().getSigType() in ("POWER", "GROUND") and
+                 (iterm.getNet() is None or iterm.getNet().getSigType() != iterm.getMTerm().getSigType())]
+    check("spare supplies", bool(spares) and not unpowered,
+          f"{len(unpowered)} supply pins off their supply net {unpowered[:5]}")
+
+    # fixed, and kept from repair
+    loose = [inst.getName() for inst in spares if inst.getPlacementStatus() not in ("FIRM", "LOCKED")]
+    touchable = [inst.getName() for inst in spares if not inst.isDoNotTouch()]
+    check("spare placement", not loose and not touchable,
+          f"{len(loose)} spare cells not fixed {loose[:5]}, {len(touchable)} without don't-touch {touchable[:5]}")
+
+    # Each quarter of the core holds at least half the groups that its share of the row area would give it.
+    core = block.getCoreArea()
+    middle_x = (core.xMin() + core.xMax()) // 2
+    middle_y = (core.yMin() + core.yMax()) // 2
+    quarters = {"south-west": (core.xMin(), core.yMin(), middle_x, middle_y),
+                "south-east": (middle_x, core.yMin(), core.xMax(), middle_y),
+                "north-west": (core.xMin(), middle_y, middle_x, core.yMax()),
+                "north-east": (middle_x, middle_y, core.xMax(), core.yMax())}
+    rows = [row.getBBox() for row in block.getRows()]
+    row_area = sum(box.dx() * box.dy() for box in rows)
+    sparse = []
+    counts = []
+    for name, (x0, y0, x1, y1) in quarters.items():
+        area = sum(max(0, min(x1, box.xMax()) - max(x0, box.xMin())) * max(0, min(y1, box.yMax()) - max(y0, box.yMin()))
+                   for box in rows)
+        held = 0
+        for members in groups.values():
+            box = members[0].getBBox()
+            x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+            held += x0 <= x < x1 and y0 <= y < y1
+        fair = len(groups) * area / row_area if row_area else 0.0
+        counts.append(f"{name} {held}")
+        if held < fair / 2:
+            sparse.append(name)
+    check("spare spread", bool(groups) and not sparse,
+          f"groups by quarter of the core: {', '.join(counts)}; {len(sparse)} quarters under half their share {sparse}")
 
 
 def check_lane(block, start, start_stage, config):
@@ -260,7 +371,7 @@ def check_lane(block, start, start_stage, config):
     check("lane outline", (die.dx(), die.dy()) == frozen,
           f"{microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um, "
           f"{LANE_OUTLINE_UM[0]:.3f} x {LANE_OUTLINE_UM[1]:.3f} um frozen")
-    print(f"FIGURE start utilization: {start_utilization(start):.2f}% {start_stage}")
+    start_utilization(start, start_stage)
 
     width = microns(block, die.dx())
     misplaced = []
@@ -340,20 +451,33 @@ def check_top(block, config):
     check("macro channels", all(0 <= gap <= MAX_GAP_UM for gap in macro_gaps),
           f"{', '.join(f'{gap:.2f}' for gap in macro_gaps)} um between history and kernel macros")
 
-    # keep-outs: blocked channels without logic, and a halo round every SRAM
+    # The lanes' pins meet the top's M5 tracks, and their rows the top's sites, only from a lane origin on both
+    # grids, and the SRAM pins meet the M4 tracks only from a macro origin on the M4 pitch.
+    tech = block.getTech()
+    grid = math.lcm(next(iter(block.getRows())).getSite().getWidth(), tech.findLayer("M5").getPitch())
+    track = tech.findLayer("M4").getPitch()
+    off_grid = [lane.getName() for lane in lanes if (lane.getBBox().xMin() - die.xMin()) % grid]
+    off_track = [inst.getName() for inst in kernels + histories if (inst.getBBox().yMin() - die.yMin()) % track]
+    check("lane grid", not off_grid and not off_track,
+          f"{len(off_grid)} lanes off the {microns(block, grid):.3f} um grid {off_grid}, "
+          f"{len(off_track)} SRAMs off the {microns(block, track):.3f} um M4 pitch {off_track[:5]}")
+
+    # keep-outs: channels and SRAM pin strips without rows, so without logic, and a halo round every SRAM
     channels = [(left.getBBox().xMax(), right.getBBox().xMin()) for left, right in zip(lanes, lanes[1:])]
-    blockages = [blockage.getBBox() for blockage in block.getBlockages()]
     channel_top = max(kernel.getBBox().yMax() for kernel in kernels)
-    unblocked = []
-    for index, (low, high) in enumerate(channels):
-        spans = sorted((box.yMin(), box.yMax()) for box in blockages if box.xMin() <= low and box.xMax() >= high)
-        reach = min(rows)
-        for bottom, top in spans:
-            if bottom <= reach:
-                reach = max(reach, top)
-        if reach < channel_top:
-            unblocked.append(index)
-    check("channel blockages", not unblocked, f"{len(unblocked)} of {len(channels)} channels without a placement blockage")
+    strip = round(float(config.get("TOP_PIN_STRIP", "0")) * block.getDbUnitsPerMicron())
+    keep_outs = [(low, min(rows), high, channel_top) for low, high in channels]
+    for inst in kernels + histories:
+        box = inst.getBBox()
+        pin = inst.findITerm("clk").getBBox()
+        low = box.xMin() - strip if pin.xMin() - box.xMin() < box.xMax() - pin.xMax() else box.xMax()
+        keep_outs.append((low, box.yMin(), low + strip, box.yMax()))
+    crossed = [row.getName() for row in block.getRows()
+               if any(overlap(row.getBBox().xMin(), row.getBBox().xMax(), x0, x1) and
+                      overlap(row.getBBox().yMin(), row.getBBox().yMax(), y0, y1) for x0, y0, x1, y1 in keep_outs)]
+    check("keep-out rows", strip > 0 and not crossed,
+          f"{len(crossed)} rows across the {len(channels)} channels and the {len(keep_outs) - len(channels)} SRAM pin "
+          f"strips of {microns(block, strip):.2f} um {crossed[:3]}")
     # repeaters on the nets that cross the lane row may stand there
     crowded = [inst.getName() for inst in insts if is_logic(inst) and not TRANSPARENT.match(inst.getMaster().getName()) and
                any(overlap(inst.getBBox().xMin(), inst.getBBox().xMax(), low, high) and
@@ -381,7 +505,46 @@ def check_top(block, config):
             misplaced.append(f"{name} ({side})")
     check("pin sides", not misplaced, f"{len(misplaced)} pins off their side {misplaced[:5]}")
 
+    check_unit_columns(block, config, lanes, stacks)
     check_layers(block, config, "top")
+
+
+def column_units(config):
+    """TOP_COLUMN_UNITS as a map from instance path to lane."""
+    values = config.get("TOP_COLUMN_UNITS", "").split()
+    return {path: int(lane) for path, lane in zip(values[0::2], values[1::2])}
+
+
+def check_unit_columns(block, config, lanes, stacks):
+    """Every register of a unit that the flow holds in a column, and of that lane's own controllers, stands over the
+    lane between its two macros."""
+    units = column_units(config)
+    if not units or len(stacks) != LANES:
+        check("unit columns", False, f"{len(units)} units in TOP_COLUMN_UNITS, {len(stacks)} macro stacks")
+        return
+    for lane in set(units.values()):
+        units[f"gen_column[{lane}]"] = lane
+    counts = {}
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.getMaster().isSequential():
+            continue
+        name = inst.getName().replace("\\", "")
+        paths = [path for path in units if name.startswith(path + ".")]
+        if not paths:
+            continue
+        path = max(paths, key=len)
+        lane = units[path]
+        kernel, history = stacks[lane]
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) // 2
+        inside = kernel.getBBox().xMax() <= x <= history.getBBox().xMin() and box.yMin() >= lanes[lane].getBBox().yMax()
+        held, outside = counts.get(path, (0, 0))
+        counts[path] = (held + 1, outside + (not inside))
+    missing = [path for path in units if path not in counts]
+    outside = [path for path, (held, out) in counts.items() if out]
+    check("unit columns", not missing and not outside,
+          "; ".join(f"{path} {held} registers over lane {units[path]}, {out} outside" for path, (held, out) in
+                    sorted(counts.items())) + (f"; no registers of {missing}" if missing else ""))
 
 
 def main():
@@ -401,6 +564,7 @@ def main():
         check_lane(block, start, "at the floorplan" if args.floorplan else "in the placed database", config)
     else:
         check_top(block, config)
+    check_spares(block)
     check_chains(block, args.level, args.first_stage)
 
     failed = results.count(False)

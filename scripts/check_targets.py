@@ -10,7 +10,11 @@ import sys
 import odb
 
 START_UTILIZATION = 62.0
-LANE_OUTLINE_UM = (72.9, 145.8)
+# A 0.27 um step of the lane's 1:2 outline moves its starting utilization by about half a point.
+LANE_START_UTILIZATION = (61.0, 62.0)
+LANE_OUTLINE_UM = (66.96, 133.92)
+SPARE_PREFIX = "spare_"
+SPARE_SHARE_PCT = (0.8, 1.25)
 MAX_GAP_UM = 8.0
 MAX_SLVT_PCT = 28.0
 MAX_HOLD_PCT = {"lane": 8.0, "top": 10.0}
@@ -22,10 +26,14 @@ LANES = 4
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL")
 
 DEFINITIONS = {
-    "start utilization": "Standard-cell area at the floorplan over the core area less every macro with its halo. "
-                         "Neither level has a target: the lane's outline is frozen, and the top's die follows from "
-                         "the row of lanes.",
-    "lane outline": "Die of the lane's floorplan and final databases, exactly 72.9 x 145.8 um, the outline frozen at "
+    "start utilization": "Standard-cell area at the floorplan, spare cells included, over the core area less every "
+                         "macro with its halo. The lane's outline is the smallest 1:2 outline on the 0.27 um grid "
+                         "that holds its cells at 62 %, which puts its utilization between 61 and 62 %. The top has "
+                         "no target, since its die follows from the row of lanes.",
+    "spare cells": "Cells named spare_*, at most 1.25 % and at least 0.8 % of the standard-cell area of the final "
+                   "database, and the same cells of the same masters in the same places and orientations as at the "
+                   "floorplan.",
+    "lane outline": "Die of the lane's floorplan and final databases, exactly 66.96 x 133.92 um, the outline frozen at "
                     "RTL freeze that the top places its lanes by.",
     "die at 62 %": "Die whose core holds the final standard cells at 62 % and the macros with their halos, at the "
                    "actual core's aspect ratio and margins. For the top it is a lower bound, since the lanes and "
@@ -190,17 +198,50 @@ def macro_area(block):
     return square_microns(block, union_area(boxes))
 
 
+def spare_cells(block):
+    return [inst for inst in standard_cells(block) if inst.getName().startswith(SPARE_PREFIX)]
+
+
 # starting utilization, lane outline and die at 62 %
 def start_utilization(level, path):
     block = load(path, level)
     core = block.getCoreArea()
     area = cell_area(block, standard_cells(block))
+    spare = cell_area(block, spare_cells(block))
     free = square_microns(block, core.dx() * core.dy()) - macro_area(block)
     if free <= 0:
         raise InputError(f"{path} leaves no core area outside its macros")
     utilization = 100.0 * area / free
-    record("FIGURE", "start utilization", f"{utilization:.2f} % at the floorplan, {area:.1f} of {free:.1f} um2",
-           f"{utilization:.2f}", "%", "none")
+    detail = (f"{utilization:.2f} % at the floorplan, {area:.1f} of {free:.1f} um2, of which {spare:.1f} um2 are spare "
+              f"cells")
+    if level == "lane":
+        low, high = LANE_START_UTILIZATION
+        check("start utilization", low <= utilization <= high, f"{detail} ({low} to {high})", f"{utilization:.2f}", "%",
+              f"{low} to {high}")
+    else:
+        record("FIGURE", "start utilization", detail, f"{utilization:.2f}", "%", "none")
+
+
+# spare cells, kept from the floorplan to the final database
+def spare_share(floorplan_path, level, final):
+    def places(block):
+        return {inst.getName(): (inst.getMaster().getName(), inst.getLocation(), inst.getOrient())
+                for inst in spare_cells(block)}
+
+    start = places(load(floorplan_path, level))
+    end = places(final)
+    changed = sorted(name for name in start.keys() & end.keys() if start[name] != end[name])
+    removed = sorted(start.keys() - end.keys())
+    added = sorted(end.keys() - start.keys())
+    area = cell_area(final, standard_cells(final))
+    if area <= 0:
+        raise InputError("no standard-cell area")
+    share = 100.0 * cell_area(final, spare_cells(final)) / area
+    low, high = SPARE_SHARE_PCT
+    check("spare cells", bool(end) and low <= share <= high and not (changed or removed or added),
+          f"{len(end)} cells, {share:.2f} % of the cell area ({low} to {high}); since the floorplan {len(removed)} "
+          f"removed {removed[:3]}, {len(added)} added {added[:3]}, {len(changed)} resized or moved {changed[:3]}",
+          f"{share:.2f}", "%", f"{low} to {high}")
 
 
 def lane_outline(paths):
@@ -639,7 +680,7 @@ def main():
         measure("lane outline", lane_outline, {"floorplan": args.floorplan, "final": args.final})
     final = measure("die at 62 %", load, args.final, args.level)
     if final is None:
-        missing = ["slvt share", "hold buffers", "hold-buffer endpoints"]
+        missing = ["spare cells", "slvt share", "hold buffers", "hold-buffer endpoints"]
         if args.level == "top":
             missing = ["die with lanes at 62 %", "lane channels"] + missing
         for name in missing:
@@ -652,6 +693,7 @@ def main():
             record("FAIL", "die with lanes at 62 %", "cannot measure without the lane's report")
         if args.level == "top":
             measure("lane channels", channels, final)
+        measure("spare cells", spare_share, args.floorplan, args.level, final)
         measure("slvt share", slvt_share, final)
         measure("hold buffers", hold_share, args.level, final)
         measure("hold-buffer endpoints", hold_endpoints, final)

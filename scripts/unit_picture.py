@@ -22,6 +22,7 @@ TOP_UNITS = [
     ("clock", "clock tree (clkbuf, clkpad, clkbal, clkspine, clkload, core_clock)", 0xffffff),
     ("hold", "hold buffers (hold*)", 0xb6f24a),
     ("scan_enable", "scan-enable tree (buffers from the scan_en port)", 0xff4df0),
+    ("spare", "spare cells (spare_*)", 0xff3030),
     ("other", "other (repair and port buffers, ties, clock muxes, SRAM clock gates, reset synchronizer)", 0x8a93a0),
 ]
 
@@ -35,6 +36,7 @@ LANE_UNITS = [
     ("clock", "clock tree (clkbuf, clkload)", 0xffffff),
     ("hold", "hold buffers (hold*)", 0xb6f24a),
     ("scan_enable", "scan-enable tree (buffers from the scan_en port)", 0xff4df0),
+    ("spare", "spare cells (spare_*)", 0xff3030),
     ("other", "other (repair and port buffers, ties, reset synchronizers)", 0x8a93a0),
 ]
 
@@ -70,6 +72,8 @@ FANOUT_LIMIT = 32
 
 # cells that the flow adds, by name, for both levels
 def added_cell_class(name):
+    if name.startswith("spare_"):
+        return "spare"
     if name.startswith("hold"):
         return "hold"
     if re.match(r"clkbuf|clkpad|clkbal|clkspine|clkload", name) or "core_clock" in name:
@@ -195,7 +199,7 @@ def infer_units(cells, unit_of, scan_tree):
     for inst in cells:
         unit = "scan_enable" if inst.getName() in scan_tree else unit_of(inst.getName())
         named[inst.getName()] = unit
-        if unit not in (None, "other", "hold", "clock", "scan_enable"):
+        if unit not in (None, "other", "hold", "clock", "scan_enable", "spare"):
             label[inst.getName()] = unit
     by_name = {inst.getName(): inst for inst in cells}
 
@@ -273,9 +277,15 @@ def extract_units(block):
     for inst in cells:
         boxes[units[inst.getName()]].append(box_of(inst.getBBox(), block))
     counts = {unit: len(boxes[unit]) for unit, _, _ in level["units"]}
+    spare_groups = set()
+    for inst in cells:
+        match = re.match(r"spare_(\d+)_", inst.getName())
+        if match:
+            spare_groups.add(match.group(1))
     for unit, label, _ in level["units"]:
         print(f"{label}: {counts[unit]} cells, {inferred[unit]} of them by connection")
-    return {"cells": boxes, "counts": counts, "inferred": dict(inferred)}
+    print(f"spare groups: {len(spare_groups)}")
+    return {"cells": boxes, "counts": counts, "inferred": dict(inferred), "spare_groups": len(spare_groups)}
 
 
 # pins by the unit that they serve, for a level that lists them
@@ -506,18 +516,24 @@ def render(geometry_path, picture_path, width):
         painter.drawRect(rect(box))
 
     # standard cells by unit
-    # Cells are drawn without antialiasing, since their blended edges would only make the file larger.
+    # Cells are drawn without antialiasing, since their blended edges would only make the file larger. Spare cells
+    # come last, outlined and at least two rows high, so that they stay visible among the dense units.
     if geometry["picture"] == "units":
         painter.setRenderHint(pya.QPainter.Antialiasing, False)
-        for unit, _, value in level["units"]:
+        for unit, _, value in sorted(level["units"], key=lambda entry: entry[0] == "spare"):
             painter.setBrush(pya.QBrush(colour(value)))
+            least = 1.6
+            if unit == "spare":
+                painter.setPen(pen(0x000000, 1))
+                least = 3.2
             for box in geometry["cells"].get(unit, []):
                 cell = rect(box)
                 centre = cell.center()
-                cell_width = max(1.6, cell.width)
-                cell_height = max(1.6, cell.height)
+                cell_width = max(least, cell.width)
+                cell_height = max(least, cell.height)
                 painter.drawRect(pya.QRectF(centre.x - cell_width / 2, centre.y - cell_height / 2, cell_width,
                                             cell_height))
+            painter.setPen(pya.Qt.NoPen)
         painter.setRenderHint(pya.QPainter.Antialiasing, True)
 
     # clock lines, register tree first so that the branches stay on top
@@ -620,6 +636,8 @@ def render(geometry_path, picture_path, width):
         painter.drawRect(pya.QRectF(x, y + 3, 12, 12))
         if geometry["picture"] == "units":
             figure = amount(counts[name], "cell")
+            if name == "spare":
+                figure += " in " + amount(geometry["spare_groups"], "group")
         else:
             figure = amount(counts[name]["buffers"], "cell")
             if counts[name]["registers"]:

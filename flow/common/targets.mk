@@ -30,7 +30,8 @@ targets-top:
 # input that could not be read.
 TARGETS_BAD = $(TARGETS)/bad
 TARGETS_SLVT_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-TARGETS_BAD_LANE_FAILURES = "lane outline" "slvt share" "hold buffers" "report matches database"
+TARGETS_BAD_LANE_FAILURES = "lane outline" "start utilization" "spare cells" "slvt share" "hold buffers" \
+  "report matches database"
 TARGETS_BAD_TOP_FAILURES = "lane channels" "ir sum" "report matches database"
 
 define TARGETS_BAD_LANE_TCL

@@ -41,6 +41,15 @@ export POST_FLOORPLAN_TCL = $(LANE_FLOW_DIR)/scan_insert.tcl
 export LANE_CORE_MARGIN = 1.08
 export PDN_TCL = $(LANE_FLOW_DIR)/pdn.tcl
 
+# spare cells
+# Groups of gates for metal-only changes, about 1 % of the cell area on a grid over the core. They are placed after
+# the taps and the power grid, fixed, and marked don't-touch so that no repair removes or resizes them.
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/common/spare_cells.tcl
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R \
+  INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export SPARE_TIE_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
+export SPARE_AREA_PERCENT = 1.0
+
 # placement
 export PLACE_DENSITY = 0.70
 # Four chains of core_clk flops and one of adc_clk flops, each synchronizer's second stage right behind its first
@@ -50,6 +59,9 @@ export SCAN_SYNCHRONIZER_PAIRS = 1
 export PRE_RESIZE_TCL = $(LANE_FLOW_DIR)/scan_enable.tcl
 export POST_RESIZE_TCL = $(LANE_FLOW_DIR)/place_repair.tcl
 export LANE_PLACE_TNS_PERCENT = 30
+# Setup is repaired to 20 ps at every stage, so that sign-off keeps about 15 ps after the clock tree and extraction.
+export LANE_PLACE_SETUP_MARGIN = 20
+export SETUP_SLACK_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW_DIR)/placed_timing.tcl
 
 # routing

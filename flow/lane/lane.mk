@@ -26,7 +26,7 @@ include $(LANE_FLOW)/sources.mk
 LANE_RTL = $(foreach module,$(LANE_MODULES),$(LANE_ROOT)/rtl/$(module).sv)
 LANE_SYNTH_INPUTS = $(LANE_SETTINGS) $(LANE_ROOT)/constraints/qrd_lane_func.sdc $(LANE_RTL)
 LANE_FLOORPLAN_INPUTS = $(LANE_SETTINGS) $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_synth.sdc \
-  $(addprefix $(LANE_FLOW)/,die_area.tcl pins.tcl scan_insert.tcl pdn.tcl)
+  $(addprefix $(LANE_FLOW)/,die_area.tcl pins.tcl scan_insert.tcl pdn.tcl) $(LANE_ROOT)/flow/common/spare_cells.tcl
 LANE_PLACE_INPUTS = $(LANE_SETTINGS) $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc \
   $(addprefix $(LANE_FLOW)/,scan_enable.tcl place_repair.tcl placed_timing.tcl) \
   $(addprefix $(LANE_ROOT)/flow/common/,scan_port_buffers.tcl scan_stitch.tcl placed_report.tcl slack_report.tcl)

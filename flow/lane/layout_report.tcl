@@ -1,5 +1,6 @@
-# Lane timing at both corners, clock insertion delay and skew by clock, cell area and the hold buffers' share.
-# Sourced at the end of the clock tree and final report stages, with LANE_REPORT naming the stage.
+# Lane timing at both corners, clock insertion delay and skew by clock, cell area with the spare cells apart, and
+# the hold buffers' share. Sourced at the end of the clock tree and final report stages, with LANE_REPORT naming
+# the stage.
 
 source [file normalize [file dirname [info script]]/../common/slack_report.tcl]
 set lines {}
@@ -37,17 +38,29 @@ foreach clock {core_clk adc_clk} {
   }
 }
 
-# area and hold buffers
+# area, spare cells and hold buffers
+# The spare cells are counted apart from the rest, and the hold buffers' share is of all cells, spares included.
 set block [ord::get_db_block]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
 set area 0.0
+set cells 0
+set spare_area 0.0
+set spare_count 0
+set spare_groups [dict create]
 set hold_area 0.0
 set hold_count 0
-set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
+  if {![$master isCore] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
+    continue
+  }
   set cell_area [expr {[$master getWidth] * [$master getHeight] / ($microns * $microns)}]
+  if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    set spare_area [expr {$spare_area + $cell_area}]
+    incr spare_count
+    dict set spare_groups $group 1
+    continue
+  }
   set area [expr {$area + $cell_area}]
   incr cells
   if {[string match hold* [$inst getName]]} {
@@ -55,9 +68,13 @@ foreach inst [$block getInsts] {
     incr hold_count
   }
 }
+set total_area [expr {$area + $spare_area}]
 line ""
-line [format "cells %d, area %.1f um2 (no taps or fill)" $cells $area]
-line [format "hold buffers %d, %.1f um2, %.2f %% of the cell area" $hold_count $hold_area [expr {100 * $hold_area / $area}]]
+line [format "cells %d, area %.1f um2 (no taps, fill or spare cells)" $cells $area]
+line [format "spare cells %d in %d groups, %.1f um2, %.2f %% of the cell area" $spare_count [dict size $spare_groups] \
+  $spare_area [expr {100 * $spare_area / $total_area}]]
+line [format "hold buffers %d, %.1f um2, %.2f %% of the cell area" $hold_count $hold_area \
+  [expr {100 * $hold_area / $total_area}]]
 
 set report [open $::env(REPORTS_DIR)/$::env(LANE_REPORT)_lane_layout.txt w]
 puts $report [join $lines \n]
