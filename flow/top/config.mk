@@ -52,31 +52,45 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lane/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/clock_muxes.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
-# The lane is 72.9 um wide and its pins stand on the 48 nm M5 tracks, which the top's tracks match only where a lane's
-# x origin is a multiple of 48 nm. A west edge of 7.776 um (18 x 0.432 um) and a gap of 7.884 um (72.9 + 7.884 =
-# 187 x 0.432 um) put all four origins on both that grid and the 54 nm site grid.
+# The lane's row, channels and macro rise follow from its abstract (outline.tcl): every lane origin stands on the
+# 0.432 um grid common to the M5 tracks and the sites, the edge strips and the lane gap are the widest on that grid
+# within TOP_CHANNEL_LIMIT, and the macros rise at least TOP_MACRO_RISE above the lanes, onto the next M4 track.
+# For the 72.9 um lane that gives edges of 7.776 um, a gap of 7.884 um and a rise of 2.184 um.
+export TOP_CHANNEL_LIMIT = 8.0
 export TOP_SOUTH_BAND = 15.12
-export TOP_LANE_GAP = 7.884
-export TOP_EDGE = 7.776
-# The SRAM pins are M4 shapes whose centres lie on the top's M4 tracks (pitch 48 nm, offset 12 nm) only when the
-# macro's y origin is a multiple of 48 nm. At a rise of 2.16 um every SRAM stood 24 nm off, and detailed routing
-# found no way into the densest kernel macros' pins.
-export TOP_MACRO_RISE = 2.184
+export TOP_MACRO_RISE = 2.16
 export TOP_NORTH_MARGIN = 8.91
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+# rows cut along each SRAM pin edge (um)
+export TOP_PIN_STRIP = 5.0
+
+# spare cells
+# The same groups as in the lane, placed after the power grid between the macros' halos, the pin strips and the
+# channels.
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/common/spare_cells.tcl
+export SPARE_CELLS = NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R \
+  INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export SPARE_TIE_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
+export SPARE_AREA_PERCENT = 1.0
 
 # placement
-# The top's two chains are stitched by location after global placement, and setup is repaired before detailed
-# placement, as in the lane. The logic gathers in the columns over the middle lanes, and at a target density of 0.65
-# it crowded one kernel macro's pins beyond what detailed routing could reach, so the target is 0.5.
+# Global placement holds the receiver and configuration decoder in the westmost column, by the sequencer pins, and
+# the event former, arbiter and decoder port slice in the eastmost, by the decoder and outcome pins, with a region
+# for each of the two columns (column_regions.tcl). The regions end with global placement, and the top's two chains
+# are then stitched by location (column_release.tcl). Setup is repaired before detailed placement, as in the lane.
+export TOP_COLUMN_UNITS = u_receiver 0 u_config 0 u_event_former 3 u_arbiter 3 u_arbiter.u_slice 3
+# The target density stays at 0.5, at which release 1.3 kept every kernel macro pin within reach of the router.
 export PLACE_DENSITY ?= 0.5
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/column_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/column_release.tcl
 export SCAN_CHAINS = core_clk 2
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/scan_enable.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export TOP_PLACE_TNS_PERCENT = 100
+# Setup is repaired to 20 ps here and after the clock tree and global route, so that sign-off keeps about 15 ps.
+export TOP_PLACE_SETUP_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/placed_timing.tcl
 
 # clock tree

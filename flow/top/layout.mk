@@ -6,7 +6,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # clock tree
 # The SRAM and lane clock pins are taken off the tree while it is built. The SRAMs go back TOP_MACRO_OFFSET (ps at SS)
 # ahead of the registers, and each lane TOP_LANE_INSERTION ahead: the mean core_clk arrival at the routed lane's
-# 4,415 registers from its pin at SS with its own parasitics (235 to 269 ps, run lane-route).
+# registers from its pin at SS with its own parasitics (198 to 269 ps, mean 239 ps, run lane-r14).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The top's registers stand thinly between the macros, and leaf clusters of up to 50 um left 677 of its 2,231
@@ -22,7 +22,9 @@ export TOP_MACRO_OFFSET = 100
 # With placement parasitics the SRAM branches came 16 to 33 ps too late against the registers once routed and
 # extracted (offsets of 82.5 to 84.8 ps at the western SRAMs and 66.0 to 68.9 at the eastern, run top-route7).
 export TOP_MACRO_MARGIN = 25
-export TOP_LANE_INSERTION = 250
+export TOP_LANE_INSERTION = 240
+# repair after the clock tree and at global route keeps 20 ps of setup in hand
+export SETUP_SLACK_MARGIN = 20
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl

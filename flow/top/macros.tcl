@@ -1,18 +1,18 @@
 # Lanes in a row above the converter band, each with its kernel macro flush with its west edge and its history macro
 # flush with its east edge, so that both macros' pin edges face the logic column over the lane's middle
 
+source [file normalize [file dirname [info script]]/outline.tcl]
+set outline [top_outline]
 set block [ord::get_db_block]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
-set lane_master [[ord::get_db] findMaster qrd_lane]
-set lane_width [expr {[$lane_master getWidth] / $microns}]
-set lane_height [expr {[$lane_master getHeight] / $microns}]
+set lane_width [dict get $outline lane_width]
 set history_width [expr {[[[ord::get_db] findMaster fakeram_256x64] getWidth] / $microns}]
 
-set west [expr {[$die xMin] / $microns + $::env(TOP_EDGE)}]
-set lane_y [expr {[$die yMin] / $microns + $::env(TOP_SOUTH_BAND)}]
-set macro_y [expr {$lane_y + $lane_height + $::env(TOP_MACRO_RISE)}]
-set pitch [expr {$lane_width + $::env(TOP_LANE_GAP)}]
+set west [expr {[$die xMin] / $microns + [dict get $outline edge]}]
+set lane_y [expr {[$die yMin] / $microns + [dict get $outline band]}]
+set macro_y [expr {[$die yMin] / $microns + [dict get $outline macro_y]}]
+set pitch [dict get $outline pitch]
 
 # placement by master
 # Lane N and its macros are found by the index in their instance names (u_laneN, u_kernel_ramN, u_history_ramN).
@@ -39,7 +39,6 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM halos
-# A narrow halo keeps cells off the pins but leaves the column room for the hold buffers that the SRAM inputs need.
 set halo [expr {round(1.08 * $microns)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in {fakeram_256x128 fakeram_256x64}} {
@@ -47,12 +46,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# SRAM pin edges
-# Every SRAM pin stands on the edge that faces the lane's column, and the inputs there need hold buffers. The placer
-# packed the columns beside the kernel macros so tightly that detailed routing found no way into 33 of their pins,
-# so global placement keeps a strip along each pin edge free. The blockage is soft, because the legalizer treats a
-# partial one as hard and then fails the tap cells inside it, and the repair buffers may still use the strip.
-set strip 5.0
+# keep-outs
+# Every SRAM pin stands on the edge that faces the lane's column, and the placer once packed the columns beside the
+# kernel macros so tightly that detailed routing found no way into 33 of their pins. The channels between lanes and
+# between macro stacks carry no logic at all. Both are kept free by cutting the rows there: a strip of TOP_PIN_STRIP
+# along each SRAM pin edge, over the macro's height and halo, and each channel from the lanes' bottom edge to the
+# macros' top edge. The hold buffers of the SRAM inputs then stand at the strip's far side. Placement blockages
+# would keep the standard cells out as well, but the global placer charges every blockage of the die against each of
+# its regions' own area (column_regions.tcl). The repeaters on scan_clk and scan_mode, the only nets that cross the
+# lane row, stand in the strips along the die's west and east edges instead.
+set keep_outs {}
+set strip $::env(TOP_PIN_STRIP)
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni {fakeram_256x128 fakeram_256x64}} {
     continue
@@ -66,45 +70,39 @@ foreach inst [$block getInsts] {
   } else {
     set edge [list $x_max [expr {$x_max + $strip}]]
   }
-  create_blockage -region [list [lindex $edge 0] [expr {[$box yMin] / $microns}] [lindex $edge 1] \
-    [expr {[$box yMax] / $microns}]] -soft
+  lappend keep_outs [list {*}$edge [expr {[$box yMin] / $microns - 1.08}] [expr {[$box yMax] / $microns + 1.08}]]
 }
 
-# channels
-# The channels between lanes and between macro stacks carry no logic. Soft blockages let the placer and the
-# legalizer put logic into them, so every channel is blocked hard from the lanes' bottom edge to the macros' top edge.
-# The repeaters on scan_clk and scan_mode, the only nets that cross the lane row, stand in the strips along the die's
-# west and east edges instead.
 set kernel_height [expr {[[[ord::get_db] findMaster fakeram_256x128] getHeight] / $microns}]
-set channel_bottom $lane_y
-set channel_top [expr {$macro_y + $kernel_height}]
-set channels {}
 for {set index 1} {$index < 4} {incr index} {
   set right [expr {$west + $index * $pitch}]
-  set left [expr {$right - $::env(TOP_LANE_GAP)}]
-  lappend channels [list [expr {round($left * $microns)}] [expr {round($right * $microns)}]]
-  create_blockage -region [list $left $channel_bottom $right $channel_top]
+  lappend keep_outs [list [expr {$right - [dict get $outline gap]}] $right $lane_y [expr {$macro_y + $kernel_height}]]
 }
 
-# rows in the channels
-# A hard blockage leaves its rows in place, and the end caps that tapcell puts on them then fail the placement
-# check, so those rows are cut at the channels too.
+# Each row that a keep-out crosses is cut into the pieces around it, on whole sites.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= round($channel_bottom * $microns) || [$box yMin] >= round($channel_top * $microns)} {
+  set spans {}
+  foreach keep_out $keep_outs {
+    lassign [lmap value $keep_out {expr {round($value * $microns)}}] left right bottom top
+    if {$bottom < [$box yMax] && $top > [$box yMin] && $left < [$box xMax] && $right > [$box xMin]} {
+      lappend spans [list $left $right]
+    }
+  }
+  if {![llength $spans]} {
     continue
   }
   set site [$row getSite]
   set site_width [$site getWidth]
   set start [$box xMin]
   set pieces {}
-  foreach channel [concat $channels [list [list [$box xMax] [$box xMax]]]] {
-    lassign $channel left right
+  foreach span [concat [lsort -integer -index 0 $spans] [list [list [$box xMax] [$box xMax]]]] {
+    lassign $span left right
     set sites [expr {($left - $start) / $site_width}]
     if {$sites > 0} {
       lappend pieces [list $start $sites]
     }
-    set start [expr {$start + int(ceil(double($right - $start) / $site_width)) * $site_width}]
+    set start [expr {max($start, [$box xMin] + int(ceil(double($right - [$box xMin]) / $site_width)) * $site_width)}]
   }
   foreach piece $pieces {
     lassign $piece x sites

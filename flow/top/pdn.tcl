@@ -4,12 +4,63 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M6 strap offset
+# Each SRAM grid cuts the core straps at its halo and each lane at its edge, and an M6 strap that such an edge cuts
+# lengthwise keeps a sliver too narrow for vias: with a lane of 66.15 or 66.96 um one lay across the edge of the SRAM
+# halos and 35 M5-M6 vias were left out. The offset of the VDD and VSS pair is moved from 1.504 um in steps of the M6
+# pitch until no edge runs through either strap.
+set block [ord::get_db_block]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set m6_pitch 4.32
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_step [expr {[[[[ord::get_db] getTech] findLayer M6] getPitch] / $microns}]
+set core_y [expr {[[$block getCoreArea] yMin] / $microns}]
+set edges {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne "qrd_lane" && ![string match fakeram* $master]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set below 0
+  set above 0
+  set halo [$inst getHalo]
+  if {$halo ne "NULL"} {
+    set below [$halo yMin]
+    set above [$halo yMax]
+  }
+  lappend edges [expr {([$box yMin] - $below) / $microns}] [expr {([$box yMax] + $above) / $microns}]
+}
+set m6_offset ""
+for {set shift 0.0} {$shift < $m6_pitch && $m6_offset eq ""} {set shift [expr {$shift + $m6_step}]} {
+  foreach candidate [list [expr {1.504 + $shift}] [expr {1.504 - $shift}]] {
+    set clear 1
+    foreach edge $edges {
+      foreach strap [list $candidate [expr {$candidate + $m6_width + $m6_spacing}]] {
+        set distance [expr {abs(fmod($edge - $core_y - $strap, $m6_pitch))}]
+        if {min($distance, $m6_pitch - $distance) < $m6_width / 2} {
+          set clear 0
+        }
+      }
+    }
+    if {$clear} {
+      set m6_offset [format %.3f $candidate]
+      break
+    }
+  }
+}
+if {$m6_offset eq ""} {
+  utl::error FLW 950 "No M6 strap offset keeps clear of the SRAM halos' and lanes' edges."
+}
+puts "M6 strap offset $m6_offset um"
+
 # standard cells
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -4,4 +4,4 @@
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TOP_PLACE_TNS_PERCENT) -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $::env(TOP_PLACE_SETUP_MARGIN) -repair_tns $::env(TOP_PLACE_TNS_PERCENT) -skip_last_gasp -verbose

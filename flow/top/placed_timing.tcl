@@ -12,6 +12,8 @@ set cells 0
 set cell_area 0.0
 set macro_area 0.0
 set scan_flops 0
+set spares 0
+set spare_area 0.0
 set taps 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -29,6 +31,10 @@ foreach inst [$block getInsts] {
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[string match SDFH* [$master getName]]} { incr scan_flops }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
 set core_area [expr {[$core dx] * [$core dy] / ($microns * $microns)}]
 line [format "die %.3f x %.3f um, core %.1f um2, macros %.1f um2" \
@@ -38,6 +44,8 @@ line [format "cells %d (scan flops %d), area %.1f um2, %.1f %% of the core outsi
 dict for {vt count} $counts {
   line [format "  %-4s %6d  %5.1f %%" $vt $count [expr {100.0 * $count / $cells}]]
 }
+line [format "spare cells %d, %.1f um2 (%.2f %% of the cell area)" $spares $spare_area \
+  [expr {100 * $spare_area / $cell_area}]]
 
 # slack by clock
 # Clocks are ideal before the tree, so hold is listed for the record only.
@@ -54,6 +62,32 @@ foreach group $groups {
                       -endpoint_path_count 1 -unique_paths_to_endpoint] {
     line [path_line $path_end]
   }
+}
+
+# stream ports
+# The sequencer pins face the westmost column and the decoder and outcome pins the eastmost, where their units stand.
+line ""
+line "Stream ports at the slow corner, worst path of each"
+line [format "%-26s %8s %8s  %s" path slack arrival "startpoint -> endpoint"]
+foreach {label direction ports} {
+  "from seq_valid"              -from {seq_valid}
+  "from seq_data, seq_last"     -from {seq_data* seq_last}
+  "to seq_ready"                -to   {seq_ready}
+  "from dec_ready"              -from {dec_ready}
+  "to dec_valid, data, last"    -to   {dec_valid dec_data* dec_last}
+  "to outcome_valid, data"      -to   {outcome_valid outcome_data*}
+} {
+  set path_ends [find_timing_paths $direction [get_ports $ports] -path_delay max -corner slow -sort_by_slack \
+    -group_path_count 1]
+  line [format "%-26s %s" $label [path_line [lindex $path_ends 0]]]
+}
+
+# units
+line ""
+line "Units after detailed placement, their synthesized cells found by connection"
+source [file normalize [file dirname [info script]]/column_units.tcl]
+foreach unit_line [unit_boxes $block [cell_units $block]] {
+  line $unit_line
 }
 
 # kernel read

@@ -504,7 +504,7 @@ estimate_parasitics -placement
 
 # register tree delay
 # The registers are delayed at the tree's root until every lane and SRAM can be padded to its target, or is at
-# most 15 ps late, which is within the spread of the lane's own registers (235 to 269 ps from its pin at SS).
+# most 15 ps late, which is within the spread of the lane's own registers (198 to 269 ps from its pin at SS, run lane-r14).
 # The SRAM branches are built TOP_MACRO_MARGIN earlier than the plan, since routing made the register tree faster
 # against them than placement parasitics show, and the ECO stage on the routed top (eco.mk), which slows a branch by
 # swapping its cells to RVT on the same wires, brings each SRAM to the plan.

@@ -26,10 +26,11 @@ TOP_SETTINGS = $(TOP_FLOW)/config.mk
 TOP_STAMP_CELLS = dont_use $(TOP_DONT_USE)
 TOP_SYNTH_INPUTS = $(TOP_SETTINGS) $(TOP_ROOT)/constraints/qrd_top_func.sdc $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
 TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_LANE_FILES) \
-  $(addprefix $(TOP_FLOW)/,die_area.tcl pins.tcl macros.tcl clock_muxes.tcl pdn.tcl) \
-  $(TOP_ROOT)/flow/lane/scan_insert.tcl
+  $(addprefix $(TOP_FLOW)/,outline.tcl die_area.tcl pins.tcl macros.tcl clock_muxes.tcl pdn.tcl) \
+  $(addprefix $(TOP_ROOT)/flow/,lane/scan_insert.tcl common/spare_cells.tcl)
 TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
-  $(addprefix $(TOP_FLOW)/,scan_enable.tcl place_repair.tcl placed_timing.tcl) \
+  $(addprefix $(TOP_FLOW)/,column_units.tcl column_regions.tcl column_release.tcl scan_enable.tcl place_repair.tcl \
+    placed_timing.tcl) \
   $(addprefix $(TOP_ROOT)/flow/common/,scan_port_buffers.tcl scan_stitch.tcl placed_report.tcl slack_report.tcl)
 
 # A stamp holds the sums of a stage's inputs and is rewritten only when they change, so its date moves only then.
