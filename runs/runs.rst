@@ -477,3 +477,16 @@ reached.
      - 45,966
      - 5,987.5
      - *First synthesis of the shared classifier and tracker, and the four-tone trial*
+   * - lane-r14
+     - qrd_lane
+     - 3
+     - sign-off (not recorded)
+     - +31.4
+     - 0.0
+     - +961.0
+     - +8.9 shift FF
+     - 0.099
+     - 0
+     - 40,006 placed
+     - 5,545.2
+     - *Lane of release 1.4 with the shared classifier and tracker*
