@@ -332,18 +332,27 @@ Blockages inside the block, lower left corners:
 
 .. outline end
 
-The blockages above are the block's own. The hard ones are the channels between lanes, and the soft ones are strips
-beside the SRAM pin edges. They ask nothing of the chip. The chip must treat M1 to M7 as taken over the whole outline,
-since the lanes route up to M6 and the top up to M7, and route across the block on M8 and M9 only. Coupling between
-such wires and the block's M7 wires was not analysed.
+The outline, pins and blockages above are those of release 1.3 (run top-rel13, commit 8973760). The blockages are the
+block's own. The hard ones are the channels between lanes, and the soft ones are strips beside the SRAM pin edges.
+They ask nothing of the chip.
+
+Release 1.4 shrinks the die with its lane, by the rule of *Alzey-QRD specification*, section Floorplan. Its lane is
+66.96 by 133.92 um (run lane-r14, commit 07308da), every lane origin is a multiple of 0.432 um, and the edge strips
+and lane gaps are 7.776 um, which gives a die of 306.720 by 244.110 um. The channels and the SRAM pin strips are kept
+free by cutting the rows there, so the DEF of release 1.4 holds no placement blockages. Its top has so far only been
+placed (commit fbfb5b7), and the tables above will be generated again from its routed top. The pins keep their sides,
+and each converter's pins stay under their lane.
+
+The chip must treat M1 to M7 as taken over the whole outline, since the lanes route up to M6 and the top up to M7,
+and route across the block on M8 and M9 only. Coupling between such wires and the block's M7 wires was not analysed.
 
 Power connection
 ----------------
 
 ``VDD`` and ``VSS`` are vertical M7 straps that run over the whole height of the block, in pairs 0.64 um apart from
-centre to centre, one pair every 10.8 um. One extra, shorter shape of each net stands over a channel between two
-lanes. The chip's grid must join them from M8, with horizontal straps across the block and M7 to M8 vias at every
-crossing.
+centre to centre, one pair every 10.8 um. In release 1.3 (run top-rel13) one extra, shorter shape of each net stands
+over a channel between two lanes. The chip's grid must join them from M8, with horizontal straps across the block and
+M7 to M8 vias at every crossing.
 The block's IR-drop analysis fed each M7 shape at an ideal supply along its whole length, so its figures hold for a
 chip grid that joins every shape at regular intervals over its height. A sparser join adds a drop along the M7 straps
 that was not analysed. Inside, the top joins each lane's M6 supply pins from M7 and each SRAM's M4 supply pins from M5.

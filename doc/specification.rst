@@ -788,16 +788,30 @@ Floorplan
 Lane
 ~~~~
 
-The lane is 1:2 wide to tall at a starting utilization of 62%, as a balance of die cost against room for repair. We
-expect about 4,800 scan flops among its 27,000 cells, about one cell in six at 0.36 um2, with the rest gates, adders and
-buffers of 0.05 to 0.2 um2. That averages about 0.14 um2 a cell, or 3,700 um2 of cells. At 62% the lane needs about
-6,000 um2, which at 1:2 is about 55 by 110 um. The floorplan takes the final size from the synthesized cells, with each
-flop counted as its scan twin, because the swap to scan flops comes after the floorplan.
+The lane is 1:2 wide to tall at a starting utilization of 62%, as a balance of die cost against room for repair. The
+outline is sized on the synthesized cells plus the spare cells (see Cell mix and repair), with each flop counted as its
+scan twin, because the swap to scan flops comes after the floorplan. Both sides are whole steps of 0.27 um, the row
+height, so that the width falls on the site grid and the height on the row grid. The core is set in by 1.08 um on every
+side.
+
+In release 1.4 the synthesis of run lane-r14 (commit 07308da) has 36,968 cells, of which 4,333 are flops, and
+5,207.7 um2 of cells once the flops are counted as scan flops. The first synthesis of the shared classifier, at commit
+d4ae222, had 36,754 cells (record *First synthesis of the shared classifier and tracker, and the four-tone trial*). The
+91 spare groups add 55.7 um2, so at 62% the core needs (5,207.7 + 55.7) / 0.62 = 8,489.4 um2. A 1:2 die of width w has
+a core of (w - 2.16) x (2w - 2.16) um, which reaches that area at w = 66.77 um. The next step of the grid is
+248 x 0.27 = 66.96 um, so the lane is 66.96 by 133.92 um, with a core of 64.80 by 131.76 um. It starts at 61.65% with
+the spare cells and 60.99% without them, while one step narrower would start at 62.2%. Release 1.3's lane was 72.9 by
+145.8 um (run lane-rel13).
+
+The outline is frozen, because the top places its lanes by it. The floorplan step reports the outline that the current
+synthesis would need at 62% beside the frozen one, and the floorplan check holds the starting utilization to 61 to 62%.
+Routed in run lane-r14 (record *Lane of release 1.4 with the shared classifier and tracker*), the lane holds
+5,545.2 um2 of cells, 65.4% of its core, against 6,519.1 um2 in release 1.3 (run lane-rel13).
 
 All signal pins are on M5, the vertical layer that leaves the north and south edges straight. The converter bus enters
 the south edge over its middle 70%, with ``adc_clk`` and ``adc_rst_n`` in the middle of it, right over the capture
-register. On the north edge the 128 kernel data pins take the middle third, under the logic column of the top, which
-leaves a pin on about every third M5 track. The west third holds the configuration pins on the outside and then the
+register. On the north edge the 96 kernel data pins take the middle third, under the logic column of the top, one pin
+every 0.23 um or about every fifth M5 track. The west third holds the configuration pins on the outside and then the
 clock, the reset and the window control next to the kernel data they go with. The east third holds the result and scan
 pins. Capture and FIFO sit along the south edge, the integrator array in the middle, the weight register right under the
 kernel pins, and the classifier near the result pins.
@@ -805,29 +819,68 @@ kernel pins, and the classifier near the result pins.
 Top
 ~~~
 
-The four lanes sit in a row, all in orientation R0, above a band 15 um high along the south edge. The band holds the
-converter port buffers and the four adc clock muxes, each right under its lane's ``adc_clk`` pin. The channels between
-lanes are at most 8 um wide and hold no logic.
+The four lanes sit in a row, all in orientation R0, above a band 15.12 um high along the south edge. The band holds the
+converter port buffers and the four adc clock muxes, each right under its lane's ``adc_clk`` pin.
 
 Above each lane stand its two macros, upright. The kernel macro (16.72 by 84 um) is mirrored (MY) and flush with the
 lane's west edge, and the history macro (16.72 by 42 um) is in R0 and flush with its east edge. The kit's macros have
 all their pins on one side edge, the west edge in R0, so both macros face the logic column between them, which is
-55 - 2 x 16.72 = 21.56 um wide. Because each stack spans its lane's width exactly, the channel between two lanes' stacks
-equals the lane gap. A column of 20 um would have left 1.56 um over at each lane and made the channels between stacks
-9.56 um wide, more than the 8 um allowed. The kernel macro stands 2 um above the lane, and its read pins occupy its
-lowest 36.6 um, 2 to 39 um above the lane's kernel pins. Its address pins are near its north end, where the address
-register sits.
+66.96 - 2 x 16.72 = 33.52 um wide. Because each stack spans its lane's width exactly, the channel between two lanes'
+stacks equals the lane gap. Each SRAM has a halo of 1.08 um.
+
+The lane positions follow from two grids. The lane's pins stand on its own M5 tracks, which meet the top's only where
+the lane's x origin is a multiple of the M5 pitch (48 nm), and its rows meet the top's sites only where the origin is a
+multiple of the site width (54 nm). Every lane origin is therefore a multiple of 0.432 um, the least common multiple of
+the two. The edge strips west of lane 0 and east of lane 3 are the widest step of that grid within the channel limit of
+8 um, 18 x 0.432 = 7.776 um. The lane pitch is the widest step of the grid within the lane's width plus 8 um, here
+173 x 0.432 = 74.736 um, which leaves a lane gap of 7.776 um. Release 1.3's lane of 72.9 um had a gap of 7.884 um.
+
+The macros' pins are M4 shapes, whose centres lie on the top's M4 tracks only when the macro's y origin is a multiple of
+the M4 pitch (48 nm). The macros therefore stand on the first M4 track at least 2.16 um above the lanes. The lanes end
+at 15.12 + 133.92 = 149.04 um, and 151.200 um is already on a track, so the rise is exactly 2.16 um (2.184 um in release
+1.3). The kernel macro's read pins occupy its lowest 36.6 um, 2.2 to 38.8 um above the lane's kernel pins. Its address
+pins are near its north end, where the address register sits.
+
+The die follows from the lane's abstract, which the top's floorplan scripts read. With E the edge strip, W the lane
+width and G the lane gap, its width is 2E + 4W + 3G = 2 x 7.776 + 4 x 66.96 + 3 x 7.776 = 306.720 um. Its height is the
+band, the lane, the rise, the kernel macro and a north margin of 8.91 um, 15.12 + 133.92 + 2.16 + 84 + 8.91 =
+244.110 um. The core is set in by 1.08 um. Release 1.3's die was 330.804 by 256.014 um (run top-rel13), so the die area
+falls by 11.6%, from 84,690.5 to 74,873.4 um2. The top's cells take about 2,000 um2 (1,978.5 um2 in the placement at
+commit fbfb5b7) of the 29,400 um2 of core outside the lanes and macros. The top runs at low utilization and has room
+for repeaters on its long wires.
+
+Two kinds of area are kept free of cells. The channels between lanes, from the lanes' bottom edge to the macros' top
+edge, hold no logic. A strip of 5 um along each SRAM's pin edge, over the macro's height and halo, keeps room for the
+routes into its pins. Without the strips, the placement of run top-route1 packed the cells beside the kernel macros so
+tightly that detailed routing found no way into 33 of their pins. The hold buffers of the macro inputs stand at the
+strip's far side. Both keep-outs are made by cutting the rows there, not by placement blockages, which the column
+regions below cannot work with. The repeaters on ``scan_clk`` and ``scan_mode``, the only nets that cross the lane row,
+stand in the edge strips.
 
 The sequencer port is on the west edge, the decoder stream and outcome bus on the east edge, and the clock, reset and
-scan pins on the north edge. Each converter's pins are on the south edge, under its lane. The sequencer receiver and the
-configuration decoder sit at the west end, in the strip beside lane 0's kernel macro and along the north edge. The event
-former, the output arbiter and its queues sit at the east end, beside and above lane 3's history macro.
+scan pins on the north edge. Each converter's pins are on the south edge, under its lane.
 
-The die follows from the lanes and macros. Its width is 4 x 55 + 3 x 8 um for the lanes and channels plus an 8 um strip
-at each end, 260 um. Its height is 15 um of band, 110 um of lane, 2 um of gap, 84 um of kernel macro and a 9 um strip at
-the north edge, 220 um. The top's 16,000 cells need about 2,200 um2 of cell area, and the columns, the space above the
-history macros and the strips offer about 15,000 um2. The top runs at low utilization and has room for repeaters on its
-long wires.
+Each lane's column holds that lane's kernel address register, counters and control pipeline, and its history
+controller (see Top level). The sequencer receiver and the configuration decoder stand in the westmost column, over
+lane 0 between its macros, next to the sequencer pins. The event former, the output arbiter and the decoder port slice
+stand in the eastmost column, over lane 3, next to the decoder and outcome pins. Global placement holds them there by a
+region for each of the two columns. A region runs from the lane's top edge to the core's top edge, between the pin
+strips of the lane's two macros, and measures 23.52 by 93.96 um (2,209.9 um2). A region keeps every other cell out, so
+the column logic of lane 0 or lane 3 joins its region, and so do the taps and spare cells inside it. Only registers
+keep their unit's name in the flat netlist, so every other cell takes the unit that most of its loads belong to, or
+failing that the unit of its drivers.
+
+The regions end with global placement. The legalizer would keep every cell that is not in a region out of it, and the
+repair buffers, clock tree and hold buffers of the later stages are in none, so from there on cells move only locally.
+The top's two scan chains are stitched by location right after the regions are released. The floorplan check requires
+every register of the five units and of the column logic of lanes 0 and 3 to stand over its lane, between the two
+macros.
+
+Such regions were tried in run top-route1 and again on release 1.3's floorplan, and global placement diverged both
+times (GPL-0307). The second trial showed the cause. The placer charges every placement blockage of the die against
+each region's own area, and release 1.3's channels and pin strips were blockages, 8,058 um2 of them against a column
+of 3,708 um2, so each region's free area and target density came out below zero. The same regions converge once the
+keep-outs are cut rows.
 
 Power
 -----
@@ -852,14 +905,64 @@ SLVT cells may make up at most 28% of the cells at each level. Both flows start 
 accumulator loop or the multipliers later need SLVT, the share is counted on each level's final netlist.
 
 Hold buffers may take at most 8% of the cell area in a lane and 10% in the top. In the lane the risk is the scan chains
-at FF. If each of the 4,800 chain links needed a 0.058 um2 buffer, that would be about 280 um2, 7.5% of the lane's cell
-area. The chains are therefore stitched after placement and in placement order, which keeps each link short and its two
-flops close on the clock tree. In the top the risk is the macro inputs. The 848 inputs (138 data and control bits for
-each kernel macro and 74 for each history macro) would need about five buffers each for 50 ps of hold without the early
-clock, about 250 um2 against an allowance of about 220 um2. With the offset they need almost none.
+at FF. If each of the lane's 4,300 chain links needed a 0.058 um2 buffer, that would be about 250 um2, 4.5% of the
+5,545.2 um2 of cells in the routed lane of run lane-r14. The chains are therefore stitched after placement and in
+placement order, which keeps each link short and its two flops close on the clock tree. In the top the risk is the macro
+inputs. The 848 inputs (138 data and control bits for each kernel macro and 74 for each history macro) would need about
+five buffers each for 50 ps of hold without the early clock, about 250 um2 against an allowance of about 200 um2. With
+the offset they need almost none.
 
-Both levels carry groups of spare cells spread evenly over the core, about 1% of the cell area, so that a later change
-can be made in metal alone. A group holds a few logic gates, an inverter and a buffer, with inputs tied and outputs
-open. Its cells are named ``spare_*`` and counted apart from the units. There are no spare flops, because an unclocked
-flop is an unconstrained endpoint and a clocked one would have to join a scan chain. The outlines at 62% starting
-utilization are sized on the synthesized cells plus the spare cells.
+Repair keeps a setup margin of 20 ps at placement, after the clock tree and after global route, and a hold margin of
+15 ps at every stage, at both levels. We aim at sign-off slacks of at least +15 ps for setup at SS and +5 ps for hold
+at FF at both levels, within the hold-buffer limits, since the routed clock tree and the extraction take part of what
+the earlier stages leave. In run lane-r14 the lane placed at +19.1 ps and came out of the clock tree at +20.1 ps. Its
+sign-off, not yet run with ``--record``, gave +31.4 ps of setup at SS and +10.2 ps of hold at FF in functional mode and
++8.9 ps in shift (record *Lane of release 1.4 with the shared classifier and tracker*). The top of release 1.4 has so
+far only been placed.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a later change can be made in metal alone. A group is a TIELO cell, a
+NAND2, a NOR2, an AOI22, an OAI21, an inverter and a buffer, all RVT, 0.612 um2 in all. Every input is tied to the
+group's TIELO cell and every output is left open. There are no spare flops, because an unclocked flop is an
+unconstrained endpoint and a clocked one would have to join a scan chain. The cells are named ``spare_N_KIND`` (for
+example ``spare_12_nand2``) and counted apart from the units.
+
+The groups are placed after the power grid on a regular grid over the core, one at every grid point that falls on a
+row outside the macros, their halos and the keep-outs. 1% of the cell area gives the least number of groups, and the
+first pitch gives each of them an equal share of the row area. Where macros and keep-outs break up the rows, as in the
+top, the pitch narrows until enough points fall on free rows. A grid of whole columns and lines usually holds a few
+groups more than the least number, so the share comes out a little above 1%. Each group takes the nearest free stretch
+of its row. The spare cells are fixed and marked don't-touch, so that no repair removes or resizes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - grid
+     - cells
+     - area
+     - share of the cell area
+     - source
+   * - lane
+     - 91
+     - 7 x 13
+     - 637
+     - 55.7 um2
+     - 1.07%
+     - run lane-r14
+   * - top
+     - 36
+     - 12 x 10, 84 points on macros and keep-outs
+     - 252
+     - 22.0 um2
+     - 1.11%
+     - placement at commit fbfb5b7
+
+The floorplan check holds the spare cells to 0.8 to 1.25% of the cell area. It requires gates only and a tie cell in
+every group, every input on the group's own tie cell, no output connected, the supply pins on the supply nets, every
+spare cell fixed and don't-touch, and each quarter of the core holding at least half the groups that its share of the
+row area would give it. The outlines at 62% starting utilization are sized on the synthesized cells plus the spare
+cells.

@@ -248,15 +248,15 @@ Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH F
        READBACK with the exact header and data, no ERROR, and both registers at 0. Both are cleared after each
        case. A mismatch prints one ``BENCH FAIL`` line that names the kind, the unit, the edge and the
        ``dec_ready`` pattern. Two ROUND reads at a round's edge and one edge later check the formation edge
-       first (see Register timing). The run belongs to the bench of release 1.3, the frozen bench with the
-       ECO's test patch. On the RTL of release 1.2 the eight reads formed at X + 1 are rejected, because the place
+       first (see Register timing). The run came with release 1.3, as the ECO's test patch, and is now
+       part of tb/. On the RTL of release 1.2 the eight reads formed at X + 1 are rejected, because the place
        is freed an edge late, and sign-off of release 1.3 keeps that RTL as a fault that the bench must catch.
 
 Review cases
 ------------
 
-Every case of *Alzey-QRD design review* that the bench can see is covered by a run and a check that fails
-when the fix is missing.
+Every case of *Alzey-QRD design review* that a bench can see is covered by a run and a check that fails
+when the fix is missing. AR1 and AR2 rest on the benches of release 1.4 described further down.
 
 .. list-table::
    :header-rows: 1
@@ -331,47 +331,87 @@ when the fix is missing.
      - ``clock_stop``
      - no fill error after a converter clock returns 12, 18 or 200 cycles after a core release, the read side held
        and every window of that lane marked while the clock is stopped, and for good when it never returns
+   * - AR1
+     - ``qrd_readback_latency_tb``, ``workload``
+     - with a READBACK or ERROR packet under way when a round's last result is due, at the worst converter phase and
+       a delay spread of 3, ``readback_event_latency_ns`` is at most 28 ns, and every result comes within 9 cycles
+       in the lane benches
+   * - AR2
+     - every run, ``pass_collision_tb``
+     - the classifier's assertion that no two passes enter the shared multipliers in one cycle stays silent, and is
+       seen to fire on a collision
 
 The S1 case itself, a trigger right after a bare core reset, cannot be decided by the bench. The interface
 document leaves the synchronizer depth open, so the first window after the NOP falls where either answer is
 allowed. The bench covers the rule with the converter reset held across the core release instead.
 
-Status on the current RTL
--------------------------
+Status by release
+-----------------
+
+Release 1.4 is bit-exact with release 1.3, and the bench, the model and its vectors are locked, so both releases run
+the same bench. The lane's sign-off runs ``qrd_tb`` around the top's RTL, so run lane-r14 has also run every case of
+the bench on release 1.4's top RTL, although the top itself has only been placed.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - result
-     - simulated
+     - release 1.3, runs lane-rel13 and top-rel13 (commit 8973760)
+     - release 1.4, run lane-r14 (commit 07308da)
    * - ``workload``
      - pass, ``lane_gsps`` 2.000, ``event_latency_ns`` 21.687
-     - 8.7 us
-   * - ``windows``
+     - pass, ``event_latency_ns`` 21.7
+   * - ``windows``, ``config``, ``triggers``, ``stall``, ``core_reset``, ``adc_reset``, ``reset_order``,
+       ``clock_stop``
      - pass
-     - 10.1 us
-   * - ``config``
      - pass
-     - 5.1 us
-   * - ``triggers``
+   * - ``readback_edge``
+     - pass, in the sign-off of the ECO's configuration (run top-rel13)
      - pass
-     - 9.3 us
-   * - ``stall``
-     - pass
-     - 7.9 us
-   * - ``core_reset``
-     - pass
-     - 3.4 us
-   * - ``adc_reset``
-     - pass
-     - 6.3 us
-   * - ``reset_order``
-     - pass
-     - 10.0 us
-   * - ``clock_stop``
-     - pass
-     - 5.6 us
+
+Each run simulates 3 to 10 us. The benches of release 1.4 were run by their make targets at the commits below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - commit
+   * - ``readback-latency``
+     - ``BENCH PASS``, ``readback_event_latency_ns`` 26.940 against 28
+     - 0751fe7
+   * - ``readback-latency-bad``
+     - ``BENCH FAIL`` (4 errors), each an event latency above 26.000 ns
+     - 0751fe7
+   * - ``lane-score``
+     - ``BENCH PASS``, 946 windows and 2,838 scores, of which 1,440 saturated at shifts up to 17 and 957 above, and
+       195 cases out of reach
+     - 38ad252
+   * - ``lane-score-bad``
+     - ``BENCH FAIL`` at the limit of 20 errors, all on scores
+     - 38ad252
+   * - ``pass-collision``
+     - silent with 3 results for 3 windows on the legal schedule, "two passes enter the shared multipliers" on the
+       collision
+     - b7155be
+
+The lane's coverage and mutant checks passed in run lane-r14, whose record gives no figures for them (see Mutants of
+the lane for the count at commit 38ad252).
+
+For release 1.4 the following has not been run yet:
+
+* the top's layout beyond placement (commit fbfb5b7), and so the top's sign-off
+* the checks of ``make signoff-scripts`` (the four-state check, the scan shift, flat timing, the offset tables, the
+  targets and the ECO steps' cases), at either level
+* sign-off of either level with ``--record``. Run lane-r14's sign-off passed every check but the record, which compares
+  its figures with runs/signoff.csv, still those of release 1.3, so the lane is not signed off
+* the release build, ``make signoff`` in a fresh clone followed by ``--release`` at each level
+* ``readback-latency`` and ``pass-collision`` on the RTL from commit 38ad252 on, which changed the classifier's fit
+  check after the commits in the table above
+* the top's coverage and mutant checks
+
+The rest of this section comes from the development of release 1.0, whose RTL releases 1.1 and 1.2 kept. Release 1.3
+added the readback slot fix.
 
 ``clock_stop`` was written before the change to the capture FIFO and failed on the frozen RTL with 9 errors, while
 the other eight runs passed. Lanes 1 and 2 showed a fill error after their clocks returned 12 and 18 cycles after the
@@ -403,10 +443,10 @@ seven runs alone, coverage gave these figures.
      - 99.4 % (314 of 316)
      - 90 %
 
-With the reset handshake, ``clock_stop`` and the decoder port slice the top's check gives 99.7 % of lines (774 of
-776) and 99.4 % of branches (331 of 333). It misses the mark of a word lost to a full FIFO (two lines and their
-branch) and the test-mode arm of the reset synchronizer's output select. The lane's check, with the lane bench,
-misses the same points and gives 99.4 % of lines (344 of 346) and 98.5 % of branches (133 of 135).
+With the reset handshake, ``clock_stop`` and the decoder port slice, that is on release 1.0's RTL, the top's check
+gives 99.7 % of lines (774 of 776) and 99.4 % of branches (331 of 333). It misses the mark of a word lost to a full
+FIFO (two lines and their branch) and the test-mode arm of the reset synchronizer's output select. The lane's check,
+with the lane bench, misses the same points and gives 99.4 % of lines (344 of 346) and 98.5 % of branches (133 of 135).
 
 Each new check against a mutant was first seen to fail on a copy of the RTL with that one change, and the other
 runs passed on it. Then the sign-off command's check was run again.
@@ -415,7 +455,8 @@ Mutants of the top
 ~~~~~~~~~~~~~~~~~~
 
 The mutant check of ``qrd_top`` puts each mutant into one instance, so a change to the lane's RTL sits in one lane
-only.
+only. The counts below come from the RTL up to release 1.3, and the top's check has no recorded result on release
+1.4.
 
 .. list-table::
    :header-rows: 1
@@ -510,9 +551,10 @@ synchronizer that resolves a cycle late, and against a second core reset inside 
 Mutants of the lane
 ~~~~~~~~~~~~~~~~~~~
 
-The mutant check of ``qrd_lane`` changes the lane's RTL and runs this bench around the top, so each mutant sits in
-all four lanes, and then the lane bench on a single lane. The first count came before the wide scenario, the write
-order in ``config`` and the clock stop in ``adc_reset``.
+The mutant check of ``qrd_lane`` changes the lane's RTL and runs this bench around the top, so each mutant sits in all
+four lanes, and then the lane benches on a single lane. The counts and mutants below come from the RTL up to release
+1.3, and release 1.4's draw is given at the end of this section. The first count came before the wide scenario, the
+write order in ``config`` and the clock stop in ``adc_reset``.
 
 .. list-table::
    :header-rows: 1
@@ -612,10 +654,17 @@ The lane bench catches both on the frozen RTL as well, where the ``ctl_valid`` m
 other mutant of either draw is caught too. Each failure above was repeated from the check's own command for that
 mutant, and with no mutant every run passes.
 
+Release 1.4's shared classifier changes the draw. At commit 38ad252, with ``qrd_tb`` and ``qrd_lane_tb`` alone, the
+lane's check left mutant 20 alive, a stuck bit in the threshold mask of the classifier's fit check. The mask marks the
+bits of the total from the score's sign bit up, which must all be equal for the score to fit, and the stuck bit shows
+only at small score shifts. ``qrd_lane_score_tb`` (section Score shift and saturation) catches it, and with that bench
+the lane's check gives 30 of 30 and 20 of 20. The check passed again in the lane's sign-off of run lane-r14.
+
 Not covered
 -----------
 
 The counters are not driven to their saturation value of 65535. Scan shift is not simulated by this bench.
+Every bench runs at three tones, so the four-tone schedule of the derivative is not simulated.
 History writes and reads that meet in one cycle are checked only in that a read returns either the old or the
 new word and never the old word after the new one, because the document does not fix the cycle of the write.
 The edge at which a lane stops being busy is not tied to ``outcome_valid`` by the document, so the bench sends
@@ -683,6 +732,146 @@ Two rules are the bench's reading of the documents, because the lane port table 
   Tracking is off in ``gating``, so a result of this kind moves no centroid.
 
 A sentence in the lane port table for each rule would leave the bench nothing to infer.
+
+Event latency with a packet under way
+-------------------------------------
+
+``qrd_readback_latency_tb`` (``tests/qrd_readback_latency_tb.sv``) covers review row AR1, the event latency when a
+READBACK or ERROR packet is already under way as a round's last result comes in. It was written from *Alzey-QRD
+specification*, section Event latency, and drives every port of ``qrd_top`` as ``qrd_tb`` does. Each readout runs the
+short scenario (L = 16, 48 windows) on lanes 0 to 2 with delays 0, 3 and 1. The spread is then 3 cycles, and lane 0,
+with the smallest delay, waits longest for each round. Lane 0's windows end on the second pair of a converter word.
+Lane 3 stays idle, so that a KERNEL_READ of it returns a three-beat READBACK during the readout.
+
+The converter edges come 0.01, 0.25, 0.5 and 0.75 ns after a core edge, each with ``late`` at 0 and at 1, and each
+without and with 1.95 ns of wander (the converter clock runs 0.5% fast for 195 of its cycles). A converter reset gives
+the same ``late`` every time at a given phase, so the bench moves the phase by five cycles while the lanes are busy
+and lets the fill error restart the read side once they are idle, which gives the other value. In each case five kinds
+of read are accepted 9 to 3 edges before the edge that forms the round: a top REG_READ, a lane REG_READ, a
+HISTORY_READ, a KERNEL_READ of the idle lane, and a KERNEL_READ of a busy lane, which gives an ERROR.
+
+A window's latency runs from the converter edge that captured the word of its last pair to the edge that puts the
+event's second beat on the top outputs. Every EVENT and SCORES packet is checked against the model's outcomes, with the
+references and counts kept per lane. With the stream free the event must follow its round at once, a packet under way
+may delay it by at most 2 cycles, and no latency may exceed ``+limit_ns``. The bench prints
+``FIGURE readback_event_latency_ns``, the worst over all cases.
+
+The worst case is a three-beat kernel READBACK accepted 6 edges before the round, which delays the event by 2 cycles
+and gives 26.940 ns at commit 0751fe7. That is the specification's 27 ns less the 0.01 ns of phase. Sign-off runs this
+bench only in the top's coverage and mutant checks, so ``make readback-latency`` runs it in CI at 28 ns.
+``make readback-latency-bad`` runs it at 26 ns, a cycle below the worst case, and requires it to fail on the latency
+alone.
+
+Score shift and saturation
+--------------------------
+
+``qrd_lane_score_tb`` (``tests/qrd_lane_score_tb.sv``) drives the pins of one ``qrd_lane`` and checks the score shift
+and saturation of *Alzey-QRD interface*, section Lane datapath, at every score shift from 0 to 63. Every converter word
+carries the same sample pair, so the bench needs no alignment rule, and each window of 16 cycles gets a random kernel.
+Tracking is off. The centroids of each tone are set so that p takes a chosen value for the window's sums, and at every
+shift s the cases are:
+
+* every bit below the score's sign bit one, and every bit zero
+* both edges of the score range, from either side
+* each higher bit j alone (2^j and -2^j - 1)
+* wide patterns near 2^62 at the upper shifts
+* a random value inside the range and one outside it
+
+The cases are shuffled, so that every tone meets every kind. Every score and outcome is compared with the interface's
+formula, and every result must come within 9 cycles of the window's last cycle. At L = 16, p reaches a little above
+2^62, so no score saturates beyond shift 47, and cases that would need more are counted as out of reach.
+
+At commit 38ad252 the run ``saturation`` checks 946 windows and 2,838 scores. It catches lane mutant 20, a stuck bit
+in the threshold mask of the classifier's fit check, which shows only at small shifts and which the other benches
+miss (see Mutants of the lane). The bench is an extra bench of the lane's sign-off configuration, which runs it in
+coverage and mutants only, so ``make lane-score`` runs it in CI. ``make lane-score-bad`` runs it expecting scores
+wrapped to 16 bits instead of saturated, and requires it to fail on scores alone.
+
+Shared-multiplier assertion
+---------------------------
+
+The classifier carries an assertion that no two passes enter the shared multipliers in one cycle (review row AR2). It
+reports an error that begins "two passes enter the shared multipliers" and fails any simulation in which it fires,
+the locked bench's in Verilator as well. ``pass_collision_tb`` (``tests/pass_collision_tb.sv``) runs the classifier
+alone in Icarus over three windows of 16 cycles and changes the centroids once in each. A change in cycle c after the
+snapshot brings tone t's bias pass into cycle c + 3 + t. With the change in cycle 9, as the tracker makes it, the
+assertion must stay silent and three results must come for three windows. With the change in cycle 11, tone 2's bias
+pass meets the next window's first sum pass in cycle 16, and the assertion must fire. ``make pass-collision`` runs both
+cases in CI. Every bench runs at three tones, so the assertion never sees the four-tone schedule.
+
+Project checks
+--------------
+
+The sign-off command runs ``qrd_tb`` and, in the coverage and mutant checks, the extra benches ``qrd_lane_tb``,
+``qrd_lane_score_tb`` and ``qrd_readback_latency_tb``. CI runs its lock, design and bench checks, coverage, mutants and
+the early check of each level. The project's own checks run from make, and each is seen to fail on a bad input, in a
+target of its own or as a second case of the same target. CI runs the first group on every landing, and
+``make signoff`` runs the rest through ``make signoff-scripts`` after both levels' sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - targets
+     - what is checked
+     - bad input
+     - run by
+   * - ``floorplan-check``, ``floorplan-check-bad``
+     - floorplan and scan targets of the placed lane and, once placed, the top: utilization, spare cells, pin sides and
+       layers, lane row and grid, keep-out rows, unit columns, chains
+     - tests/cases/lane_bad.def, a small lane that breaks every rule, each failure named
+     - CI
+   * - ``supply-check``, ``supply-check-bad``
+     - supplies of the placed lane
+     - the lane before its power grid
+     - CI
+   * - ``pass-collision``
+     - the classifier's shared-multiplier assertion, silent on the legal schedule
+     - a centroid change in cycle 11, on which the assertion must fire
+     - CI
+   * - ``readback-latency``, ``readback-latency-bad``
+     - ``qrd_readback_latency_tb`` at 28 ns
+     - a bound of 26 ns, which must fail on the latency alone
+     - CI
+   * - ``lane-score``, ``lane-score-bad``
+     - ``qrd_lane_score_tb``
+     - wrapped scores expected, which must fail on scores alone
+     - CI
+   * - ``xcheck``, ``xcheck-bad``
+     - four-state simulation (Icarus) in which no control output is unknown after reset
+     - the RTL without the reset of the arbiter's ``dec_valid`` register
+     - ``make signoff``
+   * - ``scan-shift-lane``, ``scan-shift-top``, ``scan-shift-bad``
+     - a shift through every chain of the lane alone and of the flat top
+     - a lane netlist with one scan input tied to its own scan enable, which must fail on that chain alone
+     - ``make signoff``
+   * - ``flat-timing``, ``flat-timing-bad``
+     - flat timing of the top with its four lanes in both modes at SS and FF, the clock targets from the top pins and
+       the SRAM offsets against the schedule
+     - a missing lane SPEF, a lane SPEF without one net, a lane netlist with a cell that no library has, and a top
+       netlist that leaves ``u_lane0``'s ``scan_en`` open
+     - ``make signoff``
+   * - ``offset-table-bad``
+     - the generator of the offset and clock insertion tables
+     - an SS report without one kernel macro's line, and one judged against a plan of 90 ps
+     - ``make signoff``
+   * - ``targets-lane``, ``targets-top``, ``targets-bad``
+     - area, cell-mix and IR-split targets
+     - a lane with 20,000 hold buffers, 50,000 SLVT inverters and its die past the frozen outline, a top with its east
+       lane moved 1 um, and a lane report that claims all of the 3% drop
+     - ``make signoff``
+   * - ``top-fix-bad``
+     - the ECO's gate-level patch step
+     - tests/cases/eco_bad_patch.tcl, which names a pin that the netlist lacks
+     - ``make signoff``
+   * - ``eco-compare``, ``eco-compare-bad``
+     - the list of what the SRAM offset stage changed on the routed top
+     - a DEF without its NETS section
+     - ``make signoff``
+   * - ``equiv-routed``, ``equiv-bad``
+     - eqy's proof that the final routed top is equivalent to the synthesis of rtl/, with the lanes and SRAMs as black
+       boxes
+     - the same netlist with its first NAND2 of synthesis changed to a NOR2, which must leave partitions unproved
+     - ``make signoff``
 
 Running
 -------
