@@ -517,7 +517,7 @@ def column_units(config):
 
 def check_unit_columns(block, config, lanes, stacks):
     """Every register of a unit that the flow holds in a column, and of that lane's own controllers, stands over the
-    lane between its two macros."""
+    lane between its two macros or above its history macro."""
     units = column_units(config)
     if not units or len(stacks) != LANES:
         check("unit columns", False, f"{len(units)} units in TOP_COLUMN_UNITS, {len(stacks)} macro stacks")
@@ -529,7 +529,7 @@ def check_unit_columns(block, config, lanes, stacks):
         if inst.getMaster().isBlock() or not inst.getMaster().isSequential():
             continue
         name = inst.getName().replace("\\", "")
-        paths = [path for path in units if name.startswith(path + ".")]
+        paths = [path for path in units if name.startswith(path + ".") or name.startswith(path + "[")]
         if not paths:
             continue
         path = max(paths, key=len)
@@ -537,7 +537,10 @@ def check_unit_columns(block, config, lanes, stacks):
         kernel, history = stacks[lane]
         box = inst.getBBox()
         x = (box.xMin() + box.xMax()) // 2
-        inside = kernel.getBBox().xMax() <= x <= history.getBBox().xMin() and box.yMin() >= lanes[lane].getBBox().yMax()
+        lane_box = lanes[lane].getBBox()
+        between = kernel.getBBox().xMax() <= x <= history.getBBox().xMin() and box.yMin() >= lane_box.yMax()
+        above = history.getBBox().xMin() <= x <= lane_box.xMax() and box.yMin() >= history.getBBox().yMax()
+        inside = between or above
         held, outside = counts.get(path, (0, 0))
         counts[path] = (held + 1, outside + (not inside))
     missing = [path for path in units if path not in counts]

@@ -1,9 +1,10 @@
 # Column of each unit of the top's logic, and the unit of every standard cell
 
 # TOP_COLUMN_UNITS pairs an instance path with the lane whose column holds it. The longest listed path names a
-# cell's unit, so u_arbiter.u_slice can be a unit inside u_arbiter. Each lane's controllers are units of their own
-# (gen_column[N].u_kernel_ctrl), held in column N when that column holds a listed unit, and any other module instance
-# at the top is a unit that is only reported.
+# cell's unit, so u_arbiter.u_slice can be a unit inside u_arbiter, and a path may name a register
+# (u_event_former.busy). Each lane's controllers are units of their own (gen_column[N].u_kernel_ctrl), held in
+# column N when that column holds a listed unit, and any other module instance at the top is a unit that is only
+# reported.
 proc held_columns {} {
   return [lsort -integer -unique [dict values $::env(TOP_COLUMN_UNITS)]]
 }
@@ -11,7 +12,8 @@ proc held_columns {} {
 proc longest_path {name} {
   set found ""
   foreach path [dict keys $::env(TOP_COLUMN_UNITS)] {
-    if {($name eq $path || [string first $path. $name] == 0) && [string length $path] > [string length $found]} {
+    set next [string index $name [string length $path]]
+    if {[string first $path $name] == 0 && $next in {"" . \[} && [string length $path] > [string length $found]} {
       set found $path
     }
   }

@@ -80,7 +80,12 @@ export SPARE_AREA_PERCENT = 1.0
 # the event former, arbiter and decoder port slice in the eastmost, by the decoder and outcome pins, with a region
 # for each of the two columns (column_regions.tcl). The regions end with global placement, and the top's two chains
 # are then stitched by location (column_release.tcl). Setup is repaired before detailed placement, as in the lane.
-export TOP_COLUMN_UNITS = u_receiver 0 u_config 0 u_event_former 3 u_arbiter 3 u_arbiter.u_slice 3
+# The event former's lane mask (its register is named busy) is the flag that the configuration decoder reads to
+# reject commands, through to the kernel controllers' address registers. Held in the eastmost column it put 250 um of
+# wire twice into those paths, and global route ended at -18.3 ps at SS on them (run top-r14-grt2), so it stands in
+# the westmost.
+export TOP_COLUMN_UNITS = u_receiver 0 u_config 0 u_event_former 3 u_event_former.busy 0 u_arbiter 3 \
+  u_arbiter.u_slice 3
 # The target density stays at 0.5, at which release 1.3 kept every kernel macro pin within reach of the router.
 export PLACE_DENSITY ?= 0.5
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/column_regions.tcl
