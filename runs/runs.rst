@@ -490,3 +490,29 @@ reached.
      - 40,006 placed
      - 5,545.2
      - *Lane of release 1.4 with the shared classifier and tracker*
+   * - top-r14-grt1
+     - qrd_top
+     - 3
+     - global route, 1 overflow (GRT-0116)
+     - +23.0 (CTS)
+     - \-
+     - \-
+     - +15.0 (CTS)
+     - 0.099
+     - \-
+     - 14,364 placed
+     - 1,978.7 placed
+     - *Top of release 1.4 through global route, with the logic in the end columns*
+   * - top-r14-grt2
+     - qrd_top
+     - 3
+     - global route
+     - -18.3
+     - -158.9
+     - +936.8
+     - +11.8 (FF)
+     - 0.099
+     - \-
+     - 14,364 placed
+     - 1,978.7 placed
+     - *Top of release 1.4 through global route, with the logic in the end columns*

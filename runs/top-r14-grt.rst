@@ -1,0 +1,55 @@
+Top of release 1.4 through global route, with the logic in the end columns
+==========================================================================
+
+Runs top-r14-grt1 and top-r14-grt2 took the top of commit fbfb5b7 (the column regions, the 306.720 x 244.110 um
+outline, 36 spare groups and a 20 ps setup margin) from synthesis through global route on the lanes of run lane-r14.
+Placement gave +29.7 ps at SS with ideal clocks, and the clock tree +23.0 ps with 1,479 hold buffers.
+
+.. image:: top-r14-cts.png
+
+The top after the clock tree, by unit (``scripts/unit_picture.py`` on 4_cts.odb). The receiver and configuration
+decoder stand in the westmost column, the event former, arbiter and port slice in the eastmost, and the readback
+buffer and the lanes' controllers in between.
+
+Global route, first run
+-----------------------
+
+The router needed all 30 extra iterations, and ended with one overflow on M6 (GRT-0116), 30 minutes in all:
+
+.. code-block:: text
+
+   M6              629799        131641           20.90%             1 /  0 /  1
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 21%
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+At the fifth iteration 1,157 gcells were over, most of them over lane 2's column and around lane 3's kernel macro
+(x 160 to 180 um and 220 to 240 um, y 140 to 200 um), and the last ones sat at the north edge above that macro. The
+lanes' results and the configuration buses now cross the die to the end columns on M6, and the eastmost column held
+its 7,400 cells at 54% of its area (the placer raised its target to 0.59).
+
+The platform reduces the capacity of every layer by 25% for pin access. M6 and M7 carry no cell or macro pin, so
+their reduction is now 15% (flow/top/grt_repair.tcl).
+
+Global route, second run
+------------------------
+
+Run top-r14-grt2 reran global route alone on the same clock tree. It routed with no overflow in 174 seconds, M6 at
+23.9% and M7 at 3.7%, but the repair that follows left setup short:
+
+.. code-block:: text
+
+   core_clk         -18.3    -158.9      17     220.0      38.9       0      11.8       0
+   -18.3   1436.4  u_event_former.busy[3]$_SDFFE_PN0P_/QN -> gen_column[0].u_kernel_ctrl.sram_addr[0]$_SDFFE_PN0P_/D
+
+``busy`` is the event former's lane mask. The configuration decoder in the westmost column reads it to reject
+commands for a busy lane, and the rejection gates the kernel controllers' address load. With the mask in the
+eastmost column, each of those paths carries 250 um of wire out and back.
+
+Fixes, in run top-r14-grt3 (commit 6d61d5e):
+
+- The mask's four registers are held in the westmost column beside the decoder. Its other readers in the event
+  former are one wire and a few gates away from their registers, so they can take the crossing.
+- The column regions also take in the space above each history macro, out to the lane's east edge. The eastmost
+  column's area grows by about half, which spreads the arbiter's queues.
+
+Not run: detailed routing, extraction and sign-off of this top.
