@@ -35,8 +35,16 @@ Sign-off, ``signoff run signoff/qrd_lane.toml -j 4`` on the routed lane, without
    FAIL  record       9 of 17 items passed, 0 s
    SIGNOFF FAIL qrd_lane (not signed off): 27 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-Every check of the lane passed except the record, which compares the figures with runs/signoff.csv, still release
-1.3's. A run with ``--record`` rewrites that file and has not been made yet, so the lane is not signed off at this run.
+Every check of the lane passed except the record, which compares the figures with runs/signoff.csv, then still
+release 1.3's. ``make signoff-qrd_lane`` then ran ``signoff run signoff/qrd_lane.toml --record -j 4`` on the same
+database, which writes the file instead of comparing it:
+
+.. code-block:: text
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS qrd_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+That is the working build's verdict. Release 1.4 is signed off only by the same run from a clean checkout.
 
 Worst paths at sign-off:
 

@@ -480,7 +480,7 @@ reached.
    * - lane-r14
      - qrd_lane
      - 3
-     - sign-off (not recorded)
+     - GDS, whole sign-off (PASS with --record)
      - +31.4
      - 0.0
      - +961.0

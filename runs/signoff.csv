@@ -1,19 +1,19 @@
 name,figure,value
 qrd_lane,bench_event_latency_ns,21.687
 qrd_lane,bench_lane_gsps,2
-qrd_lane,cell_area_um2,6519.05
-qrd_lane,core_area_um2,10161.1
-qrd_lane,die_area_um2,10628.8
-qrd_lane,excepted_endpoints,2560
+qrd_lane,cell_area_um2,5545.23
+qrd_lane,core_area_um2,8538.05
+qrd_lane,die_area_um2,8967.28
+qrd_lane,excepted_endpoints,2646
 qrd_lane,exceptions,14
-qrd_lane,hold_slack_ns,0.00757
+qrd_lane,hold_slack_ns,0.00888
 qrd_lane,max_delays_ns,13
 qrd_lane,period_ns,1
-qrd_lane,power_mw,15.874
-qrd_lane,setup_slack_ns,0.015259
-qrd_lane,synth_cells,45940
-qrd_lane,timed_endpoints,19680
-qrd_lane,wire_length_um,186134
+qrd_lane,power_mw,14.445
+qrd_lane,setup_slack_ns,0.031421
+qrd_lane,synth_cells,36968
+qrd_lane,timed_endpoints,17260
+qrd_lane,wire_length_um,162502
 qrd_top,bench_event_latency_ns,21.687
 qrd_top,bench_lane_gsps,2
 qrd_top,cell_area_um2,2373.81
