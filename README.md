@@ -66,10 +66,20 @@ release notes* gives every release with its commit, what changed and its verdict
 **Release 1.4 is in progress on main and is not signed off.** It shares the classifier's score multipliers and the
 tracker's arithmetic between the tones, adds spare cells at both levels, and gives both levels smaller outlines, with
 the function bit-exact with release 1.3 (*Alzey-QRD specification*, sections Classifier and tracker and Event latency).
-Main's sources are those of release 1.4, so `make signoff` on main builds release 1.4, and no figure of release 1.4
-stands in this README yet. Its open items are the first synthesis with its cell count by unit, the four-tone trial
-synthesis, the bench case of the event latency with a READBACK under way, and the whole build and sign-off of both
-levels (*Alzey-QRD design review*, AR1 to AR4).
+Main's sources are those of release 1.4, so `make signoff` on main builds release 1.4. Where it stands:
+
+| item | state | run, commit |
+|---|---|---|
+| first synthesis, cells by unit | 36,754 cells a lane (release 1.3: 45,940), classifier 15,700, tracker 3,179 | lane-r14-synth, d4ae222 |
+| four-tone trial synthesis | 45,966 cells, no layout | lane-r14-t4-synth, d4ae222 |
+| event latency with a READBACK under way | 26.940 ns against 28 ns | make readback-latency (CI), 0751fe7 |
+| lane layout and sign-off | SIGNOFF PASS with `--record` in the working build: 66.96 x 133.92 um, 5,545.2 um2 of cells (14.9% below release 1.3), setup +31.4 ps, hold +8.9 ps | lane-r14, 07308da |
+| top layout | through global route: 306.720 x 244.110 um; the first global route ended with one overflow, the second with -18.3 ps, and the third carries their fixes | top-r14-grt1, top-r14-grt2, 6d61d5e |
+| top sign-off, project scripts, hand-off views | not run | |
+| release build from a clean checkout | not run | |
+
+None of these is a release verdict, since the lane's PASS comes from the working build and not from a clean checkout
+at a release commit.
 
 ## Build and check
 
