@@ -8,8 +8,8 @@ distribution and the top's clock tree.
 A1 is a case found after RTL freeze, in a sweep of converter clocks that start late after a core reset.
 E1 is a case found in the RTL of release 1.2 and fixed by the ECO of release 1.3.
 AR1 to AR4 come from the review of release 1.4's area recovery, which shares the classifier's multipliers and the
-tracker's arithmetic between the tones. None of their covering runs has a result on release 1.4 yet, so each row is
-pending.
+tracker's arithmetic between the tones. Each row says which of its covering runs has a result on release 1.4, and
+which is still pending.
 Each fix is now part of *Alzey-QRD specification* and *Alzey-QRD interface*. Tests are runs of the top testbench
 (``+test=NAME``), and the rest are flow checks.
 
@@ -259,8 +259,9 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
        the start of a READBACK or ERROR packet in the 2 cycles before a round's last result is due.
      - the lane-alone bench's bound of 9 cycles on every result; ``workload`` (``event_latency_ns``); the bench case
        tests/qrd_readback_latency_tb.sv, a READBACK under way when a round's last result is due, at the worst
-       converter phase and a delay spread of 3, with ``readback_event_latency_ns`` against 28 ns. Pending on release
-       1.4.
+       converter phase and a delay spread of 3, with ``readback_event_latency_ns`` against 28 ns. On release 1.4 the
+       lane's bench and the workload pass in the lane's sign-off (run lane-r14, 21.687 ns), and the bench case gives
+       26.940 ns (make readback-latency in CI, commit 0751fe7). The top's sign-off is pending.
    * - AR2
      - medium
      - Four tones with two tracker units at L = 16. The centroids are written at E + 14, and the bias passes enter the
@@ -273,8 +274,10 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
        Schedule at three tones and Four-tone schedule).
      - the trial synthesis of release 1.4 at four tones with four tracker units (its record in runs/); the
        specification's four-tone schedule; the classifier's assertion that no two passes enter the shared multipliers
-       in one cycle, which fails any bench run in which that happens. Pending on release 1.4. The bench runs at
-       three tones, so the assertion never sees the four-tone schedule.
+       in one cycle, which fails any bench run in which that happens. On release 1.4 the trial synthesis gave
+       45,966 cells (run lane-r14-t4-synth), the lane's bench ran with the assertion silent (run lane-r14), and make
+       pass-collision (CI) sees it fire on a bias pass moved onto the next window. The bench runs at three tones, so
+       the assertion never sees the four-tone schedule.
    * - AR3
      - medium
      - A spare flop with every input tied has no clock, so its D pin is an unconstrained endpoint, which fails CI at
@@ -283,8 +286,10 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
        open, named ``spare_*`` and counted apart from the units. The 62% outline is sized on the synthesized cells
        plus the spare cells.
      - CI's flow through global placement, which fails on an unconstrained endpoint, and its early check of each
-       level; the scan shift simulation through every chain; the targets script's starting utilization. Pending on
-       release 1.4.
+       level; the scan shift simulation through every chain; the targets script's starting utilization. On release
+       1.4 CI's placement and early checks pass with the lane's 91 spare groups (commit 07308da), and the floorplan
+       check holds the spare cells to gates only, tied and fixed. The scan shift simulation and the targets script
+       are pending.
    * - AR4
      - low
      - The tracker estimate of 3,100 cells left out the store of 2T candidates of 64 bits, which does not shrink.
@@ -293,4 +298,4 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
      - The tracker is planned at about 3,200 cells and the lane at about 38,000 to 38,400 with the spare cells. The
        specification now says that every tone's centroids and bias are ready before the next window first uses them.
      - the first synthesis of release 1.4, with its cell count by unit (in the record of release 1.4's trial
-       synthesis in runs/). Pending on release 1.4.
+       synthesis in runs/): 36,754 cells, the tracker 3,179 (run lane-r14-synth).
