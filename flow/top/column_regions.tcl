@@ -20,13 +20,16 @@ if {[llength [$block getBlockages]]} {
 # macros alone the eastmost column held its units at 54% and global routing ended with overflow over it (run
 # top-r14-grt1).
 set strip [expr {round($::env(TOP_PIN_STRIP) * $microns)}]
-set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $microns)}]
 set kinds {qrd_lane lane fakeram_256x128 kernel fakeram_256x64 history}
 set stacks [dict create]
+set halos [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $kinds $master] && [regexp {(\d+)} [$inst getName] -> lane]} {
     dict set stacks $lane [dict get $kinds $master] [$inst getBBox]
+    if {$master eq "fakeram_256x64"} {
+      dict set halos $lane [[$inst getHalo] yMax]
+    }
   }
 }
 set groups [dict create]
@@ -38,7 +41,7 @@ foreach lane [held_columns] {
     [expr {[[dict get $stack history] xMin] - $strip}] [$core yMax]]
   set region [odb::dbRegion_create $block column$lane]
   odb::dbBox_create $region {*}$box
-  set above_box [list [lindex $box 2] [expr {[[dict get $stack history] yMax] + $halo}] \
+  set above_box [list [lindex $box 2] [expr {[[dict get $stack history] yMax] + [dict get $halos $lane]}] \
     [[dict get $stack lane] xMax] [$core yMax]]
   odb::dbBox_create $region {*}$above_box
   dict set groups $lane [odb::dbGroup_create $region column$lane]
