@@ -865,8 +865,7 @@ controller (see Top level). The sequencer receiver and the configuration decoder
 lane 0 between its macros, next to the sequencer pins. The event former, the output arbiter and the decoder port slice
 stand in the eastmost column, over lane 3, next to the decoder and outcome pins. Global placement holds them there by a
 region for each of the two columns. A region runs from the lane's top edge to the core's top edge, between the pin
-strips of the lane's two macros (23.52 by 93.96 um), and takes in the space above the history macro out to the lane's
-east edge. The event former's lane mask (four registers, named ``busy``) is the exception. The configuration decoder
+strips of the lane's two macros, and measures 23.52 by 93.96 um. The event former's lane mask (four registers, named ``busy``) is the exception. The configuration decoder
 reads it to reject commands for a busy lane, and that rejection gates the kernel controllers' address load, so the
 mask stands in the westmost column beside the decoder (run top-r14-grt2 missed setup by 18.3 ps with it in the
 eastmost). A region keeps every other cell out, so
@@ -878,7 +877,7 @@ The regions end with global placement. The legalizer would keep every cell that 
 repair buffers, clock tree and hold buffers of the later stages are in none, so from there on cells move only locally.
 The top's two scan chains are stitched by location right after the regions are released. The floorplan check requires
 every register of the units and of the column logic of lanes 0 and 3 to stand over its lane, between the two
-macros or above the history macro.
+macros.
 
 Such regions were tried in run top-route1 and again on release 1.3's floorplan, and global placement diverged both
 times (GPL-0307). The second trial showed the cause. The placer charges every placement blockage of the die against

@@ -517,7 +517,7 @@ def column_units(config):
 
 def check_unit_columns(block, config, lanes, stacks):
     """Every register of a unit that the flow holds in a column, and of that lane's own controllers, stands over the
-    lane between its two macros or above its history macro."""
+    lane between its two macros."""
     units = column_units(config)
     if not units or len(stacks) != LANES:
         check("unit columns", False, f"{len(units)} units in TOP_COLUMN_UNITS, {len(stacks)} macro stacks")
@@ -537,10 +537,7 @@ def check_unit_columns(block, config, lanes, stacks):
         kernel, history = stacks[lane]
         box = inst.getBBox()
         x = (box.xMin() + box.xMax()) // 2
-        lane_box = lanes[lane].getBBox()
-        between = kernel.getBBox().xMax() <= x <= history.getBBox().xMin() and box.yMin() >= lane_box.yMax()
-        above = history.getBBox().xMin() <= x <= lane_box.xMax() and box.yMin() >= history.getBBox().yMax()
-        inside = between or above
+        inside = kernel.getBBox().xMax() <= x <= history.getBBox().xMin() and box.yMin() >= lanes[lane].getBBox().yMax()
         held, outside = counts.get(path, (0, 0))
         counts[path] = (held + 1, outside + (not inside))
     missing = [path for path in units if path not in counts]

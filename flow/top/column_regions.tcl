@@ -14,39 +14,28 @@ if {[llength [$block getBlockages]]} {
 }
 
 # regions
-# Column N runs from lane N's top edge to the core's top edge, between the pin strips of its two macros, and takes in
-# the space above the history macro, out to the lane's east edge. A column that holds a unit of TOP_COLUMN_UNITS
-# becomes a region, and since a region keeps every other cell out, that lane's own controllers join it. Between the
-# macros alone the eastmost column held its units at 54% and global routing ended with overflow over it (run
-# top-r14-grt1).
+# Column N runs from lane N's top edge to the core's top edge, between the pin strips of its two macros. A column
+# that holds a unit of TOP_COLUMN_UNITS becomes a region, and since a region keeps every other cell out, that lane's
+# own controllers join it.
 set strip [expr {round($::env(TOP_PIN_STRIP) * $microns)}]
 set kinds {qrd_lane lane fakeram_256x128 kernel fakeram_256x64 history}
 set stacks [dict create]
-set halos [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $kinds $master] && [regexp {(\d+)} [$inst getName] -> lane]} {
     dict set stacks $lane [dict get $kinds $master] [$inst getBBox]
-    if {$master eq "fakeram_256x64"} {
-      dict set halos $lane [[$inst getHalo] yMax]
-    }
   }
 }
 set groups [dict create]
 set boxes [dict create]
-set above [dict create]
 foreach lane [held_columns] {
   set stack [dict get $stacks $lane]
   set box [list [expr {[[dict get $stack kernel] xMax] + $strip}] [[dict get $stack lane] yMax] \
     [expr {[[dict get $stack history] xMin] - $strip}] [$core yMax]]
   set region [odb::dbRegion_create $block column$lane]
   odb::dbBox_create $region {*}$box
-  set above_box [list [lindex $box 2] [expr {[[dict get $stack history] yMax] + [dict get $halos $lane]}] \
-    [[dict get $stack lane] xMax] [$core yMax]]
-  odb::dbBox_create $region {*}$above_box
   dict set groups $lane [odb::dbGroup_create $region column$lane]
   dict set boxes $lane $box
-  dict set above $lane $above_box
 }
 
 # members
@@ -65,15 +54,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell [$inst getBBox]
-  dict for {lane group} $groups {
-    foreach box [list [dict get $boxes $lane] [dict get $above $lane]] {
-      lassign $box x_min y_min x_max y_max
-      if {[$cell xMin] >= $x_min && [$cell xMax] <= $x_max && [$cell yMin] >= $y_min && [$cell yMax] <= $y_max} {
-        $group addInst $inst
-        break
-      }
-    }
-    if {[$inst getGroup] ne "NULL"} {
+  dict for {lane box} $boxes {
+    lassign $box x_min y_min x_max y_max
+    if {[$cell xMin] >= $x_min && [$cell xMax] <= $x_max && [$cell yMin] >= $y_min && [$cell yMax] <= $y_max} {
+      [dict get $groups $lane] addInst $inst
       break
     }
   }
@@ -91,10 +75,7 @@ dict for {lane group} $groups {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / ($microns * $microns)}]
     incr movable
   }
-  set region_area 0.0
-  foreach region_box [[$group getRegion] getBoundaries] {
-    set region_area [expr {$region_area + [$region_box getDX] * [$region_box getDY] / ($microns * $microns)}]
-  }
+  set region_area [expr {($x_max - $x_min) * ($y_max - $y_min) / ($microns * $microns)}]
   puts [format "column %d: %.3f %.3f %.3f %.3f um, %d cells, %.1f of %.1f um2 (%.1f %%)" $lane \
     [expr {$x_min / $microns}] [expr {$y_min / $microns}] [expr {$x_max / $microns}] [expr {$y_max / $microns}] \
     $movable $area $region_area [expr {100 * $area / $region_area}]]
