@@ -516,3 +516,16 @@ reached.
      - 14,364 placed
      - 1,978.7 placed
      - *Top of release 1.4 through global route, with the logic in the end columns*
+   * - top-r14-grt3
+     - qrd_top
+     - 3
+     - clock tree (stopped)
+     - -66.7 (placed)
+     - -2,283.5 (placed)
+     - +896.2 (placed)
+     - \-
+     - \-
+     - \-
+     - 14,364 placed
+     - \-
+     - *Top of release 1.4 through global route, with the logic in the end columns*

@@ -52,4 +52,23 @@ Fixes, in run top-r14-grt3 (commit 6d61d5e):
 - The column regions also take in the space above each history macro, out to the lane's east edge. The eastmost
   column's area grows by about half, which spreads the arbiter's queues.
 
-Not run: detailed routing, extraction and sign-off of this top.
+Third and fourth runs
+---------------------
+
+Run top-r14-grt3 held the eastmost column's units at 36.6% of the wider region, but placement came out at -66.7 ps
+at SS with ideal clocks (90 endpoints, TNS -2,283.5 ps), and the run was stopped after the clock tree. The queues had
+spread out to the lane's east edge, and the receiver's command registers reached the error queue through the
+configuration decoder and three drivers of the crossing:
+
+.. code-block:: text
+
+     5   19.0  141.4  141.4 v u_receiver.command_lane[2]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+     1   10.4  162.2  521.4 ^ _14012_/Y (NAND2x1_ASAP7_75t_R)
+     3   29.5   98.5  619.8 ^ place3991/Y (BUFx6f_ASAP7_75t_R)
+     1    9.9   98.0  717.8 ^ place3990/Y (BUFx3_ASAP7_75t_R)
+     1    0.7   44.5 1008.2 ^ _22449_/Y (OA21x2_ASAP7_75t_R)
+                      -66.7   slack (VIOLATED)
+
+The wider region was taken back out (commit 8fde521), since the second run had shown that the M6 and M7 capacity
+alone removes the overflow. Run top-r14-grt4 keeps the regions between the macros and the lane mask in the westmost
+column, and placed at +25.5 ps, the worst path from the receiver to lane 1's history controller.
