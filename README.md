@@ -128,8 +128,24 @@ build machine.
   under way, against 28 ns. At four tones it is exactly 28 ns, so the four-tone derivative also needs the top to hold
   back READBACK and ERROR packets before a round's last result, or a cycle saved in the top (*Alzey-QRD
   specification*, section Event latency).
-- The classifier's last stage puts the 67-bit carry-propagate add, the shift and the saturation in one cycle. If it
-  does not meet 1 GHz, the results come a cycle later and the top must hold back READBACK and ERROR packets instead.
+- The classifier's last stage puts the 67-bit carry-propagate add, the shift and the saturation in one cycle. It
+  placed at -14.5 ps until the fit check moved beside the shifter, and the routed lane now has +31.4 ps on it (run
+  lane-r14); a slower corner or a later change has only the top's hold-back of READBACK and ERROR packets to fall back
+  on.
+- The AR1 bench reaches the full 2 cycles only with a 3-beat kernel READBACK of a lane outside the mask; a 2-beat
+  READBACK costs 1 cycle and an ERROR none. It holds `dec_ready` high, uses one mask, and reaches late = 1 only after
+  a dummy readout has moved the converter phase, since late came out 0 after every converter reset it tried.
+- The lane score bench cannot reach the negative case of bit 62 alone below shift 17, and no score saturates above
+  shift 47 at L = 16, so shifts 48 to 63 are checked in range only.
+- The top's end columns put the receiver and configuration decoder 200 to 250 um from the event former and arbiter.
+  Paths between them are the top's worst (run top-r14-grt4 placed at +25.5 ps on the receiver's path to lane 1's
+  history controller), and the event former's lane mask had to stand in the westmost column, beside its reader. The
+  eastmost column holds its units at 54% of its region, and global route needs M6 and M7 at a 15% capacity reduction
+  instead of the platform's 25% (record *Top of release 1.4 through global route, with the logic in the end columns*).
+- The lane's static IR drop rose from 0.221% to 0.427% with the same grid over a smaller core (run lane-r14), still
+  inside its 1%.
+- An ECO that renames a register in its RTL patch needs a match file for the proof (ECO_EQUIV_MATCH), written by
+  hand.
 - The bench runs at three tones, so the classifier's assertion that no two passes enter its shared multipliers in one
   cycle never sees the four-tone schedule. Only the specification's table covers that schedule, and the trial
   synthesis at four tones only sizes it.
@@ -139,8 +155,6 @@ build machine.
 - The western SRAMs' offsets sit at 86.9 to 89.6 ps at SS and 68.1 to 70.3 ps at FF (run top-rel13), within 20 ps of
   the plan at both corners but on opposite sides of it. Their branches hold less wire than the register tree, so their
   offset shrinks less at FF, and a Vt swap cannot move the two corners apart (*Alzey-QRD offset schedule*).
-- The top's logic still gathers over the middle lanes rather than at the west and east ends that the plan draws.
-  Regions at the ends made global placement diverge twice (run top-route1).
 - In the working build of release 1.3, the lane's fast Liberty view written again was not byte-equal to the one
   written from the same routed lane an hour earlier, while two more writes since agree with each other and with the
   clean build's (run lane-rel13). Its new checksum made the top's stages look out of date there, and the routed top
