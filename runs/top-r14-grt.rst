@@ -71,4 +71,41 @@ configuration decoder and three drivers of the crossing:
 
 The wider region was taken back out (commit 8fde521), since the second run had shown that the M6 and M7 capacity
 alone removes the overflow. Run top-r14-grt4 keeps the regions between the macros and the lane mask in the westmost
-column, and placed at +25.5 ps, the worst path from the receiver to lane 1's history controller.
+column, and placed at +25.5 ps, the worst path from the receiver to lane 1's history controller. After the clock
+tree it had +22.7 ps and hold +15.0 ps at FF with 1,482 hold buffers. Global route ended with no overflow (M6 at
+about 24%) and the flow's report after its repair reads:
+
+.. code-block:: text
+
+   group         setup_ss    tns_ss    fail  setup_ff   hold_ss    fail   hold_ff    fail
+   core_clk          13.4       0.0       0     248.6      31.4       0      15.0       0
+   13.4   1432.2  u_receiver.command_kernel_read$_SDFF_PN0_/QN -> gen_column[0].u_kernel_ctrl.sram_addr[1]$_SDFFE_PN0P_/D
+
+The worst paths now run from the receiver's command registers through the configuration decoder to the kernel
+controllers, all in the west half. Detailed routing started from this database (run top-r14).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placed WNS (ps)
+     - global route
+     - WNS after global route (ps)
+   * - top-r14-grt1
+     - +29.7
+     - 1 overflow on M6 after 30 extra iterations
+     - \-
+   * - top-r14-grt2
+     - +29.7
+     - no overflow
+     - -18.3 (lane mask across the die)
+   * - top-r14-grt3
+     - -66.7
+     - not run
+     - \-
+   * - top-r14-grt4
+     - +25.5
+     - no overflow
+     - +13.4
+
+Not run yet: detailed routing to the end, the SRAM offset stage, extraction and sign-off of this top.
