@@ -78,6 +78,22 @@ Main's sources are those of release 1.4, so `make signoff` on main builds releas
 | top sign-off, project scripts, hand-off views | not run | |
 | release build from a clean checkout | not run | |
 
+The lane against release 1.3's, both routed (runs lane-rel13 at 8973760 and lane-r14 at 07308da; cells by unit from
+the unit pictures, runs/lane-r13.png and runs/lane-r14.png, other figures from sign-off). The top's column waits for
+its sign-off.
+
+| figure | release 1.3 | release 1.4 so far |
+|---|---|---|
+| lane cells: classifier, tracker | 22,070, 4,640 | 15,602, 3,120 |
+| lane cells: integrator, registers, capture, control | 9,966, 3,587, 2,874, 341 | 9,972, 3,616, 2,877, 386 |
+| lane cells: clock tree, hold buffers, scan enable, spare, other | 852, 2,296, 124, none, 448 | 758, 2,332, 110, 637, 596 |
+| lane cell area | 6,519.1 um2 | 5,545.2 um2 (-14.9%) |
+| lane outline | 72.9 x 145.8 um | 66.96 x 133.92 um |
+| top die | 330.804 x 256.014 um | 306.720 x 244.110 um (-11.6%), not yet signed off |
+| lane power at the workload | 15.87 mW | 14.45 mW |
+| lane setup at SS, hold at FF (func / shift) | +15.3 ps, +7.6 / +7.6 ps | +31.4 ps, +10.2 / +8.9 ps |
+| event latency, workload | 21.7 ns | 21.7 ns (lane bench); worst with a READBACK under way 26.940 ns |
+
 None of these is a release verdict, since the lane's PASS comes from the working build and not from a clean checkout
 at a release commit.
 
