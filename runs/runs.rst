@@ -542,3 +542,16 @@ reached.
      - 14,364 placed
      - 1,978.7 placed
      - *Top of release 1.4 through global route, with the logic in the end columns*
+   * - top-r14
+     - qrd_top
+     - 3
+     - detailed route (stopped at 83 violations)
+     - +13.4 (global route)
+     - 0.0
+     - +948.2
+     - +15.0 (FF)
+     - 0.099
+     - 83
+     - 14,364 placed
+     - \-
+     - *Top of release 1.4 through global route, with the logic in the end columns*

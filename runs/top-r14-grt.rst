@@ -108,4 +108,40 @@ controllers, all in the west half. Detailed routing started from this database (
      - no overflow
      - +13.4
 
-Not run yet: detailed routing to the end, the SRAM offset stage, extraction and sign-off of this top.
+Detailed routing
+----------------
+
+Run top-r14 started detailed routing from top-r14-grt4 at 8 threads. It fell quickly to about a hundred violations
+and then stopped improving:
+
+.. code-block:: text
+
+   Number of violations: 7128, 901, 635, 120, 101, 96, 90, 89, 87, 87, 87, 84, 84, 84, 84
+   Viol/Layer          M3     M4     M5     M6
+   EOL                  0      0     12      0
+   Metal Spacing        0      2     31     19
+   Short                1      1     14      0
+   eolKeepOut           0      0      4      0
+
+The iterations had grown to about 5 minutes each, and the run was stopped after the fifteenth, at 83 violations.
+The router's progress report of the fifteenth iteration (5_route_drc.rpt-15.rpt) puts every one of them at y 149.0
+to 149.3 um, along the lanes' north edge at 149.04 um, and 62 of them name a kernel macro's read data net, the nets
+that reach the lanes' kernel data pins on M5, against VSS:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:u_kernel_ram2.rdata\[37\] net:VSS
+           bbox = (188.2790, 149.1920) - (188.2810, 149.2670) on Layer M5
+
+     28 Metal Spacing M5, 18 Metal Spacing M6, 15 Short M5, 12 end of line M5, 4 EOL keep-out M5, 3 spacing M4,
+     2 Short M4, 2 Short M3
+
+The likely cause is the top's M6 strap pair. Commit fbfb5b7 moved its offset from 1.504 to 1.376 um so that no
+SRAM halo or lane edge cuts a strap lengthwise, and with the 133.92 um lane that puts the VDD strap at about
+149.34 um, 0.3 um above the lanes' pin edge, with its vias down to the M5 stripes. The kernel data pins, one every
+0.23 um, then have no room to leave M5 before the straps. In release 1.3 the nearest strap stood about 1.5 um from
+the lanes' edge. This was read from the report and the strap arithmetic, not yet checked in the layout. The next
+run keeps the straps clear of the lanes' pin edge as well.
+
+Not run: detailed routing to the end, the SRAM offset stage, extraction and sign-off of this top.
