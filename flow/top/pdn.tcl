@@ -7,8 +7,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M6 strap offset
 # Each SRAM grid cuts the core straps at its halo and each lane at its edge, and an M6 strap that such an edge cuts
 # lengthwise keeps a sliver too narrow for vias: with a lane of 66.15 or 66.96 um one lay across the edge of the SRAM
-# halos and 35 M5-M6 vias were left out. The offset of the VDD and VSS pair is moved from 1.504 um in steps of the M6
-# pitch until no edge runs through either strap.
+# halos and 35 M5-M6 vias were left out. A strap just outside a lane's north or south edge stands over the lane's M5
+# pins: with the VSS strap 0.15 um above the north edge, 62 of the 83 violations that detailed routing could not
+# remove were kernel data wires against VSS there (run top-r14). The offset of the VDD and VSS pair is moved from
+# 1.504 um in steps of the M6 pitch until no edge runs through either strap and no strap comes within
+# pin_clearance of a lane's edge.
 set block [ord::get_db_block]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
 set m6_pitch 4.32
@@ -16,7 +19,9 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_step [expr {[[[[ord::get_db] getTech] findLayer M6] getPitch] / $microns}]
 set core_y [expr {[[$block getCoreArea] yMin] / $microns}]
+set pin_clearance 1.0
 set edges {}
+set pin_edges {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ne "qrd_lane" && ![string match fakeram* $master]} {
@@ -31,6 +36,9 @@ foreach inst [$block getInsts] {
     set above [$halo yMax]
   }
   lappend edges [expr {([$box yMin] - $below) / $microns}] [expr {([$box yMax] + $above) / $microns}]
+  if {$master eq "qrd_lane"} {
+    lappend pin_edges [expr {[$box yMin] / $microns}] [expr {[$box yMax] / $microns}]
+  }
 }
 set m6_offset ""
 for {set shift 0.0} {$shift < $m6_pitch && $m6_offset eq ""} {set shift [expr {$shift + $m6_step}]} {
@@ -40,6 +48,14 @@ for {set shift 0.0} {$shift < $m6_pitch && $m6_offset eq ""} {set shift [expr {$
       foreach strap [list $candidate [expr {$candidate + $m6_width + $m6_spacing}]] {
         set distance [expr {abs(fmod($edge - $core_y - $strap, $m6_pitch))}]
         if {min($distance, $m6_pitch - $distance) < $m6_width / 2} {
+          set clear 0
+        }
+      }
+    }
+    foreach edge $pin_edges {
+      foreach strap [list $candidate [expr {$candidate + $m6_width + $m6_spacing}]] {
+        set below [expr {fmod(fmod($edge - $core_y - $strap, $m6_pitch) + $m6_pitch, $m6_pitch)}]
+        if {$below < $pin_clearance + $m6_width / 2 || $m6_pitch - $below < $pin_clearance + $m6_width / 2} {
           set clear 0
         }
       }
