@@ -141,7 +141,11 @@ The likely cause is the top's M6 strap pair. Commit fbfb5b7 moved its offset fro
 SRAM halo or lane edge cuts a strap lengthwise, and with the 133.92 um lane that puts the VDD strap at about
 149.34 um, 0.3 um above the lanes' pin edge, with its vias down to the M5 stripes. The kernel data pins, one every
 0.23 um, then have no room to leave M5 before the straps. In release 1.3 the nearest strap stood about 1.5 um from
-the lanes' edge. This was read from the report and the strap arithmetic, not yet checked in the layout. The next
-run keeps the straps clear of the lanes' pin edge as well.
+the lanes' edge. The floorplan database confirms it: the VSS strap lies at y 149.192 to 149.480 um, the VDD strap
+at 149.576 to 149.864 um.
+
+Commit 90f5584 makes the offset search keep both straps 1 um clear of every lane's north and south edge. The floorplan
+of run top-r14-fp5 takes an offset of 2.336 um, puts the nearest strap (VSS) at 150.152 um, 1.11 um above the edge,
+and gives no PDN warning. Placement, routing and sign-off with it have not been run.
 
 Not run: detailed routing to the end, the SRAM offset stage, extraction and sign-off of this top.
