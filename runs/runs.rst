@@ -555,3 +555,16 @@ reached.
      - 14,364 placed
      - \-
      - *Top of release 1.4 through global route, with the logic in the end columns*
+   * - top-r14-grt5
+     - qrd_top
+     - 3
+     - global route
+     - -18.1
+     - -302.3
+     - +947.8
+     - +9.3 (FF)
+     - 0.099
+     - \-
+     - 14,364 placed
+     - \-
+     - *Top of release 1.4 through global route, with the logic in the end columns*

@@ -146,6 +146,19 @@ at 149.576 to 149.864 um.
 
 Commit 90f5584 makes the offset search keep both straps 1 um clear of every lane's north and south edge. The floorplan
 of run top-r14-fp5 takes an offset of 2.336 um, puts the nearest strap (VSS) at 150.152 um, 1.11 um above the edge,
-and gives no PDN warning. Placement, routing and sign-off with it have not been run.
+and gives no PDN warning.
+
+Run top-r14-grt5 took that floorplan through global route: placed at +26.0 ps, +22.1 ps after the clock tree, no
+overflow, but setup short again after global route:
+
+.. code-block:: text
+
+   core_clk         -18.1    -302.3      50     238.0      35.5       0       9.3       0
+   -18.1   1432.5  u_receiver.command_data[2]$_DFFE_PP_/QN -> gen_column[2].u_kernel_ctrl.ctl_arm$_SDFF_PN0_/D
+
+The worst paths are the same family as in run top-r14-grt4 (+13.4 ps there): the receiver's command registers in the
+westmost column, through the configuration decoder, to the kernel controllers of the other lanes, up to 150 um
+away. The few placement changes that the new strap offset brought moved them by 31 ps, so they have no margin to
+spare in this arrangement. Detailed routing was not started from this run.
 
 Not run: detailed routing to the end, the SRAM offset stage, extraction and sign-off of this top.

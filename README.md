@@ -74,7 +74,7 @@ Main's sources are those of release 1.4, so `make signoff` on main builds releas
 | four-tone trial synthesis | 45,966 cells, no layout | lane-r14-t4-synth, d4ae222 |
 | event latency with a READBACK under way | 26.940 ns against 28 ns | make readback-latency (CI), 0751fe7 |
 | lane layout and sign-off | SIGNOFF PASS with `--record` in the working build: 66.96 x 133.92 um, 5,545.2 um2 of cells (14.9% below release 1.3), setup +31.4 ps, hold +8.9 ps | lane-r14, 07308da |
-| top layout | 306.720 x 244.110 um; global route with no overflow and +13.4 ps at SS, hold +15.0 ps at FF, after two runs that missed (one overflow, then -18.3 ps) and one stopped at -66.7 ps placed; detailed routing stopped at 83 violations, all along the lanes' north edge where the kernel data pins met a VSS strap 0.15 um away; the straps now keep 1 um clear (floorplan only) | top-r14-grt1 to top-r14-grt4, top-r14, top-r14-fp5, 90f5584 |
+| top layout | 306.720 x 244.110 um; global route with no overflow and +13.4 ps at SS, hold +15.0 ps at FF, after two runs that missed (one overflow, then -18.3 ps) and one stopped at -66.7 ps placed; detailed routing stopped at 83 violations, all along the lanes' north edge where the kernel data pins met a VSS strap 0.15 um away; the straps now keep 1 um clear, and with them global route gave -18.1 ps on the receiver's command paths to the kernel controllers | top-r14-grt1 to top-r14-grt5, top-r14, 90f5584 |
 | top sign-off, project scripts, hand-off views | not run | |
 | release build from a clean checkout | not run | |
 
