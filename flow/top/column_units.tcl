@@ -64,11 +64,39 @@ proc most_common {labels} {
 }
 
 # Only registers keep their unit's path in the flat netlist. A cell without a path (a synthesized _123_, or a buffer
-# that the flow added) takes the unit that most of its labelled loads belong to, wave by wave back from the
-# registers, and what is left then takes the unit of its drivers. Nets of more than 32 pins, such as resets and
-# configuration fan-outs, and the scan pins are passed over. Returns a dictionary from instance to unit.
+# that the flow added) takes the unit of its loads, wave by wave back from the registers, once every load among the
+# movable cells has a unit and all of them stand in one column (or all in none): the most common of those units. A
+# cell whose loads stand in different columns is a fan-out point, such as the configuration decoder's accepted
+# trigger, which goes to all four kernel controllers. Labelled from its loads alone, it went to whichever column came
+# first, there the eastmost, and every path through it crossed the die twice (run top-r14-grt5). Such cells take
+# the most common unit of their labelled drivers instead, one wave at a time whenever no load-side wave is left, and
+# the load-side waves resume after each. Nets of more than 32 pins, such as resets and configuration fan-outs, and
+# the scan pins are passed over. Returns a dictionary from instance to unit.
+proc signal_neighbours {inst own other} {
+  set neighbours {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm $own] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32 ||
+        [[$iterm getMTerm] getName] in {SI SE}} {
+      continue
+    }
+    foreach neighbour [$net getITerms] {
+      if {[$neighbour $other] && [[$neighbour getMTerm] getName] ni {SI SE}} {
+        lappend neighbours [$neighbour getInst]
+      }
+    }
+  }
+  return $neighbours
+}
+
+proc column_label {unit} {
+  set lane [column_of_unit $unit]
+  return [expr {$lane eq "" ? "free" : $lane}]
+}
+
 proc cell_units {block} {
   set cells {}
+  set movable [dict create]
   set units [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -76,42 +104,60 @@ proc cell_units {block} {
       continue
     }
     lappend cells $inst
+    dict set movable $inst 1
     set unit [unit_of_name [$inst getName]]
     if {$unit ne ""} {
       dict set units $inst $unit
     }
   }
-  foreach {own other} {isOutputSignal isInputSignal isInputSignal isOutputSignal} {
-    while 1 {
-      set found {}
-      foreach inst $cells {
+  set loads [dict create]
+  set drivers [dict create]
+  foreach inst $cells {
+    if {![dict exists $units $inst]} {
+      dict set loads $inst [lmap cell [signal_neighbours $inst isOutputSignal isInputSignal] {
+        if {[dict exists $movable $cell]} { set cell } else { continue }
+      }]
+      dict set drivers $inst [signal_neighbours $inst isInputSignal isOutputSignal]
+    }
+  }
+  while 1 {
+    # load side: every movable load labelled, all in one column
+    set found {}
+    dict for {inst cells_out} $loads {
+      if {[dict exists $units $inst] || ![llength $cells_out]} {
+        continue
+      }
+      set labels {}
+      foreach cell $cells_out {
+        if {![dict exists $units $cell]} {
+          set labels {}
+          break
+        }
+        lappend labels [dict get $units $cell]
+      }
+      if {[llength $labels] && [llength [lsort -unique [lmap label $labels {column_label $label}]]] == 1} {
+        lappend found $inst [most_common $labels]
+      }
+    }
+    if {![llength $found]} {
+      # driver side, one wave
+      dict for {inst cells_in} $drivers {
         if {[dict exists $units $inst]} {
           continue
         }
-        set labels {}
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || ![$iterm $own] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32 ||
-              [[$iterm getMTerm] getName] in {SI SE}} {
-            continue
-          }
-          foreach neighbour [$net getITerms] {
-            set cell [$neighbour getInst]
-            if {[$neighbour $other] && [[$neighbour getMTerm] getName] ni {SI SE} && [dict exists $units $cell]} {
-              lappend labels [dict get $units $cell]
-            }
-          }
-        }
+        set labels [lmap cell $cells_in {
+          if {[dict exists $units $cell]} { dict get $units $cell } else { continue }
+        }]
         if {[llength $labels]} {
           lappend found $inst [most_common $labels]
         }
       }
-      if {![llength $found]} {
-        break
-      }
-      dict for {inst unit} $found {
-        dict set units $inst $unit
-      }
+    }
+    if {![llength $found]} {
+      break
+    }
+    dict for {inst unit} $found {
+      dict set units $inst $unit
     }
   }
   return $units
