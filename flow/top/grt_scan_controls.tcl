@@ -9,6 +9,9 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
+# The incremental route rips up only the changed nets, and stops the stage if it leaves any overflow (GRT-0116).
+# Allowed to end with overflow it writes no congestion report (GRT-0115 only), and a full route in its place ended
+# with no overflow but detoured the receiver's command nets to -202.5 ps at SS (run top-r14-grt6), so it stays strict.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_scan_controls.rpt
