@@ -568,3 +568,68 @@ reached.
      - 14,364 placed
      - \-
      - *Top of release 1.4 through global route, with the logic in the end columns*
+   * - top-r14-grt6
+     - qrd_top
+     - 3
+     - global route (stopped: overflow after the scan control repair)
+     - +20.5 (repair log)
+     - 0.0
+     - \-
+     - \-
+     - 0.099
+     - \-
+     - 14,334 placed
+     - 1,973.5 placed
+     - *Top of release 1.4 through global route, with the logic in the end columns*
+   * - top-r14-grt7
+     - qrd_top
+     - 3
+     - global route (overflow allowed, size not reported)
+     - -1.2
+     - -1.2
+     - +950.2
+     - +14.6 (FF)
+     - 0.099
+     - \-
+     - 14,334 placed
+     - 2,478.3
+     - *Top of release 1.4 through global route, with the logic in the end columns*
+   * - top-r14-drt7
+     - qrd_top
+     - 3
+     - detailed route from top-r14-grt7, not taken further
+     - +18.6 (flow report)
+     - 0.0
+     - \-
+     - \-
+     - 0.099
+     - 0
+     - 14,334 placed
+     - \-
+     - *Top of release 1.4 through global route, with the logic in the end columns*
+   * - top-r14-grt8
+     - qrd_top
+     - 3
+     - global route (full route again: no overflow)
+     - -202.5
+     - -12,049.8
+     - +950.3
+     - -25.9 (FF)
+     - 0.099
+     - \-
+     - 14,334 placed
+     - 2,478.3
+     - *Top of release 1.4 through global route, with the logic in the end columns*
+   * - top-r14-grt9
+     - qrd_top
+     - 3
+     - global route
+     - +22.1
+     - 0.0
+     - +948.9
+     - +10.1 (FF)
+     - 0.099
+     - \-
+     - 14,334 placed
+     - 2,347.1
+     - *Top of release 1.4 through global route, with the logic in the end columns*

@@ -161,4 +161,81 @@ westmost column, through the configuration decoder, to the kernel controllers of
 away. The few placement changes that the new strap offset brought moved them by 31 ps, so they have no margin to
 spare in this arrangement. Detailed routing was not started from this run.
 
-Not run: detailed routing to the end, the SRAM offset stage, extraction and sign-off of this top.
+The accepted trigger in the eastmost column
+-------------------------------------------
+
+The path report of run top-r14-grt5 on its global-route database shows the cause. The failing path leaves the
+receiver at x 50 um, reaches the gate that forms the configuration decoder's accepted trigger (``_14631_``, an AND3)
+at x 254 um, comes back to x 60 um into lane 2's kernel controller, and ends at x 146 um, about 480 um of wire with
+two buffered nets of 77 and 84 ps:
+
+.. code-block:: text
+
+     3   28.8   13.2   26.1  751.6 v place4282/Y (BUFx12f_ASAP7_75t_L)      x  52
+               231.0   76.9  828.6 v place4281/A (BUFx12f_ASAP7_75t_L)      x 126
+     1    1.4   18.3   37.4 1039.6 v _14631_/Y (AND3x1_ASAP7_75t_L)          x 254
+               252.4   83.6 1195.6 v place4219/A (BUFx12f_ASAP7_75t_L)      x 117
+     1    0.7   13.8   31.7 1432.5 ^ _22778_/Y (OA21x2_ASAP7_75t_L)          x 146
+                             -18.1   slack (VIOLATED)
+
+Every input of that gate comes from the westmost column (the command registers, the mask and the decoder's spread
+flags), and its loads are the four kernel controllers, the decoder's window length and the mask. The column
+regions label an unnamed cell with the unit of most of its labelled loads, and with one load in each kernel
+controller the tie went to lane 3's controller, whose column is a region: the gate was held in the eastmost column.
+Commit 13a3039 labels a cell from its loads only once every load has a unit and all of them stand in one column, and
+otherwise from its drivers. The gate then belongs to the receiver; 118 cells change column in all, most of them to
+the westmost.
+
+Runs top-r14-grt6 to top-r14-grt8
+---------------------------------
+
+With that labelling the top placed at +38.3 ps with ideal clocks and had +34.1 ps after the clock tree. Global route
+needed 11 extra iterations for no overflow, and the flow's repair ended at +20.5 ps at SS with 648 more hold
+buffers, but three attempts at the stage's last step, the scan control repair and its incremental route, went as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - last incremental route
+     - WNS after global route (ps)
+   * - top-r14-grt6
+     - overflow, GRT-0116, stage stopped
+     - \-
+   * - top-r14-grt7
+     - allowed to end with overflow: GRT-0115, and no congestion report written, so the size of the overflow is
+       not known
+     - -1.2 (readback buffer, one endpoint); hold +14.6 at FF
+   * - top-r14-grt8
+     - as grt7, then every net routed again: no overflow after about 27 extra iterations
+     - -202.5 (289 endpoints), the receiver's kernel read command detoured to lanes 1 and 3; hold -25.9 at FF
+
+The full route in run top-r14-grt8 removes the overflow only by detours, so the stage keeps the strict incremental
+route, and the overflow is met with capacity instead: M6 and M7 carry only the power straps, and their reduction
+goes from 15% to 10% (run top-r14-grt9). Detailed routing was also started from run top-r14-grt7's database, in a
+folder of its own, to see whether the router clears what the incremental route left (run top-r14-drt7).
+
+Run top-r14-drt7 took run top-r14-grt7's database, overflow and all, through detailed routing at 8 threads in a
+folder of its own: 0 violations after 19.5 minutes, and the flow's final report gave +18.6 ps at SS. It showed that
+the router clears what that incremental route left, but its global route is not a clean one, and it was not taken
+further.
+
+Run top-r14-grt9
+----------------
+
+The same placement and clock tree with M6 and M7 at a 10% reduction (commit ed3ff36). The first route needed 10 extra
+iterations for no overflow (total usage 12.9%), the incremental route after the scan control repair ended clean,
+and the stage took 8.5 minutes where the runs before it took 21 to 23, since the repair had much less to do:
+
+.. code-block:: text
+
+   group         setup_ss    tns_ss    fail  setup_ff   hold_ss    fail   hold_ff    fail
+   core_clk          22.1       0.0       0     214.7      40.2       0      10.1       0
+    22.1   1452.4  dec_ready -> u_arbiter.u_slice.dec_data[2]$_SDFFE_PN0P_/D
+    22.5   1402.4  u_readback.taken$_SDFFE_PN0P_/QN -> u_readback.data[17]$_DFFE_PP_/D
+    10.1    400.3  u_lane2/res_score[18] -> u_event_former.lane_scores[114]$_DFFE_PP_/D     (hold at FF)
+
+   cell area 2347.1 um2, hold buffers 2061 (150.2 um2, 6.40 %), clock tree cells 339 (77.5 um2)
+
+The receiver's command paths no longer lead the list. Detailed routing started from this database (run top-r14b).
