@@ -19,9 +19,14 @@ export TOP_DETOUR_GAIN = 40
 export TOP_BALANCE_QUANTILE = 0.99
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_MACRO_OFFSET = 100
-# With placement parasitics the SRAM branches came 16 to 33 ps too late against the registers once routed and
-# extracted (offsets of 82.5 to 84.8 ps at the western SRAMs and 66.0 to 68.9 at the eastern, run top-route7).
-export TOP_MACRO_MARGIN = 25
+# The margin is the offset built with placement parasitics beyond the plan. In release 1.3's top the SRAM branches came
+# 16 to 33 ps too late against the registers once routed and extracted (run top-route7), and 25 ps served. Release
+# 1.4's top holds its registers in the end columns, and there the routed register tree came out later instead: built
+# at 122 to 126 ps, the offsets were 131.0 to 168.3 ps at SS and 79.3 to 111.3 ps at FF after routing, the western
+# SRAMs, furthest from the clock mux, the earliest (run top-r14b), and the ECO stage's Vt swaps, worth about 32 ps at
+# SS and 10 at FF, left 10 of 16 outside the plan. At -25 ps the routed offsets should come to about 82 to 119 ps at
+# SS, inside the plan, with the western SRAMs' FF offsets left for the swaps.
+export TOP_MACRO_MARGIN = -25
 export TOP_LANE_INSERTION = 240
 # repair after the clock tree and at global route keeps 20 ps of setup in hand
 export SETUP_SLACK_MARGIN = 20
