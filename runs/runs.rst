@@ -633,3 +633,16 @@ reached.
      - 14,334 placed
      - 2,347.1
      - *Top of release 1.4 through global route, with the logic in the end columns*
+   * - top-r14b
+     - qrd_top
+     - 3
+     - detailed route, ECO stage (FAIL: 10 of 16 offsets outside the plan), partial sign-off
+     - -27.2 (sign-off)
+     - \-
+     - \-
+     - -1.1 (FF, sign-off)
+     - 0.099
+     - 0
+     - 14,334 placed
+     - \-
+     - *Top of release 1.4 routed*

@@ -1,0 +1,76 @@
+Top of release 1.4 routed
+=========================
+
+Runs top-r14b and top-r14c take the top of release 1.4 through detailed routing on the lanes of run lane-r14, after
+the global-route runs of the record *Top of release 1.4 through global route, with the logic in the end columns*.
+Neither is a sign-off: the sign-off runs below are partial (``signoff run --only`` with the layout, timing, clock,
+power and DRC groups, without the bench, coverage and mutant checks that CI runs), made to find what is left.
+
+Run top-r14b
+------------
+
+Run top-r14b took run top-r14-grt9's database (commit ed3ff36) through detailed routing at 8 threads: 7,328
+violations after the first iteration, 0 after the fifth, 18.9 minutes. The flow's final report gave +14.8 ps at SS
+and no TNS.
+
+The ECO stage on the SRAM clock offsets then found every one of the 16 offsets outside the plan (100 ps early at SS
+and 55 ps at FF, each within 20 ps): the SRAMs were clocked 131.0 to 168.3 ps ahead of the register mean at SS and
+79.3 to 111.3 ps at FF, the western SRAMs, furthest from the clock mux, the earliest. One pass of Vt swaps moved
+each branch by about 32 ps at SS and 10 ps at FF, and 10 of 16 stayed outside:
+
+.. code-block:: text
+
+   after pass 1
+     SRAM clock pin           SS (ps)   FF (ps)  within plan
+     u_history_ram0.u_ram/clk     135.9     101.6  neither
+     u_history_ram2.u_ram/clk     113.9      83.1  SS
+     u_history_ram3.u_ram/clk     101.1      71.7  SS and FF
+   FAIL 10 of 16 offsets outside the plan, Vt swaps on the routed wires, no routing, 0 min
+
+The clock tree step builds each SRAM branch ``TOP_MACRO_OFFSET`` plus ``TOP_MACRO_MARGIN`` ahead of the register
+mean with placement parasitics, 125 ps in all, because in release 1.3's top routing made the register tree faster
+against the branches. Here it made it slower: the register mean rose from 501.0 ps at the clock tree to 574.7 ps
+at global route, and the SRAMs from about 376 ps to 419 ps. Commit 7ade0c2 sets the margin to -25 ps.
+
+A partial sign-off of this routed top after its ECO stage (``--only`` as above, 4 cores) gave:
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 13 pins over; worst _14017_/D 0.3681 ns (at most 0.32)
+   FAIL  slack        fail setup/func/SS: -0.027239 ns (at least 0), dec_ready to
+                        u_arbiter.u_slice.dec_data[13]$_SDFFE_PN0P_/D; 37 of 6328 endpoints miss
+                      fail hold/func/FF: -0.001078 ns (at least 0), u_config.cfg_valid[2]$_SDFF_PN0_/QN to
+                        gen_column[1].u_kernel_ctrl.ctl_last$_SDFF_PN0_/SI; 1 of 6319 endpoints miss
+   FAIL  clocks       fail port_skew/func/SS/core_clk: 0.05855 ns (at most 0.05),
+                        u_receiver.beat_data[58]$_DFFE_PP_/CLK at 0.4523, mean 0.5109; 12 of 159 port registers over
+   PASS  placement, design, grid, crossings, parasitics, corners, power, constrained, exceptions, sdc, routing, lvs,
+         macros, ir
+
+The DRC and level checks had not finished when the database was replaced by run top-r14c's. What the three
+failures show:
+
+- ``dec_ready`` enters through three hold buffers (``hold8019``, ``hold8020``, ``hold8076``, about 110 ps at SS)
+  ahead of the port slice's gate and its 51-load buffer, so the path spends 430 ps of its 470 ps after the input
+  budget. The hold buffers answer the FF hold of the same input, which the port registers' early clocks make worse.
+- The port registers' clocks spread by 58.6 ps at SS against 50: the receiver's sequencer-bus registers in the
+  westmost column are clocked 59 ps ahead of the port register mean, since the register tree's root stands by the
+  clock mux in the east.
+- The slew misses are 13 signal pins, up to 368 ps, on nets that global route's repair left within its 20% margin.
+
+Run top-r14c
+------------
+
+The same placement with the margin at -25 ps (commit 7ade0c2). The clock tree put each SRAM 71.0 to 74.8 ps ahead
+of the register mean with 4 pads each, and global route's report gave the SRAMs 77 to 119 ps ahead at SS and 39 to
+70 ps at FF, inside the plan, but setup and hold short:
+
+.. code-block:: text
+
+   group         setup_ss    tns_ss    fail  setup_ff   hold_ss    fail   hold_ff    fail
+   core_clk         -12.2     -12.2       1     232.2      -0.9       1     -20.0       8
+   -12.2   1472.8  u_event_former.round[1]$_SDFFE_PN0P_/QN -> u_readback.data[1]$_DFFE_PP_/D
+   -20.0    327.6  u_readback.data[72]$_SDFFE_PP0P_/QN -> u_readback.data[76]$_SDFFE_PP0P_/SI     (hold at FF)
+
+   clock      sinks             count    ss_min    ss_max   ss_mean    ff_min    ff_max   ff_mean
+   core_clk   registers          2375     512.2     603.5     566.5     265.4     333.4     304.9
+   core_clk   SRAMs                 8     447.8     489.4     466.7     234.7     266.0     248.7
