@@ -646,3 +646,16 @@ reached.
      - 14,334 placed
      - \-
      - *Top of release 1.4 routed*
+   * - top-r14c
+     - qrd_top
+     - 3
+     - detailed route, ECO stage (PASS: 16 of 16 offsets within the plan), partial sign-off
+     - -5.3 (sign-off)
+     - -27.6 (sign-off)
+     - \-
+     - -15.8 (FF, sign-off)
+     - 0.099
+     - 0
+     - 14,334 placed
+     - \-
+     - *Top of release 1.4 routed*

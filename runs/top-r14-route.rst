@@ -74,3 +74,39 @@ of the register mean with 4 pads each, and global route's report gave the SRAMs 
    clock      sinks             count    ss_min    ss_max   ss_mean    ff_min    ff_max   ff_mean
    core_clk   registers          2375     512.2     603.5     566.5     265.4     333.4     304.9
    core_clk   SRAMs                 8     447.8     489.4     466.7     234.7     266.0     248.7
+
+Detailed routing took 19 minutes to 0 violations, and the flow's final report gave +3.6 ps at SS. The ECO stage
+found 4 of 16 offsets outside the plan, the four western SRAMs at FF (79.4 to 81.0 ps against 55), swapped one pass
+of cells to RVT on those four branches, and ended with all 16 within the plan:
+
+.. code-block:: text
+
+   after pass 1
+     SRAM clock pin           SS (ps)   FF (ps)  within plan
+     u_history_ram0.u_ram/clk      84.3      71.5  SS and FF
+     u_history_ram3.u_ram/clk      89.3      57.4  SS and FF
+     u_kernel_ram0.u_ram/clk       83.9      71.1  SS and FF
+     u_kernel_ram2.u_ram/clk       95.4      63.1  SS and FF
+   PASS 0 of 16 offsets outside the plan, Vt swaps on the routed wires, no routing, 0 min
+
+The same partial sign-off on the routed top after that stage (6 cores) passed everything but slack; port skew, the
+clock slew and the signal slews now pass:
+
+.. code-block:: text
+
+   FAIL  slack        fail setup/func/SS: -0.005314 ns (at least 0), dec_ready to
+                        u_arbiter.u_slice.dec_data[13]$_SDFFE_PN0P_/D; 10 of 6328 endpoints miss, by 0.02759 ns in all
+                      fail hold/func/FF: -0.015803 ns (at least 0), u_readback.data[72]$_SDFFE_PP0P_/QN to
+                        u_readback.data[76]$_SDFFE_PP0P_/SI; 8 of 6319 endpoints miss, by 0.09364 ns in all
+                      (the same hold misses at TT, -9.8 ps, and in shift mode)
+   PASS  placement, design, grid, crossings, parasitics, electrical, corners, power, macros, constrained, clocks,
+         exceptions, sdc, routing, lvs, ir
+
+The hold misses are scan inputs of the readback buffer between neighbouring leaves, 81 ps apart at FF: the
+capture leaf hangs behind a balance pad, and two hold buffers on the path give 26 ps. Global route's own report
+already read -20.0 ps there at FF, while the flow's hold repair in that stage had ended at +15.0 ps: the scan
+control repair that follows it (``grt_scan_controls.tcl``: 39 buffers in 38 nets, one cell resized, cells legalized
+again) undid it. Commit f83a8c8 repairs hold once more after that step (run top-r14d).
+
+``dec_ready`` still enters through two hold buffers and the port slice's 51-load buffer, and the path gave up
+27 ps between global route (+22.1 ps in run top-r14-grt9) and sign-off.
