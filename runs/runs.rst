@@ -659,3 +659,16 @@ reached.
      - 14,334 placed
      - \-
      - *Top of release 1.4 routed*
+   * - top-r14e
+     - qrd_top
+     - 3
+     - detailed route, ECO stage (PASS), partial sign-off
+     - -30.6 (sign-off)
+     - -628.7 (sign-off)
+     - \-
+     - +1.4 (sign-off)
+     - 0.099
+     - 0
+     - 14,334 placed
+     - 2,371.9
+     - *Top of release 1.4 routed*

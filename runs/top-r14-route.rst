@@ -106,7 +106,45 @@ The hold misses are scan inputs of the readback buffer between neighbouring leav
 capture leaf hangs behind a balance pad, and two hold buffers on the path give 26 ps. Global route's own report
 already read -20.0 ps there at FF, while the flow's hold repair in that stage had ended at +15.0 ps: the scan
 control repair that follows it (``grt_scan_controls.tcl``: 39 buffers in 38 nets, one cell resized, cells legalized
-again) undid it. Commit f83a8c8 repairs hold once more after that step (run top-r14d).
+again) undid it.
+
+Runs top-r14d and top-r14e
+--------------------------
+
+Run top-r14d (commit f83a8c8) repaired hold again between that step's repair and its incremental route. The repair
+found only 3 endpoints, and global route's report still read -17.6 ps at FF on the same scan inputs, so the damage
+comes from the legalization and the rerouting of the moved cells' nets, clock leaves among them. The run was stopped
+before detailed routing. Run top-r14e (commit f542f2c) repairs hold after that route, on the new routes, and routes
+the 34 added buffers the same way. Global route then ended with hold at +9.4 ps at FF and +41.2 ps at SS, and setup
+as in run top-r14c (-12.2 ps at SS on one readback path, which sign-off passed there):
+
+.. code-block:: text
+
+   group         setup_ss    tns_ss    fail  setup_ff   hold_ss    fail   hold_ff    fail
+   core_clk         -12.2     -12.2       1     232.2      41.2       0       9.4       0
+     9.4    383.1  u_lane2/res_score[23] -> u_event_former.lane_scores[119]$_DFFE_PP_/D     (hold at FF)
 
 ``dec_ready`` still enters through two hold buffers and the port slice's 51-load buffer, and the path gave up
 27 ps between global route (+22.1 ps in run top-r14-grt9) and sign-off.
+
+Detailed routing of run top-r14e took 7 iterations to 0 violations, and the flow's final report read -0.03 ps at
+SS. The ECO stage brought all 16 offsets within the plan in one pass of swaps (SS 83.3 to 97.0 ps, FF 56.7 to 72.5
+ps). The partial sign-off (without DRC, 10 cores) then passed hold (+1.4 ps) and everything else but setup:
+
+.. code-block:: text
+
+   FAIL  slack        fail setup/func/SS: -0.030607 ns (at least 0), dec_ready to
+                        u_arbiter.u_slice.dec_data[13]$_SDFFE_PN0P_/D; 39 of 6328 endpoints miss, by 0.6287 ns in all
+   PASS  placement, design, grid, parasitics, electrical, corners, crossings, macros, power, clocks, constrained,
+         exceptions, sdc, ir, lvs, routing, levels
+   figures: cell_area_um2=2371.9 power_mw=91.19 setup_slack_ns=-0.030607 hold_slack_ns=0.001431
+
+What is left
+------------
+
+- ``dec_ready`` into the port slice: -30.6 ps at sign-off in run top-r14e, -5.3 ps in run top-r14c. The path gives up
+  about 27 ps between global route and sign-off, and its input carries hold buffers. Not yet tried: a larger setup
+  margin on that input's paths at global route, LVT on the slice's gate and its 51-load buffer, or a scripted ECO on
+  the routed database.
+- The whole sign-off with the bench, coverage and mutants, DRC on run top-r14e, the project scripts on a release 1.4
+  top, the hand-off views, and the release build from a clean checkout.

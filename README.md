@@ -75,7 +75,7 @@ Main's sources are those of release 1.4, so `make signoff` on main builds releas
 | event latency with a READBACK under way | 26.940 ns against 28 ns | make readback-latency (CI), 0751fe7 |
 | lane layout and sign-off | SIGNOFF PASS with `--record` in the working build: 66.96 x 133.92 um, 5,545.2 um2 of cells (14.9% below release 1.3), setup +31.4 ps, hold +8.9 ps | lane-r14, 07308da |
 | top layout | 306.720 x 244.110 um. Global route with no overflow at +22.1 ps at SS and +10.1 ps hold at FF once the accepted trigger stayed in the westmost column and M6 and M7 took a 10% reduction; routed with 0 violations in 19 minutes (+14.8 ps in the flow's report). The SRAM offsets came out 131 to 168 ps at SS against 100, and the clock tree's margin now builds them later | top-r14-grt6 to top-r14-grt9, top-r14b, top-r14c; ed3ff36, 7ade0c2 |
-| top sign-off | partial runs: on top-r14b, setup -27.2 ps on `dec_ready` into the port slice, port skew 58.6 ps against 50, 13 slews over; on top-r14c, with the SRAM branches built later, the offsets, port skew and slews pass and only slack misses: setup -5.3 ps on `dec_ready` (10 endpoints) and hold -15.8 ps at FF on 8 scan inputs of the readback buffer. Placement, grid, routing, LVS, power and IR drop pass on both (record *Top of release 1.4 routed*) | top-r14b, ed3ff36; top-r14c, 7ade0c2 |
+| top sign-off | partial runs only (record *Top of release 1.4 routed*). Run top-r14e, with the SRAM branches built later and hold repaired again after global route's last legalization: offsets, port skew, slews, hold (+1.4 ps), placement, grid, routing, LVS, power and IR drop pass; setup misses by 30.6 ps on `dec_ready` into the port slice (39 endpoints). Run top-r14c passed DRC | top-r14e, f542f2c |
 | project scripts, hand-off views | not run on release 1.4 | |
 | release build from a clean checkout | not made. A trial clone at b79f298 rebuilt the lane with routed netlist, DEF and the three Liberty views equal to run lane-r14's, and its lane sign-off with `--record` gave SIGNOFF PASS, 27 passed; it was stopped in the top's detailed route, since its top was run top-r14b's | b79f298 |
 
