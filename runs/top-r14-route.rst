@@ -139,6 +139,10 @@ ps). The partial sign-off (without DRC, 10 cores) then passed hold (+1.4 ps) and
          exceptions, sdc, ir, lvs, routing, levels
    figures: cell_area_um2=2371.9 power_mw=91.19 setup_slack_ns=-0.030607 hold_slack_ns=0.001431
 
+.. image:: top-r14e.png
+
+The routed top of run top-r14e by unit (``make top-pictures`` on the database after the ECO stage).
+
 What is left
 ------------
 

@@ -7,12 +7,12 @@ sequencer and the QEC decoder. It is built in ASAP7 at 1.0 GHz as one top level,
 hardened channel partition, `qrd_lane`, and eight SRAM macros, with full scan. Each lane serves three tones, because
 four synthesized to more than twice the planned lane size (run record *Trial synthesis and the number of tones*).
 
-<img src="runs/top-r13.png" alt="routed qrd_top of release 1.3" width="420">
+<img src="runs/top-r14e.png" alt="routed qrd_top of release 1.4, run top-r14e, not signed off" width="420">
 
-The routed top of release 1.3 (run top-r13; its clean-checkout build, run top-rel13 at commit 8973760, gave the same
-layout), with its cells coloured by unit: the four lanes in a row along the south edge, the hard-blocked channels
-between them in red hatch, and each lane's kernel and history SRAMs above it with the top's logic between them.
-runs/top-r13-clock.png shows its clock tree by branch and runs/lane-r13.png the routed lane by unit.
+The routed top of release 1.4 as it stands (run top-r14e, commit f542f2c; not signed off), with its cells coloured
+by unit: the four lanes in a row along the south edge, each lane's kernel and history SRAMs above it, the receiver
+and configuration decoder in the westmost column and the event former, arbiter and port slice in the eastmost.
+runs/top-r13.png is release 1.3's signed-off top and runs/lane-r14.png the routed lane of release 1.4 by unit.
 
 ## Targets of release 1.3
 
@@ -63,10 +63,13 @@ every project script passed on them. Its top is release 1.2's routed top with th
 and its lane is release 1.2's lane. It builds from its own commit, as release 1.2 builds from ce9fa00. *Alzey-QRD
 release notes* gives every release with its commit, what changed and its verdicts.
 
-**Release 1.4 is in progress on main and is not signed off.** It shares the classifier's score multipliers and the
-tracker's arithmetic between the tones, adds spare cells at both levels, and gives both levels smaller outlines, with
-the function bit-exact with release 1.3 (*Alzey-QRD specification*, sections Classifier and tracker and Event latency).
-Main's sources are those of release 1.4, so `make signoff` on main builds release 1.4. Where it stands:
+**Release 1.4 is in progress on main and is not signed off.** Its lane signs off in the working build (run lane-r14,
+commit 07308da, SIGNOFF PASS with `--record`). Its top does not: the latest routed top (run top-r14e, commit f542f2c)
+misses setup by 30.6 ps at SS on `dec_ready` into the port slice, and no release build from a clean checkout has been
+made. It shares the classifier's score multipliers and the tracker's arithmetic between the tones, adds spare cells at
+both levels, and gives both levels smaller outlines, with the function bit-exact with release 1.3 (*Alzey-QRD
+specification*, sections Classifier and tracker and Event latency). Main's sources are those of release 1.4, so
+`make signoff` on main builds release 1.4. Where it stands:
 
 | item | state | run, commit |
 |---|---|---|
@@ -81,7 +84,7 @@ Main's sources are those of release 1.4, so `make signoff` on main builds releas
 
 The lane against release 1.3's, both routed (runs lane-rel13 at 8973760 and lane-r14 at 07308da; cells by unit from
 the unit pictures, runs/lane-r13.png and runs/lane-r14.png, other figures from sign-off). The top's column waits for
-its sign-off.
+its sign-off; its figures below come from the partial sign-off of run top-r14e (commit f542f2c) and are no verdict.
 
 | figure | release 1.3 | release 1.4 so far |
 |---|---|---|
@@ -91,6 +94,9 @@ its sign-off.
 | lane cell area | 6,519.1 um2 | 5,545.2 um2 (-14.9%) |
 | lane outline | 72.9 x 145.8 um | 66.96 x 133.92 um |
 | top die | 330.804 x 256.014 um | 306.720 x 244.110 um (-11.6%), not yet signed off |
+| top cell area (sign-off) | 2,374.4 um2 (top-rel13) | 2,371.9 um2 with 252 spare cells (top-r14e, partial) |
+| top power at the workload, with its lanes | 97.6 mW (top-rel13) | 91.2 mW (top-r14e, partial) |
+| top setup at SS, hold (sign-off) | +22.0 ps, +4.8 ps (top-rel13) | -30.6 ps on `dec_ready`, +1.4 ps (top-r14e, partial) |
 | lane power at the workload | 15.87 mW | 14.45 mW |
 | lane setup at SS, hold at FF (func / shift) | +15.3 ps, +7.6 / +7.6 ps | +31.4 ps, +10.2 / +8.9 ps |
 | event latency, workload | 21.7 ns | 21.7 ns (lane bench); worst with a READBACK under way 26.940 ns |
