@@ -672,3 +672,16 @@ reached.
      - 14,334 placed
      - 2,371.9
      - *Top of release 1.4 routed*
+   * - top-r14e-signoff
+     - qrd_top
+     - 3
+     - whole sign-off with ``--record``: SIGNOFF FAIL (slack, gatesim)
+     - -30.6
+     - -628.7
+     - \-
+     - +1.4
+     - 0.099
+     - 0
+     - 14,334 placed
+     - 2,371.9
+     - *Top of release 1.4 routed*

@@ -143,6 +143,31 @@ ps). The partial sign-off (without DRC, 10 cores) then passed hold (+1.4 ps) and
 
 The routed top of run top-r14e by unit (``make top-pictures`` on the database after the ECO stage).
 
+Whole sign-off of run top-r14e
+------------------------------
+
+``signoff run signoff/qrd_top.toml --record -j 12`` on the same database, every check included (lane from run
+lane-r14 under build/signoff). Its verdict and failures, as the tool wrote them:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 39 s
+           fail setup/func/SS: -0.030607 ns (at least 0), dec_ready to u_arbiter.u_slice.dec_data[13]$_SDFFE_PN0P_/D;
+           39 of 6328 endpoints miss, by 0.6287 ns in all
+   FAIL  gatesim      0 of 20 items passed, 72 s
+           fail synth/test=workload: fails from seed1, seed3: %Error: qrd_classifier.sv:151: Assertion failed in
+           qrd_tb.dut.u_u_lane0.u_classifier: two passes enter the shared multipliers: sum 011, bias 111
+           (the same for all ten tests, on the synthesized and on the routed netlist)
+   SIGNOFF FAIL qrd_top (not signed off): 27 passed; failed: gatesim, slack; not applicable: frozen, antenna,
+   rebuilt, faults, record
+
+Bench, coverage, mutants, DRC, LVS, equivalence, clocks, power and IR drop pass. The gate-level failure comes at
+1 ns, the first clock edge: with a random power-up state (seeds 1 and 3) the top's reset synchronizer still reads
+released when the lanes first sample it, and the classifier's pass registers hold random bits, so the assertion
+added in release 1.4 fires before any reset has reached it. The RTL bench, the other seeds and the lane's own
+gate-level runs (run lane-r14) pass. Both failures stand in signoff/pending, one row for each item, and the run
+rewrote the qrd_top rows of runs/signoff.csv with its figures (release 1.3's top stays under qrd_top_eco).
+
 What is left
 ------------
 
@@ -150,5 +175,6 @@ What is left
   about 27 ps between global route and sign-off, and its input carries hold buffers. Not yet tried: a larger setup
   margin on that input's paths at global route, LVT on the slice's gate and its 51-load buffer, or a scripted ECO on
   the routed database.
-- The whole sign-off with the bench, coverage and mutants, DRC on run top-r14e, the project scripts on a release 1.4
-  top, the hand-off views, and the release build from a clean checkout.
+- The classifier's pass assertion at power-up in the top's gate-level runs: it needs to wait for a reset that has
+  reached the lane, without changing the synthesized lane.
+- The project scripts on a release 1.4 top, the hand-off views, and the release build from a clean checkout.

@@ -64,9 +64,10 @@ and its lane is release 1.2's lane. It builds from its own commit, as release 1.
 release notes* gives every release with its commit, what changed and its verdicts.
 
 **Release 1.4 is in progress on main and is not signed off.** Its lane signs off in the working build (run lane-r14,
-commit 07308da, SIGNOFF PASS with `--record`). Its top does not: the latest routed top (run top-r14e, commit f542f2c)
-misses setup by 30.6 ps at SS on `dec_ready` into the port slice, and no release build from a clean checkout has been
-made. It shares the classifier's score multipliers and the tracker's arithmetic between the tones, adds spare cells at
+commit 07308da, SIGNOFF PASS with `--record`). Its top does not: the whole sign-off of the latest routed top (run
+top-r14e, commit f542f2c) gave SIGNOFF FAIL, 27 passed, with setup 30.6 ps short at SS on `dec_ready` into the port
+slice and the gate-level runs stopped at power-up by the classifier's pass assertion (signoff/pending lists both), and
+no release build from a clean checkout has been made. It shares the classifier's score multipliers and the tracker's arithmetic between the tones, adds spare cells at
 both levels, and gives both levels smaller outlines, with the function bit-exact with release 1.3 (*Alzey-QRD
 specification*, sections Classifier and tracker and Event latency). Main's sources are those of release 1.4, so
 `make signoff` on main builds release 1.4. Where it stands:
@@ -78,7 +79,7 @@ specification*, sections Classifier and tracker and Event latency). Main's sourc
 | event latency with a READBACK under way | 26.940 ns against 28 ns | make readback-latency (CI), 0751fe7 |
 | lane layout and sign-off | SIGNOFF PASS with `--record` in the working build: 66.96 x 133.92 um, 5,545.2 um2 of cells (14.9% below release 1.3), setup +31.4 ps, hold +8.9 ps | lane-r14, 07308da |
 | top layout | 306.720 x 244.110 um. Global route with no overflow at +22.1 ps at SS and +10.1 ps hold at FF once the accepted trigger stayed in the westmost column and M6 and M7 took a 10% reduction; routed with 0 violations in 19 minutes (+14.8 ps in the flow's report). The SRAM offsets came out 131 to 168 ps at SS against 100, and the clock tree's margin now builds them later | top-r14-grt6 to top-r14-grt9, top-r14b, top-r14c; ed3ff36, 7ade0c2 |
-| top sign-off | partial runs only (record *Top of release 1.4 routed*). Run top-r14e, with the SRAM branches built later and hold repaired again after global route's last legalization: offsets, port skew, slews, hold (+1.4 ps), placement, grid, routing, LVS, power and IR drop pass; setup misses by 30.6 ps on `dec_ready` into the port slice (39 endpoints). Run top-r14c passed DRC | top-r14e, f542f2c |
+| top sign-off | SIGNOFF FAIL with `--record`, 27 passed: setup -30.6 ps at SS on `dec_ready` into the port slice (39 endpoints), and gatesim 0 of 20, the classifier's pass assertion firing at the first clock edge from a random power-up state (seeds 1 and 3); hold +1.4 ps, offsets, port skew, slews, bench, coverage, mutants, DRC, LVS, power and IR drop pass (record *Top of release 1.4 routed*) | top-r14e, f542f2c |
 | project scripts, hand-off views | not run on release 1.4 | |
 | release build from a clean checkout | not made. A trial clone at b79f298 rebuilt the lane with routed netlist, DEF and the three Liberty views equal to run lane-r14's, and its lane sign-off with `--record` gave SIGNOFF PASS, 27 passed; it was stopped in the top's detailed route, since its top was run top-r14b's | b79f298 |
 
