@@ -152,6 +152,10 @@ build machine.
   under way, against 28 ns. At four tones it is exactly 28 ns, so the four-tone derivative also needs the top to hold
   back READBACK and ERROR packets before a round's last result, or a cycle saved in the top (*Alzey-QRD
   specification*, section Event latency).
+- The classifier's assertion that no two passes enter the shared multipliers fires at the first clock edge of the
+  top's gate-level runs from a random power-up state (seeds 1 and 3 of every test, run top-r14e), before the top's
+  reset synchronizer has reached the lanes. It checks whenever the lane's reset reads released, and does not wait for
+  a reset to have been seen.
 - The classifier's last stage puts the 67-bit carry-propagate add, the shift and the saturation in one cycle. It
   placed at -14.5 ps until the fit check moved beside the shifter, and the routed lane now has +31.4 ps on it (run
   lane-r14); a slower corner or a later change has only the top's hold-back of READBACK and ERROR packets to fall back
