@@ -144,14 +144,14 @@ module qrd_classifier
   // A pass that collides with another one on the multipliers gives a wrong score or bias. Centroids change only
   // between readouts or by the tracker, early enough for the bias passes to end before the next window's first pass.
   assign passes = {sum_enter, bias_enter};
-
+`ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((passes & (passes - 1'b1)) == '0)
         else $error("two passes enter the shared multipliers: sum %b, bias %b", sum_enter, bias_enter);
     end
   end
-
+`endif
   // pass steps
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -368,5 +368,24 @@ module qrd_classifier
       res_status <= sum_marked;
     end
   end
+
+  // The pass check in simulation starts after the first reset, since until then the pass registers hold their
+  // power-up state: in a gate-level run of the top the lanes' reset can read released at the first edges, before
+  // the reset synchronizer ahead of it has been cleared. Synthesis leaves assertions out and reads the check in its
+  // first form above, at its first lines, so that the lane's netlist stays as it was.
+`ifndef SYNTHESIS
+  logic pass_check_armed;
+
+  initial pass_check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_check_armed <= 1'b1;
+    end else if (pass_check_armed) begin
+      assert ((passes & (passes - 1'b1)) == '0)
+        else $error("two passes enter the shared multipliers: sum %b, bias %b", sum_enter, bias_enter);
+    end
+  end
+`endif
 
 endmodule
