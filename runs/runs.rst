@@ -685,3 +685,17 @@ reached.
      - 14,334 placed
      - 2,371.9
      - *Top of release 1.4 routed*
+   * - top-r14f
+     - qrd_top
+     - 3
+     - ECO stage with Vt swaps on run top-r14e's routed top, whole sign-off with ``--record``: SIGNOFF FAIL (levels
+       only, the lane's sign-off older than the classifier's change)
+     - +22.3 (sign-off)
+     - 0
+     - \-
+     - +1.4 (sign-off)
+     - 0.099
+     - 0
+     - 14,334 placed
+     - 2,371.9
+     - *Top of release 1.4 routed*

@@ -25,7 +25,7 @@ qrd_top,hold_slack_ns,0.001431
 qrd_top,max_delays_ns,13
 qrd_top,period_ns,1
 qrd_top,power_mw,91.1898
-qrd_top,setup_slack_ns,-0.030607
+qrd_top,setup_slack_ns,0.02231
 qrd_top,synth_cells,12989
 qrd_top,timed_endpoints,12863
 qrd_top,wire_length_um,388207

@@ -168,13 +168,52 @@ added in release 1.4 fires before any reset has reached it. The RTL bench, the o
 gate-level runs (run lane-r14) pass. Both failures stand in signoff/pending, one row for each item, and the run
 rewrote the qrd_top rows of runs/signoff.csv with its figures (release 1.3's top stays under qrd_top_eco).
 
+Run top-r14f
+------------
+
+Run top-r14f is run top-r14e's routed top taken again through the ECO stage at commit b61cbf9, which adds a step of
+Vt swaps for setup and hold after the offset step (``flow/top/eco_swaps.tcl``), and whose RTL arms the classifier's
+pass check at the first reset in simulation; synthesis reads that check as before, and the lane's netlist came out
+equal to run lane-r14's apart from the source paths in its attributes. The offset step passed as in run top-r14e. The
+swap step's own extraction read setup at SS worse on the receiver's path to column 3's kernel address (-0.03 ps)
+than on ``dec_ready``, and two passes took both to +22.3 ps:
+
+.. code-block:: text
+
+   setup pass 1: 20 endpoints under the setup target, worst -0.03 ps at
+     gen_column[3].u_kernel_ctrl.sram_addr[1]$_SDFFE_PN0P_/D; 6 cells to LVT: _19497_, hold8264, hold8265,
+     hold8837, input267, place4219
+   setup pass 2: 6 endpoints under the setup target, worst -0.03 ps at
+     gen_column[3].u_kernel_ctrl.sram_addr[1]$_SDFFE_PN0P_/D; 4 cells to LVT: _14868_, place4062, place5025, wire8777
+   after setup pass 2
+     setup  at SS, func  worst    22.31 ps, 0 endpoints under the target
+     hold   at FF, func  worst     1.43 ps, 3 endpoints under the target
+   hold pass 1: 3 endpoints under the hold target, and no cell of that Vt on their paths
+   FAIL 10 cells to LVT and 0 to RVT; worst setup 22.31 ps at SS with 0 endpoints under the target, worst hold
+     1.43 ps at FF with 3 under the target, 1 min
+
+The step's FAIL is its own hold target of +5 ps: the three hold endpoints are write-data pins of
+``u_kernel_ram1`` behind one RVT inverter each, where a Vt swap cannot add delay. ``signoff run
+signoff/qrd_top.toml --record -j 8`` on the result:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 44 s
+   PASS  gatesim      20 of 20 items passed, 225 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail qrd_lane: build/signoff/qrd_lane/report.json says PASS, but changed since: rtl/qrd_classifier.sv
+   SIGNOFF FAIL qrd_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt,
+   faults, record
+   figures: cell_area_um2=2371.9 power_mw=91.19 setup_slack_ns=0.02231 hold_slack_ns=0.001431
+
+Every check of the top passes, bench, coverage, mutants, DRC, LVS and the gate-level runs among them. The one
+failure is the check of levels: the lane's sign-off in the working build (run lane-r14) is older than the change
+to ``rtl/qrd_classifier.sv``, and the lane's sign-off was not run again here, since the release build from a clean
+checkout runs both levels.
+
 What is left
 ------------
 
-- ``dec_ready`` into the port slice: -30.6 ps at sign-off in run top-r14e, -5.3 ps in run top-r14c. The path gives up
-  about 27 ps between global route and sign-off, and its input carries hold buffers. Not yet tried: a larger setup
-  margin on that input's paths at global route, LVT on the slice's gate and its 51-load buffer, or a scripted ECO on
-  the routed database.
-- The classifier's pass assertion at power-up in the top's gate-level runs: it needs to wait for a reset that has
-  reached the lane, without changing the synthesized lane.
+- Hold at FF is +1.4 ps at sign-off on ``u_kernel_ram1``'s write data, short of the flow's +5 ps aim; the swap step
+  cannot add delay there, and a hold buffer needs a routing ECO.
 - The project scripts on a release 1.4 top, the hand-off views, and the release build from a clean checkout.
