@@ -184,7 +184,13 @@ dict for {phase settings} $phases {
       note "$phase pass $pass: no endpoint under the $phase target"
       break
     }
-    set chosen [choose $found $from]
+    # A cell that the other phase swapped stays as it is, so that the phases never undo each other.
+    set chosen {}
+    foreach name [choose $found $from] {
+      if {$name ni [dict get $swapped setup] && $name ni [dict get $swapped hold]} {
+        lappend chosen $name
+      }
+    }
     if {![llength $chosen]} {
       note ""
       note "$phase pass $pass: [llength $found] endpoints under the $phase target, and no cell of that Vt on their\
