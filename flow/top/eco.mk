@@ -1,6 +1,5 @@
-# qrd_top ECO stage on the routed database, in three steps of Vt swaps on the routed wires: the lanes' clock branch
-# and the early leaves of the register tree brought back to the clock tree's plan, the SRAM clock offsets brought to
-# the offset schedule, then setup and hold brought to their targets
+# qrd_top ECO stage on the routed database: the SRAM clock offsets brought to the offset schedule, then setup and hold
+# brought to their targets by Vt swaps
 
 # The stage writes 6_1_fill.odb of its own flow variant, and the flow's final report and GDS steps write 6_final.odb,
 # .def, .v, .spef and .gds from it, which sign-off reads.
@@ -11,12 +10,6 @@ TOP_FINAL_RESULTS = $(TOP_ECO_RESULTS)
 TOP_ECO_WORK = $(TOP_WORK)/eco/$(TOP_ECO_VARIANT)
 TOP_ECO_PASSES ?= 3
 TOP_ECO_SWAP_PASSES ?= 3
-# The lanes' branch is slowed if the lanes lead their place by more than this on average, and a leaf whose registers
-# all lead the register mean by more than TOP_ECO_LEAF_LEAD (ps at SS).
-TOP_ECO_LANE_TOLERANCE ?= 20
-TOP_ECO_LEAF_LEAD ?= 45
-# the lanes' place: the mean insertion of the routed lane's registers, from the layout settings
-TOP_ECO_LANE_INSERTION := $(shell sed -n 's/^export TOP_LANE_MEAN_INSERTION = //p' $(TOP_FLOW)/layout.mk)
 # 0: Vt swaps on the routed wires alone; 1: pads, sizes and moves, with an incremental route after each pass
 TOP_ECO_METAL ?= 0
 # Sign-off's SPEF of each corner, if given, is measured ahead of the stage's own extraction.
@@ -24,16 +17,10 @@ TOP_ECO_SPEF_SS ?=
 TOP_ECO_SPEF_FF ?=
 TOP_ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_1_fill.sdc $(TOP_LANE_FILES) \
-  $(addprefix $(TOP_FLOW)/,eco.mk eco_clocks.tcl eco_offsets.tcl eco_measure.tcl eco_extract.tcl eco_swaps.tcl \
-    eco_timing.tcl layout.mk) \
+TOP_ECO_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_LANE_FILES) \
+  $(addprefix $(TOP_FLOW)/,eco.mk eco_offsets.tcl eco_measure.tcl eco_extract.tcl eco_swaps.tcl eco_timing.tcl) \
   $(addprefix $(TOP_ROOT)/constraints/,qrd_top_func.sdc qrd_top_shift.sdc)
-TOP_ECO_CLOCKS_ODB = $(TOP_ECO_WORK)/clocks.odb
-TOP_ECO_CLOCKS_ENV = ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_BASE_SPEF=$(TOP_RESULTS)/6_final.spef \
-  ECO_CLOCKS_ODB=$(TOP_ECO_CLOCKS_ODB) ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_WORK=$(TOP_ECO_WORK) \
-  ECO_LANE_INSERTION=$(TOP_ECO_LANE_INSERTION) ECO_LANE_TOLERANCE=$(TOP_ECO_LANE_TOLERANCE) \
-  ECO_LEAF_LEAD=$(TOP_ECO_LEAF_LEAD) LANE_VIEWS=$(TOP_LANE_VIEWS) PLATFORM_DIR=$(TOP_ECO_PLATFORM)
-TOP_ECO_ENV = ECO_BASE_ODB=$(TOP_ECO_CLOCKS_ODB) ECO_BASE_SDC=$(TOP_RESULTS)/6_1_fill.sdc \
+TOP_ECO_ENV = ECO_BASE_ODB=$(TOP_RESULTS)/6_final.odb ECO_BASE_SDC=$(TOP_RESULTS)/6_1_fill.sdc \
   ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_WORK=$(TOP_ECO_WORK) ECO_PASSES=$(TOP_ECO_PASSES) \
   ECO_SWAP_PASSES=$(TOP_ECO_SWAP_PASSES) ECO_METAL=$(TOP_ECO_METAL) \
   ECO_SPEF_SS=$(TOP_ECO_SPEF_SS) ECO_SPEF_FF=$(TOP_ECO_SPEF_FF) LANE_VIEWS=$(TOP_LANE_VIEWS) \
@@ -45,18 +32,12 @@ TOP_ECO_ENV = ECO_BASE_ODB=$(TOP_ECO_CLOCKS_ODB) ECO_BASE_SDC=$(TOP_RESULTS)/6_1
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/6_final.gds top-force
-	$(call top_stamp,$(TOP_ECO_INPUTS),passes $(TOP_ECO_PASSES) $(TOP_ECO_SWAP_PASSES) clocks \
-	  $(TOP_ECO_LANE_INSERTION) $(TOP_ECO_LANE_TOLERANCE) $(TOP_ECO_LEAF_LEAD) metal $(TOP_ECO_METAL) \
-	  spef $(TOP_ECO_SPEF_SS) $(TOP_ECO_SPEF_FF))
+	$(call top_stamp,$(TOP_ECO_INPUTS),passes $(TOP_ECO_PASSES) $(TOP_ECO_SWAP_PASSES) metal $(TOP_ECO_METAL) spef $(TOP_ECO_SPEF_SS) $(TOP_ECO_SPEF_FF))
 
 # A pass that leaves the offsets outside the plan still writes its database and report. Only a detailed route
 # that ends with violations, or a crash, stops the stage.
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.sha256
 	@mkdir -p $(TOP_ECO_WORK) $(TOP_ECO_RESULTS)
-	[ -n "$(TOP_ECO_LANE_INSERTION)" ] || { echo "TOP_LANE_MEAN_INSERTION not found in $(TOP_FLOW)/layout.mk"; exit 1; }
-	$(TOP_ECO_CLOCKS_ENV) openroad -threads 4 -no_splash -exit $(TOP_FLOW)/eco_clocks.tcl \
-	  > $(TOP_ECO_WORK)/eco_clocks.log 2>&1 || { tail -20 $(TOP_ECO_WORK)/eco_clocks.log; exit 1; }
-	cat $(TOP_ECO_RESULTS)/eco_clocks.txt
 	$(TOP_ECO_ENV) openroad -threads 4 -no_splash -exit $(TOP_FLOW)/eco_offsets.tcl > $(TOP_ECO_WORK)/eco.log 2>&1 \
 	  || { tail -20 $(TOP_ECO_WORK)/eco.log; exit 1; }
 	cat $(TOP_ECO_RESULTS)/eco_offsets.txt

@@ -5,9 +5,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # clock tree
 # The SRAM and lane clock pins are taken off the tree while it is built. The SRAMs go back TOP_MACRO_OFFSET (ps at SS)
-# ahead of the registers, and each lane TOP_LANE_INSERTION ahead, which allows for the mean core_clk arrival at the
-# routed lane's registers from its pin at SS with its own parasitics, TOP_LANE_MEAN_INSERTION (198 to 269 ps, mean
-# 239 ps, run lane-r14), and for the later register tree after routing (below).
+# ahead of the registers, and each lane TOP_LANE_INSERTION ahead: the mean core_clk arrival at the routed lane's
+# registers from its pin at SS with its own parasitics (198 to 269 ps, mean 239 ps, run lane-r14).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # The top's registers stand thinly between the macros, and leaf clusters of up to 50 um left 677 of its 2,231
@@ -28,13 +27,7 @@ export TOP_MACRO_OFFSET = 100
 # SS and 10 at FF, left 10 of 16 outside the plan. At -25 ps the routed offsets should come to about 82 to 119 ps at
 # SS, inside the plan, with the western SRAMs' FF offsets left for the swaps.
 export TOP_MACRO_MARGIN = -25
-# Routing makes the register tree later than placement parasitics show, and the lanes' branches not: in run top-r14f
-# the registers' mean came 44 ps later at SS than the tree step built it (501 ps), and the lanes led their place by
-# 47.8 ps on average, which put the flat core_clk skew at 125.4 ps against 100. The lanes are therefore built
-# 45 ps later than their mean internal insertion alone would place them. The ECO stage's clock step measures the
-# routed lanes against TOP_LANE_MEAN_INSERTION.
-export TOP_LANE_MEAN_INSERTION = 240
-export TOP_LANE_INSERTION = 195
+export TOP_LANE_INSERTION = 240
 # repair after the clock tree and at global route keeps 20 ps of setup in hand
 export SETUP_SLACK_MARGIN = 20
 
