@@ -3,8 +3,43 @@ Alzey-QRD release notes
 
 A release of Alzey-QRD is one commit of this repository whose two levels, ``qrd_lane`` and ``qrd_top``, were built and
 judged by the sign-off command. Each section below gives a release's commit, what changed and its verdicts, each as it
-came out, newest first. Figures name the run in runs/ that made them. Release 1.4, which shares the classifier and
-tracker arithmetic between the tones, is in progress on main and has no section yet.
+came out, newest first. Figures name the run in runs/ that made them.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit b1fa6af. Both levels gave SIGNOFF PASS with ``--record`` and ``--release`` from a clean
+checkout (runs lane-rel14 and top-rel14, record *Clean-checkout build of release 1.4*). One target of the project's
+own is missed: flat timing puts the core_clk skew at 125.4 ps at SS against 100, so ``make signoff`` exits with an
+error on that script.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.4 is an area recovery with the function unchanged and bit-exact with release 1.3 on the locked bench
+(*Alzey-QRD design review*, rows AR1 to AR4):
+
+- The classifier's score multipliers and the tracker's arithmetic are shared by the tones in turn (*Alzey-QRD
+  specification*, section Classifier and tracker), which takes the lane from 45,940 to 36,968 synthesized cells and
+  its routed cell area from 6,519.1 to 5,545.2 um2 (-14.9%). The results of all tones arrive at s + T + 2.
+- Both levels carry spare-cell groups, about 1% of their cell area.
+- The lane's outline is 66.96 x 133.92 um and the top's die 306.720 x 244.110 um (-11.6%), with the receiver and
+  configuration decoder in the westmost column and the event former, arbiter and port slice in the eastmost.
+- The classifier's check that no two passes enter the shared multipliers in one cycle starts at the first reset in
+  simulation, so that the top's gate-level runs from a random power-up state pass; synthesis reads it as before.
+- The top's ECO stage gains a step of Vt swaps for setup and hold after the SRAM offset step; in release 1.4 it
+  swaps ten cells to LVT on ``dec_ready``'s path into the port slice and on the receiver's path to column 3's kernel
+  address, and takes setup at SS from -30.6 ps (run top-r14e) to +22.3 ps.
+
+The README's table *Release 1.4 against release 1.3* gives the figures side by side.
+
+What is open
+~~~~~~~~~~~~
+
+The core_clk skew: routing made the top's register tree 44 ps later than the clock tree step built it, and its
+eastern branch far more, while the lanes' branches stayed. Two repairs were tried and backed out, one on hold at the
+lanes' scan inputs and one on the SRAM offsets and the converter bus (record *Top of release 1.4 routed*). Hold at FF
+on the top is +1.4 ps.
 
 Release 1.3
 -----------
@@ -89,6 +124,116 @@ What ran for release 1.3 in the working build, at the commits that name it, each
        ``offset-table-bad``, ``targets-bad``
      - every check passed and each rejected its bad input; flat timing: setup +15.3 ps at SS (inside a lane), hold
        +7.1 ps at FF, core_clk insertion 537.6 ps and skew 76.5 ps, all 8 SRAM offsets within plan
+
+Targets
+~~~~~~~
+
+Release 1.3's targets table, as the README gave it while release 1.3 was the latest. Figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties, routed and extracted, unless named. Every top
+figure rests on the SRAMs' typical-only model, so those are estimates. Runs lane-rel13 and top-rel13 are release
+1.3's build from a clean checkout at commit 8973760 by ``make -j4 signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run, commit
+   * - core_clk setup, lane
+     - 1.0 GHz
+     - +15.3 ps (sign-off)
+     - lane-rel13, 8973760
+   * - hold, lane
+     - 0 ps
+     - +29.6 / +19.9 / +7.6 ps at SS / TT / FF functional, +19.1 / +12.6 / +7.6 ps shift (sign-off)
+     - lane-rel13, 8973760
+   * - core_clk setup, top
+     - 1.0 GHz
+     - +22.0 ps (sign-off) after the ECO's buffer on the slice gate's wire; +5.4 ps in release 1.2 (run top-route8,
+       commit c10970d)
+     - top-rel13, 8973760
+   * - hold, top
+     - 0 ps
+     - +28.0 / +17.7 / +7.1 ps at SS / TT / FF functional, +22.6 / +13.7 / +4.8 ps shift (sign-off); the same in flat
+       timing at SS and FF; converter bus in shift at FF +12.0 ps (flat)
+     - top-rel13, 8973760
+   * - adc_clk setup
+     - 500 MHz
+     - +928.2 ps (flat, worst lane)
+     - top-rel13, 8973760
+   * - lane rate
+     - at least 2 GS/s
+     - 2.000 GS/s
+     - bench run workload on the fixed RTL, top-rel13, 8973760
+   * - last sample to event
+     - at most 28 ns
+     - 21.7 ns
+     - bench run workload on the fixed RTL, top-rel13, 8973760
+   * - lane outline
+     - 72.9 x 145.8 um, frozen
+     - 72.9 x 145.8 um, starting utilization 62.08%
+     - lane-rel13, 8973760 (make targets-lane)
+   * - plain top channels
+     - at most 8 um
+     - 7.884 um, no cell in a channel
+     - top-rel13, 8973760 (make targets-top)
+   * - SLVT share
+     - at most 28% a level
+     - 0% lane, 0% top
+     - lane-rel13, 8973760; top-rel13, 8973760
+   * - core_clk insertion from the top pin
+     - at most 600 ps
+     - 537.6 ps (flat)
+     - top-rel13, 8973760
+   * - core_clk skew
+     - at most 100 ps
+     - 76.5 ps: top registers 491.1 to 537.6 ps, lanes' 461.0 to 524.6 ps (flat)
+     - top-rel13, 8973760
+   * - port skew
+     - at most 50 ps
+     - 21.6 ps (sign-off)
+     - top-rel13, 8973760
+   * - adc_clkN insertion, skew
+     - 350 ps, 80 ps
+     - 153.9 ps, 3.7 ps (flat)
+     - top-rel13, 8973760
+   * - register clock slew
+     - 60 ps
+     - 28.0 ps lane, 30.6 ps top (sign-off, TT)
+     - lane-rel13, 8973760; top-rel13, 8973760
+   * - scheduled offsets
+     - at most 150 ps, within 20 ps of plan
+     - all 8 within plan at both corners: SS 86.9 to 97.3 ps (plan 100), FF 57.5 to 70.3 ps (plan 55), measured by the
+       offset stage after the ECO and by flat timing
+     - top-rel13, 8973760 (make top-fix, make flat-timing)
+   * - hold buffers
+     - at most 8% lane, 10% top
+     - 2.57% lane, 5.99% top
+     - lane-rel13, 8973760; top-rel13, 8973760 (make targets-lane, targets-top)
+   * - static IR drop
+     - 1% lane, 2% top, 3% both
+     - 0.221% lane, 0.439% top, 0.660% both
+     - lane-rel13, 8973760; top-rel13, 8973760
+   * - power at the workload
+     - none
+     - 15.87 mW a lane, 97.6 mW the top with its lanes (89.3 mW of it in the lanes and SRAMs, the SRAMs' 25.8 mW an
+       estimate)
+     - lane-rel13, 8973760; top-rel13, 8973760
+   * - port budgets
+     - 0.9/0.2, 0.45, 0.5, 0.55 ns
+     - met at sign-off on both levels and in flat timing
+     - lane-rel13, 8973760; top-rel13, 8973760
+   * - cells
+     - 54,000 lane, 32,000 top (27,000 and 16,000 planned)
+     - 45,940 and 12,856 synthesized
+     - lane-rel13, 8973760; top-rel13, 8973760
+
+The testbenches reach 99.4% of the lane RTL's lines and 98.5% of its branches, and 99.7% and 99.4% of the top's
+on the fixed RTL (sign-off's coverage check in runs lane-rel13 and top-rel13, commit 8973760). The mutant check
+catches 30 of 30 and 19 of 20 at the top (the tool set one more mutant aside), and 30 of 30 and 20 of 20 at the lane
+with the lane-alone bench, which a release does not count (29 of 30 and 19 of 20 without it, in the lane's
+``--release`` run). See *Alzey-QRD verification*.
 
 Verdicts from a clean checkout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -799,6 +799,14 @@ assertion must stay silent and three results must come for three windows. With t
 pass meets the next window's first sum pass in cycle 16, and the assertion must fire. ``make pass-collision`` runs both
 cases in CI. Every bench runs at three tones, so the assertion never sees the four-tone schedule.
 
+In simulation the assertion checks only after the classifier has seen its first reset. In the top's gate-level runs
+from a random power-up state (seeds 1 and 3 of every test, run top-r14e) the lanes' reset read released at the first
+edges, before the top's reset synchronizer had been cleared, and the check fired on the pass registers' power-up bits.
+Synthesis leaves assertions out and reads the check in its first form at its first lines, so the lane's netlist did not
+change (runs lane-r14 and lane-rel14 are byte-equal). With it, the top's gate-level runs pass 20 of 20 (runs top-r14f
+and top-rel14), and ``make pass-collision`` still sees the assertion fire on the collision. The case where a pass
+collision comes before the first reset is not checked, since the pass registers hold no defined value then.
+
 Project checks
 --------------
 

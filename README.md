@@ -7,103 +7,88 @@ sequencer and the QEC decoder. It is built in ASAP7 at 1.0 GHz as one top level,
 hardened channel partition, `qrd_lane`, and eight SRAM macros, with full scan. Each lane serves three tones, because
 four synthesized to more than twice the planned lane size (run record *Trial synthesis and the number of tones*).
 
-<img src="runs/top-r14e.png" alt="routed qrd_top of release 1.4, run top-r14e, not signed off" width="420">
+<img src="runs/top-rel14.png" alt="routed qrd_top of release 1.4, run top-rel14" width="420">
 
-The routed top of release 1.4 as it stands (run top-r14e, commit f542f2c; not signed off), with its cells coloured
-by unit: the four lanes in a row along the south edge, each lane's kernel and history SRAMs above it, the receiver
-and configuration decoder in the westmost column and the event former, arbiter and port slice in the eastmost.
-runs/top-r13.png is release 1.3's signed-off top and runs/lane-r14.png the routed lane of release 1.4 by unit.
+The routed top of release 1.4 (run top-rel14, commit b1fa6af), with its cells coloured by unit: the four lanes in a
+row along the south edge, each lane's kernel and history SRAMs above it, the receiver and configuration decoder in the
+westmost column and the event former, arbiter and port slice in the eastmost. runs/lane-r14.png is the routed lane by
+unit, and runs/top-r13.png release 1.3's top.
 
-## Targets of release 1.3
+## Targets of release 1.4
 
-This is release 1.3's table, and release 1.4's will replace it. Figures are at the slow corner (SS, 0.63 V, 100 C)
-with 5% OCV and the specification's uncertainties, routed and extracted, unless named. Every top figure rests on the
-SRAMs' typical-only model, so those are estimates. Each figure names the run in [runs/](runs/runs.rst) that made it and
-the commit at which it ran. Runs lane-rel13 and top-rel13 are release 1.3's build from a clean checkout at commit
-8973760 by `make -j4 signoff`, whose sign-off and project scripts gave every figure below, and its pending list was
-empty. Not signed off, since nothing here checks it: timing in scan capture and of `scan_en` changes, dynamic IR drop,
-crosstalk, and any figure through the SRAMs beyond their typical-only model (*Alzey-QRD integration notes*, section
-What was checked).
+Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties, routed and
+extracted, unless named. Every top figure rests on the SRAMs' typical-only model, so those are estimates. Runs
+lane-rel14 and top-rel14 are release 1.4's build from a clean checkout at commit b1fa6af by `make -j4 signoff`, whose
+sign-off and project scripts gave every figure below (record *Clean-checkout build of release 1.4*). Not signed off,
+since nothing here checks it: timing in scan capture and of `scan_en` changes, dynamic IR drop, crosstalk, and any
+figure through the SRAMs beyond their typical-only model (*Alzey-QRD integration notes*, section What was checked).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup, lane | 1.0 GHz | +15.3 ps (sign-off) | lane-rel13, 8973760 |
-| hold, lane | 0 ps | +29.6 / +19.9 / +7.6 ps at SS / TT / FF functional, +19.1 / +12.6 / +7.6 ps shift (sign-off) | lane-rel13, 8973760 |
-| core_clk setup, top | 1.0 GHz | +22.0 ps (sign-off) after the ECO's buffer on the slice gate's wire; +5.4 ps in release 1.2 (run top-route8, commit c10970d) | top-rel13, 8973760 |
-| hold, top | 0 ps | +28.0 / +17.7 / +7.1 ps at SS / TT / FF functional, +22.6 / +13.7 / +4.8 ps shift (sign-off); the same in flat timing at SS and FF; converter bus in shift at FF +12.0 ps (flat) | top-rel13, 8973760 |
-| adc_clk setup | 500 MHz | +928.2 ps (flat, worst lane) | top-rel13, 8973760 |
-| lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload on the fixed RTL, top-rel13, 8973760 |
-| last sample to event | at most 28 ns | 21.7 ns | bench run workload on the fixed RTL, top-rel13, 8973760 |
-| lane outline | 72.9 x 145.8 um, frozen | 72.9 x 145.8 um, starting utilization 62.08% | lane-rel13, 8973760 (make targets-lane) |
-| plain top channels | at most 8 um | 7.884 um, no cell in a channel | top-rel13, 8973760 (make targets-top) |
-| SLVT share | at most 28% a level | 0% lane, 0% top | lane-rel13, 8973760; top-rel13, 8973760 |
-| core_clk insertion from the top pin | at most 600 ps | 537.6 ps (flat) | top-rel13, 8973760 |
-| core_clk skew | at most 100 ps | 76.5 ps: top registers 491.1 to 537.6 ps, lanes' 461.0 to 524.6 ps (flat) | top-rel13, 8973760 |
-| port skew | at most 50 ps | 21.6 ps (sign-off) | top-rel13, 8973760 |
-| adc_clkN insertion, skew | 350 ps, 80 ps | 153.9 ps, 3.7 ps (flat) | top-rel13, 8973760 |
-| register clock slew | 60 ps | 28.0 ps lane, 30.6 ps top (sign-off, TT) | lane-rel13, 8973760; top-rel13, 8973760 |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | all 8 within plan at both corners: SS 86.9 to 97.3 ps (plan 100), FF 57.5 to 70.3 ps (plan 55), measured by the offset stage after the ECO and by flat timing | top-rel13, 8973760 (make top-fix, make flat-timing) |
-| hold buffers | at most 8% lane, 10% top | 2.57% lane, 5.99% top | lane-rel13, 8973760; top-rel13, 8973760 (make targets-lane, targets-top) |
-| static IR drop | 1% lane, 2% top, 3% both | 0.221% lane, 0.439% top, 0.660% both | lane-rel13, 8973760; top-rel13, 8973760 |
-| power at the workload | none | 15.87 mW a lane, 97.6 mW the top with its lanes (89.3 mW of it in the lanes and SRAMs, the SRAMs' 25.8 mW an estimate) | lane-rel13, 8973760; top-rel13, 8973760 |
-| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | met at sign-off on both levels and in flat timing | lane-rel13, 8973760; top-rel13, 8973760 |
-| cells | 54,000 lane, 32,000 top (27,000 and 16,000 planned) | 45,940 and 12,856 synthesized | lane-rel13, 8973760; top-rel13, 8973760 |
+| core_clk setup, lane | 1.0 GHz | +31.4 ps (sign-off) | lane-rel14, b1fa6af |
+| hold, lane | 0 ps | +25.6 / +17.2 / +10.2 ps at SS / TT / FF functional, +9.0 / +9.8 / +8.9 ps shift (sign-off) | lane-rel14, b1fa6af |
+| core_clk setup, top | 1.0 GHz | +22.3 ps (sign-off), after the ECO stage's swap of ten cells to LVT | top-rel14, b1fa6af |
+| hold, top | 0 ps | +12.9 / +10.7 / +1.4 ps at SS / TT / FF functional, +29.9 / +10.7 / +1.4 ps shift (sign-off); +1.4 ps at FF in flat timing; converter bus in shift at FF +49.6 ps (flat) | top-rel14, b1fa6af |
+| adc_clk setup | 500 MHz | +977.1 ps (flat, worst lane) | top-rel14, b1fa6af |
+| lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload, top-rel14, b1fa6af |
+| last sample to event | at most 28 ns | 21.7 ns on the workload; 26.940 ns at worst with a READBACK under way | bench run workload, top-rel14; make readback-latency, b1fa6af |
+| lane outline | 1:2, 62% starting utilization | 66.96 x 133.92 um, starting utilization 61.73% | lane-rel14, b1fa6af (make targets-lane) |
+| plain top channels | at most 8 um | 7.776 um, no cell in a channel | top-rel14, b1fa6af (make targets-top) |
+| SLVT share | at most 28% a level | 0% lane, 0% top | lane-rel14, top-rel14, b1fa6af |
+| core_clk insertion from the top pin | at most 600 ps | 556.5 ps (flat) | top-rel14, b1fa6af |
+| **core_clk skew** | **at most 100 ps** | **125.4 ps, missed**: top registers 461.0 to 556.5 ps, lanes' 431.1 to 483.6 ps (flat) | top-rel14, b1fa6af |
+| port skew | at most 50 ps | 48.5 ps (sign-off) | top-rel14, b1fa6af |
+| adc_clkN insertion, skew | 350 ps, 80 ps | 147.9 ps, 4.9 ps (flat) | top-rel14, b1fa6af |
+| register clock slew | 60 ps | 23.1 ps lane, 52.4 ps top (sign-off, TT) | lane-rel14, top-rel14, b1fa6af |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | all 8 within plan at both corners: SS 83.3 to 97.0 ps (plan 100), FF 56.7 to 72.5 ps (plan 55), by flat timing | top-rel14, b1fa6af (make flat-timing) |
+| hold buffers | at most 8% lane, 10% top | 3.07% lane, 6.70% top | lane-rel14, top-rel14, b1fa6af (make targets-lane, targets-top) |
+| spare cells | about 1% of cell area | 637 cells, 1.00% lane; 252 cells, 0.93% top | lane-rel14, top-rel14, b1fa6af |
+| static IR drop | 1% lane, 2% top, 3% both | 0.427% lane, 0.493% top, 0.920% both | lane-rel14, top-rel14, b1fa6af |
+| power at the workload | none | 14.45 mW a lane, 91.2 mW the top with its lanes (83.6 mW of it in the lanes and SRAMs) | lane-rel14, top-rel14, b1fa6af |
+| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | met at sign-off on both levels and in flat timing | lane-rel14, top-rel14, b1fa6af |
+| cells | 54,000 lane, 32,000 top (27,000 and 16,000 planned) | 36,968 and 12,989 synthesized | lane-rel14, top-rel14, b1fa6af |
 
-The testbenches reach 99.4% of the lane RTL's lines and 98.5% of its branches, and 99.7% and 99.4% of the top's
-on the fixed RTL (sign-off's coverage check in runs lane-rel13 and top-rel13, commit 8973760). The mutant check
-catches 30 of 30 and 19 of 20 at the top (the tool set one more mutant aside), and 30 of 30 and 20 of 20 at the lane
-with the lane-alone bench, which a release does not count (29 of 30 and 19 of 20 without it, in the lane's
-`--release` run). See *Alzey-QRD verification*.
+The testbenches reach 99.5% of the lane RTL's lines and 97.3% of its branches, and 99.8% and 99.0% of the top's
+(sign-off's coverage check in runs lane-rel14 and top-rel14). The mutant check catches 30 of 30 and 20 of 20 at the
+lane and 30 of 30 and 19 of 20 at the top (the tool set one more mutant aside). See *Alzey-QRD verification*.
 
-## Status
+## Release 1.4 against release 1.3
 
-**Release 1.3 is commit 8973760 and is signed off.** Both levels gave SIGNOFF PASS with `--record` and with
-`--release` from a clean checkout (runs lane-rel13 and top-rel13, record *Clean-checkout build of release 1.3*), and
-every project script passed on them. Its top is release 1.2's routed top with the six cells of the readback slot ECO,
-and its lane is release 1.2's lane. It builds from its own commit, as release 1.2 builds from ce9fa00. *Alzey-QRD
-release notes* gives every release with its commit, what changed and its verdicts.
+Both routed and signed off from clean checkouts (runs lane-rel13 and top-rel13 at 8973760, lane-rel14 and top-rel14
+at b1fa6af). Cells by unit come from the unit pictures (`make top-pictures`, `make lane-unit-picture`), the other
+figures from sign-off and the bench.
 
-**Release 1.4 is in progress on main and is not signed off.** Its lane signs off in the working build (run lane-r14,
-commit 07308da, SIGNOFF PASS with `--record`). Its top does not: the whole sign-off of the latest routed top (run
-top-r14e, commit f542f2c) gave SIGNOFF FAIL, 27 passed, with setup 30.6 ps short at SS on `dec_ready` into the port
-slice and the gate-level runs stopped at power-up by the classifier's pass assertion (signoff/pending lists both), and
-no release build from a clean checkout has been made. It shares the classifier's score multipliers and the tracker's arithmetic between the tones, adds spare cells at
-both levels, and gives both levels smaller outlines, with the function bit-exact with release 1.3 (*Alzey-QRD
-specification*, sections Classifier and tracker and Event latency). Main's sources are those of release 1.4, so
-`make signoff` on main builds release 1.4. Where it stands:
-
-| item | state | run, commit |
-|---|---|---|
-| first synthesis, cells by unit | 36,754 cells a lane (release 1.3: 45,940), classifier 15,700, tracker 3,179 | lane-r14-synth, d4ae222 |
-| four-tone trial synthesis | 45,966 cells, no layout | lane-r14-t4-synth, d4ae222 |
-| event latency with a READBACK under way | 26.940 ns against 28 ns | make readback-latency (CI), 0751fe7 |
-| lane layout and sign-off | SIGNOFF PASS with `--record` in the working build: 66.96 x 133.92 um, 5,545.2 um2 of cells (14.9% below release 1.3), setup +31.4 ps, hold +8.9 ps | lane-r14, 07308da |
-| top layout | 306.720 x 244.110 um. Global route with no overflow at +22.1 ps at SS and +10.1 ps hold at FF once the accepted trigger stayed in the westmost column and M6 and M7 took a 10% reduction; routed with 0 violations in 19 minutes (+14.8 ps in the flow's report). The SRAM offsets came out 131 to 168 ps at SS against 100, and the clock tree's margin now builds them later | top-r14-grt6 to top-r14-grt9, top-r14b, top-r14c; ed3ff36, 7ade0c2 |
-| top sign-off | SIGNOFF FAIL with `--record`, 27 passed: setup -30.6 ps at SS on `dec_ready` into the port slice (39 endpoints), and gatesim 0 of 20, the classifier's pass assertion firing at the first clock edge from a random power-up state (seeds 1 and 3); hold +1.4 ps, offsets, port skew, slews, bench, coverage, mutants, DRC, LVS, power and IR drop pass (record *Top of release 1.4 routed*) | top-r14e, f542f2c |
-| project scripts, hand-off views | not run on release 1.4 | |
-| release build from a clean checkout | not made. A trial clone at b79f298 rebuilt the lane with routed netlist, DEF and the three Liberty views equal to run lane-r14's, and its lane sign-off with `--record` gave SIGNOFF PASS, 27 passed; it was stopped in the top's detailed route, since its top was run top-r14b's | b79f298 |
-
-The lane against release 1.3's, both routed (runs lane-rel13 at 8973760 and lane-r14 at 07308da; cells by unit from
-the unit pictures, runs/lane-r13.png and runs/lane-r14.png, other figures from sign-off). The top's column waits for
-its sign-off; its figures below come from the partial sign-off of run top-r14e (commit f542f2c) and are no verdict.
-
-| figure | release 1.3 | release 1.4 so far |
+| figure | release 1.3 | release 1.4 |
 |---|---|---|
 | lane cells: classifier, tracker | 22,070, 4,640 | 15,602, 3,120 |
 | lane cells: integrator, registers, capture, control | 9,966, 3,587, 2,874, 341 | 9,972, 3,616, 2,877, 386 |
 | lane cells: clock tree, hold buffers, scan enable, spare, other | 852, 2,296, 124, none, 448 | 758, 2,332, 110, 637, 596 |
 | lane cell area | 6,519.1 um2 | 5,545.2 um2 (-14.9%) |
 | lane outline | 72.9 x 145.8 um | 66.96 x 133.92 um |
-| top die | 330.804 x 256.014 um | 306.720 x 244.110 um (-11.6%), not yet signed off |
-| top cell area (sign-off) | 2,374.4 um2 (top-rel13) | 2,371.9 um2 with 252 spare cells (top-r14e, partial) |
-| top power at the workload, with its lanes | 97.6 mW (top-rel13) | 91.2 mW (top-r14e, partial) |
-| top setup at SS, hold (sign-off) | +22.0 ps, +4.8 ps (top-rel13) | -30.6 ps on `dec_ready`, +1.4 ps (top-r14e, partial) |
-| lane power at the workload | 15.87 mW | 14.45 mW |
-| lane setup at SS, hold at FF (func / shift) | +15.3 ps, +7.6 / +7.6 ps | +31.4 ps, +10.2 / +8.9 ps |
-| event latency, workload | 21.7 ns | 21.7 ns (lane bench); worst with a READBACK under way 26.940 ns |
+| top cells: receiver, configuration, event former, arbiter and slice, readback | 985, 837, 1,242, 6,144, 1,156 | 984, 841, 1,063, 6,377, 1,168 |
+| top cells: kernel and history controllers, clock tree, hold buffers, scan enable, spare, other | 969, 390, 565, 1,951, 143, none, 2,937 | 969, 383, 531, 2,179, 133, 252, 2,903 |
+| top cell area | 2,374.4 um2 | 2,371.9 um2 (-0.1%) |
+| top die | 330.804 x 256.014 um | 306.720 x 244.110 um (-11.6%) |
+| power at the workload, a lane / the top with its lanes | 15.87 mW / 97.6 mW | 14.45 mW / 91.2 mW |
+| setup at SS, hold at FF: lane | +15.3 ps, +7.6 ps | +31.4 ps, +8.9 ps |
+| setup at SS, hold at FF: top | +22.0 ps, +4.8 ps | +22.3 ps, +1.4 ps |
+| event latency, workload; worst with a READBACK under way | 21.7 ns; not measured | 21.7 ns; 26.940 ns |
 
-None of these is a release verdict, since the lane's PASS comes from the working build and not from a clean checkout
-at a release commit.
+The lane's cell area came out 14.9% below release 1.3's, beyond the 12% aimed at. The top's own cells barely change,
+since the sharing is in the lanes, while its die shrinks with them.
+
+## Status
+
+**Release 1.4 is commit b1fa6af.** From a clean checkout at that commit, `make -j4 signoff` gave SIGNOFF PASS at both
+levels with `--record` (runs lane-rel14 and top-rel14), `signoff run --release` passed on each level, and `make
+handoff` built the hand-off views and read each back (record *Clean-checkout build of release 1.4*). Every project
+script passed but one: flat timing's clock targets miss the core_clk skew target, 125.4 ps at SS against 100, so `make
+signoff` exits with an error and release 1.4 does not meet every target. Release 1.3 is commit 8973760 and builds from
+its own commit, as release 1.2 builds from ce9fa00. *Alzey-QRD release notes* gives every release with its commit,
+what changed and its verdicts.
+
+Open: the core_clk skew (record *Top of release 1.4 routed*, section The flat core_clk skew of run top-r14f, gives
+what was tried and why it failed), and the known weaknesses below.
 
 ## Build and check
 
@@ -112,12 +97,13 @@ sign-off command's lock, design, bench, coverage and mutant checks and its early
 takes the lane flow through detailed placement, and holds the placed lane to the floorplan and scan targets and to a
 connected power grid and legal placement. Each of those two checks is also run on a bad case that it must reject.
 
-`make -j4 signoff` rebuilds both levels to GDS from the checkout, takes the routed top through the ECO stage on its
-SRAM clock offsets (`make top-eco`, *Alzey-QRD offset schedule*), runs each level's whole sign-off with `--record`, the
-lane's beside the top's build, and then runs the project's own checks, each of which is also run on a bad input that
-it must reject. A release also runs `signoff run signoff/NAME.toml --release` on each level, which applies the release
-bars. From an empty build folder on 15 cores the make took about three hours for release 1.3 (run top-rel13) and
-250 minutes for release 1.2 (run top-rebuild). runs/signoff.csv holds the figures that `signoff run --record` wrote.
+`make -j4 signoff` rebuilds both levels to GDS from the checkout, takes the routed top through the ECO stage (`make
+top-eco`: Vt swaps on the routed wires that bring the SRAM clock offsets to *Alzey-QRD offset schedule*, then setup
+and hold to +15 and +5 ps), runs each level's whole sign-off with `--record`, the lane's beside the top's build, and
+then runs the project's own checks, each of which is also run on a bad input that it must reject. A release also runs
+`signoff run signoff/NAME.toml --release` on each level, which applies the release bars. On 15 cores the lane took
+about 40 minutes from an empty build folder, the top about 45 minutes from its clock tree to the ECO stage, each
+sign-off 15 minutes and the scripts about 15 (run top-rel14). runs/signoff.csv holds the figures that `signoff run --record` wrote.
 
 | target | what it checks | bad input |
 |---|---|---|
@@ -152,10 +138,6 @@ build machine.
   under way, against 28 ns. At four tones it is exactly 28 ns, so the four-tone derivative also needs the top to hold
   back READBACK and ERROR packets before a round's last result, or a cycle saved in the top (*Alzey-QRD
   specification*, section Event latency).
-- The classifier's assertion that no two passes enter the shared multipliers fires at the first clock edge of the
-  top's gate-level runs from a random power-up state (seeds 1 and 3 of every test, run top-r14e), before the top's
-  reset synchronizer has reached the lanes. It checks whenever the lane's reset reads released, and does not wait for
-  a reset to have been seen.
 - The classifier's last stage puts the 67-bit carry-propagate add, the shift and the saturation in one cycle. It
   placed at -14.5 ps until the fit check moved beside the shifter, and the routed lane now has +31.4 ps on it (run
   lane-r14); a slower corner or a later change has only the top's hold-back of READBACK and ERROR packets to fall back
@@ -177,10 +159,17 @@ build machine.
 - The bench runs at three tones, so the classifier's assertion that no two passes enter its shared multipliers in one
   cycle never sees the four-tone schedule. Only the specification's table covers that schedule, and the trial
   synthesis at four tones only sizes it.
-- In release 1.3, hold at FF is thin on both levels: +4.8 ps at the top (+4.9 ps in release 1.2) in shift mode
-  (`seq_data[48]` into the receiver) and +7.1 ps in functional mode, and +7.6 ps in the lane, at sign-off (runs
-  top-rel13 and lane-rel13).
-- The western SRAMs' offsets sit at 86.9 to 89.6 ps at SS and 68.1 to 70.3 ps at FF (run top-rel13), within 20 ps of
+- The top misses the core_clk skew target: 125.4 ps at SS in flat timing against 100, the lanes' registers 431.1 to
+  483.6 ps from the top pin and the top's 461.0 to 556.5 ps (run top-r14f; the release build is checked by the same
+  script). Routing made the top's register tree 44 ps later than the clock tree step built it, and its eastern branch
+  far more, while the lanes' branches stayed. Two repairs failed on hold or on the offsets (record *Top of release 1.4
+  routed*, section The flat core_clk skew of run top-r14f).
+- Hold at FF on the top is +1.4 ps at sign-off, on `u_kernel_ram1`'s write data behind one RVT inverter each, where
+  the ECO stage's Vt swaps cannot add delay (run top-r14f).
+- The ECO stage's swap step swapped ten cells of two paths to LVT on the routed top to reach +22.3 ps setup at SS,
+  `dec_ready` into the port slice and the receiver's path to column 3's kernel address; the stage's extraction and
+  sign-off's differ by up to 30 ps on `dec_ready` (run top-r14f).
+- The western SRAMs' offsets sit at 83.3 to 90.2 ps at SS and 70.4 to 72.5 ps at FF (run top-rel14), within 20 ps of
   the plan at both corners but on opposite sides of it. Their branches hold less wire than the register tree, so their
   offset shrinks less at FF, and a Vt swap cannot move the two corners apart (*Alzey-QRD offset schedule*).
 - In the working build of release 1.3, the lane's fast Liberty view written again was not byte-equal to the one
