@@ -699,3 +699,47 @@ reached.
      - 14,334 placed
      - 2,371.9
      - *Top of release 1.4 routed*
+   * - top-r14g
+     - qrd_top
+     - 3
+     - clock tree to ECO stage from run top-r14f's placement with the lanes built 45 ps later; flat skew still out
+       of place, offsets 7 of 16 outside the plan, not taken further
+     - +19.0 (ECO stage)
+     - 0
+     - \-
+     - -0.9 (FF shift, ECO stage)
+     - 0.099
+     - 0
+     - 14,334 placed
+     - \-
+     - *Top of release 1.4 routed*
+   * - lane-rel14
+     - qrd_lane
+     - 3
+     - GDS, whole sign-off with ``--record`` (PASS) and ``--release`` (PASS), by ``make -j4 signoff`` in a fresh clone
+       at commit b1fa6af; release 1.4's lane, DEF, netlist and Liberty views byte-equal to run lane-r14's
+     - 31.4
+     - 0.0
+     - \-
+     - 8.9 (FF, shift)
+     - \-
+     - 0
+     - 36,968 synthesized
+     - 5,545.2
+     - *Clean-checkout build of release 1.4*
+   * - top-rel14
+     - qrd_top
+     - 3
+     - GDS, ECO stage (offsets PASS, 10 cells to LVT), whole sign-off with ``--record`` (PASS) and ``--release``
+       (PASS), every project script passing but the flat core_clk skew (125.4 ps against 100), hand-off
+       views, by ``make -j4 signoff`` and ``make handoff`` in a fresh clone at commit b1fa6af; the same sign-off figures
+       as run top-r14f
+     - 22.3
+     - 0.0
+     - 977.1 (flat)
+     - 1.4 (FF)
+     - 0.099
+     - 0
+     - 12,989 synthesized
+     - 2,371.9
+     - *Clean-checkout build of release 1.4*

@@ -211,9 +211,52 @@ failure is the check of levels: the lane's sign-off in the working build (run la
 to ``rtl/qrd_classifier.sv``, and the lane's sign-off was not run again here, since the release build from a clean
 checkout runs both levels.
 
+The flat core_clk skew of run top-r14f
+--------------------------------------
+
+``make signoff-scripts`` on run top-r14f in the working build passed every script but one: flat timing's clock
+targets at SS (``make flat-timing``).
+
+.. code-block:: text
+
+   core_clk from its pin (port load at 27.3 ps)
+     top registers            2375  min  461.0  mean  517.8  max  556.5
+     u_lane0 registers        3875  min  447.0  mean  470.0  max  483.6
+     u_lane1 registers        3875  min  431.1  mean  454.2  max  467.8
+   PASS core_clk insertion 556.5 ps, limit 600 at SS
+   FAIL core_clk skew 125.4 ps, limit 100 at SS
+   (at FF: skew 57.7 ps; the eight SRAM offsets within the plan at both corners)
+
+Two things make it. The top's registers alone spread 95.5 ps: the clock tree step balanced them to within a few ps
+with placement parasitics, but the routed net from ``clkbuf_2_2_0_core_clock`` to the eastern level-4 nodes came
+out at 3.24 kohm and 27.7 fF, against 1.14 kohm and 9.1 fF for its western twin, so the stage after it takes
+108.8 ps against 40.9 ps and the event former, arbiter and slice in the eastmost column arrive last. And the lanes
+lead: the tree step put each lane's pin TOP_LANE_INSERTION (240 ps) ahead of the register tree's mean as placement
+parasitics gave it (501.0 ps), routing made that mean 44 ps later at SS while the lane branches stayed, so the lanes'
+registers lead by 47.8 ps on average.
+
+Two repairs were tried, and neither is kept (commit b1fa6af backs them out):
+
+- A clock step ahead of the offset step in the ECO stage (commit 428e1be), on run top-r14f's routed top: the lanes'
+  branch (19 cells) and the 11 leaves whose registers all led the mean by more than 45 ps swapped to RVT. Flat timing
+  then gave 85.9 ps of skew at SS, but the stage's own timing read hold at FF on the lanes' scan inputs at -10.7 ps
+  in shift mode and -5.3 ps in functional mode (``u_lane0/scan_in[0]``), paths of RVT hold buffers alone, where no
+  swap adds delay.
+- Run top-r14g, the same placement with TOP_LANE_INSERTION at 195 ps, so that the tree step builds the register tree
+  45 ps later against the lanes and the flow's hold repair sees it. The tree step delayed the registers by 5 stages
+  instead of 7 (mean 454.4 ps at SS), global route ended at -26.2 ps setup at SS and +15.1 ps hold at FF, and detailed
+  route took 18 minutes to 0 violations. Routed, the register tree came out 82 ps later than built (mean 536.0 ps,
+  466.9 to 573.2 ps), the lanes still led by 27.8 ps, and the clock step slowed them to 24 ps behind. The offset step
+  then left 7 of 16 offsets outside the plan, and the swap step ended at +19.0 ps setup at SS and -0.9 ps hold at FF
+  in shift mode on the converter bus (``u_lane0/adc_data[45]``). Not taken further.
+
+Release 1.4 is therefore built from run top-r14f's design, and misses the skew target. What would close it is a tree
+whose eastern branch routes as short as the western, and lanes placed against the routed register tree with the
+hold repair after it; both need runs from the clock tree on, which this record leaves for later.
+
 What is left
 ------------
 
 - Hold at FF is +1.4 ps at sign-off on ``u_kernel_ram1``'s write data, short of the flow's +5 ps aim; the swap step
   cannot add delay there, and a hold buffer needs a routing ECO.
-- The project scripts on a release 1.4 top, the hand-off views, and the release build from a clean checkout.
+- The flat core_clk skew: 125.4 ps at SS against 100 (above).
