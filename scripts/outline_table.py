@@ -31,7 +31,9 @@ class OutlineError(Exception):
 
 # DEF sections
 # Only the header, PINS, BLOCKAGES and the wiring layers of SPECIALNETS and NETS are read. A section that is missing,
-# or that holds fewer entries than its count, stops the run.
+# or that holds fewer entries than its count, stops the run. BLOCKAGES alone may be absent, since a DEF writer
+# leaves out a section with nothing in it: the block then has no blockages, and the table says so. One that starts
+# and has no END line still stops the run.
 def sections(path):
     wanted = {"PINS", "BLOCKAGES", "SPECIALNETS", "NETS"}
     found = {name: [] for name in wanted}
@@ -65,6 +67,9 @@ def sections(path):
     for key in ("units", "die", "design"):
         if key not in header:
             raise OutlineError(f"{path} has no {key.upper()} line, or a die that is not one rectangle")
+    if "BLOCKAGES" not in counts and not found["BLOCKAGES"]:
+        counts["BLOCKAGES"] = 0
+        found["BLOCKAGES"] = [None]
     for name in wanted:
         if name not in counts or not found[name] or found[name][-1] is not None:
             raise OutlineError(f"{path}: section {name} is missing or has no END line")
@@ -265,9 +270,12 @@ def block(header, counts, found, run, path):
     text += list_table(["net", "layer", "shapes", "width", "pitch", "x", "y"], supply_rows(supply))
     text += [""] + paragraph(f"The top's own wiring uses {signal_layers[0]} to {signal_layers[-1]} for signals and "
                              f"{supply_layers[0]} to {supply_layers[-1]} for the supplies.") + [""]
-    text += ["Blockages inside the block, lower left corners:", ""]
-    text += list_table(["blockage", "count", "size", "at"], blockage_rows(found["BLOCKAGES"], counts["BLOCKAGES"],
-                                                                          units))
+    if counts["BLOCKAGES"]:
+        text += ["Blockages inside the block, lower left corners:", ""]
+        text += list_table(["blockage", "count", "size", "at"], blockage_rows(found["BLOCKAGES"],
+                                                                              counts["BLOCKAGES"], units))
+    else:
+        text += ["The DEF has no BLOCKAGES section: no placement or routing blockage stands inside the block."]
     text += ["", END]
     return text
 
