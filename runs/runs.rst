@@ -743,3 +743,17 @@ reached.
      - 12,989 synthesized
      - 2,371.9
      - *Clean-checkout build of release 1.4*
+   * - top-r14-nodetour
+     - qrd_top
+     - 3
+     - clock tree and global route from run top-r14f's placement with the tree step's detour repair off; registers
+       552.6 to 672.5 ps at SS at global route, a wider spread, not taken further
+     - +17.0 (global route)
+     - 0
+     - \-
+     - +15.0 (FF, global route)
+     - 0.099
+     - \-
+     - 14,334 placed
+     - \-
+     - *Top of release 1.4 routed*

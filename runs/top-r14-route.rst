@@ -250,6 +250,12 @@ Two repairs were tried, and neither is kept (commit b1fa6af backs them out):
   then left 7 of 16 offsets outside the plan, and the swap step ended at +19.0 ps setup at SS and -0.9 ps hold at FF
   in shift mode on the converter bus (``u_lane0/adc_data[45]``). Not taken further.
 
+A third trial, run top-r14-nodetour, took the same placement through the clock tree and global route only, at
+commit b1fa6af's settings with the tree step's detour repair switched off (``TOP_DETOUR_GAIN`` = 100000, in a
+scratch folder). Global route's report then read +17.0 ps setup at SS and +15.0 ps hold at FF, but the registers
+spread further, 552.6 to 672.5 ps at SS against 512.2 to 603.5 ps with the detour repair (run top-rel14's global
+route), so the repair is not what makes the spread.
+
 Release 1.4 is therefore built from run top-r14f's design, and misses the skew target. What would close it is a tree
 whose eastern branch routes as short as the western, and lanes placed against the routed register tree with the
 hold repair after it; both need runs from the clock tree on, which this record leaves for later.
