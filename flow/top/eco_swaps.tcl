@@ -81,48 +81,28 @@ proc table {label} {
   }
 }
 
-proc worst_hold {} {
-  global timing
-  set worst ""
-  foreach mode {func shift} {
-    set value [dict get $timing(FF,$mode,min) worst]
-    if {$value ne "none" && ($worst eq "" || $value < $worst)} {
-      set worst $value
-    }
-  }
-  return $worst
+# The checks of one kind: setup at SS or hold at FF, over both modes.
+proc check_key {kind mode} {
+  return [format [dict get {setup SS,%s,max hold FF,%s,min} $kind] $mode]
 }
 
-proc worst_setup {} {
+proc worst {kind} {
   global timing
-  set worst ""
+  set found ""
   foreach mode {func shift} {
-    set value [dict get $timing(SS,$mode,max) worst]
-    if {$value ne "none" && ($worst eq "" || $value < $worst)} {
-      set worst $value
+    set value [dict get $timing([check_key $kind $mode]) worst]
+    if {$value ne "none" && ($found eq "" || $value < $found)} {
+      set found $value
     }
   }
-  return $worst
+  return $found
 }
 
-proc hold_ends {} {
+proc ends_under {kind} {
   global timing
   set ends {}
   foreach mode {func shift} {
-    foreach item [dict get $timing(FF,$mode,min) below] {
-      lappend ends $item
-    }
-  }
-  return $ends
-}
-
-proc setup_ends {} {
-  global timing
-  set ends {}
-  foreach mode {func shift} {
-    foreach item [dict get $timing(SS,$mode,max) below] {
-      lappend ends $item
-    }
+    lappend ends {*}[dict get $timing([check_key $kind $mode]) below]
   }
   return $ends
 }
@@ -168,8 +148,8 @@ proc swap {names from to} {
 # passes
 # phase: what it repairs, the Vt swapped from and to, and the check that it must not spoil
 set phases {
-  setup {ends setup_ends from R to L target setup_target other worst_hold other_target hold_target other_name hold}
-  hold {ends hold_ends from L to R target hold_target other worst_setup other_target setup_target other_name setup}
+  setup {from R to L target setup_target other_name hold other_target hold_target}
+  hold {from L to R target hold_target other_name setup other_target setup_target}
 }
 measure pass0 $odb
 table "before"
@@ -178,7 +158,7 @@ set label 0
 dict for {phase settings} $phases {
   dict with settings {}
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
-    set found [$ends]
+    set found [ends_under $phase]
     if {![llength $found]} {
       note ""
       note "$phase pass $pass: no endpoint under the $phase target"
@@ -197,7 +177,7 @@ dict for {phase settings} $phases {
         paths"
       break
     }
-    set other_before [$other]
+    set other_before [worst $other_name]
     set worst [lindex [lsort -real -index 1 $found] 0]
     note ""
     note "$phase pass $pass: [llength $found] endpoints under the $phase target, worst [lindex $worst 1] ps at\
@@ -208,7 +188,7 @@ dict for {phase settings} $phases {
     write_db $eco_work/pass$label.odb
     measure pass$label $eco_work/pass$label.odb
     table "after $phase pass $pass"
-    set other_after [$other]
+    set other_after [worst $other_name]
     set limit [set $other_target]
     if {$other_after ne "" && $other_after < $limit && ($other_before eq "" || $other_after < $other_before)} {
       note "  $phase pass $pass takes $other_name from $other_before to $other_after ps, under its target: undone"
@@ -225,11 +205,11 @@ dict for {phase settings} $phases {
 
 # result
 write_db $odb
-set setup_left [llength [setup_ends]]
-set hold_left [llength [hold_ends]]
+set setup_left [llength [ends_under setup]]
+set hold_left [llength [ends_under hold]]
 note ""
 note "[expr {$setup_left + $hold_left ? "FAIL" : "PASS"}] [llength [dict get $swapped setup]] cells to LVT and\
-  [llength [dict get $swapped hold]] to RVT; worst setup [worst_setup] ps at SS with $setup_left endpoints under\
-  the target, worst hold [worst_hold] ps at FF with $hold_left under the target,\
+  [llength [dict get $swapped hold]] to RVT; worst setup [worst setup] ps at SS with $setup_left endpoints under\
+  the target, worst hold [worst hold] ps at FF with $hold_left under the target,\
   [expr {([clock seconds] - $eco_started) / 60}] min"
 close $report
