@@ -62,6 +62,33 @@ Each as it came out, in the order they ran.
        after two generated documents that ``make offset-table`` had rewritten in the clone were restored, and then
        gives commit b1fa6af with a clean work tree and sign-off PASS for both runs
 
+Against release 1.3's clean build (runs lane-rel13 and top-rel13, commit 8973760), from sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - lane cell area, outline
+     - 6,519.1 um2, 72.9 x 145.8 um
+     - 5,545.2 um2 (-14.9%), 66.96 x 133.92 um
+   * - top cell area, die
+     - 2,374.4 um2, 330.804 x 256.014 um
+     - 2,371.9 um2, 306.720 x 244.110 um (-11.6%)
+   * - setup at SS: lane, top
+     - +15.3 ps, +22.0 ps
+     - +31.4 ps, +22.3 ps
+   * - hold at FF: lane, top
+     - +7.6 ps, +4.8 ps
+     - +8.9 ps, +1.4 ps
+   * - power at the workload: a lane, the top with its lanes
+     - 15.87 mW, 97.6 mW
+     - 14.45 mW, 91.2 mW
+   * - flat core_clk skew at SS
+     - 76.5 ps
+     - 125.4 ps (limit 100, missed)
+
 The flat clock targets at SS:
 
 .. code-block:: text

@@ -248,7 +248,18 @@ Two repairs were tried, and neither is kept (commit b1fa6af backs them out):
   route took 18 minutes to 0 violations. Routed, the register tree came out 82 ps later than built (mean 536.0 ps,
   466.9 to 573.2 ps), the lanes still led by 27.8 ps, and the clock step slowed them to 24 ps behind. The offset step
   then left 7 of 16 offsets outside the plan, and the swap step ended at +19.0 ps setup at SS and -0.9 ps hold at FF
-  in shift mode on the converter bus (``u_lane0/adc_data[45]``). Not taken further.
+  in shift mode on the converter bus (``u_lane0/adc_data[45]``). Not taken further. The ECO stage's own lines:
+
+  .. code-block:: text
+
+     before: 2375 registers 466.9 to 573.2, mean 536.0; lanes u_lane0 283.4, u_lane1 259.8, u_lane2 265.5,
+       u_lane3 264.1, leading their place by 27.8 on average
+     lanes' branch from clkbuf_lanes5722: 19 of 19 cells to RVT
+     after: 2375 registers 477.7 to 572.8, mean 537.0; lanes u_lane0 335.5, u_lane1 308.9, u_lane2 318.5,
+       u_lane3 316.9, leading their place by -22.9 on average
+     FAIL 7 of 16 offsets outside the plan, Vt swaps on the routed wires, no routing, 0 min
+     FAIL 36 cells to LVT and 0 to RVT; worst setup 19.03 ps at SS with 0 endpoints under the target, worst hold
+       -0.9 ps at FF with 42 under the target, 1 min
 
 A third trial, run top-r14-nodetour, took the same placement through the clock tree and global route only, at
 commit b1fa6af's settings with the tree step's detour repair switched off (``TOP_DETOUR_GAIN`` = 100000, in a
