@@ -87,6 +87,10 @@ signoff` exits with an error and release 1.4 does not meet every target. Release
 its own commit, as release 1.2 builds from ce9fa00. *Alzey-QRD release notes* gives every release with its commit,
 what changed and its verdicts.
 
+The commits after b1fa6af add the release's records and generated tables, let the outline generator read a DEF
+without blockages, and fold the ECO swap step's setup and hold procs into one pair, which writes the same report on
+the release's routed top; none changes a built result.
+
 Open: the core_clk skew (record *Top of release 1.4 routed*, section The flat core_clk skew of run top-r14f, gives
 what was tried and why it failed), and the known weaknesses below.
 
