@@ -74,3 +74,147 @@ proc spine {name pins y cell} {
   estimate_parasitics -placement
   return [lindex [split [lindex $loads 0] /] 0]
 }
+
+# register tree balance
+# The clock tree hook and the global-route balance pad early subtrees of the register tree with these procedures.
+# Each pad is named after ::balance_prefix and counted in ::balance_pads, and the registers' arrivals come from the
+# last register_arrivals.
+proc tree_loads {net} {
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    } else {
+      lappend registers $iterm
+    }
+  }
+  return [list $buffers $registers]
+}
+
+proc subtree_latest {inst} {
+  set name [$inst getName]
+  if {[dict exists $::balance_latest $name]} {
+    return [dict get $::balance_latest $name]
+  }
+  set latest -1.0
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL"} {
+    lassign [tree_loads $net] buffers registers
+    foreach iterm $registers {
+      if {[dict exists $::balance_arrivals $iterm]} {
+        set latest [expr {max($latest, [dict get $::balance_arrivals $iterm])}]
+      }
+    }
+    foreach buffer $buffers {
+      set latest [expr {max($latest, [subtree_latest $buffer])}]
+    }
+  }
+  dict set ::balance_latest $name $latest
+  return $latest
+}
+
+proc balance_pad {inst count} {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    incr ::balance_pads
+    insert_buffer -buffer_cell $::balance_pad_cell -net [get_full_name [get_nets -of_objects [get_pins $name/A]]] \
+      -load_pins [list $name/A] -location [list [microns $x] [microns $y]] \
+      -buffer_name ${::balance_prefix}_$::balance_pads -net_name ${::balance_prefix}_net_$::balance_pads
+    lappend ::balance_inserted [driver_of $name/A]
+  }
+}
+
+# One round over the subtrees below the given buffers, which share the delay already added above them.
+proc balance_subtrees {buffers added} {
+  foreach buffer $buffers {
+    set latest [subtree_latest $buffer]
+    if {$latest < 0} {
+      continue
+    }
+    set gap [expr {$::balance_target - $latest - $added}]
+    set count [expr {max(0, int(floor($gap / $::balance_step + $::balance_rounding)))}]
+    balance_pad $buffer $count
+    lassign [tree_loads [[$buffer findITerm Y] getNet]] below
+    set below_added [expr {$added + $count * $::balance_step}]
+    if {[llength $below]} {
+      balance_registers [$buffer getName] $below_added
+    }
+    balance_subtrees $below $below_added
+  }
+}
+
+# Registers on a net that also feeds tree buffers get pads of their own, ahead of them together.
+proc balance_registers {driver added} {
+  set net [get_nets -of_objects [get_pins $driver/Y]]
+  set pins {}
+  set latest -1.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[dict exists $::balance_arrivals $iterm]} {
+      lappend pins $pin
+      set latest [expr {max($latest, [dict get $::balance_arrivals $iterm])}]
+    }
+  }
+  if {![llength $pins]} {
+    return
+  }
+  set gap [expr {$::balance_target - $latest - $added}]
+  set count [expr {max(0, int(floor($gap / $::balance_step + $::balance_rounding)))}]
+  lassign [[[ord::get_db_block] findInst $driver] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    incr ::balance_pads
+    insert_buffer -buffer_cell $::balance_pad_cell -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
+      -load_pins $pins -location [list [microns $x] [microns $y]] \
+      -buffer_name ${::balance_prefix}_$::balance_pads -net_name ${::balance_prefix}_net_$::balance_pads
+    lappend ::balance_inserted [get_full_name [get_cells -of_objects [get_pins -of_objects \
+      [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]
+  }
+}
+
+proc register_arrivals {roots} {
+  set ::balance_arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    dict set ::balance_arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+  }
+  set ::balance_latest {}
+  set arrivals {}
+  foreach root $roots {
+    subtree_latest $root
+  }
+  # the registers that the register tree reaches
+  foreach root $roots {
+    lappend arrivals {*}[tree_arrivals $root]
+  }
+  return [lsort -real $arrivals]
+}
+
+proc tree_arrivals {inst} {
+  set arrivals {}
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  lassign [tree_loads $net] buffers registers
+  foreach iterm $registers {
+    if {[dict exists $::balance_arrivals $iterm]} {
+      lappend arrivals [dict get $::balance_arrivals $iterm]
+    }
+  }
+  foreach buffer $buffers {
+    lappend arrivals {*}[tree_arrivals $buffer]
+  }
+  return $arrivals
+}
+
+proc spread_line {label arrivals} {
+  set count [llength $arrivals]
+  return [format "%s: %d registers, %.1f to %.1f ps, mean %.1f, 5%% at %.1f, 95%% at %.1f" $label $count \
+    [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / $count}] \
+    [lindex $arrivals [expr {$count / 20}]] [lindex $arrivals [expr {$count * 19 / 20}]]]
+}

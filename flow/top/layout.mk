@@ -33,4 +33,11 @@ export SETUP_SLACK_MARGIN = 20
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_scan_controls.tcl
+# After global route's repair, the clock tree is balanced again on the routed wires (grt_clock_balance.tcl), and the
+# scan controls are repaired (grt_scan_controls.tcl). A lane's registers come TOP_GRT_LANE_INSERTION after its pin at
+# SS with the 5% derate: in run top-rel14 they were 27 ps later than release 1.4's tree step counted with
+# TOP_LANE_INSERTION, the top's registers 44 ps later, and the lanes led by 47.8 ps, so 244 ps is taken. The SRAMs are
+# padded to no more than the plan ahead of the registers, and the ECO stage trims them on the routed wires.
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
+export TOP_GRT_LANE_INSERTION = 244
+export TOP_GRT_MACRO_MARGIN = 0

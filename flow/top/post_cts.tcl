@@ -97,11 +97,6 @@ set branch_cell BUFx12_ASAP7_75t_L
 set spine_cell BUFx24_ASAP7_75t_L
 source $::env(TOP_FLOW_DIR)/clock_procs.tcl
 
-
-
-
-
-
 # Buffers go in ahead of the load pin, one at a time, while the sink is early by more than half the last buffer's
 # delay.
 proc pad_to {load_pin sink_pin target cell} {
@@ -120,7 +115,6 @@ proc pad_to {load_pin sink_pin target cell} {
   }
   return $padded
 }
-
 
 estimate_parasitics -placement
 set register_arrival [register_arrival]
@@ -310,147 +304,7 @@ foreach branch $branches {
 # counts a pad as 36 ps, above what one measures (31 to 35 ps with its load), and rounds down, so that no subtree is
 # padded past the target; the next two count the pads' measured delay and round to the nearest. The root delay
 # stages below then add only what the early branches still need, so the insertion delay follows the branches and not
-# the latest subtree.
-proc tree_loads {net} {
-  set buffers {}
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend buffers $inst
-    } else {
-      lappend registers $iterm
-    }
-  }
-  return [list $buffers $registers]
-}
-
-proc subtree_latest {inst} {
-  set name [$inst getName]
-  if {[dict exists $::balance_latest $name]} {
-    return [dict get $::balance_latest $name]
-  }
-  set latest -1.0
-  set net [[$inst findITerm Y] getNet]
-  if {$net ne "NULL"} {
-    lassign [tree_loads $net] buffers registers
-    foreach iterm $registers {
-      if {[dict exists $::balance_arrivals $iterm]} {
-        set latest [expr {max($latest, [dict get $::balance_arrivals $iterm])}]
-      }
-    }
-    foreach buffer $buffers {
-      set latest [expr {max($latest, [subtree_latest $buffer])}]
-    }
-  }
-  dict set ::balance_latest $name $latest
-  return $latest
-}
-
-proc balance_pad {inst count} {
-  set name [$inst getName]
-  lassign [$inst getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    incr ::balance_pads
-    insert_buffer -buffer_cell $::balance_pad_cell -net [get_full_name [get_nets -of_objects [get_pins $name/A]]] \
-      -load_pins [list $name/A] -location [list [microns $x] [microns $y]] -buffer_name clkbal_$::balance_pads \
-      -net_name clkbal_net_$::balance_pads
-    lappend ::balance_inserted [driver_of $name/A]
-  }
-}
-
-# One round over the subtrees below the given buffers, which share the delay already added above them.
-proc balance_subtrees {buffers added} {
-  foreach buffer $buffers {
-    set latest [subtree_latest $buffer]
-    if {$latest < 0} {
-      continue
-    }
-    set gap [expr {$::balance_target - $latest - $added}]
-    set count [expr {max(0, int(floor($gap / $::balance_step + $::balance_rounding)))}]
-    balance_pad $buffer $count
-    lassign [tree_loads [[$buffer findITerm Y] getNet]] below
-    set below_added [expr {$added + $count * $::balance_step}]
-    if {[llength $below]} {
-      balance_registers [$buffer getName] $below_added
-    }
-    balance_subtrees $below $below_added
-  }
-}
-
-# Registers on a net that also feeds tree buffers get pads of their own, ahead of them together.
-proc balance_registers {driver added} {
-  set net [get_nets -of_objects [get_pins $driver/Y]]
-  set pins {}
-  set latest -1.0
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[dict exists $::balance_arrivals $iterm]} {
-      lappend pins $pin
-      set latest [expr {max($latest, [dict get $::balance_arrivals $iterm])}]
-    }
-  }
-  if {![llength $pins]} {
-    return
-  }
-  set gap [expr {$::balance_target - $latest - $added}]
-  set count [expr {max(0, int(floor($gap / $::balance_step + $::balance_rounding)))}]
-  lassign [[[ord::get_db_block] findInst $driver] getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    incr ::balance_pads
-    insert_buffer -buffer_cell $::balance_pad_cell -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] \
-      -load_pins $pins -location [list [microns $x] [microns $y]] -buffer_name clkbal_$::balance_pads \
-      -net_name clkbal_net_$::balance_pads
-    lappend ::balance_inserted [get_full_name [get_cells -of_objects [get_pins -of_objects \
-      [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]
-  }
-}
-
-proc register_arrivals {roots} {
-  set ::balance_arrivals {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    dict set ::balance_arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
-  }
-  set ::balance_latest {}
-  set arrivals {}
-  foreach root $roots {
-    subtree_latest $root
-  }
-  # the registers that the register tree reaches
-  foreach root $roots {
-    lappend arrivals {*}[tree_arrivals $root]
-  }
-  return [lsort -real $arrivals]
-}
-
-proc tree_arrivals {inst} {
-  set arrivals {}
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    return {}
-  }
-  lassign [tree_loads $net] buffers registers
-  foreach iterm $registers {
-    if {[dict exists $::balance_arrivals $iterm]} {
-      lappend arrivals [dict get $::balance_arrivals $iterm]
-    }
-  }
-  foreach buffer $buffers {
-    lappend arrivals {*}[tree_arrivals $buffer]
-  }
-  return $arrivals
-}
-
-proc spread_line {label arrivals} {
-  set count [llength $arrivals]
-  return [format "%s: %d registers, %.1f to %.1f ps, mean %.1f, 5%% at %.1f, 95%% at %.1f" $label $count \
-    [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / $count}] \
-    [lindex $arrivals [expr {$count / 20}]] [lindex $arrivals [expr {$count * 19 / 20}]]]
-}
-
+# the latest subtree. The balance's procedures are in clock_procs.tcl, since the global-route balance uses them too.
 set balance_roots {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $branches} {
@@ -458,6 +312,7 @@ foreach iterm [$root_net getITerms] {
   }
 }
 set ::balance_pads 0
+set ::balance_prefix clkbal
 set ::balance_pad_cell $pad_cell
 set ::balance_step 36.0
 set ::balance_rounding 0.0

@@ -71,7 +71,8 @@ TOP_LAYOUT_SETTINGS = $(addprefix $(TOP_FLOW)/,config.mk layout.mk)
 TOP_CTS_INPUTS = $(TOP_LAYOUT_SETTINGS) $(TOP_LANE_FILES) $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
   $(TOP_ROOT)/constraints/qrd_top_func.sdc $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl clock_procs.tcl)
 TOP_GRT_INPUTS = $(TOP_LAYOUT_SETTINGS) $(TOP_LANE_FILES) $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
-  $(addprefix $(TOP_FLOW)/,layout_report.tcl grt_repair.tcl grt_scan_controls.tcl) \
+  $(addprefix $(TOP_FLOW)/,layout_report.tcl grt_repair.tcl grt_post.tcl grt_clock_balance.tcl grt_scan_controls.tcl \
+    clock_procs.tcl) \
   $(TOP_ROOT)/flow/common/slack_report.tcl
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
