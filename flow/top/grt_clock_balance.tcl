@@ -16,15 +16,17 @@ set ::balance_pad_cell BUFx4_ASAP7_75t_L
 set ::balance_prefix clkgrtbal
 set ::balance_pads 0
 set ::grt_pads 0
+set ::grt_new_pads {}
 
 # clock structure
-# The tree hook hangs the lanes' and the SRAMs' branches (clkbuf_lanes, clkbuf_srams) and the register tree's root
-# on the clock mux's output, so every other load of that net is a root of the register tree.
+# The tree hook hangs the lanes' and the SRAMs' branches and the register tree's root on the clock mux's output, so
+# every other load of that net is a root of the register tree. insert_buffer appends a number to the branch buffers'
+# names (clkbuf_lanes5722 in run top-rel14).
 set ::grt_root_net [get_nets -of_objects [get_pins u_clock_mux_core.u_mux/Y]]
 set ::grt_register_roots {}
 foreach pin [get_pins -of_objects $::grt_root_net -filter "direction == input"] {
   set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {[$inst getName] ni {clkbuf_lanes clkbuf_srams}} {
+  if {![regexp {^clkbuf_(lanes|srams)\d*$} [$inst getName]]} {
     lappend ::grt_register_roots $inst
   }
 }
@@ -73,7 +75,8 @@ proc grt_report {label} {
   puts [format "clock balance, %s, top registers' spread with the lanes' means: %.1f ps" $label [expr {$last - $first}]]
 }
 
-# count pads of the pad cell ahead of a load pin, at the pin
+# count pads of the pad cell ahead of a load pin, at the pin; insert_buffer may append a number to the name given,
+# so each pad's name is read back from the net
 proc grt_pad {load_pin count} {
   set location [lmap value [pin_center [get_iterm $load_pin]] {microns $value}]
   for {set index 0} {$index < $count} {incr index} {
@@ -81,6 +84,7 @@ proc grt_pad {load_pin count} {
     insert_buffer -buffer_cell $::balance_pad_cell -net [get_full_name [get_nets -of_objects [get_pins $load_pin]]] \
       -load_pins [list $load_pin] -location $location -buffer_name clkgrtpad_$::grt_pads \
       -net_name clkgrtpad_net_$::grt_pads
+    lappend ::grt_new_pads [driver_of $load_pin]
   }
   return $count
 }
@@ -130,7 +134,7 @@ foreach round {1 2 3} {
 # muxes' scan inputs take their clock ahead of the lanes' pads, so they follow in a round of their own.
 set ::grt_step 33.0
 foreach round {1 2} {
-  set before $::grt_pads
+  set ::grt_new_pads {}
   set ::grt_pad_delays {}
   grt_round {
     foreach lane $::grt_lanes {
@@ -149,8 +153,8 @@ foreach round {1 2} {
     }
   }
   grt_measure
-  for {set pad [expr {$before + 1}]} {$pad <= $::grt_pads} {incr pad} {
-    lappend ::grt_pad_delays [expr {[arrival clkgrtpad_$pad/Y] - [arrival clkgrtpad_$pad/A]}]
+  foreach pad $::grt_new_pads {
+    lappend ::grt_pad_delays [expr {[arrival $pad/Y] - [arrival $pad/A]}]
   }
   if {[llength $::grt_pad_delays]} {
     set ::grt_step [expr {[tcl::mathop::+ {*}$::grt_pad_delays] / [llength $::grt_pad_delays]}]
