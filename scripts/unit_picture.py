@@ -19,7 +19,7 @@ TOP_UNITS = [
     ("readback", "readback (u_readback)", 0xb483ff),
     ("kernel_ctrl", "kernel controllers (gen_column[N].u_kernel_ctrl)", 0x3ddc84),
     ("history_ctrl", "history controllers (gen_column[N].u_history_ctrl)", 0x2ad4d4),
-    ("clock", "clock tree (clkbuf, clkpad, clkbal, clkspine, clkload, core_clock)", 0xffffff),
+    ("clock", "clock tree (clkbuf, clkpad, clkbal, clkgrt, clkspine, clkload, core_clock)", 0xffffff),
     ("hold", "hold buffers (hold*)", 0xb6f24a),
     ("scan_enable", "scan-enable tree (buffers from the scan_en port)", 0xff4df0),
     ("spare", "spare cells (spare_*)", 0xff3030),
@@ -51,7 +51,7 @@ LANE_PINS = [
 
 BRANCHES = [
     ("root", "core clock mux and its root net", 0xffffff),
-    ("registers", "register tree (clkbuf_regs_delay_*, clkbuf_*_core_clock, clkbal_* pads)", 0x2ad4d4),
+    ("registers", "register tree (clkbuf_regs_delay_*, clkbuf_*_core_clock, clkbal_* and clkgrtbal_* pads)", 0x2ad4d4),
     ("lanes", "lane branch (clkbuf_lanes*, clkbuf_u_lane*, pads) to the lanes' core_clk", 0xffd23f),
     ("srams", "SRAM branch (clkbuf_srams*, clkspine_srams*, pads, u_*_ram*.u_clock_gate) to the SRAMs' clk", 0xff8c1a),
     ("scan", "scan legs (clkbuf_scan_*, pads) to the converter clock muxes and on to the lanes' adc_clk", 0xff4df0),
@@ -76,7 +76,7 @@ def added_cell_class(name):
         return "spare"
     if name.startswith("hold"):
         return "hold"
-    if re.match(r"clkbuf|clkpad|clkbal|clkspine|clkload", name) or "core_clock" in name:
+    if re.match(r"clkbuf|clkpad|clkbal|clkgrt|clkspine|clkload", name) or "core_clock" in name:
         return "clock"
     if name.startswith("scan_en"):
         return "scan_enable"

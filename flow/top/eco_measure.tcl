@@ -106,7 +106,8 @@ foreach pin $register_pins {
 set register_wire [expr {$total / $count}]
 
 # branches
-# From each SRAM's clock pin back through its clock gate and its clkpad buffers to the shared part of the branch.
+# From each SRAM's clock pin back through its clock gate and its pads to the shared part of the branch: the clock
+# tree step's (clkpad_*) and the global-route balance's (clkgrtpad_*), which stand between those and the gate.
 
 set whatif_buffers {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f}
 set whatif_gates {ICGx2 ICGx3 ICGx4 ICGx5 ICGx4DC ICGx5p33DC ICGx6p67DC ICGx8DC}
@@ -117,7 +118,7 @@ foreach ram [lsort [lmap cell [get_cells -filter "ref_name =~ fakeram_*"] {get_f
   set gate_name [get_full_name $gate]
   set pads {}
   set pin $gate_name/CLK
-  while {[string match clkpad_* [set name [get_full_name [get_cells -of_objects [driver $pin]]]]]} {
+  while {[regexp {^clk(grt)?pad_} [set name [get_full_name [get_cells -of_objects [driver $pin]]]]]} {
     set pads [linsert $pads 0 [list $name [get_property [get_cells $name] ref_name] [middle $name/A] [middle $name/Y]]]
     set pin $name/A
   }
