@@ -114,18 +114,10 @@ TOP_FIX_ENV = ECO_BASE_ODB=$(TOP_ECO_RESULTS)/6_final.odb ECO_BASE_SDC=$(TOP_ECO
 $(TOP_STAMPS)/fix.sha256: $(TOP_ECO_RESULTS)/6_final.gds top-force
 	$(call top_stamp,$(TOP_FIX_INPUTS))
 
-# A session that stops on a pin without access (exit 3) names that pin's net, and the next one reroutes it too.
+# fix_stage_sessions (eco.mk) runs the step again while a session stops on a pin without access.
 $(TOP_FIX_ROUTE_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/fix.sha256
 	@mkdir -p $(TOP_FIX_ROUTE_WORK) $(TOP_FIX_ROUTE_RESULTS)
-	rm -f $(TOP_FIX_ROUTE_WORK)/reroute.txt
-	for session in 1 2 3 4; do \
-	  status=0; \
-	  $(TOP_FIX_ENV) openroad -threads 4 -no_splash -exit $(TOP_FLOW)/fix_stage.tcl \
-	    > $(TOP_FIX_ROUTE_WORK)/stage.log 2>&1 || status=$$?; \
-	  cp $(TOP_FIX_ROUTE_WORK)/stage.log $(TOP_FIX_ROUTE_WORK)/stage_$$session.log; \
-	  [ $$status -eq 3 ] || break; \
-	done; \
-	if [ $$status -ne 0 ]; then tail -20 $(TOP_FIX_ROUTE_WORK)/stage.log; exit 1; fi
+	$(call fix_stage_sessions,$(TOP_FIX_ENV),$(TOP_FIX_ROUTE_WORK))
 	cat $(TOP_FIX_ROUTE_RESULTS)/fix_stage.txt
 
 # SRAM offsets again

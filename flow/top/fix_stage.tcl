@@ -119,7 +119,8 @@ foreach name [concat $added $resized] {
 
 # placement
 # A new cell goes to the nearest run of filler cells in the rows around its pins that is wide enough, and a
-# resized cell keeps its origin and takes the fillers beside it. Only fillers leave, and no other cell moves.
+# resized cell keeps its origin and takes the fillers beside it, or where a cell stands there, moves to a new spot as
+# a new cell does. Only fillers leave, and no other cell moves.
 proc filler {inst} {
   return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
 }
@@ -232,7 +233,7 @@ proc clear_resized {inst} {
       continue
     }
     if {![filler $other]} {
-      error "stage: resized [$inst getName] overlaps [$other getName]"
+      return -1
     }
     lappend fillers $other
   }
@@ -246,8 +247,15 @@ set fillers_removed 0
 foreach name $added {
   incr fillers_removed [place_new [$block findInst $name]]
 }
+set resized_moved {}
 foreach name $resized {
-  incr fillers_removed [clear_resized [$block findInst $name]]
+  set cleared [clear_resized [$block findInst $name]]
+  if {$cleared < 0} {
+    incr fillers_removed [place_new [$block findInst $name]]
+    lappend resized_moved $name
+  } else {
+    incr fillers_removed $cleared
+  }
 }
 set fill_masters {}
 foreach inst [$block getInsts] {
@@ -267,7 +275,8 @@ foreach name $added {
 }
 note "cells resized"
 foreach name $resized {
-  note [format "  %-32s %s to %s" $name [dict get $masters_before $name] [[[$block findInst $name] getMaster] getName]]
+  note [format "  %-32s %s to %s%s" $name [dict get $masters_before $name] [[[$block findInst $name] getMaster] getName] \
+    [expr {$name in $resized_moved ? ", moved for want of room" : ""}]]
 }
 note "$fillers_removed filler cells made room and the gaps were filled again"
 
