@@ -271,4 +271,4 @@ signoff-qrd_top: top-eco signoff-qrd_lane
 	$(SIGNOFF) run signoff/qrd_top.toml --record -j $(SIGNOFF_TOP_JOBS)
 
 signoff-scripts: xcheck xcheck-bad scan-shift-lane scan-shift-top scan-shift-bad flat-timing flat-timing-bad \
-  offset-table-bad targets-lane targets-top targets-bad top-fix-bad eco-compare eco-compare-bad equiv-routed equiv-bad
+  offset-table-bad targets-lane targets-top targets-bad top-fix-bad eco-slew-bad eco-compare eco-compare-bad equiv-routed equiv-bad

@@ -172,6 +172,23 @@ top-fix-bad: $(TOP_RESULTS)/1_2_yosys.v
 	grep "patch: pin .* not found" $(TOP_FIX_WORK)/bad.log
 	@echo "the patch step refused tests/cases/eco_bad_patch.tcl as expected"
 
+# The ECO stage's slew step (eco.mk) must fail its report where a net that it cannot resize stays over the limit: on the final top, with
+# target and limit at 200 ps, which the lanes' outputs exceed on their long nets.
+.PHONY: eco-slew-bad
+
+eco-slew-bad: $(TOP_ECO_RESULTS)/6_final.gds
+	rm -rf $(TOP_ECO_SLEW_WORK)_bad
+	mkdir -p $(TOP_ECO_SLEW_WORK)_bad
+	$(TOP_ECO_ENV) ECO_DB=$(TOP_ECO_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO_SLEW_WORK)_bad/slew.spef \
+	  openroad -threads 4 -no_splash -exit $(TOP_FLOW)/eco_extract.tcl > $(TOP_ECO_SLEW_WORK)_bad/extract.log 2>&1
+	$(TOP_ECO_ENV) ECO_DB=$(TOP_ECO_RESULTS)/6_final.odb ECO_SPEF=$(TOP_ECO_SLEW_WORK)_bad/slew.spef \
+	  ECO_CORNER=SS ECO_MODE=func ECO_CHECK=slew ECO_TARGET=200 ECO_SLEW_LIMIT=200 \
+	  ECO_TIMING=$(TOP_ECO_SLEW_WORK)_bad/slew.tcl ECO_PATCH=$(TOP_ECO_SLEW_WORK)_bad/patch.tcl \
+	  ECO_REPORT=$(TOP_ECO_SLEW_WORK)_bad/eco_slew.txt openroad -threads 4 -no_splash -exit \
+	  $(TOP_FLOW)/eco_timing.tcl > $(TOP_ECO_SLEW_WORK)_bad/slew.log 2>&1
+	grep "^FAIL" $(TOP_ECO_SLEW_WORK)_bad/eco_slew.txt
+	@echo "the slew step's report failed at a 200 ps limit as expected"
+
 # equivalence proofs
 # eqy runs with -k, so that every partition is tried and the log names all that are left unproved. Without it, make
 # stops at the first partition whose run ends in an error, and the count of a failing proof depends on scheduling.
