@@ -871,6 +871,11 @@ target of its own or as a second case of the same target. CI runs the first grou
      - the ECO's gate-level patch step
      - tests/cases/eco_bad_patch.tcl, which names a pin that the netlist lacks
      - ``make signoff``
+   * - ``eco-slew-bad``
+     - the ECO stage's slew step, whose report fails where a net that it cannot resize stays over the limit
+     - the final top at a target and limit of 200 ps, which nets driven by the lanes' outputs exceed (its report
+       failed with 80 nets over on run top-r14h)
+     - ``make signoff`` from commit 244c770 on; release 1.4.1 (1aaf3a1) predates it
    * - ``eco-compare``, ``eco-compare-bad``
      - the list of what the SRAM offset stage changed on the routed top
      - a DEF without its NETS section
