@@ -5,6 +5,39 @@ A release of Alzey-QRD is one commit of this repository whose two levels, ``qrd_
 judged by the sign-off command. Each section below gives a release's commit, what changed and its verdicts, each as it
 came out, newest first. Figures name the run in runs/ that made them.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is commit 1aaf3a1. Both levels gave SIGNOFF PASS with ``--record`` and ``--release`` from a clean
+checkout (runs lane-rel141 and top-rel141, record *Clean-checkout build of release 1.4.1*), and every project script
+passed, so it meets every target of the project's own, the core_clk skew that release 1.4 missed included.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.4.1 changes only the top's layout flow; the RTL, benches, lane and function are release 1.4's, and the
+lane's sign-off figures are unchanged.
+
+- The clock tree is balanced again on the global routes (record *Top clock balanced on the global routes*): the early
+  subtrees of the register tree, the lanes' pins, the SRAM clock gates and the converter muxes' scan inputs are padded
+  against the routed register tree before the stage's hold repair. The flat core_clk skew falls from 125.4 ps to
+  68.1 ps at SS, the insertion rises from 556.5 to 571.0 ps, and the SRAM offsets stay within the plan at both
+  corners.
+- The ECO stage gains a slew step after its Vt swaps: pins of the kit's cells over 290 ps at SS on the stage's own
+  extraction get their driver resized, placed and routed by the routing step that release 1.3's ECO brought. In
+  release 1.4.1 it resizes 16 buffers; without it sign-off's electrical check failed on two pins at 364 ps against
+  320 (run top-r14h).
+- Hold at FF on the top rises from +1.4 to +9.7 ps at sign-off, setup at SS from +22.3 to +24.9 ps; the top's cell
+  area rises from 2,371.9 to 2,397.0 um2 (123 clock pads and the resizes), power from 91.19 to 91.45 mW.
+
+The README's targets table gives release 1.4.1's figures.
+
+What is open
+~~~~~~~~~~~~
+
+The lanes' input pins carry no slew limit, and the top drives some of them at up to 806 ps at SS (README, Known
+weaknesses). No target of the project's own is missed.
+
 Release 1.4
 -----------
 
@@ -40,6 +73,111 @@ The core_clk skew: routing made the top's register tree 44 ps later than the clo
 eastern branch far more, while the lanes' branches stayed. Two repairs were tried and backed out, one on hold at the
 lanes' scan inputs and one on the SRAM offsets and the converter bus (record *Top of release 1.4 routed*). Hold at FF
 on the top is +1.4 ps.
+
+Targets
+~~~~~~~
+
+Release 1.4's targets table, as the README gave it while release 1.4 was the latest. Figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties, routed and extracted, unless named. Every top
+figure rests on the SRAMs' typical-only model, so those are estimates. Runs lane-rel14 and top-rel14 are release
+1.4's build from a clean checkout at commit b1fa6af by ``make -j4 signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run, commit
+   * - core_clk setup, lane
+     - 1.0 GHz
+     - +31.4 ps (sign-off)
+     - lane-rel14, b1fa6af
+   * - hold, lane
+     - 0 ps
+     - +25.6 / +17.2 / +10.2 ps at SS / TT / FF functional, +9.0 / +9.8 / +8.9 ps shift (sign-off)
+     - lane-rel14, b1fa6af
+   * - core_clk setup, top
+     - 1.0 GHz
+     - +22.3 ps (sign-off), after the ECO stage's swap of ten cells to LVT
+     - top-rel14, b1fa6af
+   * - hold, top
+     - 0 ps
+     - +12.9 / +10.7 / +1.4 ps at SS / TT / FF functional, +29.9 / +10.7 / +1.4 ps shift (sign-off); +1.4 ps at FF in
+       flat timing; converter bus in shift at FF +49.6 ps (flat)
+     - top-rel14, b1fa6af
+   * - adc_clk setup
+     - 500 MHz
+     - +977.1 ps (flat, worst lane)
+     - top-rel14, b1fa6af
+   * - lane rate
+     - at least 2 GS/s
+     - 2.000 GS/s
+     - bench run workload, top-rel14, b1fa6af
+   * - last sample to event
+     - at most 28 ns
+     - 21.7 ns on the workload; 26.940 ns at worst with a READBACK under way
+     - bench run workload, top-rel14; make readback-latency, b1fa6af
+   * - lane outline
+     - 1:2, 62% starting utilization
+     - 66.96 x 133.92 um, starting utilization 61.73%
+     - lane-rel14, b1fa6af (make targets-lane)
+   * - plain top channels
+     - at most 8 um
+     - 7.776 um, no cell in a channel
+     - top-rel14, b1fa6af (make targets-top)
+   * - SLVT share
+     - at most 28% a level
+     - 0% lane, 0% top
+     - lane-rel14, top-rel14, b1fa6af
+   * - core_clk insertion from the top pin
+     - at most 600 ps
+     - 556.5 ps (flat)
+     - top-rel14, b1fa6af
+   * - **core_clk skew**
+     - **at most 100 ps**
+     - **125.4 ps, missed**: top registers 461.0 to 556.5 ps, lanes' 431.1 to 483.6 ps (flat)
+     - top-rel14, b1fa6af
+   * - port skew
+     - at most 50 ps
+     - 48.5 ps (sign-off)
+     - top-rel14, b1fa6af
+   * - adc_clkN insertion, skew
+     - 350 ps, 80 ps
+     - 147.9 ps, 4.9 ps (flat)
+     - top-rel14, b1fa6af
+   * - register clock slew
+     - 60 ps
+     - 23.1 ps lane, 52.4 ps top (sign-off, TT)
+     - lane-rel14, top-rel14, b1fa6af
+   * - scheduled offsets
+     - at most 150 ps, within 20 ps of plan
+     - all 8 within plan at both corners: SS 83.3 to 97.0 ps (plan 100), FF 56.7 to 72.5 ps (plan 55), by flat timing
+     - top-rel14, b1fa6af (make flat-timing)
+   * - hold buffers
+     - at most 8% lane, 10% top
+     - 3.07% lane, 6.70% top
+     - lane-rel14, top-rel14, b1fa6af (make targets-lane, targets-top)
+   * - spare cells
+     - about 1% of cell area
+     - 637 cells, 1.00% lane; 252 cells, 0.93% top
+     - lane-rel14, top-rel14, b1fa6af
+   * - static IR drop
+     - 1% lane, 2% top, 3% both
+     - 0.427% lane, 0.493% top, 0.920% both
+     - lane-rel14, top-rel14, b1fa6af
+   * - power at the workload
+     - none
+     - 14.45 mW a lane, 91.2 mW the top with its lanes (83.6 mW of it in the lanes and SRAMs)
+     - lane-rel14, top-rel14, b1fa6af
+   * - port budgets
+     - 0.9/0.2, 0.45, 0.5, 0.55 ns
+     - met at sign-off on both levels and in flat timing
+     - lane-rel14, top-rel14, b1fa6af
+   * - cells
+     - 54,000 lane, 32,000 top (27,000 and 16,000 planned)
+     - 36,968 and 12,989 synthesized
+     - lane-rel14, top-rel14, b1fa6af
 
 Release 1.3
 -----------

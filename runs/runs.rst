@@ -757,3 +757,47 @@ reached.
      - 14,334 placed
      - \-
      - *Top of release 1.4 routed*
+   * - top-r14h
+     - qrd_top
+     - 3
+     - GDS and ECO stage from an empty build folder at commits a2f7385 to 1aaf3a1, with the clock tree balanced again
+       on the global routes and the ECO stage's slew step; partial sign-off (timing and clocks) PASS, flat core_clk
+       skew 68.1 ps
+     - 24.9
+     - 0.0
+     - 975.4 (flat)
+     - 9.7 (FF)
+     - 0.099
+     - 0
+     - 12,989 synthesized
+     - 2,397.0
+     - *Top clock balanced on the global routes*
+   * - lane-rel141
+     - qrd_lane
+     - 3
+     - GDS, whole sign-off with ``--record`` (PASS) and ``--release`` (PASS), by ``make -j4 signoff`` in a fresh clone
+       at commit 1aaf3a1; the same sign-off figures as run lane-rel14
+     - 31.4
+     - 0.0
+     - \-
+     - 8.9 (FF, shift)
+     - \-
+     - 0
+     - 36,968 synthesized
+     - 5,545.2
+     - *Clean-checkout build of release 1.4.1*
+   * - top-rel141
+     - qrd_top
+     - 3
+     - GDS, ECO stage (offsets PASS, 9 cells to LVT, 16 drivers resized for slew), whole sign-off with ``--record``
+       (PASS) and ``--release`` (PASS), every project script passing, hand-off views, by ``make -j4
+       signoff`` and ``make handoff`` in a fresh clone at commit 1aaf3a1; flat core_clk skew 68.1 ps
+     - 24.9
+     - 0.0
+     - 975.4 (flat)
+     - 9.7 (FF)
+     - 0.099
+     - 0
+     - 12,989 synthesized
+     - 2,397.0
+     - *Clean-checkout build of release 1.4.1*

@@ -7,55 +7,62 @@ sequencer and the QEC decoder. It is built in ASAP7 at 1.0 GHz as one top level,
 hardened channel partition, `qrd_lane`, and eight SRAM macros, with full scan. Each lane serves three tones, because
 four synthesized to more than twice the planned lane size (run record *Trial synthesis and the number of tones*).
 
-<img src="runs/top-rel14.png" alt="routed qrd_top of release 1.4, run top-rel14" width="420">
+<img src="runs/top-rel141.png" alt="routed qrd_top of release 1.4.1, run top-rel141" width="420">
 
-The routed top of release 1.4 (run top-rel14, commit b1fa6af), with its cells coloured by unit: the four lanes in a
-row along the south edge, each lane's kernel and history SRAMs above it, the receiver and configuration decoder in the
-westmost column and the event former, arbiter and port slice in the eastmost. runs/lane-r14.png is the routed lane by
-unit, and runs/top-r13.png release 1.3's top.
+The routed top of release 1.4.1 (run top-rel141, commit 1aaf3a1), with its cells coloured by unit: the four lanes in
+a row along the south edge, each lane's kernel and history SRAMs above it, the receiver and configuration decoder in
+the westmost column and the event former, arbiter and port slice in the eastmost. runs/top-rel141-clock.png is its
+clock tree by branch, runs/lane-r14.png the routed lane by unit, and runs/top-r13.png release 1.3's top.
 
-## Targets of release 1.4
+## Targets of release 1.4.1
 
-Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties, routed and
-extracted, unless named. Every top figure rests on the SRAMs' typical-only model, so those are estimates. Runs
-lane-rel14 and top-rel14 are release 1.4's build from a clean checkout at commit b1fa6af by `make -j4 signoff`, whose
-sign-off and project scripts gave every figure below (record *Clean-checkout build of release 1.4*). Not signed off,
-since nothing here checks it: timing in scan capture and of `scan_en` changes, dynamic IR drop, crosstalk, and any
-figure through the SRAMs beyond their typical-only model (*Alzey-QRD integration notes*, section What was checked).
+Release 1.4.1 is release 1.4 with the top's clock tree balanced again on the global routes and a slew step in the
+ECO stage; its RTL, lane and function are those of release 1.4. Figures are at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV and the specification's uncertainties, routed and extracted, unless named. Every top figure rests on the
+SRAMs' typical-only model, so those are estimates. Runs lane-rel141 and top-rel141 are release 1.4.1's build from a
+clean checkout at commit 1aaf3a1 by `make -j4 signoff`, whose sign-off and project scripts gave every figure below
+(record *Clean-checkout build of release 1.4.1*). Not signed off, since nothing here checks it: timing in scan
+capture and of `scan_en` changes, dynamic IR drop, crosstalk, the slew at the lanes' input pins (see Known
+weaknesses), and any figure through the SRAMs beyond their typical-only model (*Alzey-QRD integration notes*,
+section What was checked).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup, lane | 1.0 GHz | +31.4 ps (sign-off) | lane-rel14, b1fa6af |
-| hold, lane | 0 ps | +25.6 / +17.2 / +10.2 ps at SS / TT / FF functional, +9.0 / +9.8 / +8.9 ps shift (sign-off) | lane-rel14, b1fa6af |
-| core_clk setup, top | 1.0 GHz | +22.3 ps (sign-off), after the ECO stage's swap of ten cells to LVT | top-rel14, b1fa6af |
-| hold, top | 0 ps | +12.9 / +10.7 / +1.4 ps at SS / TT / FF functional, +29.9 / +10.7 / +1.4 ps shift (sign-off); +1.4 ps at FF in flat timing; converter bus in shift at FF +49.6 ps (flat) | top-rel14, b1fa6af |
-| adc_clk setup | 500 MHz | +977.1 ps (flat, worst lane) | top-rel14, b1fa6af |
-| lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload, top-rel14, b1fa6af |
-| last sample to event | at most 28 ns | 21.7 ns on the workload; 26.940 ns at worst with a READBACK under way | bench run workload, top-rel14; make readback-latency, b1fa6af |
-| lane outline | 1:2, 62% starting utilization | 66.96 x 133.92 um, starting utilization 61.73% | lane-rel14, b1fa6af (make targets-lane) |
-| plain top channels | at most 8 um | 7.776 um, no cell in a channel | top-rel14, b1fa6af (make targets-top) |
-| SLVT share | at most 28% a level | 0% lane, 0% top | lane-rel14, top-rel14, b1fa6af |
-| core_clk insertion from the top pin | at most 600 ps | 556.5 ps (flat) | top-rel14, b1fa6af |
-| **core_clk skew** | **at most 100 ps** | **125.4 ps, missed**: top registers 461.0 to 556.5 ps, lanes' 431.1 to 483.6 ps (flat) | top-rel14, b1fa6af |
-| port skew | at most 50 ps | 48.5 ps (sign-off) | top-rel14, b1fa6af |
-| adc_clkN insertion, skew | 350 ps, 80 ps | 147.9 ps, 4.9 ps (flat) | top-rel14, b1fa6af |
-| register clock slew | 60 ps | 23.1 ps lane, 52.4 ps top (sign-off, TT) | lane-rel14, top-rel14, b1fa6af |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | all 8 within plan at both corners: SS 83.3 to 97.0 ps (plan 100), FF 56.7 to 72.5 ps (plan 55), by flat timing | top-rel14, b1fa6af (make flat-timing) |
-| hold buffers | at most 8% lane, 10% top | 3.07% lane, 6.70% top | lane-rel14, top-rel14, b1fa6af (make targets-lane, targets-top) |
-| spare cells | about 1% of cell area | 637 cells, 1.00% lane; 252 cells, 0.93% top | lane-rel14, top-rel14, b1fa6af |
-| static IR drop | 1% lane, 2% top, 3% both | 0.427% lane, 0.493% top, 0.920% both | lane-rel14, top-rel14, b1fa6af |
-| power at the workload | none | 14.45 mW a lane, 91.2 mW the top with its lanes (83.6 mW of it in the lanes and SRAMs) | lane-rel14, top-rel14, b1fa6af |
-| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | met at sign-off on both levels and in flat timing | lane-rel14, top-rel14, b1fa6af |
-| cells | 54,000 lane, 32,000 top (27,000 and 16,000 planned) | 36,968 and 12,989 synthesized | lane-rel14, top-rel14, b1fa6af |
+| core_clk setup, lane | 1.0 GHz | +31.4 ps (sign-off) | lane-rel141, 1aaf3a1 |
+| hold, lane | 0 ps | +25.6 / +17.2 / +10.2 ps at SS / TT / FF functional, +9.0 / +9.8 / +8.9 ps shift (sign-off) | lane-rel141, 1aaf3a1 |
+| core_clk setup, top | 1.0 GHz | +24.9 ps (sign-off), after the ECO stage's swap of nine cells to LVT | top-rel141, 1aaf3a1 |
+| hold, top | 0 ps | +16.6 / +19.7 / +9.7 ps at SS / TT / FF functional, +36.5 / +19.8 / +9.7 ps shift (sign-off); +9.7 ps at FF in flat timing; converter bus in shift at FF +54.5 ps (flat) | top-rel141, 1aaf3a1 |
+| adc_clk setup | 500 MHz | +975.4 ps (flat, worst lane) | top-rel141, 1aaf3a1 |
+| lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload, top-rel141, 1aaf3a1 |
+| last sample to event | at most 28 ns | 21.7 ns on the workload; 26.940 ns at worst with a READBACK under way | bench run workload, top-rel141; make readback-latency, b1fa6af (RTL unchanged since) |
+| lane outline | 1:2, 62% starting utilization | 66.96 x 133.92 um, starting utilization 61.73% | lane-rel141, 1aaf3a1 (make targets-lane) |
+| plain top channels | at most 8 um | 7.776 um, no cell in a channel | top-rel141, 1aaf3a1 (make targets-top) |
+| SLVT share | at most 28% a level | 0% lane, 0% top | lane-rel141, top-rel141, 1aaf3a1 |
+| core_clk insertion from the top pin | at most 600 ps | 571.0 ps (flat) | top-rel141, 1aaf3a1 |
+| core_clk skew | at most 100 ps | 68.1 ps: top registers 532.1 to 571.0 ps, lanes' 502.8 to 550.3 ps (flat) | top-rel141, 1aaf3a1 |
+| port skew | at most 50 ps | 13.5 ps at SS, 18.2 ps at FF (sign-off) | top-rel141, 1aaf3a1 |
+| adc_clkN insertion, skew | 350 ps, 80 ps | 147.9 ps, 4.9 ps (flat) | top-rel141, 1aaf3a1 |
+| register clock slew | 60 ps | 23.1 ps lane, 51.6 ps top (sign-off, TT) | lane-rel141, top-rel141, 1aaf3a1 |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | all 8 within plan at both corners: SS 92.3 to 103.8 ps (plan 100), FF 62.3 to 69.1 ps (plan 55), by flat timing | top-rel141, 1aaf3a1 (make flat-timing) |
+| hold buffers | at most 8% lane, 10% top | 3.07% lane, 7.15% top | lane-rel141, top-rel141, 1aaf3a1 (make targets-lane, targets-top) |
+| spare cells | about 1% of cell area | 637 cells, 1.00% lane; 252 cells, 0.92% top | lane-rel141, top-rel141, 1aaf3a1 |
+| static IR drop | 1% lane, 2% top, 3% both | 0.427% lane, 0.493% top, 0.920% both | lane-rel141, top-rel141, 1aaf3a1 |
+| power at the workload | none | 14.45 mW a lane, 91.4 mW the top with its lanes (83.6 mW of it in the lanes and SRAMs) | lane-rel141, top-rel141, 1aaf3a1 |
+| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | met at sign-off on both levels and in flat timing | lane-rel141, top-rel141, 1aaf3a1 |
+| cells | 54,000 lane, 32,000 top (27,000 and 16,000 planned) | 36,968 and 12,989 synthesized | lane-rel141, top-rel141, 1aaf3a1 |
 
 The testbenches reach 99.5% of the lane RTL's lines and 97.3% of its branches, and 99.8% and 99.0% of the top's
-(sign-off's coverage check in runs lane-rel14 and top-rel14). The mutant check catches 30 of 30 and 20 of 20 at the
-lane and 30 of 30 and 19 of 20 at the top (the tool set one more mutant aside). See *Alzey-QRD verification*.
+(sign-off's coverage check in runs lane-rel141 and top-rel141). The mutant
+check catches 30 of 30 and 20 of 20 at the lane and 30 of 30 and 19 of 20 at the top (the tool set one more mutant
+aside). See *Alzey-QRD verification*. Release 1.4's targets table, with its missed skew of 125.4 ps, is in *Alzey-QRD
+release notes*.
 
 ## Release 1.4 against release 1.3
 
 Both routed and signed off from clean checkouts (runs lane-rel13 and top-rel13 at 8973760, lane-rel14 and top-rel14
-at b1fa6af). Cells by unit come from the unit pictures (`make top-pictures`, `make lane-unit-picture`), the other
+at b1fa6af). Release 1.4.1 keeps release 1.4's lane and the top's cells by unit but for its clock tree (654 cells,
+with the 123 pads of the global-route balance); its top has 2,397.0 um2 of cells, 91.4 mW, +24.9 ps setup and +9.7 ps
+hold at sign-off. Cells by unit come from the unit pictures (`make top-pictures`, `make lane-unit-picture`), the other
 figures from sign-off and the bench.
 
 | figure | release 1.3 | release 1.4 |
@@ -79,20 +86,21 @@ since the sharing is in the lanes, while its die shrinks with them.
 
 ## Status
 
-**Release 1.4 is commit b1fa6af.** From a clean checkout at that commit, `make -j4 signoff` gave SIGNOFF PASS at both
-levels with `--record` (runs lane-rel14 and top-rel14), `signoff run --release` passed on each level, and `make
-handoff` built the hand-off views and read each back (record *Clean-checkout build of release 1.4*). Every project
-script passed but one: flat timing's clock targets miss the core_clk skew target, 125.4 ps at SS against 100, so `make
-signoff` exits with an error and release 1.4 does not meet every target. Release 1.3 is commit 8973760 and builds from
-its own commit, as release 1.2 builds from ce9fa00. *Alzey-QRD release notes* gives every release with its commit,
-what changed and its verdicts.
+**Release 1.4.1 is commit 1aaf3a1.** From a clean checkout at that commit, `make -j4 signoff` gave SIGNOFF PASS at
+both levels with `--record` (runs lane-rel141 and top-rel141) and every project script passed, the flat core_clk skew
+included (68.1 ps at SS); `signoff run --release` passed on each level, and `make handoff` built the hand-off views
+and read each back (record *Clean-checkout build of release 1.4.1*). Release 1.4.1 has release 1.4's RTL, benches and
+lane; its top adds two steps to the layout flow: the clock tree balanced again on the global routes (record *Top
+clock balanced on the global routes*), which closes the skew that release 1.4 missed, and a slew step in the ECO
+stage, which resizes drivers whose pins the extraction puts over the slew limit. Release 1.4 is commit b1fa6af and
+misses the core_clk skew target (125.4 ps against 100); release 1.3 is commit 8973760 and release 1.2 ce9fa00, each
+buildable from its own commit. *Alzey-QRD release notes* gives every release with its commit, what changed and its
+verdicts.
 
-The commits after b1fa6af add the release's records and generated tables, let the outline generator read a DEF
-without blockages, and fold the ECO swap step's setup and hold procs into one pair, which writes the same report on
-the release's routed top; none changes a built result.
+The commits after 1aaf3a1 add the release's records, generated tables and pictures, and a bad case for the slew
+step (`make eco-slew-bad`, in `make signoff-scripts`); none changes a built result.
 
-Open: the core_clk skew (record *Top of release 1.4 routed*, section The flat core_clk skew of run top-r14f, gives
-what was tried and why it failed), and the known weaknesses below.
+Open: the known weaknesses below.
 
 ## Build and check
 
@@ -103,11 +111,12 @@ connected power grid and legal placement. Each of those two checks is also run o
 
 `make -j4 signoff` rebuilds both levels to GDS from the checkout, takes the routed top through the ECO stage (`make
 top-eco`: Vt swaps on the routed wires that bring the SRAM clock offsets to *Alzey-QRD offset schedule*, then setup
-and hold to +15 and +5 ps), runs each level's whole sign-off with `--record`, the lane's beside the top's build, and
+and hold to +15 and +5 ps, then drivers resized, placed and routed where the extraction puts a pin over 290 ps), runs each level's whole sign-off with `--record`, the lane's beside the top's build, and
 then runs the project's own checks, each of which is also run on a bad input that it must reject. A release also runs
 `signoff run signoff/NAME.toml --release` on each level, which applies the release bars. On 15 cores the lane took
-about 40 minutes from an empty build folder, the top about 45 minutes from its clock tree to the ECO stage, each
-sign-off 15 minutes and the scripts about 15 (run top-rel14). runs/signoff.csv holds the figures that `signoff run --record` wrote.
+about 40 minutes from an empty build folder, the top about 45 minutes from its clock tree to the ECO stage and the
+ECO stage 40, 32 of them in its slew step's routing, each sign-off 15 minutes and the scripts about 15 (runs
+top-rel14 and top-rel141). runs/signoff.csv holds the figures that `signoff run --record` wrote.
 
 | target | what it checks | bad input |
 |---|---|---|
@@ -163,19 +172,21 @@ build machine.
 - The bench runs at three tones, so the classifier's assertion that no two passes enter its shared multipliers in one
   cycle never sees the four-tone schedule. Only the specification's table covers that schedule, and the trial
   synthesis at four tones only sizes it.
-- The top misses the core_clk skew target: 125.4 ps at SS in flat timing against 100, the lanes' registers 431.1 to
-  483.6 ps from the top pin and the top's 461.0 to 556.5 ps (run top-r14f; the release build is checked by the same
-  script). Routing made the top's register tree 44 ps later than the clock tree step built it, and its eastern branch
-  far more, while the lanes' branches stayed. Two repairs failed on hold or on the offsets (record *Top of release 1.4
-  routed*, section The flat core_clk skew of run top-r14f).
-- Hold at FF on the top is +1.4 ps at sign-off, on `u_kernel_ram1`'s write data behind one RVT inverter each, where
-  the ECO stage's Vt swaps cannot add delay (run top-r14f).
-- The ECO stage's swap step swapped ten cells of two paths to LVT on the routed top to reach +22.3 ps setup at SS,
-  `dec_ready` into the port slice and the receiver's path to column 3's kernel address; the stage's extraction and
-  sign-off's differ by up to 30 ps on `dec_ready` (run top-r14f).
-- The western SRAMs' offsets sit at 83.3 to 90.2 ps at SS and 70.4 to 72.5 ps at FF (run top-rel14), within 20 ps of
-  the plan at both corners but on opposite sides of it. Their branches hold less wire than the register tree, so their
-  offset shrinks less at FF, and a Vt swap cannot move the two corners apart (*Alzey-QRD offset schedule*).
+- Hold at FF on the top is +9.7 ps at sign-off in both modes (run top-rel141), over the flow's +5 ps aim there, but
+  the ECO stage's own extraction reads +1.2 ps in shift mode on seven endpoints, which its Vt swaps cannot raise.
+- The ECO stage's swap step swapped nine cells of one path to LVT on the routed top, the readback buffer's data
+  input, to reach +24.9 ps setup at SS (run top-rel141).
+- The lanes' input pins carry no slew limit in the lanes' models, so neither the flow's repair nor sign-off judges
+  them, and the top drives some over long wires without repeaters: on run top-r14h's extraction 112 lane input pins
+  were over 290 ps at SS, up to 806 ps on `u_lane3/cfg_addr[7]`, mostly the configuration write data and address
+  from the westmost column to lanes 1 to 3, and `scan_en` of lanes 0 to 2. Flat timing counts those slews in
+  its delays and passes, but the lanes' first cells see inputs beyond the kit's 320 ps limit. Global route's
+  parasitics give a pin its driver's slew without the wire's own, which is also why the ECO stage needs its slew
+  step; repeaters for the lanes' inputs at global route are not built yet.
+- The clock balance at global route pads early subtrees and branches with whole buffers of about 32 ps, so the
+  top's registers still spread 38.9 ps and the lanes' means 11 ps (run top-rel141); it only delays, so a branch that
+  routing makes late stays late, and it takes a lane's registers as 244 ps after its pin, about 16 ps more than flat
+  timing gave against global route's figures in run top-r14h.
 - In the working build of release 1.3, the lane's fast Liberty view written again was not byte-equal to the one
   written from the same routed lane an hour earlier, while two more writes since agree with each other and with the
   clean build's (run lane-rel13). Its new checksum made the top's stages look out of date there, and the routed top
