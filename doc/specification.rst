@@ -919,9 +919,9 @@ Repair keeps a setup margin of 20 ps at placement, after the clock tree and afte
 15 ps at every stage, at both levels. We aim at sign-off slacks of at least +15 ps for setup at SS and +5 ps for hold
 at FF at both levels, within the hold-buffer limits, since the routed clock tree and the extraction take part of what
 the earlier stages leave. In run lane-r14 the lane placed at +19.1 ps and came out of the clock tree at +20.1 ps. Its
-sign-off, not yet run with ``--record``, gave +31.4 ps of setup at SS and +10.2 ps of hold at FF in functional mode and
-+8.9 ps in shift (record *Lane of release 1.4 with the shared classifier and tracker*). The top of release 1.4 has so
-far only been placed.
+sign-off, with ``--record`` in runs lane-rel14 and lane-rel141, gave +31.4 ps of setup at SS and +10.2 ps of hold at FF in functional mode and
++8.9 ps in shift (record *Lane of release 1.4 with the shared classifier and tracker*). The top of release 1.4.1 signs
+off at +24.9 ps of setup at SS and +9.7 ps of hold at FF in both modes (run top-rel141).
 
 Spare cells
 ~~~~~~~~~~~
