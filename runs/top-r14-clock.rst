@@ -77,6 +77,36 @@ The lanes' registers now sit inside the top's range, their means 21 ps ahead of 
 route's estimate put them 5 ps ahead: against global route's figures a lane's registers come about 228 ps after its
 pin, not 244. The top's registers spread 38.9 ps, against 95.5 ps in release 1.4.
 
+Against release 1.4's top (run top-rel14, the same placement and tree step):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-rel14
+     - top-r14h
+   * - global route: top registers at SS (flow's view), spread
+     - 512.2 to 603.5 ps, 91.3 ps
+     - 582.4 to 613.6 ps, 31.2 ps
+   * - flat core_clk skew, insertion at SS
+     - 125.4 ps (limit 100, missed), 556.5 ps
+     - 68.1 ps, 571.0 ps
+   * - lanes' registers from the clock pin at SS
+     - 431.1 to 483.6 ps
+     - 502.8 to 550.3 ps
+   * - SRAM offsets at SS, FF
+     - 83.3 to 97.0 ps, 56.7 to 72.5 ps
+     - 92.3 to 103.8 ps, 62.3 to 69.1 ps
+   * - sign-off setup at SS, hold at FF
+     - \+22.3 ps, +1.4 ps
+     - \+24.9 ps, +9.7 ps (after the slew step)
+   * - sign-off electrical
+     - PASS
+     - FAIL before the slew step (2 pins at 364 ps), PASS after
+   * - hold buffers, clock tree cells
+     - 6.70%, 531
+     - 7.15%, 654
+
 The first partial sign-off (``--only timing,clocks``, before the slew step) failed one check:
 
 .. code-block:: text
