@@ -48,7 +48,8 @@ set_output_delay {*}$scan -max 270 $registered_outputs
 set_output_delay {*}$scan -min 0 $registered_outputs
 
 # converter bus
-# Timed against the clock pin with the functional window as the lane sees it (see the functional constraints).
+# Timed against the clock pin: valid 1,150 ps after the launching edge, within the 4.0 ns shift budget of every
+# port in *Alzey-QRD integration notes*, section Port budgets. The functional constraints time 950 ps instead.
 set_input_delay -clock scan_clk -max 1150 [get_ports adc_data*]
 set_input_delay -clock scan_clk -min 150 [get_ports adc_data*]
 
