@@ -8,6 +8,7 @@ module qrd_dec_slice #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                core_rst_n,
+  input  logic                scan_mode,
   input  logic                in_valid,
   output logic                in_ready,
   input  logic [63:0]         in_data,
@@ -77,7 +78,18 @@ module qrd_dec_slice #(
     end
   end
 
-  // The pin gate drops the valid in the cycle the reset asserts, before the synchronizer acts.
-  assign dec_valid = out_valid & core_rst_n;
+  // Port gate, as at the sequencer port: the pin drops the valid in the cycle the reset asserts, and a copy of the
+  // reset synchronizer beside the port holds it low until the second edge after the release, by which edge the
+  // synchronous reset has cleared the port register.
+  logic port_rst_n;
+
+  reset_sync u_port_reset (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_sync(port_rst_n)
+  );
+
+  assign dec_valid = out_valid & core_rst_n & port_rst_n;
 
 endmodule

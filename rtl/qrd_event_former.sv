@@ -10,7 +10,9 @@ module qrd_event_former
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  core_rst_n,
+  input  logic                                  scan_mode,
   input  logic [LANES-1:0]                      start,
+  input  logic [LANES-1:0]                      window_last,
   input  logic [15:0]                           windows_m1,
   input  logic [LANES-1:0]                      res_valid,
   input  logic [LANES-1:0][TONES-1:0]           res_outcome,
@@ -22,6 +24,7 @@ module qrd_event_former
   output logic [OUTCOME_BITS-1:0]               outcome_data,
   output logic                                  event_request,
   output logic [EVENT_ENTRY_BITS-1:0]           event_entry,
+  output logic                                  round_soon,
   output logic                                  scores_request,
   output logic [SCORES_ENTRY_BITS-1:0]          scores_entry,
   output logic                                  event_dropped,
@@ -74,6 +77,52 @@ module qrd_event_former
       counts[l] = reported[l] ? covered[l] : '0;
     end
   end
+
+  // Round forecast. A lane's result for a window rises at its pins 8 edges after the edge that loads the column's
+  // ctl_last for the window's last cycle (the lane's boundary register, then results at E + 7), so a shift register of
+  // each column's ctl_last tells one and two cycles ahead which results will arrive. round_soon, registered, is high
+  // in every cycle before an edge at which a round is formed, and in the cycle before that: at each of the next two
+  // edges every masked lane has then delivered or delivers. It lies among flops beside the arbiter, which holds back
+  // the start of a scores packet on it.
+  logic [LANES-1:0][6:0] window_age;
+  logic [LANES-1:0]      due_next;
+  logic [LANES-1:0]      due_after;
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_due
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        window_age[l] <= '0;
+      end else begin
+        window_age[l] <= {window_age[l][5:0], window_last[l]};
+      end
+    end
+
+    assign due_next[l] = window_age[l][6];
+    assign due_after[l] = window_age[l][5];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_soon <= 1'b0;
+    end else begin
+      round_soon <= (mask != '0) && (((complete_next ? '0 : arrived_next) | due_next | due_after | ~mask) == '1);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The forecast relies on the lanes' fixed result latency, which this check holds in every simulation run.
+  logic [LANES-1:0] due_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due_now <= '0;
+    end else begin
+      due_now <= due_next;
+      assert ((res_valid & mask) == (due_now & mask))
+        else $error("lane result off its forecast: res_valid %b, forecast %b, mask %b", res_valid, due_now, mask);
+    end
+  end
+`endif
 
   assign event_request = complete;
   assign scores_request = complete;
@@ -132,7 +181,18 @@ module qrd_event_former
     end
   end
 
-  // The pin gate drops the valid in the cycle the reset asserts, before the synchronizer acts.
-  assign outcome_valid = outcome_valid_register & core_rst_n;
+  // Port gate, as at the sequencer port: the pin drops the valid in the cycle the reset asserts, and a copy of the
+  // reset synchronizer beside the port holds it low until the second edge after the release, by which edge the
+  // synchronous reset has cleared the valid register.
+  logic port_rst_n;
+
+  reset_sync u_port_reset (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_sync(port_rst_n)
+  );
+
+  assign outcome_valid = outcome_valid_register & core_rst_n & port_rst_n;
 
 endmodule

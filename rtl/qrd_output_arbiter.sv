@@ -3,13 +3,18 @@
 // in the order terminator, marker, event, error, scores, readback. The terminator and marker go out once
 // after every reset. An event that arrives while the stream is free goes into the output register in the
 // cycle it is formed, and any other packet starts only with the output register and the slice empty, so
-// that nothing an event outranks is held there through a stall.
+// that nothing an event outranks is held there through a stall. A scores packet (up to 5 beats) does not
+// start while the event former can form a round at the edge that loads its first beat or at the next one
+// (round_soon), so it holds an event back by at most 2 cycles, as a 3-beat readback packet can. The readback
+// packet waits behind the held scores packet, and the 1-beat error packet holds no event back.
 module qrd_output_arbiter
   import qrd_pkg::*;
 (
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         core_rst_n,
+  input  logic                         scan_mode,
+  input  logic                         round_soon,
   input  logic                         event_request,
   input  logic [EVENT_ENTRY_BITS-1:0]  event_entry,
   output logic                         event_room,
@@ -160,7 +165,7 @@ module qrd_output_arbiter
   assign take_marker = !active && !terminator_pending && marker_pending;
   assign take[KIND_EVENT] = choose && (event_waiting || event_request);
   assign take[KIND_ERROR] = choose_lower && !take[KIND_EVENT] && error_waiting;
-  assign take[KIND_SCORES] = choose_lower && !take[KIND_EVENT] && !error_waiting && scores_waiting;
+  assign take[KIND_SCORES] = choose_lower && !take[KIND_EVENT] && !error_waiting && scores_waiting && !round_soon;
   assign take[KIND_READBACK] = choose_lower && !take[KIND_EVENT] && !error_waiting && !scores_waiting
                                && readback_ready;
   assign kind = active ? active_kind : take;
@@ -274,6 +279,7 @@ module qrd_output_arbiter
     .clk(clk),
     .rst_n(rst_n),
     .core_rst_n(core_rst_n),
+    .scan_mode(scan_mode),
     .in_valid(dec_valid_register),
     .in_ready(slice_ready),
     .in_data(stage_data),

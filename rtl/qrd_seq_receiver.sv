@@ -9,6 +9,7 @@ module qrd_seq_receiver
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   core_rst_n,
+  input  logic                   scan_mode,
   input  logic                   seq_valid,
   output logic                   seq_ready,
   input  logic [63:0]            seq_data,
@@ -61,8 +62,20 @@ module qrd_seq_receiver
     end
   end
 
-  // The pin gate drops ready in the cycle the reset asserts, before the synchronizer acts.
-  assign seq_ready = ready & core_rst_n;
+  // Port gate. The pin drops ready in the cycle the reset asserts. A copy of the reset synchronizer beside the port,
+  // cleared by the pin at once, holds it low until the second edge after the release, by which edge the receiver's
+  // synchronous reset has cleared ready. So a reset with no clock edge inside it cannot leave the old ready on the
+  // port at the first edge after the release, while the receiver is still in reset.
+  logic port_rst_n;
+
+  reset_sync u_port_reset (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_sync(port_rst_n)
+  );
+
+  assign seq_ready = ready & core_rst_n & port_rst_n;
 
   // header decode
   logic [7:0] opcode;

@@ -101,6 +101,7 @@ module qrd_top
     .clk(core_clock),
     .rst_n(rst_n),
     .core_rst_n(core_rst_n),
+    .scan_mode(scan_mode),
     .seq_valid(seq_valid),
     .seq_ready(seq_ready),
     .seq_data(seq_data),
@@ -446,12 +447,15 @@ module qrd_top
   logic                         scores_request;
   logic [SCORES_ENTRY_BITS-1:0] scores_entry;
   logic                         scores_room;
+  logic                         round_soon;
 
   qrd_event_former u_event_former (
     .clk(core_clock),
     .rst_n(rst_n),
     .core_rst_n(core_rst_n),
+    .scan_mode(scan_mode),
     .start(start),
+    .window_last(ctl_last),
     .windows_m1(windows_m1),
     .res_valid(res_valid),
     .res_outcome(res_outcome),
@@ -459,6 +463,7 @@ module qrd_top
     .res_status(res_status),
     .event_room(event_room),
     .scores_room(scores_room),
+    .round_soon(round_soon),
     .outcome_valid(outcome_valid),
     .outcome_data(outcome_data),
     .event_request(event_request),
@@ -508,6 +513,8 @@ module qrd_top
     .clk(core_clock),
     .rst_n(rst_n),
     .core_rst_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .round_soon(round_soon),
     .event_request(event_request),
     .event_entry(event_entry),
     .event_room(event_room),
