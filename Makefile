@@ -37,7 +37,7 @@ ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-checks
 
 ci-checks: bench mutants coverage early floorplan-check floorplan-check-bad supply-check supply-check-bad \
-  pass-collision readback-latency readback-latency-bad lane-score lane-score-bad
+  pass-collision readback-latency readback-latency-bad reset-edge reset-edge-bad lane-score lane-score-bad
 
 # Mutants run once the bench has passed, since a failing run counts every mutant as caught.
 $(addprefix mutants-,$(CI_LEVELS)): mutants-%: bench-%
@@ -166,6 +166,57 @@ xcheck-bad: $(XCHECK)/kit_cells.v
 	grep "^FAIL" $(XCHECK)/bad/bad.log | head -5
 	@echo "reset_xcheck_tb failed without the dec_valid reset as expected"
 
+# core resets with no core_clk edge inside
+# The bench is built with Verilator from the design's file list, as the event latency bench is. The bad copy of the RTL
+# loses the port synchronizer from the gates of seq_ready, dec_valid and outcome_valid, and the bench must catch each.
+RESET_EDGE = $(CHECKS)/reset_edge
+RESET_EDGE_RTL = $(shell python3 -c 'import json; print(*json.load(open("designs/qrd_top.json"))["files"])')
+RESET_EDGE_SEED = 1
+RESET_EDGE_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) \
+  --top-module qrd_reset_edge_tb -o bench
+RESET_EDGE_GATES = qrd_seq_receiver.sv qrd_dec_slice.sv qrd_event_former.sv
+RESET_EDGE_CAUGHT = "seq_ready rise" "dec_valid rise" "outcome_valid after release" "DELAY0 after release"
+RESET_EDGE_FOLLOWING = seq_ready rise|dec_valid rise|outcome_valid after release|DELAY0 after release|NOP transfer|decoder stream|seq_ready hold
+
+.PHONY: reset-edge reset-edge-bad
+
+reset-edge: $(XCHECK)/kit_cells.v
+	@mkdir -p $(RESET_EDGE)
+	$(RESET_EDGE_VERILATOR) --Mdir $(RESET_EDGE)/obj $< rtl/sim/*.sv $(RESET_EDGE_RTL) tests/qrd_reset_edge_tb.sv \
+	  > $(RESET_EDGE)/build.log 2>&1
+	$(RESET_EDGE)/obj/bench +seed=$(RESET_EDGE_SEED) > $(RESET_EDGE)/good.log 2>&1
+	grep "^case " $(RESET_EDGE)/good.log
+	grep "^RESET EDGE DONE " $(RESET_EDGE)/good.log
+	grep -v -e "^- " -e "^$$" $(RESET_EDGE)/good.log | tail -1 | grep -q "^BENCH PASS$$"
+	if grep -q -e "^BENCH FAIL" -e "^ERROR" -e "^FAIL " $(RESET_EDGE)/good.log; then exit 1; fi
+
+# The other failures that the bad copy may show follow from the same early rise.
+reset-edge-bad: $(XCHECK)/kit_cells.v
+	rm -rf $(RESET_EDGE)/bad
+	mkdir -p $(RESET_EDGE)/bad
+	cp -r rtl $(RESET_EDGE)/bad/rtl
+	sed -i '/assign seq_ready = /s/ & port_rst_n;/;/' $(RESET_EDGE)/bad/rtl/qrd_seq_receiver.sv
+	sed -i '/assign dec_valid = /s/ & port_rst_n;/;/' $(RESET_EDGE)/bad/rtl/qrd_dec_slice.sv
+	sed -i '/assign outcome_valid = /s/ & port_rst_n;/;/' $(RESET_EDGE)/bad/rtl/qrd_event_former.sv
+	for file in $(RESET_EDGE_GATES); do \
+	  if cmp -s rtl/$$file $(RESET_EDGE)/bad/rtl/$$file; then echo "port gate not found in $$file"; exit 1; fi; \
+	done
+	$(RESET_EDGE_VERILATOR) --Mdir $(RESET_EDGE)/bad/obj $< $(RESET_EDGE)/bad/rtl/sim/*.sv \
+	  $(patsubst rtl/%,$(RESET_EDGE)/bad/rtl/%,$(RESET_EDGE_RTL)) tests/qrd_reset_edge_tb.sv > $(RESET_EDGE)/bad/build.log 2>&1
+	$(RESET_EDGE)/bad/obj/bench +seed=$(RESET_EDGE_SEED) > $(RESET_EDGE)/bad/bad.log 2>&1
+	grep "^RESET EDGE DONE " $(RESET_EDGE)/bad/bad.log
+	if grep -q "^BENCH PASS$$" $(RESET_EDGE)/bad/bad.log || ! grep -q "^BENCH FAIL" $(RESET_EDGE)/bad/bad.log; then \
+	  echo "qrd_reset_edge_tb did not fail without the port synchronizers"; exit 1; \
+	fi
+	for check in $(RESET_EDGE_CAUGHT); do \
+	  grep -q "^FAIL $$check:" $(RESET_EDGE)/bad/bad.log || { echo "not caught: $$check"; exit 1; }; \
+	done
+	if grep "^FAIL " $(RESET_EDGE)/bad/bad.log | grep -v -E "^FAIL ($(RESET_EDGE_FOLLOWING)): "; then \
+	  echo "qrd_reset_edge_tb failed for another reason than the port gates"; exit 1; \
+	fi
+	grep "^FAIL " $(RESET_EDGE)/bad/bad.log
+	@echo "qrd_reset_edge_tb failed without the port synchronizers as expected"
+
 # shared-multiplier assertion of the classifier
 # The legal schedule changes the centroids in the tracker's cycle and must run silent. A change in cycle 11 after the
 # snapshot puts a bias pass onto the next window's sum passes, and the assertion must fire.
@@ -186,13 +237,15 @@ pass-collision: $(XCHECK)/kit_cells.v
 	grep -m1 "two passes enter the shared multipliers" $(PASS_COLLISION)/collision.log
 	@echo "the assertion stayed silent on the legal schedule and fired on the collision as expected"
 
-# event latency with a READBACK under way
+# event latency with a READBACK under way, and with SCORES held back behind ERROR bursts
 # The bench is built with Verilator as in sign-off, from the design's own file list and the kit's cell models. Sign-off
 # runs it only in its coverage and mutants checks, so it also runs here at the specification's 28 ns. The bad case
 # sets the bound to 26 ns, a cycle below the worst case at three tones, which stands for a design one cycle over its
-# budget, and the run must fail on the latency alone.
+# budget, and the run must fail on the latency alone. The held-back SCORES case runs at late 0 and late 1. Its bad
+# copy of the RTL lets a SCORES packet start just before a round, as release 1.4.1 did, and it must fail on the latency.
 READBACK_LATENCY = $(CHECKS)/readback_latency
 READBACK_LATENCY_RTL = $(shell python3 -c 'import json; print(*json.load(open("designs/qrd_top.json"))["files"])')
+READBACK_LATENCY_BAD = $(READBACK_LATENCY)/bad
 
 .PHONY: readback-latency readback-latency-bad readback-latency-build
 
@@ -207,6 +260,16 @@ readback-latency: readback-latency-build
 	grep "^FIGURE readback_event_latency_ns" $(READBACK_LATENCY)/good.log
 	grep -v -e "^- " -e "^$$" $(READBACK_LATENCY)/good.log | tail -1 | grep -q "^BENCH PASS$$"
 	if grep -q -e "^BENCH FAIL" -e "^ERROR" $(READBACK_LATENCY)/good.log; then exit 1; fi
+	$(READBACK_LATENCY)/obj/bench +test=scores_hold +late=0 +limit_ns=28 +period_ns=1 \
+	  > $(READBACK_LATENCY)/scores_late0.log 2>&1
+	$(READBACK_LATENCY)/obj/bench +test=scores_hold +late=1 +limit_ns=28 +period_ns=1 \
+	  > $(READBACK_LATENCY)/scores_late1.log 2>&1
+	for log in $(READBACK_LATENCY)/scores_late0.log $(READBACK_LATENCY)/scores_late1.log; do \
+	  grep "^FIGURE scores_event_latency_ns" $$log; \
+	  awk '/^FIGURE scores_event_latency_ns/ {found = 1; if ($$3 > 28) over = 1} END {exit (!found || over)}' $$log; \
+	  grep -v -e "^- " -e "^$$" $$log | tail -1 | grep -q "^BENCH PASS$$"; \
+	  if grep -q -e "^BENCH FAIL" -e "^ERROR" $$log; then exit 1; fi; \
+	done
 
 readback-latency-bad: readback-latency-build
 	$(READBACK_LATENCY)/obj/bench +limit_ns=26 +period_ns=1 > $(READBACK_LATENCY)/bad.log 2>&1
@@ -219,6 +282,29 @@ readback-latency-bad: readback-latency-build
 	grep -m1 "exceeds 26.000 ns" $(READBACK_LATENCY)/bad.log
 	grep "^FIGURE readback_event_latency_ns" $(READBACK_LATENCY)/bad.log
 	@echo "qrd_readback_latency_tb failed with its bound at 26 ns as expected"
+	rm -rf $(READBACK_LATENCY_BAD)
+	mkdir -p $(READBACK_LATENCY_BAD)
+	cp -r rtl $(READBACK_LATENCY_BAD)/rtl
+	sed -i '/take\[KIND_SCORES\]/s/ && !round_soon//' $(READBACK_LATENCY_BAD)/rtl/qrd_output_arbiter.sv
+	if cmp -s rtl/qrd_output_arbiter.sv $(READBACK_LATENCY_BAD)/rtl/qrd_output_arbiter.sv; then \
+	  echo "the hold on a SCORES start was not found in qrd_output_arbiter.sv"; exit 1; \
+	fi
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS) \
+	  --Mdir $(READBACK_LATENCY_BAD)/obj --top-module qrd_readback_latency_tb -o bench $(XCHECK)/kit_cells.v \
+	  $(READBACK_LATENCY_BAD)/rtl/sim/*.sv $(patsubst rtl/%,$(READBACK_LATENCY_BAD)/rtl/%,$(READBACK_LATENCY_RTL)) \
+	  tests/qrd_readback_latency_tb.sv > $(READBACK_LATENCY_BAD)/build.log 2>&1
+	$(READBACK_LATENCY_BAD)/obj/bench +test=scores_hold +late=0 +limit_ns=28 +period_ns=1 \
+	  > $(READBACK_LATENCY_BAD)/scores.log 2>&1
+	if grep -q "^BENCH PASS$$" $(READBACK_LATENCY_BAD)/scores.log || \
+	  ! grep -q "^BENCH FAIL" $(READBACK_LATENCY_BAD)/scores.log; then \
+	  echo "the held-back SCORES case did not fail without the hold"; exit 1; \
+	fi
+	if grep "^ERROR" $(READBACK_LATENCY_BAD)/scores.log | grep -v -e "exceeds 28.000 ns" -e "cycles late"; then \
+	  echo "the held-back SCORES case failed for another reason than the latency"; exit 1; \
+	fi
+	grep -m1 "exceeds 28.000 ns" $(READBACK_LATENCY_BAD)/scores.log
+	grep "^FIGURE scores_event_latency_ns" $(READBACK_LATENCY_BAD)/scores.log
+	@echo "the held-back SCORES case failed without the hold as expected"
 
 # score shift and saturation of the lane
 # The lane-alone bench is built as above, from the lane's file list, and sign-off likewise runs it only in coverage and
@@ -271,4 +357,5 @@ signoff-qrd_top: top-eco signoff-qrd_lane
 	$(SIGNOFF) run signoff/qrd_top.toml --record -j $(SIGNOFF_TOP_JOBS)
 
 signoff-scripts: xcheck xcheck-bad scan-shift-lane scan-shift-top scan-shift-bad flat-timing flat-timing-bad \
-  offset-table-bad targets-lane targets-top targets-bad top-fix-bad eco-slew-bad eco-compare eco-compare-bad equiv-routed equiv-bad
+  offset-table-bad targets-lane targets-top targets-bad top-fix-bad eco-slew-bad eco-compare eco-compare-bad equiv-routed equiv-bad \
+  readback-latency readback-latency-bad reset-edge reset-edge-bad

@@ -109,8 +109,15 @@ name = "outcome_*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
-# Event latency with a READBACK or ERROR packet under way, at the worst converter phase
+# Event latency with a READBACK under way at the worst converter phase, and with SCORES packets held back behind
+# ERROR bursts while the converter words age by 2.9 ns
 [[extra_bench]]
 top = "qrd_readback_latency_tb"
 files = ["tests/qrd_readback_latency_tb.sv"]
-plusargs = ["+limit_ns=28"]
+plusargs = ["+limit_ns=28", "+test=scores_hold +late=0"]
+
+# Core resets with no core_clk edge inside them
+[[extra_bench]]
+top = "qrd_reset_edge_tb"
+files = ["tests/qrd_reset_edge_tb.sv"]
+plusargs = ["+seed=1"]

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Event latency of qrd_top with a READBACK or ERROR packet in the event's way, at the worst converter phase
+// Event latency of qrd_top with a READBACK, ERROR or SCORES packet in the event's way, at the worst converter phase
 module qrd_readback_latency_tb;
 
   localparam int LANES = 4;
@@ -23,10 +23,10 @@ module qrd_readback_latency_tb;
 
   // Lane 0 has the smallest delay and waits longest for the round, so it carries the worst latency. Lane 3 stays
   // idle, which lets a KERNEL_READ of it return a three-beat READBACK during the readout.
-  localparam logic [3:0] MASK = 4'b0111;
+  logic [3:0] readout_mask = 4'b0111;
   localparam int IDLE_LANE = 3;
   localparam int WORST_LANE = 0;
-  localparam int DELAY [LANES] = '{0, 3, 1, 0};
+  int lane_delay [LANES] = '{0, 3, 1, 0};
 
   // read kinds
   localparam int KIND_TOP_REG = 0;
@@ -56,6 +56,24 @@ module qrd_readback_latency_tb;
   localparam int RESTART_LENGTH = 256;
   localparam int RESTART_WINDOWS = 5;
 
+  // held-back SCORES case (+test=scores_hold)
+  // Lane 0's converter edges come 35 ps after a core edge and then move earlier in steps of 4 ps a converter cycle,
+  // by 2.9 ns at late 0 and by 1.9 ns at late 1, which leaves (c_k - t_k) + late + wander at 5.865 ns in both runs.
+  localparam logic [3:0] SCORES_MASK = 4'b1111;
+  localparam int SCORES_DELAY [LANES] = '{0, 3, 3, 3};
+  localparam int SCORES_WINDOWS = 400;
+  localparam real SCORES_PHASE = 0.035;
+  localparam real SCORES_STEP = 0.004;
+  localparam real SCORES_DRIFT = 2.9;
+  localparam int SCORES_WAITING = 1;
+  localparam int SCORES_UNDER_WAY = 2;
+
+  // bursts of one-beat packets, starting every 12 cycles on average and ending 4 windows before the readout does
+  localparam int BURST_SHORTEST = 3;
+  localparam int BURST_LONGEST = 14;
+  localparam int BURST_SPACING = 12;
+  localparam int BURST_MARGIN = 4;
+
   // sequencer opcodes and decoder packet types
   localparam logic [7:0] OP_NOP = 8'h00;
   localparam logic [7:0] OP_TRIGGER = 8'h01;
@@ -71,6 +89,8 @@ module qrd_readback_latency_tb;
   localparam logic [7:0] PKT_ERROR = 8'h84;
   localparam logic [7:0] PKT_TERMINATOR = 8'h8F;
   localparam logic [7:0] ERR_BUSY_LANE = 8'h02;
+  localparam logic [7:0] ERR_READBACK_FULL = 8'h03;
+  localparam logic [7:0] ERR_BAD_PACKET = 8'h04;
   localparam logic [31:0] ID_VALUE = 32'h5152_4403;
 
   // ports
@@ -148,6 +168,7 @@ module qrd_readback_latency_tb;
   // converters
   real adc_phase [LANES];
   real adc_slip [LANES];
+  real wander_step [LANES];
   int wander_left [LANES];
   int adc_count [LANES];
   real adc_t [LANES][WORDS_MAX];
@@ -199,10 +220,13 @@ module qrd_readback_latency_tb;
   int rd_length [READOUTS_MAX];
   int rd_windows [READOUTS_MAX];
   bit rd_scenario [READOUTS_MAX];
+  bit rd_timed [READOUTS_MAX];
   bit rd_active = 1'b0;
   int rounds_formed = 0;
   int events_seen = 0;
   int scores_seen = 0;
+  bit scores_may_drop = 1'b0;
+  int scores_dropped = 0;
   int round_edge [ROUNDS_MAX];
   int round_readout [ROUNDS_MAX];
   int round_window [ROUNDS_MAX];
@@ -212,6 +236,7 @@ module qrd_readback_latency_tb;
   int round_delay [ROUNDS_MAX];
   logic [OUTCOME_BITS-1:0] round_outcome [ROUNDS_MAX];
   logic [3:0] round_marked [ROUNDS_MAX];
+  int round_met [ROUNDS_MAX];
 
   // converter cases
   int cases = 0;
@@ -221,6 +246,20 @@ module qrd_readback_latency_tb;
   real case_worst [READOUTS_MAX];
   int case_worst_round [READOUTS_MAX];
   real wander_now = 0.0;
+
+  // sequencer bursts
+  int unsigned random_state = 32'd1;
+  bit bursts_open = 1'b0;
+  int bursts = 0;
+  int burst_beats [$];
+  logic [63:0] burst_errors [$];
+  int round_read_low [$];
+  int round_reads = 0;
+  int busy_writes = 0;
+  int bad_packets = 0;
+  int readbacks_seen = 0;
+  int errors_seen = 0;
+  int error_codes [int];
 
   // results per read alignment
   real combo_worst [KINDS][OFFSETS];
@@ -343,7 +382,7 @@ module qrd_readback_latency_tb;
     logic [67:0] line;
     word = '0;
     for (int l = 0; l < LANES; l++)
-      if (MASK[l]) begin
+      if (readout_mask[l]) begin
         line = expected(window, l);
         word[TONES * l +: TONES] = line[64 +: TONES];
       end
@@ -526,7 +565,42 @@ module qrd_readback_latency_tb;
     last_reply_end = done;
   endfunction
 
+  // Replies to the bursts. ERROR packets keep the order of their requests but may be dropped, and a ROUND read
+  // is answered by a READBACK or rejected, so each ERROR is matched to the first request that it fits. READBACK
+  // is the lowest kind and can come after later ERRORs, so its ROUND value is checked against the oldest read
+  // not yet answered.
+  function automatic void burst_reply();
+    int value;
+    if (cur_beat[0][63:56] == PKT_READBACK && cur_count == 2 && round_read_low.size() != 0 &&
+        cur_beat[0] === readback_head(OP_REG_READ, 8'h03, 4)) begin
+      value = int'(cur_beat[1][7:0]);
+      if (cur_beat[1][63:8] !== 0 ||
+          modulo(value - round_read_low[0], 256) > rounds_formed + 1 - round_read_low[0])
+        fail($sformatf("ROUND reads %h, between %0d and %0d expected (mod 256)", cur_beat[1], round_read_low[0],
+                       rounds_formed + 1));
+      void'(round_read_low.pop_front());
+      readbacks_seen++;
+      return;
+    end
+    while (burst_errors.size() != 0 && burst_errors[0] !== cur_beat[0])
+      void'(burst_errors.pop_front());
+    if (cur_beat[0][63:56] != PKT_ERROR || cur_count != 1 || burst_errors.size() == 0) begin
+      fail($sformatf("unexpected packet %h", cur_beat[0]));
+      return;
+    end
+    void'(burst_errors.pop_front());
+    errors_seen++;
+    if (!error_codes.exists(int'(cur_beat[0][55:48])))
+      error_codes[int'(cur_beat[0][55:48])] = 0;
+    error_codes[int'(cur_beat[0][55:48])]++;
+  endfunction
+
   // rounds
+
+  // The model's vectors cover the scenario's windows, and a longer readout is checked against the outcome bus after.
+  function automatic bit modelled(int readout, int window);
+    return rd_scenario[readout] && window < WINDOWS;
+  endfunction
 
   function automatic void round_formed(int formed);
     int serial;
@@ -547,9 +621,9 @@ module qrd_readback_latency_tb;
     round_port[serial] = formed < CYCLES_MAX ? port_kind[formed] : 8'h00;
     round_delay[serial] = -1;
     for (int l = 0; l < LANES; l++)
-      if (!MASK[l] && outcome_data[TONES * l +: TONES] != 0)
+      if (!readout_mask[l] && outcome_data[TONES * l +: TONES] != 0)
         fail($sformatf("outcome word %h has bits of lane %0d outside the mask", outcome_data, l));
-    if (rd_scenario[readout] && outcome_data !== outcome_word(window))
+    if (modelled(readout, window) && outcome_data !== outcome_word(window))
       fail($sformatf("outcome word of window %0d: %h, the model gives %h", window, outcome_data,
                      outcome_word(window)));
     if (window > 0 && formed - round_edge[serial - 1] != rd_length[readout])
@@ -567,7 +641,7 @@ module qrd_readback_latency_tb;
     int word;
     int readout;
     readout = round_readout[serial];
-    last_edge = rd_T[readout] + 5 + DELAY[lane] + (round_window[serial] + 1) * rd_length[readout] - 1;
+    last_edge = rd_T[readout] + 5 + lane_delay[lane] + (round_window[serial] + 1) * rd_length[readout] - 1;
     pair = last_edge - base[lane];
     word = pair >>> 1;
     if (lane == WORST_LANE && pair % 2 != 1)
@@ -602,37 +676,37 @@ module qrd_readback_latency_tb;
     // Contents against the model's outcomes, with references and counts kept per lane. The readouts that move the
     // converter phase have no model, so their outcome word is taken from the outcome bus and their marks from the
     // packet.
-    if (rd_scenario[round_readout[serial]]) begin
+    if (modelled(round_readout[serial], window)) begin
       outcome = outcome_word(window);
       marked = '0;
     end else begin
       outcome = round_outcome[serial];
-      marked = cur_beat[0][7:4] & MASK;
+      marked = cur_beat[0][7:4] & readout_mask;
     end
     round_marked[serial] = marked;
     event_bits = '0;
     counts = '0;
     for (int l = 0; l < LANES; l++)
-      if (MASK[l] && !marked[l]) begin
+      if (readout_mask[l] && !marked[l]) begin
         event_bits[TONES * l +: TONES] = outcome[TONES * l +: TONES] ^ reference[l];
         counts[8 * l +: 8] = 8'(pending[l] + 1);
         reference[l] = outcome[TONES * l +: TONES];
         pending[l] = 0;
-      end else if (MASK[l])
+      end else if (readout_mask[l])
         pending[l] = pending[l] < 254 ? pending[l] + 1 : 254;
-    want_head = {PKT_EVENT, 8'(serial), counts, 8'd0, marked, MASK};
+    want_head = {PKT_EVENT, 8'(serial), counts, 8'd0, marked, readout_mask};
     want_body = {36'd0, outcome, 4'd0, event_bits};
     if (cur_beat[0] !== want_head || cur_beat[1] !== want_body)
       fail($sformatf("EVENT of window %0d: %h %h, %h %h expected", window, cur_beat[0], cur_beat[1], want_head,
                      want_body));
     round_delay[serial] = launch2 - round_edge[serial] - 2;
-    if (!rd_scenario[round_readout[serial]])
+    if (!rd_timed[round_readout[serial]])
       return;
 
     // timing
     latency = 0.0;
     for (int l = 0; l < LANES; l++)
-      if (MASK[l]) begin
+      if (readout_mask[l]) begin
         real lane_value;
         lane_value = lane_latency(serial, l, launch2);
         latency = lane_value > latency ? lane_value : latency;
@@ -678,23 +752,32 @@ module qrd_readback_latency_tb;
                      read_name(serial)));
   endfunction
 
-  function automatic void scores_arrived();
+  // A packet whose first beat leaves after edge F was still waiting when the round of edge F was formed, and one
+  // whose last beat leaves after F was under way.
+  function automatic void scores_arrived(int first_launch, int last_launch);
     int serial;
     int beat;
     logic [67:0] line;
     serial = scores_seen;
-    scores_seen++;
+    while (scores_may_drop && serial < events_seen && cur_beat[0][55:48] !== 8'(serial)) begin
+      serial++;
+      scores_dropped++;
+    end
+    scores_seen = serial + 1;
     if (serial >= events_seen) begin
       fail($sformatf("SCORES %h ahead of its EVENT", cur_beat[0]));
       return;
     end
-    if (cur_beat[0] !== {PKT_SCORES, 8'(serial), 40'd0, round_marked[serial], MASK})
+    for (int n = serial + 1; n < rounds_formed; n++)
+      if (round_edge[n] < last_launch && round_met[n] == 0)
+        round_met[n] = first_launch > round_edge[n] ? SCORES_WAITING : SCORES_UNDER_WAY;
+    if (cur_beat[0] !== {PKT_SCORES, 8'(serial), 40'd0, round_marked[serial], readout_mask})
       fail($sformatf("SCORES header %h of window %0d", cur_beat[0], round_window[serial]));
-    if (!rd_scenario[round_readout[serial]])
+    if (!modelled(round_readout[serial], round_window[serial]))
       return;
     beat = 1;
     for (int l = 0; l < LANES; l++)
-      if (MASK[l]) begin
+      if (readout_mask[l]) begin
         line = expected(round_window[serial], l);
         if (cur_beat[beat] !== line[63:0])
           fail($sformatf("SCORES of window %0d lane %0d: %h, the model gives %h", round_window[serial], l,
@@ -706,7 +789,7 @@ module qrd_readback_latency_tb;
   function automatic int packet_length(logic [63:0] head);
     case (head[63:56])
       PKT_EVENT: return 2;
-      PKT_SCORES: return 1 + $countones(MASK);
+      PKT_SCORES: return 1 + $countones(readout_mask);
       PKT_READBACK: return head[55:48] == OP_KERNEL_READ ? 3 : 2;
       PKT_ERROR: return 1;
       default: return 0;
@@ -744,8 +827,12 @@ module qrd_readback_latency_tb;
       else
         case (cur_beat[0][63:56])
           PKT_EVENT: event_arrived(cur_launch[0], cur_launch[1]);
-          PKT_SCORES: scores_arrived();
-          default: reply_arrived(at);
+          PKT_SCORES: scores_arrived(cur_launch[0], launch);
+          default:
+            if (bursts_open && request_queue.size() == 0)
+              burst_reply();
+            else
+              reply_arrived(at);
         endcase
       cur_count = 0;
     end else if (cur_count >= cur_expected)
@@ -830,12 +917,12 @@ module qrd_readback_latency_tb;
 
   task automatic configure();
     for (int l = 0; l < LANES; l++)
-      if (MASK[l])
+      if (readout_mask[l])
         for (int t = 0; t < TONES; t++)
           for (int i = 0; i < 5; i++)
             void'(push_beat(beat_reg_write(l, 8'h10 + 8 * t + i, config_word(l, t, i)), 1'b1));
     for (int l = 0; l < LANES; l++) begin
-      void'(push_beat(beat_reg_write(4, 8'h10 + l, DELAY[l]), 1'b1));
+      void'(push_beat(beat_reg_write(4, 8'h10 + l, lane_delay[l]), 1'b1));
       void'(push_beat(beat_reg_write(l, 8'h00, 32'h0000_000c), 1'b1));
     end
     settle_queue();
@@ -887,9 +974,11 @@ module qrd_readback_latency_tb;
     rd_length[readout] = length;
     rd_windows[readout] = windows;
     rd_scenario[readout] = scenario;
+    rd_timed[readout] = scenario;
     for (int w = 0; w < windows; w++) begin
       round_kind[rounds_formed + w] = -1;
       round_offset[rounds_formed + w] = 0;
+      round_met[rounds_formed + w] = 0;
     end
     return readout;
   endfunction
@@ -911,7 +1000,7 @@ module qrd_readback_latency_tb;
     int accepted;
     wait_edge(plan - 1);
     rd_active = 1'b1;
-    wait_taken(push_beat(beat_trigger(MASK, length, windows), 1'b1), accepted);
+    wait_taken(push_beat(beat_trigger(readout_mask, length, windows), 1'b1), accepted);
     if (accepted != plan)
       fail($sformatf("trigger planned for edge %0d was taken at edge %0d", plan, accepted));
   endtask
@@ -924,13 +1013,13 @@ module qrd_readback_latency_tb;
 
     // lane 0's windows end on the second pair of a converter word
     plan = cycle_now() + 30;
-    if (modulo(plan + 4 + DELAY[WORST_LANE] - base[WORST_LANE], 2) != 1)
+    if (modulo(plan + 4 + lane_delay[WORST_LANE] - base[WORST_LANE], 2) != 1)
       plan++;
     wait_edge(plan - 20);
     for (int l = 0; l < LANES; l++) begin
       src_start[l] = scenario_start;
       src_len[l] = scenario_pairs;
-      src_origin[l] = plan + 5 + DELAY[l] - base[l];
+      src_origin[l] = plan + 5 + lane_delay[l] - base[l];
     end
     readout = open_readout(plan, LENGTH, WINDOWS, 1'b1, converter_case);
     start_trigger(plan, LENGTH, WINDOWS);
@@ -939,7 +1028,7 @@ module qrd_readback_latency_tb;
 
     // the first window started on the scenario's first pair, and no window was marked
     for (int l = 0; l < LANES; l++)
-      if (MASK[l]) begin
+      if (readout_mask[l]) begin
         pair = stream_mem[l * STREAM_PAIRS + scenario_start];
         check_reg(l, 8'h01, {4'd0, pair[23:12], 4'd0, pair[11:0]}, 32'h0fff_0fff, "FIRST_SAMPLE");
         check_lane_status(l);
@@ -963,7 +1052,7 @@ module qrd_readback_latency_tb;
     if (wander_left[0] != 0)
       fail("the converter phase was still moving when the readout ended");
     for (int l = 0; l < LANES; l++)
-      if (MASK[l]) begin
+      if (readout_mask[l]) begin
         polls = 0;
         do begin
           wait_cycles(8);
@@ -999,6 +1088,216 @@ module qrd_readback_latency_tb;
       cases++;
       readout(cases - 1);
     end
+  endtask
+
+  // held-back SCORES case
+
+  function automatic int random_below(int bound);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return int'(random_state % 32'(bound));
+  endfunction
+
+  function automatic logic [63:0] error_head(logic [7:0] code, int unit, logic [7:0] opcode);
+    return {PKT_ERROR, code, 13'd0, 3'(unit), 24'd0, opcode};
+  endfunction
+
+  function automatic void burst_packet();
+    int lane;
+    int tone;
+    logic [7:0] opcode;
+    case (random_below(3))
+      0: begin
+        round_reads++;
+        round_read_low.push_back(rounds_formed);
+        burst_errors.push_back(error_head(ERR_READBACK_FULL, 4, OP_REG_READ));
+        burst_beats.push_back(push_beat(beat_reg_read(4, 8'h03), 1'b1));
+      end
+      // The write carries the value already set, so a write that reached an idle lane would change nothing.
+      1: begin
+        lane = random_below(LANES);
+        tone = random_below(TONES);
+        busy_writes++;
+        burst_errors.push_back(error_head(ERR_BUSY_LANE, lane, OP_REG_WRITE));
+        burst_beats.push_back(push_beat(beat_reg_write(lane, 8'h14 + 8 * tone, config_word(lane, tone, 4)), 1'b1));
+      end
+      default: begin
+        opcode = 8'(7 + random_below(249));
+        bad_packets++;
+        burst_errors.push_back(error_head(ERR_BAD_PACKET, 4, opcode));
+        burst_beats.push_back(push_beat({opcode, 56'd0}, 1'b1));
+      end
+    endcase
+  endfunction
+
+  task automatic send_bursts(int first, int last);
+    int start;
+    int length;
+    start = first + 1 + random_below(2 * BURST_SPACING - 1);
+    while (start <= last) begin
+      wait (cycle_count >= start);
+      length = BURST_SHORTEST + random_below(BURST_LONGEST - BURST_SHORTEST + 1);
+      for (int i = 0; i < length; i++)
+        burst_packet();
+      bursts++;
+      start = start + 1 + random_below(2 * BURST_SPACING - 1);
+    end
+  endtask
+
+  task automatic drift_lane(int lane, real amount, real step);
+    wander_step[lane] = step;
+    wander_left[lane] = int'(amount / step);
+    wait (wander_left[lane] == 0);
+    wander_step[lane] = 2.0 * WANDER_STEP * period;
+    wait_cycles(8);
+  endtask
+
+  task automatic scores_case(int late_wanted, real drift);
+    int plan;
+    int readout;
+    int last;
+    int deadline;
+    int accepted;
+    int last_accepted;
+    int waiting;
+    int under_way;
+    int delayed;
+    int most_late;
+    int rejects;
+    int errors_expected;
+    logic [23:0] pair;
+    logic [7:0] status;
+
+    readout_mask = SCORES_MASK;
+    lane_delay = SCORES_DELAY;
+
+    // converter phase, and a restart when the converter reset gave the other late
+    set_phase(SCORES_PHASE * period);
+    for (int l = 0; l < LANES; l++)
+      learn_alignment(l);
+    if (late_bit[WORST_LANE] != late_wanted) begin
+      set_phase(SCORES_PHASE * period + period);
+      restart_after_wander(RESTART_WANDER * period);
+      for (int l = 0; l < LANES; l++)
+        learn_alignment(l);
+    end
+    if (late_bit[WORST_LANE] != late_wanted)
+      fail($sformatf("late %0d was not reached with the adc edge %0.3f ns after a core edge", late_wanted,
+                     SCORES_PHASE * period));
+
+    // registers, sticky bits and counters
+    configure();
+    void'(push_beat(beat_reg_write(4, 8'h01, 32'h0000_00ff), 1'b1));
+    for (int address = 8'h04; address <= 8'h07; address++)
+      void'(push_beat(beat_reg_write(4, address, 32'd0), 1'b1));
+    settle_queue();
+
+    drift_lane(WORST_LANE, drift, SCORES_STEP * period);
+    check_lane_status(WORST_LANE);
+
+    // lane 0's windows end on the second pair of a converter word
+    plan = cycle_now() + 30;
+    if (modulo(plan + 4 + lane_delay[WORST_LANE] - base[WORST_LANE], 2) != 1)
+      plan++;
+    wait_edge(plan - 20);
+    for (int l = 0; l < LANES; l++) begin
+      src_start[l] = scenario_start;
+      src_len[l] = scenario_pairs;
+      src_origin[l] = plan + 5 + lane_delay[l] - base[l];
+    end
+    case_phase[cases] = SCORES_PHASE * period;
+    case_late[cases] = late_bit[WORST_LANE];
+    case_wander[cases] = drift;
+    case_worst[cases] = 0.0;
+    case_worst_round[cases] = -1;
+    cases++;
+    readout = open_readout(plan, LENGTH, SCORES_WINDOWS, 1'b1, cases - 1);
+    last = rd_first[readout] + SCORES_WINDOWS;
+    scores_may_drop = 1'b1;
+    bursts_open = 1'b1;
+    start_trigger(plan, LENGTH, SCORES_WINDOWS);
+    send_bursts(plan, plan + LENGTH * (SCORES_WINDOWS - BURST_MARGIN));
+
+    deadline = cycle_count + SCORES_WINDOWS * LENGTH + 400;
+    wait ((events_seen >= last && quiet_cycles >= 8) || cycle_count >= deadline);
+    rd_active = 1'b0;
+    bursts_open = 1'b0;
+    if (rounds_formed != last || events_seen != last)
+      fail($sformatf("%0d rounds and %0d events of %0d", rounds_formed - rd_first[readout],
+                     events_seen - rd_first[readout], SCORES_WINDOWS));
+    if (scores_seen < last) begin
+      scores_dropped = scores_dropped + last - scores_seen;
+      scores_seen = last;
+    end
+
+    // every burst beat reached busy lanes
+    last_accepted = -1;
+    foreach (burst_beats[i]) begin
+      if (!seq_accept_edge.exists(burst_beats[i])) begin
+        fail($sformatf("sequencer beat %0d was never taken", burst_beats[i]));
+        continue;
+      end
+      accepted = seq_accept_edge[burst_beats[i]];
+      last_accepted = accepted > last_accepted ? accepted : last_accepted;
+    end
+    if (last_accepted >= round_edge[last - 1] - 1)
+      fail($sformatf("a burst beat was taken at edge %0d, too close to the last round at edge %0d", last_accepted,
+                     round_edge[last - 1]));
+
+    // lanes: first samples, late, and no fill error or marked window
+    for (int l = 0; l < LANES; l++)
+      if (readout_mask[l]) begin
+        pair = stream_mem[l * STREAM_PAIRS + scenario_start];
+        check_reg(l, 8'h01, {4'd0, pair[23:12], 4'd0, pair[11:0]}, 32'h0fff_0fff, "FIRST_SAMPLE");
+        check_lane_status(l);
+      end
+
+    // top counters and sticky bits against the packets seen
+    rejects = round_reads - readbacks_seen;
+    errors_expected = busy_writes + bad_packets + rejects;
+    status = {errors_seen < errors_expected, 2'b00, scores_dropped > 0, bad_packets > 0, rejects > 0,
+              busy_writes > 0, 1'b0};
+    check_reg(4, 8'h01, 32'(status), 32'h0000_00ff, "top STATUS");
+    check_reg(4, 8'h04, 32'd0, 32'hffff_ffff, "TRIGGER_REJECTS");
+    check_reg(4, 8'h05, 32'(scores_dropped), 32'hffff_ffff, "SCORE_DROPS");
+    check_reg(4, 8'h06, 32'd0, 32'hffff_ffff, "EVENT_DROPS");
+    check_reg(4, 8'h07, 32'(rejects), 32'hffff_ffff, "READBACK_REJECTS");
+
+    waiting = 0;
+    under_way = 0;
+    delayed = 0;
+    most_late = 0;
+    for (int n = rd_first[readout]; n < last; n++) begin
+      waiting += round_met[n] == SCORES_WAITING;
+      under_way += round_met[n] == SCORES_UNDER_WAY;
+      delayed += round_delay[n] > 0;
+      most_late = round_delay[n] > most_late ? round_delay[n] : most_late;
+    end
+    $display("adc edge %0.3f ns after a core edge, late %0d, lane 0 %0.3f ns earlier, c_k - t_k %0.3f ns",
+             SCORES_PHASE * period, late_bit[WORST_LANE], drift, 3.0 * period - SCORES_PHASE * period);
+    $display("%0d bursts: %0d ROUND reads, %0d writes to busy lanes, %0d unknown opcodes", bursts, round_reads,
+             busy_writes, bad_packets);
+    $display("%0d ERRORs seen (0x02 %0d, 0x03 %0d, 0x04 %0d), %0d dropped, %0d READBACKs", errors_seen,
+             error_codes.exists(2) ? error_codes[2] : 0, error_codes.exists(3) ? error_codes[3] : 0,
+             error_codes.exists(4) ? error_codes[4] : 0, errors_expected - errors_seen, readbacks_seen);
+    $display("%0d events, %0d SCORES dropped, %0d events formed while a SCORES packet waited, %0d while one was sent",
+             events_seen - rd_first[readout], scores_dropped, waiting, under_way);
+    $display("%0d events delayed, at most %0d cycles, %0d left with the stream free", delayed, most_late,
+             free_rounds);
+    if (worst_round >= 0)
+      $display("worst: %0.3f ns, window %0d, event %0d cycles late, port at formation %s, SCORES %s", latency_worst,
+               round_window[worst_round], round_delay[worst_round], packet_name(round_port[worst_round]),
+               round_met[worst_round] == SCORES_WAITING ? "waiting" :
+               round_met[worst_round] == SCORES_UNDER_WAY ? "under way" : "clear");
+    $display("FIGURE scores_event_latency_ns %0.3f", latency_worst);
+
+    if (waiting + under_way == 0)
+      fail("no event was formed while a SCORES packet waited or was under way");
+    if (latency_worst <= 0.0)
+      fail("no event latency was measured");
+    if (errors_seen == 0 || errors_seen > errors_expected)
+      fail($sformatf("%0d ERRORs seen of %0d requests that could give one", errors_seen, errors_expected));
   endtask
 
   task automatic power_up();
@@ -1130,8 +1429,8 @@ module qrd_readback_latency_tb;
         adc_phase[g] = adc_phase[g] + adc_slip[g];
         adc_slip[g] = 0.0;
         if (wander_left[g] > 0) begin
-          low = low - 2.0 * WANDER_STEP * period;
-          adc_phase[g] = adc_phase[g] - 2.0 * WANDER_STEP * period;
+          low = low - wander_step[g];
+          adc_phase[g] = adc_phase[g] - wander_step[g];
           wander_left[g] = wander_left[g] - 1;
         end
         while (adc_phase[g] >= 2.0 * period)
@@ -1171,6 +1470,9 @@ module qrd_readback_latency_tb;
 
   initial begin
     string text;
+    string test;
+    int late_wanted;
+    real drift;
     core_clk = 1'b0;
     scan_clk = 1'b0;
     scan_mode = 1'b0;
@@ -1186,6 +1488,7 @@ module qrd_readback_latency_tb;
       adc_rst_n[l] = 1'b0;
       adc_slip[l] = 0.0;
       wander_left[l] = 0;
+      wander_step[l] = 0.0;
       adc_count[l] = 0;
       reference[l] = '0;
       pending[l] = 0;
@@ -1206,8 +1509,18 @@ module qrd_readback_latency_tb;
       period = text.atoreal();
     if ($value$plusargs("limit_ns=%s", text))
       limit_ns = text.atoreal();
+    if (!$value$plusargs("test=%s", test))
+      test = "readback";
+    if (!$value$plusargs("late=%d", late_wanted))
+      late_wanted = 0;
+    drift = (SCORES_DRIFT - late_wanted) * period;
+    if ($value$plusargs("drift_ns=%s", text))
+      drift = text.atoreal();
+    if ($value$plusargs("seed=%d", random_state) && random_state == 0)
+      random_state = 32'd1;
     load_files();
     for (int l = 0; l < LANES; l++) begin
+      wander_step[l] = 2.0 * WANDER_STEP * period;
       adc_phase[l] = PHASE_NS[0] * period;
       src_start[l] = scenario_start;
       src_len[l] = scenario_pairs;
@@ -1230,13 +1543,18 @@ module qrd_readback_latency_tb;
         queue_kernel_write(l, a, kernel_file[256 * l + a]);
     settle_queue();
 
-    for (int p = 0; p < PHASES; p++)
-      for (int late = 1; late >= 0; late--)
-        converter_case(PHASE_NS[p] * period, late);
+    if (test == "scores_hold") begin
+      scores_case(late_wanted, drift);
+    end else if (test == "readback") begin
+      for (int p = 0; p < PHASES; p++)
+        for (int late = 1; late >= 0; late--)
+          converter_case(PHASE_NS[p] * period, late);
 
-    wait_cycles(20);
-    check_alignment();
-    report();
+      wait_cycles(20);
+      check_alignment();
+      report();
+    end else
+      fail($sformatf("unknown test %s", test));
     $display("limit %0.3f ns, %0.1f ns simulated", limit_ns, $realtime);
     finish_run();
   end
