@@ -64,8 +64,9 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
      - A core reset in mid-packet leaves a kernel write's data beat to be parsed as a header, which can start a random
        trigger. A synchronously reset ``seq_ready`` is still high at the reset edge, and a beat is lost.
      - ``seq_last`` frames packets, and after reset the receiver discards up to the first ``seq_last``. ``seq_ready``,
-       ``dec_valid`` and ``outcome_valid`` are gated by the reset pin. The decoder stream restarts with a marker
-       (completed by S4 and S6).
+       ``dec_valid`` and ``outcome_valid`` are gated by the reset pin and by a copy of the reset synchronizer beside
+       each port, which keeps them low until the logic behind them has been reset, even after a reset with no clock
+       edge inside it. The decoder stream restarts with a marker (completed by S4 and S6).
      - ``core_reset`` (reset in mid-packet on both streams)
    * - R6
      - high
@@ -81,7 +82,7 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
        0.2 + 0.067 - 1.05 x 0.350 - 0.01 = -0.11 ns on all 48 bits.
      - The adc tree is held to 200 ps at SS with the mux under the lane pin, giving +0.047 ns at SS and +0.11 ns at FF
        before delay cells. Delay cells in the lane add the rest, and the lane's constraints state the split
-       (valid 850 ps before and 150 ps after the lane's ``adc_clk`` pin).
+       (valid 1,050 ps before and 150 ps after the lane's ``adc_clk`` pin).
      - ``make flat-timing`` (``adc_data*`` at SS and FF, and the adc insertion from the top pin); on the routed top
        of run top-route8 all 48 bits of every lane hold in functional mode with +104.9 ps at SS and +133.0 ps at FF,
        and in shift mode with +39.5 ps at SS and +12.7 ps at FF; the adc tree is 153.9 ps at SS. (In run top-route4
@@ -96,8 +97,9 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
      - medium
      - The latency budget left out the snapshot and undercounted the FIFO. With results after tracking the latency
        reached 35 ns against 28.
-     - Results are registered right after classification and tracking follows. The budget is 23 ns planned and 28 ns
-       with a delay spread of 3 cycles and one entry of phase wander.
+     - Results are registered right after classification and tracking follows. The budget is 23 ns planned, and the
+       worst case, with a delay spread of 3 cycles, phase wander within the fill check and a packet under way, is
+       27 ns (*Alzey-QRD specification*, section Event latency).
      - ``workload`` (``event_latency_ns`` over the phase sweep at a delay spread of 3)
    * - R10
      - medium
@@ -173,7 +175,7 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
      - Masked lanes with delays 0 and 15 make the earlier lane's event wait 15 cycles for the later one, about
        23 + 15 + 2 = 40 ns against 28.
      - A delay spread above 3 cycles among the masked lanes is rejected (error 0x05). At 3 cycles the worst case is
-       23 + 3 + 2 = 28 ns.
+       within 28 ns (*Alzey-QRD specification*, section Event latency).
      - ``workload`` (latency at a spread of 3), ``triggers`` (a spread of 4 rejected)
    * - S6
      - medium
@@ -255,13 +257,16 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
        1 ns), and 29 ns at four, over it.
      - The carry-propagate add, the shift and the saturation share one stage into each tone's score register, so the
        results come at E + 7 for three tones, as in release 1.3, and E + 8 for four. The worst case is 27 ns and
-       28 ns (*Alzey-QRD specification*, section Event latency). If that stage cannot meet 1 GHz, the top holds back
-       the start of a READBACK or ERROR packet in the 2 cycles before a round's last result is due.
+       28 ns (*Alzey-QRD specification*, section Event latency). A SCORES packet does not start at the edge that forms
+       a round or at the edge before it, so no packet under way holds an event back by more than 2 cycles.
      - the lane-alone bench's bound of 9 cycles on every result; ``workload`` (``event_latency_ns``); the bench case
        tests/qrd_readback_latency_tb.sv, a READBACK under way when a round's last result is due, at the worst
        converter phase and a delay spread of 3, with ``readback_event_latency_ns`` against 28 ns. On release 1.4 the
        lane's bench and the workload pass in the lane's sign-off (run lane-r14, 21.687 ns), and the bench case gives
-       26.940 ns (make readback-latency in CI, commit 0751fe7). The top's sign-off is pending.
+       26.940 ns (make readback-latency in CI, commit 0751fe7). The top signs off in release 1.4.1 (run
+       top-rel141). The bench's case ``scores_hold``, SCORES packets held back behind bursts of ERROR packets with the
+       converter words aged by 2.9 ns at ``late`` 0 and 1.9 ns at ``late`` 1, gives 26.865 ns at both (make
+       readback-latency, commit d787151), where release 1.4.1's RTL gave 28.865 ns.
    * - AR2
      - medium
      - Four tones with two tracker units at L = 16. The centroids are written at E + 14, and the bias passes enter the

@@ -82,8 +82,8 @@ Top-level ports
      - ``scan_clk``
      - scan chains (bits 0 and 1 the top's own, bits 2+5N to 6+5N lane N's)
 
-Every output is driven from a register. ``seq_ready``, ``dec_valid`` and ``outcome_valid`` are also gated by ``core_rst_n``
-directly, so they are low in the same cycle that ``core_rst_n`` is asserted.
+Every output is driven from a register. ``seq_ready``, ``dec_valid`` and ``outcome_valid`` are also gated by the core
+reset, so they are low from the moment ``core_rst_n`` is asserted until they rise after its release (see Resets).
 
 Streams
 -------
@@ -95,8 +95,9 @@ Packets on the decoder stream are never interleaved.
 
 The decoder stream leaves the top through a two-entry register slice at the port, and ``dec_ready`` is registered there
 and goes no further in the same cycle. While ``dec_ready`` is high the stream carries one beat a cycle within a packet.
-A packet other than an EVENT starts only when no beat waits between the output arbiter and the port, so at least two
-cycles with ``dec_valid`` low separate it from the beat before it.
+A packet other than an EVENT, TERMINATOR or MARKER starts only when no beat waits between the output arbiter and the
+port, so at least two cycles with ``dec_valid`` low separate it from the beat before it. The MARKER follows the
+TERMINATOR directly.
 
 ``seq_ready`` depends on no input in the same cycle. It is low while the core domain is in reset and when the receiver's
 queue is full. The receiver executes one beat a cycle, so its queue never fills while the sequencer sends at most one beat a
@@ -148,6 +149,13 @@ table, when its unit is above 4, or when ``seq_last`` does not come exactly on i
 0x04, and the receiver then discards beats up to and including the next ``seq_last`` (which may be on the offending beat
 itself).
 
+A packet acts at the second edge after the edge that accepts its last beat. At that edge a top register write takes
+effect, a top register read takes the value held after the edge before, the busy lanes and the readback place are
+judged as they stand after the edge before, and an ERROR packet is formed. A lane register read returns the value that
+the lane's register holds after the next edge, and a lane register write is applied one edge later still. For example,
+a KERNEL_WRITE whose first beat is accepted while its lane is busy is rejected only if the lane is still busy when the
+packet acts.
+
 After every release of ``core_rst_n`` the receiver discards beats up to and including the first beat with ``seq_last``.
 The sequencer must therefore send one NOP first after each core reset. This ends a packet that the reset cut short, and it
 is the only packet lost. A complete packet sent after that NOP always takes effect.
@@ -161,9 +169,9 @@ A trigger starts one readout on the lanes in its mask. It is rejected, with an e
 * the mask is 0 or L is below 16 (error 0x06);
 * the trigger delays of the masked lanes differ by more than 3 cycles, largest minus smallest (error 0x05).
 
-A lane is busy from the edge that accepts its trigger until the edge at which the event former forms the readout's last
-round (the edge that raises ``outcome_valid`` for it). Whether a trigger or write accepted within one cycle of that edge
-finds the lane busy or idle is free.
+A lane is busy from the edge at which its trigger acts until the edge at which the event former forms the readout's
+last round (the edge that raises ``outcome_valid`` for it). A packet that acts at that edge or earlier finds the lane
+busy, and one that acts later finds it idle.
 
 Fixed timing: if the trigger beat is accepted at edge T, lane l (delay register ``d``) receives kernel word 0 with
 ``ctl_first`` so that its weight register and its sample register hold the first cycle of window 0 after edge
@@ -171,7 +179,7 @@ Fixed timing: if the trigger beat is accepted at edge T, lane l (delay register 
 (``a`` from 0 to L-1) uses kernel word ``a``. This timing does not depend on anything else that happens on either stream.
 
 One window of every masked lane is one round. Rounds are numbered by the top's ROUND register, which the event former
-advances by one (modulo 256) for each round that it forms.
+advances by one (modulo 256) at the edge that forms each round.
 
 Decoder packets
 ~~~~~~~~~~~~~~~
@@ -214,7 +222,8 @@ The type is ``dec_data[63:56]`` of the first beat. Fields not listed are 0.
      - 1
      - [55:48] error code, [34:32] unit, [7:0] opcode of the offending packet
 
-The unit field of an ERROR packet is 4 when the offending packet names no unit (TRIGGER, NOP, an unknown opcode).
+The unit field of an ERROR packet is 4 when the offending packet names no unit (TRIGGER, NOP, an unknown opcode), and
+the unit named when it is above 4.
 When several errors apply to one packet, only the first of this order is reported: 0x01, 0x06, 0x05 for a trigger, and
 0x02 before 0x03 for a read.
 
@@ -243,15 +252,18 @@ order is that of formation.
      - 2 packets
      - the error packet is dropped: sticky bit 7
    * - READBACK
-     - 1 packet, from the request until the edge after its last beat is sent
+     - 1 packet, from the second edge after the request is accepted until the edge after its last beat is sent
      - the read request is rejected: error 0x03, sticky bit 2, READBACK_REJECTS counts
 
 A packet holds its place in its queue until the edge after the one that transfers its last beat, and a packet formed
 at that later edge may take the freed place. A packet formed at the transfer edge itself still finds the place taken.
-The SCORES packet of a round is offered to its queue in the same cycle as its EVENT packet. The drop
-counters and sticky bits change at the edge of the drop or the edge after it. Because the score queue is the smaller and has the lower
-priority, scores are dropped before events under a decoder
-stall. The outcome bus and the history memory get every round whatever the decoder does.
+The SCORES packet of a round is offered to its queue in the same cycle as its EVENT packet. The drop counters and
+sticky bits change at the edge after the drop. Because the score queue is the smaller and has the lower priority, scores
+are dropped before events under a decoder stall. The outcome bus and the history memory get every round whatever the
+decoder does.
+
+A SCORES packet does not start at the edge that forms a round or at the edge before it. A packet already under way
+when a round is formed therefore holds that round's EVENT back by at most 2 cycles.
 
 Outcome and event words
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,9 +287,11 @@ History
 ~~~~~~~
 
 Each lane's history memory holds 256 words. The k-th window (from 0) of a readout is written at index ``(R + k) mod 256``,
-where R is the ROUND register when the trigger is accepted. Tone t's score is at [16t +: 16], and [63:48] is 0. Lanes outside the mask keep
-their history. A HISTORY_READ returns the word at the given index. When a history write and a read meet in one cycle, the
-write goes first and the read waits a cycle.
+where R is the index of the readout's first round, so history and EVENT round indices agree. Tone t's score is at
+[16t +: 16], and [63:48] is 0. Lanes outside the mask keep their history. A lane writes its word of a round at edge
+E + 9 of its window (E the edge at which its weight register takes the window's last cycle), no later than the edge
+that forms the round. A HISTORY_READ accepted at edge A reads the memory at edge A + 3 and returns the word at the given
+index. When a history write and a read meet in one cycle, the write goes first and the read waits a cycle.
 
 Resets
 ------
@@ -298,8 +312,9 @@ Resets
      - windows of lane N that lack samples are marked. STATUS bits 0 and 1 of lane N follow the read side's restart.
        Nothing else changes, and no other register is cleared
 
-Memories (kernel and history) are not cleared by any reset, and scan shift destroys their contents.
-``seq_ready`` and ``dec_valid`` rise no earlier than 3 and no later than 6 cycles after ``core_rst_n`` is released.
+A reset of any width, even one with no edge of its clock inside it, resets its domain as the table says. Memories
+(kernel and history) are not cleared by any reset, and scan shift destroys their contents. ``seq_ready`` and
+``dec_valid`` rise at the 3rd to 6th ``core_clk`` edge after ``core_rst_n`` is released.
 
 A converter clock that is stopped during a core reset resets its FIFO's write side when it starts again, however late
 that is. Until then the read side of that lane stays in reset. Its STATUS bit 1 is 0, bit 2 is not set by the stop, and
@@ -318,10 +333,15 @@ edge, so it is valid from ``t_k - 1.1 ns`` to ``t_k + 0.2 ns`` at the top pins.
 
 The sample register holds two samples each cycle, samples ``2j`` and ``2j+1``. Let ``c_k`` be the first ``core_clk`` edge
 later than ``t_k + 2 ns``. Samples ``4k`` and ``4k+1`` are in the sample register after edge ``c_k + 4 + late``, and
-samples ``4k+2`` and ``4k+3`` after edge ``c_k + 5 + late``. ``late`` is 0 or 1 and is fixed from each start of the read side (after a reset of either domain, or a restart) until
-the next one. It is shown in lane STATUS bit 0. The formula holds for a converter phase that does not move after the start.
-Slow phase wander moves the arrival by up to one word while the fill stays within 1 to 3. Readouts must be aligned to samples with the trigger delay
-and the time of the trigger, using FIRST_SAMPLE.
+samples ``4k+2`` and ``4k+3`` after edge ``c_k + 5 + late``. ``late`` is 0 or 1 and is fixed from each start of the read
+side (after a reset of either domain, or a restart) until the next one. It is shown in lane STATUS bit 0. Readouts must
+be aligned to samples with the trigger delay and the time of the trigger, using FIRST_SAMPLE.
+
+The formula holds for a converter phase that does not move after the start. Under slow phase wander the edge that loads
+samples ``4k`` and ``4k+1`` stays later than ``t_k + 4 ns`` and no later than ``t_k + 10 ns`` while the fill stays within
+1 to 3, and it reaches ``t_k + 10 ns`` only when a converter edge falls exactly on a core edge. From its start the
+arrival can therefore move by up to two words. With ``late`` at 0 it can move 3 to 4 ns toward older words and 2 to
+3 ns toward younger ones, and with ``late`` at 1 the other way round.
 
 After a reset of either domain the read side waits for two words, then starts on the next even cycle counted from the
 release of its own reset, and ``late`` says whether it waited the extra cycle. Before each read the read side checks the
@@ -373,9 +393,10 @@ A lane gives one result per window: ``res_valid`` for one cycle with ``res_outco
 Registers
 ---------
 
-REG_WRITE and REG_READ reach these registers. Addresses that are not listed read 0 and ignore writes. Read-only
-registers ignore writes. A REG_WRITE, KERNEL_WRITE or KERNEL_READ to a busy lane is rejected with error 0x02 and sticky
-bit 1, and does nothing. A REG_READ of a busy lane is allowed.
+REG_WRITE and REG_READ reach these registers. Addresses that are not listed read 0 and ignore writes. Bits outside a
+register's listed fields read 0 and ignore writes. Read-only registers ignore writes. A REG_WRITE, KERNEL_WRITE or
+KERNEL_READ to a busy lane is rejected with error 0x02 and sticky bit 1, and does nothing. A REG_READ of a busy lane is
+allowed.
 
 Top registers (unit 4)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -413,8 +434,7 @@ Top registers (unit 4)
      - TRIGGER_REJECTS
      - RW
      - 0
-     - [15:0] triggers rejected while busy, saturating. Any write clears it. A clearing write and a new count in the
-       same cycle leave 1
+     - [15:0] triggers rejected while busy, saturating. Any write clears it
    * - 0x05
      - SCORE_DROPS
      - RW
@@ -435,6 +455,9 @@ Top registers (unit 4)
      - RW
      - 0
      - [3:0] trigger delay of lane N in cycles
+
+A counter that is cleared by a write and counts at the same edge is left at 1. A sticky bit that is set and cleared at
+the same edge stays set, in the top's STATUS and in a lane's.
 
 Lane registers (units 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -516,8 +539,8 @@ Requests that meet
        windows
    * - history write and history read in one cycle
      - write first, the read a cycle later
-   * - read request while a readback is queued or being sent
-     - rejected (error 0x03); the sequencer stream never waits
+   * - read request while the readback place is taken
+     - rejected (error 0x03), and the sequencer stream does not wait
    * - several packets ready for the decoder stream
      - by the priority above, whole packets
    * - event, scores and outcome of one round
@@ -526,6 +549,8 @@ Requests that meet
      - applied in order, the later wins
    * - trigger and register write to DELAYn in consecutive packets
      - applied in order, a trigger uses the delays written before it
+   * - register write to a lane just after its readout, and the tracking of the readout's last window
+     - the write is applied no earlier than the tracker's move and wins over it
 
 Lane ports
 ----------

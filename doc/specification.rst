@@ -172,9 +172,18 @@ samples 4k+2 and 4k+3 1 ns later.
 
 The relation holds for the converter phase at which the read side started. That phase wanders slowly, while the read
 side keeps its schedule, so the fill drifts. Before each read the read side checks the fill. A fill of 1 to 3 words is
-normal and allows one entry (2 ns) of wander either way. Outside that range the lane sets its sticky fill error, and
-while the lane is idle the read side starts again as after a reset, which brings the fill back to two words and may
-change ``late``. A fill of 0 at a read gives no samples.
+normal. Outside that range the lane sets its sticky fill error, and while the lane is idle the read side starts again
+as after a reset, which brings the fill back to two words and may change ``late``. A fill of 0 at a read gives no
+samples.
+
+The fill check bounds how far the phase can wander. Let e be the edge that loads samples 4k and 4k+1, at which word k
+is read. Word k's pointer is written at t_k + 2 ns and leaves the synchronizer at c_k + 1, so a fill of at least 1 needs
+e to be at least c_k + 2, which is later than t_k + 4 ns. Word k + 3 is written at t_k + 8 ns, and a fill of at most 3
+needs its pointer not yet through, so e is at most the second core edge after t_k + 8 ns. That is earlier than
+t_k + 10 ns unless a converter edge falls exactly on a core edge. At a start e - t_k lies in (6, 7] ns with ``late`` at
+0 and in (7, 8] ns with ``late`` at 1. Within the fill check the arrival can therefore move by up to two words (4 ns)
+from its start. With ``late`` at 0 it can move 3 to 4 ns toward older words and 2 to 3 ns toward younger ones, and with
+``late`` at 1 the other way round.
 
 We mark a window when any of its cycles lacked a valid sample pair, whatever the cause. The causes are either reset, the
 wait for two words after it, a restart, a read from an empty FIFO, and a word that carries the mark bit. The write side
@@ -395,16 +404,17 @@ cycles. With four units both candidates of a tone enter together, which gives th
      -
 
 Bias 3 is loaded at E + 18, four cycles before the next window's tone 3 needs it at E + 22. The results at E + 8 bring
-four tones to the 28 ns worst case of the event latency exactly (see Event latency). The derivative therefore also
-needs the top to hold back the start of a READBACK or ERROR packet in the 2 cycles before a round's last result is due,
-or a cycle saved in the top.
+four tones to the 28 ns limit of the event latency with no margin (see Event latency). The top's hold-back of SCORES
+packets already limits a packet under way to 2 cycles, so the derivative needs no further measure, but a cycle added
+in the lane or the top would break the limit.
 
 Top level
 ---------
 
 Each lane has a column of top logic above it, between its two macros. The column holds the lane's kernel address
 register, window counter, delay counter and control pipeline, and the history controller. The history controller writes
-the three scores of a readout's window w at index R + w (mod 256) of the history macro, where R is ROUND at the trigger.
+a window's three scores into the history macro at the index of its round (ROUND as it stands when the result arrives),
+so window w of a readout lands at R + w (mod 256), where R is the index of the readout's first round.
 The kernel macro is read in each window cycle and written only by KERNEL_WRITE while the lane is idle, and its single
 port cannot have two users. A history write and a HISTORY_READ can meet, and the write then goes first and the read a
 cycle later.
@@ -435,29 +445,40 @@ change. If round 5 (mask 0011) were dropped and round 6 (mask 0100) sent, round 
 The arbiter sends whole packets in the priority order of *Alzey-QRD interface*, section Output priority and drops, and
 does not interleave them. Its output register feeds a two-entry register slice at the decoder port. ``dec_ready``
 arrives 500 ps into the cycle. When it drove the arbiter's output register directly, it also reached the queues' room
-signals and through them the event former's references and counts, across the die in half a cycle, and run
-top-route5 missed setup on those paths at SS. It now loads only the slice's control and the enables of its port
-register. The arbiter sees the slice's registered ready, and the slice reports each packet's last beat to the queues
-at the edge after it left the port, so a queue place is freed one edge after the transfer. A packet other than an
-EVENT starts only when the output register and the slice are empty. Without that rule a lower-priority packet taken
+signals and through them the event former's references and counts, across the die in half a cycle, and run top-route5
+missed setup on those paths at SS. It now loads only the slice's control and the enables of its port register. The
+arbiter sees the slice's registered ready, and the slice reports each packet's last beat to the queues at the edge after
+it left the port, so a queue place is freed one edge after the transfer. A packet other than an EVENT, TERMINATOR or
+MARKER starts only when the output register and the slice are empty. Without that rule a lower-priority packet taken
 into the slice just before a stall would go out ahead of the events formed during the stall. With ``dec_ready`` high a
 round needs at most 7 beats (2 for the event and 5 for scores of four lanes) and the 2 idle cycles before the scores,
-while rounds come at most once every 16 cycles, and the stream keeps up with room to spare. Under a stall
-the score queue (2 packets) fills first and scores are dropped before events. The event queue's 8 packets cover 128 ns
-of stall at L = 16 before an event is dropped. The outcome bus and the history still get all rounds.
+while rounds come at most once every 16 cycles, and the stream keeps up with room to spare. Under a stall the score
+queue (2 packets) fills first and scores are dropped before events. The event queue's 8 packets cover 128 ns of stall at
+L = 16 before an event is dropped. The outcome bus and the history still get all rounds.
 
-The readback buffer holds one reply from the request until its last beat has left. A read request that finds it occupied
-is rejected with error 0x03 and counted in READBACK_REJECTS. Holding the request instead would stop the sequencer
-stream, and a trigger queued behind it would then be accepted late and integrate the wrong samples.
+The arbiter also holds back the start of a SCORES packet (up to 5 beats) while the event former forecasts a round at
+the edge that would load its first beat or at the edge after it. A lane's result rises at its pins 8 edges after
+the column loads ``ctl_last`` for the window's last cycle, so a 7-stage shift register of each column's ``ctl_last``
+tells one and two cycles ahead which results arrive. A simulation assertion holds every lane result to this forecast.
+A packet under way then holds an event back by at most 2 cycles, as a three-beat READBACK or a SCORES packet that
+started just before the forecast can, while a one-beat ERROR holds it back not at all. A READBACK keeps its place
+behind a held SCORES packet, so the priority order does not change.
+
+The readback buffer holds one reply from the edge at which the request acts, the second edge after it is accepted, until
+the edge after its last beat has left the port. A read request that finds it occupied is rejected with error 0x03 and
+counted in READBACK_REJECTS. Holding the request instead would stop the sequencer stream, and a trigger queued behind it
+would then be accepted late and integrate the wrong samples.
 
 Event latency
 -------------
 
 The latency target runs from a window's last sample at the lane pins to its event word at the top outputs, and must be
 at most 28 ns. We derive it from the relation of the section Capture, FIFO and sample. The worst case is a window whose
-last pair is the second pair of word k. That pair is in the sample register after edge c_k + 5 + late, which is the
-window's edge E, and since c_k is at most 3 ns after t_k, that is at most 9 ns after t_k. The table gives the stages at
-three tones. At four tones the result comes a cycle later (see Four-tone schedule).
+last pair is the second pair of word k. That pair is in the sample register after edge c_k + 5 + late + wander, which is
+the window's edge E, where wander is how far the converter phase has moved toward older words since the read side
+started. The terms (c_k - t_k) + late + wander are at most 4 ns at a start and at most 6 ns whatever their split,
+because a read that passes the fill check takes word k no later than t_k + 10 ns. E is therefore at most 11 ns after
+t_k. The table gives the stages at three tones. At four tones the result comes a cycle later (see Four-tone schedule).
 
 .. list-table::
    :header-rows: 1
@@ -465,12 +486,12 @@ three tones. At four tones the result comes a cycle later (see Four-tone schedul
    * - step
      - edge
      - ns
-   * - capture register and FIFO write
-     - t_k + 2 ns
-     - 2
-   * - synchronizer, fill of 2 and read parity, to the sample register (at most 1 + 5 + 1 cycles)
+   * - (c_k - t_k) + late + wander, the converter phase and the read parity, held by the fill check
+     -
+     - 6
+   * - synchronizer, wait and read, to the second pair of word k in the sample register
      - E
-     - 7
+     - 5
    * - multiply, accumulate and snapshot
      - E + 2
      - 2
@@ -483,37 +504,33 @@ three tones. At four tones the result comes a cycle later (see Four-tone schedul
    * - port slice, then beats 1 and 2 at the top outputs
      - E + 11
      - 2
-   * - lanes with equal delays, no wander and the stream free
-     -
-     - 20
    * - delay spread of 3 cycles among the masked lanes
      -
      - 3
-   * - one entry of converter phase wander
-     -
-     - 2
-   * - a READBACK or ERROR packet already under way when the event is formed
+   * - P, a packet already under way when the event is formed, at most 2 cycles with the SCORES hold-back
+       (see Top level)
      -
      - 2
    * - worst case
      -
      - 27
 
-As a formula, the latency is (c_k - t_k) + 5 + late + R + 4 + spread + wander + P nanoseconds. R is the lane's result
-latency, 7 cycles at three tones and 8 at four, 4 is the top's, and P is up to 2 cycles for a READBACK or ERROR packet
-that has already started, since packets are not interleaved. The worst case is 27 ns at three tones. At four tones it
-is 28 ns, exactly the limit, and the four-tone derivative also needs one of the two measures that the section Four-tone
-schedule names. Every cycle added in the lane or the top adds 1 ns. If the classifier's last stage (the carry-propagate
-add, the shift and the saturation) cannot meet 1 GHz in one cycle, the results come a cycle later, and the top then
-holds back the start of a READBACK or ERROR packet in the 2 cycles before a round's last result is due, which takes P
-out of the worst case. The budget assumes that the decoder stream is ready and that the fill is between 1 and 3.
+As a formula, the latency is (c_k - t_k) + late + wander + 5 + R + 4 + spread + P nanoseconds. R is the lane's result
+latency, 7 cycles at three tones and 8 at four, 4 is the top's, spread is at most 3 cycles, and P is at most 2 cycles
+for a packet that has already started, since packets are not interleaved. The worst case is 27 ns at three tones and
+28 ns at four, exactly the limit. Both are reached only when a converter edge falls exactly on a core edge. Every cycle
+added in the lane or the top adds 1 ns. The budget assumes that the decoder stream is ready and that the fill is
+between 1 and 3.
 
 Three runs check it. The lane-alone bench holds every result to the interface's bound of 9 cycles after E. The
 workload run of the top testbench measures the figure ``event_latency_ns`` over a sweep of converter phases, with the
 masked lanes' delays spread by 3 cycles and no packet in the event's way. The bench case
 tests/qrd_readback_latency_tb.sv has a READBACK under way when a round's last result is due, at the worst converter
-phase and a delay spread of 3 cycles, and prints ``readback_event_latency_ns``, which must be at most 28 ns. The run
-records in runs/ give the measured figures.
+phase and a delay spread of 3 cycles, and prints ``readback_event_latency_ns``, which must be at most 28 ns. Its case
+``scores_hold`` sends bursts of ERROR packets that keep a SCORES packet waiting until a round is due, so that the
+hold-back acts, on all four lanes with a delay spread of 3 cycles and converter drift toward older words of 2.9 ns at
+``late`` 0 and 1.9 ns at ``late`` 1, both within 0.14 ns of the fill check's bound. The run records in runs/ give the
+measured figures.
 
 Release 1.3, whose results also came at E + 7, gave ``event_latency_ns`` of 21.687 ns (runs lane-rel13 and top-rel13,
 commit 8973760). Before the decoder port slice (review finding C1) the workload gave 19.812 ns. The slice adds exactly
@@ -647,7 +664,7 @@ registers.
      - leaving the lane by 730 ps
      - the top keeps 270 ps for wire, port buffer, two gates, setup and skew
    * - ``adc_data``
-     - valid from 850 ps before to 150 ps after the lane's ``adc_clk`` pin
+     - valid from 1,050 ps before to 150 ps after the lane's ``adc_clk`` pin
      - see Converter bus
 
 The kernel data arrives late in the lane's cycle because of the macro. Its access is 218 ps in the typical-only model,
@@ -688,22 +705,23 @@ then brings the path to 340 ps at SS.
 Converter bus
 ~~~~~~~~~~~~~
 
-Our target lets the bus change up to 0.9 ns after an ``adc_clkN`` edge and requires it to hold 0.2 ns after the edge,
-which leaves it valid 1.1 ns before the next edge. *Alzey-QRD interface*, section Capture and alignment, promises
-capture with the bus valid only 0.9 ns before the edge, and we time that stricter window against the clock pin.
+Our target lets the bus settle up to 0.9 ns after the ``adc_clkN`` edge that launches a word and requires it to hold
+0.2 ns after the edge that captures it. A word is therefore valid from 1.1 ns before to 0.2 ns after its capturing edge
+at the top pins, as *Alzey-QRD interface*, section Capture and alignment, gives, and we time that window against the
+clock pin.
 
 Hold at the capture register is 0.2 ns plus the data path, less the clock's insertion with its 5% late derate and the
 10 ps of hold uncertainty. With a 67 ps data path and a full 350 ps tree it would be
 0.2 + 0.067 - 1.05 x 0.350 - 0.01 = -0.11 ns on all 48 bits. With the tree at 200 ps it is
 0.2 + 0.067 - 1.05 x 0.200 - 0.01 = +0.047 ns before any delay cell. At FF the tree and the data path shrink to about
 110 ps and 37 ps, which gives 0.2 + 0.037 - 1.05 x 0.110 - 0.01 = +0.11 ns. Unusually, SS is the corner that binds this
-hold. Setup has 0.9 ns, plus the tree's 0.19 ns with its early derate, less about 0.07 ns of data path, 0.04 ns of setup
-and 0.06 ns of uncertainty. It keeps about 0.9 ns of slack, and a few delay cells cost nothing.
+hold. Setup has 1.1 ns, plus the tree's 0.19 ns with its early derate, less about 0.07 ns of data path, 0.04 ns of setup
+and 0.06 ns of uncertainty. It keeps about 1.1 ns of slack, and a few delay cells cost nothing.
 
 The split between top and lane is planned as follows. The top's data path from its pin to the lane pin and its clock
 path through the mux each take 20 to 40 ps at SS. The lane's constraints leave 50 ps on each side for the difference
-between them, so the lane sees the bus valid from 850 ps before to 150 ps after its ``adc_clk`` pin. The lane's tree of
-at most 160 ps then leaves 0.15 - 1.05 x 0.160 - 0.01 = -0.028 ns, and the lane's input buffer and delay cells of at
+between them, so the lane sees the bus valid from 1,050 ps before to 150 ps after its ``adc_clk`` pin. The lane's tree
+of at most 160 ps then leaves 0.15 - 1.05 x 0.160 - 0.01 = -0.028 ns, and the lane's input buffer and delay cells of at
 least 60 ps bring that to about +0.03 ns. Flat timing of the whole path at SS and FF checks the split.
 
 Crossings
@@ -737,15 +755,21 @@ Resets
 
 The resets are ``core_rst_n`` and ``adc_rst_n0`` to ``adc_rst_n3``, active low. Each is asserted asynchronously and
 released through a synchronizer of two flops in its domain. All other flops reset synchronously, and a reset takes
-effect at the edges of its clock. A domain whose clock has stopped is reset when its clock starts again, and its
-synchronizer releases two edges of that clock after the reset pin has gone high.
+effect at the edges of its clock. The synchronizer holds its domain in reset for two edges after the pin has gone
+high, so a reset of any width, even one with no edge of its clock inside it, resets the domain. A domain whose clock
+has stopped is reset when its clock starts again.
 
 A ``core_rst_n`` alone resets the whole top and the core domain of each lane. All registers take their reset values,
 queues are emptied, ROUND, the references and the counts go to 0, and a running readout is abandoned. ``seq_ready``,
-``dec_valid`` and ``outcome_valid`` are gated by the reset pin itself. They fall in the cycle in which the reset is
-asserted, and no beat is taken or offered while the logic behind them is in reset. The FIFOs' write sides are reset
-too, through the handshake described below, and each read side then waits for two words and sets ``late`` afresh. The
-kernel and history memories keep their contents, but the centroids, shifts and delays must be written again.
+``dec_valid`` and ``outcome_valid`` are gated by the reset pin and by a copy of the reset synchronizer beside each port.
+The pin makes them fall in the cycle in which the reset is asserted. The copy, cleared by the pin at once, holds them
+low until the second edge after the release, by which edge the synchronous reset has cleared the register behind each
+port. The pin alone would not do, because a reset with no ``core_clk`` edge inside it (a stopped clock, or a pulse
+between two edges) leaves the old value in that register, and the port would show it at the first edge after the release
+while the logic behind it is still in reset. A NOP taken there would be lost and the next packet discarded. No beat is
+therefore taken or offered while the logic behind a port is in reset. The FIFOs' write sides are reset too, through the
+handshake described below, and each read side then waits for two words and sets ``late`` afresh. The kernel and history
+memories keep their contents, but the centroids, shifts and delays must be written again.
 
 A packet that the reset cut short is handled on each stream. On the sequencer stream the receiver discards beats after
 release up to and including the first beat with ``seq_last``, because it cannot tell whether the reset fell inside a

@@ -130,25 +130,14 @@ until the next core reset, because the bench never sends more than one beat a cy
 Register timing
 ---------------
 
-A BUSY read on the beat before a trigger must return 0 and one on the beat after it 1, so a top register read
-taken at edge R returns the state after edge R - 1 or R. With that window, a drop counter or sticky bit read
-taken one edge before the round whose packet is dropped must show the old value, and one taken one edge after
-it the new value.
-
-The interface does not give the edge at which a read takes the readback place or is rejected. The bench takes
-it as S + 2 for a read accepted at edge S, by the trigger schedule of *Alzey-QRD specification*, section
-Triggers and the kernel read. The beat is in the receiver after S and the checked command after S + 1, and its
-first effect is loaded at S + 2, where a trigger with delay 0 loads ``ctl_arm``. ``readback_edge`` checks this
-count with two ROUND reads during a readout. ROUND advances at the edge that raises ``outcome_valid``, so a read
-formed at that edge must return the old index and one formed an edge later the new one.
-
-This count puts a top register read accepted at edge R at the state after edge R + 1, outside the window above.
-The BUSY read on the beat before a trigger then returns 0 only if BUSY rises at least an edge after the edge that
-accepts the trigger, which is later than *Alzey-QRD interface*, section Triggers and readouts, states. By the
-same count, a drop counter that changed at the drop edge itself, as the interface allows, would already show in
-the read taken one edge before it. The design passes both checks, so its BUSY rises an edge or two after the
-accepting edge and its drop counters change an edge after the drop. The documents do not settle which reading is
-meant, and the BUSY and drop checks are kept as they are.
+The bench counts request edges as *Alzey-QRD interface*, section Sequencer packets, gives them. A read accepted at
+edge S acts at S + 2, takes or is refused the readback place there, and returns a top register's value after S + 1.
+A BUSY read on the beat before a trigger must therefore return 0 and one on the beat after it 1, since BUSY rises at
+the edge at which the trigger acts. A drop counter or sticky bit read accepted one edge before the round whose packet
+is dropped must show the old value, and one accepted one edge after it the new value, since they change at the edge
+after the drop. ``readback_edge`` checks the count with two ROUND reads during a readout. ROUND advances at the edge
+that raises ``outcome_valid``, so a read formed at that edge must return the old index and one formed an edge later
+the new one.
 
 Runs
 ----
@@ -666,18 +655,17 @@ Not covered
 The counters are not driven to their saturation value of 65535. Scan shift is not simulated by this bench.
 Every bench runs at three tones, so the four-tone schedule of the derivative is not simulated.
 History writes and reads that meet in one cycle are checked only in that a read returns either the old or the
-new word and never the old word after the new one, because the document does not fix the cycle of the write.
-The edge at which a lane stops being busy is not tied to ``outcome_valid`` by the document, so the bench sends
-no request to a lane within eight cycles before its last round. A rejected trigger followed by a clear of
-TRIGGER_REJECTS on the next beat may leave 0 or 1, and a read rejected with 0x02 while the readback queue is
-full may or may not count in READBACK_REJECTS, so both are accepted. ERROR packets for a unit above 4 are not
-checked for their unit field.
+new word and never the old word after the new one, not against the edges of the write and the read that
+*Alzey-QRD interface*, section History, gives. The bench sends no request to a lane within eight cycles before
+its last round, so the edge at which a lane stops being busy is not checked. After a rejected trigger and a clear
+of TRIGGER_REJECTS on the next beat the bench accepts 0 or 1, where the interface's edges leave 0. A read
+rejected with 0x02 while the readback queue is full may or may not count in READBACK_REJECTS, so both are
+accepted. ERROR packets for a unit above 4 are not checked for their unit field.
 
 In ``readback_edge`` only the top REG_READ has its formation edge checked on its own, through ROUND. The other
-three kinds are taken to be formed at the same edge, because the documents give one path for every read, and
-no register that they return changes at an edge that the ports show. The READBACK held at the port is always a
-two-beat one, and the timing of the ERROR or READBACK that follows X is not checked, because the interface
-gives none for these packets.
+three kinds act at the same edge, but no register that they return changes at an edge that the ports show. The
+READBACK held at the port is always a two-beat one, and the timing of the ERROR or READBACK that follows X is not
+checked.
 
 When a core reset is released while the write-side reset handshake of an earlier one is still under way, the read
 side can leave reset for a cycle or two on the old acknowledge and enter it again when the new one arrives. A trace
@@ -757,7 +745,8 @@ may delay it by at most 2 cycles, and no latency may exceed ``+limit_ns``. The b
 ``FIGURE readback_event_latency_ns``, the worst over all cases.
 
 The worst case is a three-beat kernel READBACK accepted 6 edges before the round, which delays the event by 2 cycles
-and gives 26.940 ns at commit 0751fe7. That is the specification's 27 ns less the 0.01 ns of phase. Sign-off runs this
+and gives 26.940 ns at commit 0751fe7. Its (c_k - t_k) + late + wander is 2.99 + 1 + 1.95 = 5.94 ns, against the
+6 ns of *Alzey-QRD specification*, section Event latency. Sign-off runs this
 bench only in the top's coverage and mutant checks, so ``make readback-latency`` runs it in CI at 28 ns.
 ``make readback-latency-bad`` runs it at 26 ns, a cycle below the worst case, and requires it to fail on the latency
 alone.
