@@ -448,8 +448,11 @@ tester must let it settle before the next ``scan_clk`` edge. Capture is not cons
 The resets are ``core_rst_n`` and ``adc_rst_n0`` to ``adc_rst_n3``, active low. Each may be asserted at any time,
 with no relation to any clock, and is released inside the block through a two-flop synchronizer in each domain that
 it resets. The releases may come in any order. What each reset clears, and what follows its release, is given in
-*Alzey-QRD interface*, section Resets, and *Alzey-QRD specification*, section Resets. A domain whose clock is stopped
-is reset when its clock starts again. The chip should keep every ``adc_clkN`` running across a core reset. A
+*Alzey-QRD interface*, section Resets, and *Alzey-QRD specification*, section Resets. A reset pulse may hold no clock
+edge at all, but it must stay low for longer than the minimum pulse width that the kit's Liberty gives for the
+synchronizers' asynchronous-reset flop (``DFFASRHQNx1``), which at SS is 35 ps at a 5 ps input slew, 81 ps at 80 ps
+and 161 ps at 160 ps. Sign-off does not check this width. A domain whose clock is stopped is reset when its clock
+starts again. The chip should keep every ``adc_clkN`` running across a core reset. A
 converter clock that is stopped across a core reset has its write side reset when it comes back, however late, and
 a lane whose converter clock never comes back has its windows marked (testbench run ``clock_stop``). In test mode the
 reset synchronizers pass the pins straight through, and the tester holds the resets while shifting.

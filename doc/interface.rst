@@ -312,7 +312,8 @@ Resets
      - windows of lane N that lack samples are marked. STATUS bits 0 and 1 of lane N follow the read side's restart.
        Nothing else changes, and no other register is cleared
 
-A reset of any width, even one with no edge of its clock inside it, resets its domain as the table says. Memories
+A reset of any width, even one with no edge of its clock inside it, resets its domain as the table says, provided
+that it meets the minimum pulse width of *Alzey-QRD integration notes*, section Modes and resets. Memories
 (kernel and history) are not cleared by any reset, and scan shift destroys their contents. ``seq_ready`` and
 ``dec_valid`` rise at the 3rd to 6th ``core_clk`` edge after ``core_rst_n`` is released.
 

@@ -751,6 +751,53 @@ bench only in the top's coverage and mutant checks, so ``make readback-latency``
 ``make readback-latency-bad`` runs it at 26 ns, a cycle below the worst case, and requires it to fail on the latency
 alone.
 
+Case ``scores_hold`` (``+test=scores_hold``) holds SCORES packets back behind ERROR packets. All four lanes run one
+readout of 400 windows at L = 16, with delays 0, 3, 3 and 3. ``adc_clk0`` rises 35 ps after a core edge, so c_k - t_k
+is 2.965 ns, and before the trigger its period is shortened by 4 ps a cycle until its words are 2.9 ns older when read
+at ``late`` 0 (``+late=0``) or 1.9 ns at ``late`` 1 (``+late=1``). Both keep (c_k - t_k) + late + wander at 5.865 ns,
+just inside the fill check, which lane 0's STATUS must show at the end. During the readout the sequencer sends bursts
+of 3 to 14 one-beat packets, about one burst every 12 cycles: REG_READs of ROUND while the readback place is held
+(ERROR 0x03), REG_WRITEs of TONE_CONFIG to a busy lane (ERROR 0x02) and unknown opcodes (ERROR 0x04). ERROR outranks
+SCORES, so a round's SCORES packet often still waits when the next round's last result comes. The case fails if an
+event leaves more than ``+limit_ns`` after its last sample or if no event was formed while a SCORES packet waited or
+was being sent. The first 48 windows are checked against the model, the later events against the outcome bus, and
+the drop counters and status registers are read back at the end.
+
+At commit d787151 the case gives ``FIGURE scores_event_latency_ns`` 26.865 ns at both values of ``late``. Of the 400
+events, 325 were formed while a SCORES packet waited and 26 while one was being sent, and 27 were delayed, by 2 cycles
+at most. That is 2.965 + 2.9 + 5 + 7 + 4 + 3 + 2 ns, the budget of *Alzey-QRD specification*, section Event latency.
+Release 1.4.1's RTL, whose arbiter started a SCORES packet just before a round, gives 28.865 ns with events 3 and 4
+cycles late. ``make readback-latency`` runs the case at both values of ``late`` at 28 ns, and the top's sign-off
+configuration runs it at ``late`` 0 as an extra bench of coverage and mutants. ``make readback-latency-bad`` runs it
+on a copy of the RTL without the hold-back and requires it to fail on the latency.
+
+Core resets with no clock edge
+------------------------------
+
+``qrd_reset_edge_tb`` (``tests/qrd_reset_edge_tb.sv``) checks *Alzey-QRD interface*, section Resets, for a core reset
+with no ``core_clk`` edge inside it. It was written from the interface and drives every port of ``qrd_top``. In case A
+``core_clk`` stops low, ``core_rst_n`` falls 2 to 6 ns after the last edge and rises 2 to 22 ns later, and the clock
+returns 0.5 to 4 ns after the release (8 tries). In case B ``core_rst_n`` is low for 50 to 850 ps between two edges
+(16 tries). The offsets are drawn from ``+seed``. Each try comes from one of four states: idle, a READBACK held at the
+decoder port with ``dec_ready`` low, a TERMINATOR held there after an earlier reset, and the cycle after
+``outcome_valid`` rose for a round. After the release the sequencer follows ``seq_ready`` alone and sends a NOP, a
+REG_WRITE of DELAY0 = 1 and a REG_READ of DELAY0.
+
+The bench checks that ``seq_ready`` and ``dec_valid`` first rise at the 3rd to 6th edge after the release, that
+``outcome_valid`` stays low, that the decoder stream then carries exactly the TERMINATOR, the MARKER and the READBACK
+of DELAY0 = 1, that a beat on offer is never withdrawn, and that ``seq_ready`` stays high once it has risen. At commit
+d787151 ``seq_ready`` rises at edge 3 and ``dec_valid`` at edge 4 in all 24 tries, and the bench passes for seeds 1 to
+9. On release 1.4.1's RTL it fails seven checks: the NOP is taken at edge 1 and lost, the REG_WRITE after it is
+discarded, the old READBACK or TERMINATOR leaves at edge 1, and ``outcome_valid`` shows its old value at edge 1.
+``make reset-edge`` runs it in CI, and the top's sign-off configuration runs it as an extra bench of coverage and
+mutants. ``make reset-edge-bad`` takes the port synchronizer out of each of the three gates in a copy of the RTL and
+requires the bench to fail on the four checks that follow from it.
+
+The data outputs (``dec_data``, ``dec_last``, ``outcome_data``) keep their old values between the release and the
+first edge, while their valids are low, which the handshake allows. The shortest pulses of case B are below the
+minimum pulse width of the synchronizers' flops at SS (*Alzey-QRD integration notes*, section Modes and resets), so
+there the bench shows the logic's behaviour and not a pulse that the chip may send.
+
 Score shift and saturation
 --------------------------
 
