@@ -4,6 +4,7 @@
     "rtl/qrd_pkg.sv",
     "rtl/cdc_sync.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_kept.sv",
     "rtl/clock_gate.sv",
     "rtl/qrd_capture_fifo.sv",
     "rtl/qrd_lane_control.sv",

@@ -83,7 +83,7 @@ module qrd_dec_slice #(
   // synchronous reset has cleared the port register.
   logic port_rst_n;
 
-  reset_sync u_port_reset (
+  reset_sync_kept u_port_reset (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_mode(scan_mode),

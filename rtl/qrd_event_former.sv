@@ -186,7 +186,7 @@ module qrd_event_former
   // synchronous reset has cleared the valid register.
   logic port_rst_n;
 
-  reset_sync u_port_reset (
+  reset_sync_kept u_port_reset (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_mode(scan_mode),

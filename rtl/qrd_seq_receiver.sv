@@ -68,7 +68,7 @@ module qrd_seq_receiver
   // port at the first edge after the release, while the receiver is still in reset.
   logic port_rst_n;
 
-  reset_sync u_port_reset (
+  reset_sync_kept u_port_reset (
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_mode(scan_mode),

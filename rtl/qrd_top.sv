@@ -73,7 +73,7 @@ module qrd_top
     .clk_out(adc_clock[3])
   );
 
-  reset_sync u_reset_sync (
+  reset_sync_kept u_reset_sync (
     .clk(core_clock),
     .rst_n(core_rst_n),
     .scan_mode(scan_mode),
