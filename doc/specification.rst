@@ -762,6 +762,8 @@ has stopped is reset when its clock starts again.
 A ``core_rst_n`` alone resets the whole top and the core domain of each lane. All registers take their reset values,
 queues are emptied, ROUND, the references and the counts go to 0, and a running readout is abandoned. ``seq_ready``,
 ``dec_valid`` and ``outcome_valid`` are gated by the reset pin and by a copy of the reset synchronizer beside each port.
+The copies and the top's own synchronizer carry a keep attribute (``reset_sync_kept``), because synthesis would merge
+four synchronizers of the same clock and pin into one, placed far from some of the ports.
 The pin makes them fall in the cycle in which the reset is asserted. The copy, cleared by the pin at once, holds them
 low until the second edge after the release, by which edge the synchronous reset has cleared the register behind each
 port. The pin alone would not do, because a reset with no ``core_clk`` edge inside it (a stopped clock, or a pulse
