@@ -137,7 +137,8 @@ the edge at which the trigger acts. A drop counter or sticky bit read accepted o
 is dropped must show the old value, and one accepted one edge after it the new value, since they change at the edge
 after the drop. ``readback_edge`` checks the count with two ROUND reads during a readout. ROUND advances at the edge
 that raises ``outcome_valid``, so a read formed at that edge must return the old index and one formed an edge later
-the new one.
+the new one. The comment at the bench's BUSY check still says that BUSY rises at the edge that accepts a trigger,
+while the check follows the interface's edge. The bench is locked, so the comment stays as it is.
 
 Runs
 ----

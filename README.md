@@ -147,14 +147,20 @@ build machine.
 
 ## Known weaknesses
 
-- The event latency has 1 ns to spare at three tones: 27 ns in the worst case, with a READBACK or ERROR packet already
-  under way, against 28 ns. At four tones it is exactly 28 ns, so the four-tone derivative also needs the top to hold
-  back READBACK and ERROR packets before a round's last result, or a cycle saved in the top (*Alzey-QRD
-  specification*, section Event latency).
+- The event latency has 1 ns to spare at three tones: at most 27 ns, with the converter words as old as the fill
+  check allows, a delay spread of 3 and a packet under way, against 28 ns. At four tones it is at most 28 ns, with no
+  margin (*Alzey-QRD specification*, section Event latency).
 - The classifier's last stage puts the 67-bit carry-propagate add, the shift and the saturation in one cycle. It
   placed at -14.5 ps until the fit check moved beside the shifter, and the routed lane now has +31.4 ps on it (run
-  lane-r14); a slower corner or a later change has only the top's hold-back of READBACK and ERROR packets to fall back
-  on.
+  lane-r14). A cycle more there would take the four-tone derivative over 28 ns.
+- ERROR packets leave the decoder stream at most one every 3 cycles, because a packet other than an EVENT starts only
+  with the output register and the port slice empty, while the receiver takes a beat every cycle. A sequencer that
+  sends a burst of bad packets therefore drops ERROR and SCORES packets even with `dec_ready` high: in the bench case
+  `scores_hold` 249 of 400 SCORES packets and about 72% of the ERROR packets were dropped and counted. The documents
+  give drops under a decoder stall, and the bench checks the drop counters, but no limit on such drops is set.
+- A core or converter reset pulse must meet the minimum pulse width of the synchronizers' flops (*Alzey-QRD
+  integration notes*, section Modes and resets), which nothing here checks; the bench of resets with no clock edge
+  also uses pulses shorter than that width, where it shows only the logic's behaviour.
 - The AR1 bench reaches the full 2 cycles only with a 3-beat kernel READBACK of a lane outside the mask; a 2-beat
   READBACK costs 1 cycle and an ERROR none. It holds `dec_ready` high, uses one mask, and reaches late = 1 only after
   a dummy readout has moved the converter phase, since late came out 0 after every converter reset it tried.
