@@ -92,11 +92,25 @@ if {$check eq "slew"} {
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
     set net [get_nets -of_objects [get_pins $driver]]
-    if {![regexp {^(BUF|INV)(x[0-9a-z]+)_ASAP7_75t_(R|L)$} $master -> kind size vt]} {
+    # Another combinational kit cell climbs the whole-numbered drives that the kit has for it (AO22x1 to AO22x2).
+    if {[regexp {^(BUF|INV)(x[0-9a-z]+)_ASAP7_75t_(R|L)$} $master -> kind size vt]} {
+      set ladder [dict get $ladders $kind]
+    } elseif {![regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master]
+              && [regexp {^(.+?)(x[0-9]+)_ASAP7_75t_(R|L)$} $master -> kind size vt]} {
+      set ladder {}
+      foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+        if {[regexp "^${kind}x(\[0-9\]+)_ASAP7_75t_$vt\$" [get_name $lib_cell] -> drive]} {
+          lappend ladder $drive
+        }
+      }
+      set ladder [lmap drive [lsort -integer -unique $ladder] {string cat x $drive}]
+    } else {
+      set ladder {}
+    }
+    if {[lsearch $ladder $size] < 0} {
       lappend unresolved [list $name $master [format %.1f [net_slew $net]]]
       continue
     }
-    set ladder [dict get $ladders $kind]
     set chosen ""
     foreach larger [lrange $ladder [expr {[lsearch $ladder $size] + 1}] end] {
       foreach trial_vt [lsort -unique [list $vt L]] {
