@@ -106,6 +106,7 @@ if {$check eq "slew"} {
       set ladder [lmap drive [lsort -integer -unique $ladder] {string cat x $drive}]
     } else {
       set ladder {}
+      set size ""
     }
     if {[lsearch $ladder $size] < 0} {
       lappend unresolved [list $name $master [format %.1f [net_slew $net]]]
