@@ -29,6 +29,7 @@ puts $summary ""
 puts $summary "path groups"
 puts $summary [format "  %-14s %9s %11s %8s %9s %11s %8s" group "setup WNS" "setup TNS" failing "hold WNS" "hold TNS" failing]
 set totals {max {0 0} min {0 0}}
+set violations {}
 foreach group $groups {
   set row [format "  %-14s" $group]
   foreach side {max min} {
@@ -41,6 +42,9 @@ foreach group $groups {
     set worst_slack [get_property [lindex $worst 0] slack]
     set failing [find_timing_paths -path_group [list $group] -path_delay $side -slack_max 0 \
       -group_path_count 1000000 -endpoint_path_count 1]
+    if {$worst_slack < 0} {
+      lappend violations [format "%s %s WNS %.1f ps" $group [expr {$side eq "max" ? "setup" : "hold"}] $worst_slack]
+    }
     set total 0.0
     foreach path_end $failing {
       set total [expr {$total + [get_property $path_end slack]}]
@@ -94,11 +98,28 @@ foreach lane {0 1 2 3} {
     if {[dict size $starts] != 48} {
       error "only [dict size $starts] of the adc_data$lane pins have a timed $side path"
     }
-    append row [format " %9.1f %8d" [get_property [lindex $ends 0] slack] $failing]
+    set bus_slack [get_property [lindex $ends 0] slack]
+    append row [format " %9.1f %8d" $bus_slack $failing]
+    if {$failing} {
+      lappend violations [format "adc_data%s %s slack %.1f ps on %d pins" $lane \
+        [expr {$side eq "max" ? "setup" : "hold"}] $bus_slack $failing]
+    }
   }
   puts $summary $row
   report_checks -from $pins -path_delay min_max -format full_clock_expanded -fields {slew cap input_pin} -digits 1 \
     >> $flat_reports/adc_data_paths.txt
+}
+
+# verdict
+# Any path group or converter bus below zero fails the session once every report is written.
+puts $summary ""
+puts $summary "verdict"
+if {[llength $violations]} {
+  foreach violation $violations {
+    puts $summary "  FAIL $violation"
+  }
+} else {
+  puts $summary "  PASS every path group and converter bus at 0 ps or more"
 }
 
 set elapsed [expr {[clock seconds] - $flat_started}]
@@ -108,7 +129,7 @@ close $summary
 
 # report sections
 # A report that lost a section fails the run, like one that could not be written.
-set sections {inputs parasitics {path groups} {worst setup endpoints} {worst hold endpoints} {converter bus}}
+set sections {inputs parasitics {path groups} {worst setup endpoints} {worst hold endpoints} {converter bus} verdict}
 set file [open $flat_reports/summary.txt]
 set summary_text [read $file]
 close $file
@@ -126,3 +147,6 @@ foreach report {setup_paths hold_paths adc_data_paths} {
   }
 }
 puts -nonewline $summary_text
+if {[llength $violations]} {
+  error "flat timing fails in mode $flat_mode at $flat_corner: [join $violations {, }]"
+}

@@ -30,8 +30,9 @@ $(FLAT_TIMING_STAMPS): $(FLAT_WORK)/%.done: $(FLAT_SOURCES)
 	@mkdir -p $(FLAT_WORK)/$*
 	$(FLAT_INPUTS) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  FLAT_REPORTS=$(FLAT_WORK)/$* $(FLAT_STA) $(FLAT_ROOT)/scripts/flat_timing.tcl > $(FLAT_WORK)/$*/session.log 2>&1 \
-	  || { tail -5 $(FLAT_WORK)/$*/session.log; exit 1; }
-	sed -n '/^path groups/,/^$$/p;/^converter bus/,/^$$/p' $(FLAT_WORK)/$*/summary.txt
+	  || { sed -n '/^path groups/,/^$$/p;/^converter bus/,/^$$/p;/^verdict/,/^$$/p' $(FLAT_WORK)/$*/summary.txt; \
+	       tail -5 $(FLAT_WORK)/$*/session.log; exit 1; }
+	sed -n '/^path groups/,/^$$/p;/^converter bus/,/^$$/p;/^verdict/,/^$$/p' $(FLAT_WORK)/$*/summary.txt
 	touch $@
 
 # A missed clock target fails the session after its report is written.
@@ -45,8 +46,8 @@ $(FLAT_CLOCK_STAMPS): $(FLAT_WORK)/clocks_%.done: $(FLAT_SOURCES)
 
 # bad inputs
 # Each case must stop the script with its own message: a lane SPEF that is not there, a lane netlist whose first
-# scan flop names a cell that no library has, a top netlist that leaves u_lane0's scan_en open, and a lane SPEF
-# that lacks one net.
+# scan flop names a cell that no library has, a top netlist that leaves u_lane0's scan_en open, a lane SPEF
+# that lacks one net, and constraints that let adc_data0 change 1 ns before its capturing edge, which misses hold.
 FLAT_BAD = $(FLAT_WORK)/bad
 FLAT_BAD_SESSION = FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORTS=$(FLAT_BAD)/reports $(FLAT_STA) \
   $(FLAT_ROOT)/scripts/flat_timing.tcl
@@ -77,4 +78,12 @@ flat-timing-bad: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLA
 	  echo "flat_timing.tcl passed a lane SPEF that lacks a net"; exit 1; \
 	fi
 	grep -q "loaded nets have no parasitics" $(FLAT_BAD)/short_spef.log
-	@echo "flat_timing.tcl rejected the missing SPEF, the broken link, the open lane input and the short SPEF as expected"
+	sed '/adc_data\$$lane\*/s/-min 200/-min [expr {$$lane == 0 ? -1000 : 200}]/' $(FLAT_ROOT)/constraints/qrd_top_func.sdc \
+	  > $(FLAT_BAD)/early_bus.sdc
+	! cmp -s $(FLAT_ROOT)/constraints/qrd_top_func.sdc $(FLAT_BAD)/early_bus.sdc
+	if $(FLAT_INPUTS) FLAT_SDC=$(FLAT_BAD)/early_bus.sdc $(FLAT_BAD_SESSION) > $(FLAT_BAD)/early_bus.log 2>&1; then \
+	  echo "flat_timing.tcl passed a converter bus that misses hold"; exit 1; \
+	fi
+	grep -q "flat timing fails in mode func at SS: .*adc_data0 hold slack" $(FLAT_BAD)/early_bus.log
+	grep -q "FAIL adc_data0 hold" $(FLAT_BAD)/reports/summary.txt
+	@echo "flat_timing.tcl rejected the missing SPEF, the broken link, the open lane input, the short SPEF and the early converter bus as expected"
