@@ -263,8 +263,8 @@ run on the routed and extracted top of run top-route4 (*Alzey-QRD offset schedul
        tests/qrd_readback_latency_tb.sv, a READBACK under way when a round's last result is due, at the worst
        converter phase and a delay spread of 3, with ``readback_event_latency_ns`` against 28 ns. On release 1.4 the
        lane's bench and the workload pass in the lane's sign-off (run lane-r14, 21.687 ns), and the bench case gives
-       26.940 ns (make readback-latency in CI, commit 0751fe7). The top signs off in release 1.4.1 (run
-       top-rel141). The bench's case ``scores_hold``, SCORES packets held back behind bursts of ERROR packets with the
+       26.940 ns (make readback-latency in CI, commit 0751fe7). The top signs off in release 1.4.2 (run
+       top-r142d). The bench's case ``scores_hold``, SCORES packets held back behind bursts of ERROR packets with the
        converter words aged by 2.9 ns at ``late`` 0 and 1.9 ns at ``late`` 1, gives 26.865 ns at both (make
        readback-latency, commit d787151), where release 1.4.1's RTL gave 28.865 ns.
    * - AR2

@@ -5,6 +5,54 @@ A release of Alzey-QRD is one commit of this repository whose two levels, ``qrd_
 judged by the sign-off command. Each section below gives a release's commit, what changed and its verdicts, each as it
 came out, newest first. Figures name the run in runs/ that made them.
 
+Release 1.4.2
+-------------
+
+Release 1.4.2 is the commit that the README's Status names. Both levels gave SIGNOFF PASS with ``--record`` (27 and
+29 passed) and ``--release`` (28 and 30 passed) on runs lane-r142 and top-r142d, built from an empty build folder in
+the working checkout, and every project script passed on them (record *Top of release 1.4.2*), so it meets every
+target of its own.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.4.2 repairs two faults of the top's RTL and one project check; the lanes' RTL and layout are release
+1.4.1's, and the lane's sign-off figures are unchanged.
+
+- ``seq_ready``, ``dec_valid`` and ``outcome_valid`` are gated also by a copy of the reset synchronizer beside each
+  port. In release 1.4.1 a core reset with no ``core_clk`` edge inside it left the old value on each port at the first
+  edge after the release, while the logic behind it was still in reset, so a NOP was lost there and the next packet
+  discarded. The bench ``qrd_reset_edge_tb`` (``make reset-edge``) fails seven checks on release 1.4.1's RTL and
+  passes on release 1.4.2's.
+- The output arbiter holds back the start of a SCORES packet while the event former forecasts a round at either of
+  the next two edges. In release 1.4.1 a SCORES packet held back by ERROR packets could start just before a round and
+  delay its event by 4 cycles, to 28.865 ns against the 28 ns limit. The bench case ``scores_hold`` gives 26.865 ns at
+  ``late`` 0 and 1. *Alzey-QRD specification*, section Event latency, derives the budget again, with the converter
+  phase, ``late`` and the wander bounded together at 6 ns by the fill check.
+- Flat timing (``make flat-timing``) now fails a session in which a path group or a converter bus has negative
+  slack, and its bad case includes a converter bus that misses hold.
+- The top's layout flow keeps M6 and M7 unreduced at global route, gives the paths from the input ports 40 ps more
+  hold in that stage's last repair, and lets the ECO stage's slew step resize any combinational kit cell (record *Top
+  of release 1.4.2*).
+- The interface gives the edge at which each packet acts and the other rules that its section names had left open
+  (*Alzey-QRD interface*, sections Sequencer packets, Output priority and drops, History, Registers, Resets and
+  Requests that meet).
+
+Figures
+~~~~~~~
+
+The README's targets table gives release 1.4.2's figures (runs lane-r142 and top-r142d). Against release 1.4.1 the
+top's setup at SS falls from +24.9 to +17.1 ps and its hold at FF rises from +9.7 to +10.7 ps at sign-off, the flat
+core_clk skew rises from 68.1 to 80.8 ps and the insertion falls from 571.0 to 538.7 ps, and the top's cell area
+falls from 2,397.0 to 2,389.8 um2 (record *Top of release 1.4.2*).
+
+What is open
+~~~~~~~~~~~~
+
+Release 1.4.2 was built in the working checkout from an empty build folder, not from a fresh clone, and ``make
+handoff`` was not run on it, so the hand-off views are still release 1.4.1's. Top mutant 21 survives. The lanes'
+input slews were not measured on its layout (README, Known weaknesses).
+
 Release 1.4.1
 -------------
 
@@ -30,13 +78,117 @@ lane's sign-off figures are unchanged.
 - Hold at FF on the top rises from +1.4 to +9.7 ps at sign-off, setup at SS from +22.3 to +24.9 ps; the top's cell
   area rises from 2,371.9 to 2,397.0 um2 (123 clock pads and the resizes), power from 91.19 to 91.45 mW.
 
-The README's targets table gives release 1.4.1's figures.
+The targets table below gives release 1.4.1's figures.
 
 What is open
 ~~~~~~~~~~~~
 
 The lanes' input pins carry no slew limit, and the top drives some of them at up to 806 ps at SS (README, Known
 weaknesses). No target of the project's own is missed.
+
+Targets
+~~~~~~~
+
+Release 1.4.1's targets table, as the README gave it while release 1.4.1 was the latest. Figures are at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties, routed and extracted, unless named.
+Every top figure rests on the SRAMs' typical-only model, so those are estimates. Runs lane-rel141 and top-rel141 are
+release 1.4.1's build from a clean checkout at commit 1aaf3a1 by ``make -j4 signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run, commit
+   * - core_clk setup, lane
+     - 1.0 GHz
+     - +31.4 ps (sign-off)
+     - lane-rel141, 1aaf3a1
+   * - hold, lane
+     - 0 ps
+     - +25.6 / +17.2 / +10.2 ps at SS / TT / FF functional, +9.0 / +9.8 / +8.9 ps shift (sign-off)
+     - lane-rel141, 1aaf3a1
+   * - core_clk setup, top
+     - 1.0 GHz
+     - +24.9 ps (sign-off), after the ECO stage's swap of nine cells to LVT
+     - top-rel141, 1aaf3a1
+   * - hold, top
+     - 0 ps
+     - +16.6 / +19.7 / +9.7 ps at SS / TT / FF functional, +36.5 / +19.8 / +9.7 ps shift (sign-off); +9.7 ps at FF in flat timing; converter bus in shift at FF +54.5 ps (flat)
+     - top-rel141, 1aaf3a1
+   * - adc_clk setup
+     - 500 MHz
+     - +975.4 ps (flat, worst lane)
+     - top-rel141, 1aaf3a1
+   * - lane rate
+     - at least 2 GS/s
+     - 2.000 GS/s
+     - bench run workload, top-rel141, 1aaf3a1
+   * - last sample to event
+     - at most 28 ns
+     - 21.7 ns on the workload; 26.940 ns at worst with a READBACK under way
+     - bench run workload, top-rel141; make readback-latency, b1fa6af (RTL unchanged since)
+   * - lane outline
+     - 1:2, 62% starting utilization
+     - 66.96 x 133.92 um, starting utilization 61.73%
+     - lane-rel141, 1aaf3a1 (make targets-lane)
+   * - plain top channels
+     - at most 8 um
+     - 7.776 um, no cell in a channel
+     - top-rel141, 1aaf3a1 (make targets-top)
+   * - SLVT share
+     - at most 28% a level
+     - 0% lane, 0% top
+     - lane-rel141, top-rel141, 1aaf3a1
+   * - core_clk insertion from the top pin
+     - at most 600 ps
+     - 571.0 ps (flat)
+     - top-rel141, 1aaf3a1
+   * - core_clk skew
+     - at most 100 ps
+     - 68.1 ps: top registers 532.1 to 571.0 ps, lanes' 502.8 to 550.3 ps (flat)
+     - top-rel141, 1aaf3a1
+   * - port skew
+     - at most 50 ps
+     - 13.5 ps at SS, 18.2 ps at FF (sign-off)
+     - top-rel141, 1aaf3a1
+   * - adc_clkN insertion, skew
+     - 350 ps, 80 ps
+     - 147.9 ps, 4.9 ps (flat)
+     - top-rel141, 1aaf3a1
+   * - register clock slew
+     - 60 ps
+     - 23.1 ps lane, 51.6 ps top (sign-off, TT)
+     - lane-rel141, top-rel141, 1aaf3a1
+   * - scheduled offsets
+     - at most 150 ps, within 20 ps of plan
+     - all 8 within plan at both corners: SS 92.3 to 103.8 ps (plan 100), FF 62.3 to 69.1 ps (plan 55), by flat timing
+     - top-rel141, 1aaf3a1 (make flat-timing)
+   * - hold buffers
+     - at most 8% lane, 10% top
+     - 3.07% lane, 7.15% top
+     - lane-rel141, top-rel141, 1aaf3a1 (make targets-lane, targets-top)
+   * - spare cells
+     - about 1% of cell area
+     - 637 cells, 1.00% lane; 252 cells, 0.92% top
+     - lane-rel141, top-rel141, 1aaf3a1
+   * - static IR drop
+     - 1% lane, 2% top, 3% both
+     - 0.427% lane, 0.493% top, 0.920% both
+     - lane-rel141, top-rel141, 1aaf3a1
+   * - power at the workload
+     - none
+     - 14.45 mW a lane, 91.4 mW the top with its lanes (83.6 mW of it in the lanes and SRAMs)
+     - lane-rel141, top-rel141, 1aaf3a1
+   * - port budgets
+     - 0.9/0.2, 0.45, 0.5, 0.55 ns
+     - met at sign-off on both levels and in flat timing
+     - lane-rel141, top-rel141, 1aaf3a1
+   * - cells
+     - 54,000 lane, 32,000 top (27,000 and 16,000 planned)
+     - 36,968 and 12,989 synthesized
+     - lane-rel141, top-rel141, 1aaf3a1
 
 Release 1.4
 -----------

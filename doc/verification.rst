@@ -445,8 +445,11 @@ Mutants of the top
 ~~~~~~~~~~~~~~~~~~
 
 The mutant check of ``qrd_top`` puts each mutant into one instance, so a change to the lane's RTL sits in one lane
-only. The counts below come from the RTL up to release 1.3, and the top's check has no recorded result on release
-1.4.
+only. The counts below come from the RTL up to release 1.3. On release 1.4.2's RTL (run top-r142d) the check catches
+29 of 30 and 19 of 20, with a new draw, in which the handshake's survivor is mutant 104. The other survivor, mutant
+21, inverts the pin in the scan-mode arm of the outcome port's reset synchronizer copy, which holds
+``outcome_valid`` low in test mode. No bench drives the functional ports in test mode, and the interface gives
+them no behaviour there, so it has no test.
 
 .. list-table::
    :header-rows: 1

@@ -801,3 +801,89 @@ reached.
      - 12,989 synthesized
      - 2,397.0
      - *Clean-checkout build of release 1.4.1*
+   * - lane-r142
+     - qrd_lane
+     - 3
+     - GDS, whole sign-off with ``--record`` (PASS) and ``--release`` (PASS), from an empty build folder at commit
+       ae1a61e; the same sign-off figures as run lane-rel141
+     - 31.4
+     - 0.0
+     - \-
+     - 8.9 (FF, shift)
+     - \-
+     - 0
+     - 36,968 synthesized
+     - 5,545.2
+     - *Top of release 1.4.2*
+   * - top-r142-merge
+     - qrd_top
+     - 3
+     - placement of commit b05a662, where synthesis had merged the top's four reset synchronizers into one pair beside
+       the decoder port slice, which gated ``seq_ready`` from the east end; stopped in global route
+     - +31.4 (placed)
+     - 0.0
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13,102 synthesized
+     - \-
+     - *Top of release 1.4.2*
+   * - top-r142a
+     - qrd_top
+     - 3
+     - clock tree and global route of commit 9beffcf; the incremental route after global route's slew repair ended with
+       overflow (GRT-0116), M6 and M7 reduced by 10%
+     - +34.8 (placed)
+     - 0.0
+     - \-
+     - \-
+     - 0.098
+     - \-
+     - 13,102 synthesized
+     - \-
+     - *Top of release 1.4.2*
+   * - top-r142b
+     - qrd_top
+     - 3
+     - as top-r142a with M6 and M7 reduced by 5%; the same overflow
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0.098
+     - \-
+     - 13,102 synthesized
+     - \-
+     - *Top of release 1.4.2*
+   * - top-r142c
+     - qrd_top
+     - 3
+     - GDS and the ECO stage's first steps with M6 and M7 unreduced; the offset step PASS, the swap step FAIL on hold
+       at FF from the input ports (-16.3 ps functional, -24.3 ps shift), the slew step FAIL on one AO22x1 at 330.5 ps;
+       stopped
+     - +23.0 (global route)
+     - 0.0
+     - \-
+     - -24.3 (FF, shift, ECO stage's extraction)
+     - 0.098
+     - 0
+     - 13,102 synthesized
+     - \-
+     - *Top of release 1.4.2*
+   * - top-r142d
+     - qrd_top
+     - 3
+     - GDS and ECO stage (offsets PASS, 3 cells to RVT, 22 drivers resized for slew) from the placement of run
+       top-r142a with M6 and M7 unreduced and 40 ps more hold on the input ports at global route, flow as at commit
+       5179127; whole sign-off with ``--record`` (PASS) and ``--release`` (PASS), every project script passing
+       at commit c722206; flat core_clk skew 80.8 ps
+     - 17.1
+     - 0.0
+     - 973.3 (flat)
+     - 10.7 (FF)
+     - 0.098
+     - 0
+     - 13,090 synthesized
+     - 2,389.8
+     - *Top of release 1.4.2*

@@ -7,55 +7,57 @@ sequencer and the QEC decoder. It is built in ASAP7 at 1.0 GHz as one top level,
 hardened channel partition, `qrd_lane`, and eight SRAM macros, with full scan. Each lane serves three tones, because
 four synthesized to more than twice the planned lane size (run record *Trial synthesis and the number of tones*).
 
-<img src="runs/top-rel141.png" alt="routed qrd_top of release 1.4.1, run top-rel141" width="420">
+<img src="runs/top-r142d.png" alt="routed qrd_top of release 1.4.2, run top-r142d" width="420">
 
-The routed top of release 1.4.1 (run top-rel141, commit 1aaf3a1), with its cells coloured by unit: the four lanes in
+The routed top of release 1.4.2 (run top-r142d, commit 5179127), with its cells coloured by unit: the four lanes in
 a row along the south edge, each lane's kernel and history SRAMs above it, the receiver and configuration decoder in
-the westmost column and the event former, arbiter and port slice in the eastmost. runs/top-rel141-clock.png is its
-clock tree by branch, runs/lane-r14.png the routed lane by unit, and runs/top-r13.png release 1.3's top.
+the westmost column and the event former, arbiter and port slice in the eastmost. runs/top-r142d-clock.png is its
+clock tree by branch, runs/lane-r14.png the routed lane by unit, runs/top-rel141.png release 1.4.1's top and
+runs/top-r13.png release 1.3's.
 
-## Targets of release 1.4.1
+## Targets of release 1.4.2
 
-Release 1.4.1 is release 1.4 with the top's clock tree balanced again on the global routes and a slew step in the
-ECO stage; its RTL, lane and function are those of release 1.4. Figures are at the slow corner (SS, 0.63 V, 100 C)
-with 5% OCV and the specification's uncertainties, routed and extracted, unless named. Every top figure rests on the
-SRAMs' typical-only model, so those are estimates. Runs lane-rel141 and top-rel141 are release 1.4.1's build from a
-clean checkout at commit 1aaf3a1 by `make -j4 signoff`, whose sign-off and project scripts gave every figure below
-(record *Clean-checkout build of release 1.4.1*). Not signed off, since nothing here checks it: timing in scan
-capture and of `scan_en` changes, dynamic IR drop, crosstalk, the slew at the lanes' input pins (see Known
-weaknesses), and any figure through the SRAMs beyond their typical-only model (*Alzey-QRD integration notes*,
-section What was checked).
+Release 1.4.2 is release 1.4.1 with two faults of the top's RTL repaired (the port gates after a core reset with no
+clock edge in it, and the event latency behind a held-back SCORES packet), flat timing that fails on a violated path,
+and the top laid out again; the lanes' RTL and layout are release 1.4.1's. Figures are at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and the specification's uncertainties, routed and extracted, unless named. Every top figure rests on
+the SRAMs' typical-only model, so those are estimates. Runs lane-r142 and top-r142d were built from an empty build
+folder in the working checkout, the lane at commit ae1a61e and the top with its flow as at commit 5179127 (record *Top
+of release 1.4.2*), and signed off with `--record` and `--release`; the project scripts ran on them at commit c722206.
+Not signed off, since nothing here checks it: timing in scan capture and of `scan_en` changes, dynamic IR drop,
+crosstalk, the slew at the lanes' input pins and the reset pulse width (see Known weaknesses), and any figure through
+the SRAMs beyond their typical-only model (*Alzey-QRD integration notes*, section What was checked).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup, lane | 1.0 GHz | +31.4 ps (sign-off) | lane-rel141, 1aaf3a1 |
-| hold, lane | 0 ps | +25.6 / +17.2 / +10.2 ps at SS / TT / FF functional, +9.0 / +9.8 / +8.9 ps shift (sign-off) | lane-rel141, 1aaf3a1 |
-| core_clk setup, top | 1.0 GHz | +24.9 ps (sign-off), after the ECO stage's swap of nine cells to LVT | top-rel141, 1aaf3a1 |
-| hold, top | 0 ps | +16.6 / +19.7 / +9.7 ps at SS / TT / FF functional, +36.5 / +19.8 / +9.7 ps shift (sign-off); +9.7 ps at FF in flat timing; converter bus in shift at FF +54.5 ps (flat) | top-rel141, 1aaf3a1 |
-| adc_clk setup | 500 MHz | +975.4 ps (flat, worst lane) | top-rel141, 1aaf3a1 |
-| lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload, top-rel141, 1aaf3a1 |
-| last sample to event | at most 28 ns | 21.7 ns on the workload; 26.940 ns at worst with a READBACK under way | bench run workload, top-rel141; make readback-latency, b1fa6af (RTL unchanged since) |
-| lane outline | 1:2, 62% starting utilization | 66.96 x 133.92 um, starting utilization 61.73% | lane-rel141, 1aaf3a1 (make targets-lane) |
-| plain top channels | at most 8 um | 7.776 um, no cell in a channel | top-rel141, 1aaf3a1 (make targets-top) |
-| SLVT share | at most 28% a level | 0% lane, 0% top | lane-rel141, top-rel141, 1aaf3a1 |
-| core_clk insertion from the top pin | at most 600 ps | 571.0 ps (flat) | top-rel141, 1aaf3a1 |
-| core_clk skew | at most 100 ps | 68.1 ps: top registers 532.1 to 571.0 ps, lanes' 502.8 to 550.3 ps (flat) | top-rel141, 1aaf3a1 |
-| port skew | at most 50 ps | 13.5 ps at SS, 18.2 ps at FF (sign-off) | top-rel141, 1aaf3a1 |
-| adc_clkN insertion, skew | 350 ps, 80 ps | 147.9 ps, 4.9 ps (flat) | top-rel141, 1aaf3a1 |
-| register clock slew | 60 ps | 23.1 ps lane, 51.6 ps top (sign-off, TT) | lane-rel141, top-rel141, 1aaf3a1 |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | all 8 within plan at both corners: SS 92.3 to 103.8 ps (plan 100), FF 62.3 to 69.1 ps (plan 55), by flat timing | top-rel141, 1aaf3a1 (make flat-timing) |
-| hold buffers | at most 8% lane, 10% top | 3.07% lane, 7.15% top | lane-rel141, top-rel141, 1aaf3a1 (make targets-lane, targets-top) |
-| spare cells | about 1% of cell area | 637 cells, 1.00% lane; 252 cells, 0.92% top | lane-rel141, top-rel141, 1aaf3a1 |
-| static IR drop | 1% lane, 2% top, 3% both | 0.427% lane, 0.493% top, 0.920% both | lane-rel141, top-rel141, 1aaf3a1 |
-| power at the workload | none | 14.45 mW a lane, 91.4 mW the top with its lanes (83.6 mW of it in the lanes and SRAMs) | lane-rel141, top-rel141, 1aaf3a1 |
-| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | met at sign-off on both levels and in flat timing | lane-rel141, top-rel141, 1aaf3a1 |
-| cells | 54,000 lane, 32,000 top (27,000 and 16,000 planned) | 36,968 and 12,989 synthesized | lane-rel141, top-rel141, 1aaf3a1 |
+| core_clk setup, lane | 1.0 GHz | +31.4 ps (sign-off) | lane-r142, ae1a61e |
+| hold, lane | 0 ps | +25.6 / +17.2 / +10.2 ps at SS / TT / FF functional, +9.0 / +9.8 / +8.9 ps shift (sign-off) | lane-r142, ae1a61e |
+| core_clk setup, top | 1.0 GHz | +17.1 ps (sign-off) | top-r142d, 5179127 |
+| hold, top | 0 ps | +26.3 / +16.5 / +10.7 ps at SS / TT / FF in both modes (sign-off); +10.7 ps at FF in flat timing; converter bus in shift at FF +29.7 ps (flat) | top-r142d, 5179127 |
+| adc_clk setup | 500 MHz | +973.3 ps (flat, worst lane) | top-r142d, 5179127 |
+| lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload, top-r142d, 5179127 |
+| last sample to event | at most 28 ns | 21.7 ns on the workload; 26.940 ns with a READBACK under way; 26.865 ns with SCORES packets held back behind ERROR bursts, at late 0 and 1 | bench run workload, top-r142d, 5179127; make readback-latency, d787151 (RTL as built) |
+| lane outline | 1:2, 62% starting utilization | 66.96 x 133.92 um, starting utilization 61.73% | lane-r142, ae1a61e (make targets-lane) |
+| plain top channels | at most 8 um | 7.776 um, no cell in a channel | top-r142d, 5179127 (make targets-top) |
+| SLVT share | at most 28% a level | 0% lane, 0% top | lane-r142, top-r142d |
+| core_clk insertion from the top pin | at most 600 ps | 538.7 ps (flat) | top-r142d, 5179127 |
+| core_clk skew | at most 100 ps | 80.8 ps: top registers 479.3 to 538.7 ps, lanes' 457.9 to 512.0 ps (flat) | top-r142d, 5179127 |
+| port skew | at most 50 ps | 14.2 ps (sign-off) | top-r142d, 5179127 |
+| adc_clkN insertion, skew | 350 ps, 80 ps | 147.8 ps, 4.9 ps (flat) | top-r142d, 5179127 |
+| register clock slew | 60 ps | 23.1 ps lane, 36.9 ps top (sign-off, TT) | lane-r142, top-r142d |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | all 8 within plan at both corners: SS 93.3 to 111.5 ps (plan 100), FF 59.7 to 68.6 ps (plan 55), by flat timing | top-r142d, 5179127 (make flat-timing) |
+| hold buffers | at most 8% lane, 10% top | 3.07% lane, 6.68% top | lane-r142, top-r142d (make targets-lane, targets-top) |
+| spare cells | about 1% of cell area | 637 cells, 1.00% lane; 252 cells, 0.92% top | lane-r142, top-r142d |
+| static IR drop | 1% lane, 2% top, 3% both | 0.427% lane, 0.503% top, 0.930% both | lane-r142, top-r142d |
+| power at the workload | none | 14.45 mW a lane, 91.5 mW the top with its lanes | lane-r142, top-r142d |
+| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | met at sign-off on both levels and in flat timing | lane-r142, top-r142d |
+| cells | 54,000 lane, 32,000 top (27,000 and 16,000 planned) | 36,968 and 13,090 synthesized | lane-r142, top-r142d |
 
-The testbenches reach 99.5% of the lane RTL's lines and 97.3% of its branches, and 99.8% and 99.0% of the top's
-(sign-off's coverage check in runs lane-rel141 and top-rel141). The mutant
-check catches 30 of 30 and 20 of 20 at the lane and 30 of 30 and 19 of 20 at the top (the tool set one more mutant
-aside). See *Alzey-QRD verification*. Release 1.4's targets table, with its missed skew of 125.4 ps, is in *Alzey-QRD
-release notes*.
+The testbenches reach 99.5% of the lane RTL's lines and 97.3% of its branches, and 100.0% and 99.1% of the top's
+(sign-off's coverage check in runs lane-r142 and top-r142d). The mutant check catches 30 of 30 and 20 of 20 at the
+lane and 29 of 30 and 19 of 20 at the top: top mutant 21, the scan-mode arm of a port synchronizer's output inverted,
+and mutant 104, release 1.4.1's mutant 106, survive (see Known weaknesses). See *Alzey-QRD verification*. The targets
+tables of releases 1.4 and 1.4.1 are in *Alzey-QRD release notes*.
 
 ## Release 1.4 against release 1.3
 
@@ -86,19 +88,19 @@ since the sharing is in the lanes, while its die shrinks with them.
 
 ## Status
 
-**Release 1.4.1 is commit 1aaf3a1.** From a clean checkout at that commit, `make -j4 signoff` gave SIGNOFF PASS at
-both levels with `--record` (runs lane-rel141 and top-rel141) and every project script passed, the flat core_clk skew
-included (68.1 ps at SS); `signoff run --release` passed on each level, and `make handoff` built the hand-off views
-and read each back (record *Clean-checkout build of release 1.4.1*). Release 1.4.1 has release 1.4's RTL, benches and
-lane; its top adds two steps to the layout flow: the clock tree balanced again on the global routes (record *Top
-clock balanced on the global routes*), which closes the skew that release 1.4 missed, and a slew step in the ECO
-stage, which resizes drivers whose pins the extraction puts over the slew limit. Release 1.4 is commit b1fa6af and
-misses the core_clk skew target (125.4 ps against 100); release 1.3 is commit 8973760 and release 1.2 ce9fa00, each
-buildable from its own commit. *Alzey-QRD release notes* gives every release with its commit, what changed and its
-verdicts.
+**Release 1.4.2 is the commit that carries this status.** Its lane and top were built from an empty build folder in
+the working checkout (runs lane-r142 and top-r142d; the top with its flow as at commit 5179127) and give SIGNOFF PASS
+at both levels with `--record` (27 and 29 passed) and with `--release` (28 and 30 passed), and every project
+script passed on them at commit c722206, the flat core_clk skew included (80.8 ps at SS). The commits after 5179127
+change only the project scripts' flat timing (c722206), documents, records and pictures. Release 1.4.2 was not built
+again from a fresh clone with an empty HOME as releases 1.2 to 1.4.1 were, and `make handoff` was not run on it.
 
-The commits after 1aaf3a1 add the release's records, generated tables and pictures, and a bad case for the slew
-step (`make eco-slew-bad`, in `make signoff-scripts`); none changes a built result.
+Release 1.4.2 repairs release 1.4.1 (commit 1aaf3a1), whose top showed the old `seq_ready`, `dec_valid` and
+`outcome_valid` after a core reset with no clock edge inside it and let an event leave 28.865 ns after its last
+sample behind a held-back SCORES packet, and whose flat timing could not fail on a violated path. Release 1.4 is
+commit b1fa6af and misses the core_clk skew target (125.4 ps against 100); release 1.3 is commit 8973760 and release
+1.2 ce9fa00, each buildable from its own commit. *Alzey-QRD release notes* gives every release with its commit, what
+changed and its verdicts.
 
 Open: the known weaknesses below.
 
@@ -122,8 +124,10 @@ top-rel14 and top-rel141). runs/signoff.csv holds the figures that `signoff run 
 |---|---|---|
 | `xcheck` | four-state simulation of the top in Icarus from an unknown power-up state; no control output unknown after reset | one reset removed |
 | `scan-shift-lane`, `scan-shift-top` | a pattern shifted through every chain of the routed netlists, lane alone and flat top, against the traced length and inversion | one chain link cut |
-| `flat-timing` | flat timing in sta with every netlist and SPEF, both modes, SS and FF, the converter bus on its own; clock insertion and skew from the top pins and the SRAM offsets against the offset schedule | missing SPEF, broken link, open lane input, short SPEF |
+| `flat-timing` | flat timing in sta with every netlist and SPEF, both modes, SS and FF, the converter bus on its own, failing on any negative slack; clock insertion and skew from the top pins and the SRAM offsets against the offset schedule | missing SPEF, broken link, open lane input, short SPEF, a converter bus that misses hold |
 | `targets-lane`, `targets-top` | the lane's outline, top channels, SLVT share, hold-buffer share with the buffers sorted by the endpoints they serve, and the IR split between the levels | extra hold buffers and SLVT cells, a lane die off its outline, a moved lane, a high drop |
+| `readback-latency` | the event latency bench: a READBACK under way at the worst converter phase, and SCORES packets held back behind ERROR bursts with the converter words aged to the fill check's bound, at late 0 and 1, each against 28 ns | a 26 ns bound, and the RTL without the SCORES hold-back |
+| `reset-edge` | core resets with no core_clk edge inside them, the clock stopped or a short pulse, against the ports' rise after a reset and the NOP and write that follow | the RTL without the port synchronizers |
 | `offset-table-bad` | the generator of the offset schedule's built table refuses a report without one SRAM and a report judged against another plan | as named |
 
 The ECO steps on the routed top (a gate-level patch in eco/, applied by `make top-fix`, with any RTL or bench change
@@ -171,6 +175,12 @@ build machine.
   history controller), and the event former's lane mask had to stand in the westmost column, beside its reader. The
   eastmost column holds its units at 54% of its region, and global route needs M6 and M7 at a 15% capacity reduction
   instead of the platform's 25% (record *Top of release 1.4 through global route, with the logic in the end columns*).
+- Global route of the top is close to its capacity over the macro stacks between the lanes: the first route needs
+  10 extra iterations, and the incremental route after the slew repair ended with overflow until M6 and M7 were
+  left unreduced (record *Top of release 1.4.2*). A change that adds nets across the stacks may need more.
+- Detailed routing took 31 to 40 ps of hold at FF from the paths of the sequencer and scan inputs in run top-r142c,
+  which global route's last hold repair now answers with 40 ps more hold on those paths. Why routing moves them that
+  much was not found.
 - The lane's static IR drop rose from 0.221% to 0.427% with the same grid over a smaller core (run lane-r14), still
   inside its 1%.
 - An ECO that renames a register in its RTL patch needs a match file for the proof (ECO_EQUIV_MATCH), written by
@@ -208,9 +218,12 @@ build machine.
   file's text, and the latency against the flat figures (*Alzey-QRD integration notes*, section Timing models). The
   flow's GDS of the top draws the shapes of 151 cells that the lanes share twice; the hand-off GDS is merged without
   them.
-- Top mutant 106 survives, and no test at the ports can catch it. Without the wait for the falling acknowledge the
-  read side leaves reset 5 to 8 cycles earlier, which changes nothing the interface defines. The wait is kept as
-  margin (*Alzey-QRD verification*).
+- Top mutant 104 (106 in release 1.4.1's draw) survives, and no test at the ports can catch it. Without the wait for
+  the falling acknowledge the read side leaves reset 5 to 8 cycles earlier, which changes nothing the interface
+  defines. The wait is kept as margin (*Alzey-QRD verification*).
+- Top mutant 21 survives (run top-r142d): it inverts the pin in the scan-mode arm of the outcome port's reset
+  synchronizer copy, which holds `outcome_valid` low throughout test mode. No bench drives the functional ports in
+  test mode, and the interface gives them no behaviour there, so no test was written for it.
 - A second core reset released while an earlier one's handshake is still under way can let the read side out of
   reset for a cycle or two before it is held again. The bench sees only that the FIFO stays whole, and the readouts
   afterwards were exact in a probe outside the bench (*Alzey-QRD verification*).
