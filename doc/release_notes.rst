@@ -8,7 +8,7 @@ came out, newest first. Figures name the run in runs/ that made them.
 Release 1.4.2
 -------------
 
-Release 1.4.2 is the commit that the README's Status names. Both levels gave SIGNOFF PASS with ``--record`` (27 and
+Release 1.4.2 is commit efd4cdf. Both levels gave SIGNOFF PASS with ``--record`` (27 and
 29 passed) and ``--release`` (28 and 30 passed) on runs lane-r142 and top-r142d, built from an empty build folder in
 the working checkout, and every project script passed on them (record *Top of release 1.4.2*), so it meets every
 target of its own.

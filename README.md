@@ -88,7 +88,7 @@ since the sharing is in the lanes, while its die shrinks with them.
 
 ## Status
 
-**Release 1.4.2 is the commit that carries this status.** Its lane and top were built from an empty build folder in
+**Release 1.4.2 is commit efd4cdf.** Its lane and top were built from an empty build folder in
 the working checkout (runs lane-r142 and top-r142d; the top with its flow as at commit 5179127) and give SIGNOFF PASS
 at both levels with `--record` (27 and 29 passed) and with `--release` (28 and 30 passed), and every project
 script passed on them at commit c722206, the flat core_clk skew included (80.8 ps at SS). The commits after 5179127
