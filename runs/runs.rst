@@ -856,6 +856,21 @@ reached.
      - 13,102 synthesized
      - \-
      - *Top of release 1.4.2*
+   * - top-r142-grt-trials
+     - qrd_top
+     - 3
+     - global route, slew repair and incremental route of run top-r142a's clock tree in a folder of their own:
+       overflow with the slew margin at 0 and with M2 to M5 reduced by 15%, no overflow with M6 and M7 unreduced
+       (363 slew repairs instead of 468), which commit 2ab8a2c takes
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0.098
+     - \-
+     - 13,102 synthesized
+     - \-
+     - *Top of release 1.4.2*
    * - top-r142c
      - qrd_top
      - 3
