@@ -150,11 +150,11 @@ table, when its unit is above 4, or when ``seq_last`` does not come exactly on i
 itself).
 
 A packet acts at the second edge after the edge that accepts its last beat. At that edge a top register write takes
-effect, a top register read takes the value held after the edge before, the busy lanes and the readback place are
-judged as they stand after the edge before, and an ERROR packet is formed. A lane register read returns the value that
-the lane's register holds after the next edge, and a lane register write is applied one edge later still. For example,
-a KERNEL_WRITE whose first beat is accepted while its lane is busy is rejected only if the lane is still busy when the
-packet acts.
+effect, a top register read takes the value held after the edge before, the busy lanes are judged as they stand after
+the edge before, the readback place is judged as it stands at that edge, where a place freed at that edge is free, and
+an ERROR packet is formed. A lane register read returns the value that the lane's register holds after the next edge,
+and a lane register write is applied one edge later still. For example, a KERNEL_WRITE whose first beat is accepted
+while its lane is busy is rejected only if the lane is still busy when the packet acts.
 
 After every release of ``core_rst_n`` the receiver discards beats up to and including the first beat with ``seq_last``.
 The sequencer must therefore send one NOP first after each core reset. This ends a packet that the reset cut short, and it
