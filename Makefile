@@ -37,7 +37,8 @@ ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-checks
 
 ci-checks: bench mutants coverage early floorplan-check floorplan-check-bad supply-check supply-check-bad \
-  pass-collision readback-latency readback-latency-bad reset-edge reset-edge-bad lane-score lane-score-bad
+  pass-collision readback-latency readback-latency-bad reset-edge reset-edge-bad reset-edge-test-bad lane-score \
+  lane-score-bad
 
 # Mutants run once the bench has passed, since a failing run counts every mutant as caught.
 $(addprefix mutants-,$(CI_LEVELS)): mutants-%: bench-%
@@ -169,6 +170,7 @@ xcheck-bad: $(XCHECK)/kit_cells.v
 # core resets with no core_clk edge inside
 # The bench is built with Verilator from the design's file list, as the event latency bench is. The bad copy of the RTL
 # loses the port synchronizer from the gates of seq_ready, dec_valid and outcome_valid, and the bench must catch each.
+# The test-mode bad copy holds outcome_valid low while scan_mode is high, and the bench's case C must catch it.
 RESET_EDGE = $(CHECKS)/reset_edge
 RESET_EDGE_RTL = $(shell python3 -c 'import json; print(*json.load(open("designs/qrd_top.json"))["files"])')
 RESET_EDGE_SEED = 1
@@ -178,7 +180,7 @@ RESET_EDGE_GATES = qrd_seq_receiver.sv qrd_dec_slice.sv qrd_event_former.sv
 RESET_EDGE_CAUGHT = "seq_ready rise" "dec_valid rise" "outcome_valid after release" "DELAY0 after release"
 RESET_EDGE_FOLLOWING = seq_ready rise|dec_valid rise|outcome_valid after release|DELAY0 after release|NOP transfer|decoder stream|seq_ready hold
 
-.PHONY: reset-edge reset-edge-bad
+.PHONY: reset-edge reset-edge-bad reset-edge-test-bad
 
 reset-edge: $(XCHECK)/kit_cells.v
 	@mkdir -p $(RESET_EDGE)
@@ -216,6 +218,33 @@ reset-edge-bad: $(XCHECK)/kit_cells.v
 	fi
 	grep "^FAIL " $(RESET_EDGE)/bad/bad.log
 	@echo "qrd_reset_edge_tb failed without the port synchronizers as expected"
+
+# The round that case C forms before its reset and its EVENT packet also go unseen at the outcome port.
+RESET_EDGE_TEST_FOLLOWING = round in test mode|decoder stream|bench scenario
+
+reset-edge-test-bad: $(XCHECK)/kit_cells.v
+	rm -rf $(RESET_EDGE)/test_bad
+	mkdir -p $(RESET_EDGE)/test_bad
+	cp -r rtl $(RESET_EDGE)/test_bad/rtl
+	sed -i '/assign outcome_valid = /s/ & port_rst_n;/ \& port_rst_n \& !scan_mode;/' \
+	  $(RESET_EDGE)/test_bad/rtl/qrd_event_former.sv
+	if cmp -s rtl/qrd_event_former.sv $(RESET_EDGE)/test_bad/rtl/qrd_event_former.sv; then \
+	  echo "outcome port gate not found in qrd_event_former.sv"; exit 1; \
+	fi
+	$(RESET_EDGE_VERILATOR) --Mdir $(RESET_EDGE)/test_bad/obj $< $(RESET_EDGE)/test_bad/rtl/sim/*.sv \
+	  $(patsubst rtl/%,$(RESET_EDGE)/test_bad/rtl/%,$(RESET_EDGE_RTL)) tests/qrd_reset_edge_tb.sv \
+	  > $(RESET_EDGE)/test_bad/build.log 2>&1
+	$(RESET_EDGE)/test_bad/obj/bench +seed=$(RESET_EDGE_SEED) > $(RESET_EDGE)/test_bad/bad.log 2>&1
+	grep "^RESET EDGE DONE " $(RESET_EDGE)/test_bad/bad.log
+	if grep -q "^BENCH PASS$$" $(RESET_EDGE)/test_bad/bad.log || ! grep -q "^BENCH FAIL" $(RESET_EDGE)/test_bad/bad.log; then \
+	  echo "qrd_reset_edge_tb did not fail with outcome_valid held low in test mode"; exit 1; \
+	fi
+	grep -q "^FAIL round in test mode:" $(RESET_EDGE)/test_bad/bad.log || { echo "not caught: round in test mode"; exit 1; }
+	if grep "^FAIL " $(RESET_EDGE)/test_bad/bad.log | grep -v -E "^FAIL ($(RESET_EDGE_TEST_FOLLOWING)): "; then \
+	  echo "qrd_reset_edge_tb failed for another reason than the outcome port in test mode"; exit 1; \
+	fi
+	grep "^FAIL " $(RESET_EDGE)/test_bad/bad.log
+	@echo "qrd_reset_edge_tb failed with outcome_valid held low in test mode as expected"
 
 # shared-multiplier assertion of the classifier
 # The legal schedule changes the centroids in the tracker's cycle and must run silent. A change in cycle 11 after the
@@ -358,4 +387,4 @@ signoff-qrd_top: top-eco signoff-qrd_lane
 
 signoff-scripts: xcheck xcheck-bad scan-shift-lane scan-shift-top scan-shift-bad flat-timing flat-timing-bad \
   offset-table-bad targets-lane targets-top targets-bad top-fix-bad eco-slew-bad eco-compare eco-compare-bad equiv-routed equiv-bad \
-  readback-latency readback-latency-bad reset-edge reset-edge-bad
+  readback-latency readback-latency-bad reset-edge reset-edge-bad reset-edge-test-bad

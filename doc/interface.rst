@@ -317,6 +317,13 @@ that it meets the minimum pulse width of *Alzey-QRD integration notes*, section 
 (kernel and history) are not cleared by any reset, and scan shift destroys their contents. ``seq_ready`` and
 ``dec_valid`` rise at the 3rd to 6th ``core_clk`` edge after ``core_rst_n`` is released.
 
+In test mode (``scan_mode`` high) each reset synchronizer passes its pin straight through, so that a tester sets every
+reset from its pin. A domain is then in reset while its pin is low, and a reset takes effect only at the clock edges
+inside it. With ``scan_en`` low the design runs on ``scan_clk``, which replaces all five clocks. After ``core_rst_n`` is
+released, ``seq_ready`` rises at the first ``scan_clk`` edge and ``dec_valid``, with the TERMINATOR, at the second, and
+the streams and the outcome port then work as in functional use. The converter domains run on ``scan_clk`` too, so a
+readout's windows may be marked.
+
 A converter clock that is stopped during a core reset resets its FIFO's write side when it starts again, however late
 that is. Until then the read side of that lane stays in reset. Its STATUS bit 1 is 0, bit 2 is not set by the stop, and
 every window of a readout on that lane is marked.

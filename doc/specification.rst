@@ -739,7 +739,9 @@ Modes and scan
 There are two modes, ``func`` and ``shift``. In ``shift`` the constraints hold ``scan_mode`` and ``scan_en`` at 1, the
 five muxes select ``scan_clk``, and all registers shift at 100 MHz. Scan is full. Each flop is a plain D flop with a
 synchronous reset, so that it can become an ASAP7 ``SDFH`` scan flop, which has no asynchronous reset. The reset
-synchronizers are the only flops with an asynchronous reset and stay out of the chains.
+synchronizers are the only flops with an asynchronous reset and stay out of the chains. In test mode each synchronizer
+passes its pin straight through, so that a tester sets every reset from its pin, and a reset then takes effect only at
+the clock edges inside it.
 
 No chain mixes clock domains. Each lane has four chains on ``core_clk`` and one on ``adc_clk``, and the top has two for
 itself, which makes 22 chains at the top ports, numbered as in *Alzey-QRD interface*, section Top-level ports. The

@@ -445,11 +445,12 @@ Mutants of the top
 ~~~~~~~~~~~~~~~~~~
 
 The mutant check of ``qrd_top`` puts each mutant into one instance, so a change to the lane's RTL sits in one lane
-only. The counts below come from the RTL up to release 1.3. On release 1.4.2's RTL (run top-r142d) the check catches
-29 of 30 and 19 of 20, with a new draw, in which the handshake's survivor is mutant 104. The other survivor, mutant
-21, inverts the pin in the scan-mode arm of the outcome port's reset synchronizer copy, which holds
-``outcome_valid`` low in test mode. No bench drives the functional ports in test mode, and the interface gives
-them no behaviour there, so it has no test.
+only. The counts below come from the RTL up to release 1.3. On the RTL of release 1.4.2 and later the draw is new,
+and the check catches 30 of 30 and 19 of 20 with the benches of the current commit (``signoff run --only mutants``,
+run top-mut143); the survivor is the handshake's, mutant 104. Mutant 21 inverts the pin in the scan-mode arm of the
+outcome port's reset synchronizer copy, which holds ``outcome_valid`` low in test mode. Case C of
+``qrd_reset_edge_tb`` catches it (section Core resets with no clock edge, and in test mode); with the benches of
+release 1.4.2, which drove no functional port in test mode, it survived (run top-r142d).
 
 .. list-table::
    :header-rows: 1
@@ -775,11 +776,11 @@ cycles late. ``make readback-latency`` runs the case at both values of ``late`` 
 configuration runs it at ``late`` 0 as an extra bench of coverage and mutants. ``make readback-latency-bad`` runs it
 on a copy of the RTL without the hold-back and requires it to fail on the latency.
 
-Core resets with no clock edge
-------------------------------
+Core resets with no clock edge, and in test mode
+------------------------------------------------
 
 ``qrd_reset_edge_tb`` (``tests/qrd_reset_edge_tb.sv``) checks *Alzey-QRD interface*, section Resets, for a core reset
-with no ``core_clk`` edge inside it. It was written from the interface and drives every port of ``qrd_top``. In case A
+with no ``core_clk`` edge inside it, and for a core reset in test mode. It was written from the interface and drives every port of ``qrd_top``. In case A
 ``core_clk`` stops low, ``core_rst_n`` falls 2 to 6 ns after the last edge and rises 2 to 22 ns later, and the clock
 returns 0.5 to 4 ns after the release (8 tries). In case B ``core_rst_n`` is low for 50 to 850 ps between two edges
 (16 tries). The offsets are drawn from ``+seed``. Each try comes from one of four states: idle, a READBACK held at the
@@ -796,6 +797,16 @@ discarded, the old READBACK or TERMINATOR leaves at edge 1, and ``outcome_valid`
 ``make reset-edge`` runs it in CI, and the top's sign-off configuration runs it as an extra bench of coverage and
 mutants. ``make reset-edge-bad`` takes the port synchronizer out of each of the three gates in a copy of the RTL and
 requires the bench to fail on the four checks that follow from it.
+
+Case C (8 tries, from the same four states) checks the test-mode paragraph of the same section. The bench stops
+``core_clk`` and ``scan_clk`` low, raises ``scan_mode`` and then runs ``scan_clk`` at the core period with ``scan_en``
+low. ``core_rst_n`` falls 0.3 of a cycle after an edge and is released 2 to 6 edges later. The bench requires the three
+ports to be low at every edge inside the reset, ``seq_ready`` to rise at the first edge after the release and
+``dec_valid`` at the second, the NOP to be taken at the second edge, the same decoder stream as in cases A and B, and
+then a round: after a TRIGGER of lane 0, ``outcome_valid`` must rise within 200 edges, and the EVENT packet with the
+same outcome word and the SCORES packet of lane 0 must follow. The bench passes on the current RTL, where lane 0's window
+is marked since its converter domain runs at the core's rate. ``make reset-edge-test-bad`` holds ``outcome_valid``
+low while ``scan_mode`` is high in a copy of the RTL and requires the bench to fail on the round in test mode.
 
 The data outputs (``dec_data``, ``dec_last``, ``outcome_data``) keep their old values between the release and the
 first edge, while their valids are low, which the handshake allows. The shortest pulses of case B are below the

@@ -902,3 +902,17 @@ reached.
      - 13,090 synthesized
      - 2,389.8
      - *Top of release 1.4.2*
+   * - top-mut143
+     - qrd_top
+     - 3
+     - sign-off's mutant check alone (``--only mutants``) on release 1.4.2's RTL with the benches of the commit that
+       adds case C of ``qrd_reset_edge_tb``: 30 of 30 and 19 of 20, mutant 21 caught, mutant 104 surviving
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - *Release 1.4.3*

@@ -116,7 +116,7 @@ top = "qrd_readback_latency_tb"
 files = ["tests/qrd_readback_latency_tb.sv"]
 plusargs = ["+limit_ns=28", "+test=scores_hold +late=0"]
 
-# Core resets with no core_clk edge inside them
+# Core resets with no core_clk edge inside them, and core resets in test mode
 [[extra_bench]]
 top = "qrd_reset_edge_tb"
 files = ["tests/qrd_reset_edge_tb.sv"]

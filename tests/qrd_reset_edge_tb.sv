@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-// Core resets of qrd_top with no core_clk edge inside them, seen at the sequencer, decoder and outcome ports
+// Core resets of qrd_top with no core_clk edge inside them, seen at the sequencer, decoder and outcome ports, and
+// core resets in test mode with scan_en low, where the synchronizers pass the pin straight through
 module qrd_reset_edge_tb;
 
   localparam int LANES = 4;
@@ -12,6 +13,9 @@ module qrd_reset_edge_tb;
   // tries of each case, which take the port states below in turn
   localparam int TRIES_STOPPED = 8;
   localparam int TRIES_PULSE = 16;
+  localparam int TRIES_TEST = 8;
+  localparam int CASES = 3;
+  localparam int CASE_TEST = 2;
 
   // port states when the reset comes
   localparam int KINDS = 4;
@@ -20,9 +24,12 @@ module qrd_reset_edge_tb;
   localparam int KIND_TERMINATOR = 2;
   localparam int KIND_ROUND = 3;
 
-  // seq_ready and dec_valid are loaded high at one of these edges after the release
+  // seq_ready and dec_valid are loaded high at one of these edges after the release, in functional use and in test
+  // mode
   localparam int RISE_FIRST = 3;
   localparam int RISE_LAST = 6;
+  localparam int RISE_TEST_SEQ = 1;
+  localparam int RISE_TEST_DEC = 2;
 
   // Case A: core_clk stops low after an edge, the reset falls 2 to 6 ns after that edge and is 2 to 22 ns wide,
   // and the clock starts 0.5 to 4 ns after the release. Case B: a pulse of 50 to 850 ps inside one cycle.
@@ -32,7 +39,14 @@ module qrd_reset_edge_tb;
   localparam int PULSE_WIDTH_PS [2] = '{50, 850};
   localparam int PULSE_FALL_FIRST_PS = 80;
   localparam int PULSE_RISE_LAST_PS = 950;
-  localparam string CASE_NAME [2] = '{"A (core_clk stopped)", "B (pulse inside a cycle)"};
+  localparam string CASE_NAME [CASES] = '{"A (core_clk stopped)", "B (pulse inside a cycle)",
+                                          "C (test mode, scan_clk running)"};
+
+  // Case C: in test mode scan_clk replaces every clock and runs at the core_clk period here. The reset falls 0.3
+  // of a cycle after an edge, holds 2 to 6 edges and is released 0.6 of a cycle after an edge. A round formed after
+  // the release must raise outcome_valid within this many edges of the trigger's acceptance.
+  localparam int TEST_RESET_EDGES [2] = '{2, 6};
+  localparam int TEST_ROUND_EDGES = 200;
 
   // Inputs change this long after a core_clk edge, and the sequencer beat and dec_ready a little later, so that
   // in case B the NOP is already offered when the pulse starts.
@@ -64,6 +78,12 @@ module qrd_reset_edge_tb;
   localparam int STREAM_HEAD = 2;
   localparam int STREAM_DATA = 3;
   localparam int STREAM_DONE = 4;
+  localparam int STREAM_EVENT_HEAD = 5;
+  localparam int STREAM_EVENT_DATA = 6;
+  localparam int STREAM_SCORES_HEAD = 7;
+  localparam int STREAM_SCORES_DATA = 8;
+  localparam logic [7:0] PKT_EVENT = 8'h81;
+  localparam logic [7:0] PKT_SCORES = 8'h82;
 
   // ports
   logic core_clk;
@@ -127,6 +147,7 @@ module qrd_reset_edge_tb;
   bit finished = 1'b0;
   bit clocks_go = 1'b0;
   bit clock_hold = 1'b0;
+  bit test_mode = 1'b0;
   int edge_count = 0;
   real edge_time = 0.0;
 
@@ -156,12 +177,13 @@ module qrd_reset_edge_tb;
   int stream_state = STREAM_NONE;
   bit reset_between = 1'b0;
   bit dec_waiting = 1'b0;
+  logic [OUTCOME_BITS-1:0] outcome_data_seen = '0;
   logic [63:0] dec_waiting_data;
   logic dec_waiting_last;
 
   // figures of each case: fall, width, seq_ready rise, dec_valid rise, NOP transfer (low and high)
-  int figure_low [2][5];
-  int figure_high [2][5];
+  int figure_low [CASES][5];
+  int figure_high [CASES][5];
 
   // general
 
@@ -307,7 +329,28 @@ module qrd_reset_edge_tb;
     end
 
     // rise of seq_ready and dec_valid
-    if (rise_watch) begin
+    if (rise_watch && test_mode) begin
+      if (seq_ready === 1'b1 && seq_rise < 0) begin
+        seq_rise = after - 1;
+        if (seq_rise != RISE_TEST_SEQ)
+          fail("seq_ready rise in test mode", $sformatf("seq_ready rose at edge %0d after the release, edge %0d expected",
+                                                        seq_rise, RISE_TEST_SEQ));
+      end
+      if (dec_valid === 1'b1 && dec_rise < 0) begin
+        dec_rise = after - 1;
+        if (dec_rise != RISE_TEST_DEC)
+          fail("dec_valid rise in test mode", $sformatf("dec_valid rose at edge %0d after the release, edge %0d expected",
+                                                        dec_rise, RISE_TEST_DEC));
+      end
+      if (after - 1 >= RISE_TEST_SEQ && seq_rise < 0)
+        fail("seq_ready rise in test mode", $sformatf("seq_ready still low after edge %0d after the release",
+                                                      RISE_TEST_SEQ));
+      if (after - 1 >= RISE_TEST_DEC && dec_rise < 0)
+        fail("dec_valid rise in test mode", $sformatf("dec_valid still low after edge %0d after the release",
+                                                      RISE_TEST_DEC));
+      if (after - 1 >= RISE_TEST_DEC || (seq_rise >= 0 && dec_rise >= 0))
+        rise_watch = 1'b0;
+    end else if (rise_watch) begin
       if (seq_ready === 1'b1 && seq_rise < 0) begin
         seq_rise = after - 1;
         if (seq_rise < RISE_FIRST)
@@ -332,6 +375,8 @@ module qrd_reset_edge_tb;
     if (!rise_watch && seq_rise >= 0 && seq_ready !== 1'b1)
       fail("seq_ready hold", $sformatf("seq_ready fell at edge %0d after the release", after - 1));
 
+    if (outcome_valid === 1'b1)
+      outcome_data_seen = outcome_data;
     if (outcome_valid === 1'b1 && !round_due)
       fail("outcome_valid after release", $sformatf("outcome_valid seen high at edge %0d after the release, no round due",
                                                     after));
@@ -349,7 +394,8 @@ module qrd_reset_edge_tb;
       take_beat(dec_data, dec_last, after);
   endfunction
 
-  // After a release the decoder gets the TERMINATOR, the MARKER and then only the READBACK of DELAY0.
+  // After a release the decoder gets the TERMINATOR, the MARKER and then only the READBACK of DELAY0. In test mode a
+  // round follows, with its EVENT and then its SCORES packet of one masked lane.
   function automatic void take_beat(logic [63:0] data, logic last, int after);
     string seen;
     seen = $sformatf("beat %h (last %b) taken at edge %0d after the release", data, last, after);
@@ -377,6 +423,27 @@ module qrd_reset_edge_tb;
                                                  data[31:0], DELAY0_WRITTEN));
         stream_state = STREAM_DONE;
       end
+      STREAM_EVENT_HEAD:
+        if (data[63:56] === PKT_EVENT && data[3:0] === ROUND_MASK && last === 1'b0)
+          stream_state = STREAM_EVENT_DATA;
+        else
+          fail("decoder stream", {seen, ", the EVENT of the round expected"});
+      STREAM_EVENT_DATA:
+        if (last === 1'b1 && data[27:16] === 12'(outcome_data_seen))
+          stream_state = STREAM_SCORES_HEAD;
+        else
+          fail("decoder stream", {seen, $sformatf(", the EVENT's last beat with outcome word %h expected",
+                                                  outcome_data_seen)});
+      STREAM_SCORES_HEAD:
+        if (data[63:56] === PKT_SCORES && data[3:0] === ROUND_MASK && last === 1'b0)
+          stream_state = STREAM_SCORES_DATA;
+        else
+          fail("decoder stream", {seen, ", the SCORES of the round expected"});
+      STREAM_SCORES_DATA:
+        if (last === 1'b1)
+          stream_state = STREAM_DONE;
+        else
+          fail("decoder stream", {seen, ", the SCORES' last beat expected"});
       default:
         fail("decoder stream", {seen, ", none expected"});
     endcase
@@ -458,7 +525,7 @@ module qrd_reset_edge_tb;
 
     check_hit.delete();
     tries_run++;
-    label = $sformatf("try %0d (case %s, %s)", tries_run, which == 0 ? "A" : "B", kind_name(kind));
+    label = $sformatf("try %0d (case %s, %s)", tries_run, which == 0 ? "A" : which == 1 ? "B" : "C", kind_name(kind));
 
     // DELAY0 away from its reset value and from the value written after the reset
     step(2);
@@ -466,6 +533,10 @@ module qrd_reset_edge_tb;
     step(4);
 
     prepare(kind);
+    if (which == CASE_TEST) begin
+      test_try(kind);
+      return;
+    end
     reference = edge_time;
     if (which == 0) begin
       fall_ps = draw(STOPPED_FALL_PS[0], STOPPED_FALL_PS[1]);
@@ -534,6 +605,79 @@ module qrd_reset_edge_tb;
       fail("bench scenario", $sformatf("%0d sequencer beats left", seq_q_data.size()));
   endtask
 
+  // Case C: a core reset in test mode with scan_clk running, then the NOP, the READBACK and a round
+  task automatic test_try(int kind);
+    int nop;
+    int deadline;
+    int after;
+    int width_edges;
+
+    width_edges = draw(TEST_RESET_EDGES[0], TEST_RESET_EDGES[1]);
+    note_figure(CASE_TEST, 0, int'(300.0 * period));
+    note_figure(CASE_TEST, 1, width_edges);
+    step(1);
+    #(0.3 * period - STEP_NS);
+    assert_reset();
+    dec_ready_wanted = 1'b1;
+    dec_ready = 1'b1;
+    nop = push_after_reset();
+    wait_edges(width_edges);
+    #(0.6 * period);
+    release_reset();
+
+    deadline = edge_count + 150;
+    wait (stream_state == STREAM_DONE || edge_count >= deadline);
+    if (stream_state != STREAM_DONE)
+      fail("decoder stream", "the READBACK of DELAY0 never arrived");
+    if (!seq_taken.exists(nop))
+      fail("NOP transfer", "the NOP was never taken");
+    else begin
+      after = seq_taken[nop] - release_count;
+      if (after != RISE_TEST_SEQ + 1)
+        fail("NOP transfer", $sformatf("NOP taken at edge %0d after the release, edge %0d expected", after,
+                                       RISE_TEST_SEQ + 1));
+      note_figure(CASE_TEST, 4, after);
+    end
+    if (seq_rise >= 0)
+      note_figure(CASE_TEST, 2, seq_rise);
+    if (dec_rise >= 0)
+      note_figure(CASE_TEST, 3, dec_rise);
+
+    // a round after the release
+    step(4);
+    round_due = 1'b1;
+    stream_state = STREAM_EVENT_HEAD;
+    send(beat_trigger(ROUND_MASK, ROUND_LENGTH, ROUND_WINDOWS));
+    deadline = edge_count + TEST_ROUND_EDGES;
+    wait (outcome_valid === 1'b1 || edge_count >= deadline);
+    if (outcome_valid !== 1'b1)
+      fail("round in test mode", $sformatf("outcome_valid stayed low for %0d edges after a TRIGGER was accepted",
+                                           TEST_ROUND_EDGES));
+    $display("%s: reset held %0d scan_clk edges, seq_ready and dec_valid rose at edges %0d and %0d, NOP taken at edge %0d, outcome_valid %s",
+             label, width_edges, seq_rise, dec_rise, seq_taken.exists(nop) ? seq_taken[nop] - release_count : -1,
+             outcome_valid === 1'b1 ? "rose for the round after the release" : "stayed low");
+    deadline = edge_count + 40;
+    wait (stream_state == STREAM_DONE || edge_count >= deadline);
+    if (stream_state != STREAM_DONE)
+      fail("decoder stream", "the EVENT and SCORES packets of the round after the release did not arrive");
+
+    step(40);
+    if (seq_q_data.size() != 0)
+      fail("bench scenario", $sformatf("%0d sequencer beats left", seq_q_data.size()));
+  endtask
+
+  // Test mode is entered with core_clk stopped low and scan_clk low, and scan_clk then runs in core_clk's place.
+  task automatic enter_test_mode();
+    step(1);
+    clock_hold = 1'b1;
+    #(period);
+    test_mode = 1'b1;
+    scan_clk = 1'b0;
+    scan_mode = 1'b1;
+    #(period);
+    clock_hold = 1'b0;
+  endtask
+
   task automatic power_up();
     int deadline;
     core_rst_n = 1'b0;
@@ -559,7 +703,8 @@ module qrd_reset_edge_tb;
 
   // clocks
 
-  // core_clk stops low while clock_hold is set, and rises half a period after it is cleared
+  // core_clk stops low while clock_hold is set, and rises half a period after it is cleared. In test mode scan_clk
+  // takes the same edges, and the free-running 100 MHz scan_clk below stops.
   initial begin
     wait (clocks_go);
     forever begin
@@ -567,8 +712,12 @@ module qrd_reset_edge_tb;
       edge_count++;
       edge_time = $realtime;
       core_clk = 1'b1;
+      if (test_mode)
+        scan_clk = 1'b1;
       #(period / 2.0);
       core_clk = 1'b0;
+      if (test_mode)
+        scan_clk = 1'b0;
       if (clock_hold)
         wait (!clock_hold);
     end
@@ -578,7 +727,8 @@ module qrd_reset_edge_tb;
     wait (clocks_go);
     forever begin
       #(5.0 * period);
-      scan_clk = ~scan_clk;
+      if (!test_mode)
+        scan_clk = ~scan_clk;
     end
   end
 
@@ -638,7 +788,7 @@ module qrd_reset_edge_tb;
       adc_rst_n[l] = 1'b0;
       adc_data[l] = 48'(l + 1);
     end
-    for (int c = 0; c < 2; c++)
+    for (int c = 0; c < CASES; c++)
       for (int f = 0; f < 5; f++) begin
         figure_low[c][f] = 1 << 30;
         figure_high[c][f] = -1;
@@ -661,9 +811,12 @@ module qrd_reset_edge_tb;
       run_try(0, t % KINDS);
     for (int t = 0; t < TRIES_PULSE; t++)
       run_try(1, t % KINDS);
+    enter_test_mode();
+    for (int t = 0; t < TRIES_TEST; t++)
+      run_try(CASE_TEST, t % KINDS);
 
     label = "end";
-    for (int c = 0; c < 2; c++)
+    for (int c = 0; c < CASE_TEST; c++)
       $display("case %s: %0d tries, reset %0.3f to %0.3f ns after the edge, %0.3f to %0.3f ns wide, %s", CASE_NAME[c],
                c == 0 ? TRIES_STOPPED : TRIES_PULSE,
                figure_low[c][0] / 1000.0, figure_high[c][0] / 1000.0, figure_low[c][1] / 1000.0,
@@ -671,7 +824,13 @@ module qrd_reset_edge_tb;
                $sformatf("seq_ready rose at edges %0d to %0d, dec_valid at %0d to %0d, NOP taken at %0d to %0d",
                          figure_low[c][2], figure_high[c][2], figure_low[c][3], figure_high[c][3],
                          figure_low[c][4], figure_high[c][4]));
-    $display("RESET EDGE DONE case_a=%0d case_b=%0d seed=%0d", TRIES_STOPPED, TRIES_PULSE, seed);
+    $display("case %s: %0d tries, reset %0.3f ns after the edge for %0d to %0d edges, %s", CASE_NAME[CASE_TEST],
+             TRIES_TEST, figure_low[CASE_TEST][0] / 1000.0, figure_low[CASE_TEST][1], figure_high[CASE_TEST][1],
+             $sformatf("seq_ready rose at edges %0d to %0d, dec_valid at %0d to %0d, NOP taken at %0d to %0d",
+                       figure_low[CASE_TEST][2], figure_high[CASE_TEST][2], figure_low[CASE_TEST][3],
+                       figure_high[CASE_TEST][3], figure_low[CASE_TEST][4], figure_high[CASE_TEST][4]));
+    $display("RESET EDGE DONE case_a=%0d case_b=%0d case_c=%0d seed=%0d", TRIES_STOPPED, TRIES_PULSE, TRIES_TEST,
+             seed);
     finish_run();
   end
 

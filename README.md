@@ -127,7 +127,7 @@ top-rel14 and top-rel141). runs/signoff.csv holds the figures that `signoff run 
 | `flat-timing` | flat timing in sta with every netlist and SPEF, both modes, SS and FF, the converter bus on its own, failing on any negative slack; clock insertion and skew from the top pins and the SRAM offsets against the offset schedule | missing SPEF, broken link, open lane input, short SPEF, a converter bus that misses hold |
 | `targets-lane`, `targets-top` | the lane's outline, top channels, SLVT share, hold-buffer share with the buffers sorted by the endpoints they serve, and the IR split between the levels | extra hold buffers and SLVT cells, a lane die off its outline, a moved lane, a high drop |
 | `readback-latency` | the event latency bench: a READBACK under way at the worst converter phase, and SCORES packets held back behind ERROR bursts with the converter words aged to the fill check's bound, at late 0 and 1, each against 28 ns | a 26 ns bound, and the RTL without the SCORES hold-back |
-| `reset-edge` | core resets with no core_clk edge inside them, the clock stopped or a short pulse, against the ports' rise after a reset and the NOP and write that follow | the RTL without the port synchronizers |
+| `reset-edge` | core resets with no core_clk edge inside them, the clock stopped or a short pulse, and core resets in test mode on scan_clk, against the ports' rise after a reset, the NOP and write that follow, and in test mode a round at the outcome port | the RTL without the port synchronizers; `reset-edge-test-bad`: outcome_valid held low in test mode |
 | `offset-table-bad` | the generator of the offset schedule's built table refuses a report without one SRAM and a report judged against another plan | as named |
 
 The ECO steps on the routed top (a gate-level patch in eco/, applied by `make top-fix`, with any RTL or bench change
@@ -221,9 +221,6 @@ build machine.
 - Top mutant 104 (106 in release 1.4.1's draw) survives, and no test at the ports can catch it. Without the wait for
   the falling acknowledge the read side leaves reset 5 to 8 cycles earlier, which changes nothing the interface
   defines. The wait is kept as margin (*Alzey-QRD verification*).
-- Top mutant 21 survives (run top-r142d): it inverts the pin in the scan-mode arm of the outcome port's reset
-  synchronizer copy, which holds `outcome_valid` low throughout test mode. No bench drives the functional ports in
-  test mode, and the interface gives them no behaviour there, so no test was written for it.
 - A second core reset released while an earlier one's handshake is still under way can let the read side out of
   reset for a cycle or two before it is held again. The bench sees only that the FIFO stays whole, and the readouts
   afterwards were exact in a probe outside the bench (*Alzey-QRD verification*).
