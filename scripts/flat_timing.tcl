@@ -110,8 +110,68 @@ foreach lane {0 1 2 3} {
     >> $flat_reports/adc_data_paths.txt
 }
 
+# lane input slew
+# The lanes' models limit the slew at their input pins, but the slew that the kit limits is the one at the first kit
+# cells inside a lane, after the lane's own wire from the pin. Each lane input is judged flat at the worst kit cell
+# input that its net reaches inside the lane, against the kit's default max_transition, read from its Liberty.
+set kit_liberty $liberty_dir/asap7sc7p5t_INVBUF_RVT_${flat_corner}_nldm_220122.lib.gz
+set kit_slew_limit ""
+set file [open "|gzip -dc $kit_liberty"]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*default_max_transition\s*:\s*([0-9.]+)\s*;} $line -> kit_slew_limit]} {
+    break
+  }
+}
+catch {close $file}
+if {$kit_slew_limit eq ""} {
+  error "$kit_liberty gives no default_max_transition"
+}
+set lane_inputs {}
+foreach lane $flat_lanes {
+  foreach pin [get_pins $lane/* -filter "direction == input"] {
+    set name [get_property $pin lib_pin_name]
+    set inner [get_nets -quiet "$lane/$name"]
+    if {[llength $inner] != 1 || [get_full_name $inner] ne "$lane/$name"} {
+      error "no net inside $lane for its input [get_full_name $pin]"
+    }
+    set worst -1.0
+    set worst_pin ""
+    foreach load [get_pins -quiet -of_objects $inner -filter "direction == input"] {
+      if {[get_property $load is_hierarchical]} {
+        continue
+      }
+      set slew [expr {max([get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $load]
+      }
+    }
+    if {$worst_pin eq ""} {
+      error "[get_full_name $pin] reaches no cell inside $lane"
+    }
+    lappend lane_inputs [list [get_full_name $pin] $worst $worst_pin]
+  }
+}
+set lane_inputs [lsort -real -decreasing -index 1 $lane_inputs]
+set over {}
+foreach entry $lane_inputs {
+  if {[lindex $entry 1] > $kit_slew_limit} {
+    lappend over $entry
+  }
+}
+puts $summary ""
+puts $summary "lane input slew, worst kit cell input inside the lane, limit $kit_slew_limit ps"
+puts $summary "  [llength $lane_inputs] lane input pins, [llength $over] over the limit; the worst:"
+foreach entry [lrange $lane_inputs 0 9] {
+  puts $summary [format "  %-32s %7.1f ps at %s" {*}$entry]
+}
+if {[llength $over]} {
+  lappend violations [format "%d lane inputs over the kit's %s ps at their first cells, worst %s %.1f ps" \
+    [llength $over] $kit_slew_limit [lindex $over 0 0] [lindex $over 0 1]]
+}
+
 # verdict
-# Any path group or converter bus below zero fails the session once every report is written.
+# Any path group, converter bus or lane input slew beyond its limit fails the session once every report is written.
 puts $summary ""
 puts $summary "verdict"
 if {[llength $violations]} {
@@ -119,7 +179,7 @@ if {[llength $violations]} {
     puts $summary "  FAIL $violation"
   }
 } else {
-  puts $summary "  PASS every path group and converter bus at 0 ps or more"
+  puts $summary "  PASS every path group and converter bus at 0 ps or more, every lane input within the kit's slew limit"
 }
 
 set elapsed [expr {[clock seconds] - $flat_started}]
@@ -129,7 +189,8 @@ close $summary
 
 # report sections
 # A report that lost a section fails the run, like one that could not be written.
-set sections {inputs parasitics {path groups} {worst setup endpoints} {worst hold endpoints} {converter bus} verdict}
+set sections {inputs parasitics {path groups} {worst setup endpoints} {worst hold endpoints} {converter bus}
+  {lane input slew} verdict}
 set file [open $flat_reports/summary.txt]
 set summary_text [read $file]
 close $file

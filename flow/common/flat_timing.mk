@@ -47,7 +47,8 @@ $(FLAT_CLOCK_STAMPS): $(FLAT_WORK)/clocks_%.done: $(FLAT_SOURCES)
 # bad inputs
 # Each case must stop the script with its own message: a lane SPEF that is not there, a lane netlist whose first
 # scan flop names a cell that no library has, a top netlist that leaves u_lane0's scan_en open, a lane SPEF
-# that lacks one net, and constraints that let adc_data0 change 1 ns before its capturing edge, which misses hold.
+# that lacks one net, a top SPEF whose wires have 20 times their resistance, which puts lane inputs over the kit's slew
+# limit, and constraints that let adc_data0 change 1 ns before its capturing edge, which misses hold.
 FLAT_BAD = $(FLAT_WORK)/bad
 FLAT_BAD_SESSION = FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORTS=$(FLAT_BAD)/reports $(FLAT_STA) \
   $(FLAT_ROOT)/scripts/flat_timing.tcl
@@ -78,6 +79,14 @@ flat-timing-bad: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLA
 	  echo "flat_timing.tcl passed a lane SPEF that lacks a net"; exit 1; \
 	fi
 	grep -q "loaded nets have no parasitics" $(FLAT_BAD)/short_spef.log
+	awk '/^\*RES/ {res = 1; print; next} /^\*/ {res = 0} res && NF == 4 {$$4 = $$4 * 20} {print}' $(FLAT_TOP_SPEF) \
+	  > $(FLAT_BAD)/resistive.spef
+	! cmp -s $(FLAT_TOP_SPEF) $(FLAT_BAD)/resistive.spef
+	if $(FLAT_INPUTS) FLAT_TOP_SPEF=$(FLAT_BAD)/resistive.spef $(FLAT_BAD_SESSION) > $(FLAT_BAD)/resistive.log 2>&1; then \
+	  echo "flat_timing.tcl passed lane inputs over the kit's slew limit"; exit 1; \
+	fi
+	grep -q "flat timing fails in mode func at SS: .*lane inputs over the kit's" $(FLAT_BAD)/resistive.log
+	grep -q "FAIL .* lane inputs over the kit's" $(FLAT_BAD)/reports/summary.txt
 	sed '/adc_data\$$lane\*/s/-min 200/-min [expr {$$lane == 0 ? -1000 : 200}]/' $(FLAT_ROOT)/constraints/qrd_top_func.sdc \
 	  > $(FLAT_BAD)/early_bus.sdc
 	! cmp -s $(FLAT_ROOT)/constraints/qrd_top_func.sdc $(FLAT_BAD)/early_bus.sdc
@@ -86,4 +95,4 @@ flat-timing-bad: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLA
 	fi
 	grep -q "flat timing fails in mode func at SS: .*adc_data0 hold slack" $(FLAT_BAD)/early_bus.log
 	grep -q "FAIL adc_data0 hold" $(FLAT_BAD)/reports/summary.txt
-	@echo "flat_timing.tcl rejected the missing SPEF, the broken link, the open lane input, the short SPEF and the early converter bus as expected"
+	@echo "flat_timing.tcl rejected the missing SPEF, the broken link, the open lane input, the short SPEF, the resistive top SPEF and the early converter bus as expected"

@@ -58,3 +58,48 @@ proc write_model {library cell file} {
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name $library -cell_name $cell $file
 }
+
+# input slew limit
+# The kit allows 320 ps at a cell input. The lane's inputs reach their first cells over short wires of their own, so
+# the lane's models ask the top for 250 ps at each input pin (ps), which the top's repair and sign-off then judge.
+proc lane_input_slew {} {
+  return 250
+}
+
+# write_timing_model gives a block's input pins no max_transition, so the level above would neither repair nor judge
+# the slew that its wires bring to them. This gives every input pin of a written model the limit, in the model's time
+# unit (ps), right after its direction. The supply pins, which write_timing_model writes as plain inputs, are left
+# out.
+proc limit_input_slew {block file limit} {
+  set supplies {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      lappend supplies [$net getName]
+    }
+  }
+  set model [open $file]
+  set lines [split [read $model] \n]
+  close $model
+  set kept {}
+  set added 0
+  set after_pin 0
+  foreach text $lines {
+    lappend kept $text
+    if {[regexp {^\s*pin\("(.*)"\) \{$} $text -> name]} {
+      set after_pin [expr {$name ni $supplies}]
+      continue
+    }
+    if {$after_pin && [regexp {^(\s*)direction : input;$} $text -> indent]} {
+      lappend kept "${indent}max_transition : $limit;"
+      incr added
+    }
+    set after_pin 0
+  }
+  if {$added == 0 || [regexp {time_unit\s*:\s*"1ps"} [join $lines \n]] == 0} {
+    error "$file has no input pin in ps to limit"
+  }
+  set model [open $file w]
+  puts -nonewline $model [join $kept \n]
+  close $model
+  return $added
+}

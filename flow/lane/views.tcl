@@ -18,3 +18,6 @@ set ::clock_tree_built 1
 source $::env(LANE_VIEWS_SDC)
 read_spef $::env(LANE_FINAL_SPEF)
 write_model qrd_lane_$::env(LANE_VIEWS_CORNER) qrd_lane $::env(LANE_VIEWS_OUT)
+
+# input slew
+puts "max_transition [lane_input_slew] ps on [limit_input_slew $block $::env(LANE_VIEWS_OUT) [lane_input_slew]] input pins"

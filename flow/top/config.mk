@@ -96,6 +96,9 @@ export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export TOP_PLACE_TNS_PERCENT = 100
 # Setup is repaired to 20 ps here and after the clock tree and global route, so that sign-off keeps about 15 ps.
 export TOP_PLACE_SETUP_MARGIN = 20
+# Repeaters at most this far apart (um) on every signal net, for the configuration and control buses to the lanes'
+# inputs (place_repair.tcl).
+export TOP_PLACE_MAX_WIRE = 100
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/placed_timing.tcl
 
 # clock tree

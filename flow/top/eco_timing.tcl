@@ -39,46 +39,70 @@ source $project/constraints/qrd_top_$mode.sdc
 read_spef $::env(ECO_SPEF)
 
 # slew
-# With ECO_CHECK slew the session looks for pins of the kit's cells whose slew is over ECO_TARGET instead of paths;
-# the lanes' pins have no limit in their models and are not judged. The driver of each such pin's net, where it is a
-# buffer or an inverter, is tried at each larger size of the kit's ladder, its own Vt and then LVT at each size, on
-# the same extracted wires, and the first that brings every kit pin of the net under the target is kept. The file
-# then sets timing(SS,MODE,slew) to a dict of the pins over the target (pin and slew, ps) and the resizes, and
-# ECO_PATCH gets one replace_cell line for each resize, a gate-level patch that the stage's routing step
-# (fix_stage.tcl) places and routes. A driver of another kind, or one that no size brings under the target, is
-# listed under unresolved.
+# With ECO_CHECK slew the session looks for pins whose slew is over their target instead of paths. Two kinds of pin
+# are judged: inputs of the kit's cells, against the kit's limit ECO_SLEW_LIMIT, and the lanes' input pins, against
+# the max_transition that the lane's model gives them. Each target lies as far under its limit as ECO_TARGET lies
+# under ECO_SLEW_LIMIT. The driver of each such pin's net, where it is a buffer or an inverter, is tried at each
+# larger size of the kit's ladder, its own Vt and then LVT at each size, on the same extracted wires, and the first
+# that brings every judged pin of the net under its target is kept. The file then sets timing(SS,MODE,slew) to a
+# dict of the pins over their target (pin and slew, ps) and the resizes, and ECO_PATCH gets one replace_cell line for
+# each resize, a gate-level patch that the stage's routing step (fix_stage.tcl) places and routes. A driver of
+# another kind, or one that no size brings under the target, is listed under unresolved.
 proc pin_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
-# the worst slew on a net's pins that have the kit's limit, which the lanes' pins do not
-proc kit_pin {pin} {
-  return [string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]
+# the limit of a judged pin, or nothing for a pin that is not judged
+proc pin_limit {pin} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match *_ASAP7_75t_* $master]} {
+    return $::env(ECO_SLEW_LIMIT)
+  }
+  if {$master eq "qrd_lane" && [get_property $pin direction] eq "input"} {
+    return $::lane_slew_limit
+  }
+  return ""
 }
 
-proc net_slew {net} {
-  set worst 0.0
+# the worst judged pin of a net, as its slew less its target (margin ps under its limit), its slew and its limit
+proc net_worst {net margin} {
+  set worst [list -1e9 0.0 0.0]
   foreach pin [get_pins -quiet -of_objects $net] {
-    if {[kit_pin $pin]} {
-      set worst [expr {max($worst, [pin_slew $pin])}]
+    set limit [pin_limit $pin]
+    if {$limit eq ""} {
+      continue
+    }
+    set slew [pin_slew $pin]
+    set excess [expr {$slew - ($limit - $margin)}]
+    if {$excess > [lindex $worst 0]} {
+      set worst [list $excess $slew $limit]
     }
   }
   return $worst
 }
 
 if {$check eq "slew"} {
+  set lane_slew_limit ""
+  set file [open $lane_lib]
+  regexp {max_transition\s*:\s*([0-9.]+)\s*;} [read $file] -> lane_slew_limit
+  close $file
+  if {$lane_slew_limit eq ""} {
+    error "$lane_lib gives the lane's input pins no max_transition"
+  }
+  set margin [expr {$::env(ECO_SLEW_LIMIT) - $target}]
   set ladders {BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f} INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}}
   set over {}
   set drivers {}
   foreach pin [get_pins -hierarchical *] {
-    if {![kit_pin $pin]} {
+    set limit [pin_limit $pin]
+    if {$limit eq ""} {
       continue
     }
     set slew [pin_slew $pin]
-    if {$slew <= $target} {
+    if {$slew <= $limit - $margin} {
       continue
     }
-    lappend over [list [get_full_name $pin] [format %.1f $slew]]
+    lappend over [list [get_full_name $pin] [format %.1f $slew] $limit]
     set net [get_nets -quiet -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] == 1 && [get_full_name $driver] ni $drivers} {
@@ -109,7 +133,8 @@ if {$check eq "slew"} {
       set size ""
     }
     if {[lsearch $ladder $size] < 0} {
-      lappend unresolved [list $name $master [format %.1f [net_slew $net]]]
+      lassign [net_worst $net 0] excess slew limit
+      lappend unresolved [list $name $master [format %.1f $slew] $limit]
       continue
     }
     set chosen ""
@@ -117,7 +142,7 @@ if {$check eq "slew"} {
       foreach trial_vt [lsort -unique [list $vt L]] {
         set trial ${kind}${larger}_ASAP7_75t_$trial_vt
         replace_cell $name $trial
-        if {[net_slew $net] <= $target} {
+        if {[lindex [net_worst $net $margin] 0] <= 0} {
           set chosen $trial
           break
         }
@@ -128,9 +153,12 @@ if {$check eq "slew"} {
     }
     if {$chosen eq ""} {
       replace_cell $name $master
-      lappend unresolved [list $name $master [format %.1f [net_slew $net]]]
+    }
+    lassign [net_worst $net 0] excess slew limit
+    if {$chosen eq ""} {
+      lappend unresolved [list $name $master [format %.1f $slew] $limit]
     } else {
-      lappend resized [list $name $master $chosen [format %.1f [net_slew $net]]]
+      lappend resized [list $name $master $chosen [format %.1f $slew] $limit]
     }
   }
   set out [open $::env(ECO_PATCH) w]
@@ -143,23 +171,24 @@ if {$check eq "slew"} {
   puts $out [list set timing($corner,$mode,slew) [dict create over $over resized $resized unresolved $unresolved]]
   close $out
 
-  # The report fails where a net that the step leaves as it is keeps a pin over ECO_SLEW_LIMIT, the kit's limit.
+  # The report fails where a net that the step leaves as it is keeps a judged pin over its limit.
   set out [open $::env(ECO_REPORT) w]
-  puts $out "qrd_top slew step on [file normalize $::env(ECO_DB)], kit pins at $corner with the stage's extraction"
-  puts $out "target $target ps, limit $::env(ECO_SLEW_LIMIT) ps; the lanes' pins have no limit and are not judged"
-  puts $out "[llength $over] pins over the target"
+  puts $out "qrd_top slew step on [file normalize $::env(ECO_DB)], at $corner with the stage's extraction"
+  puts $out [format "kit cell inputs: target %s ps, limit %s ps; lane input pins: target %s ps, limit %s ps" \
+    $target $::env(ECO_SLEW_LIMIT) [expr {$lane_slew_limit - $margin}] $lane_slew_limit]
+  puts $out "[llength $over] pins over their target (slew and limit, ps)"
   foreach entry [lsort -real -decreasing -index 1 $over] {
-    puts $out [format "  %-48s %7.1f ps" {*}$entry]
+    puts $out [format "  %-48s %7.1f of %s" {*}$entry]
   }
-  puts $out "[llength $resized] drivers resized (worst kit pin on the net after, ps)"
+  puts $out "[llength $resized] drivers resized (worst judged pin on the net after: slew and limit, ps)"
   foreach entry $resized {
-    puts $out [format "  %-32s %s to %s, %.1f" {*}$entry]
+    puts $out [format "  %-32s %s to %s, %.1f of %s" {*}$entry]
   }
   set missed 0
-  puts $out "[llength $unresolved] drivers left as they are (worst kit pin on the net, ps)"
+  puts $out "[llength $unresolved] drivers left as they are (worst judged pin on the net: slew and limit, ps)"
   foreach entry $unresolved {
-    puts $out [format "  %-32s %s, %.1f" {*}$entry]
-    if {[lindex $entry 2] > $::env(ECO_SLEW_LIMIT)} {
+    puts $out [format "  %-32s %s, %.1f of %s" {*}$entry]
+    if {[lindex $entry 2] > [lindex $entry 3]} {
       incr missed
     }
   }

@@ -28,7 +28,7 @@ TOP_SYNTH_INPUTS = $(TOP_SETTINGS) $(TOP_ROOT)/constraints/qrd_top_func.sdc $(so
 TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_LANE_FILES) \
   $(addprefix $(TOP_FLOW)/,outline.tcl die_area.tcl pins.tcl macros.tcl clock_muxes.tcl pdn.tcl) \
   $(addprefix $(TOP_ROOT)/flow/,lane/scan_insert.tcl common/spare_cells.tcl)
-TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_LANE_FILES) \
   $(addprefix $(TOP_FLOW)/,column_units.tcl column_regions.tcl column_release.tcl scan_enable.tcl place_repair.tcl \
     placed_timing.tcl) \
   $(addprefix $(TOP_ROOT)/flow/common/,scan_port_buffers.tcl scan_stitch.tcl placed_report.tcl slack_report.tcl)
