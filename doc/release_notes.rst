@@ -5,6 +5,48 @@ A release of Alzey-QRD is one commit of this repository whose two levels, ``qrd_
 judged by the sign-off command. Each section below gives a release's commit, what changed and its verdicts, each as it
 came out, newest first. Figures name the run in runs/ that made them.
 
+Release 1.4.3
+-------------
+
+Release 1.4.3 is commit b769377. Both levels gave SIGNOFF PASS with ``--record`` (27 and 29 passed) and
+``--release`` (28 and 30 passed) on runs lane-rel143 and top-rel143, built from a fresh clone with an empty build
+folder and an empty HOME, every project script passed in the same clone, and ``make handoff`` built and read back the
+hand-off views of both levels from it (record *Release 1.4.3*). It meets every target of its own.
+
+What changed
+~~~~~~~~~~~~
+
+The RTL and the lane's layout are release 1.4.2's; the top is laid out again.
+
+- The lane's models give each input pin a ``max_transition`` of 250 ps, the top's placement adds repeaters at most
+  100 um apart on every signal net, and the ECO stage's slew step judges the lanes' input pins beside the kit's cell
+  inputs. On release 1.4.2, 79 of the 804 lane inputs reached their first cells at more than the kit's 320 ps, up to
+  908.3 ps; on release 1.4.3 none does, and the worst is 218.6 ps (*Alzey-QRD specification*, section Cell mix and
+  repair).
+- Flat timing fails a session in which a lane input is over the kit's limit at its first cell, and its bad cases
+  include a top SPEF with 20 times the wires' resistance.
+- The interface and the specification give the ports' behaviour in test mode, where each reset synchronizer passes
+  its pin straight through. Case C of ``qrd_reset_edge_tb`` checks it and catches top mutant 21, and ``make
+  reset-edge-test-bad`` holds ``outcome_valid`` low in test mode and must fail.
+- The interface judges the readback place at the edge at which a packet acts, as the RTL does, so a place freed at
+  that edge is free (*Alzey-QRD interface*, section Sequencer packets).
+- The hand-off lane models carry the same input limit, and the top's placement runs again when the lane's views
+  change.
+
+Figures
+~~~~~~~
+
+The README's targets table gives release 1.4.3's figures (runs lane-rel143 and top-rel143). Against release 1.4.2 the
+top's setup at SS rises from +17.1 to +17.9 ps and its hold at FF from +10.7 to +12.7 ps at sign-off, the flat
+core_clk skew falls from 80.8 to 70.2 ps and the insertion rises from 538.7 to 569.6 ps, the port skew rises from 14.2
+to 27.7 ps, and the top's cell area rises from 2,389.8 to 2,439.9 um2 (record *Release 1.4.3*).
+
+What is open
+~~~~~~~~~~~~
+
+No target of the project's own is missed. Top mutant 104 survives. The lane's 250 ps leaves 70 ps for its own wire
+to the first cell, an allowance that only flat timing holds (README, Known weaknesses).
+
 Release 1.4.2
 -------------
 
@@ -41,7 +83,7 @@ Release 1.4.2 repairs two faults of the top's RTL and one project check; the lan
 Figures
 ~~~~~~~
 
-The README's targets table gives release 1.4.2's figures (runs lane-r142 and top-r142d). Against release 1.4.1 the
+The targets table below gives release 1.4.2's figures (runs lane-r142 and top-r142d). Against release 1.4.1 the
 top's setup at SS falls from +24.9 to +17.1 ps and its hold at FF rises from +9.7 to +10.7 ps at sign-off, the flat
 core_clk skew rises from 68.1 to 80.8 ps and the insertion falls from 571.0 to 538.7 ps, and the top's cell area
 falls from 2,397.0 to 2,389.8 um2 (record *Top of release 1.4.2*).
@@ -51,7 +93,116 @@ What is open
 
 Release 1.4.2 was built in the working checkout from an empty build folder, not from a fresh clone, and ``make
 handoff`` was not run on it, so the hand-off views are still release 1.4.1's. Top mutant 21 survives. The lanes'
-input slews were not measured on its layout (README, Known weaknesses).
+input slews were not measured on its layout (README, Known weaknesses); flat timing of release 1.4.3 later put 79
+of its 804 lane inputs over the kit's 320 ps at their first cells, up to 908.3 ps (record *Release 1.4.3*).
+
+Targets
+~~~~~~~
+
+Release 1.4.2's targets table, as the README gave it while release 1.4.2 was the latest. Figures are at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties, routed and extracted, unless named.
+Every top figure rests on the SRAMs' typical-only model, so those are estimates. Runs lane-r142 and top-r142d were
+built from an empty build folder in the working checkout, the lane at commit ae1a61e and the top with its flow as at
+commit 5179127 (record *Top of release 1.4.2*), and signed off with ``--record`` and ``--release``; the project
+scripts ran on them at commit c722206.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run, commit
+   * - core_clk setup, lane
+     - 1.0 GHz
+     - +31.4 ps (sign-off)
+     - lane-r142, ae1a61e
+   * - hold, lane
+     - 0 ps
+     - +25.6 / +17.2 / +10.2 ps at SS / TT / FF functional, +9.0 / +9.8 / +8.9 ps shift (sign-off)
+     - lane-r142, ae1a61e
+   * - core_clk setup, top
+     - 1.0 GHz
+     - +17.1 ps (sign-off)
+     - top-r142d, 5179127
+   * - hold, top
+     - 0 ps
+     - +26.3 / +16.5 / +10.7 ps at SS / TT / FF in both modes (sign-off); +10.7 ps at FF in flat timing; converter bus
+       in shift at FF +29.7 ps (flat)
+     - top-r142d, 5179127
+   * - adc_clk setup
+     - 500 MHz
+     - +973.3 ps (flat, worst lane)
+     - top-r142d, 5179127
+   * - lane rate
+     - at least 2 GS/s
+     - 2.000 GS/s
+     - bench run workload, top-r142d, 5179127
+   * - last sample to event
+     - at most 28 ns
+     - 21.7 ns on the workload; 26.940 ns with a READBACK under way; 26.865 ns with SCORES packets held back behind
+       ERROR bursts, at late 0 and 1
+     - bench run workload, top-r142d, 5179127; make readback-latency, d787151 (RTL as built)
+   * - lane outline
+     - 1:2, 62% starting utilization
+     - 66.96 x 133.92 um, starting utilization 61.73%
+     - lane-r142, ae1a61e (make targets-lane)
+   * - plain top channels
+     - at most 8 um
+     - 7.776 um, no cell in a channel
+     - top-r142d, 5179127 (make targets-top)
+   * - SLVT share
+     - at most 28% a level
+     - 0% lane, 0% top
+     - lane-r142, top-r142d
+   * - core_clk insertion from the top pin
+     - at most 600 ps
+     - 538.7 ps (flat)
+     - top-r142d, 5179127
+   * - core_clk skew
+     - at most 100 ps
+     - 80.8 ps: top registers 479.3 to 538.7 ps, lanes' 457.9 to 512.0 ps (flat)
+     - top-r142d, 5179127
+   * - port skew
+     - at most 50 ps
+     - 14.2 ps (sign-off)
+     - top-r142d, 5179127
+   * - adc_clkN insertion, skew
+     - 350 ps, 80 ps
+     - 147.8 ps, 4.9 ps (flat)
+     - top-r142d, 5179127
+   * - register clock slew
+     - 60 ps
+     - 23.1 ps lane, 36.9 ps top (sign-off, TT)
+     - lane-r142, top-r142d
+   * - scheduled offsets
+     - at most 150 ps, within 20 ps of plan
+     - all 8 within plan at both corners: SS 93.3 to 111.5 ps (plan 100), FF 59.7 to 68.6 ps (plan 55), by flat timing
+     - top-r142d, 5179127 (make flat-timing)
+   * - hold buffers
+     - at most 8% lane, 10% top
+     - 3.07% lane, 6.68% top
+     - lane-r142, top-r142d (make targets-lane, targets-top)
+   * - spare cells
+     - about 1% of cell area
+     - 637 cells, 1.00% lane; 252 cells, 0.92% top
+     - lane-r142, top-r142d
+   * - static IR drop
+     - 1% lane, 2% top, 3% both
+     - 0.427% lane, 0.503% top, 0.930% both
+     - lane-r142, top-r142d
+   * - power at the workload
+     - none
+     - 14.45 mW a lane, 91.5 mW the top with its lanes
+     - lane-r142, top-r142d
+   * - port budgets
+     - 0.9/0.2, 0.45, 0.5, 0.55 ns
+     - met at sign-off on both levels and in flat timing
+     - lane-r142, top-r142d
+   * - cells
+     - 54,000 lane, 32,000 top (27,000 and 16,000 planned)
+     - 36,968 and 13,090 synthesized
+     - lane-r142, top-r142d
 
 Release 1.4.1
 -------------

@@ -951,6 +951,15 @@ sign-off, with ``--record`` in runs lane-rel14 and lane-rel141, gave +31.4 ps of
 +8.9 ps in shift (record *Lane of release 1.4 with the shared classifier and tracker*). The top of release 1.4.1 signs
 off at +24.9 ps of setup at SS and +9.7 ps of hold at FF in both modes (run top-rel141).
 
+Slew at the lanes' inputs. The kit limits the slew at a cell input to 320 ps. The lane's models give each of its
+input pins a ``max_transition`` of 250 ps, which leaves 70 ps for the lane's own wire from the pin to its first cell,
+so that the top's repair and sign-off judge the slew that the top's wires bring to the lanes. The placement estimate
+puts too little of a long wire's own slew at its far loads: the configuration bus, one buffer driving 234 um along the
+tops of the four lanes, passed repair and reached 908 ps at a lane's first cell once routed (run top-r142d). The top's
+placement therefore adds repeaters at most 100 um apart on every signal net before its setup repair, and the ECO
+stage's slew step judges the lanes' input pins against their 250 ps beside the kit's cell inputs. Flat timing judges
+every lane input at its first kit cell against the kit's 320 ps and fails beyond it.
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -446,8 +446,8 @@ Mutants of the top
 
 The mutant check of ``qrd_top`` puts each mutant into one instance, so a change to the lane's RTL sits in one lane
 only. The counts below come from the RTL up to release 1.3. On the RTL of release 1.4.2 and later the draw is new,
-and the check catches 30 of 30 and 19 of 20 with the benches of the current commit (``signoff run --only mutants``,
-run top-mut143); the survivor is the handshake's, mutant 104. Mutant 21 inverts the pin in the scan-mode arm of the
+and the check catches 30 of 30 and 19 of 20 with the benches of release 1.4.3 (``signoff run --only mutants`` in run
+top-mut143, and the whole sign-off of run top-rel143); the survivor is the handshake's, mutant 104. Mutant 21 inverts the pin in the scan-mode arm of the
 outcome port's reset synchronizer copy, which holds ``outcome_valid`` low in test mode. Case C of
 ``qrd_reset_edge_tb`` catches it (section Core resets with no clock edge, and in test mode); with the benches of
 release 1.4.2, which drove no functional port in test mode, it survived (run top-r142d).
@@ -904,10 +904,12 @@ target of its own or as a second case of the same target. CI runs the first grou
      - a lane netlist with one scan input tied to its own scan enable, which must fail on that chain alone
      - ``make signoff``
    * - ``flat-timing``, ``flat-timing-bad``
-     - flat timing of the top with its four lanes in both modes at SS and FF, the clock targets from the top pins and
-       the SRAM offsets against the schedule
-     - a missing lane SPEF, a lane SPEF without one net, a lane netlist with a cell that no library has, and a top
-       netlist that leaves ``u_lane0``'s ``scan_en`` open
+     - flat timing of the top with its four lanes in both modes at SS and FF, the slew of every lane input at its
+       first kit cell against the kit's limit, the clock targets from the top pins and the SRAM offsets against the
+       schedule
+     - a missing lane SPEF, a lane SPEF without one net, a lane netlist with a cell that no library has, a top
+       netlist that leaves ``u_lane0``'s ``scan_en`` open, a top SPEF whose wires have 20 times their resistance,
+       which must fail on the lane inputs' slew, and constraints that let ``adc_data0`` miss hold
      - ``make signoff``
    * - ``offset-table-bad``
      - the generator of the offset and clock insertion tables

@@ -916,3 +916,48 @@ reached.
      - \-
      - \-
      - *Release 1.4.3*
+   * - top-r143
+     - qrd_top
+     - 3
+     - GDS and ECO stage in the working checkout at commit b769377's flow: lane inputs limited to 250 ps in the lane's
+       views, repeaters at most 100 um apart at placement (458 buffers); global route +21.2 ps setup, +15.0 ps hold
+       at FF, no overflow; swap step 26 cells to LVT, slew step 5 drivers resized; sign-off without ``--record``
+       29 passed, ``record`` failed on the new area and wire length; flat timing passed, worst lane input 218.6 ps
+     - 17.9
+     - 0.0
+     - 980.1 (flat)
+     - 12.7 (FF)
+     - 0.099
+     - 0
+     - 13,090 synthesized
+     - 2,439.9
+     - *Release 1.4.3*
+   * - lane-rel143
+     - qrd_lane
+     - 3
+     - GDS from a fresh clone (release 1.4.3, commit b769377), layout as lane-r142, views with the 250 ps input limit;
+       sign-off with ``--record`` (PASS) and ``--release``
+     - 31.4
+     - 0.0
+     - \-
+     - 8.9 (FF, shift)
+     - \-
+     - 0
+     - 36,968 synthesized
+     - 5,545.2
+     - *Release 1.4.3*
+   * - top-rel143
+     - qrd_top
+     - 3
+     - GDS and ECO stage from a fresh clone (release 1.4.3, commit b769377), the same layout as top-r143; sign-off
+       with ``--record`` (PASS, 29 passed) and ``--release``, every project script passing; flat core_clk skew
+       70.2 ps, worst lane input 218.6 ps at its first cell
+     - 17.9
+     - 0.0
+     - 980.1 (flat)
+     - 12.7 (FF)
+     - 0.099
+     - 0
+     - 13,090 synthesized
+     - 2,439.9
+     - *Release 1.4.3*

@@ -16,19 +16,19 @@ qrd_lane,timed_endpoints,17260
 qrd_lane,wire_length_um,162502
 qrd_top,bench_event_latency_ns,21.687
 qrd_top,bench_lane_gsps,2
-qrd_top,cell_area_um2,2389.76
+qrd_top,cell_area_um2,2439.86
 qrd_top,core_area_um2,73679.2
 qrd_top,die_area_um2,74873.4
 qrd_top,excepted_endpoints,1350
 qrd_top,exceptions,10
-qrd_top,hold_slack_ns,0.010738
+qrd_top,hold_slack_ns,0.012706
 qrd_top,max_delays_ns,13
 qrd_top,period_ns,1
-qrd_top,power_mw,91.4706
-qrd_top,setup_slack_ns,0.017061
+qrd_top,power_mw,91.6447
+qrd_top,setup_slack_ns,0.017913
 qrd_top,synth_cells,13090
 qrd_top,timed_endpoints,12997
-qrd_top,wire_length_um,368576
+qrd_top,wire_length_um,377975
 qrd_top_eco,bench_event_latency_ns,21.687
 qrd_top_eco,bench_lane_gsps,2
 qrd_top_eco,cell_area_um2,2374.43

@@ -7,57 +7,59 @@ sequencer and the QEC decoder. It is built in ASAP7 at 1.0 GHz as one top level,
 hardened channel partition, `qrd_lane`, and eight SRAM macros, with full scan. Each lane serves three tones, because
 four synthesized to more than twice the planned lane size (run record *Trial synthesis and the number of tones*).
 
-<img src="runs/top-r142d.png" alt="routed qrd_top of release 1.4.2, run top-r142d" width="420">
+<img src="runs/top-rel143.png" alt="routed qrd_top of release 1.4.3, run top-rel143" width="420">
 
-The routed top of release 1.4.2 (run top-r142d, commit 5179127), with its cells coloured by unit: the four lanes in
+The routed top of release 1.4.3 (run top-rel143, commit b769377), with its cells coloured by unit: the four lanes in
 a row along the south edge, each lane's kernel and history SRAMs above it, the receiver and configuration decoder in
-the westmost column and the event former, arbiter and port slice in the eastmost. runs/top-r142d-clock.png is its
-clock tree by branch, runs/lane-r14.png the routed lane by unit, runs/top-rel141.png release 1.4.1's top and
-runs/top-r13.png release 1.3's.
+the westmost column and the event former, arbiter and port slice in the eastmost. runs/top-rel143-clock.png is its
+clock tree by branch, runs/lane-r14.png the routed lane by unit, runs/top-r142d.png release 1.4.2's top,
+runs/top-rel141.png release 1.4.1's and runs/top-r13.png release 1.3's.
 
-## Targets of release 1.4.2
+## Targets of release 1.4.3
 
-Release 1.4.2 is release 1.4.1 with two faults of the top's RTL repaired (the port gates after a core reset with no
-clock edge in it, and the event latency behind a held-back SCORES packet), flat timing that fails on a violated path,
-and the top laid out again; the lanes' RTL and layout are release 1.4.1's. Figures are at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV and the specification's uncertainties, routed and extracted, unless named. Every top figure rests on
-the SRAMs' typical-only model, so those are estimates. Runs lane-r142 and top-r142d were built from an empty build
-folder in the working checkout, the lane at commit ae1a61e and the top with its flow as at commit 5179127 (record *Top
-of release 1.4.2*), and signed off with `--record` and `--release`; the project scripts ran on them at commit c722206.
-Not signed off, since nothing here checks it: timing in scan capture and of `scan_en` changes, dynamic IR drop,
-crosstalk, the slew at the lanes' input pins and the reset pulse width (see Known weaknesses), and any figure through
-the SRAMs beyond their typical-only model (*Alzey-QRD integration notes*, section What was checked).
+Release 1.4.3 is release 1.4.2 with every lane input brought within the kit's slew limit and the top laid out
+again: the lane's models limit the slew at their input pins to 250 ps, the top's placement adds repeaters at most
+100 um apart, and the ECO stage's slew step and flat timing judge the lanes' inputs (*Alzey-QRD specification*,
+section Cell mix and repair). Its RTL is release 1.4.2's and its lanes' layout is unchanged. It also gives the ports'
+behaviour in test mode, which a new case of the reset bench checks, and corrects the interface's rule for the
+readback place. Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
+uncertainties, routed and extracted, unless named. Every top figure rests on the SRAMs' typical-only model, so those
+are estimates. Runs lane-rel143 and top-rel143 were built from a fresh clone with an empty build folder and an empty
+HOME at commit b769377 (record *Release 1.4.3*), signed off with `--record` and `--release`, and the project scripts
+ran in the same clone. Not signed off, since nothing here checks it: timing in scan capture and of `scan_en`
+changes, dynamic IR drop, crosstalk and the reset pulse width (see Known weaknesses), and any figure through the
+SRAMs beyond their typical-only model (*Alzey-QRD integration notes*, section What was checked).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core_clk setup, lane | 1.0 GHz | +31.4 ps (sign-off) | lane-r142, ae1a61e |
-| hold, lane | 0 ps | +25.6 / +17.2 / +10.2 ps at SS / TT / FF functional, +9.0 / +9.8 / +8.9 ps shift (sign-off) | lane-r142, ae1a61e |
-| core_clk setup, top | 1.0 GHz | +17.1 ps (sign-off) | top-r142d, 5179127 |
-| hold, top | 0 ps | +26.3 / +16.5 / +10.7 ps at SS / TT / FF in both modes (sign-off); +10.7 ps at FF in flat timing; converter bus in shift at FF +29.7 ps (flat) | top-r142d, 5179127 |
-| adc_clk setup | 500 MHz | +973.3 ps (flat, worst lane) | top-r142d, 5179127 |
-| lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload, top-r142d, 5179127 |
-| last sample to event | at most 28 ns | 21.7 ns on the workload; 26.940 ns with a READBACK under way; 26.865 ns with SCORES packets held back behind ERROR bursts, at late 0 and 1 | bench run workload, top-r142d, 5179127; make readback-latency, d787151 (RTL as built) |
-| lane outline | 1:2, 62% starting utilization | 66.96 x 133.92 um, starting utilization 61.73% | lane-r142, ae1a61e (make targets-lane) |
-| plain top channels | at most 8 um | 7.776 um, no cell in a channel | top-r142d, 5179127 (make targets-top) |
-| SLVT share | at most 28% a level | 0% lane, 0% top | lane-r142, top-r142d |
-| core_clk insertion from the top pin | at most 600 ps | 538.7 ps (flat) | top-r142d, 5179127 |
-| core_clk skew | at most 100 ps | 80.8 ps: top registers 479.3 to 538.7 ps, lanes' 457.9 to 512.0 ps (flat) | top-r142d, 5179127 |
-| port skew | at most 50 ps | 14.2 ps (sign-off) | top-r142d, 5179127 |
-| adc_clkN insertion, skew | 350 ps, 80 ps | 147.8 ps, 4.9 ps (flat) | top-r142d, 5179127 |
-| register clock slew | 60 ps | 23.1 ps lane, 36.9 ps top (sign-off, TT) | lane-r142, top-r142d |
-| scheduled offsets | at most 150 ps, within 20 ps of plan | all 8 within plan at both corners: SS 93.3 to 111.5 ps (plan 100), FF 59.7 to 68.6 ps (plan 55), by flat timing | top-r142d, 5179127 (make flat-timing) |
-| hold buffers | at most 8% lane, 10% top | 3.07% lane, 6.68% top | lane-r142, top-r142d (make targets-lane, targets-top) |
-| spare cells | about 1% of cell area | 637 cells, 1.00% lane; 252 cells, 0.92% top | lane-r142, top-r142d |
-| static IR drop | 1% lane, 2% top, 3% both | 0.427% lane, 0.503% top, 0.930% both | lane-r142, top-r142d |
-| power at the workload | none | 14.45 mW a lane, 91.5 mW the top with its lanes | lane-r142, top-r142d |
-| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | met at sign-off on both levels and in flat timing | lane-r142, top-r142d |
-| cells | 54,000 lane, 32,000 top (27,000 and 16,000 planned) | 36,968 and 13,090 synthesized | lane-r142, top-r142d |
+| core_clk setup, lane | 1.0 GHz | +31.4 ps (sign-off) | lane-rel143, b769377 |
+| hold, lane | 0 ps | +25.6 / +17.2 / +10.2 ps at SS / TT / FF functional, +9.0 / +9.8 / +8.9 ps shift (sign-off) | lane-rel143, b769377 |
+| core_clk setup, top | 1.0 GHz | +17.9 ps (sign-off) | top-rel143, b769377 |
+| hold, top | 0 ps | +34.2 / +19.2 / +12.7 ps at SS / TT / FF in both modes (sign-off); +10.9 ps at FF in flat timing; converter bus in shift at FF +43.2 ps (flat) | top-rel143, b769377 |
+| adc_clk setup | 500 MHz | +980.1 ps (flat, worst lane) | top-rel143, b769377 |
+| lane rate | at least 2 GS/s | 2.000 GS/s | bench run workload, top-rel143, b769377 |
+| last sample to event | at most 28 ns | 21.7 ns on the workload; 26.940 ns with a READBACK under way; 26.865 ns with SCORES packets held back behind ERROR bursts, at late 0 and 1 | bench run workload, top-rel143; make readback-latency, b769377 |
+| lane input slew | 320 ps at a cell input (kit) | worst 218.6 ps at a lane's first cell, 0 of 804 lane inputs over (flat); every lane input pin within its model's 250 ps (sign-off) | top-rel143, b769377 |
+| lane outline | 1:2, 62% starting utilization | 66.96 x 133.92 um, starting utilization 61.73% | lane-rel143, b769377 (make targets-lane) |
+| plain top channels | at most 8 um | 7.776 um, no cell in a channel | top-rel143, b769377 (make targets-top) |
+| SLVT share | at most 28% a level | 0% lane, 0% top | lane-rel143, top-rel143 |
+| core_clk insertion from the top pin | at most 600 ps | 569.6 ps (flat) | top-rel143, b769377 |
+| core_clk skew | at most 100 ps | 70.2 ps: top registers 523.3 to 569.6 ps, lanes' 499.4 to 553.6 ps (flat) | top-rel143, b769377 |
+| port skew | at most 50 ps | 27.7 ps (sign-off) | top-rel143, b769377 |
+| adc_clkN insertion, skew | 350 ps, 80 ps | 147.8 ps, 4.9 ps (flat) | top-rel143, b769377 |
+| register clock slew | 60 ps | 23.1 ps lane, 37.7 ps top (sign-off, TT) | lane-rel143, top-rel143 |
+| scheduled offsets | at most 150 ps, within 20 ps of plan | all 8 within plan at both corners: SS 92.9 to 113.4 ps (plan 100), FF 63.9 to 67.6 ps (plan 55), by flat timing | top-rel143, b769377 (make flat-timing) |
+| hold buffers | at most 8% lane, 10% top | 3.07% lane, 6.61% top | lane-rel143, top-rel143 (make targets-lane, targets-top) |
+| spare cells | about 1% of cell area | 637 cells, 1.00% lane; 252 cells, 0.90% top | lane-rel143, top-rel143 |
+| static IR drop | 1% lane, 2% top, 3% both | 0.427% lane, 0.573% top, 1.000% both | lane-rel143, top-rel143 |
+| power at the workload | none | 14.45 mW a lane, 91.6 mW the top with its lanes | lane-rel143, top-rel143 |
+| port budgets | 0.9/0.2, 0.45, 0.5, 0.55 ns | met at sign-off on both levels and in flat timing | lane-rel143, top-rel143 |
+| cells | 54,000 lane, 32,000 top (27,000 and 16,000 planned) | 36,968 and 13,090 synthesized | lane-rel143, top-rel143 |
 
-The testbenches reach 99.5% of the lane RTL's lines and 97.3% of its branches, and 100.0% and 99.1% of the top's
-(sign-off's coverage check in runs lane-r142 and top-r142d). The mutant check catches 30 of 30 and 20 of 20 at the
-lane and 29 of 30 and 19 of 20 at the top: top mutant 21, the scan-mode arm of a port synchronizer's output inverted,
-and mutant 104, release 1.4.1's mutant 106, survive (see Known weaknesses). See *Alzey-QRD verification*. The targets
-tables of releases 1.4 and 1.4.1 are in *Alzey-QRD release notes*.
+The testbenches reach 99.5% of the lane RTL's lines and 97.3% of its branches, and 100.0% and 99.7% of the top's
+(sign-off's coverage check in runs lane-rel143 and top-rel143). The mutant check catches 30 of 30 and 20 of 20 at the
+lane and 30 of 30 and 19 of 20 at the top, where mutant 104 survives (see Known weaknesses). See *Alzey-QRD
+verification*. The targets tables of releases 1.4, 1.4.1 and 1.4.2 are in *Alzey-QRD release notes*.
 
 ## Release 1.4 against release 1.3
 
@@ -88,16 +90,18 @@ since the sharing is in the lanes, while its die shrinks with them.
 
 ## Status
 
-**Release 1.4.2 is commit efd4cdf.** Its lane and top were built from an empty build folder in
-the working checkout (runs lane-r142 and top-r142d; the top with its flow as at commit 5179127) and give SIGNOFF PASS
-at both levels with `--record` (27 and 29 passed) and with `--release` (28 and 30 passed), and every project
-script passed on them at commit c722206, the flat core_clk skew included (80.8 ps at SS). The commits after 5179127
-change only the project scripts' flat timing (c722206), documents, records and pictures. Release 1.4.2 was not built
-again from a fresh clone with an empty HOME as releases 1.2 to 1.4.1 were, and `make handoff` was not run on it.
+**Release 1.4.3 is commit b769377.** Its lane and top were built from a fresh clone with an empty build folder and
+an empty HOME (runs lane-rel143 and top-rel143) and give SIGNOFF PASS at both levels with `--record` (27 and 29
+passed) and with `--release` (28 and 30 passed). Every project script passed in the same clone, the flat timing of
+every lane input included, and `make handoff` built and read back the hand-off views of both levels from it (record
+*Release 1.4.3*). The commits after b769377 change only documents, records, pictures and runs/signoff.csv, as
+`--record` wrote it.
 
-Release 1.4.2 repairs release 1.4.1 (commit 1aaf3a1), whose top showed the old `seq_ready`, `dec_valid` and
-`outcome_valid` after a core reset with no clock edge inside it and let an event leave 28.865 ns after its last
-sample behind a held-back SCORES packet, and whose flat timing could not fail on a violated path. Release 1.4 is
+Release 1.4.3 lays out release 1.4.2's top again so that no lane input is over the kit's slew limit at its first cell
+(release 1.4.2 had 79 of 804, up to 908.3 ps). Release 1.4.2 is commit efd4cdf, built in the working checkout
+without hand-off views; it repairs release 1.4.1 (commit 1aaf3a1), whose top showed the old `seq_ready`,
+`dec_valid` and `outcome_valid` after a core reset with no clock edge inside it and let an event leave 28.865 ns after
+its last sample behind a held-back SCORES packet. Release 1.4 is
 commit b1fa6af and misses the core_clk skew target (125.4 ps against 100); release 1.3 is commit 8973760 and release
 1.2 ce9fa00, each buildable from its own commit. *Alzey-QRD release notes* gives every release with its commit, what
 changed and its verdicts.
@@ -124,7 +128,7 @@ top-rel14 and top-rel141). runs/signoff.csv holds the figures that `signoff run 
 |---|---|---|
 | `xcheck` | four-state simulation of the top in Icarus from an unknown power-up state; no control output unknown after reset | one reset removed |
 | `scan-shift-lane`, `scan-shift-top` | a pattern shifted through every chain of the routed netlists, lane alone and flat top, against the traced length and inversion | one chain link cut |
-| `flat-timing` | flat timing in sta with every netlist and SPEF, both modes, SS and FF, the converter bus on its own, failing on any negative slack; clock insertion and skew from the top pins and the SRAM offsets against the offset schedule | missing SPEF, broken link, open lane input, short SPEF, a converter bus that misses hold |
+| `flat-timing` | flat timing in sta with every netlist and SPEF, both modes, SS and FF, the converter bus on its own, failing on any negative slack or on a lane input over the kit's slew limit at its first cell; clock insertion and skew from the top pins and the SRAM offsets against the offset schedule | missing SPEF, broken link, open lane input, short SPEF, a resistive top SPEF, a converter bus that misses hold |
 | `targets-lane`, `targets-top` | the lane's outline, top channels, SLVT share, hold-buffer share with the buffers sorted by the endpoints they serve, and the IR split between the levels | extra hold buffers and SLVT cells, a lane die off its outline, a moved lane, a high drop |
 | `readback-latency` | the event latency bench: a READBACK under way at the worst converter phase, and SCORES packets held back behind ERROR bursts with the converter words aged to the fill check's bound, at late 0 and 1, each against 28 ns | a 26 ns bound, and the RTL without the SCORES hold-back |
 | `reset-edge` | core resets with no core_clk edge inside them, the clock stopped or a short pulse, and core resets in test mode on scan_clk, against the ports' rise after a reset, the NOP and write that follow, and in test mode a round at the outcome port | the RTL without the port synchronizers; `reset-edge-test-bad`: outcome_valid held low in test mode |
@@ -188,17 +192,15 @@ build machine.
 - The bench runs at three tones, so the classifier's assertion that no two passes enter its shared multipliers in one
   cycle never sees the four-tone schedule. Only the specification's table covers that schedule, and the trial
   synthesis at four tones only sizes it.
-- Hold at FF on the top is +9.7 ps at sign-off in both modes (run top-rel141), over the flow's +5 ps aim there, but
-  the ECO stage's own extraction reads +1.2 ps in shift mode on seven endpoints, which its Vt swaps cannot raise.
-- The ECO stage's swap step swapped nine cells of one path to LVT on the routed top, the readback buffer's data
-  input, to reach +24.9 ps setup at SS (run top-rel141).
-- The lanes' input pins carry no slew limit in the lanes' models, so neither the flow's repair nor sign-off judges
-  them, and the top drives some over long wires without repeaters: on run top-r14h's extraction 112 lane input pins
-  were over 290 ps at SS, up to 806 ps on `u_lane3/cfg_addr[7]`, mostly the configuration write data and address
-  from the westmost column to lanes 1 to 3, and `scan_en` of lanes 0 to 2. Flat timing counts those slews in
-  its delays and passes, but the lanes' first cells see inputs beyond the kit's 320 ps limit. Global route's
-  parasitics give a pin its driver's slew without the wire's own, which is also why the ECO stage needs its slew
-  step; repeaters for the lanes' inputs at global route are not built yet.
+- Detailed routing takes the top's setup at SS from +21.2 ps at global route to -5.2 ps on the ECO stage's own
+  extraction, and the stage's swap step moves 26 cells to LVT to reach +18.3 ps (run top-rel143); sign-off then
+  gives +17.9 ps. The flow's own repair stages do not see what routing costs.
+- The lane's models ask for 250 ps at each input pin, leaving 70 ps for the lane's wire from the pin to its first
+  cell. That allowance is not derived from the lane's layout; flat timing, which judges the first cells against the
+  kit's 320 ps, is what holds it (worst 218.6 ps in run top-rel143). The top's repeaters at most 100 um apart apply
+  to every signal net, not only to the lanes' inputs, and added 458 buffers at placement. Against release 1.4.2 the
+  top's cell area rose from 2,389.8 to 2,439.9 um2, and its port skew from 14.2 to 27.7 ps, within its 50 ps; what
+  moved the port skew was not traced (runs top-r142d and top-rel143).
 - The clock balance at global route pads early subtrees and branches with whole buffers of about 32 ps, so the
   top's registers still spread 38.9 ps and the lanes' means 11 ps (run top-rel141); it only delays, so a branch that
   routing makes late stays late, and it takes a lane's registers as 244 ps after its pin, about 16 ps more than flat
