@@ -201,6 +201,8 @@ build machine.
   to every signal net, not only to the lanes' inputs, and added 458 buffers at placement. Against release 1.4.2 the
   top's cell area rose from 2,389.8 to 2,439.9 um2, and its port skew from 14.2 to 27.7 ps, within its 50 ps; what
   moved the port skew was not traced (runs top-r142d and top-rel143).
+- The lane's early views, written from its placed database for the top's early work (`make lane-abstract`), carry
+  no input slew limit; only the routed lane's views, which the top's layout reads, and the hand-off model do.
 - The clock balance at global route pads early subtrees and branches with whole buffers of about 32 ps, so the
   top's registers still spread 38.9 ps and the lanes' means 11 ps (run top-rel141); it only delays, so a branch that
   routing makes late stays late, and it takes a lane's registers as 244 ps after its pin, about 16 ps more than flat
