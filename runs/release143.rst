@@ -38,6 +38,14 @@ configuration write data and address: one buffer in the westmost column (``place
 section fails on these files with "79 lane inputs over the kit's 320 ps at their first cells, worst
 u_lane3/cfg_wdata[24] 908.3 ps".
 
+.. code-block:: text
+
+   lane input slew, worst kit cell input inside the lane, limit 320 ps
+     804 lane input pins, 79 over the limit; the worst:
+     u_lane3/cfg_wdata[24]              908.3 ps at u_lane3/input239/A
+     u_lane2/cfg_wdata[24]              855.6 ps at u_lane2/input239/A
+   Error: flat_timing.tcl, 213 flat timing fails in mode func at SS: 79 lane inputs over the kit's 320 ps at their first cells, worst u_lane3/cfg_wdata[24] 908.3 ps
+
 The ECO stage's slew step, given the lanes' new limit and run on the same routed top, found 129 pins over their
 target. Resizing fixed 8 drivers, but 36 nets stayed over their limit even at the largest size, since the wire's own
 resistance sets the slew there. Repeaters are needed before routing, and the placement estimate had let these nets
@@ -76,6 +84,20 @@ and inserted 458 buffers in 377 nets, beside the 64 buffers of the flow's own sl
      - \-
      - 29 passed, ``record`` failed: cell area 2,439.9 against 2,389.8 um2 recorded and wire length 377,970 against
        368,580 um, both beyond the record's tolerance, as a new layout must be
+
+Two earlier starts of run top-r143 were stopped in the clock tree. The first reached it without placing again,
+because the placement's stamp held the floorplan's database but not the lane's views, which the placement's repair
+reads; the stamp now holds them (commit b769377). The second placed with the limit alone, where the placement's
+repair found 31 slew violations and inserted 64 buffers, little more than release 1.4.2's 25 and 46, so the estimate
+still saw few of the slews that routing had shown; the repeaters at most 100 um apart were added before the third
+start, whose figures are above. Its sign-off:
+
+.. code-block:: text
+
+   FAIL  record       15 of 17 items passed, 0 s
+           fail cell_area_um2: 2439.9, recorded as 2389.8 (within 47.8)
+           fail wire_length_um: 3.7797e+05, recorded as 3.6858e+05 (within 7.37e+03)
+   SIGNOFF FAIL qrd_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
 Flat timing of run top-r143 passed in both modes at SS and FF, with every lane input within the kit's limit (worst
 218.6 ps at SS at ``u_lane3/hold7511/A``, from ``u_lane3/cfg_addr[2]``) and the core_clk skew at 70.2 ps. With these
@@ -125,6 +147,19 @@ Each as it came out, in the order they ran.
    * - ``make handoff-bad``
      - each broken view was refused. Its first call, without the run names, stopped at the makefile's demand for
        them; the second, with them, passed
+
+The tool's own verdict lines of the release build:
+
+.. code-block:: text
+
+   SIGNOFF PASS qrd_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS qrd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS qrd_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qrd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS 0 cells added, 5 resized, 0 routing violations, 36 min
+   lane input slew, worst kit cell input inside the lane, limit 320 ps
+     804 lane input pins, 0 over the limit; the worst:
+     u_lane3/cfg_addr[2]                218.6 ps at u_lane3/hold7511/A
 
 The generated tables of *Alzey-QRD offset schedule* and *Alzey-QRD integration notes* were written from this build
 (``make offset-table outline-table TABLE_RUN=top-rel143``) into the working checkout, and the pictures

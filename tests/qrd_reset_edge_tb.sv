@@ -512,13 +512,36 @@ module qrd_reset_edge_tb;
       fail("bench scenario", "seq_ready low or a beat waiting when the reset comes");
   endtask
 
+  // After a release: the decoder stream up to the READBACK of DELAY0, and the NOP taken at an edge from first to last
+  // after the release, with the case's figures noted.
+  task automatic check_release(int which, int nop, int first, int last);
+    int deadline;
+    int after;
+    deadline = edge_count + 150;
+    wait (stream_state == STREAM_DONE || edge_count >= deadline);
+    if (stream_state != STREAM_DONE)
+      fail("decoder stream", "the READBACK of DELAY0 never arrived");
+    if (!seq_taken.exists(nop))
+      fail("NOP transfer", "the NOP was never taken");
+    else begin
+      after = seq_taken[nop] - release_count;
+      if (after < first || after > last)
+        fail("NOP transfer", first == last
+             ? $sformatf("NOP taken at edge %0d after the release, edge %0d expected", after, first)
+             : $sformatf("NOP taken at edge %0d after the release, edge %0d to %0d expected", after, first, last));
+      note_figure(which, 4, after);
+    end
+    if (seq_rise >= 0)
+      note_figure(which, 2, seq_rise);
+    if (dec_rise >= 0)
+      note_figure(which, 3, dec_rise);
+  endtask
+
   task automatic run_try(int which, int kind);
     int fall_ps;
     int width_ps;
     int restart_ps;
     int nop;
-    int deadline;
-    int after;
     int fall_count;
     real reference;
     string shape;
@@ -576,23 +599,7 @@ module qrd_reset_edge_tb;
     end
 
     // NOP and READBACK
-    deadline = edge_count + 150;
-    wait (stream_state == STREAM_DONE || edge_count >= deadline);
-    if (stream_state != STREAM_DONE)
-      fail("decoder stream", "the READBACK of DELAY0 never arrived");
-    if (!seq_taken.exists(nop))
-      fail("NOP transfer", "the NOP was never taken");
-    else begin
-      after = seq_taken[nop] - release_count;
-      if (after < RISE_FIRST + 1 || after > RISE_LAST + 1)
-        fail("NOP transfer", $sformatf("NOP taken at edge %0d after the release, edge %0d to %0d expected", after,
-                                       RISE_FIRST + 1, RISE_LAST + 1));
-      note_figure(which, 4, after);
-    end
-    if (seq_rise >= 0)
-      note_figure(which, 2, seq_rise);
-    if (dec_rise >= 0)
-      note_figure(which, 3, dec_rise);
+    check_release(which, nop, RISE_FIRST + 1, RISE_LAST + 1);
     shape = which == 0 ? $sformatf("core_clk stopped, reset %0.3f ns after the last edge for %0.3f ns, clock back %0.3f ns later",
                                    fall_ps / 1000.0, width_ps / 1000.0, restart_ps / 1000.0)
                        : $sformatf("reset %0.3f ns after an edge for %0.3f ns", fall_ps / 1000.0, width_ps / 1000.0);
@@ -609,7 +616,6 @@ module qrd_reset_edge_tb;
   task automatic test_try(int kind);
     int nop;
     int deadline;
-    int after;
     int width_edges;
 
     width_edges = draw(TEST_RESET_EDGES[0], TEST_RESET_EDGES[1]);
@@ -625,23 +631,7 @@ module qrd_reset_edge_tb;
     #(0.6 * period);
     release_reset();
 
-    deadline = edge_count + 150;
-    wait (stream_state == STREAM_DONE || edge_count >= deadline);
-    if (stream_state != STREAM_DONE)
-      fail("decoder stream", "the READBACK of DELAY0 never arrived");
-    if (!seq_taken.exists(nop))
-      fail("NOP transfer", "the NOP was never taken");
-    else begin
-      after = seq_taken[nop] - release_count;
-      if (after != RISE_TEST_SEQ + 1)
-        fail("NOP transfer", $sformatf("NOP taken at edge %0d after the release, edge %0d expected", after,
-                                       RISE_TEST_SEQ + 1));
-      note_figure(CASE_TEST, 4, after);
-    end
-    if (seq_rise >= 0)
-      note_figure(CASE_TEST, 2, seq_rise);
-    if (dec_rise >= 0)
-      note_figure(CASE_TEST, 3, dec_rise);
+    check_release(CASE_TEST, nop, RISE_TEST_SEQ + 1, RISE_TEST_SEQ + 1);
 
     // a round after the release
     step(4);
