@@ -94,8 +94,9 @@ since the sharing is in the lanes, while its die shrinks with them.
 an empty HOME (runs lane-rel143 and top-rel143) and give SIGNOFF PASS at both levels with `--record` (27 and 29
 passed) and with `--release` (28 and 30 passed). Every project script passed in the same clone, the flat timing of
 every lane input included, and `make handoff` built and read back the hand-off views of both levels from it (record
-*Release 1.4.3*). The commits after b769377 change only documents, records, pictures and runs/signoff.csv, as
-`--record` wrote it.
+*Release 1.4.3*). The commits after b769377 change only documents, records, pictures, runs/signoff.csv, as
+`--record` wrote it, and the reset bench, whose checks after a release became one shared task with the same output at
+seed 1 (`make reset-edge`, `reset-edge-bad` and `reset-edge-test-bad` pass); sign-off was not run again on it.
 
 Release 1.4.3 lays out release 1.4.2's top again so that no lane input is over the kit's slew limit at its first cell
 (release 1.4.2 had 79 of 804, up to 908.3 ps). Release 1.4.2 is commit efd4cdf, built in the working checkout
